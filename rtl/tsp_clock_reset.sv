@@ -1,0 +1,97 @@
+module tsp_clock_reset (
+  input  logic core_clk,
+  input  logic scan_clk,
+  input  logic test_mode,
+  input  logic rst_core_n,
+  input  logic rst_slice_n,
+  input  logic rst_cfg_n,
+  input  logic div_sync,
+  output logic core_clk_g,
+  output logic slice_clk,
+  output logic cfg_clk,
+  output logic core_rst,
+  output logic slice_rst,
+  output logic cfg_rst,
+  output logic slice_first,
+  output logic cfg_first,
+  output logic div_slice_phase,
+  output logic div_cfg_phase,
+  output logic div_sync_error
+);
+
+  logic [1:0] phase;
+  logic       slice_enable;
+  logic       cfg_enable;
+  logic       sync_allowed;
+
+  // root mux
+  tsp_clock_mux u_root_mux (
+    .functional_clock (core_clk),
+    .scan_clock       (scan_clk),
+    .test_mode        (test_mode),
+    .clock            (core_clk_g)
+  );
+
+  // divider phase
+  // no reset: only div_sync clears the counter, and only while both divided domains are held in reset
+  assign sync_allowed = slice_rst & cfg_rst;
+  assign div_sync_error = div_sync & ~sync_allowed;
+
+  always_ff @(posedge core_clk_g) begin
+    if (div_sync & sync_allowed) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  assign slice_enable = phase[0];
+  assign cfg_enable = phase[1] & phase[0];
+
+  always_ff @(posedge core_clk_g) begin
+    div_slice_phase <= phase[0];
+    div_cfg_phase <= phase[1] & phase[0];
+  end
+
+  assign slice_first = div_slice_phase;
+  assign cfg_first = div_cfg_phase;
+
+  // divider gates
+  tsp_clock_gate u_slice_gate (
+    .clock       (core_clk_g),
+    .enable      (slice_enable),
+    .test_enable (test_mode),
+    .gated_clock (slice_clk)
+  );
+
+  tsp_clock_gate u_cfg_gate (
+    .clock       (core_clk_g),
+    .enable      (cfg_enable),
+    .test_enable (test_mode),
+    .gated_clock (cfg_clk)
+  );
+
+  // reset synchronizers
+  // rst_slice_n and rst_cfg_n are sampled as data, so both their edges reach the logic on a clock edge of their domain
+  tsp_reset_sync u_core_reset_sync (
+    .clock    (core_clk_g),
+    .clear_n  (rst_core_n),
+    .sample_n (1'b1),
+    .reset    (core_rst)
+  );
+
+  tsp_reset_sync u_slice_reset_sync (
+    .clock    (slice_clk),
+    .clear_n  (rst_core_n),
+    .sample_n (rst_slice_n),
+    .reset    (slice_rst)
+  );
+
+  tsp_reset_sync u_cfg_reset_sync (
+    .clock    (cfg_clk),
+    .clear_n  (rst_core_n),
+    .sample_n (rst_cfg_n),
+    .reset    (cfg_rst)
+  );
+
+endmodule

@@ -1,0 +1,230 @@
+module tsp_delivery
+  import tsp_pkg::*;
+(
+  input  logic                         core_clk,
+  input  logic                         core_rst,
+  input  logic                         slice_rst,
+  input  logic                         head_ready,
+  input  logic                         head_abort,
+  input  logic [SLOT_W-1:0]            head_slot,
+  input  logic [TILE_W-1:0]            head_tile,
+  input  logic [INDEX_W-1:0]           head_index,
+  input  logic                         head_last,
+  output logic                         advance,
+  output logic [BANKS-1:0]             read_en,
+  output logic [BANK_ROW_W-1:0]        read_row,
+  input  logic [BANKS-1:0][LINE_W-1:0] read_data,
+  output logic                         eng_row_valid,
+  input  logic                         eng_row_ready,
+  output logic [ROW_W-1:0]             eng_row_data,
+  output logic [TILE_W-1:0]            eng_row_tile,
+  output logic [INDEX_W-1:0]           eng_row_index,
+  output logic                         eng_row_last,
+  output logic                         eng_row_err,
+  output logic                         eng_row_corrected,
+  output logic                         ev_row,
+  output logic                         ev_row_corrected,
+  output logic                         ev_row_uncorrectable,
+  output logic                         ev_row_abort,
+  output logic [SLOT_W-1:0]            ev_row_slot,
+  output logic [TILE_W-1:0]            ev_row_tile,
+  output logic [INDEX_W-1:0]           ev_row_index
+);
+
+  // four rows cover the read, the two ecc stages and the row popped in the current cycle
+  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_W = 2;
+  localparam int COUNT_W = 3;
+
+  logic               credit;
+  logic [COUNT_W-1:0] outstanding;
+  logic [COUNT_W-1:0] outstanding_next;
+  logic               fetch;
+  logic               pop;
+
+  logic               read_valid;
+  logic               read_abort;
+  logic               read_bank;
+  logic [SLOT_W-1:0]  read_slot;
+  logic [TILE_W-1:0]  read_tile;
+  logic [INDEX_W-1:0] read_index;
+  logic               read_last;
+
+  logic [LINE_W-1:0]                 line;
+  logic [CODEWORDS-1:0][CHECK_W-1:0] syndrome;
+  logic                              check_valid;
+  logic                              check_abort;
+  logic [SLOT_W-1:0]                 check_slot;
+  logic [TILE_W-1:0]                 check_tile;
+  logic [INDEX_W-1:0]                check_index;
+  logic                              check_last;
+  logic [ROW_W-1:0]                  check_data;
+  logic [CODEWORDS-1:0][CHECK_W-1:0] check_syndrome;
+
+  logic [ROW_W-1:0]     fixed_data;
+  logic [CODEWORDS-1:0] word_corrected;
+  logic [CODEWORDS-1:0] word_uncorrectable;
+
+  logic [QUEUE_DEPTH-1:0][ROW_W-1:0]   queue_data;
+  logic [QUEUE_DEPTH-1:0][TILE_W-1:0]  queue_tile;
+  logic [QUEUE_DEPTH-1:0][INDEX_W-1:0] queue_index;
+  logic [QUEUE_DEPTH-1:0][SLOT_W-1:0]  queue_slot;
+  logic [QUEUE_DEPTH-1:0]              queue_last;
+  logic [QUEUE_DEPTH-1:0]              queue_err;
+  logic [QUEUE_DEPTH-1:0]              queue_corrected;
+  logic [QUEUE_DEPTH-1:0]              queue_abort;
+  logic [QUEUE_W-1:0]                  write_ptr;
+  logic [QUEUE_W-1:0]                  head_ptr;
+  logic [COUNT_W-1:0]                  queue_count;
+  logic [COUNT_W-1:0]                  queue_count_next;
+  logic                                queue_nonempty;
+
+  // read decision from flops only, with no read for an aborted slot
+  assign advance = head_ready & credit & (head_abort | ~slice_rst);
+  assign fetch = advance & ~head_abort;
+  assign read_en[0] = fetch & ~head_slot[0];
+  assign read_en[1] = fetch & head_slot[0];
+  assign read_row = head_slot[SLOT_W-1:1];
+
+  // read credits
+  assign pop = eng_row_valid & eng_row_ready;
+  assign outstanding_next = outstanding + COUNT_W'(advance) - COUNT_W'(pop);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      outstanding <= '0;
+      credit <= 1'b1;
+    end else begin
+      outstanding <= outstanding_next;
+      credit <= outstanding_next < COUNT_W'(QUEUE_DEPTH);
+    end
+  end
+
+  // read stage
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= advance;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_abort <= head_abort;
+    read_bank <= head_slot[0];
+    read_slot <= head_slot;
+    read_tile <= head_tile;
+    read_index <= head_index;
+    read_last <= head_last;
+  end
+
+  // ecc stage 1, bank select and syndromes straight off the macro outputs
+  always_comb begin
+    line = ({LINE_W{read_valid & ~read_abort & ~read_bank}} & read_data[0]) | ({LINE_W{read_valid & ~read_abort & read_bank}} & read_data[1]);
+  end
+
+  for (genvar k = 0; k < CODEWORDS; k++) begin : g_syndrome
+    tsp_ecc_syndrome u_syndrome (
+      .data     (line[k*WORD_W +: WORD_W]),
+      .check    (line[ROW_W + k*CHECK_W +: CHECK_W]),
+      .syndrome (syndrome[k])
+    );
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    check_abort <= read_abort;
+    check_slot <= read_slot;
+    check_tile <= read_tile;
+    check_index <= read_index;
+    check_last <= read_last;
+    check_data <= line[ROW_W-1:0];
+    check_syndrome <= syndrome;
+  end
+
+  // ecc stage 2, decode and correct
+  for (genvar k = 0; k < CODEWORDS; k++) begin : g_correct
+    tsp_ecc_correct u_correct (
+      .data           (check_data[k*WORD_W +: WORD_W]),
+      .syndrome       (check_syndrome[k]),
+      .corrected_data (fixed_data[k*WORD_W +: WORD_W]),
+      .corrected      (word_corrected[k]),
+      .uncorrectable  (word_uncorrectable[k])
+    );
+  end
+
+  // output queue, where eng_row_ready moves only pointers and counts
+  assign queue_count_next = queue_count + COUNT_W'(check_valid) - COUNT_W'(pop);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      write_ptr <= '0;
+      head_ptr <= '0;
+      queue_count <= '0;
+      queue_nonempty <= 1'b0;
+    end else begin
+      write_ptr <= write_ptr + QUEUE_W'(check_valid);
+      head_ptr <= head_ptr + QUEUE_W'(pop);
+      queue_count <= queue_count_next;
+      queue_nonempty <= queue_count_next != '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      queue_tile <= '0;
+      queue_index <= '0;
+      queue_slot <= '0;
+      queue_last <= '0;
+      queue_err <= '0;
+      queue_corrected <= '0;
+      queue_abort <= '0;
+    end else begin
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        if (check_valid & (write_ptr == QUEUE_W'(e))) begin
+          queue_tile[e] <= check_tile;
+          queue_index[e] <= check_index;
+          queue_slot[e] <= check_slot;
+          queue_last[e] <= check_last;
+          queue_err[e] <= check_abort | (|word_uncorrectable);
+          queue_corrected[e] <= |word_corrected;
+          queue_abort[e] <= check_abort;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (check_valid & (write_ptr == QUEUE_W'(e))) begin
+        queue_data[e] <= fixed_data;
+      end
+    end
+  end
+
+  // engine link
+  assign eng_row_valid = queue_nonempty & ~core_rst;
+  assign eng_row_data = queue_data[head_ptr];
+  assign eng_row_tile = queue_tile[head_ptr];
+  assign eng_row_index = queue_index[head_ptr];
+  assign eng_row_last = queue_last[head_ptr];
+  assign eng_row_err = queue_err[head_ptr];
+  assign eng_row_corrected = queue_corrected[head_ptr];
+
+  // events at the transfer edge
+  assign ev_row = pop;
+  assign ev_row_corrected = pop & queue_corrected[head_ptr];
+  assign ev_row_uncorrectable = pop & queue_err[head_ptr] & ~queue_abort[head_ptr];
+  assign ev_row_abort = pop & queue_abort[head_ptr];
+  assign ev_row_slot = queue_slot[head_ptr];
+  assign ev_row_tile = queue_tile[head_ptr];
+  assign ev_row_index = queue_index[head_ptr];
+
+endmodule

@@ -1,0 +1,114 @@
+module tsp_rob_write
+  import tsp_pkg::*;
+(
+  input  logic                                core_clk,
+  input  logic                                core_rst,
+  input  logic                                slice_rst,
+  input  logic [GATHER_LINES-1:0]             line_valid,
+  input  logic [GATHER_LINES-1:0][SLOT_W-1:0] line_slot,
+  input  logic [GATHER_LINES-1:0][LINE_W-1:0] line_data,
+  output logic [GATHER_LINES-1:0]             line_take,
+  input  logic [SLOT_W-1:0]                   read_slot,
+  input  logic [BANKS-1:0]                    read_busy,
+  output logic [BANKS-1:0]                    write_en,
+  output logic [BANKS-1:0][BANK_ROW_W-1:0]    write_row,
+  output logic [BANKS-1:0][LINE_W-1:0]        write_data
+);
+
+  localparam int PAIRS = GATHER_LINES * (GATHER_LINES - 1) / 2;
+
+  logic [GATHER_LINES-1:0][SLOT_W-1:0]                age;
+  logic [PAIRS-1:0]                                   older_next;
+  logic [PAIRS-1:0]                                   older_q;
+  logic [GATHER_LINES-1:0][GATHER_LINES-1:0]          older;
+  logic [GATHER_LINES-1:0]                            settled;
+  logic [GATHER_LINES-1:0]                            eligible;
+  logic [BANKS-1:0][GATHER_LINES-1:0]                 candidate;
+  logic [BANKS-1:0][GATHER_LINES-1:0]                 choose;
+  logic [BANKS-1:0]                                   write_full;
+  logic [BANKS-1:0]                                   fire;
+  logic [BANKS-1:0]                                   accept;
+  logic [BANKS-1:0]                                   load;
+  logic [BANKS-1:0][GATHER_LINES-1:0][LINE_W-1:0]     masked_data;
+  logic [BANKS-1:0][GATHER_LINES-1:0][BANK_ROW_W-1:0] masked_row;
+  logic [BANKS-1:0][LINE_W-1:0]                       next_data;
+  logic [BANKS-1:0][BANK_ROW_W-1:0]                   next_row;
+
+  // age order, one cycle behind the line buffers
+  for (genvar i = 0; i < GATHER_LINES; i++) begin : g_age
+    assign age[i] = line_slot[i] - read_slot;
+    for (genvar j = 0; j < GATHER_LINES; j++) begin : g_pair
+      if (i < j) begin : g_upper
+        localparam int PAIR = i * (2 * GATHER_LINES - i - 1) / 2 + j - i - 1;
+        assign older_next[PAIR] = age[i] < age[j];
+        assign older[i][j] = older_q[PAIR];
+      end else if (i > j) begin : g_lower
+        localparam int PAIR = j * (2 * GATHER_LINES - j - 1) / 2 + i - j - 1;
+        assign older[i][j] = ~older_q[PAIR];
+      end else begin : g_self
+        assign older[i][j] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    older_q <= older_next;
+  end
+
+  // a line competes once its age order has been registered
+  always_ff @(posedge core_clk) begin
+    if (core_rst | slice_rst) begin
+      settled <= '0;
+    end else begin
+      settled <= line_valid & ~line_take;
+    end
+  end
+
+  assign eligible = line_valid & settled;
+
+  // oldest line of each bank, and the delivery read first on its bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    for (genvar i = 0; i < GATHER_LINES; i++) begin : g_line
+      assign candidate[b][i] = eligible[i] & (line_slot[i][0] == 1'(b));
+      assign choose[b][i] = candidate[b][i] & (&(~candidate[b] | older[i]));
+      assign masked_data[b][i] = {LINE_W{choose[b][i]}} & line_data[i];
+      assign masked_row[b][i] = {BANK_ROW_W{choose[b][i]}} & line_slot[i][SLOT_W-1:1];
+    end
+
+    assign fire[b] = write_full[b] & ~read_busy[b] & ~slice_rst;
+    assign accept[b] = ~write_full[b] | fire[b];
+    assign load[b] = (|choose[b]) & accept[b];
+
+    always_comb begin
+      next_data[b] = '0;
+      next_row[b] = '0;
+      for (int i = 0; i < GATHER_LINES; i++) begin
+        next_data[b] = next_data[b] | masked_data[b][i];
+        next_row[b] = next_row[b] | masked_row[b][i];
+      end
+    end
+  end
+
+  assign line_take = (choose[0] & {GATHER_LINES{accept[0]}}) | (choose[1] & {GATHER_LINES{accept[1]}});
+
+  // bank write registers
+  always_ff @(posedge core_clk) begin
+    if (core_rst | slice_rst) begin
+      write_full <= '0;
+    end else begin
+      write_full <= load | (write_full & ~fire);
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_register
+    always_ff @(posedge core_clk) begin
+      if (load[b]) begin
+        write_data[b] <= next_data[b];
+        write_row[b] <= next_row[b];
+      end
+    end
+  end
+
+  assign write_en = fire;
+
+endmodule

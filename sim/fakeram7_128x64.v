@@ -1,0 +1,24 @@
+module fakeram7_128x64 (
+  input             clk,
+  input             ce_in,
+  input             we_in,
+  input      [6:0]  addr_in,
+  input      [63:0] wd_in,
+  output reg [63:0] rd_out
+);
+
+  reg [63:0] mem [0:127];
+
+  // a write leaves rd_out undefined in the macro, which the inverse of the written data stands for
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+        rd_out <= ~wd_in;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule
