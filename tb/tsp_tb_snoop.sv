@@ -1,0 +1,308 @@
+module tsp_tb_snoop
+  import tsp_bench_pkg::*;
+  import tsp_scoreboard_pkg::*;
+(
+  input  logic              core_clk,
+  input  logic [1:0]        snp_probe_valid,
+  output logic              snp_probe_ready,
+  input  logic [1:0]        snp_probe_pull,
+  input  logic [45:0]       snp_probe_addr_0,
+  input  logic [45:0]       snp_probe_addr_1,
+  input  logic [6:0]        snp_probe_id_0,
+  input  logic [6:0]        snp_probe_id_1,
+  output logic [1:0]        snp_ack_valid,
+  input  logic              snp_ack_ready,
+  output logic [6:0]        snp_ack_id_0,
+  output logic [6:0]        snp_ack_id_1,
+  output logic              snp_data_valid,
+  input  logic              snp_data_ready,
+  output logic [6:0]        snp_data_id,
+  output logic              snp_data_beat,
+  output logic [287:0]      snp_data
+);
+
+  typedef struct {
+    int row;
+    int entry;
+    logic [45:0] address;
+    longint due;
+    longint order;
+    bit dirty;
+    logic [575:0] line;
+    bit stale;
+  } answer_t;
+
+  answer_t pending [$];
+  answer_t clean_ready [$];
+  answer_t dirty_ready [$];
+  answer_t ack_offer [2];
+  bit ack_offer_valid [2];
+  answer_t data_offer;
+  // 0 idle, 1 beat 0 offered, 2 between the beats, 3 beat 1 offered
+  int data_state;
+  int data_gap_left;
+  longint answer_order;
+
+  // settings
+  int probe_ready_percent;
+  int delay_min;
+  int delay_max;
+  int forced_delay [$];
+  bit hold_answers;
+  int answer_budget;
+  bit hold_probes;
+  int lane1_alone_percent;
+  int data_gap_min;
+  int data_gap_max;
+  int stale_acks [$];
+
+  int probes_taken;
+  int dirty_answers;
+
+  // previous slice edge, for the hold checks
+  logic previous_probe_pending;
+  logic [1:0] previous_probe_valid;
+  logic [1:0] previous_probe_pull;
+  logic [45:0] previous_probe_addr [2];
+  logic [6:0] previous_probe_id [2];
+
+  logic probe_ready_next;
+
+  function automatic void snoop_init();
+    pending.delete();
+    clean_ready.delete();
+    dirty_ready.delete();
+    ack_offer_valid[0] = 0;
+    ack_offer_valid[1] = 0;
+    data_state = 0;
+    data_gap_left = 0;
+    answer_order = 0;
+    probe_ready_percent = 100;
+    delay_min = 4;
+    delay_max = 20;
+    forced_delay.delete();
+    hold_answers = 0;
+    answer_budget = 0;
+    hold_probes = 0;
+    lane1_alone_percent = 0;
+    data_gap_min = 0;
+    data_gap_max = 0;
+    stale_acks.delete();
+    probes_taken = 0;
+    dirty_answers = 0;
+    previous_probe_pending = 0;
+    probe_ready_next = 0;
+  endfunction
+
+  function automatic void partner_reset();
+    pending.delete();
+    clean_ready.delete();
+    dirty_ready.delete();
+    ack_offer_valid[0] = 0;
+    ack_offer_valid[1] = 0;
+    data_state = 0;
+    previous_probe_pending = 0;
+    probe_ready_next = 0;
+  endfunction
+
+  function automatic int outstanding();
+    return pending.size() + clean_ready.size() + dirty_ready.size() + int'(ack_offer_valid[0]) + int'(ack_offer_valid[1]) +
+           int'(data_state != 0);
+  endfunction
+
+  function automatic void take_probe(logic pull, logic [45:0] address, logic [6:0] entry, longint at_cycle);
+    answer_t answer;
+    int delay;
+    int position;
+    answer.row = probe_accepted(int'(entry), address, pull, at_cycle);
+    answer.entry = int'(entry);
+    answer.address = address;
+    answer.stale = 0;
+    answer.dirty = 0;
+    answer.line = '0;
+    answer.order = 0;
+    if (forced_delay.size() > 0) begin
+      delay = forced_delay.pop_front();
+    end else begin
+      delay = random_range(delay_min, delay_max);
+    end
+    answer.due = at_cycle + 2 * longint'(delay);
+    position = pending.size();
+    while (position > 0 && pending[position-1].due > answer.due) begin
+      position--;
+    end
+    pending.insert(position, answer);
+    probes_taken++;
+  endfunction
+
+  function automatic bit ack_blocked(answer_t answer);
+    if (data_state != 0 && data_offer.address == answer.address) begin
+      return 1;
+    end
+    foreach (dirty_ready[i]) begin
+      if (dirty_ready[i].address == answer.address && dirty_ready[i].order < answer.order) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit dirty_blocked(answer_t answer);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (ack_offer_valid[lane] && ack_offer[lane].address == answer.address) begin
+        return 1;
+      end
+    end
+    foreach (clean_ready[i]) begin
+      if (clean_ready[i].address == answer.address && clean_ready[i].order < answer.order) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // called at the falling edge before a slice edge
+  function automatic void step(bit reset_now);
+    longint edge_next;
+    int lane;
+    answer_t answer;
+    edge_next = cycle + 1;
+
+    // data lane first, as the block orders it
+    if (snp_data_valid && snp_data_ready) begin
+      if (data_state == 1) begin
+        dirty_first_beat_accepted(data_offer.row, data_offer.line, edge_next);
+        data_state = 2;
+        data_gap_left = random_range(data_gap_min, (data_gap_max > data_gap_min) ? data_gap_max : data_gap_min);
+      end else if (data_state == 3) begin
+        answer_accepted(data_offer.row, 1, data_offer.line, edge_next, 0);
+        dirty_answers++;
+        data_state = 0;
+      end
+    end
+
+    // ack lanes, lane 0 before lane 1
+    if (snp_ack_ready) begin
+      for (int l = 0; l < 2; l++) begin
+        if (ack_offer_valid[l]) begin
+          if (ack_offer[l].stale) begin
+            count_event(CNT_PROTOCOL, edge_next);
+            error_event(ERR_STALE_ACK, edge_next);
+            capture_event(ERR_STALE_ACK, edge_next, ack_offer[l].entry, 0, 0, 0);
+          end else begin
+            answer_accepted(ack_offer[l].row, 0, '0, edge_next, l + 1);
+          end
+          ack_offer_valid[l] = 0;
+        end
+      end
+    end
+
+    // probes
+    if (!reset_now && snp_probe_valid[1] && !snp_probe_valid[0]) begin
+      fail("snp_probe_valid[1] without lane 0");
+    end
+    if (previous_probe_pending) begin
+      if (snp_probe_valid != previous_probe_valid || snp_probe_pull != previous_probe_pull ||
+          snp_probe_addr_0 != previous_probe_addr[0] || snp_probe_id_0 != previous_probe_id[0] ||
+          (previous_probe_valid[1] && (snp_probe_addr_1 != previous_probe_addr[1] || snp_probe_id_1 != previous_probe_id[1]))) begin
+        fail("snoop probe lanes changed before they were taken");
+      end
+    end
+    if (snp_probe_valid[0] && snp_probe_ready) begin
+      take_probe(snp_probe_pull[0], snp_probe_addr_0, snp_probe_id_0, edge_next);
+      if (snp_probe_valid[1]) begin
+        if (snp_probe_id_1 == snp_probe_id_0) begin
+          fail("both probe lanes carry one entry");
+        end
+        take_probe(snp_probe_pull[1], snp_probe_addr_1, snp_probe_id_1, edge_next);
+      end
+    end
+    previous_probe_pending = snp_probe_valid[0] && !snp_probe_ready;
+    previous_probe_valid = snp_probe_valid;
+    previous_probe_pull = snp_probe_pull;
+    previous_probe_addr[0] = snp_probe_addr_0;
+    previous_probe_addr[1] = snp_probe_addr_1;
+    previous_probe_id[0] = snp_probe_id_0;
+    previous_probe_id[1] = snp_probe_id_1;
+
+    if (reset_now) begin
+      partner_reset();
+      return;
+    end
+
+    // answers fall due; the private cache gives up a dirty line to the first probe that finds it
+    while (pending.size() > 0 && pending[0].due <= edge_next && (!hold_answers || answer_budget > 0)) begin
+      answer = pending.pop_front();
+      if (hold_answers) begin
+        answer_budget--;
+      end
+      answer.order = answer_order;
+      answer_order++;
+      if (private_dirty.exists(answer.address)) begin
+        answer.dirty = 1;
+        answer.line = private_dirty[answer.address];
+        private_dirty.delete(answer.address);
+        dirty_ready.push_back(answer);
+      end else begin
+        clean_ready.push_back(answer);
+      end
+    end
+
+    // next ack lanes
+    if (!ack_offer_valid[0] && !ack_offer_valid[1]) begin
+      if (stale_acks.size() > 0) begin
+        ack_offer[0] = '{default: '0};
+        ack_offer[0].entry = stale_acks.pop_front();
+        ack_offer[0].stale = 1;
+        ack_offer[0].address = '1;
+        ack_offer_valid[0] = 1;
+      end else begin
+        lane = (random_range(1, 100) <= lane1_alone_percent) ? 1 : 0;
+        for (int i = 0; i < clean_ready.size() && lane < 2; i++) begin
+          if (!ack_blocked(clean_ready[i])) begin
+            ack_offer[lane] = clean_ready[i];
+            ack_offer_valid[lane] = 1;
+            rows[ack_offer[lane].row].answer_offer_cycle = edge_next;
+            clean_ready.delete(i);
+            i--;
+            lane++;
+          end
+        end
+      end
+    end
+
+    // next data lane beat
+    if (data_state == 0) begin
+      for (int i = 0; i < dirty_ready.size(); i++) begin
+        if (!dirty_blocked(dirty_ready[i])) begin
+          data_offer = dirty_ready[i];
+          dirty_ready.delete(i);
+          data_state = 1;
+          rows[data_offer.row].answer_offer_cycle = edge_next;
+          break;
+        end
+      end
+    end else if (data_state == 2) begin
+      if (data_gap_left > 0) begin
+        data_gap_left--;
+      end else begin
+        data_state = 3;
+        rows[data_offer.row].last_beat_offer_cycle = edge_next;
+      end
+    end
+
+    probe_ready_next = !hold_probes && (random_range(1, 100) <= probe_ready_percent);
+  endfunction
+
+  always @(posedge core_clk) begin
+    snp_probe_ready <= probe_ready_next;
+    snp_ack_valid <= {ack_offer_valid[1], ack_offer_valid[0]};
+    snp_ack_id_0 <= ack_offer_valid[0] ? 7'(ack_offer[0].entry) : 7'd0;
+    snp_ack_id_1 <= ack_offer_valid[1] ? 7'(ack_offer[1].entry) : 7'd0;
+    snp_data_valid <= (data_state == 1 || data_state == 3);
+    snp_data_id <= (data_state != 0) ? 7'(data_offer.entry) : 7'd0;
+    snp_data_beat <= (data_state == 3);
+    snp_data <= (data_state == 1) ? data_offer.line[287:0] : (data_state == 3) ? data_offer.line[575:288] : '0;
+  end
+
+endmodule
