@@ -60,7 +60,7 @@ Resets
      - through two cfg_clk flops
      - the APB registers, limits and error status
 
-``rst_slice_n`` and ``rst_cfg_n`` are sampled by flops of their own domain, so their assertion as well as their release reaches the logic on a clock edge. ``rst_core_n`` also clears those flops asynchronously. While a domain is in reset, no port of that domain accepts a transfer: every ready output of the domain is low, every valid output is low, and ``apb_pready`` is low. ``eng_desc_ready`` is low while any of the three domains is in reset.
+``rst_slice_n`` and ``rst_cfg_n`` are sampled by flops of their own domain, so their assertion as well as their release reaches the logic on a clock edge. ``rst_core_n`` also clears those flops asynchronously. While a domain is in reset, no port of that domain accepts a transfer: every ready output of the domain is low, every valid output is low, and ``apb_pready`` is low. These outputs go low at the edge at which the domain enters reset. ``eng_desc_ready`` is low while any of the three domains is in reset.
 
 Reset of the whole block
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,11 +229,11 @@ All snoop ports are timed on slice_clk, with 900 ps of input and output delay ou
 
 For every probe the partner returns exactly one answer. A clean ack means that no private cache held the line modified. A dirty ack carries the modified line as two beats on the data lane, beat 0 and then beat 1 of the same entry, with no other beat between them. Idle cycles between the two beats are allowed. Both kinds of probe may be answered either way. After a pull-dirty probe the private cache may keep a clean copy, and after an invalidate probe it keeps none.
 
-The block processes answers in the order in which it accepted them. Within one slice_clk edge, a beat on the data lane counts as earlier than both ack lanes, and ack lane 0 counts as earlier than lane 1. A clean ack frees its tracker entry and queues a read of the line on the line's slice channel. A dirty ack frees its entry and queues the two write beats of the line and then the read on that channel, so the slice holds the written data before it performs the read.
+The block processes answers in the order in which it accepted them. Within one slice_clk edge, a beat on the data lane counts as earlier than both ack lanes, and ack lane 0 counts as earlier than lane 1. A clean ack frees its tracker entry and queues a read of the line on the line's slice channel. A dirty ack queues write beat 0 when it is processed, and write beat 1 and then the read once beat 1 has arrived, so the slice holds the written data before it performs the read. Its entry is freed with beat 1. On each slice channel the requests are queued in answer order. While a dirty ack waits for its beat 1, answers for the other channels go on, so requests of different channels may be queued out of answer order.
 
 A dirty ack takes its place in the answer order when its beat 0 is accepted. Once the partner has produced a dirty answer for a line (the lookup that gives up the modified line), it must not offer any answer for that line that it produced later, on either ack lane or as beat 0 of another dirty ack, until beat 1 of the dirty answer has been accepted. Answers for the line that it produced earlier are not held. Without this rule a clean ack for a line could be queued ahead of the write-back of the same line, and the row would return stale data. The block cannot detect the case itself, because the outstanding addresses are held in a memory. Holding earlier answers as well would let two dirty answers for one line wait on each other.
 
-An ack or beat 0 whose entry is not in use, and a beat 1 that does not follow beat 0 of the same entry, is dropped. It sets ``ERR_STATUS.STALE_ACK``, counts in ``PROTOCOL`` and takes the first-error capture.
+An entry is in use from the line request that takes it, which is three or four core cycles before its probe is sent, until its answer is processed. An answer is checked when it is processed, a few core cycles after it was accepted. An ack or beat 0 whose entry is not in use is dropped. It sets ``ERR_STATUS.STALE_ACK``, counts once in ``PROTOCOL`` and takes the first-error capture, and the beat 1 of a dropped beat 0 is dropped without a further count. A beat 1 that does not follow a kept beat 0 of the same entry, and a beat 0 that arrives while a beat 1 is still owed, are dropped and counted the same way, and the open line is kept. When two answers are dropped at one edge, the first-error capture takes the entry of the earlier one.
 
 Probes are sent in the order in which the line requests were made. Two rows on one line address, in one descriptor or in two, get two tracker entries and two probes, and their answers may come in either order. Each row then returns the line's value as read by its own read on the slice channel. The two reads are made in the order of the answers.
 
@@ -367,7 +367,7 @@ The APB ports are timed on cfg_clk, with 1.6 ns of input and output delay outsid
      - out
      - 1
 
-``apb_pslverr`` is high in the access phase of a write of an out-of-range limit (the whole 32-bit write value is the limit), which leaves the register unchanged, and of any access to an address not in the map below, which reads zero and writes nothing. A write takes effect at the core edge that follows the cfg edge ending its access phase. A read returns the values that the registers held just before the cfg edge that ends its setup phase. Bits not named read as zero.
+``apb_pslverr`` is high in the access phase of a write of an out-of-range limit, which leaves the register unchanged, and of any access to an address not in the map below (unaligned addresses included), which reads zero and writes nothing. Only the limit's field is checked, and the bits above it are ignored. A write to ``STATUS`` is ignored without an error. A write takes effect at the core edge that follows the cfg edge ending its access phase. A read returns the values that the registers held just before the cfg edge that ends its setup phase. Bits not named read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +421,7 @@ The APB ports are timed on cfg_clk, with 1.6 ns of input and output delay outsid
      - ``DIRTY``
      - RC
      - 0
-     - Dirty acks processed.
+     - Dirty acks whose beat 1 and read have been queued.
    * - 0x04C
      - ``CORRECTED``
      - RC
@@ -450,7 +450,7 @@ The APB ports are timed on cfg_clk, with 1.6 ns of input and output delay outsid
 
 The counters are 32 bits wide, count in core_clk, wrap at 2^32 and are reset by ``rst_core_n`` alone. RC means that a write of any value clears the counter. An event at the same core edge as the clearing write is lost. A read taken while a counter increments returns the value it had before the cfg edge that ends the setup phase, never a torn value, because the counters and the APB registers share one clock source.
 
-An error sets its ``ERR_STATUS`` bit at the core edge at which it is detected. Row errors (corrected, uncorrectable, abort) are detected at the edge at which the row is transferred to the engine. When the same edge also carries a write of one to that bit, the bit stays set. ``FIRST_ERR`` captures the first error (ECC errors of delivered rows, stale acks and stale beats only) while its valid bit is 0, and a write of one to bit 31 clears it. ``CORRECTED`` and ``UNCORRECTABLE`` errors record the slot, tile and row index of the row. If two errors are detected at the same edge, the one with the lower status bit number is captured.
+An error sets its ``ERR_STATUS`` bit at the core edge at which it is detected. Row errors (corrected, uncorrectable, abort) are detected at the edge at which the row is transferred to the engine. When the same edge also carries a write of one to that bit, the bit stays set. ``FIRST_ERR`` captures the first error (ECC errors of delivered rows, stale acks and stale beats only) while its valid bit is 0. A write of one to bit 31 clears the whole register, and an error detected at the same edge is captured. While the cfg domain is in reset, ``ERR_STATUS`` and ``FIRST_ERR`` stay at their reset values and errors detected then are not recorded, though the counters count them. ``CORRECTED`` and ``UNCORRECTABLE`` errors record the slot, tile and row index of the row. If two errors are detected at the same edge, the one with the lower status bit number is captured.
 
 Limits take effect from the core edge at which their write takes effect. Lowering a limit below the number already in use stops new line requests until the number in use falls below it, and never affects requests already made.
 

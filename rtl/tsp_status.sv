@@ -127,12 +127,17 @@ module tsp_status
   assign fire[PROTOCOL] = 1'b1;
   assign fire[DIRTY_LOST] = dirty_lost;
 
-  always_ff @(posedge core_clk) begin
-    for (int k = 0; k < 8; k++) begin
+  // the sums are kept apart from the enables, or synthesis folds the late row events into the carry chains
+  for (genvar k = 0; k < 8; k++) begin : g_counter
+    (* keep *) logic [31:0] counter_next;
+
+    assign counter_next = counter[k] + step[k];
+
+    always_ff @(posedge core_clk) begin
       if (core_rst | (cfg_first & counter_clear[k])) begin
         counter[k] <= '0;
       end else if (fire[k]) begin
-        counter[k] <= counter[k] + step[k];
+        counter[k] <= counter_next;
       end
     end
   end

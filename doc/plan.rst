@@ -1,0 +1,295 @@
+Columbine-TSP implementation plan
+=================================
+
+Columbine-TSP is the tile streaming port that sits beside the shared cache in each core cluster of the server processor. Each of the 16 clusters places one copy. The matrix engine hands the port tile descriptors. The port splits each tile into 64-byte line requests, probes the private caches for every line, reads the line from its home cache slice over one of four slice channels, reorders the returning lines and delivers one 512-bit row per core cycle to the engine, in descriptor order, after SEC-DED check and correction. Rows do not pass through the cores' L1 caches.
+
+The block is one flat level, ``tsp`` (top module ``tsp_top``), in ASAP7 at 1.125 GHz, with 19 SRAM macros and about 50,000 placed cells. What is seen at its ports and registers is specified in the interface specification (``doc/interface.rst``), which is the reference for verification. This document gives the structure behind it, with the main sizes and margins derived.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Contents
+   * - core_clk
+     - port ``core_clk``, from the cluster tree
+     - 888.9 ps
+     - descriptor unit, probe unit and tracker, slice request queues, gather, reorder buffer, delivery, error status and counters
+   * - slice_clk
+     - divide-by-2 of core_clk on the block
+     - 1777.8 ps
+     - slice channel and snoop channel interface flops
+   * - cfg_clk
+     - divide-by-4 of core_clk on the block
+     - 3555.6 ps
+     - APB interface flops, control and limit registers
+   * - scan_clk
+     - port ``scan_clk``, from the test controller
+     - 10 ns
+     - every flop, in shift mode only
+
+The dividers are two integrated clock gates (ICGx1 behind ``tsp_clock_gate``) at the root of core_clk. Their enables come from a two-bit phase counter, so each divided rising edge is a core rising edge, and each divided clock is high for one core high phase (a duty cycle of 25% for slice_clk and 12.5% for cfg_clk). The SDC defines them as generated clocks on the gate outputs with ``-edges {1 2 5}`` and ``{1 2 9}``.
+
+All paths among core_clk, slice_clk and cfg_clk are timed as synchronous paths. There is no false path or clock group among them. A core-to-slice path is captured at the next core edge, which the timer takes as the most restrictive relation, so it is timed at one core period, as is a slice-to-core path. Core logic changes what it sends to slice or cfg flops only in the core cycle that ends on a divided edge, and it reads what those flops hold only in the core cycle that starts on one. The core-domain signals ``slice_first`` and ``cfg_first`` (the registers behind ``div_slice_phase`` and ``div_cfg_phase``) mark those cycles. No multicycle path is needed.
+
+Only ``div_sync`` clears the phase counter, and only while both divided domains are in reset, so a phase change can never shorten a divided cycle. No reset touches the counter. A ``div_sync`` given during power-up reset therefore sets the phase from which slice_clk starts when the reset ends. The interface specification gives the sequence. A slice output launched on the wrong parity would leave 1777.8 - 888.9 - 850 = 39 ps, and a snoop output -11 ps, which is why the phase is fixed by ``div_sync`` and not by the release of reset.
+
+In shift mode a clock mux at the root selects scan_clk, and the divider gates and every functional clock gate are held open by their test enable, so every flop shifts on scan_clk.
+
+Clock tree
+~~~~~~~~~~
+
+The clock tree is built from the root mux output and the two divider gates. Targets, at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+   * - insertion delay to core_clk sinks
+     - at most 350 ps
+   * - insertion delay to slice_clk and cfg_clk sinks
+     - at most 420 ps
+   * - skew within each domain
+     - at most 80 ps
+   * - skew between core_clk and slice_clk registers on each crossing path
+     - at most 80 ps
+
+Hold at the fast corner is the main risk on the crossing paths, because a slice flop and a core flop clocked by aligned edges sit on trees that differ by the divider gate. The divider gates therefore sit beside the root mux, and the tree builder balances the three domains from one root. SRAM clock pins are taken off the macro tree before the tree is built and are hung on the register tree afterwards. Clock nets use M5 and above with a double-width, double-space rule.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Synchronizer
+     - What the reset alone does
+   * - ``rst_core_n``
+     - one in each domain, cleared asynchronously, released through two flops of its clock
+     - resets the whole block except the divider phase counter
+   * - ``rst_slice_n``
+     - two slice_clk flops, for assertion and release
+     - resets the slice and snoop interface flops, and flushes the core logic behind them
+   * - ``rst_cfg_n``
+     - two cfg_clk flops, for assertion and release
+     - returns the APB, limit and error status registers to their reset values while traffic continues
+
+Every flop except the synchronizers and the phase counter uses a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. ``rst_slice_n`` and ``rst_cfg_n`` reach the logic only on a clock edge of their own domain. If either cleared its synchronizer asynchronously, its assertion would reach running core logic between clock edges, and two flops of one transaction (a row counter and a slot pointer, for example) could take different values. ``rst_core_n`` resets everything, so its asynchronous assertion is harmless.
+
+Core logic that depends on a divided domain being out of reset takes that domain's synchronizer output directly, as an ordinary synchronous path, and never through a second synchronizer. The core side therefore never sends into interface flops that are still in reset. ``eng_desc_ready`` stays low until all three domains have left reset.
+
+The slice flush, the partners' obligations at each reset and the aborted rows are specified in the interface specification, section Resets.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - descriptor unit
+     - ``tsp_descriptor``
+     - core
+     - Accepts a descriptor, makes one line request per core cycle with its address, channel hash and reorder slot, and stops at the slot and tracker limits.
+   * - probe unit
+     - ``tsp_probe``, ``tsp_snoop_port``
+     - core, snoop flops on slice
+     - Allocates a tracker entry, writes the tracker SRAM and sends the probe, two per slice cycle. Takes acks and dirty beats in acceptance order, reads the tracker and pushes the read, or the two write beats and the read, into the channel's request queue.
+   * - slice request queues
+     - ``tsp_slice_queue``, ``tsp_req_port``
+     - core, port flops on slice
+     - One queue of ``SLICE_QUEUE_DEPTH`` request beats per channel, sent at one beat per slice cycle.
+   * - gather and reorder buffer
+     - ``tsp_rsp_port``, ``tsp_gather``, ``tsp_rob_write``, ``tsp_rob_bank``, ``tsp_slot_table``
+     - capture flops on slice, gather and SRAMs on core
+     - Per-channel capture and gathering of two beats into a 576-bit line, two completed lines per channel, bank arbitration and the two banks of nine macros.
+   * - delivery
+     - ``tsp_delivery``, ``tsp_ecc_syndrome``, ``tsp_ecc_correct``
+     - core
+     - Reads the oldest slot, checks and corrects in two cycles, and delivers through an output queue.
+   * - registers
+     - ``tsp_apb``, ``tsp_status``
+     - cfg, core
+     - APB access, limits and enable in cfg_clk, error status, first-error capture and counters in core_clk.
+   * - clocks and resets
+     - ``tsp_clock_reset``
+     - core
+     - Root scan mux, divider gates, phase counter and reset synchronizers.
+
+Latency of the oldest line
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line's last beat at the east pins must reach the west output within 11 core cycles when it is the oldest. The chain, counted in core edges from the slice edge that starts the beat's slice cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - +2
+     - slice capture flop takes the last beat
+   * - +3
+     - the gather completes the line
+   * - +4
+     - the bank write register takes the line (the read is not blocked, because while the oldest line is missing no read is made)
+   * - +5
+     - SRAM write, which sets the slot's valid bit
+   * - +6
+     - SRAM read of the oldest slot
+   * - +7
+     - ECC stage 1 (syndrome), directly off the macro outputs
+   * - +8
+     - ECC stage 2 (decode and correction)
+   * - +9
+     - output register, head of the output queue
+
+Nine cycles leave two in hand, one of which can hold a write-data stage across the die.
+
+The macros have no read register, and a write changes a single-port macro's outputs. A row read from a bank exists only on the macro outputs until ECC stage 1 captures it, so the read, ECC and output stages never stall. A read is made only against a credit of the output queue, and ``eng_row_ready`` only pops that queue.
+
+ECC stage 1 has about 700 ps of the 862 ps available at the slow corner (the period less the setup uncertainty): 240 ps of macro clock-to-output with the 10% derate, about 150 ps of route, 45 ps of bank mux, 230 ps of syndrome and 30 ps of setup.
+
+Throughput
+----------
+
+Sustained throughput is 0.9 rows per core cycle, one at peak, stated at ``SLICE_QUEUE_DEPTH`` = 8 for traffic with at most 25% dirty lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Capacity
+     - Rows per core cycle it allows
+   * - line requests (descriptor unit)
+     - one per core cycle
+     - 1.0
+   * - probe lanes
+     - two per slice cycle
+     - 1.0
+   * - response beats, four channels
+     - one beat per slice cycle per channel, two beats a line
+     - 1.0
+   * - request beats, four channels
+     - one beat per slice cycle per channel; one for a clean line, three for a dirty one
+     - 2 / (1 + 2d) for a dirty share d: 0.67 at d = 1
+   * - snoop data lane
+     - one beat per slice cycle, two beats a dirty line
+     - 0.25 / d: 0.25 at d = 1, 2.5 at d = 0.1
+
+By Little's law, 0.9 rows per core cycle over a probe round trip of 110 ns (123.8 core cycles) holds 111 tracker entries, and about 120 with the internal cycles of the probe loop, of the 128 that exist. Over a probe plus slice latency of 220 ns (247.5 core cycles) and about 26 internal cycles it holds 246 slots, of the 256 that exist. Both tables are therefore sized by the requirement and have little margin, so the internal cycles of the probe loop and of the return path are kept to the counts above.
+
+The response channels have no margin over 1.0, so 0.9 needs the four channels to stay 90% busy. The channel hash spreads rows of any pitch evenly, and the 256 slots absorb the difference between channel latencies.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Wrapper
+     - Organisation
+   * - reorder buffer
+     - fakeram7_128x64, single port, 16.72 x 21.6 um
+     - 18
+     - ``tsp_sram_sp128x64``
+     - two banks by slot parity; bank row = slot[7:1]; nine macros side by side hold one 576-bit line
+   * - tracker
+     - fakeregfile_128x64, one read and one write port, 8.36 x 33.6 um
+     - 1
+     - ``tsp_sram_2p128x64``
+     - one entry per tracker id: line address, slot, channel and probe kind
+
+The kit ships no usable simulation model of either macro, so the project writes one for each in ``sim/``, with the LEF's pins. The single-port model drives the inverse of the written data after a write, so that a design which relied on the outputs holding through a write fails in simulation. The Liberty views are typical only and are derated by 10%. Figures that rest on them are estimates.
+
+For static IR drop each reorder macro is taken at 3 mW and the tracker at 2 mW.
+
+Sizing
+------
+
+The cell estimate at ``SLICE_QUEUE_DEPTH`` = 8 is about 45,000 synthesized cells (25,000 outside the queues and about 2,800 per unit of depth across the four queues) and about 52,000 placed cells, because the 19 macros have about 1,400 inputs that need hold buffers. Cells are counted at the first synthesis and placement, and the depth is set within 4 to 16 to the value whose placed count comes nearest 50,000. The counts and the choice are recorded in ``runs/``.
+
+Floorplan
+---------
+
+Utilization is (standard-cell area + macro area) / (core area - keep-out area), taken at the floorplan after synthesis, and starts at 54%. It is measured by the project's own script, because sign-off's figure divides by the whole core and counts taps. The outline is set explicitly from this definition, never from a utilization setting of the flow.
+
+The macro area is 18 x 16.72 x 21.6 + 8.36 x 33.6 = 6,782 um2. With about 12,000 um2 of standard cells, the free area at 54% is 34,800 um2, and a keep-out of a tenth of the outline makes the core about 38,600 um2, or 166 x 232 um at 1:1.4 with the long edges east and west. The final outline is fixed at RTL freeze from the synthesized area.
+
+Data flows counter-clockwise: descriptors enter on the west, probes leave on the north, requests leave on the upper east, responses enter on the lower east, and rows leave on the west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (x from west, y from south)
+     - Contents
+   * - north-east corner, about 82 x 46 um
+     - Keep-out for the cluster's process monitor: no placement, no M1 to M5. It is wide and short so that 80% of the east edge stays free for slice pins.
+   * - north band west of the keep-out
+     - snoop pins, snoop interface flops, probe unit, tracker macro
+   * - west strip
+     - engine link pins (descriptor pins in the upper half, row pins beside the delivery), descriptor unit, delivery, ECC and output queue
+   * - centre-west
+     - reorder macros in three columns of six, bank 0 in the lower three rows and bank 1 in the upper three, pins (west edge, M4) facing a 10 um channel on the west of each column, which holds that column's write and read registers
+   * - upper east, below the keep-out
+     - slice request queues, request port flops, request pins of channels 0 to 3
+   * - lower east
+     - response pins of channels 0 to 3, capture flops and gather
+   * - south band
+     - APB pins and registers, clock pins, root clock mux, dividers and reset synchronizers, scan pins
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+   * - west
+     - engine link
+     - 607
+   * - north
+     - snoop channel
+     - 426
+   * - east
+     - slice channels 0 to 3 (645 each)
+     - 2,580
+   * - south
+     - APB, clocks, resets, divider, scan
+     - 123
+
+The east edge is the crowded one. Of its 232 um, the keep-out takes 46, which leaves 186 um for 2,580 pins, or 13.9 pins per um. East and west pins go on the horizontal layers M4 (pitch 48 nm, 20.8 tracks per um) and M6 (pitch 64 nm, 15.6 tracks per um). At the pin placer's default spacing of two tracks, the edge holds 10.4 + 7.8 = 18.2 pins per um, or about 17 after the M6 straps, so it fits with about 20% margin.
+
+Every slice and snoop port, ready signals included, lands in or leaves from a slice_clk flop. A slice input into a core flop would have 888.9 - 800 - 26.7 = 62 ps left, and a snoop input none.
+
+Power grid
+----------
+
+The grid has M1 rails, M2 followpins, M5 and M6 straps, and an M8 and M9 mesh that carries the block's supply pins. M6 and above cross the keep-out. The static IR-drop limit is 3% per rail. The block is one level of a hierarchy whose drops add, so the 3% is the block's share of the chip's budget, measured from the block's own supply pins.
+
+Scan
+----
+
+Sixteen chains, each within one clock domain. The cfg domain, about 200 flops, has one short chain. The core_clk chains and the slice_clk chains are each balanced to within 10% in length among themselves. Flops are mapped without DFFHQx4, which has no scan twin, and are swapped to SDFH cells after the floorplan. Chains are stitched by placement after global placement. Reset synchronizers stay off the chains, and no chain ends on a synchronizer's first stage. The functional clock gates' test enables are driven by ``scan_en``, and the divider gates' by ``test_mode``.
+
+Verification
+------------
+
+The protocol of probes, acks, write-backs and reads is model-checked in Murphi before the probe unit's RTL, in two models under ``proto/``: one of the messages at the smallest size at which requests collide, and one of the probe unit's pipeline cycle by cycle. ``make model`` runs them.
+
+A reference model in Python (``model/tsp_model.py``) gives rows from descriptors, the ECC code and the channel hash, and checks the hash against row pitches of 1, 2^k and 2^k plus or minus 1 lines.
+
+The self-checking top-level testbench (``tb/``) is written from the interface specification alone, and runs under ``signoff``. Its workload run measures the throughput figure ``rows_per_kcycle`` and gives the activity for power.
