@@ -300,7 +300,9 @@ The four channels ``slc0_`` to ``slc3_`` are identical. All their ports are time
 
 A slice performs the requests of its channel in the order in which it accepts them, so a read that follows a write-back of the same line returns the written data. Write-backs have no response. The slice must hold write beat 0 and write the line only when it accepts beat 1, so that a reset between the two beats never leaves a line half written. Between a dirty ack and the write of its line, the block holds the only copy of the modified data, so the cache must order any other fill of that line behind the write-back that the block sends. For every read the slice returns two beats, beat 0 and then beat 1, back to back on its channel, with no other beat between them but with idle cycles allowed. Reads of one channel may be answered in any order. Each channel offers at most one request beat and accepts at most one response beat per slice cycle.
 
-A response beat whose slot is not waiting for data is dropped, as is a beat 1 that does not follow beat 0 of the same slot on that channel. It sets ``ERR_STATUS.STALE_BEAT``, counts in ``PROTOCOL`` and takes the first-error capture. A slot waits for data from the time its line request is made until both beats of its line have been accepted. A beat can therefore never arrive in the cycle in which its slot is read, since a slot is read only after both beats were accepted.
+While ``slcN_req_valid`` is low, the other ``slcN_req_*`` outputs hold the values of the last request beat that the channel offered. Before the first request beat after a reset their values are undefined.
+
+A response beat whose slot is not waiting for data is dropped, as is a beat 1 that does not follow beat 0 of the same slot on that channel. It sets ``ERR_STATUS.STALE_BEAT``, counts in ``PROTOCOL`` and takes the first-error capture. When beats are dropped on more than one channel at one edge, the first-error capture takes the tag and channel of the lowest channel. A slot waits for data from the time its line request is made until both beats of its line have been accepted. A beat can therefore never arrive in the cycle in which its slot is read, since a slot is read only after both beats were accepted.
 
 Channel hash
 ~~~~~~~~~~~~
@@ -458,6 +460,8 @@ Scan
 ----
 
 ``test_mode`` is 0 in functional operation. In shift mode ``test_mode`` and ``scan_en`` are 1, every flop is clocked by ``scan_clk``, and each of the 16 chains shifts from ``scan_in[n]`` to ``scan_out[n]``. The chains and their lengths are given in the integration notes. ``scan_out`` is low in functional operation.
+
+``core_clk`` may be stopped in shift mode. The reset synchronizers are not on the chains, and in shift mode they are clocked by ``scan_clk``, so a reset of the slice or cfg domain takes effect at the second rising edge of ``scan_clk`` after its pin falls. From that edge the domain's ready and valid outputs, and ``eng_desc_ready``, are low. Apart from these and ``scan_out``, the outputs are not defined in shift mode.
 
 Ordering and collisions
 -----------------------

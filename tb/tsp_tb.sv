@@ -299,15 +299,18 @@ module tsp_tb;
   // clocks
   real period_ns;
   int half_ps;
+  bit core_clock_stopped;
 
+  // a stopped core_clk stays low
   initial begin
     period_ns = 0.8889;
     void'($value$plusargs("period_ns=%f", period_ns));
     half_ps = int'(period_ns * 500.0);
     core_clk = 1'b0;
+    core_clock_stopped = 0;
     forever begin
       #(half_ps * 1ps);
-      core_clk = 1'b1;
+      core_clk = !core_clock_stopped;
       #(half_ps * 1ps);
       core_clk = 1'b0;
     end
@@ -723,7 +726,6 @@ module tsp_tb;
     longint setup_end;
     int best;
     int alternative;
-    logic [31:0] mask;
     logic [31:0] expected;
     bit matched;
     apb_read(REG_FIRST_ERR, value, setup_end);
@@ -766,29 +768,26 @@ module tsp_tb;
       expected = '0;
       expected[31] = 1'b1;
       expected[27:24] = 4'(first_error_events[candidate].status_bit);
+      // fields that the error kind does not name read as zero
       case (first_error_events[candidate].status_bit)
         ERR_STALE_ACK: begin
-          mask = 32'h8F7F_0000;
           expected[23:16] = 8'(first_error_events[candidate].slot);
         end
         ERR_STALE_BEAT: begin
-          mask = 32'h8F00_FF03;
           expected[15:8] = 8'(first_error_events[candidate].tile);
           expected[1:0] = 2'(first_error_events[candidate].channel);
         end
         default: begin
-          mask = 32'h8FFF_FFF0;
           expected[23:16] = 8'(first_error_events[candidate].slot);
           expected[15:8] = 8'(first_error_events[candidate].tile);
           expected[7:4] = 4'(first_error_events[candidate].index);
         end
       endcase
-      if ((value & mask) == (expected & mask)) begin
+      if (value == expected) begin
         matched = 1;
       end
       if (pass == 0 && !matched && alternative == -1) begin
-        fail($sformatf("FIRST_ERR reads %h, expected %h under mask %h (error at edge %0d)", value, expected, mask,
-                       first_error_events[candidate].cycle));
+        fail($sformatf("FIRST_ERR reads %h, expected %h (error at edge %0d)", value, expected, first_error_events[candidate].cycle));
       end
     end
     if (!matched) begin
@@ -976,6 +975,24 @@ module tsp_tb;
       1: u_slice1.forced_error.push_back(kind);
       2: u_slice2.forced_error.push_back(kind);
       default: u_slice3.forced_error.push_back(kind);
+    endcase
+  endfunction
+
+  function automatic void force_mask(int channel, logic [575:0] mask);
+    case (channel)
+      0: u_slice0.forced_mask.push_back(mask);
+      1: u_slice1.forced_mask.push_back(mask);
+      2: u_slice2.forced_mask.push_back(mask);
+      default: u_slice3.forced_mask.push_back(mask);
+    endcase
+  endfunction
+
+  function automatic void inject_stale_beat(int channel, logic [7:0] tag, int shape);
+    case (channel)
+      0: u_slice0.inject_stale(tag, shape);
+      1: u_slice1.inject_stale(tag, shape);
+      2: u_slice2.inject_stale(tag, shape);
+      default: u_slice3.inject_stale(tag, shape);
     endcase
   endfunction
 
@@ -1286,6 +1303,22 @@ module tsp_tb;
     ecc_single_row(3, 2);
     ecc_single_row(2, 5);
 
+    // one bit in error per row, over every data and check bit of every codeword
+    for (int tile = 0; tile < LINE_W / 16; tile++) begin
+      for (int i = 0; i < 16; i++) begin
+        line = '0;
+        line[16 * tile + i] = 1'b1;
+        force_mask(tile % 4, line);
+      end
+      request_tile(address_on_channel(2'(tile % 4)), 16'd0, 16, 1'b0, 0);
+    end
+    wait_quiet();
+    check_counters();
+    check_err_status();
+    check_first_err();
+    clear_first_err();
+    clear_err_status();
+
     // random errors in traffic, with dirty lines that carry an error of their own
     slices_errors(12, 6, 6, 3, 3);
     for (int i = 0; i < 70; i++) begin
@@ -1380,6 +1413,20 @@ module tsp_tb;
       clear_err_status();
       check_status_idle();
     end
+
+    // a stale beat on each channel alone, as beat 0 and as a lone beat 1
+    for (int c = 0; c < 4; c++) begin
+      for (int shape = 0; shape < 2; shape++) begin
+        inject_stale_beat(c, 8'(random_range(0, 255)), shape);
+        wait_quiet();
+        check_first_err();
+        check_counter(CNT_PROTOCOL);
+        check_err_status();
+        clear_first_err();
+        clear_err_status();
+      end
+    end
+    check_counters();
     print_activity();
   endtask
 
@@ -1550,7 +1597,67 @@ module tsp_tb;
     check_counters();
     check_err_status();
     check_registers_reset();
+
+    // reset synchronizers on scan_clk in shift mode
+    shift_mode_reset(0);
+    shift_mode_reset(1);
     print_activity();
+  endtask
+
+  function automatic bit slice_handshake_high();
+    return snp_probe_valid != 2'b00 || snp_ack_ready || snp_data_ready || slc_req_valid[0] || slc_req_valid[1] || slc_req_valid[2] ||
+           slc_req_valid[3] || slc_rsp_ready[0] || slc_rsp_ready[1] || slc_rsp_ready[2] || slc_rsp_ready[3];
+  endfunction
+
+  // Shift mode with core_clk stopped: a divided domain's reset takes effect at the second scan_clk edge. Only outputs
+  // that the reset forces low are judged, because on the netlist every other flop shifts chain data.
+  task automatic shift_mode_reset(bit cfg_domain);
+    wait_quiet();
+    core_clock_stopped = 1;
+    if (core_clk) begin
+      @(negedge core_clk);
+    end
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    if (cfg_domain ? !eng_desc_ready : !slice_handshake_high()) begin
+      fail($sformatf("shift mode: no %s output is high before the reset, so the reset cannot be seen",
+                     cfg_domain ? "eng_desc_ready" : "slice ready or valid"));
+    end
+    if (cfg_domain) begin
+      rst_cfg_n = 1'b0;
+    end else begin
+      rst_slice_n = 1'b0;
+    end
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+      @(posedge scan_clk);
+      #1ns;
+      if (edge_number >= 2 && cfg_domain && eng_desc_ready) begin
+        fail($sformatf("shift mode: eng_desc_ready high at scan_clk edge %0d after rst_cfg_n fell", edge_number));
+      end
+      if (edge_number >= 2 && !cfg_domain && slice_handshake_high()) begin
+        fail($sformatf("shift mode: a slice or snoop ready or valid output high at scan_clk edge %0d after rst_slice_n fell",
+                       edge_number));
+      end
+    end
+
+    // back to func through a reset of the whole block, which also sets the phase again
+    rst_core_n = 1'b0;
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    core_clock_stopped = 0;
+    @(posedge core_clk);
+    wait_cycles(2);
+    registers_reset(cycle);
+    power_up(cfg_domain);
+    for (int i = 0; i < 4; i++) begin
+      random_tile(20);
+    end
+    wait_quiet();
+    check_counters();
+    check_err_status();
+    check_registers_reset();
   endtask
 
   // registers: reset values, limits, counters, error status and slave errors

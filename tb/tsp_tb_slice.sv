@@ -49,6 +49,7 @@ module tsp_tb_slice
   int error_mixed_percent;
   int error_triple_percent;
   int forced_error [$];
+  logic [575:0] forced_mask [$];
 
   int reads;
   int writes;
@@ -57,6 +58,7 @@ module tsp_tb_slice
   // previous slice edge, for the hold checks
   logic previous_pending;
   logic [343:0] previous_request;
+  bit request_seen;
 
   logic ready_next;
 
@@ -76,11 +78,13 @@ module tsp_tb_slice
     error_mixed_percent = 0;
     error_triple_percent = 0;
     forced_error.delete();
+    forced_mask.delete();
     reads = 0;
     writes = 0;
     busy_edges = 0;
     previous_pending = 0;
     previous_request = '0;
+    request_seen = 0;
     ready_next = 0;
   endfunction
 
@@ -88,6 +92,7 @@ module tsp_tb_slice
     waiting.delete();
     state = 0;
     previous_pending = 0;
+    request_seen = 0;
     ready_next = 0;
   endfunction
 
@@ -229,7 +234,11 @@ module tsp_tb_slice
                      line[575:288] == rows[row].expected_line[575:288] ? "current" : "stale", rows[row].dirty_answer));
       return;
     end
-    mask = error_mask_for(pick_error_kind());
+    if (forced_mask.size() > 0) begin
+      mask = forced_mask.pop_front();
+    end else begin
+      mask = error_mask_for(pick_error_kind());
+    end
     rows[row].error_mask = mask;
     response.row = row;
     response.tag = req_tag;
@@ -274,6 +283,11 @@ module tsp_tb_slice
         fail($sformatf("channel %0d request changed before it was taken", int'(channel)));
       end
     end
+    // the payload holds while valid is low, once a beat has been offered since the last reset
+    if (!reset_now && request_seen && !req_valid && {req_write, req_beat, req_addr, req_tag, req_wdata} != previous_request) begin
+      fail($sformatf("channel %0d request payload changed while slc%0d_req_valid was low", int'(channel), int'(channel)));
+    end
+    request_seen |= req_valid;
     if (req_valid && req_ready) begin
       take_request(edge_next);
     end
