@@ -1,0 +1,61 @@
+export DESIGN_NAME = tsp_top
+export DESIGN_NICKNAME = tsp
+export PLATFORM = asap7
+
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FILE = $(abspath constraints/tsp_func.sdc)
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(abspath flow/synth.tcl)
+export SKIP_REPORT_METRICS = 1
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# own stages after synthesis
+export SITE = asap7sc7p5t
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export VT_FLAVOURS = L R SL
+
+# floorplan
+# utilization counts cells and macros against the core less the keep-out, each flop at its scan size
+export FLOORPLAN_UTILIZATION = 0.54
+export FLOORPLAN_UTILIZATION_TOLERANCE = 0.015
+export FLOORPLAN_ASPECT = 1.4
+export FLOORPLAN_GRID = 2.16
+export CORE_MARGIN = 2.16
+# core width and height in um once the outline is fixed, else derived from the netlist
+export CORE_SIZE ?=
+# north-east keep-out for the process monitor, as fractions of the core's width and height
+export KEEPOUT_WIDTH_FRACTION = 0.5
+export KEEPOUT_HEIGHT_FRACTION = 0.2
+export KEEPOUT_LAYERS = M1 M2 M3 M4 M5
+
+# macros
+export MACRO_CHANNEL = 10.0
+export MACRO_HALO = 2.0
+export MACRO_WEST_STRIP_FRACTION = 0.2
+
+# pins
+export PIN_LAYERS_HORIZONTAL = M4 M6
+export PIN_LAYERS_VERTICAL = M5
+
+# scan
+export SCAN_CHAINS = 16
+
+# inputs that the constraints bound by set_max_delay alone
+export ASYNCHRONOUS_INPUTS = rst_core_n rst_slice_n rst_cfg_n
+
+# placement
+export PLACE_DENSITY = 0.66
+export GLOBAL_PLACE_TIMING ?= 1
+export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,103 @@
+FLOW_DIR ?= build/flow
+NUM_CORES ?= 4
+
+include flow/config.mk
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR
+export REPORTS_DIR = $(FLOW_DIR)/reports
+export SYNTH_NETLIST = $(FLOW_DIR)/synth.v
+export NUM_CORES
+export QT_QPA_PLATFORM = offscreen
+
+ORFS_WORK = $(abspath $(FLOW_DIR))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+# the platform overwrites DONT_USE_CELLS, so the list goes on make's command line
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+STAGE = mkdir -p $(FLOW_DIR)/logs $(REPORTS_DIR) && $(OPENROAD) -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl
+
+CONSTRAINTS = flow/tsp_flow.sdc constraints/tsp_func.sdc constraints/tsp_shift.sdc constraints/tsp_environment.sdc constraints/tsp_resets.sdc
+
+.DELETE_ON_ERROR:
+
+.PHONY: synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-faults clean-flow
+
+synth: $(FLOW_DIR)/synth.v
+
+$(FLOW_DIR)/synth.v: $(VERILOG_FILES) flow/config.mk flow/synth.tcl
+	mkdir -p $(REPORTS_DIR)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt $(REPORTS_DIR)/synth_stat.txt
+	awk '/_ASAP7_75t_(L|R|SL)$$/ { cells += $$1 } /_ASAP7_75t_SL$$/ { slvt += $$1 } \
+	  END { printf "cells %d, SLVT %d (%.1f%%)\n", cells, slvt, 100 * slvt / cells }' \
+	  $(REPORTS_DIR)/synth_stat.txt > $(REPORTS_DIR)/synth_cells.txt
+
+floorplan: $(FLOW_DIR)/grid.odb
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl flow/config.mk
+	$(call STAGE,floorplan)
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.odb flow/scan_insert.tcl
+	$(call STAGE,scan_insert)
+
+$(FLOW_DIR)/macros.odb: $(FLOW_DIR)/scan.odb flow/macros.tcl
+	$(call STAGE,macros)
+
+$(FLOW_DIR)/pins.odb: $(FLOW_DIR)/macros.odb flow/pins.tcl
+	$(call STAGE,pins)
+
+# each supply is checked in a session of its own, since building its network takes minutes
+$(FLOW_DIR)/grid.odb: $(FLOW_DIR)/pins.odb flow/grid.tcl flow/grid_check.tcl
+	$(call STAGE,grid)
+	SUPPLY_NET=VDD $(OPENROAD) -log $(FLOW_DIR)/logs/grid_check_vdd.log flow/grid_check.tcl & vdd=$$!; \
+	  SUPPLY_NET=VSS $(OPENROAD) -log $(FLOW_DIR)/logs/grid_check_vss.log flow/grid_check.tcl & vss=$$!; \
+	  wait $$vdd && wait $$vss
+
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/grid.odb flow/global_place.tcl flow/libraries.tcl $(CONSTRAINTS)
+	$(call STAGE,global_place)
+
+$(FLOW_DIR)/stitched.odb: $(FLOW_DIR)/global_place.odb flow/scan_stitch.tcl
+	$(call STAGE,scan_stitch)
+
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/stitched.odb flow/place.tcl flow/libraries.tcl $(CONSTRAINTS)
+	$(call STAGE,place)
+
+place: $(FLOW_DIR)/placed.odb
+
+# CI places for wire length alone in a folder of its own, through stitching, and holds that database to its
+# checks; early, check-floorplan and check-floorplan-faults judge it unless CHECK_DIR names another
+CI_DIR = $(FLOW_DIR)/ci
+CHECK_DIR ?= $(CI_DIR)
+
+ci-flow:
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(CI_DIR) GLOBAL_PLACE_TIMING=0 ci-checks
+
+ci-checks: $(FLOW_DIR)/stitched.odb
+	CHECK_SDC=constraints/tsp_func.sdc CHECK_ENDPOINTS=1 $(OPENROAD) -log $(FLOW_DIR)/logs/ci_check_func.log flow/ci_check.tcl
+	CHECK_SDC=constraints/tsp_shift.sdc CHECK_ENDPOINTS=0 $(OPENROAD) -log $(FLOW_DIR)/logs/ci_check_shift.log flow/ci_check.tcl
+
+early:
+	signoff run signoff/tsp.toml --early $(CHECK_DIR)/stitched.odb --out $(CHECK_DIR)/early -j $(NUM_CORES)
+
+check-floorplan:
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --start $(CHECK_DIR)/scan.odb \
+	  --placed $(CHECK_DIR)/stitched.odb --config flow/config.mk
+
+# the check must fail on a database with planted faults
+check-floorplan-faults:
+	FAULT_INPUT=$(CHECK_DIR)/stitched.odb FAULT_OUTPUT=$(CHECK_DIR)/faults.odb \
+	  $(OPENROAD) -log $(CHECK_DIR)/logs/faults.log tests/cases/floorplan_faults.tcl
+	! openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --start $(CHECK_DIR)/scan.odb \
+	  --placed $(CHECK_DIR)/faults.odb --config flow/config.mk > $(CHECK_DIR)/reports/floorplan_faults.txt
+	cat $(CHECK_DIR)/reports/floorplan_faults.txt
+	grep -q "FAIL  every macro in R0" $(CHECK_DIR)/reports/floorplan_faults.txt
+	grep -q "FAIL  no cell inside the keep-out" $(CHECK_DIR)/reports/floorplan_faults.txt
+	grep -q "FAIL  pin sides by prefix" $(CHECK_DIR)/reports/floorplan_faults.txt
+	grep -q "FAIL  16 scan chains" $(CHECK_DIR)/reports/floorplan_faults.txt
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,39 @@
+# one fault of each kind that check_floorplan must report: a turned macro, a cell in the keep-out,
+# an engine pin on the east edge and a broken scan chain
+read_db $::env(FAULT_INPUT)
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient MY
+    $inst setPlacementStatus $status
+    break
+  }
+}
+
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[$keepout xMin] + 1080}] [expr {[$keepout yMin] + 1080}]
+    break
+  }
+}
+
+set die [$block getDieArea]
+set pin [lindex [[$block findBTerm eng_row_valid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {[$die xMax] - 100}] 10000 [$die xMax] 10024
+
+set flop [[[$block findBTerm "scan_in\[3\]"] getNet] getITerms]
+foreach iterm $flop {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    $iterm disconnect
+  }
+}
+
+write_db $::env(FAULT_OUTPUT)
