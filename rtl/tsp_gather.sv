@@ -5,6 +5,7 @@ module tsp_gather
   input  logic                                core_rst,
   input  logic                                slice_rst,
   input  logic                                slice_first,
+  input  logic                                head_ready,
   input  logic                                beat_valid,
   input  logic [SLOT_W-1:0]                   beat_tag,
   input  logic                                beat_number,
@@ -18,6 +19,7 @@ module tsp_gather
   output logic [SLOT_W-1:0]                   stale_tag,
   output logic [LINE_BUFFERS-1:0]             line_valid,
   output logic [LINE_BUFFERS-1:0][SLOT_W-1:0] line_slot,
+  output logic [LINE_BUFFERS-1:0]             line_target,
   output logic [LINE_BUFFERS-1:0][LINE_W-1:0] line_data,
   input  logic [LINE_BUFFERS-1:0]             line_take
 );
@@ -33,6 +35,9 @@ module tsp_gather
   logic                    arrive_second;
   logic                    match;
   logic                    complete;
+  logic                    pending;
+  logic                    fill;
+  logic                    place;
   logic [LINE_BUFFERS-1:0] target;
   logic [LINE_W-1:0]       assembled;
 
@@ -42,6 +47,10 @@ module tsp_gather
   assign arrive_second = arrive & beat_number;
   assign match = first_ok & (beat_tag == first_tag);
   assign complete = arrive_second & match;
+
+  // a line that finds every buffer full waits in the beat 0 register and the port's capture flops
+  assign fill = complete | pending;
+  assign place = fill & ~(&line_valid);
 
   // lowest free line buffer
   assign target[0] = ~line_valid[0];
@@ -53,9 +62,12 @@ module tsp_gather
   // data words of both beats first, then their check bytes, so codeword k is word k and check byte k
   assign assembled = {beat_data[BEAT_W-1:DATA_W], first_data[BEAT_W-1:DATA_W], beat_data[DATA_W-1:0], first_data[DATA_W-1:0]};
 
-  assign ready_next = ~(&line_valid);
+  // with no beat 0 and no waiting line held the next beat can only be a beat 0, which needs no buffer
+  // this holds only while the delivery has a row to read, because the oldest line must never wait here
+  assign ready_next = (head_ready & ~first_held & ~first_ok & ~pending) | ~(&(line_valid & ~line_take));
   assign check_slot = first_tag;
   assign done_slot = first_tag;
+  assign line_target = target;
 
   // beat 0 state and line buffer flags
   always_ff @(posedge core_clk) begin
@@ -63,12 +75,14 @@ module tsp_gather
       first_held <= 1'b0;
       first_ok <= 1'b0;
       line_valid <= '0;
+      pending <= 1'b0;
       done <= 1'b0;
       stale <= 1'b0;
     end else begin
       first_held <= arrive_first;
       first_ok <= ~arrive_first & ~complete & (first_held | first_ok) & check_waiting;
-      line_valid <= (line_valid & ~line_take) | ({LINE_BUFFERS{complete}} & target);
+      line_valid <= (line_valid & ~line_take) | ({LINE_BUFFERS{place}} & target);
+      pending <= fill & ~place;
       done <= complete;
       stale <= (arrive_second & ~match) | (first_held & ~check_waiting);
     end
@@ -86,7 +100,7 @@ module tsp_gather
       stale_tag <= first_tag;
     end
     for (int k = 0; k < LINE_BUFFERS; k++) begin
-      if (arrive_second & target[k]) begin
+      if (fill & target[k]) begin
         line_data[k] <= assembled;
         line_slot[k] <= first_tag;
       end

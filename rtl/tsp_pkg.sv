@@ -12,7 +12,7 @@ package tsp_pkg;
   localparam int CHANNELS = 4;
 
   // request queue depth per channel, accepted range 4 to 16
-  localparam int SLICE_QUEUE_DEPTH = 8;
+  localparam int SLICE_QUEUE_DEPTH = 4;
 
   // channel hash masks
   localparam logic [ADDR_W-1:0] HASH_MASK_0 = 46'h06FA1384105A;
@@ -23,7 +23,7 @@ package tsp_pkg;
   localparam int INDEX_W = 4;
   localparam int BANKS = 2;
   localparam int BANK_ROW_W = 7;
-  localparam int LINE_BUFFERS = 2;
+  localparam int LINE_BUFFERS = 3;
   localparam int GATHER_LINES = CHANNELS * LINE_BUFFERS;
   localparam int CODEWORDS = 8;
   localparam int WORD_W = 64;
@@ -55,7 +55,7 @@ package tsp_pkg;
 
   // request side; both queue depths are powers of two
   localparam int PROBE_QUEUE_DEPTH = 8;
-  localparam int ACK_QUEUE_DEPTH = 8;
+  localparam int ACK_QUEUE_DEPTH = 16;
   localparam int REQUEST_W = 2 + ADDR_W + SLOT_W + BEAT_W;
 
 endpackage

@@ -135,6 +135,14 @@ module tsp_probe
   logic                      push_stage_stale;
   logic                      push_stage_blocked;
 
+  // parked clean ack
+  logic                      park_valid;
+  logic [1:0]                park_channel;
+  logic [ADDR_W-1:0]         park_addr;
+  logic [SLOT_W-1:0]         park_slot;
+  logic                      park_push;
+  logic                      park_take;
+
   // write-back sequencer for beat 1 and the read of a dirty line
   logic                      sequence_busy;
   logic [1:0]                sequence_channel;
@@ -424,9 +432,31 @@ module tsp_probe
   // sequencer, but acks for other channels go on, which changes no channel's request order
   assign push_stage_stale = push_stage_valid & ~push_stage_in_use;
   assign push_stage_blocked = queue_full[push_stage_channel]
-                            | (sequence_busy & (push_stage_dirty | (sequence_channel == push_stage_channel)));
-  assign push_stage_done = push_stage_valid & (~push_stage_in_use | ~push_stage_blocked);
+                            | (sequence_busy & (push_stage_dirty | (sequence_channel == push_stage_channel)))
+                            | (park_valid & (park_channel == push_stage_channel));
+  assign push_stage_done = push_stage_valid & (~push_stage_in_use | ~push_stage_blocked | park_take);
   assign push_stage_push = push_stage_valid & push_stage_in_use & ~push_stage_blocked;
+
+  // a blocked clean ack is parked so that the acks behind it reach the other channels, and it is pushed ahead of any
+  // later ack of its own channel
+  assign park_push = park_valid & ~queue_full[park_channel] & ~(sequence_busy & (sequence_channel == park_channel));
+  assign park_take = push_stage_valid & push_stage_in_use & ~push_stage_dirty & push_stage_blocked & (~park_valid | park_push);
+
+  always_ff @(posedge core_clk) begin
+    if (slice_rst) begin
+      park_valid <= 1'b0;
+    end else begin
+      park_valid <= park_take | (park_valid & ~park_push);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (park_take) begin
+      park_channel <= push_stage_channel;
+      park_addr <= push_stage_addr;
+      park_slot <= push_stage_slot;
+    end
+  end
 
   // sequencer
   // write beat 0 leaves from stage 2, and beat 1 waits here for its data and takes the read with it, so the entry is
@@ -456,7 +486,7 @@ module tsp_probe
 
   // one entry is released per cycle, and a dirty ack's entry waits in a holding register for a cycle in which stage 2
   // releases none, so stage 2 never waits for it
-  assign stage_release = push_stage_push & ~push_stage_dirty;
+  assign stage_release = (push_stage_push & ~push_stage_dirty) | park_take;
   assign held_out = release_held & ~stage_release;
 
   always_ff @(posedge core_clk) begin
@@ -488,6 +518,13 @@ module tsp_probe
         push_read[c] = 1'b1;
         push_addr[c] = sequence_addr;
         push_tag[c] = sequence_slot;
+      end else if (park_valid & (park_channel == 2'(c))) begin
+        push_valid[c] = park_push;
+        push_write[c] = 1'b0;
+        push_beat[c] = 1'b0;
+        push_read[c] = 1'b0;
+        push_addr[c] = park_addr;
+        push_tag[c] = park_slot;
       end else begin
         push_valid[c] = push_stage_push & (push_stage_channel == 2'(c));
         push_write[c] = push_stage_dirty;

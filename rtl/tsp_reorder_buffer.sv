@@ -73,6 +73,7 @@ module tsp_reorder_buffer
   logic [CHANNELS-1:0][SLOT_W-1:0]                   stale_tag;
   logic [CHANNELS-1:0][LINE_BUFFERS-1:0]             line_valid;
   logic [CHANNELS-1:0][LINE_BUFFERS-1:0][SLOT_W-1:0] line_slot;
+  logic [CHANNELS-1:0][LINE_BUFFERS-1:0]             line_target;
   logic [CHANNELS-1:0][LINE_BUFFERS-1:0][LINE_W-1:0] line_data;
   logic [CHANNELS-1:0][LINE_BUFFERS-1:0]             line_take;
   logic [BANKS-1:0]                                  write_en;
@@ -119,6 +120,7 @@ module tsp_reorder_buffer
       .core_rst      (core_rst),
       .slice_rst     (slice_rst),
       .slice_first   (slice_first),
+      .head_ready    (head_ready),
       .beat_valid    (beat_valid[c]),
       .beat_tag      (beat_tag[c]),
       .beat_number   (beat_number[c]),
@@ -132,6 +134,7 @@ module tsp_reorder_buffer
       .stale_tag     (stale_tag[c]),
       .line_valid    (line_valid[c]),
       .line_slot     (line_slot[c]),
+      .line_target   (line_target[c]),
       .line_data     (line_data[c]),
       .line_take     (line_take[c])
     );
@@ -159,6 +162,8 @@ module tsp_reorder_buffer
     .slice_rst  (slice_rst),
     .line_valid (line_valid),
     .line_slot  (line_slot),
+    .line_target (line_target),
+    .first_slot (check_slot),
     .line_data  (line_data),
     .line_take  (line_take),
     .read_slot  (read_ptr[SLOT_W-1:0]),

@@ -6,6 +6,8 @@ module tsp_rob_write
   input  logic                                slice_rst,
   input  logic [GATHER_LINES-1:0]             line_valid,
   input  logic [GATHER_LINES-1:0][SLOT_W-1:0] line_slot,
+  input  logic [GATHER_LINES-1:0]             line_target,
+  input  logic [CHANNELS-1:0][SLOT_W-1:0]     first_slot,
   input  logic [GATHER_LINES-1:0][LINE_W-1:0] line_data,
   output logic [GATHER_LINES-1:0]             line_take,
   input  logic [SLOT_W-1:0]                   read_slot,
@@ -21,7 +23,7 @@ module tsp_rob_write
   logic [PAIRS-1:0]                                   older_next;
   logic [PAIRS-1:0]                                   older_q;
   logic [GATHER_LINES-1:0][GATHER_LINES-1:0]          older;
-  logic [GATHER_LINES-1:0]                            settled;
+  logic [CHANNELS-1:0][SLOT_W-1:0]                    first_age;
   logic [GATHER_LINES-1:0]                            eligible;
   logic [BANKS-1:0][GATHER_LINES-1:0]                 candidate;
   logic [BANKS-1:0][GATHER_LINES-1:0]                 choose;
@@ -34,9 +36,15 @@ module tsp_rob_write
   logic [BANKS-1:0][LINE_W-1:0]                       next_data;
   logic [BANKS-1:0][BANK_ROW_W-1:0]                   next_row;
 
-  // age order, one cycle behind the line buffers
+  // age order of the lines that the buffers hold after the coming edge, where a buffer that a line may complete
+  // into takes the age of its channel's beat 0
+  // every waiting slot lies within 256 of read_ptr at this edge and the next, so one read between them keeps the order
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_first_age
+    assign first_age[c] = first_slot[c] - read_slot;
+  end
+
   for (genvar i = 0; i < GATHER_LINES; i++) begin : g_age
-    assign age[i] = line_slot[i] - read_slot;
+    assign age[i] = line_target[i] ? first_age[i / LINE_BUFFERS] : line_slot[i] - read_slot;
     for (genvar j = 0; j < GATHER_LINES; j++) begin : g_pair
       if (i < j) begin : g_upper
         localparam int PAIR = i * (2 * GATHER_LINES - i - 1) / 2 + j - i - 1;
@@ -55,16 +63,7 @@ module tsp_rob_write
     older_q <= older_next;
   end
 
-  // a line competes once its age order has been registered
-  always_ff @(posedge core_clk) begin
-    if (core_rst | slice_rst) begin
-      settled <= '0;
-    end else begin
-      settled <= line_valid & ~line_take;
-    end
-  end
-
-  assign eligible = line_valid & settled;
+  assign eligible = line_valid;
 
   // oldest line of each bank, and the delivery read first on its bank
   for (genvar b = 0; b < BANKS; b++) begin : g_bank

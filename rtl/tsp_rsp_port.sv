@@ -31,11 +31,13 @@ module tsp_rsp_port
     end
   end
 
-  // payload, qualified by beat_valid
+  // payload, held while ready is low because a completed line can wait here for a line buffer
   always_ff @(posedge slice_clk) begin
-    beat_tag <= rsp_tag;
-    beat_number <= rsp_beat;
-    beat_data <= rsp_data;
+    if (ready_q) begin
+      beat_tag <= rsp_tag;
+      beat_number <= rsp_beat;
+      beat_data <= rsp_data;
+    end
   end
 
 endmodule

@@ -73,7 +73,8 @@ module tsp_slice_queue
 
   assign head_valid = count != '0;
   assign {head_write, head_beat, head_addr, head_tag, head_wdata} = entry[read_index];
-  assign full = count == COUNT_W'(DEPTH);
-  assign nearly_full = count >= COUNT_W'(DEPTH - 1);
+  // the head went to the port flops at the slice edge before its pop, so its entry can be written in the pop cycle
+  assign full = (count == COUNT_W'(DEPTH)) & ~pop;
+  assign nearly_full = (count == COUNT_W'(DEPTH)) | ((count == COUNT_W'(DEPTH - 1)) & ~pop);
 
 endmodule
