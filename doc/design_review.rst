@@ -15,7 +15,7 @@ The plan was reviewed against the requirements before design work began, by revi
    * - D1
      - Four channels complete lines into one bank on one slice edge. With writes winning the bank over the in-order read, the oldest line waits three cycles (12 to 14 cycles against 11) and delivery settles near 0.67 rows per core cycle.
      - serious
-     - The delivery read has priority on a bank. One waiting line a cycle is written into the bank that the read leaves free, oldest first. Each channel gathers up to two completed lines and drops its response ready when both are full.
+     - The delivery read has priority on a bank. One waiting line a cycle is written into the bank that the read leaves free, oldest first. Each channel gathers completed lines and drops its response ready when its buffers are full. Two lines per channel, as planned, gave 891 rows per kcycle on the workload run, so the gather holds three (run 04).
      - Bench: workload figure ``rows_per_kcycle``; latency assertion on the oldest line with a four-channel burst into one bank.
    * - D2
      - An all-dirty tile needs 32 beats on the single snoop data lane, which caps it at 0.25 rows per core cycle. Write-back before read caps it at 0.67 on the request channels.

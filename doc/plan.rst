@@ -111,7 +111,7 @@ Units and pipeline
    * - gather and reorder buffer
      - ``tsp_rsp_port``, ``tsp_gather``, ``tsp_rob_write``, ``tsp_rob_bank``, ``tsp_slot_table``
      - capture flops on slice, gather and SRAMs on core
-     - Per-channel capture and gathering of two beats into a 576-bit line, two completed lines per channel, bank arbitration and the two banks of nine macros.
+     - Per-channel capture and gathering of two beats into a 576-bit line, three completed lines per channel, bank arbitration and the two banks of nine macros. Two completed lines, the first plan, left the response channels refused on 5 to 10% of slice cycles and the workload at 891 rows per kcycle.
    * - delivery
      - ``tsp_delivery``, ``tsp_ecc_syndrome``, ``tsp_ecc_correct``
      - core
@@ -218,7 +218,7 @@ For static IR drop each reorder macro is taken at 3 mW and the tracker at 2 mW.
 Sizing
 ------
 
-The cell estimate at ``SLICE_QUEUE_DEPTH`` = 8 is about 45,000 synthesized cells (25,000 outside the queues and about 2,800 per unit of depth across the four queues) and about 52,000 placed cells, because the 19 macros have about 1,400 inputs that need hold buffers. Cells are counted at the first synthesis and placement, and the depth is set within 4 to 16 to the value whose placed count comes nearest 50,000. The counts and the choice are recorded in ``runs/``.
+The first estimate at ``SLICE_QUEUE_DEPTH`` = 8 was about 45,000 synthesized cells (25,000 outside the queues and about 2,800 per unit of depth across the four queues) and about 52,000 placed cells. The first synthesis gave 103,481 cells with 31,807 flops, and the first placement 106,875 cells (runs 01 and 02). The structures that the plan fixes account for the flops, and every usable ASAP7 flop has only an inverted output, which brings an inverter to most of them. The request queues cost about 4,000 cells per unit of depth, so the placed count is nearest 50,000 at the smallest accepted depth, and ``SLICE_QUEUE_DEPTH`` is 4. Throughput is stated at depth 8, so the workload is also run at depth 8 by ``scripts/workload_depth.py``.
 
 Floorplan
 ---------
