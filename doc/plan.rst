@@ -225,7 +225,7 @@ Floorplan
 
 Utilization is (standard-cell area + macro area) / (core area - keep-out area), taken at the floorplan after synthesis, and starts at 54%. It is measured by the project's own script, because sign-off's figure divides by the whole core and counts taps. The outline is set explicitly from this definition, never from a utilization setting of the flow.
 
-The macro area is 18 x 16.72 x 21.6 + 8.36 x 33.6 = 6,782 um2. With about 12,000 um2 of standard cells, the free area at 54% is 34,800 um2, and a keep-out of a tenth of the outline makes the core about 38,600 um2, or 166 x 232 um at 1:1.4 with the long edges east and west. The final outline is fixed at RTL freeze from the synthesized area.
+The macro area is 18 x 16.72 x 21.6 + 8.36 x 33.6 = 6,782 um2. The first estimate of about 12,000 um2 of standard cells gave a core of about 166 x 232 um. The netlist at ``SLICE_QUEUE_DEPTH`` = 4 has 16,746 um2 of standard cells once its flops are swapped to scan flops (run 05), so the free area at 54% is (16,746 + 6,782) / 0.54 = 43,570 um2, and a keep-out of a tenth of the core makes the core 48,350 um2: 185.76 x 260.28 um at 1:1.4, with the long edges east and west, on the placement grid. The keep-out is 92.88 x 51.84 um. The outline is derived by the floorplan script from the netlist until RTL freeze, and fixed then.
 
 Data flows counter-clockwise: descriptors enter on the west, probes leave on the north, requests leave on the upper east, responses enter on the lower east, and rows leave on the west.
 
@@ -234,7 +234,7 @@ Data flows counter-clockwise: descriptors enter on the west, probes leave on the
 
    * - Region (x from west, y from south)
      - Contents
-   * - north-east corner, about 82 x 46 um
+   * - north-east corner, 92.88 x 51.84 um
      - Keep-out for the cluster's process monitor: no placement, no M1 to M5. It is wide and short so that 80% of the east edge stays free for slice pins.
    * - north band west of the keep-out
      - snoop pins, snoop interface flops, probe unit, tracker macro
@@ -271,19 +271,19 @@ Pins
      - APB, clocks, resets, divider, scan
      - 123
 
-The east edge is the crowded one. Of its 232 um, the keep-out takes 46, which leaves 186 um for 2,580 pins, or 13.9 pins per um. East and west pins go on the horizontal layers M4 (pitch 48 nm, 20.8 tracks per um) and M6 (pitch 64 nm, 15.6 tracks per um). At the pin placer's default spacing of two tracks, the edge holds 10.4 + 7.8 = 18.2 pins per um, or about 17 after the M6 straps, so it fits with about 20% margin.
+The east edge is the crowded one. Of its 260.28 um, the keep-out takes 51.84, which leaves 208.44 um for 2,580 pins, or 12.4 pins per um. East and west pins go on the horizontal layers M4 (pitch 48 nm, 20.8 tracks per um) and M6 (pitch 64 nm, 15.6 tracks per um). At the pin placer's default spacing of two tracks, the edge holds 10.4 + 7.8 = 18.2 pins per um, or about 17 after the M6 straps, so it fits with about 27% margin.
 
 Every slice and snoop port, ready signals included, lands in or leaves from a slice_clk flop. A slice input into a core flop would have 888.9 - 800 - 26.7 = 62 ps left, and a snoop input none.
 
 Power grid
 ----------
 
-The grid has M1 rails, M2 followpins, M5 and M6 straps, and an M8 and M9 mesh that carries the block's supply pins. M6 and above cross the keep-out. The static IR-drop limit is 3% per rail. The block is one level of a hierarchy whose drops add, so the 3% is the block's share of the chip's budget, measured from the block's own supply pins.
+The grid has M1 rails, M2 followpins, M5 and M6 straps, M7 straps, and an M8 and M9 mesh that carries the block's supply pins. M6 and M8 both run east to west, so the sparse M7 straps (0.544 um wide at a 10.8 um pitch) join them. M6 and above cross the keep-out. The static IR-drop limit is 3% per rail. The block is one level of a hierarchy whose drops add, so the 3% is the block's share of the chip's budget, measured from the block's own supply pins.
 
 Scan
 ----
 
-Sixteen chains, each within one clock domain. The cfg domain, about 200 flops, has one short chain. The core_clk chains and the slice_clk chains are each balanced to within 10% in length among themselves. Flops are mapped without DFFHQx4, which has no scan twin, and are swapped to SDFH cells after the floorplan. Chains are stitched by placement after global placement. Reset synchronizers stay off the chains, and no chain ends on a synchronizer's first stage. The functional clock gates' test enables are driven by ``scan_en``, and the divider gates' by ``test_mode``.
+Sixteen chains, each within one clock domain. The cfg domain, 69 flops, has one short chain. The core_clk chains and the slice_clk chains are each balanced to within 10% in length among themselves. Flops are mapped without DFFHQx4, which has no scan twin, and are swapped to SDFH cells after the floorplan. Chains are stitched by placement after global placement. Reset synchronizers stay off the chains, and no chain ends on a synchronizer's first stage. The functional clock gates' test enables are driven by ``scan_en``, and the divider gates' by ``test_mode``.
 
 Verification
 ------------

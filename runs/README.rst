@@ -50,3 +50,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - 109,044
      - 18,844
+   * - `04 <04-throughput.rst>`_
+     - 25e14d3
+     - 4 and 8
+     - RTL simulation (workload 917 at depth 4, 912 at depth 8)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
