@@ -61,3 +61,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - n/a
      - n/a
+   * - `05 <05-depth4-placement.rst>`_
+     - 25e14d3
+     - 4
+     - detailed placement
+     - +1.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 100,507
+     - 17,452

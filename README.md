@@ -4,7 +4,7 @@ Columbine-TSP is the tile streaming port that sits beside the shared cache in ea
 
 ![Placed design](doc/placed.png)
 
-The picture is the placed design of run 03 (`runs/03-counter-fix.rst`, queue depth 8): the reorder buffer's 18 macros in three columns in the centre-west, the tracker in the north band, the keep-out in the north-east corner, and the engine pins west, snoop pins north, slice pins east.
+The picture is the placed design of run 05 (`runs/05-depth4-placement.rst`, queue depth 4): the reorder buffer's 18 macros in three columns in the centre-west, the tracker in the north band, the keep-out in the north-east corner, and the engine pins west, snoop pins north, slice pins east.
 
 ## Status
 
@@ -19,13 +19,13 @@ The design is not signed off. It is placed, not routed: the clock tree, routing,
 | Oldest line's last beat to row output | at most 11 core cycles | at most 8, asserted in every run | signoff bench at 25e14d3 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants at 25e14d3 |
 | Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | signoff coverage at 25e14d3 |
-| Setup slack at SS, every clock pair, after placement with ideal clocks | not negative | +1.0 ps (core_clk), all pairs met | run 03, commit 1febabb, depth 8 |
+| Setup slack at SS, every clock pair, after placement with ideal clocks | not negative | all pairs met; worst +1.6 ps (slice_clk to core_clk), core_clk +2.6 ps | run 05, commit 25e14d3 |
 | Starting utilization, plan's definition | 54% | 54.04% (core 185.76 x 260.28 um, keep-out 92.88 x 51.84 um) | floorplan of 25e14d3, `scripts/check_floorplan.py` |
-| SLVT share of cells | at most 28% | 2.2% placed (run 03); 10.3% synthesized at 25e14d3 | flow reports |
-| Placed cells | about 50,000 (estimate) | 109,044 at depth 8 (run 03); 95,060 synthesized at depth 4 (25e14d3) | flow reports |
+| SLVT share of cells | at most 28% | 5.5% of placed cells | run 05 |
+| Placed cells | about 50,000 (estimate) | 100,507 at depth 4 (95,060 synthesized) | run 05 |
 | Insertion delay, skew, hold at FF, IR drop, DRC, LVS | see the requirements | not measured yet | |
 
-Closed: the interface specification, the protocol models, the RTL at full size, the testbench (all runs pass, throughput goal met), mutants and coverage, constraints for both modes (`signoff --early` passes), and the flow through detailed placement, with every clock pair met at SS before the clock tree on the depth-8 netlist of run 03. Open: the placement of the final depth-4 netlist has not completed in a recorded run (CI places it for wire length only); the clock tree, routing, GDS and hand-off views; the project's own reports of insertion delay, crossing skew, scan shift, four-state and divider-sync simulation. Each open item stands in `signoff/pending`.
+Closed: the interface specification, the protocol models, the RTL at full size, the testbench (all runs pass, throughput goal met), mutants and coverage, constraints for both modes (`signoff --early` passes), and the flow through detailed placement, with every clock pair met at SS before the clock tree (run 05). Open: the clock tree, routing, GDS and hand-off views; the project's own reports of insertion delay, crossing skew, scan shift, four-state and divider-sync simulation. Each open item stands in `signoff/pending`.
 
 Known weaknesses: one drawn mutant survives (the bank arbitration's age, bit 7 stuck at 0 in `tsp_rob_write`), which changes only which of two waiting lines is written first, and no port-level test sees that order yet. The throughput margin over 900 is small: single seeds spread by about 10 rows per kcycle (seeds 1 to 8 at depth 4: 889 to 917). The gather's third line buffer, the 16-entry answer queue and the parking register are not in the protocol models and have not been through a design review.
 
