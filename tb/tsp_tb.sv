@@ -585,7 +585,7 @@ module tsp_tb;
     end
   endfunction
 
-  // test helpers, all called from the test process at rising edges
+  // test tasks, all called from the test process at rising edges
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
