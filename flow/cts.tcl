@@ -249,10 +249,12 @@ foreach iterm $macro_clock_pins {
     $best_latency]
 }
 
-# trunk nets on the upper layers, at double width and spacing
+# trunk nets on the upper layers, at double spacing
 # a trunk net drives only tree buffers; leaf nets stay on the signal layers, which reach the register pins
-# without a stack of vias at every sink
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# without a stack of vias at every sink. The wires keep the layers' own width: M4 to M7 allow only the widths
+# of their width tables (0.024, 0.12, ... um on M4 and M5; 0.032, 0.16, ... on M6 and M7), and at double width
+# the first detailed-route pass of run 09's database left 29,748 rect-only and 9,503 spacing violations on M5
+create_ndr -name clock_trunk -spacing {*2}
 set trunks 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
