@@ -79,5 +79,6 @@ export HOLD_MARGIN = 5
 export ROUTING_ADJUSTMENT_M2_M3 = 0.3
 export ROUTING_ADJUSTMENT_M4_M5 = 0.2
 export ROUTING_ADJUSTMENT_M6_M7 = 0.05
-export DETAIL_ROUTE_ITERATIONS = 64
+# the detailed router's last pass: it runs passes 0 to this one, and stops early once no violation is left
+export DETAIL_ROUTE_ITERATIONS ?= 64
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -8,6 +8,11 @@ if {![grt::have_routes]} {
 }
 
 # detailed route
+# a database after each pass, in drt_snapshots/ (drt_iterN.odb), so that a route stopped in a later pass still
+# leaves the last whole pass to judge
+file mkdir $::env(FLOW_DIR)/drt_snapshots
+detailed_route_debug -snapshot_dir $::env(FLOW_DIR)/drt_snapshots
+set_debug_level DRT snapshot 1
 detailed_route -output_drc $::env(REPORTS_DIR)/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
 check_antennas -report_file $::env(REPORTS_DIR)/detail_route_antennas.txt
