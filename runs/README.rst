@@ -116,3 +116,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - 117,371
      - 19,513
+   * - `10 <10-trunk-rule-route.rst>`_
+     - 7cb4e08
+     - 4
+     - detailed route pass 0 (57,157 violations; 125,436 with the old trunk rule)
+     - not measured
+     - not measured
+     - as run 08
+     - 0
+     - 57,157 (router, after pass 0)
+     - 117,371
+     - 19,513
