@@ -17,6 +17,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAGE = mkdir -p $(FLOW_DIR)/logs $(REPORTS_DIR) && $(OPENROAD) -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl
+# the long stages run a copy of their script: OpenROAD reads a script as it runs it, so an edit to the checkout
+# during a run changes what the rest of the run does (run 10 lost four and a half hours of detailed routing so)
+RUN_COPY = mkdir -p $(FLOW_DIR)/logs && cp flow/$(1).tcl $(FLOW_DIR)/logs/$(2).run.tcl
 
 CONSTRAINTS = flow/tsp_flow.sdc constraints/tsp_func.sdc constraints/tsp_shift.sdc constraints/tsp_environment.sdc constraints/tsp_resets.sdc
 
@@ -72,23 +75,28 @@ place: $(FLOW_DIR)/placed.odb
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb flow/cts.tcl flow/scan_order.tcl flow/netlist_cleanup.tcl flow/corners.tcl \
   $(CONSTRAINTS)
 	mkdir -p $(FLOW_DIR)/logs $(REPORTS_DIR)
-	LIBRARY_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/logs/cts.log flow/cts.tcl
+	$(call RUN_COPY,cts,cts)
+	LIBRARY_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/logs/cts.log $(FLOW_DIR)/logs/cts.run.tcl
 
 $(FLOW_DIR)/cts_setup.odb: $(FLOW_DIR)/cts.odb flow/cts_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+	$(call RUN_COPY,cts_repair,cts_setup)
 	LIBRARY_CORNERS=slow REPAIR_CHECK=setup REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
-	  $(OPENROAD) -log $(FLOW_DIR)/logs/cts_setup.log flow/cts_repair.tcl
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/cts_setup.log $(FLOW_DIR)/logs/cts_setup.run.tcl
 
 $(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_setup.odb flow/cts_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+	$(call RUN_COPY,cts_repair,cts_hold)
 	LIBRARY_CORNERS=fast REPAIR_CHECK=hold REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
-	  $(OPENROAD) -log $(FLOW_DIR)/logs/cts_hold.log flow/cts_repair.tcl
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/cts_hold.log $(FLOW_DIR)/logs/cts_hold.run.tcl
 
 cts: $(FLOW_DIR)/cts_repair.odb
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_repair.odb flow/global_route.tcl flow/corners.tcl $(CONSTRAINTS)
-	LIBRARY_CORNERS=slow $(OPENROAD) -log $(FLOW_DIR)/logs/global_route.log flow/global_route.tcl
+	$(call RUN_COPY,global_route,global_route)
+	LIBRARY_CORNERS=slow $(OPENROAD) -log $(FLOW_DIR)/logs/global_route.log $(FLOW_DIR)/logs/global_route.run.tcl
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb flow/detail_route.tcl flow/corners.tcl
-	LIBRARY_CORNERS=slow $(OPENROAD) -log $(FLOW_DIR)/logs/detail_route.log flow/detail_route.tcl
+	$(call RUN_COPY,detail_route,detail_route)
+	LIBRARY_CORNERS=slow $(OPENROAD) -log $(FLOW_DIR)/logs/detail_route.log $(FLOW_DIR)/logs/detail_route.run.tcl
 
 route: $(FLOW_DIR)/route.odb
 
