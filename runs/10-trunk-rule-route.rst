@@ -60,7 +60,28 @@ Detailed route, pass 0
 
 The rest now lies on M2 and M3 (eolKeepOut and recheck on M2, spacing and recheck on M3), that is at the cells' pins. Both passes shared the machine with short analysis sessions, so their times are within a few minutes of each other and say nothing of the rule.
 
-``-droute_end_iter N`` runs passes 0 to N, not N passes (the router's loop stops once its pass number exceeds N): ``DETAIL_ROUTE_ITERATIONS=1`` went on into pass 1, so this run's database comes only once that pass has ended. ``flow/detail_route.tcl`` now writes a database after every pass (``drt_snapshots/drt_iterN.odb``) so that a route stopped later still leaves its last whole pass; that setting has not yet run on a whole route.
+Detailed route, pass 1, and the lost database
+---------------------------------------------
+
+``-droute_end_iter N`` runs passes 0 to N (the router's loop stops once its pass number exceeds N), so ``DETAIL_ROUTE_ITERATIONS=1`` went on into pass 1, which rips up every net again on a shifted worker grid. It took 2 h 41 min 52 s and ended at 10,961 violations, with 1,166,300 um of wire and a peak of 45.7 GB on a machine of 47 GB (a 16 GB swap file was added to the machine during the pass; none of it was used up to 60% of the pass):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      1      0      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    244      0    286      0    128      0     22      0
+   EOL                  0    302      0    173      0    172      0     30      0      8      0      1
+   Metal Spacing      680    202      0   2112      0    407      0    235      0    142      0      9
+   Recheck             12    762      0    585      0     83      0      1      0      0      0      0
+   Short                0    242      8    434      3    219      1     34      1     15      1      3
+   eolKeepOut           0   1890      0    568      0    765      0    138      0     39      0      3
+
+The router then found no antenna violation and the stage placed 530,439 filler cells, but ``flow/detail_route.tcl`` had been edited in the checkout while the stage ran (the snapshot setting below), and OpenROAD reads its script as it goes: after 4 h 34 min the stage stopped on a Tcl error (``invalid command name "nv(DETAIL_ROUTE_ITERATIONS)"``) before ``write_db``, and make deleted the partial ``route.odb``. No routed database exists from this run. Since commit 6beb2a7 the clock-tree, repair and routing stages run a copy of their script made when they start.
+
+The run's lessons for the flow
+------------------------------
+
+``flow/detail_route.tcl`` now writes a database after every pass (``drt_snapshots/drt_iterN.odb``), so that a route stopped later still leaves its last whole pass, and ``DETAIL_ROUTE_ITERATIONS`` can be set on make's command line; neither setting has yet run on a whole route. The first two passes take 4.5 hours and 46 GB at 8 threads, so the next route starts a session of its own, with nothing else on the machine.
 
 Where the hold buffers are
 --------------------------

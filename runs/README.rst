@@ -119,11 +119,11 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - `10 <10-trunk-rule-route.rst>`_
      - 7cb4e08
      - 4
-     - detailed route pass 0 (57,157 violations; 125,436 with the old trunk rule)
+     - detailed route passes 0 and 1 (57,157 and 10,961 violations; 125,436 after pass 0 with the old trunk rule); database lost
      - not measured
      - not measured
      - as run 08
      - 0
-     - 57,157 (router, after pass 0)
+     - 10,961 (router, after pass 1)
      - 117,371
      - 19,513

@@ -8,7 +8,7 @@ The picture is the design after the clock tree and its repair (run 08, queue dep
 
 ## Status
 
-The design is not signed off. It has its clock tree, with setup and hold repaired after it (run 08), a global route without overflow (run 09), and a detailed route whose first pass ends at 57,157 violations since the clock trunk rule keeps the layers' own width (run 10, commit 7cb4e08; 125,436 with the old double-width rule). No routed database has yet been saved, so fill, the routed GDS, the hand-off views from it and a whole sign-off run on the routed design are open. The RTL is frozen (below). Each figure below names the commit or run that gave it; run 08 comes from commit 862ab8e, run 09's global route from cba2dfa (the clock-tree database of run 08 through the committed global-route stage) and run 10 from 7cb4e08 (run 08's clock-tree database with the trunk rule set as that commit builds it).
+The design is not signed off. It has its clock tree, with setup and hold repaired after it (run 08), a global route without overflow (run 09), and a detailed route whose first two passes end at 57,157 and 10,961 violations since the clock trunk rule keeps the layers' own width (run 10, commit 7cb4e08; 125,436 after the first pass with the old double-width rule). That run's database was lost before it was saved (the stage's script was edited while it ran; the long stages now run a copy), so no routed database exists, and fill, the routed GDS, the hand-off views from it and a whole sign-off run on the routed design are open. The RTL is frozen (below). Each figure below names the commit or run that gave it; run 08 comes from commit 862ab8e, run 09's global route from cba2dfa (the clock-tree database of run 08 through the committed global-route stage) and run 10 from 7cb4e08 (run 08's clock-tree database with the trunk rule set as that commit builds it).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ The design is not signed off. It has its clock tree, with setup and hold repaire
 | SLVT share of cells | at most 28% | 5.4% of 117,371 cells after the clock tree | run 08 at 862ab8e, `make figures` |
 | Cells | about 50,000 (estimate) | 95,060 synthesized, 100,448 placed, 117,371 after the clock tree and hold repair | run 08 at 862ab8e |
 | Global route | no overflow | no overflow; setup at SS on global-route parasitics WNS -922.2 ps, TNS -13,352 ps (538 endpoints), worst on detoured write-data nets of bank 1 | run 09 at cba2dfa |
-| Detailed routing | no violation | 57,157 violations after the router's first pass (1 h 52 min at 8 threads, 42.6 GB); no routed database saved yet | run 10 at 7cb4e08 |
+| Detailed routing | no violation | 57,157 violations after the router's pass 0 and 10,961 after pass 1 (4 h 34 min at 8 threads, 45.7 GB peak); the database was lost before it was saved | run 10 at 7cb4e08 |
 | DRC, LVS, IR drop, power, extracted timing at every corner | see the requirements | not measured: no routed database yet | run 10 |
 
 The whole `signoff run` on the clock-tree database (run 07) passed lock, design, size, bench, coverage, mutants, equiv, rtl, crossings, structure (after the fix that the run called for), placement, macros, grid, antenna and a sampled DRC of the unrouted layout; the checks that need extracted parasitics or routing could not run. Gate simulation now passes on the synthesized netlist from random starts and from all ones (at 862ab8e). Open: detailed routing, fill, the routed GDS and the hand-off views from it, a whole sign-off run on the routed design, timing closure at every corner, and the clock targets. Every open item stands in `signoff/pending` with its figure.
@@ -46,7 +46,7 @@ The RTL is frozen at commit 25e14d3 (`rtl/`, unchanged since). Synthesis gives 9
 
 ### Known weaknesses
 
-- Routing (run 09): at global route the worst paths end on bank 1's write-data registers in the channel between the middle and east SRAM columns, whose nets the router takes far round (761 um of guides for one net that spans 116 um), then on the slice queues and the delivery stage's syndrome registers; setup at SS is -922.2 ps there, against -38.9 ps for the placed database under the same route. Cutting the M6 power straps back from the columns changed nothing at placement (trial in run 09), so the cause of those routes is not yet found. The first detailed route did not finish its first pass in 68 minutes. With the clock trunk rule at double width (0.048 um on M5, outside the layer's width table) the first pass left 46,820 rect-only violations; at double spacing it leaves none, and the remaining 57,157 sit mostly at the cells' pins on M2 and M3 (run 10). A pass takes close to two hours at 8 threads and 43 GB, so a clean route needs either fewer violations from the first pass or several sessions' worth of passes.
+- Routing (run 09): at global route the worst paths end on bank 1's write-data registers in the channel between the middle and east SRAM columns, whose nets the router takes far round (761 um of guides for one net that spans 116 um), then on the slice queues and the delivery stage's syndrome registers; setup at SS is -922.2 ps there, against -38.9 ps for the placed database under the same route. Cutting the M6 power straps back from the columns changed nothing at placement (trial in run 09), so the cause of those routes is not yet found. The first detailed route did not finish its first pass in 68 minutes. With the clock trunk rule at double width (0.048 um on M5, outside the layer's width table) the first pass left 46,820 rect-only violations; at double spacing it leaves none, and the remaining 57,157 sit mostly at the cells' pins on M2 and M3 (run 10). Pass 1 brought them to 10,961 (run 10). The first two passes take 4.5 hours and up to 46 GB at 8 threads, the whole machine, so a route needs a session of its own; fewer violations from the first pass would shorten the later ones.
 - Clock tree (run 08): with the root beside the clock pin insertion fell by about 100 ps, and still misses 350 and 420 ps at SS and TT. The clock-gate tree adds four to five buffer levels ahead of every functional clock gate; the tracker SRAM's read clock sets core_clk skew.
 - Hold: 11,313 hold buffers after the tree (run 08); no hold repair has run on extracted parasitics. Of the 6,778 endpoints that repair took up, 2,814 are scan inputs (worst -77.5 ps at FF), 2,916 register D pins (-36.8) and 1,048 SRAM inputs (-83.8); 2,970 of the buffers stand in the two 10 um channels between the SRAM columns (run 10, on run 08's databases).
 - The Liberty views carry arcs only for ports timed on core_clk: OpenSTA's `write_timing_model` ties no arc to a clock generated inside the block, so the slice, snoop and APB ports have none. The views carry no OCV derate. Flat timing with the netlist, SPEF and SDC is the hand-off for those ports.
