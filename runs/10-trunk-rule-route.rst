@@ -125,3 +125,10 @@ Before hold repair (``cts_setup.odb``), 6,778 endpoints stood at or below the re
      - -83.8
 
 The SRAMs ask 50 ps of hold and 50 ps of setup at every corner and take 218 ps from clock to output. At SS, on the repaired database, their inputs keep 113 to 239 ps of setup slack in the reorder banks (52.6 ps at the tracker) and the paths from their outputs 86 to 180 ps, with the macros' clocks at 616 to 654 ps against the balance target of 591 ps. Clocking the reorder banks some 60 ps earlier at SS would move slack from their inputs to their outputs and take much of their hold need away; that has not been tried.
+
+Pictures, excerpts and a failed trial
+-------------------------------------
+
+This run left no layout picture: the routed database was lost, and a ``save_image`` of its global-route database without the libraries drew the macros and pins but no cells, so it was not kept. The newest pictures are ``doc/cts.png`` (run 08) and ``doc/global_route_congestion.png`` (run 09); the router's violation tables above are this run's excerpts. No timing was read on this run's databases.
+
+A trial that clocked the reorder banks' SRAMs 60 ps (SS) ahead of the registers, choosing among every net of the core tree, was run from run 08's placed database in a folder of its own. Its clock-tree stage stopped with a Tcl error (``domain error: argument not in valid range``) when it came to hang the SRAM clock pins, after 8 minutes; the cause was not looked into, and the change is not in the flow.

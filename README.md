@@ -4,7 +4,7 @@ Columbine-TSP is the tile streaming port that sits beside the shared cache in ea
 
 ![Design after the clock tree](doc/cts.png)
 
-The picture is the design after the clock tree and its repair (run 08, queue depth 4): the reorder buffer's 18 macros in three columns in the centre-west, the tracker in the north band, the keep-out in the north-east corner, and the engine pins west, snoop pins north, slice pins east.
+The picture is the newest one of the layout: the design after the clock tree and its repair (run 08, queue depth 4); run 10's routed database was lost before a picture could be drawn. It shows the reorder buffer's 18 macros in three columns in the centre-west, the tracker in the north band, the keep-out in the north-east corner, and the engine pins west, snoop pins north, slice pins east.
 
 ## Status
 
