@@ -127,3 +127,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 10,961 (router, after pass 1)
      - 117,371
      - 19,513
+   * - `11 <11-first-signoff-routed.rst>`_
+     - bea30a7
+     - 4
+     - detailed route pass 0 (57,157 violations), fill, GDS, views, whole sign-off run (14 checks pass)
+     - -743.8 (extracted, SS)
+     - -14,090 (signoff, 619 endpoints)
+     - -44.6 ps at FF (3,220 endpoints)
+     - 0
+     - 57,157 (router); 18 of 21 DRC rule items fail
+     - 117,371
+     - 19,513

@@ -2,13 +2,13 @@
 
 Columbine-TSP is the tile streaming port that sits beside the shared cache in each core cluster of a server processor. It takes tile descriptors from the cluster's matrix engine, splits them into 64-byte line requests, probes the private caches for each line over the snoop channel, reads the line from its home cache slice over one of four slice channels, reorders the returning lines in 18 SRAMs and delivers one 512-bit row per core cycle to the engine, in order, after SEC-DED check and correction. It is one flat block, `tsp_top`, in ASAP7 at 1.125 GHz, with on-block divide-by-2 (slice_clk) and divide-by-4 (cfg_clk) clock domains and 19 SRAM macros.
 
-![Design after the clock tree](doc/cts.png)
+![Routed design](doc/routed.png)
 
-The picture is the newest one of the layout: the design after the clock tree and its repair (run 08, queue depth 4); run 10's routed database was lost before a picture could be drawn. It shows the reorder buffer's 18 macros in three columns in the centre-west, the tracker in the north band, the keep-out in the north-east corner, and the engine pins west, snoop pins north, slice pins east.
+The picture is the routed design of run 11 after one pass of the detailed router (`make report-routed`, scaled to 500 pixels). It shows the reorder buffer's 18 macros in three columns in the centre, the tracker in the north band, the keep-out in the north-east corner, and the engine pins west, snoop pins north, slice pins east. `doc/cts.png` is the design after the clock tree (run 08).
 
 ## Status
 
-The design is not signed off. It has its clock tree, with setup and hold repaired after it (run 08), a global route without overflow (run 09), and a detailed route whose first two passes end at 57,157 and 10,961 violations since the clock trunk rule keeps the layers' own width (run 10, commit 7cb4e08; 125,436 after the first pass with the old double-width rule). That run's database was lost before it was saved (the stage's script was edited while it ran; the long stages now run a copy), so no routed database exists, and fill, the routed GDS, the hand-off views from it and a whole sign-off run on the routed design are open. The RTL is frozen (below). Each figure below names the commit or run that gave it; run 08 comes from commit 862ab8e, run 09's global route from cba2dfa (the clock-tree database of run 08 through the committed global-route stage) and run 10 from 7cb4e08 (run 08's clock-tree database with the trunk rule set as that commit builds it).
+The design is not signed off (`signoff run`: SIGNOFF FAIL, run 11). It has its clock tree, with setup and hold repaired after it (run 08), a global route without overflow (run 09), and a detailed route of one router pass with 57,157 violations left (run 11; two passes leave 10,961, run 10), with fill, GDS, the hand-off views and a whole sign-off run in modes func and shift at SS, TT and FF (run 11). Fourteen sign-off checks pass, among them parasitics, corners, sdc, constrained and exceptions for the first time; drc fails, and gatesim, routing, power, ir, lvs, slack, clocks and electrical stay open with their figures in `signoff/pending`. The routed netlist drives scan_out from the chains' last flops in functional operation, which the gate simulation rejects; the stitch now gates scan_out with test_mode, which has not been routed yet. The RTL is frozen (below). Each figure below names the commit or run that gave it; run 08 comes from commit 862ab8e, run 09's global route from cba2dfa (the clock-tree database of run 08 through the committed global-route stage), run 10 from 7cb4e08 (run 08's clock-tree database with the trunk rule set as that commit builds it) and run 11 from bea30a7 (run 10's global route, one router pass, and everything after it).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -19,26 +19,31 @@ The design is not signed off. It has its clock tree, with setup and hold repaire
 | Oldest line's last beat to row output | at most 11 core cycles | at most 8, asserted in every run | signoff bench at 25e14d3 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants at 25e14d3 |
 | Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | signoff coverage at 25e14d3 |
-| Equivalence, RTL to the clock-tree netlist | proven | passes (scan_en = 0) | run 07 at b1a569d (not run on the run 08 netlist) |
-| Clock-domain crossings | every crossing by a listed scheme | passes | run 07 at b1a569d (not run on the run 08 netlist) |
-| Netlist structure (latches, loops, drivers, unread inputs) | none unlisted | passes, with 22 unused APB write-data bits listed | run 07 at b1a569d (not run on the run 08 netlist) |
-| Gate simulation (bench on the netlists) | every run passes | passes on the synthesized netlist from random starts and from all ones; no routed netlist yet | `signoff run --only gatesim` at 862ab8e |
+| Equivalence, RTL to the routed netlist | proven | passes (scan_en = 0) | run 11 at bea30a7 |
+| Clock-domain crossings | every crossing by a listed scheme | passes | run 11 at bea30a7 |
+| Netlist structure (latches, loops, drivers, unread inputs) | none unlisted | passes, with 22 unused APB write-data bits listed | run 11 at bea30a7 |
+| Gate simulation (bench on the netlists) | every run passes | passes on the synthesized netlist; every run fails on the routed netlist at cycle 9, scan_out not low in functional operation (11 of 22 items) | run 11 at bea30a7 |
+| Setup slack, routed, extracted parasitics | not negative | -743.8 ps at SS (619 of 59,482 endpoints, bank 1 write data), -485.1 at TT, -363.5 at FF; output setup -72.9 ps at SS | run 11 at bea30a7, `signoff run` |
+| Hold slack, routed, extracted parasitics | not negative | mode func -22.8 / -33.8 / -44.6 ps at SS / TT / FF (28 / 665 / 3,220 endpoints); mode shift -102.5 / -75.7 / -65.4 ps on slice response inputs | run 11 at bea30a7, `signoff run` |
 | Setup slack at SS after the clock tree (placement parasitics) | not negative | -38.3 ps (slice_clk to core_clk), 26 + 14 endpoints failing | run 08 at 862ab8e, `make report-cts_repair` |
 | Hold slack at FF after the clock tree | not negative | +2.4 ps, after 11,313 hold buffers | run 08 at 862ab8e |
-| Insertion delay | 350 ps core_clk, 420 ps divided | core_clk 634 / 467 / 372 ps at SS / TT / FF, slice_clk 625 / 457 / 361, cfg_clk 587 / 426 / 333 | run 08 at 862ab8e, `make clock-report` |
-| Skew within a domain | 80 ps | core_clk 128 ps at SS (100 TT, 84 FF), slice_clk 43, cfg_clk 1 | run 08 at 862ab8e |
-| Skew between core_clk and slice_clk on crossings | 80 ps | 90 ps core to slice, 128 ps slice to core, at SS | run 08 at 862ab8e |
-| Scan shift through every chain | every chain shifts | 16 chains pass on the run 08 netlist (chains ordered by clock leaf) | run 08 at 862ab8e, `make scan-shift` |
-| No unknown control output after reset (four-state) | none | passes on the RTL and the run 08 netlist | run 08 at 862ab8e, `make four-state` |
-| Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and the run 08 netlist | run 08 at 862ab8e, `make divider-sync` |
+| Insertion delay | 350 ps core_clk, 420 ps divided | routed: core_clk 667.5 / 498.2 / 405.3 ps at SS / TT / FF, slice_clk 649.6 / 477.3 / 381.6, cfg_clk 597.4 / 431.8 / 338.5 | run 11 at bea30a7, `make clock-report` on the views' SPEF |
+| Skew within a domain | 80 ps | routed: core_clk 124.8 ps at SS (101.8 TT, 89.2 FF); slice_clk and cfg_clk pass | run 11 at bea30a7 |
+| Skew between core_clk and slice_clk on crossings | 80 ps | routed: core to slice 89.7 ps at SS (passes at TT, FF), slice to core 137.8 / 109.6 / 92.8 ps | run 11 at bea30a7 |
+| Scan shift through every chain | every chain shifts | 16 chains pass on the routed netlist | run 11 at bea30a7, `make scan-shift` |
+| No unknown control output after reset (four-state) | none | passes on the RTL and the routed netlist | run 11 at bea30a7, `make four-state` |
+| Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and the routed netlist | run 11 at bea30a7, `make divider-sync` |
 | Starting utilization, plan's definition | 54% | 54.04% (core 185.76 x 260.28 um, keep-out 92.88 x 51.84 um) | floorplan of 25e14d3, `make figures` |
 | SLVT share of cells | at most 28% | 5.4% of 117,371 cells after the clock tree | run 08 at 862ab8e, `make figures` |
 | Cells | about 50,000 (estimate) | 95,060 synthesized, 100,448 placed, 117,371 after the clock tree and hold repair | run 08 at 862ab8e |
 | Global route | no overflow | no overflow; setup at SS on global-route parasitics WNS -922.2 ps, TNS -13,352 ps (538 endpoints), worst on detoured write-data nets of bank 1 | run 09 at cba2dfa |
-| Detailed routing | no violation | 57,157 violations after the router's pass 0 and 10,961 after pass 1 (4 h 34 min at 8 threads, 45.7 GB peak); the database was lost before it was saved | run 10 at 7cb4e08 |
-| DRC, LVS, IR drop, power, extracted timing at every corner | see the requirements | not measured: no routed database yet | run 10 |
+| Detailed routing | no violation | 57,157 violations after the router's pass 0 (1 h 39 min, 42.2 GB) and 10,961 after pass 1 (run 10, 4 h 34 min for both); signoff's routing check 3 of 45 items, 6,086 shorts | run 11 at bea30a7 |
+| DRC | none | 18 of 21 rule items fail, worst M4 and V4 | run 11 at bea30a7 |
+| LVS | clean | 2,420 shorts, from the router's violations | run 11 at bea30a7 |
+| Power and IR drop | see the requirements | not measured: the activity run fails on the routed netlist (scan_out) | run 11 at bea30a7 |
+| Data slew | 320 ps | 130 pins over at SS, worst 1.902 ns on bank 1 write data | run 11 at bea30a7 |
 
-The whole `signoff run` on the clock-tree database (run 07) passed lock, design, size, bench, coverage, mutants, equiv, rtl, crossings, structure (after the fix that the run called for), placement, macros, grid, antenna and a sampled DRC of the unrouted layout; the checks that need extracted parasitics or routing could not run. Gate simulation now passes on the synthesized netlist from random starts and from all ones (at 862ab8e). Open: detailed routing, fill, the routed GDS and the hand-off views from it, a whole sign-off run on the routed design, timing closure at every corner, and the clock targets. Every open item stands in `signoff/pending` with its figure.
+The whole `signoff run` on the routed design (run 11, 103 minutes at `-j 6`) passed lock, design, size, bench, coverage, mutants, equiv, rtl, structure, crossings, placement, macros, grid, goals, parasitics, corners, sdc, constrained and exceptions; it recorded `runs/signoff.csv`. Open: a detailed route without violations (and with it DRC and LVS), the gate simulation, power and IR on a netlist with gated scan_out, timing closure at every corner in both modes, and the clock targets. Every open item stands in `signoff/pending` with its figure.
 
 ### RTL freeze
 
@@ -46,6 +51,7 @@ The RTL is frozen at commit 25e14d3 (`rtl/`, unchanged since). Synthesis gives 9
 
 ### Known weaknesses
 
+- Scan output (run 11): the routed netlist of run 11 drives scan_out from the chains' last flops, so it toggles in functional operation against the interface specification; the gate simulation caught it. The stitch now adds an AND gate with test_mode on each scan_out; it has run through stitching, placement and the scan checks but not through a route.
 - Routing (run 09): at global route the worst paths end on bank 1's write-data registers in the channel between the middle and east SRAM columns, whose nets the router takes far round (761 um of guides for one net that spans 116 um), then on the slice queues and the delivery stage's syndrome registers; setup at SS is -922.2 ps there, against -38.9 ps for the placed database under the same route. Cutting the M6 power straps back from the columns changed nothing at placement (trial in run 09), so the cause of those routes is not yet found. The first detailed route did not finish its first pass in 68 minutes. With the clock trunk rule at double width (0.048 um on M5, outside the layer's width table) the first pass left 46,820 rect-only violations; at double spacing it leaves none, and the remaining 57,157 sit mostly at the cells' pins on M2 and M3 (run 10). Pass 1 brought them to 10,961 (run 10). The first two passes take 4.5 hours and up to 46 GB at 8 threads, the whole machine, so a route needs a session of its own; fewer violations from the first pass would shorten the later ones.
 - Clock tree (run 08): with the root beside the clock pin insertion fell by about 100 ps, and still misses 350 and 420 ps at SS and TT. The clock-gate tree adds four to five buffer levels ahead of every functional clock gate; the tracker SRAM's read clock sets core_clk skew.
 - Hold: 11,313 hold buffers after the tree (run 08); no hold repair has run on extracted parasitics. Of the 6,778 endpoints that repair took up, 2,814 are scan inputs (worst -77.5 ps at FF), 2,916 register D pins (-36.8) and 1,048 SRAM inputs (-83.8); 2,970 of the buffers stand in the two 10 um channels between the SRAM columns (run 10, on run 08's databases).
@@ -66,7 +72,7 @@ The project needs the tools of the machine image: `signoff` (the project's sign-
 | `make model` | The two Murphi protocol models in `proto/`. |
 | `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global and detailed routing, in `build/flow/`, each stage saving its database. |
 | `make final`, `make gds`, `make views` | The final database and netlist, the GDS, and the hand-off views (LEF, Liberty per corner, SPEF, netlist, GDS and the SDC for both modes) in `build/views/`. |
-| `make report-STAGE`, `make report-routed` | Worst setup and hold by clock pair at SS and FF for a stage's database (placement parasitics), and for the routed design in modes func and shift at SS, TT and FF on the views' SPEF. `report-routed` has not run yet, as no routed database exists; its script ran in mode shift on the run 08 database. In mode shift OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so these reports time only the registers that no functional clock gate follows (6,120 endpoints); `signoff` times them all. |
+| `make report-STAGE`, `make report-routed` | Worst setup and hold by clock pair at SS and FF for a stage's database (placement parasitics), and for the routed design in modes func and shift at SS, TT and FF on the views' SPEF. In mode shift OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so these reports time only the registers that no functional clock gate follows (6,120 endpoints); `signoff` times them all. |
 | `make congestion-picture` | The routing congestion heat map of the global route, in `build/flow/reports/`. |
 | `make clock-report`, `make figures` | Insertion delay, skew per domain and crossing skew at SS, TT and FF; SLVT share and utilization. `DB=` names the database. |
 | `make scan-shift`, `make four-state`, `make divider-sync` | The scan shift, four-state and divider-sync simulations. `NETLIST=` names the netlist. Each has a `-faults` target that must fail on a bad input from `tests/cases/`. |
