@@ -129,7 +129,8 @@ check-floorplan-faults:
 	grep -q "FAIL  every macro in R0" $(CHECK_DIR)/reports/floorplan_faults.txt
 	grep -q "FAIL  no cell inside the keep-out" $(CHECK_DIR)/reports/floorplan_faults.txt
 	grep -q "FAIL  pin sides by prefix" $(CHECK_DIR)/reports/floorplan_faults.txt
-	grep -q "FAIL  16 scan chains" $(CHECK_DIR)/reports/floorplan_faults.txt
+	grep -q "FAIL  16 scan chains.*chain 3 does not run" $(CHECK_DIR)/reports/floorplan_faults.txt
+	grep -q "FAIL  16 scan chains.*chain 7 does not run" $(CHECK_DIR)/reports/floorplan_faults.txt
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

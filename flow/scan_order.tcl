@@ -29,8 +29,24 @@ proc reached_scan_input {net} {
   return [lindex $found 0]
 }
 
+# true where a net is an input port's own net, or is driven from it through buffers alone
+proc follows_port {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} { return 1 }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # the flops of chain index in order, the net that feeds the first, and the pin that carries the last flop's output
-# towards scan_out (the port itself, or the input of the first buffer on the way)
+# towards scan_out (the port itself, or the input of the first buffer or of the output gate on the way)
 proc chain_members {block index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set head ""
@@ -54,8 +70,16 @@ proc chain_members {block index} {
     }
     if {$driver eq ""} { error "scan_out\[$index\] has no driver" }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} break
-    set tail [$inst findITerm A]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set tail [$inst findITerm A]
+    } elseif {[string match scan_out_gate_* [$inst getName]]} {
+      # the AND gate with test_mode that holds scan_out low in functional operation; repair may have swapped its
+      # inputs
+      set tail [$inst findITerm A]
+      if {[follows_port [$tail getNet] test_mode]} { set tail [$inst findITerm B] }
+    } else {
+      break
+    }
     set tail_net [$tail getNet]
   }
   if {[$driver getInst] ne [lindex $members end]} {

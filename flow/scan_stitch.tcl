@@ -79,6 +79,8 @@ foreach name {cfg slice core} {
 # stitching
 # SDFH has only QN, so every flop inverts the shifted data
 set table [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set test_mode [[$block findBTerm test_mode] getNet]
+set output_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set index 0
 foreach chain $chains {
   lassign $chain name members
@@ -91,8 +93,17 @@ foreach chain $chains {
     }
     set previous [$output getNet]
   }
+  # scan_out is low in functional operation (interface specification, Scan): the chain's end reaches the port
+  # through an AND gate with test_mode
+  set gate [odb::dbInst_create $block $output_gate scan_out_gate_$index]
+  $gate setLocation {*}[[lindex $members end] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode
+  set gated [odb::dbNet_create $block scan_out_gated_$index]
+  [$gate findITerm Y] connect $gated
   set port [$block findBTerm "scan_out\[$index\]"]
-  $port connect $previous
+  $port connect $gated
   puts $table [format "chain %2d %-5s %5d flops, %s to %s" $index $name [llength $members] \
     [[lindex $members 0] getName] [[lindex $members end] getName]]
   incr index

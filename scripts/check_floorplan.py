@@ -259,7 +259,7 @@ def clock_domain(net, cache):
 
 
 def reach(net):
-    # scan inputs and ports that a net drives, through buffers and inverters
+    # scan inputs and ports that a net drives, through buffers, inverters and the scan_out gates
     inputs, ports, seen, pending = [], [], set(), [net]
     while pending:
         current = pending.pop()
@@ -275,7 +275,25 @@ def reach(net):
                 inputs.append(inst)
             elif re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
                 pending.extend(o.getNet() for o in inst.getITerms() if o.isOutputSignal())
+            elif re.match(r"AND2x", inst.getMaster().getName()) and iterm.getMTerm().getName() in ("A", "B"):
+                # the gate that holds scan_out low while test_mode is 0 passes the chain if its other input is
+                # test_mode
+                other = inst.findITerm("B" if iterm.getMTerm().getName() == "A" else "A").getNet()
+                if follows_port(other, "test_mode"):
+                    pending.extend(o.getNet() for o in inst.getITerms() if o.isOutputSignal())
     return inputs, ports
+
+
+def follows_port(net, port):
+    # true where a net is an input port's own net, or is driven from it through buffers alone
+    while net is not None:
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not re.match(r"(BUF|HB)", drivers[0].getInst().getMaster().getName()):
+            return False
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return False
 
 
 def check_scan(block, settings):
@@ -311,7 +329,7 @@ def check_scan(block, settings):
         domains = {clock_domain(flop.findITerm("CLK").getNet(), cache) for flop in members}
         chains.append((index, domains, members))
     check(not broken and len(chains) == expected,
-          f"{expected} scan chains traced from scan_in to scan_out ({len(chains)} found{'; ' + broken[0] if broken else ''})")
+          f"{expected} scan chains traced from scan_in to scan_out ({len(chains)} found{'; ' + '; '.join(broken) if broken else ''})")
     scan_flops = [inst for inst in block.getInsts() if re.match(r"SDF[HL]x", inst.getMaster().getName())]
     missing = [inst.getName() for inst in scan_flops if inst.getName() not in chained]
     check(not missing, f"every scan flop on a chain ({len(missing)} left off)")

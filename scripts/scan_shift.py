@@ -15,6 +15,8 @@ REPORT_LINE = re.compile(r"^chain\s+(\d+)\s+(\w+)\s+(\d+) flops, (\S+) to (\S+)$
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(?:L|R|SL)$")
 BUFFER = re.compile(r"^(?:BUF|HB)\w*_ASAP7_75t_(?:L|R|SL)$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(?:L|R|SL)$")
+# the gate at each chain's end that holds scan_out low while test_mode is 0
+OUTPUT_GATE = re.compile(r"^AND2x\d+_ASAP7_75t_(?:L|R|SL)$")
 OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "CON", "SN", "GCLK", "rd_out", "rdata_out"}
 CHAINS = 16
 
@@ -84,6 +86,20 @@ class Netlist:
         while self.alias.get(net, net) != net:
             net = self.alias[net]
         return net
+
+    def follows_port(self, net, port):
+        """True where a net is an input port's own net, or is driven from it through buffers alone."""
+        if not hasattr(self, "drivers"):
+            self.drivers = {}
+            for name, (cell, pins) in self.instances.items():
+                for pin, bits in pins.items():
+                    if pin in OUTPUT_PINS:
+                        for bit in bits:
+                            self.drivers[self.root(bit)] = name
+        net = self.root(net)
+        while net in self.drivers and BUFFER.match(self.instances[self.drivers[net]][0]):
+            net = self.root(self.instances[self.drivers[net]][1]["A"][0])
+        return net == self.root(port)
 
     def statements(self, text):
         tokens = []
@@ -294,7 +310,8 @@ class Netlist:
 
 
 def trace_chain(netlist, index, port_nets):
-    """Scan flops from scan_in[index] to the scan_out bit that the chain reaches, through buffers and inverters."""
+    """Scan flops from scan_in[index] to the scan_out bit that the chain reaches, through buffers, inverters and
+    the output gate that test_mode opens."""
     net = netlist.port_bit("scan_in", index)
     flops = []
     inverters = 0
@@ -316,6 +333,10 @@ def trace_chain(netlist, index, port_nets):
                 elif (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A":
                     step = 1 if INVERTER.match(cell) else 0
                     pending.append((netlist.root(pins["Y"][0]), inversions + step))
+                elif OUTPUT_GATE.match(cell) and pin in ("A", "B") and \
+                        netlist.follows_port(pins["B" if pin == "A" else "A"][0], "test_mode"):
+                    # the output gate passes the chain while test_mode is 1, as in shift mode
+                    pending.append((netlist.root(pins["Y"][0]), inversions))
         if len(ends) != 1:
             where = flops[-1] if flops else f"scan_in[{index}]"
             found = ", ".join(f"{kind} {name}" for kind, name, _ in ends) or "nothing"

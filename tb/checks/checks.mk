@@ -10,16 +10,20 @@ scan-shift:
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --report $(CHAIN_REPORT) --work $(CHECKS_DIR)/scan_shift \
 	  --models $(MACRO_MODELS) --threads $(CHECK_THREADS)
 
-# the check must fail on a netlist whose chains 3 and 4 take each other's scan input
+# the check must fail on a netlist whose chains 3 and 4 take each other's scan input, and whose chain 7 leaves
+# through an output gate that scan_en opens in place of test_mode
 scan-shift-faults:
 	mkdir -p $(CHECKS_DIR)/scan_shift_faults
-	python3 tests/cases/scan_swap_inputs.py $(NETLIST) $(CHECKS_DIR)/scan_shift_faults/swapped.v
+	python3 tests/cases/scan_swap_inputs.py $(NETLIST) $(CHECKS_DIR)/scan_shift_faults/swapped_inputs.v
+	python3 tests/cases/scan_gate_on_scan_en.py $(CHECKS_DIR)/scan_shift_faults/swapped_inputs.v \
+	  $(CHECKS_DIR)/scan_shift_faults/swapped.v
 	! python3 scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_shift_faults/swapped.v --report $(CHAIN_REPORT) \
 	  --work $(CHECKS_DIR)/scan_shift_faults --models $(MACRO_MODELS) --threads $(CHECK_THREADS) \
 	  > $(CHECKS_DIR)/scan_shift_faults/result.txt
 	cat $(CHECKS_DIR)/scan_shift_faults/result.txt
 	grep -q "FAIL  chain 3: scan_in\[3\] reaches scan_out\[4\]" $(CHECKS_DIR)/scan_shift_faults/result.txt
 	grep -q "FAIL  chain 3: [0-9]* of [0-9]* bits wrong" $(CHECKS_DIR)/scan_shift_faults/result.txt
+	grep -q "FAIL  chain 7: after .* the scan path reaches nothing" $(CHECKS_DIR)/scan_shift_faults/result.txt
 	grep -q "FAIL  chain 4: [0-9]* of [0-9]* bits wrong" $(CHECKS_DIR)/scan_shift_faults/result.txt
 
 # RTL always, and the gate netlist once it exists

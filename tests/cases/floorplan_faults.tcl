@@ -1,5 +1,6 @@
 # one fault of each kind that check_floorplan must report: a turned macro, a cell in the keep-out,
-# an engine pin on the east edge and a broken scan chain
+# an engine pin on the east edge, a broken scan chain, and a chain whose output gate is opened by scan_en
+# instead of test_mode
 read_db $::env(FAULT_INPUT)
 set block [ord::get_db_block]
 
@@ -35,5 +36,9 @@ foreach iterm $flop {
     $iterm disconnect
   }
 }
+
+set gate [$block findInst scan_out_gate_7]
+[$gate findITerm B] disconnect
+[$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
 
 write_db $::env(FAULT_OUTPUT)
