@@ -44,6 +44,8 @@ export GRID_CUT_M6_OVER_MACROS ?= 0
 # macros
 export MACRO_CHANNEL = 10.0
 export MACRO_HALO = 2.0
+# rows of each reorder column abut unless this gap (um, on the floorplan grid) parts them
+export MACRO_ROW_GAP ?= 0
 export MACRO_WEST_STRIP_FRACTION = 0.2
 
 # pins

@@ -155,6 +155,16 @@ report-routed: $(ROUTED_REPORTS)
 
 .PHONY: report-routed
 
+# a global route judged before detailed routing: slack at SS on its parasitics, and the nets it takes far round
+judge-global-route: $(FLOW_DIR)/global_route.odb flow/judge_global_route.tcl scripts/detours.py
+	LIBRARY_CORNERS=slow JUDGE_DB=$< $(OPENROAD) -log $(FLOW_DIR)/logs/judge_global_route.log flow/judge_global_route.tcl \
+	  > /dev/null
+	grep -E "^(worst|tns)|VIOLATED" $(FLOW_DIR)/logs/judge_global_route.log > $(REPORTS_DIR)/global_route_judge.txt
+	openroad -no_init -no_splash -exit -python scripts/detours.py $< >> $(REPORTS_DIR)/global_route_judge.txt
+	cat $(REPORTS_DIR)/global_route_judge.txt
+
+.PHONY: judge-global-route
+
 # congestion heat map of the global route
 $(REPORTS_DIR)/global_route_congestion.png: $(FLOW_DIR)/cts_repair.odb flow/congestion_picture.tcl flow/config.mk
 	$(call STAGE,congestion_picture)

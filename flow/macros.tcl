@@ -41,13 +41,15 @@ set macro_height [expr {double([$sample getHeight]) / $dbu}]
 set channel $::env(MACRO_CHANNEL)
 set keepout_y [expr {double([[[lindex [$block getBlockages] 0] getBBox] yMin]) / $dbu}]
 set west [expr {$core_x + $core_width * $::env(MACRO_WEST_STRIP_FRACTION)}]
-set bottom [expr {$core_y + ($keepout_y - $core_y - 6 * $macro_height) / 2}]
+# a gap between the rows of a column lets M2 and M4 cross it, as the macros block M1 to M4 (a trial, see run 12)
+set gap [snap $::env(MACRO_ROW_GAP) $::env(FLOORPLAN_GRID)]
+set bottom [expr {$core_y + ($keepout_y - $core_y - 6 * $macro_height - 5 * $gap) / 2}]
 dict for {key inst} $rob {
   lassign [split $key ,] bank word
   set column [expr {$word / 3}]
   set row [expr {3 * $bank + $word % 3}]
   set x [snap [expr {$west + $channel + $column * ($channel + $macro_width)}] 0.432]
-  set y [snap [expr {$bottom + $row * $macro_height}] $::env(FLOORPLAN_GRID)]
+  set y [snap [expr {$bottom + $row * ($macro_height + $gap)}] $::env(FLOORPLAN_GRID)]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }
 

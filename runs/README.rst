@@ -138,3 +138,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 57,157 (router); 18 of 21 DRC rule items fail
      - 117,371
      - 19,513
+   * - `12 <12-scan-gate-and-column-gaps.rst>`_
+     - aec3b91
+     - 4
+     - clock tree and global route, twice: gated scan outputs (A) and A with 4.32 um gaps in the reorder columns (B); judged at global route
+     - A -675.3, B -162.3 (global-route parasitics)
+     - A -7,600, B -16,085
+     - A -61.0 ps after 12,651 buffers; B met, 10,011 buffers
+     - 0
+     - n/a
+     - A 118,722 after hold repair; B not counted
+     - n/a

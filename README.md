@@ -8,7 +8,7 @@ The picture is the routed design of run 11 after one pass of the detailed router
 
 ## Status
 
-The design is not signed off (`signoff run`: SIGNOFF FAIL, run 11). It has its clock tree, with setup and hold repaired after it (run 08), a global route without overflow (run 09), and a detailed route of one router pass with 57,157 violations left (run 11; two passes leave 10,961, run 10), with fill, GDS, the hand-off views and a whole sign-off run in modes func and shift at SS, TT and FF (run 11). Fourteen sign-off checks pass, among them parasitics, corners, sdc, constrained and exceptions for the first time; drc fails, and gatesim, routing, power, ir, lvs, slack, clocks and electrical stay open with their figures in `signoff/pending`. The routed netlist drives scan_out from the chains' last flops in functional operation, which the gate simulation rejects; the stitch now gates scan_out with test_mode, which has not been routed yet. The RTL is frozen (below). Each figure below names the commit or run that gave it; run 08 comes from commit 862ab8e, run 09's global route from cba2dfa (the clock-tree database of run 08 through the committed global-route stage), run 10 from 7cb4e08 (run 08's clock-tree database with the trunk rule set as that commit builds it) and run 11 from bea30a7 (run 10's global route, one router pass, and everything after it).
+The design is not signed off (`signoff run`: SIGNOFF FAIL, run 11). It has its clock tree, with setup and hold repaired after it (run 08), a global route without overflow (run 09), and a detailed route of one router pass with 57,157 violations left (run 11; two passes leave 10,961, run 10), with fill, GDS, the hand-off views and a whole sign-off run in modes func and shift at SS, TT and FF (run 11). Fourteen sign-off checks pass, among them parasitics, corners, sdc, constrained and exceptions for the first time; drc fails, and gatesim, routing, power, ir, lvs, slack, clocks and electrical stay open with their figures in `signoff/pending`. The routed netlist drives scan_out from the chains' last flops in functional operation, which the gate simulation rejects; the stitch now gates scan_out with test_mode (aec3b91), which has been through the clock tree and global route (run 12) but not routed in detail. The RTL is frozen (below). Each figure below names the commit or run that gave it; run 08 comes from commit 862ab8e, run 09's global route from cba2dfa (the clock-tree database of run 08 through the committed global-route stage), run 10 from 7cb4e08 (run 08's clock-tree database with the trunk rule set as that commit builds it) and run 11 from bea30a7 (run 10's global route, one router pass, and everything after it).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,6 +52,8 @@ The RTL is frozen at commit 25e14d3 (`rtl/`, unchanged since). Synthesis gives 9
 ### Known weaknesses
 
 - Scan output (run 11): the routed netlist of run 11 drives scan_out from the chains' last flops, so it toggles in functional operation against the interface specification; the gate simulation caught it. The stitch now adds an AND gate with test_mode on each scan_out; it has run through stitching, placement and the scan checks but not through a route.
+- Hold repair after the tree is not robust (run 12): the same flow on the placement with the gated scan outputs left -61.0 ps of hold at FF after 12,651 buffers (the repair gave up), where run 08's met hold with 11,313.
+- Reorder columns (run 12): parting the six macros of each column by 4.32 um (`MACRO_ROW_GAP`, default 0) took the worst setup at global route from -675.3 to -162.3 ps and saved 2,640 hold buffers, but 260 of bank 1's registers then missed by about 35 ps each (TNS -16,085 against -7,600). It is not adopted until those paths are read and a detailed route has judged it.
 - Routing (run 09): at global route the worst paths end on bank 1's write-data registers in the channel between the middle and east SRAM columns, whose nets the router takes far round (761 um of guides for one net that spans 116 um), then on the slice queues and the delivery stage's syndrome registers; setup at SS is -922.2 ps there, against -38.9 ps for the placed database under the same route. Cutting the M6 power straps back from the columns changed nothing at placement (trial in run 09), so the cause of those routes is not yet found. The first detailed route did not finish its first pass in 68 minutes. With the clock trunk rule at double width (0.048 um on M5, outside the layer's width table) the first pass left 46,820 rect-only violations; at double spacing it leaves none, and the remaining 57,157 sit mostly at the cells' pins on M2 and M3 (run 10). Pass 1 brought them to 10,961 (run 10). The first two passes take 4.5 hours and up to 46 GB at 8 threads, the whole machine, so a route needs a session of its own; fewer violations from the first pass would shorten the later ones.
 - Clock tree (run 08): with the root beside the clock pin insertion fell by about 100 ps, and still misses 350 and 420 ps at SS and TT. The clock-gate tree adds four to five buffer levels ahead of every functional clock gate; the tracker SRAM's read clock sets core_clk skew.
 - Hold: 11,313 hold buffers after the tree (run 08); no hold repair has run on extracted parasitics. Of the 6,778 endpoints that repair took up, 2,814 are scan inputs (worst -77.5 ps at FF), 2,916 register D pins (-36.8) and 1,048 SRAM inputs (-83.8); 2,970 of the buffers stand in the two 10 um channels between the SRAM columns (run 10, on run 08's databases).
@@ -73,6 +75,7 @@ The project needs the tools of the machine image: `signoff` (the project's sign-
 | `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global and detailed routing, in `build/flow/`, each stage saving its database. |
 | `make final`, `make gds`, `make views` | The final database and netlist, the GDS, and the hand-off views (LEF, Liberty per corner, SPEF, netlist, GDS and the SDC for both modes) in `build/views/`. |
 | `make report-STAGE`, `make report-routed` | Worst setup and hold by clock pair at SS and FF for a stage's database (placement parasitics), and for the routed design in modes func and shift at SS, TT and FF on the views' SPEF. In mode shift OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so these reports time only the registers that no functional clock gate follows (6,120 endpoints); `signoff` times them all. |
+| `make judge-global-route` | Setup and hold at SS on the global route's parasitics and the nets whose guides run far beyond their span, to judge a global route before detailed routing. |
 | `make congestion-picture` | The routing congestion heat map of the global route, in `build/flow/reports/`. |
 | `make clock-report`, `make figures` | Insertion delay, skew per domain and crossing skew at SS, TT and FF; SLVT share and utilization. `DB=` names the database. |
 | `make scan-shift`, `make four-state`, `make divider-sync` | The scan shift, four-state and divider-sync simulations. `NETLIST=` names the netlist. Each has a `-faults` target that must fail on a bad input from `tests/cases/`. |
