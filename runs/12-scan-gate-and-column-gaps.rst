@@ -77,7 +77,12 @@ What it decided
   tree met hold with 11,313 buffers; the repair is not robust to small changes of placement.
 - B: the gaps remove the far detours (the longest falls from 629 to 289 um), the worst setup at global route from
   -675.3 to -162.3 ps, the setup left after the tree's repair from -34.4 to -5.5 ps, and 2,640 hold buffers, with
-  hold met. But 260 of bank 1's registers now miss by 35 ps on average, where 22 missed before, so TNS doubles. Why
-  these moderate misses appear is not yet read from their paths. The gap stays a setting (``MACRO_ROW_GAP``,
+  hold met. But 260 of bank 1's registers now miss by 35 ps on average, where 22 missed before, so TNS doubles.
+  Two of them read in full (``wdata[21]`` of word 3, -118.4 ps; ``wdata[34]`` of word 2, -117.9 ps; the same
+  parasitics, by hand): both start at a gather's ``line_slot`` register whose clock arrives at 718 and 770 ps, behind
+  a leaf buffer of 108 and 164 ps on a long leaf net, while the bank register's clock arrives at 566 ps; the 150 to
+  200 ps of skew against the path, and a select line that a BUFx2 drives into 27 fF, make the miss. So these misses
+  come from the gated gathers' clock subtrees, not from the routes through the gaps; build A's same paths were not
+  read. The gap stays a setting (``MACRO_ROW_GAP``,
   default 0, so the committed floorplan is unchanged) until the bank 1 paths are understood and a detailed route
   has judged it.

@@ -53,7 +53,7 @@ The RTL is frozen at commit 25e14d3 (`rtl/`, unchanged since). Synthesis gives 9
 
 - Scan output (run 11): the routed netlist of run 11 drives scan_out from the chains' last flops, so it toggles in functional operation against the interface specification; the gate simulation caught it. The stitch now adds an AND gate with test_mode on each scan_out; it has run through stitching, placement and the scan checks but not through a route.
 - Hold repair after the tree is not robust (run 12): the same flow on the placement with the gated scan outputs left -61.0 ps of hold at FF after 12,651 buffers (the repair gave up), where run 08's met hold with 11,313.
-- Reorder columns (run 12): parting the six macros of each column by 4.32 um (`MACRO_ROW_GAP`, default 0) took the worst setup at global route from -675.3 to -162.3 ps and saved 2,640 hold buffers, but 260 of bank 1's registers then missed by about 35 ps each (TNS -16,085 against -7,600). It is not adopted until those paths are read and a detailed route has judged it.
+- Reorder columns (run 12): parting the six macros of each column by 4.32 um (`MACRO_ROW_GAP`, default 0) took the worst setup at global route from -675.3 to -162.3 ps and saved 2,640 hold buffers, but 260 of bank 1's registers then missed by about 35 ps each (TNS -16,085 against -7,600); the two read in full start at gather registers whose clocks arrive 150 to 200 ps after the bank registers'. It is not adopted until a detailed route has judged it.
 - Routing (run 09): at global route the worst paths end on bank 1's write-data registers in the channel between the middle and east SRAM columns, whose nets the router takes far round (761 um of guides for one net that spans 116 um), then on the slice queues and the delivery stage's syndrome registers; setup at SS is -922.2 ps there, against -38.9 ps for the placed database under the same route. Cutting the M6 power straps back from the columns changed nothing at placement (trial in run 09), so the cause of those routes is not yet found. The first detailed route did not finish its first pass in 68 minutes. With the clock trunk rule at double width (0.048 um on M5, outside the layer's width table) the first pass left 46,820 rect-only violations; at double spacing it leaves none, and the remaining 57,157 sit mostly at the cells' pins on M2 and M3 (run 10). Pass 1 brought them to 10,961 (run 10). The first two passes take 4.5 hours and up to 46 GB at 8 threads, the whole machine, so a route needs a session of its own; fewer violations from the first pass would shorten the later ones.
 - Clock tree (run 08): with the root beside the clock pin insertion fell by about 100 ps, and still misses 350 and 420 ps at SS and TT. The clock-gate tree adds four to five buffer levels ahead of every functional clock gate; the tracker SRAM's read clock sets core_clk skew.
 - Hold: 11,313 hold buffers after the tree (run 08); no hold repair has run on extracted parasitics. Of the 6,778 endpoints that repair took up, 2,814 are scan inputs (worst -77.5 ps at FF), 2,916 register D pins (-36.8) and 1,048 SRAM inputs (-83.8); 2,970 of the buffers stand in the two 10 um channels between the SRAM columns (run 10, on run 08's databases).
