@@ -82,7 +82,8 @@ What it decided
   parasitics, by hand): both start at a gather's ``line_slot`` register whose clock arrives at 718 and 770 ps, behind
   a leaf buffer of 108 and 164 ps on a long leaf net, while the bank register's clock arrives at 566 ps; the 150 to
   200 ps of skew against the path, and a select line that a BUFx2 drives into 27 fF, make the miss. So these misses
-  come from the gated gathers' clock subtrees, not from the routes through the gaps; build A's same paths were not
-  read. The gap stays a setting (``MACRO_ROW_GAP``,
+  come mainly from the gated gathers' clock subtrees, not from the routes through the gaps. In build A the same two
+  endpoints miss by 24.3 and 88.9 ps, launched at 691 and 621 ps against 541 and 555 ps at capture: the skew
+  against these paths is there in A too, 50 ps or so smaller. The gap stays a setting (``MACRO_ROW_GAP``,
   default 0, so the committed floorplan is unchanged) until the bank 1 paths are understood and a detailed route
   has judged it.
