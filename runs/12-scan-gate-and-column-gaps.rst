@@ -69,6 +69,25 @@ Failing endpoints at global route, by unit (setup, SS; ``report_checks -group_pa
    build A:  eng_row_data 137 (-2,275 ps), delivery 23 (-1,826), bank 1 22 (-1,456), slice queues 37 (-658)
    build B:  bank 1 260 (-8,993 ps), eng_row_data 159 (-2,776), delivery 49 (-1,528), bank 0 38 (-837)
 
+Build B's placed database (``placed.png`` of the place stage, scaled to 500 pixels), the columns parted:
+
+.. image:: ../doc/column_gaps_placed.png
+
+Build B at global route (``flow/judge_global_route.tcl`` and ``scripts/detours.py``, as ``make
+judge-global-route`` runs them):
+
+.. code-block:: text
+
+   worst slack max -162.27
+   tns max -16084.88
+   worst slack min -96.35
+   u_rob.u_bank0.g_word[6].u_sram.wdata[31]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1387.78 1550.05 -162.27 (VIOLATED)
+   u_rob.u_bank0.g_word[6].u_sram.wdata[27]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1391.83 1526.55 -134.71 (VIOLATED)
+   u_rob.u_bank1.g_word[4].u_sram.wdata[35]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1454.55 1573.22 -118.67 (VIOLATED)
+   guide length 1734135 um, detoured signal nets 1811, clock 819, touching the reorder banks 204
+     289 um guides for 79 um span: net6992
+     262 um guides for 75 um span: net6977
+
 What it decided
 ---------------
 

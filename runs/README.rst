@@ -138,6 +138,17 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 57,157 (router); 18 of 21 DRC rule items fail
      - 117,371
      - 19,513
+   * - `11 <11-first-signoff-routed.rst>`_ (trial beside it, not on main)
+     - bea30a7 with a trial change
+     - 4
+     - clock tree and its repairs with the reorder SRAMs clocked 60 ps ahead of the registers; dropped
+     - -42.5 (after the tree's repair, placement parasitics)
+     - not measured
+     - met at FF after 12,547 buffers (run 08: 11,313)
+     - n/a
+     - n/a
+     - not counted
+     - n/a
    * - `12 <12-scan-gate-and-column-gaps.rst>`_
      - aec3b91
      - 4

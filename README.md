@@ -12,13 +12,13 @@ The design is not signed off (`signoff run`: SIGNOFF FAIL, run 11). It has its c
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (workload, 10% dirty), queue depth 4 | 0.9 rows per core cycle (900 per kcycle) | 917 per kcycle | signoff bench at 25e14d3, `bench_rows_per_kcycle` |
-| Throughput at queue depth 8, where the requirement states it | 900 per kcycle | 912 per kcycle | `python3 scripts/workload_depth.py --depth 8` at 25e14d3 |
-| All-dirty tiles | own figure (at most 250 by the snoop data lane) | 247 per kcycle | signoff bench at 25e14d3 |
-| 65-line row pitch | own figure | 944 per kcycle | signoff bench at 25e14d3 |
-| Oldest line's last beat to row output | at most 11 core cycles | at most 8, asserted in every run | signoff bench at 25e14d3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants at 25e14d3 |
-| Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | signoff coverage at 25e14d3 |
+| Sustained throughput (workload, 10% dirty), queue depth 4 | 0.9 rows per core cycle (900 per kcycle) | 917 per kcycle | run 11 at bea30a7 (RTL of 25e14d3), signoff bench, `bench_rows_per_kcycle` |
+| Throughput at queue depth 8, where the requirement states it | 900 per kcycle | 912 per kcycle | own script `python3 scripts/workload_depth.py --depth 8` at 25e14d3, outside the numbered runs |
+| All-dirty tiles | own figure (at most 250 by the snoop data lane) | 247 per kcycle | run 11 at bea30a7, signoff bench |
+| 65-line row pitch | own figure | 944 per kcycle | run 11 at bea30a7, signoff bench |
+| Oldest line's last beat to row output | at most 11 core cycles | at most 8, asserted in every run | run 11 at bea30a7, signoff bench |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | run 11 at bea30a7, signoff mutants |
+| Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | run 11 at bea30a7, signoff coverage |
 | Equivalence, RTL to the routed netlist | proven | passes (scan_en = 0) | run 11 at bea30a7 |
 | Clock-domain crossings | every crossing by a listed scheme | passes | run 11 at bea30a7 |
 | Netlist structure (latches, loops, drivers, unread inputs) | none unlisted | passes, with 22 unused APB write-data bits listed | run 11 at bea30a7 |
@@ -33,10 +33,11 @@ The design is not signed off (`signoff run`: SIGNOFF FAIL, run 11). It has its c
 | Scan shift through every chain | every chain shifts | 16 chains pass on the routed netlist | run 11 at bea30a7, `make scan-shift` |
 | No unknown control output after reset (four-state) | none | passes on the RTL and the routed netlist | run 11 at bea30a7, `make four-state` |
 | Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and the routed netlist | run 11 at bea30a7, `make divider-sync` |
-| Starting utilization, plan's definition | 54% | 54.04% (core 185.76 x 260.28 um, keep-out 92.88 x 51.84 um) | floorplan of 25e14d3, `make figures` |
-| SLVT share of cells | at most 28% | 5.4% of 117,371 cells after the clock tree | run 08 at 862ab8e, `make figures` |
-| Cells | about 50,000 (estimate) | 95,060 synthesized, 100,448 placed, 117,371 after the clock tree and hold repair | run 08 at 862ab8e |
+| Starting utilization, plan's definition | 54% | 54.04% (core 185.76 x 260.28 um, keep-out 92.88 x 51.84 um) | run 11 at bea30a7 (floorplan of 25e14d3), `make figures` |
+| SLVT share of cells | at most 28% | 5.4% (6,370 of 117,371 cells) in the routed design | run 11 at bea30a7, `make figures` |
+| Cells | about 50,000 (estimate) | 95,060 synthesized (25e14d3), 100,448 placed (run 08), 117,371 after the clock tree and hold repair and in the routed design | run 11 at bea30a7 (the run 08 tree, unchanged by routing) |
 | Global route | no overflow | no overflow; setup at SS on global-route parasitics WNS -922.2 ps, TNS -13,352 ps (538 endpoints), worst on detoured write-data nets of bank 1 | run 09 at cba2dfa |
+| Global route after the scan_out gate (run 12) | no overflow, setup not negative | no overflow in either build; WNS at SS on global-route parasitics -675.3 ps (A, committed floorplan) and -162.3 ps (B, `MACRO_ROW_GAP=4.32`), TNS -7,600 and -16,085 ps | run 12 at aec3b91, `make judge-global-route` |
 | Detailed routing | no violation | 57,157 violations after the router's pass 0 (1 h 39 min, 42.2 GB) and 10,961 after pass 1 (run 10, 4 h 34 min for both); signoff's routing check 3 of 45 items, 6,086 shorts | run 11 at bea30a7 |
 | DRC | none | 18 of 21 rule items fail, worst M4 and V4 | run 11 at bea30a7 |
 | LVS | clean | 2,420 shorts, from the router's violations | run 11 at bea30a7 |
