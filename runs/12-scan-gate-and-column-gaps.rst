@@ -74,7 +74,8 @@ Build B's placed database (``placed.png`` of the place stage, scaled to 500 pixe
 .. image:: ../doc/column_gaps_placed.png
 
 Build B at global route (``flow/judge_global_route.tcl`` and ``scripts/detours.py``, as ``make
-judge-global-route`` runs them):
+judge-global-route`` runs them; the script printed its last count as 'touching bank registers' before that label
+was renamed 'touching the reorder banks', with the same count):
 
 .. code-block:: text
 
@@ -84,7 +85,7 @@ judge-global-route`` runs them):
    u_rob.u_bank0.g_word[6].u_sram.wdata[31]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1387.78 1550.05 -162.27 (VIOLATED)
    u_rob.u_bank0.g_word[6].u_sram.wdata[27]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1391.83 1526.55 -134.71 (VIOLATED)
    u_rob.u_bank1.g_word[4].u_sram.wdata[35]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1454.55 1573.22 -118.67 (VIOLATED)
-   guide length 1734135 um, detoured signal nets 1811, clock 819, touching the reorder banks 204
+   guide length 1734135 um, detoured signal nets 1811, clock 819, touching bank registers 204
      289 um guides for 79 um span: net6992
      262 um guides for 75 um span: net6977
 
