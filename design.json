@@ -73,16 +73,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=dirty +seed=2",
-      "+test=pitch65 +seed=3",
-      "+test=latency +seed=4",
+      "+test=dirty,pitch65 +seed=2",
+      "+test=latency,bank_age +seed=4",
       "+test=backpressure +seed=5",
       "+test=ecc +seed=6",
-      "+test=reset_slice +seed=7",
-      "+test=reset_core +seed=8",
+      "+test=reset_slice,reset_pulse +seed=7",
+      "+test=reset_core,reset_void +seed=8",
       "+test=divider +seed=9",
       "+test=apb +seed=10",
-      "+test=collision +seed=11"
+      "+test=collision +seed=11",
+      "+test=peak +seed=12",
+      "+test=bundle +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -35,7 +35,7 @@ Every port of the slice and snoop channels is timed on slice_clk, and every APB 
 Power-up sequence
 ~~~~~~~~~~~~~~~~~
 
-The cluster must hold ``rst_core_n`` low while ``core_clk`` runs, pulse ``div_sync`` high for at least one core cycle while ``rst_core_n`` is still low, and then release ``rst_core_n``. The slice and cfg domains leave reset on their own clocks two divided cycles later, and ``eng_desc_ready`` rises only after all three domains have left reset.
+The cluster must hold ``rst_core_n`` low while ``core_clk`` runs, pulse ``div_sync`` high for at least one core cycle while ``rst_core_n`` is still low, and then release ``rst_core_n``. The cfg domain leaves reset two cfg cycles later and the slice domain three slice cycles later, each on its own clock, and ``eng_desc_ready`` rises only after all three domains have left reset.
 
 Resets
 ------
@@ -49,18 +49,24 @@ Resets
      - What it resets
    * - ``rst_core_n``
      - asynchronous, at once in every domain
-     - through two flops in each domain
+     - through two flops in the core and cfg domains, three in the slice domain
      - the whole block
    * - ``rst_slice_n``
-     - through two slice_clk flops
-     - through two slice_clk flops
+     - through three slice_clk flops
+     - through three slice_clk flops
      - the slice and snoop interfaces, with a flush of the core logic behind them
    * - ``rst_cfg_n``
      - through two cfg_clk flops
      - through two cfg_clk flops
      - the APB registers, limits and error status
 
-``rst_slice_n`` and ``rst_cfg_n`` are sampled by flops of their own domain, so their assertion as well as their release reaches the logic on a clock edge. ``rst_core_n`` also clears those flops asynchronously. While a domain is in reset, no port of that domain accepts a transfer: every ready output of the domain is low, every valid output is low, and ``apb_pready`` is low. These outputs go low at the edge at which the domain enters reset. ``eng_desc_ready`` is low while any of the three domains is in reset.
+``rst_slice_n`` and ``rst_cfg_n`` are sampled by flops of their own domain, so their assertion as well as their release reaches the logic on a clock edge. Each must be held low for at least two cycles of its domain's clock (3.6 ns for ``rst_slice_n`` and 7.1 ns for ``rst_cfg_n``). A shorter pulse can fall between the sampling edges and be missed by the block, while the partners, which are reset from the same pin, drop their transfers in flight. ``rst_core_n`` also clears those flops asynchronously.
+
+The slice reset leaves its synchronizer's two flops through one further slice_clk flop for each region of the block that it resets, so that no single flop drives it across the die. These copies enter and leave reset on the same slice edge. Counted from the first slice edge at which ``rst_slice_n`` is sampled high with ``rst_core_n`` high, the slice domain leaves reset at the third edge, its ready outputs rise at the fourth, and the first slice or snoop transfer can complete at the fifth, four slice cycles after the first. The regional flop accounts for one slice cycle of this figure and of the delay with which an assertion of ``rst_slice_n`` reaches the logic.
+
+While a domain is in reset, no port of that domain accepts a transfer: every ready output of the domain is low, every valid output is low, and ``apb_pready`` is low. These outputs go low at the edge at which the domain enters reset. ``eng_desc_ready`` is low while any of the three domains is in reset.
+
+Every ready and valid output (``eng_desc_ready``, ``eng_row_valid``, ``apb_pready``, ``snp_probe_valid``, ``snp_ack_ready``, ``snp_data_ready``, ``slcN_req_valid`` and ``slcN_rsp_ready``) is gated with the reset level of its domain, and ``rst_core_n`` sets that level asynchronously in every domain. These outputs therefore go low as soon as ``rst_core_n`` falls, without waiting for a clock edge. A transfer at an edge that comes less than that propagation delay after ``rst_core_n`` falls is void: the block discards it with the rest of its state, and the partner must treat it as not taken.
 
 Reset of the whole block
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,6 +234,8 @@ All snoop ports are timed on slice_clk, with 900 ps of input and output delay ou
      - Beat data in the slice format below, including its check bits.
 
 For every probe the partner returns exactly one answer. A clean ack means that no private cache held the line modified. A dirty ack carries the modified line as two beats on the data lane, beat 0 and then beat 1 of the same entry, with no other beat between them. Idle cycles between the two beats are allowed. Both kinds of probe may be answered either way. After a pull-dirty probe the private cache may keep a clean copy, and after an invalidate probe it keeps none.
+
+The probe, ack and data lanes are independent, and a transfer on one never waits for a transfer on another. The partner must offer beat 1 of a dirty ack without waiting for any ack transfer. The block sets aside the buffer for beat 1 when it accepts beat 0, and outside reset it holds ``snp_data_ready`` high at every slice edge at which a beat 1 is owed, from the edge after beat 0 is accepted until beat 1 is accepted. Acks can be held back behind a dirty ack that waits for its beat 1, so a partner that offered beat 1 only together with acks could wait for ever.
 
 The block processes answers in the order in which it accepted them. Within one slice_clk edge, a beat on the data lane counts as earlier than both ack lanes, and ack lane 0 counts as earlier than lane 1. A clean ack frees its tracker entry and queues a read of the line on the line's slice channel. A dirty ack queues write beat 0 when it is processed, and write beat 1 and then the read once beat 1 has arrived, so the slice holds the written data before it performs the read. Its entry is freed with beat 1. On each slice channel the requests are queued in answer order. While a dirty ack waits for its beat 1, answers for the other channels go on, so requests of different channels may be queued out of answer order.
 

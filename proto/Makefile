@@ -3,10 +3,10 @@ CC ?= cc
 THREADS ?= 4
 BUILD := ../build/proto
 
-.PHONY: all messages pipeline counterexamples clean
+.PHONY: all messages pipeline bundling counterexamples clean
 .SECONDARY:
 
-all: messages pipeline
+all: messages pipeline bundling
 
 messages: $(BUILD)/tsp_messages
 	$(call expect_pass,tsp_messages)
@@ -14,13 +14,18 @@ messages: $(BUILD)/tsp_messages
 pipeline: $(BUILD)/tsp_probe_pipeline
 	$(call expect_pass,tsp_probe_pipeline)
 
+bundling: $(BUILD)/tsp_probe_pipeline_bundling
+	$(call expect_pass,tsp_probe_pipeline_bundling)
+
 # each variant switches a rule off and must give its counterexample
 counterexamples: $(BUILD)/tsp_messages_old_rule $(BUILD)/tsp_messages_withhold_all \
-		$(BUILD)/tsp_messages_held_answers $(BUILD)/tsp_probe_pipeline_no_lookahead
+		$(BUILD)/tsp_messages_held_answers $(BUILD)/tsp_probe_pipeline_no_lookahead \
+		$(BUILD)/tsp_probe_pipeline_bundling_old_rule
 	$(call expect_fail,tsp_messages_old_rule,row older than its probe)
 	$(call expect_fail,tsp_messages_withhold_all,every row delivered)
 	$(call expect_fail,tsp_messages_held_answers,second answer for one probe)
 	$(call expect_fail,tsp_probe_pipeline_no_lookahead,push register overwritten)
+	$(call expect_fail,tsp_probe_pipeline_bundling_old_rule,every ack processed)
 
 define expect_pass
 	$(BUILD)/$(1) > $(BUILD)/$(1).log; status=$$?; \
@@ -52,6 +57,17 @@ $(BUILD)/tsp_messages_held_answers.m: tsp_messages.m | $(BUILD)
 $(BUILD)/tsp_probe_pipeline_no_lookahead.m: tsp_probe_pipeline.m | $(BUILD)
 	sed -e 's/^  READ_LOOKAHEAD : true;/  READ_LOOKAHEAD : false;/' $< > $@
 	grep -q "READ_LOOKAHEAD : false" $@
+
+$(BUILD)/tsp_probe_pipeline_bundling.m: tsp_probe_pipeline.m | $(BUILD)
+	sed -e 's/^  BUNDLING_PARTNER : false;/  BUNDLING_PARTNER : true;/' $< > $@
+	grep -q "BUNDLING_PARTNER : true" $@
+
+$(BUILD)/tsp_probe_pipeline_bundling_old_rule.m: tsp_probe_pipeline.m | $(BUILD)
+	sed -e 's/^  BUNDLING_PARTNER : false;/  BUNDLING_PARTNER : true;/' \
+	    -e 's/^  DATA_READY_RULE : HELD_RULE;/  DATA_READY_RULE : ROOM_RULE;/' \
+	    -e 's/^  FLUSH_BUDGET : 1;/  FLUSH_BUDGET : 0;/' $< > $@
+	grep -q "BUNDLING_PARTNER : true" $@
+	grep -q "DATA_READY_RULE : ROOM_RULE" $@
 
 # one thread gives the shortest trace for a counterexample
 $(BUILD)/%.c: $(BUILD)/%.m

@@ -10,6 +10,15 @@ const
   -- tracker read waits until the push register is sure to be free
   READ_LOOKAHEAD : true;
 
+  -- data ready while a beat 1 is owed
+  ROOM_RULE : 0;
+  ALTERNATE_RULE : 1;
+  HELD_RULE : 2;
+  DATA_READY_RULE : HELD_RULE;
+
+  -- partner that offers nothing new until beat 1 and the acks offered with it are taken
+  BUNDLING_PARTNER : false;
+
 type
   entry_t : scalarset(ENTRY_COUNT);
   lane_t : 0 .. 1;
@@ -83,6 +92,7 @@ var
 
   -- snoop partner
   partner : array [entry_t] of partner_entry_t;
+  bundle_open : boolean;
 
   -- slice_clk interface flops
   ack_in : array [lane_t] of ack_register_t;
@@ -190,6 +200,7 @@ begin
     undefine staged[e].last_edge;
     clear_partner(e);
   end;
+  bundle_open := false;
   for l : lane_t do
     clear_ack_register(l);
   end;
@@ -269,6 +280,8 @@ var
   ack_ready_next : boolean;
   e : entry_t;
   refused : boolean;
+  took_beat0 : boolean;
+  took_beat1 : boolean;
 begin
   busy_now := busy;
   buffer_now := buffer;
@@ -385,7 +398,7 @@ begin
             - ((data_ready & buffer_now.state != buffer_beat0) ? 1 : 0);
     beat1_only := buffer_now.state = buffer_beat0 & !data_ready;
     if beat1_only then
-      data_ready_next := true;
+      data_ready_next := DATA_READY_RULE != ROOM_RULE | room >= 3;
       ack_ready_next := room >= 2;
     else
       data_ready_next := buffer_now.state = buffer_empty & room >= 3;
@@ -411,6 +424,8 @@ begin
       clear_ack_register(l);
     end;
     clear_data_register();
+    took_beat0 := false;
+    took_beat1 := false;
     for f : entry_t do
       if ack_ready & partner[f].state = partner_clean_offered then
         ack_in[partner[f].lane].valid := true;
@@ -424,15 +439,29 @@ begin
         data_in.entry := f;
         data_in.beat := 0;
         partner[f].state := partner_beat1_owed;
+        took_beat0 := true;
       elsif data_ready & partner[f].state = partner_beat1_offered then
         data_in.valid := true;
         data_in.entry := f;
         data_in.beat := 1;
         clear_partner(f);
+        took_beat1 := true;
+      end;
+    end;
+    if bundle_open then
+      bundle_open := exists f : entry_t do
+        partner[f].state = partner_clean_offered | partner[f].state = partner_beat1_offered
       end;
     end;
     ack_ready := ack_ready_next;
     data_ready := data_ready_next;
+
+    -- the held rule looks at this edge's handshake, because a ready decided before
+    -- the edge would also let a beat 0 follow beat 1 into the full buffer
+    if DATA_READY_RULE = HELD_RULE
+       & (took_beat0 | (buffer_now.state = buffer_beat0 & !took_beat1)) then
+      data_ready := true;
+    end;
 
     -- probe flops load on the second slice edge after the tracker write
     for f : entry_t do
@@ -490,7 +519,7 @@ end;
 ruleset e : entry_t do
   ruleset l : lane_t do
     rule "offer clean ack"
-      phase = 1 & partner[e].state = partner_probed & !offered_on_lane(l)
+      phase = 1 & partner[e].state = partner_probed & !offered_on_lane(l) & !bundle_open
     ==>
     begin
       partner[e].state := partner_clean_offered;
@@ -499,7 +528,7 @@ ruleset e : entry_t do
   end;
 
   rule "offer dirty beat 0"
-    phase = 1 & partner[e].state = partner_probed & !data_lane_busy()
+    phase = 1 & partner[e].state = partner_probed & !data_lane_busy() & !bundle_open
   ==>
   begin
     partner[e].state := partner_beat0_offered;
@@ -510,6 +539,7 @@ ruleset e : entry_t do
   ==>
   begin
     partner[e].state := partner_beat1_offered;
+    bundle_open := BUNDLING_PARTNER;
   end;
 end;
 
@@ -528,6 +558,13 @@ invariant "free entry never referenced"
 
 invariant "no protocol error"
   !protocol_error;
+
+invariant "data ready held while beat 1 is owed"
+  DATA_READY_RULE = HELD_RULE
+  -> forall e : entry_t do
+       (partner[e].state = partner_beat1_owed | partner[e].state = partner_beat1_offered)
+       -> data_ready
+     end;
 
 liveness "every ack processed"
   (forall e : entry_t do !busy[e] end)

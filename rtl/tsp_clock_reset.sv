@@ -11,6 +11,12 @@ module tsp_clock_reset (
   output logic cfg_clk,
   output logic core_rst,
   output logic slice_rst,
+  output logic slice_rst_engine,
+  output logic slice_rst_probe,
+  output logic slice_rst_snoop,
+  output logic [3:0] slice_rst_request,
+  output logic [3:0] slice_rst_response,
+  output logic slice_rst_reorder,
   output logic cfg_rst,
   output logic slice_first,
   output logic cfg_first,
@@ -19,10 +25,14 @@ module tsp_clock_reset (
   output logic div_sync_error
 );
 
+  localparam int SLICE_REGIONS = 13;
+
   logic [1:0] phase;
   logic       slice_enable;
   logic       cfg_enable;
   logic       sync_allowed;
+  logic       slice_sync_rst;
+  logic [SLICE_REGIONS-1:0] slice_copy_n;
 
   // root mux
   tsp_clock_mux u_root_mux (
@@ -84,8 +94,30 @@ module tsp_clock_reset (
     .clock    (slice_clk),
     .clear_n  (rst_core_n),
     .sample_n (rst_slice_n),
-    .reset    (slice_rst)
+    .reset    (slice_sync_rst)
   );
+
+  // slice reset copies, one per region
+  // no flop drives the slice reset across the die. The copies share data, clock and clear, so they enter and leave reset
+  // on the same slice edge, and the keep attribute stops synthesis from merging them back into one flop.
+  for (genvar k = 0; k < SLICE_REGIONS; k++) begin : g_slice_reset_copy
+    (* keep *)
+    always_ff @(posedge slice_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        slice_copy_n[k] <= 1'b0;
+      end else begin
+        slice_copy_n[k] <= ~slice_sync_rst;
+      end
+    end
+  end
+
+  assign slice_rst = ~slice_copy_n[0];
+  assign slice_rst_engine = ~slice_copy_n[1];
+  assign slice_rst_probe = ~slice_copy_n[2];
+  assign slice_rst_snoop = ~slice_copy_n[3];
+  assign slice_rst_reorder = ~slice_copy_n[4];
+  assign slice_rst_request = ~slice_copy_n[8:5];
+  assign slice_rst_response = ~slice_copy_n[12:9];
 
   tsp_reset_sync u_cfg_reset_sync (
     .clock    (cfg_clk),

@@ -31,10 +31,11 @@ module tsp_delivery
   output logic [INDEX_W-1:0]           ev_row_index
 );
 
-  // four rows cover the read, the two ecc stages and the row popped in the current cycle
-  localparam int QUEUE_DEPTH = 4;
+  // the output register and three queue rows cover the read, the two ecc stages and the row popped in the current cycle
+  localparam int QUEUE_DEPTH = 3;
   localparam int QUEUE_W = 2;
   localparam int COUNT_W = 3;
+  localparam int CREDITS = QUEUE_DEPTH + 1;
 
   logic               credit;
   logic [COUNT_W-1:0] outstanding;
@@ -64,6 +65,8 @@ module tsp_delivery
   logic [ROW_W-1:0]     fixed_data;
   logic [CODEWORDS-1:0] word_corrected;
   logic [CODEWORDS-1:0] word_uncorrectable;
+  logic                 fixed_err;
+  logic                 fixed_corrected;
 
   logic [QUEUE_DEPTH-1:0][ROW_W-1:0]   queue_data;
   logic [QUEUE_DEPTH-1:0][TILE_W-1:0]  queue_tile;
@@ -78,6 +81,21 @@ module tsp_delivery
   logic [COUNT_W-1:0]                  queue_count;
   logic [COUNT_W-1:0]                  queue_count_next;
   logic                                queue_nonempty;
+  logic                                queue_push;
+  logic                                queue_pop;
+
+  logic               out_free;
+  logic               out_bypass;
+  logic               out_load;
+  logic               out_valid;
+  logic [ROW_W-1:0]   out_data;
+  logic [TILE_W-1:0]  out_tile;
+  logic [INDEX_W-1:0] out_index;
+  logic [SLOT_W-1:0]  out_slot;
+  logic               out_last;
+  logic               out_err;
+  logic               out_corrected;
+  logic               out_abort;
 
   // read decision from flops only, with no read for an aborted slot
   assign advance = head_ready & credit & (head_abort | ~slice_rst);
@@ -87,7 +105,6 @@ module tsp_delivery
   assign read_row = head_slot[SLOT_W-1:1];
 
   // read credits
-  assign pop = eng_row_valid & eng_row_ready;
   assign outstanding_next = outstanding + COUNT_W'(advance) - COUNT_W'(pop);
 
   always_ff @(posedge core_clk) begin
@@ -96,7 +113,7 @@ module tsp_delivery
       credit <= 1'b1;
     end else begin
       outstanding <= outstanding_next;
-      credit <= outstanding_next < COUNT_W'(QUEUE_DEPTH);
+      credit <= outstanding_next < COUNT_W'(CREDITS);
     end
   end
 
@@ -160,8 +177,58 @@ module tsp_delivery
     );
   end
 
-  // output queue, where eng_row_ready moves only pointers and counts
-  assign queue_count_next = queue_count + COUNT_W'(check_valid) - COUNT_W'(pop);
+  assign fixed_err = check_abort | (|word_uncorrectable);
+  assign fixed_corrected = |word_corrected;
+
+  // output register, refilled from the queue, or from ecc stage 2 when the queue is empty
+  assign out_free = ~out_valid | pop;
+  assign queue_pop = out_free & queue_nonempty;
+  assign out_bypass = out_free & ~queue_nonempty & check_valid;
+  assign out_load = queue_pop | out_bypass;
+  assign queue_push = check_valid & ~out_bypass;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      out_valid <= 1'b0;
+      out_tile <= '0;
+      out_index <= '0;
+      out_slot <= '0;
+      out_last <= 1'b0;
+      out_err <= 1'b0;
+      out_corrected <= 1'b0;
+      out_abort <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid <= queue_nonempty | check_valid;
+      end
+      if (queue_pop) begin
+        out_tile <= queue_tile[head_ptr];
+        out_index <= queue_index[head_ptr];
+        out_slot <= queue_slot[head_ptr];
+        out_last <= queue_last[head_ptr];
+        out_err <= queue_err[head_ptr];
+        out_corrected <= queue_corrected[head_ptr];
+        out_abort <= queue_abort[head_ptr];
+      end else if (out_bypass) begin
+        out_tile <= check_tile;
+        out_index <= check_index;
+        out_slot <= check_slot;
+        out_last <= check_last;
+        out_err <= fixed_err;
+        out_corrected <= fixed_corrected;
+        out_abort <= check_abort;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (out_load) begin
+      out_data <= queue_nonempty ? queue_data[head_ptr] : fixed_data;
+    end
+  end
+
+  // output queue, holding rows behind the output register while eng_row_ready is low
+  assign queue_count_next = queue_count + COUNT_W'(queue_push) - COUNT_W'(queue_pop);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -170,61 +237,52 @@ module tsp_delivery
       queue_count <= '0;
       queue_nonempty <= 1'b0;
     end else begin
-      write_ptr <= write_ptr + QUEUE_W'(check_valid);
-      head_ptr <= head_ptr + QUEUE_W'(pop);
+      if (queue_push) begin
+        write_ptr <= (write_ptr == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : write_ptr + QUEUE_W'(1);
+      end
+      if (queue_pop) begin
+        head_ptr <= (head_ptr == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : head_ptr + QUEUE_W'(1);
+      end
       queue_count <= queue_count_next;
       queue_nonempty <= queue_count_next != '0;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      queue_tile <= '0;
-      queue_index <= '0;
-      queue_slot <= '0;
-      queue_last <= '0;
-      queue_err <= '0;
-      queue_corrected <= '0;
-      queue_abort <= '0;
-    end else begin
-      for (int e = 0; e < QUEUE_DEPTH; e++) begin
-        if (check_valid & (write_ptr == QUEUE_W'(e))) begin
-          queue_tile[e] <= check_tile;
-          queue_index[e] <= check_index;
-          queue_slot[e] <= check_slot;
-          queue_last[e] <= check_last;
-          queue_err[e] <= check_abort | (|word_uncorrectable);
-          queue_corrected[e] <= |word_corrected;
-          queue_abort[e] <= check_abort;
-        end
-      end
-    end
-  end
-
+  // every ecc row is written at the write pointer, which moves only for a row that did not go to the output register,
+  // so eng_row_ready reaches the pointers and the output register but not the queue's write enables
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       if (check_valid & (write_ptr == QUEUE_W'(e))) begin
         queue_data[e] <= fixed_data;
+        queue_tile[e] <= check_tile;
+        queue_index[e] <= check_index;
+        queue_slot[e] <= check_slot;
+        queue_last[e] <= check_last;
+        queue_err[e] <= fixed_err;
+        queue_corrected[e] <= fixed_corrected;
+        queue_abort[e] <= check_abort;
       end
     end
   end
 
-  // engine link
-  assign eng_row_valid = queue_nonempty & ~core_rst;
-  assign eng_row_data = queue_data[head_ptr];
-  assign eng_row_tile = queue_tile[head_ptr];
-  assign eng_row_index = queue_index[head_ptr];
-  assign eng_row_last = queue_last[head_ptr];
-  assign eng_row_err = queue_err[head_ptr];
-  assign eng_row_corrected = queue_corrected[head_ptr];
+  // engine link, straight from the output register
+  // core_rst comes from the core reset synchronizer's last flop, so eng_row_valid drops as soon as rst_core_n is asserted
+  assign eng_row_valid = out_valid & ~core_rst;
+  assign eng_row_data = out_data;
+  assign eng_row_tile = out_tile;
+  assign eng_row_index = out_index;
+  assign eng_row_last = out_last;
+  assign eng_row_err = out_err;
+  assign eng_row_corrected = out_corrected;
 
   // events at the transfer edge
+  assign pop = eng_row_valid & eng_row_ready;
   assign ev_row = pop;
-  assign ev_row_corrected = pop & queue_corrected[head_ptr];
-  assign ev_row_uncorrectable = pop & queue_err[head_ptr] & ~queue_abort[head_ptr];
-  assign ev_row_abort = pop & queue_abort[head_ptr];
-  assign ev_row_slot = queue_slot[head_ptr];
-  assign ev_row_tile = queue_tile[head_ptr];
-  assign ev_row_index = queue_index[head_ptr];
+  assign ev_row_corrected = pop & out_corrected;
+  assign ev_row_uncorrectable = pop & out_err & ~out_abort;
+  assign ev_row_abort = pop & out_abort;
+  assign ev_row_slot = out_slot;
+  assign ev_row_tile = out_tile;
+  assign ev_row_index = out_index;
 
 endmodule

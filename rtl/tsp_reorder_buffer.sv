@@ -4,7 +4,9 @@ module tsp_reorder_buffer
   input  logic               core_clk,
   input  logic               slice_clk,
   input  logic               core_rst,
-  input  logic               slice_rst,
+  input  logic [CHANNELS-1:0] slice_rst_response,
+  input  logic               slice_rst_reorder,
+  input  logic               slice_rst_delivery,
   input  logic               slice_first,
   input  logic               alloc_valid,
   input  logic [SLOT_W-1:0]  alloc_slot,
@@ -102,7 +104,7 @@ module tsp_reorder_buffer
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     tsp_rsp_port u_port (
       .slice_clk   (slice_clk),
-      .slice_rst   (slice_rst),
+      .slice_rst   (slice_rst_response[c]),
       .rsp_valid   (rsp_valid[c]),
       .rsp_ready   (rsp_ready[c]),
       .rsp_tag     (rsp_tag[c]),
@@ -118,7 +120,7 @@ module tsp_reorder_buffer
     tsp_gather u_gather (
       .core_clk      (core_clk),
       .core_rst      (core_rst),
-      .slice_rst     (slice_rst),
+      .slice_rst     (slice_rst_response[c]),
       .slice_first   (slice_first),
       .head_ready    (head_ready),
       .beat_valid    (beat_valid[c]),
@@ -159,7 +161,7 @@ module tsp_reorder_buffer
   tsp_rob_write u_write (
     .core_clk   (core_clk),
     .core_rst   (core_rst),
-    .slice_rst  (slice_rst),
+    .slice_rst  (slice_rst_reorder),
     .line_valid (line_valid),
     .line_slot  (line_slot),
     .line_target (line_target),
@@ -197,7 +199,7 @@ module tsp_reorder_buffer
   tsp_slot_table u_slots (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
-    .slice_rst     (slice_rst),
+    .slice_rst     (slice_rst_reorder),
     .alloc_valid   (alloc_valid),
     .alloc_slot    (alloc_slot),
     .alloc_tile    (alloc_tile),
@@ -224,7 +226,7 @@ module tsp_reorder_buffer
   tsp_delivery u_delivery (
     .core_clk             (core_clk),
     .core_rst             (core_rst),
-    .slice_rst            (slice_rst),
+    .slice_rst            (slice_rst_delivery),
     .head_ready           (head_ready),
     .head_abort           (head_abort),
     .head_slot            (read_ptr[SLOT_W-1:0]),

@@ -41,6 +41,8 @@ module tsp_snoop_port
   logic       probe_load;
   logic       ack_ready;
   logic       data_ready;
+  logic       beat_owed;
+  logic       beat_owed_next;
 
   // the flops still hold their last values in the first reset cycle, so the reset level masks them
   assign snp_probe_valid = probe_valid & {2{~slice_rst}};
@@ -84,15 +86,21 @@ module tsp_snoop_port
   end
 
   // ack and data lanes
+  // the core side decides the data ready before it has seen this edge's beat, so a beat 1 owed after this edge keeps
+  // the data lane open here. Beat 1 needs no answer entry, because its half of the line buffer was taken with beat 0.
+  assign beat_owed_next = (snp_data_valid & data_ready) ? ~snp_data_beat : beat_owed;
+
   always_ff @(posedge slice_clk) begin
     if (slice_rst) begin
       ack_ready <= 1'b0;
       data_ready <= 1'b0;
+      beat_owed <= 1'b0;
       ack_valid <= '0;
       data_valid <= 1'b0;
     end else begin
       ack_ready <= ack_ready_next;
-      data_ready <= data_ready_next;
+      data_ready <= data_ready_next | beat_owed_next;
+      beat_owed <= beat_owed_next;
       ack_valid <= snp_ack_valid & {2{ack_ready}};
       data_valid <= snp_data_valid & data_ready;
     end

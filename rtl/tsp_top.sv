@@ -110,6 +110,12 @@ module tsp_top
   logic                             cfg_clk;
   logic                             core_rst;
   logic                             slice_rst;
+  logic                             slice_rst_engine;
+  logic                             slice_rst_probe;
+  logic                             slice_rst_snoop;
+  logic [CHANNELS-1:0]              slice_rst_request;
+  logic [CHANNELS-1:0]              slice_rst_response;
+  logic                             slice_rst_reorder;
   logic                             cfg_rst;
   logic                             slice_first;
   logic                             cfg_first;
@@ -202,30 +208,36 @@ module tsp_top
   assign scan_out = '0;
 
   tsp_clock_reset u_clock_reset (
-    .core_clk        (core_clk),
-    .scan_clk        (scan_clk),
-    .test_mode       (test_mode),
-    .rst_core_n      (rst_core_n),
-    .rst_slice_n     (rst_slice_n),
-    .rst_cfg_n       (rst_cfg_n),
-    .div_sync        (div_sync),
-    .core_clk_g      (core_clk_g),
-    .slice_clk       (slice_clk),
-    .cfg_clk         (cfg_clk),
-    .core_rst        (core_rst),
-    .slice_rst       (slice_rst),
-    .cfg_rst         (cfg_rst),
-    .slice_first     (slice_first),
-    .cfg_first       (cfg_first),
-    .div_slice_phase (div_slice_phase),
-    .div_cfg_phase   (div_cfg_phase),
-    .div_sync_error  (div_sync_error)
+    .core_clk           (core_clk),
+    .scan_clk           (scan_clk),
+    .test_mode          (test_mode),
+    .rst_core_n         (rst_core_n),
+    .rst_slice_n        (rst_slice_n),
+    .rst_cfg_n          (rst_cfg_n),
+    .div_sync           (div_sync),
+    .core_clk_g         (core_clk_g),
+    .slice_clk          (slice_clk),
+    .cfg_clk            (cfg_clk),
+    .core_rst           (core_rst),
+    .slice_rst          (slice_rst),
+    .slice_rst_engine   (slice_rst_engine),
+    .slice_rst_probe    (slice_rst_probe),
+    .slice_rst_snoop    (slice_rst_snoop),
+    .slice_rst_request  (slice_rst_request),
+    .slice_rst_response (slice_rst_response),
+    .slice_rst_reorder  (slice_rst_reorder),
+    .cfg_rst            (cfg_rst),
+    .slice_first        (slice_first),
+    .cfg_first          (cfg_first),
+    .div_slice_phase    (div_slice_phase),
+    .div_cfg_phase      (div_cfg_phase),
+    .div_sync_error     (div_sync_error)
   );
 
   tsp_descriptor u_descriptor (
     .core_clk        (core_clk_g),
     .core_rst        (core_rst),
-    .slice_rst       (slice_rst),
+    .slice_rst       (slice_rst_engine),
     .cfg_rst         (cfg_rst),
     .eng_desc_valid  (eng_desc_valid),
     .eng_desc_ready  (eng_desc_ready),
@@ -258,7 +270,7 @@ module tsp_top
   tsp_probe u_probe (
     .core_clk          (core_clk_g),
     .core_rst          (core_rst),
-    .slice_rst         (slice_rst),
+    .slice_rst         (slice_rst_probe),
     .slice_first       (slice_first),
     .take_entry        (take_entry),
     .alloc_valid       (alloc_valid),
@@ -303,7 +315,7 @@ module tsp_top
 
   tsp_snoop_port u_snoop_port (
     .slice_clk        (slice_clk),
-    .slice_rst        (slice_rst),
+    .slice_rst        (slice_rst_snoop),
     .snp_probe_valid  (snp_probe_valid),
     .snp_probe_ready  (snp_probe_ready),
     .snp_probe_pull   (snp_probe_pull),
@@ -358,7 +370,7 @@ module tsp_top
 
     tsp_slice_queue u_queue (
       .core_clk    (core_clk_g),
-      .slice_rst   (slice_rst),
+      .slice_rst   (slice_rst_request[c]),
       .slice_first (slice_first),
       .push_valid  (push_valid[c]),
       .push_write  (push_write[c]),
@@ -380,7 +392,7 @@ module tsp_top
 
     tsp_req_port u_port (
       .slice_clk      (slice_clk),
-      .slice_rst      (slice_rst),
+      .slice_rst      (slice_rst_request[c]),
       .req_valid      (req_valid[c]),
       .req_ready      (req_ready[c]),
       .req_write      (req_write[c]),
@@ -404,7 +416,9 @@ module tsp_top
     .core_clk             (core_clk_g),
     .slice_clk            (slice_clk),
     .core_rst             (core_rst),
-    .slice_rst            (slice_rst),
+    .slice_rst_response   (slice_rst_response),
+    .slice_rst_reorder    (slice_rst_reorder),
+    .slice_rst_delivery   (slice_rst_engine),
     .slice_first          (slice_first),
     .alloc_valid          (alloc_valid),
     .alloc_slot           (alloc_slot),

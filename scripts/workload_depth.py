@@ -43,16 +43,22 @@ def main():
     print(" ".join(command), flush=True)
     subprocess.run(command, check=False)
 
-    report = json.loads((out / "report.json").read_text())
-    figures = report.get("figures", {})
-    runs = [item for check in report.get("checks", []) if isinstance(check, dict) for item in check.get("items", [])]
-    low = figures.get("bench_min_rows_per_kcycle")
-    if low is None:
-        print(f"depth {args.depth}: no rows_per_kcycle figure in {out}/report.json")
-        return 1
+    # every seed's own figure, from its run's log
+    figures = {}
+    for seed in args.seeds:
+        log = out / "bench" / f"run.test=workload,seed={seed}.log"
+        found = re.findall(r"^FIGURE rows_per_kcycle (\d+)$", log.read_text(), re.M) if log.exists() else []
+        if not found:
+            print(f"depth {args.depth}: seed {seed} printed no rows_per_kcycle figure ({log})")
+            return 1
+        figures[seed] = int(found[-1])
+    values = list(figures.values())
+    mean = sum(values) / len(values)
+    low = min(values)
     passed = low >= GOAL
-    print(f"depth {args.depth}: rows_per_kcycle {figures.get('bench_rows_per_kcycle')} "
-          f"(lowest of {len(args.seeds)} seeds {low}), goal {GOAL}: {'met' if passed else 'missed'}")
+    print("  ".join(f"seed {seed}: {value}" for seed, value in figures.items()))
+    print(f"depth {args.depth}: rows_per_kcycle mean {mean:.1f}, lowest {low}, highest {max(values)} over "
+          f"{len(values)} seeds, goal {GOAL}: {'met' if passed else 'missed'}")
     return 0 if passed else 1
 
 

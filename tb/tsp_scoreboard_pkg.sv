@@ -31,6 +31,7 @@ package tsp_scoreboard_pkg;
     bit must_abort;
     bit latency_armed;
     longint arm_cycle;
+    int latency;
     bit visible;
     bit delivered;
   } row_t;
@@ -477,6 +478,7 @@ package tsp_scoreboard_pkg;
     if (rows[next_delivery].latency_armed) begin
       // the beat was at the pins from the slice edge before the one that took it
       latency = int'(at_cycle - (rows[next_delivery].arm_cycle - 2));
+      rows[next_delivery].latency = latency;
       latency_checks++;
       if (latency > latency_worst) begin
         latency_worst = latency;

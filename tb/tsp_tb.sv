@@ -329,6 +329,7 @@ module tsp_tb;
   longint max_cycles;
   int stall_limit;
   bit stall_exempt;
+  longint test_start_cycle;
 
   // divider phase as the block must show it
   longint div_anchor;
@@ -353,6 +354,19 @@ module tsp_tb;
   longint core_free_edge;
   longint slice_free_edge;
   longint cfg_free_edge;
+  bit core_reset_at_edge;
+
+  // reset pulse widths
+  realtime slice_reset_fall;
+  realtime cfg_reset_fall;
+  bit short_reset_expected;
+  int short_resets;
+  realtime short_reset_width;
+
+  // peak delivery
+  int peak_length;
+  int peak_run;
+  longint peak_start;
 
   // expected register state
   logic ctrl_enable;
@@ -402,6 +416,41 @@ module tsp_tb;
     return u_snoop.outstanding() + u_slice0.outstanding() + u_slice1.outstanding() + u_slice2.outstanding() +
            u_slice3.outstanding();
   endfunction
+
+  // rst_core_n as the block's flops see it at each edge, for transfers made void by its assertion
+  always @(posedge core_clk) begin
+    core_reset_at_edge = !rst_core_n;
+  end
+
+  // the divided domains sample their resets on their own clocks, so each pulse must cover two of their edges
+  function automatic void check_reset_width(string name, realtime width, realtime minimum);
+    if (width >= minimum) begin
+      return;
+    end
+    if (short_reset_expected) begin
+      short_resets++;
+      short_reset_width = width;
+      note($sformatf("%s low for %.3f ns, below its minimum of %.3f ns: pulse rejected", name, width, minimum));
+    end else begin
+      fail($sformatf("%s low for %.3f ns, below its minimum of %.3f ns (two cycles of its clock)", name, width, minimum));
+    end
+  endfunction
+
+  always @(negedge rst_slice_n) begin
+    slice_reset_fall = $realtime;
+  end
+
+  always @(posedge rst_slice_n) begin
+    check_reset_width("rst_slice_n", $realtime - slice_reset_fall, 4.0 * period_ns);
+  end
+
+  always @(negedge rst_cfg_n) begin
+    cfg_reset_fall = $realtime;
+  end
+
+  always @(posedge rst_cfg_n) begin
+    check_reset_width("rst_cfg_n", $realtime - cfg_reset_fall, 8.0 * period_ns);
+  end
 
   // every step of the bench runs at the falling edge, in one fixed order, and drives at the next rising edge
   always @(negedge core_clk) begin
@@ -476,9 +525,31 @@ module tsp_tb;
         core_in_reset = 1;
         core_reset_asserted(cycle);
         u_engine.core_reset();
+        u_apb.bus_reset(core_reset_at_edge ? cycle : -1);
       end
     end else if (core_in_reset) begin
       core_in_reset = 0;
+    end
+    if (core_reset_at_edge) begin
+      u_engine.void_edge(cycle);
+    end
+
+    // a full reorder buffer is delivered at one row per core cycle
+    if (peak_length > 0 && rst_core_n) begin
+      if (eng_row_valid && eng_row_ready) begin
+        if (peak_run == 0) begin
+          peak_start = cycle;
+        end
+        peak_run++;
+        if (peak_run >= peak_length) begin
+          note($sformatf("peak: eng_row_valid high on %0d consecutive core cycles from edge %0d", peak_run, peak_start));
+          peak_length = 0;
+        end
+      end else if (peak_run > 0) begin
+        fail($sformatf("peak: eng_row_%s low at edge %0d after %0d consecutive rows from a full reorder buffer (%0d required)",
+                       eng_row_valid ? "ready" : "valid", cycle, peak_run, peak_length));
+        peak_length = 0;
+      end
     end
 
     u_engine.step(core_in_reset);
@@ -504,7 +575,7 @@ module tsp_tb;
     track_reset_pins();
     check_reset_outputs();
 
-    if (cycle > max_cycles) begin
+    if (cycle - test_start_cycle > max_cycles) begin
       fail($sformatf("watchdog: run passed %0d core cycles", max_cycles));
     end
     if (!stall_exempt && rows_pending() > 0 && cycle - last_progress_cycle > stall_limit) begin
@@ -1008,6 +1079,15 @@ module tsp_tb;
     int tiles;
     logic [45:0] base;
     longint figure_value;
+    window_cycles = 0;
+    window_desc_stall = 0;
+    window_row_idle = 0;
+    window_ack_stall = 0;
+    window_in_flight = 0;
+    for (int c = 0; c < 4; c++) begin
+      window_rsp_stall[c] = 0;
+      window_rsp_busy[c] = 0;
+    end
     start = cycle + longint'(warmup);
     finish = start + longint'(length);
     u_engine.window_start = start;
@@ -1100,8 +1180,9 @@ module tsp_tb;
 
   // sustained throughput with 10% dirty lines and random tiles
   task automatic test_workload();
+    max_cycles = 112000;
     power_up(0);
-    throughput_window("rows_per_kcycle", 2000, 12000, 10, 0);
+    throughput_window("rows_per_kcycle", 2000, 100000, 10, 0);
     wait_quiet();
     check_counters();
     check_err_status();
@@ -1609,8 +1690,9 @@ module tsp_tb;
            slc_req_valid[3] || slc_rsp_ready[0] || slc_rsp_ready[1] || slc_rsp_ready[2] || slc_rsp_ready[3];
   endfunction
 
-  // Shift mode with core_clk stopped: a divided domain's reset takes effect at the second scan_clk edge. Only outputs
-  // that the reset forces low are judged, because on the netlist every other flop shifts chain data.
+  // Shift mode with core_clk stopped: a reset of the cfg domain takes effect at the second scan_clk edge and one of
+  // the slice domain at the third, after its regional copy. Only outputs that the reset forces low are judged,
+  // because on the netlist every other flop shifts chain data.
   task automatic shift_mode_reset(bit cfg_domain);
     wait_quiet();
     core_clock_stopped = 1;
@@ -1635,7 +1717,7 @@ module tsp_tb;
       if (edge_number >= 2 && cfg_domain && eng_desc_ready) begin
         fail($sformatf("shift mode: eng_desc_ready high at scan_clk edge %0d after rst_cfg_n fell", edge_number));
       end
-      if (edge_number >= 2 && !cfg_domain && slice_handshake_high()) begin
+      if (edge_number >= 3 && !cfg_domain && slice_handshake_high()) begin
         fail($sformatf("shift mode: a slice or snoop ready or valid output high at scan_clk edge %0d after rst_slice_n fell",
                        edge_number));
       end
@@ -1977,6 +2059,311 @@ module tsp_tb;
     u_snoop.data_gap_min = 0;
   endtask
 
+  // every slot holds a written line, then the oldest arrives and eng_row_ready stays high
+  task automatic test_peak();
+    int first;
+    power_up(0);
+    partners_fast();
+    stall_exempt = 1;
+    slices_hold(1);
+    first = rows.size();
+    for (int i = 0; i < 17; i++) begin
+      request_tile(random_address(), 16'(random_range(1, 65535)), 16, random_range(0, 1) == 1, 10);
+    end
+    wait_reads(first, SLOTS);
+    wait_cycles(200);
+    if (rows[first + SLOTS].read_issued || slots_waiting() != SLOTS) begin
+      fail($sformatf("peak: %0d slots wait for data, expected all %0d", slots_waiting(), SLOTS));
+    end
+    release_and_wait(first + 1, first + SLOTS - 1, 1);
+    wait_cycles(100);
+    if (next_delivery != first) begin
+      fail("peak: rows were delivered before the oldest line arrived");
+    end
+    peak_length = 64;
+    peak_run = 0;
+    slices_hold(0);
+    release_all();
+    wait_quiet();
+    if (peak_length != 0 || peak_run < 64) begin
+      fail($sformatf("peak: the run of rows ended after %0d cycles", peak_run));
+    end
+    stall_exempt = 0;
+    check_counters();
+    check_err_status();
+    check_status_idle();
+    print_activity();
+  endtask
+
+  // A snoop partner that offers an owed beat 1 together with the acks on its lanes, and nothing new until all of them
+  // are taken. Acks of the dirty line's channel queue up behind its write-back while beat 1 is held back.
+  task automatic test_bundle();
+    logic [45:0] address;
+    power_up(1);
+    partners_fast();
+    u_snoop.bundle_mode = 1;
+    stall_limit = 1500;
+    for (int i = 0; i < 24; i++) begin
+      random_tile(30);
+      while (u_engine.queue.size() > 3) begin
+        @(posedge core_clk);
+      end
+    end
+    wait_quiet(6000);
+    $display("bundle: %0d bundles with beat 1 offered at once", u_snoop.bundles);
+
+    u_snoop.data_gap_min = 20;
+    u_snoop.data_gap_max = 20;
+    for (int k = 0; k < 4; k++) begin
+      address = address_on_channel(2'(k));
+      private_dirty[address] = random_line();
+      u_snoop.forced_delay.push_back(3);
+      for (int i = 0; i < 40; i++) begin
+        u_snoop.forced_delay.push_back(4 + i / 4);
+      end
+      request_tile(address, 16'd0, 1, 1'b1, 0);
+      for (int i = 0; i < 40; i++) begin
+        request_tile(address_on_channel(2'(k)), 16'd0, 1, 1'b0, (i % 8 == 3) ? 100 : 0);
+      end
+      wait_quiet(6000);
+    end
+    for (int i = 0; i < 12; i++) begin
+      random_tile(30);
+      while (u_engine.queue.size() > 3) begin
+        @(posedge core_clk);
+      end
+    end
+    wait_quiet(12000);
+    $display("bundle: %0d bundles in all, beat 1 held back 20 slice cycles in the second part; acks refused on %0d slice edges while a beat 1 was owed",
+             u_snoop.bundles, u_snoop.acks_refused_owed);
+    u_snoop.bundle_mode = 0;
+    u_snoop.data_gap_min = 0;
+    u_snoop.data_gap_max = 0;
+    stall_limit = 4000;
+    check_counters();
+    check_err_status();
+    check_first_err();
+    print_activity();
+  endtask
+
+  // The pass of this test is decided by the reset width check alone: a 1.2 ns pulse on rst_slice_n between two slice
+  // edges in mid-traffic must be rejected by it, and the run fails if the pulse goes unnoticed. Such a pulse leaves the
+  // block and its partners apart, so the whole block is reset at once and must carry traffic again.
+  task automatic test_reset_pulse();
+    power_up(0);
+    u_snoop.delay_min = 4;
+    u_snoop.delay_max = 30;
+    for (int i = 0; i < 10; i++) begin
+      random_tile(30);
+    end
+    wait_cycles(random_range(200, 400));
+    if (rows_pending() == 0) begin
+      fail("reset pulse: no traffic in flight");
+    end
+    align_slice(1);
+    @(posedge core_clk);
+    short_reset_expected = 1;
+    short_resets = 0;
+    // slice edges fall at 0 and 2 core periods from here
+    fork
+      begin
+        #(half_ps * 3 / 5 * 1ps);
+        rst_slice_n = 1'b0;
+        #1200ps;
+        rst_slice_n = 1'b1;
+        #(half_ps * 2 / 5 * 1ps);
+        rst_core_n = 1'b0;
+      end
+    join_none
+    wait_cycles(4);
+    short_reset_expected = 0;
+    if (short_resets != 1) begin
+      fail($sformatf("reset pulse: the width check caught %0d pulses, expected the one of 1.2 ns", short_resets));
+    end else if (short_reset_width < 1.19 || short_reset_width > 1.21) begin
+      fail($sformatf("reset pulse: caught a pulse of %.3f ns, expected 1.2 ns", short_reset_width));
+    end
+    wait_cycles(8);
+    registers_reset(cycle);
+    align_slice(0);
+    rst_core_n <= #(PIN_DELAY) 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      random_tile(30);
+    end
+    wait_quiet();
+    check_registers_reset();
+    check_counters();
+    check_err_status();
+    check_first_err();
+    check_status_idle();
+    print_activity();
+  endtask
+
+  // rst_core_n falls at a random point of a core cycle while a limit write and a descriptor are offered; a transfer at
+  // the first edge after it is void, and the block must come out of reset with no trace of either
+  task automatic test_reset_void();
+    int kind;
+    int void_before;
+    int offset_ps;
+    logic [11:0] address;
+    power_up(0);
+    partners_fast();
+    for (int k = 0; k < 24; k++) begin
+      kind = k % 3;
+      for (int i = 0; i < 3; i++) begin
+        random_tile(20);
+      end
+      wait_cycles(random_range(30, 150));
+      address = (k % 2 == 0) ? REG_PROBE_LIMIT : REG_SLOT_LIMIT;
+      u_apb.issue(1, address, 32'(random_range(2, 100)));
+      random_tile(20);
+      if (kind == 0) begin
+        // the coming edge takes a descriptor
+        do begin
+          @(posedge core_clk);
+          #(1ps);
+        end while (!(eng_desc_valid && eng_desc_ready && rst_core_n));
+      end else if (kind == 1) begin
+        // the coming edge ends the access phase
+        do begin
+          @(posedge core_clk);
+          #(1ps);
+        end while (!(apb_psel && apb_penable && next_cfg_edge(cycle + 2) == cycle + 2));
+      end else begin
+        while (u_apb.state == 0) begin
+          @(posedge core_clk);
+        end
+        wait_cycles(random_range(0, 7));
+        #(1ps);
+      end
+      offset_ps = random_range(1, half_ps * 2 - 3);
+      void_before = u_engine.void_descriptors;
+      rst_core_n <= #(offset_ps * 1ps) 1'b0;
+      wait_cycles(3);
+      if (u_engine.void_descriptors != void_before) begin
+        note($sformatf("descriptor taken at the first edge after rst_core_n (%0d ps into the cycle) is offered again",
+                       offset_ps));
+      end
+      registers_reset(cycle);
+      u_apb.results.delete();
+      wait_cycles(random_range(4, 12));
+      align_slice(k % 4 < 2);
+      rst_core_n <= #(PIN_DELAY) 1'b1;
+      random_tile(20);
+      wait_quiet();
+      check_registers_reset();
+      check_register(REG_ERR_STATUS, 32'd0);
+      check_register(REG_FIRST_ERR, 32'd0);
+      check_counters();
+      check_status_idle();
+    end
+    $display("reset void: %0d descriptors offered again after a void edge", u_engine.void_descriptors);
+    print_activity();
+  endtask
+
+  // The oldest line takes its bank at once, whatever else waits for that bank. Here the oldest line and the line 128
+  // slots younger in the same bank complete on one slice edge, while an older line of the younger one's channel still
+  // waits, so the two sit in different buffers with ages on either side of the age counter's half range. The oldest
+  // line's latency must equal that of a line arriving alone.
+  task automatic test_bank_age();
+    int first;
+    int oldest;
+    int base;
+    int alone_worst;
+    int checked;
+    int stream;
+    int offset;
+    int channel;
+    int young_channel;
+    int filler [2];
+    power_up(1);
+    partners_fast();
+
+    alone_worst = 0;
+    for (int i = 0; i < 8; i++) begin
+      first = rows.size();
+      request_tile(address_on_channel(2'(i % 4)), 16'd0, 1, 1'b0, 0);
+      wait_quiet(2000);
+      if (!rows[first].latency_armed) begin
+        fail($sformatf("bank age: lone row %0d was not checked for latency", first));
+      end
+      alone_worst = (rows[first].latency > alone_worst) ? rows[first].latency : alone_worst;
+    end
+
+    checked = 0;
+    stall_exempt = 1;
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      stream = 40 + 4 * iteration;
+      young_channel = 1 + iteration % 3;
+      filler[0] = (young_channel == 1) ? 2 : 1;
+      filler[1] = (young_channel == 3) ? 2 : 3;
+      slices_hold(1);
+      base = rows.size();
+      // rows after the stream: the oldest line on channel 0, even offsets fill its bank from the other channels, and
+      // the last two even offsets go to one channel
+      for (int k = 0; k < stream + 129; k++) begin
+        offset = k - stream;
+        if (offset < 0) begin
+          channel = k % 4;
+        end else if (offset == 0) begin
+          channel = 0;
+        end else if (offset >= 126 && offset % 2 == 0) begin
+          channel = young_channel;
+        end else if (offset % 2 == 1) begin
+          channel = filler[0];
+        end else if (offset <= 12) begin
+          channel = 0;
+        end else begin
+          channel = filler[(offset / 2) % 2];
+        end
+        request_tile(address_on_channel(2'(channel)), 16'd0, 1, 1'b0, 0);
+      end
+      wait_reads(base, stream + 129);
+      oldest = base + stream;
+
+      // the stream's lines are written first, all but its first
+      release_and_wait(base + 1, base + stream - 1, 1);
+      wait_cycles(60);
+
+      // stream and bank filling together, then the two lines once the stream has been delivered
+      release_row(base);
+      for (int k = 2; k <= 126; k += 2) begin
+        release_row(oldest + k);
+      end
+      while (next_delivery < oldest) begin
+        @(posedge core_clk);
+      end
+      release_row(oldest);
+      release_row(oldest + 128);
+      while (next_delivery <= oldest) begin
+        @(posedge core_clk);
+      end
+      if (rows[oldest + 128].data_cycle != rows[oldest].data_cycle) begin
+        note($sformatf("bank age: the two lines completed at edges %0d and %0d", rows[oldest].data_cycle,
+                       rows[oldest + 128].data_cycle));
+      end
+      if (rows[oldest].latency_armed) begin
+        checked++;
+        $display("bank age: oldest row %0d (slot %0d) and row %0d (slot %0d) on channel %0d, latency %0d, alone %0d",
+                 oldest, rows[oldest].slot, oldest + 128, rows[oldest + 128].slot, young_channel, rows[oldest].latency,
+                 alone_worst);
+        if (rows[oldest].latency > alone_worst) begin
+          fail($sformatf("bank age: oldest row %0d took %0d core cycles with slot %0d waiting for its bank, %0d alone",
+                         oldest, rows[oldest].latency, rows[oldest + 128].slot, alone_worst));
+        end
+      end
+      slices_hold(0);
+      release_all();
+      wait_quiet();
+    end
+    stall_exempt = 0;
+    if (checked == 0) begin
+      fail("bank age: no oldest row was checked");
+    end
+    check_counters();
+    check_err_status();
+    print_activity();
+  endtask
+
   // lines requested more than once: answers in either order, dirty against clean, two dirty answers
   task automatic test_collision();
     logic [45:0] address;
@@ -2048,8 +2435,45 @@ module tsp_tb;
     print_activity();
   endtask
 
-  initial begin
+  // runs the tests named in +test=, separated by commas, one after the other
+  task automatic run_tests(string names);
     string name;
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        name = names.substr(start, i - 1);
+        start = i + 1;
+        test_name = name;
+        test_start_cycle = cycle;
+        max_cycles = 40000;
+        $display("test %s seed %0d core period %.4f ns", name, seed, period_ns);
+        case (name)
+          "workload": test_workload();
+          "dirty": test_dirty();
+          "pitch65": test_pitch65();
+          "latency": test_latency();
+          "bank_age": test_bank_age();
+          "backpressure": test_backpressure();
+          "ecc": test_ecc();
+          "reset_slice": test_reset_slice();
+          "reset_pulse": test_reset_pulse();
+          "reset_core": test_reset_core();
+          "reset_void": test_reset_void();
+          "divider": test_divider();
+          "apb": test_apb();
+          "collision": test_collision();
+          "peak": test_peak();
+          "bundle": test_bundle();
+          default: fail($sformatf("unknown test %s", name));
+        endcase
+        partners_default();
+      end
+    end
+  endtask
+
+  initial begin
+    string names;
     scoreboard_init();
     u_engine.engine_init();
     u_snoop.snoop_init();
@@ -2101,32 +2525,27 @@ module tsp_tb;
       window_rsp_busy[c] = 0;
     end
     max_cycles = 40000;
+    test_start_cycle = 0;
     stall_limit = 4000;
     stall_exempt = 0;
+    core_reset_at_edge = 1;
+    slice_reset_fall = 0.0;
+    cfg_reset_fall = 0.0;
+    short_reset_expected = 0;
+    short_resets = 0;
+    short_reset_width = 0.0;
+    peak_length = 0;
+    peak_run = 0;
+    peak_start = 0;
     seed = 1;
     phase_check = !$test$plusargs("no_phase_check");
     void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    name = "workload";
-    void'($value$plusargs("test=%s", name));
-    test_name = name;
+    names = "workload";
+    void'($value$plusargs("test=%s", names));
     partners_default();
-    $display("test %s seed %0d core period %.4f ns", name, seed, period_ns);
-    case (name)
-      "workload": test_workload();
-      "dirty": test_dirty();
-      "pitch65": test_pitch65();
-      "latency": test_latency();
-      "backpressure": test_backpressure();
-      "ecc": test_ecc();
-      "reset_slice": test_reset_slice();
-      "reset_core": test_reset_core();
-      "divider": test_divider();
-      "apb": test_apb();
-      "collision": test_collision();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
+    run_tests(names);
     if (error_count == 0) begin
       $display("run ends at core edge %0d", cycle);
       $display("BENCH PASS");

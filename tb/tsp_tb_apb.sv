@@ -24,6 +24,7 @@ module tsp_tb_apb
     logic error;
     longint setup_end;
     longint access_end;
+    bit abandoned;
   } result_t;
 
   operation_t queue [$];
@@ -86,6 +87,25 @@ module tsp_tb_apb
     end
   endfunction
 
+  // The bus is reset with the block: the access in flight is given up, and one that ended at the first edge after
+  // rst_core_n fell is void.
+  function automatic void bus_reset(longint void_edge);
+    result_t result;
+    foreach (results[i]) begin
+      if (results[i].access_end == void_edge) begin
+        results[i].abandoned = 1;
+      end
+    end
+    if (state != 0) begin
+      result = '{default: '0};
+      result.abandoned = 1;
+      results.push_back(result);
+    end
+    queue.delete();
+    state = 0;
+    start_next();
+  endfunction
+
   // called at the falling edge before every core edge; in_reset: the cfg domain is held in reset
   function automatic void step(bit cfg_edge_next, bit cfg_reset);
     result_t result;
@@ -122,6 +142,7 @@ module tsp_tb_apb
           result.error = apb_pslverr;
           result.setup_end = setup_end_cycle;
           result.access_end = edge_next;
+          result.abandoned = 0;
           results.push_back(result);
           start_next();
         end else if (!allow_wait && !cfg_reset) begin

@@ -31,6 +31,9 @@ module tsp_tb_engine
 
   descriptor_t queue [$];
   bit offering;
+  descriptor_t last_taken;
+  longint last_taken_edge;
+  int void_descriptors;
 
   // row backpressure: percentage of cycles ready, in runs of up to ready_burst cycles
   int ready_percent;
@@ -58,6 +61,8 @@ module tsp_tb_engine
   function automatic void engine_init();
     queue.delete();
     offering = 0;
+    last_taken_edge = -1;
+    void_descriptors = 0;
     ready_percent = 100;
     ready_burst = 1;
     ready_run = 0;
@@ -94,6 +99,19 @@ module tsp_tb_engine
     previous_valid = 0;
   endfunction
 
+  // a descriptor taken at the first core edge after rst_core_n fell was not taken, and is offered again
+  function automatic void void_edge(longint at_cycle);
+    if (last_taken_edge != at_cycle) begin
+      return;
+    end
+    queue.push_front(last_taken);
+    offering = 1;
+    descriptors_accepted--;
+    void'(accepted_cycle.pop_back());
+    last_taken_edge = -1;
+    void_descriptors++;
+  endfunction
+
   // called at the falling edge before core edge cycle+1
   function automatic void step(bit in_reset);
     longint edge_next;
@@ -106,7 +124,8 @@ module tsp_tb_engine
       void'(descriptor_accepted(eng_desc_addr, eng_desc_stride, eng_desc_rows, eng_desc_pull, eng_desc_tile, edge_next));
       descriptors_accepted++;
       accepted_cycle.push_back(edge_next);
-      void'(queue.pop_front());
+      last_taken = queue.pop_front();
+      last_taken_edge = edge_next;
       offering = 0;
     end
 

@@ -41,7 +41,10 @@ module tsp_tb_snoop
   // 0 idle, 1 beat 0 offered, 2 between the beats, 3 beat 1 offered
   int data_state;
   int data_gap_left;
+  longint data_first_cycle;
   longint answer_order;
+  // a bundle is the acks on the lanes together with an owed beat 1
+  bit bundle_open;
 
   // settings
   int probe_ready_percent;
@@ -55,9 +58,13 @@ module tsp_tb_snoop
   int data_gap_min;
   int data_gap_max;
   int stale_acks [$];
+  bit bundle_mode;
+  bit beat_one_check;
 
   int probes_taken;
   int dirty_answers;
+  int bundles;
+  int acks_refused_owed;
 
   // previous slice edge, for the hold checks
   logic previous_probe_pending;
@@ -76,7 +83,9 @@ module tsp_tb_snoop
     ack_offer_valid[1] = 0;
     data_state = 0;
     data_gap_left = 0;
+    data_first_cycle = 0;
     answer_order = 0;
+    bundle_open = 0;
     probe_ready_percent = 100;
     delay_min = 4;
     delay_max = 20;
@@ -88,8 +97,12 @@ module tsp_tb_snoop
     data_gap_min = 0;
     data_gap_max = 0;
     stale_acks.delete();
+    bundle_mode = 0;
+    beat_one_check = 1;
     probes_taken = 0;
     dirty_answers = 0;
+    bundles = 0;
+    acks_refused_owed = 0;
     previous_probe_pending = 0;
     probe_ready_next = 0;
   endfunction
@@ -101,6 +114,7 @@ module tsp_tb_snoop
     ack_offer_valid[0] = 0;
     ack_offer_valid[1] = 0;
     data_state = 0;
+    bundle_open = 0;
     previous_probe_pending = 0;
     probe_ready_next = 0;
   endfunction
@@ -161,24 +175,49 @@ module tsp_tb_snoop
     return 0;
   endfunction
 
+  function automatic void offer_clean_acks(longint edge_next);
+    int lane;
+    lane = (random_range(1, 100) <= lane1_alone_percent) ? 1 : 0;
+    for (int i = 0; i < clean_ready.size() && lane < 2; i++) begin
+      if (!ack_blocked(clean_ready[i])) begin
+        ack_offer[lane] = clean_ready[i];
+        ack_offer_valid[lane] = 1;
+        rows[ack_offer[lane].row].answer_offer_cycle = edge_next;
+        clean_ready.delete(i);
+        i--;
+        lane++;
+      end
+    end
+  endfunction
+
   // called at the falling edge before a slice edge
   function automatic void step(bit reset_now);
     longint edge_next;
-    int lane;
     answer_t answer;
     edge_next = cycle + 1;
+
+    // the buffer for beat 1 is reserved when beat 0 is taken
+    if (beat_one_check && !reset_now && (data_state == 2 || data_state == 3) && !snp_data_ready) begin
+      fail($sformatf("snp_data_ready low at slice edge %0d while beat 1 of entry %0d is owed (beat 0 taken at edge %0d)",
+                     edge_next, data_offer.entry, data_first_cycle));
+    end
 
     // data lane first, as the block orders it
     if (snp_data_valid && snp_data_ready) begin
       if (data_state == 1) begin
         dirty_first_beat_accepted(data_offer.row, data_offer.line, edge_next);
         data_state = 2;
+        data_first_cycle = edge_next;
         data_gap_left = random_range(data_gap_min, (data_gap_max > data_gap_min) ? data_gap_max : data_gap_min);
       end else if (data_state == 3) begin
         answer_accepted(data_offer.row, 1, data_offer.line, edge_next, 0);
         dirty_answers++;
         data_state = 0;
       end
+    end
+
+    if (!reset_now && (data_state == 2 || data_state == 3) && (ack_offer_valid[0] || ack_offer_valid[1]) && !snp_ack_ready) begin
+      acks_refused_owed++;
     end
 
     // ack lanes, lane 0 before lane 1
@@ -230,6 +269,10 @@ module tsp_tb_snoop
       return;
     end
 
+    if (bundle_open && data_state == 0 && !ack_offer_valid[0] && !ack_offer_valid[1]) begin
+      bundle_open = 0;
+    end
+
     // answers fall due; the private cache gives up a dirty line to the first probe that finds it
     while (pending.size() > 0 && pending[0].due <= edge_next && (!hold_answers || answer_budget > 0)) begin
       answer = pending.pop_front();
@@ -249,7 +292,7 @@ module tsp_tb_snoop
     end
 
     // next ack lanes
-    if (!ack_offer_valid[0] && !ack_offer_valid[1]) begin
+    if (!ack_offer_valid[0] && !ack_offer_valid[1] && !bundle_open) begin
       if (stale_acks.size() > 0) begin
         ack_offer[0] = '{default: '0};
         ack_offer[0].entry = stale_acks.pop_front();
@@ -257,22 +300,12 @@ module tsp_tb_snoop
         ack_offer[0].address = '1;
         ack_offer_valid[0] = 1;
       end else begin
-        lane = (random_range(1, 100) <= lane1_alone_percent) ? 1 : 0;
-        for (int i = 0; i < clean_ready.size() && lane < 2; i++) begin
-          if (!ack_blocked(clean_ready[i])) begin
-            ack_offer[lane] = clean_ready[i];
-            ack_offer_valid[lane] = 1;
-            rows[ack_offer[lane].row].answer_offer_cycle = edge_next;
-            clean_ready.delete(i);
-            i--;
-            lane++;
-          end
-        end
+        offer_clean_acks(edge_next);
       end
     end
 
     // next data lane beat
-    if (data_state == 0) begin
+    if (data_state == 0 && !bundle_open) begin
       for (int i = 0; i < dirty_ready.size(); i++) begin
         if (!dirty_blocked(dirty_ready[i])) begin
           data_offer = dirty_ready[i];
@@ -288,6 +321,14 @@ module tsp_tb_snoop
       end else begin
         data_state = 3;
         rows[data_offer.row].last_beat_offer_cycle = edge_next;
+        // beat 1 never waits for an ack transfer, but no new answer is offered until the bundle is taken
+        if (bundle_mode) begin
+          if (!ack_offer_valid[0] && !ack_offer_valid[1]) begin
+            offer_clean_acks(edge_next);
+          end
+          bundle_open = 1;
+          bundles++;
+        end
       end
     end
 
