@@ -1,35 +1,231 @@
 Integration notes
 =================
 
-Columbine-TSP is placed once in each core cluster, beside the shared cache, with its engine link facing the matrix engine on the west, its four slice channels facing the cache slices on the east, and its snoop channel facing the private caches on the north. This note lists what the cluster top must provide. The ports, protocols and registers are specified in the interface specification.
+Columbine-TSP is placed once in each core cluster, beside the shared cache, with its engine link facing the matrix engine on the west, its four slice channels facing the cache slices on the east and its snoop channel facing the private caches on the north. The ports, protocols and registers are specified in the interface specification.
+
+Routed figures come from run 11 (commit bea30a7). Figures marked run 13 were made on run 11's database by the checks and views of commit 312b2bc with the changes that run 13 records. The design is not signed off, and each miss below is given with its figure.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 190.08 x 264.60 um (the abstract's ``SIZE``), with the core 2.16 um inside each edge. Its north-east corner is a keep-out for the cluster's process monitor, from x = 95.04 um and y = 210.60 um to the corner of the outline (the plan's keep-out of 92.88 x 51.84 um of core with the margin beyond it). The block places no cell there and routes nothing on M1 to M5 there. The abstract leaves that area open on M1 to M5 and on the threshold-voltage layers, so that the monitor can be placed in it and reached on M1 to M5 across the north or east edge. M6 to M9 stay obstructed over the keep-out, because the block's supply straps cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layers
+   * - west
+     - engine link
+     - 607
+     - M4 (382), M6 (225)
+   * - north
+     - snoop channel
+     - 426
+     - M5
+   * - east
+     - slice channels 0 to 3, below the keep-out
+     - 2,580
+     - M4 (1,166), M6 (1,414)
+   * - south
+     - APB, ``core_clk``, ``scan_clk``, resets, divider sync and phase, test and scan
+     - 123
+     - M5
+
+``core_clk`` is on the south edge at x = 90.82 um, next to ``scan_clk`` (90.34 um), ``div_sync`` and the three resets.
+
+Power
+-----
+
+The grid has M1 rails and M2 followpins, straps on M5 and M6, sparse M7 straps that join M6 to M8, and an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch. The supply pins are the nine M9 VDD straps at x = 8.88 + 21.6 k um and the nine M9 VSS straps at x = 5.68 + 21.6 k um (k = 0 to 8, left edges), each running from y = 2.15 um to 262.45 um. The cluster grid connects to the block on these straps only. M1 to M5 stop at the keep-out, and M6 and above cross it.
+
+The static IR-drop limit of 3% per rail is the block's share of the chip's budget, measured from the block's own M9 pins. Drops add across the levels of the hierarchy, so the cluster and chip grids must keep their drop to those pins within the rest of the budget. The block's figure rests on 3 mW for each reorder SRAM and 2 mW for the tracker SRAM, from their typical-only views, and is therefore an estimate. No IR-drop figure exists yet, because run 11's activity run failed on the routed netlist (scan_out not gated) and left no switching activity to rate.
 
 Clocks
 ------
 
-``core_clk`` comes from the cluster tree at 1.125 GHz. The block divides it by two (slice_clk) and by four (cfg_clk) with clock gates at its root. The cache slices, the snoop partner and the APB master run from the same PLL at those rates, and must clock their side of each channel on the core edges at which ``div_slice_phase`` or ``div_cfg_phase`` is high. Both phase outputs are core_clk register outputs, timed with 350 ps of output delay.
+The block has one functional clock pin, ``core_clk`` (1.125 GHz, 888.9 ps), from the cluster tree. It divides the clock by two (slice_clk) and by four (cfg_clk) with clock gates at the root of its own tree, so every divided rising edge is a core rising edge and each divided clock is high for one core high phase. ``scan_clk`` (10 ns) is used in shift mode only.
 
-The block's clock tree targets an insertion delay of at most 350 ps to core_clk sinks and 420 ps to divided sinks, to match the cache's tree. The present tree misses both (run 07: core_clk up to 738 ps at SS and 410 ps at FF, slice_clk up to 772 and 430 ps), so the cluster top must allow for the longer latency until it is closed. ``scan_clk`` is used only in shift mode.
+The cache slices, the snoop partner and the APB master run from the same PLL, and the cache's tree must deliver their channel clocks at the block's slice_clk arrival. The specification's targets are 350 ps to core_clk registers and 420 ps to divided registers. The routed tree misses them, so the cache's tree must match the figures below until the tree is closed. A cache edge that differs from the block's mean slice_clk arrival shortens one side of each slice and snoop budget by the difference.
+
+.. list-table:: Insertion delay from the ``core_clk`` pin, run 11, extracted parasitics, no derate (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS mean / max
+     - TT mean / max
+     - FF mean / max
+   * - core_clk
+     - 25,740
+     - 573.8 / 667.5
+     - 416.6 / 498.2
+     - 330.6 / 405.3
+   * - slice_clk
+     - 3,015
+     - 588.8 / 649.6
+     - 422.8 / 477.3
+     - 331.7 / 381.6
+   * - cfg_clk
+     - 71
+     - 595.8 / 597.4
+     - 430.3 / 431.8
+     - 336.9 / 338.5
+
+Skew within core_clk is 124.8, 101.8 and 89.2 ps at SS, TT and FF against 80 ps (run 11). On the crossings between core_clk and slice_clk the skew is capture minus launch latency on the worst setup and hold path to each crossing endpoint (``make crossing-skew``, run 13 on run 11's database and SPEF).
+
+.. list-table:: Crossing skew, run 13 on run 11's database (limit 80 ps)
+   :header-rows: 1
+
+   * - Direction
+     - Endpoints
+     - SS worst (over 80 ps, setup / hold)
+     - TT worst (over 80 ps)
+     - FF worst (over 80 ps)
+   * - core_clk to slice_clk
+     - 1,502
+     - 89.7 ps on hold (0 / 48)
+     - 65.8 ps (0 / 0)
+     - 51.0 ps (0 / 0)
+   * - slice_clk to core_clk
+     - 9,520
+     - -137.8 ps (1,136 / 1,550)
+     - -109.6 ps (197 / 89)
+     - -92.8 ps (197 / 46)
+
+At every corner the worst slice_clk to core_clk crossings start at the slice reset synchronizer's second stage (``u_clock_reset.u_slice_reset_sync.second_n``), whose output reaches the descriptor and probe registers directly. At SS the next worst start at the request channels' ``loaded`` flags (94 ps) and at the snoop answer registers (up to 112 ps). Core_clk to slice_clk misses at SS only, on channel 1's request port registers.
+
+Divider phase
+~~~~~~~~~~~~~
+
+``div_sync`` sets the phase of both divided clocks while the slice and cfg domains are both in reset. If it is sampled high at core edge E0 while it is honoured, slice_clk rises at E0+2 and every second core edge after it, and cfg_clk at E0+4 and every fourth. No reset changes the phase. A pulse while only one divided domain is in reset, or outside reset, is ignored and sets ``ERR_STATUS.DIV_SYNC``.
+
+``div_slice_phase`` and ``div_cfg_phase`` are core_clk register outputs, high in every core cycle that begins with a rising edge of slice_clk or cfg_clk. The cluster finds the divided edges with one register of its own on core_clk for each (``phase_q``). A core edge at which ``phase_q`` holds 1 is a rising edge of the divided clock, so ``phase_q`` is the enable of the cluster's registers that talk to a divided port.
 
 Power-up sequence
------------------
+~~~~~~~~~~~~~~~~~
 
 1. Start ``core_clk`` with ``rst_core_n``, ``rst_slice_n`` and ``rst_cfg_n`` low.
-2. Pulse ``div_sync`` high for at least one core cycle while ``rst_core_n`` is still low. This sets the phase of slice_clk and cfg_clk, which no reset changes afterwards.
+2. Pulse ``div_sync`` high for at least one core cycle while ``rst_core_n`` is still low.
 3. Release the three resets. ``eng_desc_ready`` rises once all three domains have left reset, two divided cycles after the last release.
 
-A ``div_sync`` pulse given outside reset is ignored and sets ``ERR_STATUS.DIV_SYNC``.
+Resets
+------
 
-Partners at a reset
--------------------
+Each domain has its own reset pin. ``rst_core_n`` asserts asynchronously in every domain and is released through two flops of each clock. ``rst_slice_n`` and ``rst_cfg_n`` are sampled by two flops of their own clock, for assertion as well as release, so they take effect at a divided edge. Inside the block each pin reaches its synchronizers within one core period (888.9 ps).
 
-The slice and snoop partners must be reset, and must drop every transfer in flight, including answers and response beats still owed, whenever ``rst_slice_n`` or ``rst_core_n`` is asserted. The engine must drop its expectation of rows for descriptors accepted before ``rst_core_n``. After ``rst_slice_n`` alone, every row of an accepted descriptor is still delivered, as an aborted row where its data was lost.
+.. list-table::
+   :header-rows: 1
 
-The snoop partner must follow the ordering rule of the interface specification (section Snoop channel): once it has produced a dirty answer for a line, it offers no answer for that line produced later until beat 1 of the dirty answer has been accepted. Each slice must write a write-back line only when it accepts beat 1, and must order any other fill of that line behind the write-back.
+   * - Pin
+     - Minimum low time
+     - What the block does
+     - What the partners must do
+   * - ``rst_core_n``
+     - not limited
+     - Resets everything except the divider phase. The synchronizers assert at once, and the ready and valid outputs fall at the first edge of their clock after the assertion.
+     - The slice and snoop partners are reset with the block and drop every transfer in flight, including answers and response beats still owed. The engine drops its expectation of rows for descriptors accepted before the reset. A transfer at the first edge of its interface's clock after the assertion is void on both sides.
+   * - ``rst_slice_n``
+     - two slice_clk cycles (3.6 ns)
+     - Resets the slice and snoop interfaces, flushes the core logic behind them and delivers every row of an accepted descriptor, as an aborted row where its data was lost.
+     - The slice and snoop partners are reset with it and drop every transfer in flight.
+   * - ``rst_cfg_n``
+     - two cfg_clk cycles (7.1 ns)
+     - Returns the APB registers, limits and error status to their reset values while traffic goes on. No descriptor is accepted while it lasts.
+     - No action. ``apb_pready`` stays low while the domain is in reset, and the limits and ``CTRL`` must be written again if they had been changed.
 
-Channel hash
-------------
+A shorter pulse on ``rst_slice_n`` or ``rst_cfg_n`` can fall between two edges of its clock and be missed.
 
-The cache must place each line in the slice that the block's channel hash gives (interface specification, section Channel hash).
+The snoop partner must also follow the ordering rule of the interface specification (section Snoop channel): once it has produced a dirty answer for a line, it offers no answer for that line produced later until beat 1 of the dirty answer has been accepted. Each slice must write a write-back line only when it accepts beat 1, and must order any other fill of that line behind the write-back. The cache must place each line in the slice that the block's channel hash gives (interface specification, section Channel hash).
+
+Port timing
+-----------
+
+The block's constraints give each interface a budget outside the block, counted from the mean arrival of the interface's clock at the block's own registers (a register clock pin nearest that mean is the reference pin). In run 11 that arrival at SS is about 573.8 ps for core_clk, 588.8 ps for slice_clk and 595.8 ps for cfg_clk after the edge at the ``core_clk`` pin. Minimum input and output delays are 0 unless given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Mode func
+     - Mode shift
+   * - engine link
+     - ``eng_*``
+     - core_clk, 350 ps input and output delay
+     - scan_clk, 3 ns
+   * - divider
+     - ``div_sync``, ``div_slice_phase``, ``div_cfg_phase``
+     - core_clk, 350 ps
+     - scan_clk, 3 ns
+   * - slice channels
+     - ``slc0_*`` to ``slc3_*``
+     - slice_clk, input valid 800 ps after the edge and held 120 ps, 850 ps output delay
+     - scan_clk, 3 ns
+   * - snoop channel
+     - ``snp_*``
+     - slice_clk, 900 ps input and output delay
+     - scan_clk, 3 ns
+   * - APB
+     - ``apb_*``
+     - cfg_clk, 1.6 ns input and output delay
+     - scan_clk, 3 ns
+   * - scan
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - core_clk, 350 ps (held)
+     - scan_clk, 3 ns
+   * - resets
+     - ``rst_core_n``, ``rst_slice_n``, ``rst_cfg_n``
+     - at most 888.9 ps from the pin to the synchronizers, no hold
+     - as in mode func
+
+``test_mode`` and ``scan_en`` are static (0 in mode func, 1 in mode shift).
+
+Timing models
+~~~~~~~~~~~~~
+
+The Liberty models time every port on ``core_clk``, the only clock pin. The block's own clock tree delay is in each arc, with ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``, so the cluster top must time the block with a propagated clock. A divided-clock port's arcs are those of its register's core edge, and the cluster top puts them on the divided edges with a multicycle on every path to or from the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Launched and sampled at
+     - Multicycle on core_clk (setup, hold, ``-end``)
+   * - ``eng_*``, ``div_*``
+     - every core edge
+     - none
+   * - ``slc*``, ``snp_*``
+     - the core edges at which slice_clk rises (``phase_q`` of ``div_slice_phase`` high)
+     - 2, 1
+   * - ``apb_*``
+     - the core edges at which cfg_clk rises (``phase_q`` of ``div_cfg_phase`` high)
+     - 4, 3
+
+The models carry only the late clock-to-output delay, and OpenSTA uses it for hold as well. Compared with flat timing, hold at the cluster's registers behind an output is 166 to 411 ps too optimistic with the models at SS and 87 to 270 ps at FF (run 13). Hold on paths from block outputs must therefore be timed flat, with the netlist, the SPEF and the constraints. Setup and hold checks at inputs and clock-to-output for setup agree with flat timing to within 1 ps. The models carry no OCV derate, and the SRAM delays in them come from typical-only views. The reset pins have setup arcs only, and the scan and test pins (``scan_clk``, ``scan_en``, ``test_mode``) and the 22 unused ``apb_pwdata`` bits have none.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain. ``scan_out`` is low in mode func in the netlist with the gated scan outputs (commit aec3b91). The routed netlist of run 11 predates that gate and drives ``scan_out`` from the last flop of each chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops in each
+   * - 0
+     - cfg
+     - 69
+   * - 1, 2
+     - slice
+     - 1,506 and 1,507
+   * - 3 to 15
+     - core
+     - 1,978 (chains 6, 9, 12 and 15: 1,979)
 
 Modes
 -----
@@ -50,8 +246,6 @@ Modes
      - 1
      - scan_clk on every flop
 
-``scan_out`` is low in func mode.
-
 Hand-off views
 --------------
 
@@ -62,24 +256,65 @@ Hand-off views
 
    * - View
      - File
+     - Corners and modes
      - Notes
    * - Layout
      - ``tsp_top.gds``
+     - none
      - The SRAMs are empty cells, as the kit has no layout for them.
    * - Abstract
      - ``tsp_top.lef``
-     - The whole block is an obstruction on M1 to M9.
+     - none
+     - The outline is obstructed on M1 to M9, except the keep-out on M1 to M5 and the threshold-voltage layers.
    * - Timing models
      - ``tsp_top_slow.lib``, ``tsp_top_typical.lib``, ``tsp_top_fast.lib``
-     - Each written with its corner alone loaded, from the func mode constraints without ``set_driving_cell``. They carry no OCV derate.
+     - SS, TT and FF in mode func
+     - Every functional port tied to ``core_clk``, from the model constraints ``flow/views_model.sdc``, each corner alone in its session.
    * - Parasitics
      - ``tsp_top_slow.spef``, ``tsp_top_typical.spef``, ``tsp_top_fast.spef``
-     - ASAP7 has one extraction rule set, so the three files are the same.
+     - SS, TT, FF
+     - ASAP7 has one set of extraction rules, so the three files are the same.
    * - Netlist
      - ``tsp_top.v``
+     - none
      - Without supply pins, taps or fill.
    * - Constraints
-     - ``constraints/tsp_func.sdc``, ``constraints/tsp_shift.sdc`` and the files they source
-     - They read ``/opt/signoff/sdc.tcl`` for the port budgets, which count from the registers' mean clock arrival and name a register clock pin, so they apply to the netlist, not to the timing models.
+     - ``tsp_top_func.sdc``, ``tsp_top_shift.sdc``
+     - func, shift
+     - Written out in full, with every port budget resolved to its reference pin at the SS mean arrival and without ``set_driving_cell``, since the cluster top drives every input with its own cells. They keep the loads, the 5% OCV derates and the 10% SRAM derates. At TT and FF the reference pins are those chosen at SS, not the registers nearest each corner's own mean.
 
-The timing models have arcs only for ports timed on core_clk. OpenSTA's ``write_timing_model`` ties no arc to a clock generated inside the block, so the slice, snoop and APB ports, which are timed on slice_clk and cfg_clk, have none. The cluster top must time those ports flat, with the netlist, the SPEF and the constraints.
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - Result
+   * - Insertion delay and skew per domain, SS, TT and FF, extracted parasitics
+     - run 11
+     - misses, figures above
+   * - Crossing skew, both directions, SS, TT and FF (``make crossing-skew``)
+     - run 13
+     - misses at every corner, figures above. ``make crossing-skew-faults`` fails as it must on a delayed slice_clk leaf (-915.3 ps).
+   * - Divider phase after ``div_sync`` in reset, through a slice reset and a cfg reset with ignored pulses, and after a new ``div_sync`` with both divided domains in reset (``make divider-sync``)
+     - run 13
+     - passes on the RTL and on run 11's routed netlist. ``make divider-sync-faults`` fails on each of its three bad inputs.
+   * - Abstract and timing models read by a stub cluster top and compared with flat timing on one port of each interface at SS and FF
+     - run 13
+     - pins agree (3,738), timing as stated under Timing models
+   * - Written constraints against their sources, flat at SS and FF
+     - run 13
+     - the same worst slack in both modes at both corners, and the same total slack except for hold in mode func at FF (-35,965.1 against -35,673.0 ps)
+   * - Setup and hold in modes func and shift at SS, TT and FF (``signoff run``)
+     - run 11
+     - misses (setup -743.8 ps at SS in mode func)
+   * - Static IR drop and power
+     - not run
+     - no switching activity on the routed netlist of run 11
+   * - Timing models at TT against flat timing
+     - not run
+     - no figure
+
+Figures that rest on the SRAM views (clock-to-output, setup and power of the macros) are estimates, because the kit has typical-only views of the macros.

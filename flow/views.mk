@@ -4,9 +4,9 @@ PYTHON_EXE ?= $(shell command -v python3)
 KLAYOUT_CMD ?= klayout
 
 VIEW_CORNERS = slow typical fast
-VIEW_SDC = tsp_func.sdc tsp_shift.sdc tsp_environment.sdc tsp_resets.sdc
+VIEW_MODES = func shift
 
-.PHONY: final gds views lef liberty spef
+.PHONY: final gds views lef liberty spef sdc views-readback
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/route.odb flow/final.tcl flow/netlist_cleanup.tcl
 	$(call STAGE,final)
@@ -48,8 +48,15 @@ $(VIEW_SPEF) &: $(FLOW_DIR)/final.odb flow/views_spef.tcl
 VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(FLOW_DIR)/final.odb flow/views_liberty.tcl \
-  constraints/tsp_views.sdc $(CONSTRAINTS)
+  flow/views_model.sdc constraints/tsp_resets.sdc
 	VIEW_CORNER=$* $(OPENROAD) -log $(FLOW_DIR)/logs/views_liberty_$*.log flow/views_liberty.tcl
+
+# constraints of each mode, written out in full
+VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+
+$(VIEW_SDC): $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(FLOW_DIR)/final.odb \
+  flow/views_sdc.tcl flow/libraries.tcl $(CONSTRAINTS)
+	VIEW_MODE=$* $(OPENROAD) -log $(FLOW_DIR)/logs/views_sdc_$*.log flow/views_sdc.tcl
 
 $(VIEWS_DIR)/$(DESIGN_NAME).v: $(FLOW_DIR)/final.v
 	mkdir -p $(VIEWS_DIR)
@@ -59,14 +66,29 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# the mode files source the others by their path from the repository's root
-$(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
-	mkdir -p $(VIEWS_DIR)/constraints
-	cp $< $@
-
 lef: $(VIEWS_DIR)/$(DESIGN_NAME).lef
 spef: $(VIEW_SPEF)
 liberty: $(VIEW_LIBERTY)
+sdc: $(VIEW_SDC)
 
-views: lef liberty spef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).gds \
-  $(addprefix $(VIEWS_DIR)/constraints/,$(VIEW_SDC))
+views: lef liberty spef sdc $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).gds
+
+# the views read back once as the cluster top reads them, against flat timing of the same ports; a record only
+READBACK_DIR = build/views_check/readback
+READBACK_CORNER ?= slow
+
+views-readback:
+	mkdir -p $(READBACK_DIR)
+	READBACK_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef READBACK_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_$(READBACK_CORNER).lib \
+	  $(OPENROAD) -log $(READBACK_DIR)/model_$(READBACK_CORNER).log tests/cases/views_readback.tcl > /dev/null
+	READBACK_CORNER=$(READBACK_CORNER) READBACK_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(READBACK_CORNER).spef \
+	  $(OPENROAD) -log $(READBACK_DIR)/flat_$(READBACK_CORNER).log tests/cases/views_readback_flat.tcl > /dev/null
+	grep -h -e '^abstract' -e '^pins only' -e '^readback' -e '^flat' $(READBACK_DIR)/model_$(READBACK_CORNER).log \
+	  $(READBACK_DIR)/flat_$(READBACK_CORNER).log
+	for mode in $(VIEW_MODES); do \
+	  for sdc in source $(VIEWS_DIR)/$(DESIGN_NAME)_$$mode.sdc; do \
+	    READBACK_CORNER=$(READBACK_CORNER) READBACK_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(READBACK_CORNER).spef \
+	      READBACK_MODE=$$mode READBACK_SDC=$$sdc $(OPENROAD) -log $(READBACK_DIR)/sdc.log \
+	      tests/cases/views_readback_sdc.tcl | grep -e '^constraints' -e '^worst'; \
+	  done; \
+	done

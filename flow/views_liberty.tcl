@@ -19,11 +19,10 @@ foreach lib $::env(ADDITIONAL_LIBS) {
 read_db $::env(FLOW_DIR)/final.odb
 read_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
 
-# port budgets follow the built tree
-set ::clock_tree_built 1
-read_sdc constraints/tsp_views.sdc
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# model constraints
+# port delays, loads and derates are set aside by write_timing_model, and set_driving_cell would be counted
+# into every arc, so only the clock, the mode and the reset exceptions are read
+read_sdc flow/views_model.sdc
 
 set name $::env(DESIGN_NAME)
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEWS_DIR)/${name}_$corner.lib

@@ -223,6 +223,8 @@ close $file
 set crossing_report $reports/${corner}_crossings.txt
 set file [open $crossing_report w]
 set summary {}
+set worst_crossings {}
+set crossing_failures 0
 puts $file "$database, $corner corner, parasitics $parasitics"
 puts $file "latencies from the core_clk port at the corner's delays, without derate or uncertainty"
 puts $file "skew is capture minus launch latency, on the worst setup and the worst hold path to each endpoint"
@@ -241,15 +243,48 @@ foreach {launch capture} {core_clk slice_clk slice_clk core_clk} {
       set worst_row [worst_row $rows]
       set worst [lindex $worst_row 2]
     }
+    set over 0
+    foreach row $rows {
+      if {abs([lindex $row 2]) > 80} {
+        incr over
+      }
+    }
     set result [expr {$count && abs($worst) <= 80 ? "PASS" : "FAIL"}]
-    set line [format "%-7s %-9s -> %-9s %-5s endpoints %5d  worst skew %7.1f ps  limit 80  %s" $corner $launch \
-      $capture $name $count $worst $result]
+    set line [format "%-7s %-9s -> %-9s %-5s endpoints %5d  over 80 ps %5d  worst skew %7.1f ps  limit 80  %s" \
+      $corner $launch $capture $name $count $over $worst $result]
     lappend summary $line
     if {!$count} {
+      incr crossing_failures
       fail "no crossing paths from $launch to $capture ($name) at $corner"
     } elseif {abs($worst) > 80} {
+      incr crossing_failures
       fail "crossing skew [ps $worst] ps from $launch to $capture at $corner ($name),\
         [lindex $worst_row 4] to [lindex $worst_row 3]"
+    }
+
+    # ten worst launch registers, each with its worst endpoint and its count of endpoints over the limit
+    # one register often launches to hundreds of endpoints, so a list by endpoint would name few registers
+    array unset by_launch
+    array unset launch_over
+    foreach row $rows {
+      set pin [lindex $row 4]
+      if {![info exists by_launch($pin)] || abs([lindex $row 2]) > abs([lindex $by_launch($pin) 2])} {
+        set by_launch($pin) $row
+      }
+      if {abs([lindex $row 2]) > 80} {
+        incr launch_over($pin)
+      }
+    }
+    set ranked {}
+    foreach pin [array names by_launch] {
+      lappend ranked [list [expr {abs([lindex $by_launch($pin) 2])}] $by_launch($pin)]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 9] {
+      set row [lindex $entry 1]
+      set pin [lindex $row 4]
+      set pin_over [expr {[info exists launch_over($pin)] ? $launch_over($pin) : 0}]
+      lappend worst_crossings [format "%-7s %-9s -> %-9s %-5s %7.1f %5d  %s to %s" $corner $launch $capture $name \
+        [lindex $row 2] $pin_over $pin [lindex $row 3]]
     }
   }
 }
@@ -257,7 +292,13 @@ puts $file ""
 foreach line $summary {
   puts $file $line
 }
+puts $file ""
+puts $file "worst launch registers: skew in ps, endpoints over 80 ps, launch clock pin to worst capture clock pin"
+foreach line $worst_crossings {
+  puts $file $line
+}
 close $file
+puts "crossing skew at $corner: [expr {$crossing_failures ? "FAIL" : "PASS"}]"
 
 set file [open $reports/${corner}_summary.txt w]
 puts $file [exec cat $tree_report]

@@ -21,12 +21,12 @@ def read_rows(log):
         for line in stream:
             fields = line.split()
             if fields[:1] == ["row"]:
-                if len(fields) != 11:
+                if len(fields) != 13:
                     raise CheckError(f"cannot read {line.strip()!r}")
                 rows.append({
-                    "edge": int(fields[1]), "sync": fields[2], "reset_n": fields[3], "core_high": int(fields[4]),
-                    "slice": fields[5], "slice_high": int(fields[6]), "cfg": fields[7], "cfg_high": int(fields[8]),
-                    "slice_phase": fields[9], "cfg_phase": fields[10],
+                    "edge": int(fields[1]), "sync": fields[2], "reset_n": fields[3], "slice_reset_n": fields[4],
+                    "cfg_reset_n": fields[5], "core_high": int(fields[6]), "slice": fields[7], "slice_high": int(fields[8]),
+                    "cfg": fields[9], "cfg_high": int(fields[10]), "slice_phase": fields[11], "cfg_phase": fields[12],
                 })
             elif line.startswith("unknown or high divided clock"):
                 notes.append(line.strip())
@@ -37,17 +37,61 @@ def read_rows(log):
     return rows, notes, int(done[5])
 
 
+# A domain pin reaches the domain's logic through two flops of its own clock, so a domain is taken as in reset
+# (or out of it) at a core edge only when its pin has been low (or high) over this many core edges before it.
+DOMAIN_LAG = {"slice_reset_n": 5, "cfg_reset_n": 9}
+
+
+def domain_state(rows, index, pin):
+    """'in', 'out' or 'changing' for the domain of pin at the core edge of rows[index]."""
+    lag = DOMAIN_LAG[pin]
+    levels = set()
+    for earlier in range(index - lag, index):
+        if earlier < 0:
+            levels.add("0")
+        elif rows[earlier]["reset_n"] == "0":
+            levels.add("0")
+        else:
+            levels.add(rows[earlier][pin])
+    if levels == {"0"}:
+        return "in"
+    if levels == {"1"}:
+        return "out"
+    return "changing"
+
+
+def honoured(rows):
+    """Per row: whether the interface specification has div_sync taken at its edge (None where it was low)."""
+    taken = []
+    for index, row in enumerate(rows):
+        if row["sync"] != "1":
+            taken.append(None)
+            continue
+        states = {domain_state(rows, index, pin) for pin in DOMAIN_LAG}
+        if states == {"in"}:
+            taken.append(True)
+        elif "out" in states:
+            taken.append(False)
+        else:
+            raise CheckError(f"div_sync at edge {row['edge']} comes while a divided domain enters or leaves reset, "
+                             "where the testbench cannot tell whether it is honoured")
+    return taken
+
+
 def check(rows, release_edge):
-    """Failures against the divider rule, and the edge E0 at which div_sync was taken."""
+    """Failures against the divider rule, and the edges at which div_sync was taken."""
     failures = []
-    taken = [row["edge"] for row in rows if row["sync"] == "1"]
-    if not taken:
-        return ["div_sync was never sampled high"], None
-    anchor = taken[-1]
-    checked = [row for row in rows if row["edge"] > anchor]
-    if not any(row["edge"] >= release_edge + 8 for row in checked):
+    taken = honoured(rows)
+    anchors = [row["edge"] for row, yes in zip(rows, taken) if yes]
+    if not anchors or anchors[0] > release_edge:
+        failures.append(f"div_sync not honoured before the reset release at edge {release_edge}")
+    if not any(row["edge"] >= release_edge + 8 for row in rows):
         failures.append("fewer than 8 edges after the reset release")
-    for row in checked:
+    for row in rows:
+        before = [edge for edge in anchors if edge < row["edge"]]
+        if not before:
+            continue
+        anchor = before[-1]
         offset = row["edge"] - anchor
         slice_rise = "1" if offset % 2 == 0 else "0"
         cfg_rise = "1" if offset % 4 == 0 else "0"
@@ -65,24 +109,28 @@ def check(rows, release_edge):
         if row["cfg_phase"] != cfg_rise:
             problems.append(f"div_cfg_phase {row['cfg_phase']}, expected {cfg_rise}")
         if problems:
-            failures.append(f"edge E0+{offset} ({row['edge']}): " + ", ".join(problems))
-    return failures, anchor
+            failures.append(f"edge E{len(before) - 1}+{offset} ({row['edge']}): " + ", ".join(problems))
+    return failures, anchors, taken
 
 
-def write_report(path, subject, rows, anchor, release_edge, failures):
+def write_report(path, subject, rows, anchors, taken, release_edge, failures):
     mark = {"1": "rise", "0": "-"}
     with open(path, "w") as stream:
         stream.write(f"Divider sync simulation of {subject}\n\n")
-        if anchor is not None:
-            stream.write(f"div_sync is last sampled high at core edge E0 = {anchor}. The three resets are released 100 ps "
-                         f"after edge {release_edge}.\n")
+        if anchors:
+            names = ", ".join(f"E{number} = {edge}" for number, edge in enumerate(anchors))
+            stream.write(f"div_sync is honoured at core edges {names}. The three resets are first released 100 ps after "
+                         f"edge {release_edge}.\n")
         stream.write("A row is the core cycle that starts at its edge. A divided clock shows rise when it rises at that core "
-                     "edge.\n\n")
-        stream.write(f"{'edge':>5} {'E0+':>4} {'div_sync':>8} {'rst_core_n':>10} {'slice_clk':>9} {'cfg_clk':>7} "
-                     f"{'div_slice_phase':>15} {'div_cfg_phase':>13}\n")
-        for row in rows:
-            offset = str(row["edge"] - anchor) if anchor is not None else ""
-            stream.write(f"{row['edge']:>5} {offset:>4} {row['sync']:>8} {row['reset_n']:>10} "
+                     "edge. The column taken says whether div_sync, sampled high at that edge, is honoured.\n\n")
+        stream.write(f"{'edge':>5} {'offset':>7} {'div_sync':>8} {'taken':>5} {'rst_core_n':>10} {'rst_slice_n':>11} "
+                     f"{'rst_cfg_n':>9} {'slice_clk':>9} {'cfg_clk':>7} {'div_slice_phase':>15} {'div_cfg_phase':>13}\n")
+        for row, yes in zip(rows, taken):
+            before = [edge for edge in anchors if edge < row["edge"]]
+            offset = f"E{len(before) - 1}+{row['edge'] - before[-1]}" if before else ""
+            answer = "" if yes is None else ("yes" if yes else "no")
+            stream.write(f"{row['edge']:>5} {offset:>7} {row['sync']:>8} {answer:>5} {row['reset_n']:>10} "
+                         f"{row['slice_reset_n']:>11} {row['cfg_reset_n']:>9} "
                          f"{mark.get(row['slice'], row['slice']):>9} {mark.get(row['cfg'], row['cfg']):>7} "
                          f"{row['slice_phase']:>15} {row['cfg_phase']:>13}\n")
         stream.write("\n")
@@ -91,9 +139,10 @@ def write_report(path, subject, rows, anchor, release_edge, failures):
             for failure in failures:
                 stream.write(f"  {failure}\n")
         else:
-            stream.write("PASS: slice_clk rises at E0+2 and every second core edge after it, cfg_clk at E0+4 and every "
-                         "fourth, each high for one core high phase, with div_slice_phase and div_cfg_phase in step, "
-                         "before and after the reset release.\n")
+            stream.write("PASS: after each honoured div_sync at edge E, slice_clk rises at E+2 and every second core edge "
+                         "after it and cfg_clk at E+4 and every fourth, each high for one core high phase, with "
+                         "div_slice_phase and div_cfg_phase in step. The phase holds through the reset release and "
+                         "through a reset of one divided domain, in which div_sync is ignored.\n")
 
 
 def main():
@@ -187,16 +236,18 @@ def main():
         run(["vvp", "-n", image, f"+vcd={vcd}", *plusargs], log, arguments.timeout)
 
         rows, notes, stray = read_rows(log)
-        failures, anchor = check(rows, release_edge)
+        failures, anchors, taken = check(rows, release_edge)
         if stray:
             failures.append(f"{stray} divided rising edges off a core rising edge")
-        if anchor is not None:
-            failures += [note for note in notes if int(note.split("edge ")[1].split(":")[0]) > anchor]
+        if anchors:
+            failures += [note for note in notes if int(note.split("edge ")[1].split(":")[0]) > anchors[0]]
         report = os.path.join(arguments.work, "divider_sync.txt")
-        write_report(report, subject, rows, anchor, release_edge, failures)
+        write_report(report, subject, rows, anchors, taken, release_edge, failures)
         print(f"cycle table {report}, waveform {vcd}")
-        if anchor is not None:
-            print(f"div_sync taken at core edge {anchor}; {len(rows) - anchor} core cycles checked after it")
+        ignored = [row["edge"] for row, yes in zip(rows, taken) if yes is False]
+        if anchors:
+            print(f"div_sync to be honoured at core edges {', '.join(map(str, anchors))} and ignored at "
+                  f"{', '.join(map(str, ignored)) or 'none'}; {rows[-1]['edge'] - anchors[0]} core cycles checked")
     except (CheckError, OSError, KeyError, ValueError) as error:
         failures.append(str(error))
 

@@ -16,6 +16,15 @@ module divider_sync_tb;
 
   int sync_edge;
   int release_edge;
+  int slice_reset_edge;
+  int slice_reset_cycles;
+  int slice_sync_edge;
+  int cfg_reset_edge;
+  int cfg_reset_cycles;
+  int cfg_sync_edge;
+  int both_reset_edge;
+  int both_reset_cycles;
+  int both_sync_edge;
   int last_edge;
   string vcd_file;
 
@@ -72,14 +81,34 @@ module divider_sync_tb;
     cfg_fall = $realtime;
   end
 
-  // power-up sequence, one row per core cycle read 100 ps before the next edge
+  // power-up sequence, then a slice reset and a cfg reset each with a div_sync pulse that must be ignored, then
+  // both divided domains in reset with a pulse that moves the phase; one row per core cycle read 100 ps before
+  // the next edge
   initial begin
     sync_edge = 8;
     release_edge = 16;
-    last_edge = 48;
+    slice_reset_edge = 24;
+    slice_reset_cycles = 10;
+    slice_sync_edge = 29;
+    cfg_reset_edge = 40;
+    cfg_reset_cycles = 16;
+    cfg_sync_edge = 49;
+    both_reset_edge = 64;
+    both_reset_cycles = 16;
+    both_sync_edge = 75;
+    last_edge = 100;
     vcd_file = "";
     void'($value$plusargs("sync_edge=%d", sync_edge));
     void'($value$plusargs("release_edge=%d", release_edge));
+    void'($value$plusargs("slice_reset_edge=%d", slice_reset_edge));
+    void'($value$plusargs("slice_reset_cycles=%d", slice_reset_cycles));
+    void'($value$plusargs("slice_sync_edge=%d", slice_sync_edge));
+    void'($value$plusargs("cfg_reset_edge=%d", cfg_reset_edge));
+    void'($value$plusargs("cfg_reset_cycles=%d", cfg_reset_cycles));
+    void'($value$plusargs("cfg_sync_edge=%d", cfg_sync_edge));
+    void'($value$plusargs("both_reset_edge=%d", both_reset_edge));
+    void'($value$plusargs("both_reset_cycles=%d", both_reset_cycles));
+    void'($value$plusargs("both_sync_edge=%d", both_sync_edge));
     void'($value$plusargs("last_edge=%d", last_edge));
     void'($value$plusargs("vcd=%s", vcd_file));
     if (vcd_file != "") begin
@@ -106,21 +135,35 @@ module divider_sync_tb;
     cfg_fall = -1.0;
     previous_row = 0.0;
 
-    $display("columns: edge div_sync rst_core_n core_high_ps slice_clk slice_high_ps cfg_clk cfg_high_ps div_slice_phase div_cfg_phase");
+    $display("columns: edge div_sync rst_core_n rst_slice_n rst_cfg_n core_high_ps slice_clk slice_high_ps cfg_clk cfg_high_ps div_slice_phase div_cfg_phase");
     forever begin
       @(posedge core_clk);
       edge_count++;
       #0.1;
       slice_level = slice_clk;
       cfg_level = cfg_clk;
-      div_sync = edge_count == sync_edge;
+      div_sync = edge_count == sync_edge || edge_count == slice_sync_edge || edge_count == cfg_sync_edge ||
+                 edge_count == both_sync_edge;
       if (edge_count == release_edge) begin
         rst_core_n = 1'b1;
         rst_slice_n = 1'b1;
         rst_cfg_n = 1'b1;
       end
+      if (edge_count == slice_reset_edge || edge_count == both_reset_edge) begin
+        rst_slice_n = 1'b0;
+      end
+      if (edge_count == slice_reset_edge + slice_reset_cycles || edge_count == both_reset_edge + both_reset_cycles) begin
+        rst_slice_n = 1'b1;
+      end
+      if (edge_count == cfg_reset_edge || edge_count == both_reset_edge) begin
+        rst_cfg_n = 1'b0;
+      end
+      if (edge_count == cfg_reset_edge + cfg_reset_cycles || edge_count == both_reset_edge + both_reset_cycles) begin
+        rst_cfg_n = 1'b1;
+      end
       #0.689;
-      $display("row %0d %b %b %0d %b %0d %b %0d %b %b", edge_count, sampled_sync, rst_core_n, int'((core_fall - core_rise) * 1000),
+      $display("row %0d %b %b %b %b %0d %b %0d %b %0d %b %b", edge_count, sampled_sync, rst_core_n, rst_slice_n, rst_cfg_n,
+               int'((core_fall - core_rise) * 1000),
                slice_level, slice_level === 1'b1 ? int'((slice_fall - slice_rise) * 1000) : 0,
                cfg_level, cfg_level === 1'b1 ? int'((cfg_fall - cfg_rise) * 1000) : 0,
                div_slice_phase, div_cfg_phase);
