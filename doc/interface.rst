@@ -327,6 +327,8 @@ Latency
 
 When a line is the oldest one that has not been delivered, its row is on ``eng_row_*`` within 11 core cycles of the start of the slice cycle in which the slice offers the line's last beat, provided that the block takes the beat at the end of that slice cycle.
 
+Other lines never delay the oldest one. It is written into the reorder buffer ahead of every other line that waits for its bank, so its latency is the same whether or not other lines of its bank complete with it or wait.
+
 Slice beat format and ECC
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

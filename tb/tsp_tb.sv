@@ -2260,24 +2260,36 @@ module tsp_tb;
     print_activity();
   endtask
 
-  // The oldest line takes its bank at once, whatever else waits for that bank. Here the oldest line and the line 128
-  // slots younger in the same bank complete on one slice edge, while an older line of the younger one's channel still
-  // waits, so the two sit in different buffers with ages on either side of the age counter's half range. The oldest
-  // line's latency must equal that of a line arriving alone.
+  // release a held row once the previous one has both beats in the block
+  task automatic release_after(int row, int previous);
+    while (rows[previous].beats < 2) begin
+      @(posedge core_clk);
+    end
+    release_row(row);
+  endtask
+
+  // The line 128 slots younger than the oldest, in the same bank, waits behind older lines of that bank until it
+  // enters channel 1's second line buffer, where its age is the counter's half range. The two counts of older lines
+  // put that entry on either parity of core edge, so that in one run it comes one core cycle before the oldest line
+  // completes on channel 0.
   task automatic test_bank_age();
     int first;
-    int oldest;
     int base;
-    int alone_worst;
-    int checked;
+    int oldest;
+    int young;
     int stream;
+    int older;
     int offset;
     int channel;
-    int young_channel;
-    int filler [2];
+    int count;
+    int alone_worst;
+    int worst;
+    int checked;
+    int runs;
     power_up(1);
     partners_fast();
 
+    // lone rows
     alone_worst = 0;
     for (int i = 0; i < 8; i++) begin
       first = rows.size();
@@ -2289,76 +2301,86 @@ module tsp_tb;
       alone_worst = (rows[first].latency > alone_worst) ? rows[first].latency : alone_worst;
     end
 
+    worst = 0;
     checked = 0;
+    runs = 0;
+    stream = 24;
     stall_exempt = 1;
-    for (int iteration = 0; iteration < 6; iteration++) begin
-      stream = 40 + 4 * iteration;
-      young_channel = 1 + iteration % 3;
-      filler[0] = (young_channel == 1) ? 2 : 1;
-      filler[1] = (young_channel == 3) ? 2 : 3;
-      slices_hold(1);
-      base = rows.size();
-      // rows after the stream: the oldest line on channel 0, even offsets fill its bank from the other channels, and
-      // the last two even offsets go to one channel
-      for (int k = 0; k < stream + 129; k++) begin
-        offset = k - stream;
-        if (offset < 0) begin
-          channel = k % 4;
-        end else if (offset == 0) begin
-          channel = 0;
-        end else if (offset >= 126 && offset % 2 == 0) begin
-          channel = young_channel;
-        end else if (offset % 2 == 1) begin
-          channel = filler[0];
-        end else if (offset <= 12) begin
-          channel = 0;
-        end else begin
-          channel = filler[(offset / 2) % 2];
-        end
-        request_tile(address_on_channel(2'(channel)), 16'd0, 1, 1'b0, 0);
-      end
-      wait_reads(base, stream + 129);
-      oldest = base + stream;
+    for (int variant = 0; variant < 2; variant++) begin
+      older = 30 + variant;
+      for (int delay = 18; delay <= 34; delay += 2) begin
+        slices_hold(1);
+        base = rows.size();
+        oldest = base + stream;
+        young = oldest + 128;
+        count = stream + 129;
 
-      // the stream's lines are written first, all but its first
-      release_and_wait(base + 1, base + stream - 1, 1);
-      wait_cycles(60);
-
-      // stream and bank filling together, then the two lines once the stream has been delivered
-      release_row(base);
-      for (int k = 2; k <= 126; k += 2) begin
-        release_row(oldest + k);
-      end
-      while (next_delivery < oldest) begin
-        @(posedge core_clk);
-      end
-      release_row(oldest);
-      release_row(oldest + 128);
-      while (next_delivery <= oldest) begin
-        @(posedge core_clk);
-      end
-      if (rows[oldest + 128].data_cycle != rows[oldest].data_cycle) begin
-        note($sformatf("bank age: the two lines completed at edges %0d and %0d", rows[oldest].data_cycle,
-                       rows[oldest + 128].data_cycle));
-      end
-      if (rows[oldest].latency_armed) begin
-        checked++;
-        $display("bank age: oldest row %0d (slot %0d) and row %0d (slot %0d) on channel %0d, latency %0d, alone %0d",
-                 oldest, rows[oldest].slot, oldest + 128, rows[oldest + 128].slot, young_channel, rows[oldest].latency,
-                 alone_worst);
-        if (rows[oldest].latency > alone_worst) begin
-          fail($sformatf("bank age: oldest row %0d took %0d core cycles with slot %0d waiting for its bank, %0d alone",
-                         oldest, rows[oldest].latency, rows[oldest + 128].slot, alone_worst));
+        // channels by offset from the oldest row
+        for (int k = 0; k < count; k++) begin
+          offset = k - stream;
+          if (offset < 0) begin
+            channel = k % 4;
+          end else if (offset == 0) begin
+            channel = 0;
+          end else if (offset % 2 == 1) begin
+            channel = 2;
+          end else if (offset <= 2 * older) begin
+            channel = (offset / 2) % 3 == 0 ? 0 : (offset / 2) % 3 == 1 ? 2 : 3;
+          end else if (offset == 2 * older + 2 || offset >= 124) begin
+            channel = 1;
+          end else begin
+            channel = 3;
+          end
+          request_tile(address_on_channel(2'(channel)), 16'd0, 1, 1'b0, 0);
         end
+        wait_reads(base, count);
+
+        // the stream is written, all but its first row
+        release_and_wait(base + 1, base + stream - 1, 1);
+        wait_cycles(40);
+
+        // the stream's reads share the bank with the older lines, and channel 1 fills behind them
+        release_row(base);
+        for (int k = 2; k <= 2 * older; k += 2) begin
+          release_row(oldest + k);
+        end
+        release_row(oldest + 126);
+        release_after(oldest + 2 * older + 2, oldest + 126);
+        release_after(oldest + 124, oldest + 2 * older + 2);
+        release_after(young, oldest + 124);
+        while (rows[young].beats < 2) begin
+          @(posedge core_clk);
+        end
+
+        // the oldest line, one slice edge later in each run
+        align_slice(1);
+        wait_cycles(delay);
+        release_row(oldest);
+        while (next_delivery <= oldest) begin
+          @(posedge core_clk);
+        end
+        runs++;
+        if (rows[oldest].latency_armed) begin
+          checked++;
+          worst = (rows[oldest].latency > worst) ? rows[oldest].latency : worst;
+          $display("bank age: oldest row %0d (slot %0d) %0d core cycles after row %0d (slot %0d), latency %0d, alone %0d",
+                   oldest, rows[oldest].slot, rows[oldest].data_cycle - rows[young].data_cycle, young, rows[young].slot,
+                   rows[oldest].latency, alone_worst);
+          if (rows[oldest].latency != alone_worst) begin
+            fail($sformatf("bank age: oldest row %0d took %0d core cycles with row %0d waiting for its bank, %0d alone",
+                           oldest, rows[oldest].latency, young, alone_worst));
+          end
+        end
+        slices_hold(0);
+        release_all();
+        wait_quiet();
       end
-      slices_hold(0);
-      release_all();
-      wait_quiet();
     end
     stall_exempt = 0;
-    if (checked == 0) begin
-      fail("bank age: no oldest row was checked");
+    if (checked != runs) begin
+      fail($sformatf("bank age: %0d of %0d oldest rows were checked for latency", checked, runs));
     end
+    $display("bank age: worst latency %0d in %0d runs, %0d for a lone row", worst, runs, alone_worst);
     check_counters();
     check_err_status();
     print_activity();
