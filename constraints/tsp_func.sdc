@@ -11,11 +11,11 @@ set_clock_uncertainty -setup 26.7 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # slice_clk
-# divide-by-2 at the slice gate, high for one core_clk high phase. The source is the port: with the gate's
-# clock pin as source, the timer searched for the master after every netlist edit and repair_design ran
-# for over 15 minutes instead of half a minute
+# divide-by-2 at the slice gate and, after the clock tree, at its copies by region, high for one core_clk high
+# phase. The source is the port: with the gate's clock pin as source, the timer searched for the master after
+# every netlist edit and repair_design ran for over 15 minutes instead of half a minute
 create_generated_clock -name slice_clk -source [get_ports core_clk] -edges {1 2 5} \
-  [get_pins u_clock_reset.u_slice_gate.u_icg/GCLK]
+  [get_pins u_clock_reset.u_slice_gate.u_icg*/GCLK]
 set_clock_uncertainty -setup 53.4 [get_clocks slice_clk]
 set_clock_uncertainty -hold 8 [get_clocks slice_clk]
 

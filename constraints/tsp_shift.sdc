@@ -13,22 +13,17 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 source constraints/tsp_environment.sdc
 source /opt/signoff/sdc.tcl
 
-# scan ports
-# the tester gets 3 ns on each side of the 10 ns shift cycle, which leaves 4 ns for the longest
-# route between a scan pin and the far end of its chain
+# ports while shifting
+# The tester drives every input, scan_in and the held functional inputs alike, between 1 ns and 3 ns after
+# scan_clk rises at the pins, and strobes every output in the last 3 ns of the 10 ns cycle. The 1 ns floor is
+# the hold budget: inputs change only after every register has taken the edge, so no input needs hold buffers
+# for a clock tree of up to about 900 ps.
 set scan [at_mean_arrival scan_clk]
-set_input_delay {*}$scan -max 3000 [get_ports scan_in*]
-set_input_delay {*}$scan -min 0 [get_ports scan_in*]
-set_output_delay {*}$scan -max 3000 [get_ports scan_out*]
-set_output_delay {*}$scan -min 0 [get_ports scan_out*]
-
-# functional ports
-# held or ignored by the tester while shifting, but still timed on scan_clk with the scan budget
-set held_inputs [get_ports -filter "direction == input" {eng_* slc* snp_* apb_* div_sync}]
-set open_outputs [get_ports -filter "direction == output" {eng_* slc* snp_* apb_* div_*}]
-set_input_delay {*}$scan -max 3000 $held_inputs
-set_input_delay {*}$scan -min 0 $held_inputs
-set_output_delay {*}$scan -max 3000 $open_outputs
-set_output_delay {*}$scan -min 0 $open_outputs
+set shift_inputs [get_ports -filter "direction == input" {scan_in* eng_* slc* snp_* apb_* div_sync}]
+set shift_outputs [get_ports -filter "direction == output" {scan_out* eng_* slc* snp_* apb_* div_*}]
+set_input_delay {*}$scan -max 3000 $shift_inputs
+set_input_delay {*}$scan -min 1000 $shift_inputs
+set_output_delay {*}$scan -max 3000 $shift_outputs
+set_output_delay {*}$scan -min 0 $shift_outputs
 
 source constraints/tsp_resets.sdc

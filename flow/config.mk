@@ -32,8 +32,8 @@ export FLOORPLAN_UTILIZATION_TOLERANCE = 0.015
 export FLOORPLAN_ASPECT = 1.4
 export FLOORPLAN_GRID = 2.16
 export CORE_MARGIN = 2.16
-# core width and height in um once the outline is fixed, else derived from the netlist
-export CORE_SIZE ?=
+# core width and height in um, fixed at RTL freeze (empty: derived from the netlist at FLOORPLAN_UTILIZATION)
+export CORE_SIZE ?= 185.76 260.28
 # north-east keep-out for the process monitor, as fractions of the core's width and height
 export KEEPOUT_WIDTH_FRACTION = 0.5
 export KEEPOUT_HEIGHT_FRACTION = 0.2
@@ -42,11 +42,12 @@ export KEEPOUT_LAYERS = M1 M2 M3 M4 M5
 export GRID_CUT_M6_OVER_MACROS ?= 0
 
 # macros
-export MACRO_CHANNEL = 10.0
+# reorder columns: the west strip and the register channel between the banks, in um (doc/plan.rst derives them),
+# and the gap that parts each column once
+export MACRO_WEST_STRIP ?= 40.0
+export MACRO_CHANNEL ?= 17.28
+export MACRO_COLUMN_GAP ?= 4.32
 export MACRO_HALO = 2.0
-# rows of each reorder column abut unless this gap (um, on the floorplan grid) parts them
-export MACRO_ROW_GAP ?= 0
-export MACRO_WEST_STRIP_FRACTION = 0.2
 
 # pins
 export PIN_LAYERS_HORIZONTAL = M4 M6
@@ -66,13 +67,20 @@ export MIN_ROUTING_LAYER = M2
 
 # clock tree
 export MIN_CLOCK_LAYER = M5
-export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
-export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# the tree is SLVT throughout, so that every level is fast and the levels track each other across corners
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_SL
+export CLOCK_GATE_SINKS = 48
+export CLOCK_GATE_SPAN = 40
+export CLOCK_SLICE_REGION_SINKS = 160
+export CLOCK_SLICE_REGION_SPAN = 120
 
 # repair after the tree and after global routing
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 5
+export HOLD_DELAY_CELLS ?= HB4xp67_ASAP7_75t_R
 
 # routing
 # capacity the global router holds back for detailed routing, by layer pair. Over the macros only M6 runs east to

@@ -6,10 +6,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # the tree's wires are estimated on the clock layers, not at the platform's average of 51 ohm/um
 set_wire_rc -clock -layer $::env(MIN_CLOCK_LAYER)
 
+source flow/clock_gates.tcl
+read_sdc flow/tsp_flow.sdc
+
+# root mux and divider gates, with the slice gate's copies, as placed beside the clock pins
+set root_cells {}
+set root_places {}
+foreach inst [$block getInsts] {
+  if {[string match u_clock_reset.u_root_mux.u_mux [$inst getName]] || [string match u_clock_reset.u_*_gate.u_icg* [$inst getName]]} {
+    lappend root_cells [$inst getName]
+    lappend root_places [$inst getLocation]
+  }
+}
+
 # SRAM clock pins off the tree
 # the tree builder puts macros on a tree of their own, clocked well ahead of the registers, so their pins
 # are taken off here and joined to the register tree once it is built
-set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -22,8 +34,14 @@ foreach inst [$block getInsts] {
 puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
 # tree
+# the tree builder moves the root mux and the divider gates to the middle of their sinks (the mux 126 um from
+# core_clk, where the port's weak driver took 98 ps into 22.6 fF), so they go back beside the pin afterwards,
+# to where global placement held them
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+foreach name $root_cells place $root_places {
+  [$block findInst $name] setLocation {*}$place
+}
 
 # the tree builder's own latency balancing put chains of up to 35 buffers (700 ps at the slow corner) ahead of
 # the divider gates, which it reads as shallow sinks, so its chains are removed and the tree is balanced below
@@ -38,9 +56,53 @@ if {[llength $chains]} {
   remove_buffers {*}$chains
 }
 
+# each functional gate drives its registers itself
+# The tree builder put two levels of BUFx16f below every gate copy, even for ten registers. A copy clocks at most
+# CLOCK_GATE_SINKS registers within CLOCK_GATE_SPAN, so those levels go, and the gate is sized for its load.
+set local_buffers {}
+set gate_loads {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clock_reset.* [$inst getName]]} continue
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  set buffers {}
+  set sinks 0
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend buffers [$load getName]
+        lappend pending [[$load findITerm Y] getNet]
+      } else {
+        incr sinks
+      }
+    }
+  }
+  lappend local_buffers {*}$buffers
+  lappend gate_loads [list $inst $sinks]
+}
+puts "buffers below the functional gates removed: [llength $local_buffers]"
+if {[llength $local_buffers]} {
+  remove_buffers {*}$local_buffers
+}
+set db [ord::get_db]
+foreach pair $gate_loads {
+  lassign $pair inst sinks
+  set size [expr {$sinks <= 16 ? "ICGx2" : ($sinks <= 32 ? "ICGx3" : "ICGx5")}]
+  $inst swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
+}
+
 # divider gates on the root net, so that the slice and cfg trees start where the core tree starts
 set root_net [[$block findITerm u_clock_reset.u_root_mux.u_mux/Y] getNet]
-foreach gate {u_clock_reset.u_slice_gate.u_icg u_clock_reset.u_cfg_gate.u_icg} {
+set slice_gates {}
+foreach inst [$block getInsts] {
+  if {[string match u_clock_reset.u_slice_gate.u_icg* [$inst getName]]} {
+    lappend slice_gates [$inst getName]
+  }
+}
+foreach gate [concat u_clock_reset.u_cfg_gate.u_icg $slice_gates] {
   set clock_pin [[$block findInst $gate] findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect $root_net
@@ -69,8 +131,11 @@ proc strong_driver {pin_name buffer_name} {
   puts [format "%s drives %d loads of %s" [$inst getName] [llength $loads] [$net getName]]
   return [$inst findITerm Y]
 }
+estimate_parasitics -placement
 set mux_out [strong_driver u_clock_reset.u_root_mux.u_mux/Y clkbuf_root_mux]
-set slice_out [strong_driver u_clock_reset.u_slice_gate.u_icg/GCLK clkbuf_root_slice]
+foreach gate $slice_gates {
+  strong_driver $gate/GCLK clkbuf_root_slice
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -92,7 +157,8 @@ proc clock_origin {iterm} {
     }
     set inst [$driver getInst]
     set name [$inst getName]
-    if {$name in {u_clock_reset.u_root_mux.u_mux u_clock_reset.u_slice_gate.u_icg u_clock_reset.u_cfg_gate.u_icg}} {
+    if {$name in {u_clock_reset.u_root_mux.u_mux u_clock_reset.u_cfg_gate.u_icg} || \
+        [string match u_clock_reset.u_slice_gate.u_icg* $name]} {
       return [list $name $gated]
     }
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -165,17 +231,48 @@ proc pad {heads pins target label} {
     [mean_latency $pins] $target]
 }
 
-set cfg_out [$block findITerm u_clock_reset.u_cfg_gate.u_icg/GCLK]
 set core_gated [dict get $groups u_clock_reset.u_root_mux.u_mux,1]
 set core_free [dict get $groups u_clock_reset.u_root_mux.u_mux,0]
-set slice_gated [dict get $groups u_clock_reset.u_slice_gate.u_icg,1]
-set slice_free [dict get $groups u_clock_reset.u_slice_gate.u_icg,0]
 set cfg_all [dict get $groups u_clock_reset.u_cfg_gate.u_icg,0]
-set target [tcl::mathfunc::max [mean_latency $core_gated] [mean_latency $slice_gated]]
-pad [list [[$block findInst u_clock_reset.u_slice_gate.u_icg] findITerm CLK]] $slice_gated $target slice_gate
-pad [group_heads $mux_out 1] $core_gated $target core_gated
+set target [mean_latency $core_gated]
 pad [group_heads $mux_out 0] $core_free $target core_free
-pad [group_heads $slice_out 0] $slice_free $target slice_free
+
+# each slice region to the core registers around it, which are the other ends of its crossings
+proc pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list $x $y]
+}
+set core_pins [concat $core_gated $core_free]
+set margin [expr {round(10.0 * $dbu)}]
+foreach gate $slice_gates {
+  set pins {}
+  foreach gated {0 1} {
+    if {[dict exists $groups $gate,$gated]} {
+      lappend pins {*}[dict get $groups $gate,$gated]
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_xy $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x0 [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
+  set x1 [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
+  set y0 [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
+  set y1 [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+  set near {}
+  foreach pin $core_pins {
+    lassign [pin_xy $pin] x y
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      lappend near $pin
+    }
+  }
+  set region_target [expr {[llength $near] ? [mean_latency $near] : $target}]
+  puts [format "slice region %s: %d registers, %d core registers around them" $gate [llength $pins] [llength $near]]
+  pad [list [[$block findInst $gate] findITerm CLK]] $pins $region_target [string map {u_clock_reset.u_slice_gate.u_icg slice} $gate]
+}
 pad [list [[$block findInst u_clock_reset.u_cfg_gate.u_icg] findITerm CLK]] $cfg_all $target cfg
 
 # SRAM clock pins onto the register tree
@@ -221,6 +318,7 @@ proc leaf_latency {net} {
   return [mean_latency $pins]
 }
 estimate_parasitics -placement
+set chosen {}
 foreach iterm $macro_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set candidates {}
@@ -243,11 +341,35 @@ foreach iterm $macro_clock_pins {
       set best_latency $latency
     }
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its driver, registers at %.1f ps" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] \
-    $best_latency]
+
+  lappend chosen [list $iterm $best $best_distance $best_latency]
 }
+
+# a macro clock pin is 25 fF, as much as 49 register clock pins, so each macro gets a buffer of its own, of the
+# leaf buffer's kind, on the net above the chosen leaf; its edge then comes as the leaf's registers' does
+set index 0
+foreach choice $chosen {
+  lassign $choice iterm leaf distance latency
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal]} { set leaf_buffer [$driver getInst] }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_[incr index]]
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on its own buffer below %s, %.1f um from the leaf, whose registers are at %.1f ps" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$parent getName] [expr {$distance / double($dbu)}] $latency]
+}
+global_connect
+estimate_parasitics -placement
+
+source flow/clock_trace.tcl
 
 # trunk nets on the upper layers, at double spacing
 # a trunk net drives only tree buffers; leaf nets stay on the signal layers, which reach the register pins

@@ -72,7 +72,7 @@ $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/stitched.odb flow/place.tcl flow/libraries.t
 place: $(FLOW_DIR)/placed.odb
 
 # the tree is balanced with both corners loaded; every repair after it reads one corner
-$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb flow/cts.tcl flow/scan_order.tcl flow/netlist_cleanup.tcl flow/corners.tcl \
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_trace.tcl flow/scan_order.tcl flow/netlist_cleanup.tcl flow/corners.tcl \
   $(CONSTRAINTS)
 	mkdir -p $(FLOW_DIR)/logs $(REPORTS_DIR)
 	$(call RUN_COPY,cts,cts)
@@ -89,6 +89,14 @@ $(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_setup.odb flow/cts_repair.tcl flow/c
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/cts_hold.log $(FLOW_DIR)/logs/cts_hold.run.tcl
 
 cts: $(FLOW_DIR)/cts_repair.odb
+
+# the SRAM clock trace must stop the tree stage on a macro below a functional clock gate
+clock-trace-faults: $(FLOW_DIR)/cts.odb flow/clock_trace.tcl
+	! FAULT_INPUT=$< $(OPENROAD) -log $(FLOW_DIR)/logs/clock_trace_faults.log tests/cases/clock_trace_fault.tcl
+	grep -q "SRAM clock pins not on an ungated core_clk leaf: 1," $(FLOW_DIR)/logs/clock_trace_faults.log
+	grep "SRAM clock pins not on" $(FLOW_DIR)/logs/clock_trace_faults.log
+
+.PHONY: clock-trace-faults
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_repair.odb flow/global_route.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,global_route,global_route)
@@ -126,7 +134,7 @@ check-floorplan-faults:
 	! openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --start $(CHECK_DIR)/scan.odb \
 	  --placed $(CHECK_DIR)/faults.odb --config flow/config.mk > $(CHECK_DIR)/reports/floorplan_faults.txt
 	cat $(CHECK_DIR)/reports/floorplan_faults.txt
-	grep -q "FAIL  every macro in R0" $(CHECK_DIR)/reports/floorplan_faults.txt
+	grep -q "FAIL  every macro's pins face its channel" $(CHECK_DIR)/reports/floorplan_faults.txt
 	grep -q "FAIL  no cell inside the keep-out" $(CHECK_DIR)/reports/floorplan_faults.txt
 	grep -q "FAIL  pin sides by prefix" $(CHECK_DIR)/reports/floorplan_faults.txt
 	grep -q "FAIL  16 scan chains.*chain 3 does not run" $(CHECK_DIR)/reports/floorplan_faults.txt

@@ -33,30 +33,38 @@ if {[dict size $rob] != 18 || [llength $tracker] != 1} {
 }
 
 # reorder buffer
-# Three columns of six sit in the centre-west, each with its pins facing a channel on its west side.
-# Bank 0 fills the lower three rows and bank 1 the upper three, with word w in column w/3.
+# The two banks stand as two columns of nine facing one register channel: bank 0 mirrored with its pins east,
+# bank 1 with its pins west. Word w of both banks sits at the same height, with the check word in the middle,
+# so each codeword's read select and syndrome stay within one row of the channel. One gap parts each column
+# after the check word, for the buses that the router can't take over the macros on M6.
 set sample [[dict get $rob 0,0] getMaster]
 set macro_width [expr {double([$sample getWidth]) / $dbu}]
 set macro_height [expr {double([$sample getHeight]) / $dbu}]
-set channel $::env(MACRO_CHANNEL)
 set keepout_y [expr {double([[[lindex [$block getBlockages] 0] getBBox] yMin]) / $dbu}]
-set west [expr {$core_x + $core_width * $::env(MACRO_WEST_STRIP_FRACTION)}]
-# a gap between the rows of a column lets M2 and M4 cross it, as the macros block M1 to M4 (a trial, see run 12)
-set gap [snap $::env(MACRO_ROW_GAP) $::env(FLOORPLAN_GRID)]
-set bottom [expr {$core_y + ($keepout_y - $core_y - 6 * $macro_height - 5 * $gap) / 2}]
+set gap [snap $::env(MACRO_COLUMN_GAP) $::env(FLOORPLAN_GRID)]
+set top [expr {$keepout_y - $::env(MACRO_HALO)}]
+set bottom [snap [expr {$top - 9 * $macro_height - $gap}] $::env(FLOORPLAN_GRID)]
+if {$bottom + 9 * $macro_height + $gap > $top} {
+  set bottom [expr {$bottom - $::env(FLOORPLAN_GRID)}]
+}
+set bank0_x [snap [expr {$core_x + $::env(MACRO_WEST_STRIP)}] 0.432]
+set bank1_x [snap [expr {$bank0_x + $macro_width + $::env(MACRO_CHANNEL)}] 0.432]
+set rows {0 1 2 3 8 4 5 6 7}
 dict for {key inst} $rob {
   lassign [split $key ,] bank word
-  set column [expr {$word / 3}]
-  set row [expr {3 * $bank + $word % 3}]
-  set x [snap [expr {$west + $channel + $column * ($channel + $macro_width)}] 0.432]
-  set y [snap [expr {$bottom + $row * ($macro_height + $gap)}] $::env(FLOORPLAN_GRID)]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  set row [lsearch $rows $word]
+  set y [expr {$bottom + $row * $macro_height + ($row > 4 ? $gap : 0)}]
+  if {$bank == 0} {
+    place_macro -macro_name [$inst getName] -location [list $bank0_x $y] -orientation MY
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $bank1_x $y] -orientation R0
+  }
 }
 
-# tracker in the north band, above the first column
+# tracker in the north band, above the register channel, pins west towards the probe unit
 set inst [lindex $tracker 0]
 set tracker_height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-set x [snap [expr {$west + $channel}] 0.432]
+set x [snap [expr {$bank0_x + $macro_width + $::env(MACRO_CHANNEL) / 2}] 0.432]
 set y [snap [expr {$core_y + $core_height - $tracker_height - $::env(MACRO_HALO)}] $::env(FLOORPLAN_GRID)]
 if {$y + $tracker_height > $core_y + $core_height} {
   set y [expr {$y - $::env(FLOORPLAN_GRID)}]

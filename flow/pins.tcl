@@ -9,10 +9,16 @@ set die_height [expr {double([$die dy]) / $dbu}]
 set keepout [[lindex [$block getBlockages] 0] getBBox]
 set keepout_x [expr {double([$keepout xMin]) / $dbu}]
 set keepout_y [expr {double([$keepout yMin]) / $dbu}]
-set rob_bottom $die_height
+set rob_top 0
+set rob_east 0
+set word_rows {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
-    set rob_bottom [expr {min($rob_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
+  if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
+  set box [$inst getBBox]
+  set rob_top [expr {max($rob_top, double([$box yMax]) / $dbu)}]
+  set rob_east [expr {max($rob_east, double([$box xMax]) / $dbu)}]
+  if {[regexp {bank0\D.*word\W*([0-8])\D} [$inst getName] -> word]} {
+    dict set word_rows $word [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
   }
 }
 
@@ -36,10 +42,23 @@ proc constrain {names edge from to} {
   lappend placed {*}$names
 }
 
-# engine link, west: descriptors in the upper half, rows beside the delivery
-set middle [expr {$die_height / 2}]
-constrain [ports eng_desc_*] left $middle $die_height
-constrain [ports eng_row_*] left $rob_bottom $middle
+# engine link, west: descriptors above the reorder columns, and each word of the row beside the macro row
+# that holds it, where its correction and output flops sit; the row's control beside the check word
+constrain [ports eng_desc_*] left $rob_top $die_height
+for {set word 0} {$word < 8} {incr word} {
+  set names {}
+  for {set bit [expr {64 * $word}]} {$bit < 64 * ($word + 1)} {incr bit} {
+    lappend names "eng_row_data\[$bit\]"
+  }
+  constrain $names left {*}[dict get $word_rows $word]
+}
+set control {}
+foreach name [ports eng_row_*] {
+  if {![string match eng_row_data* $name]} {
+    lappend control $name
+  }
+}
+constrain $control left {*}[dict get $word_rows 8]
 
 # snoop channel, north, west of the keep-out
 constrain [ports snp_*] top 0 $keepout_x
@@ -64,9 +83,13 @@ foreach group [concat $requests $responses] {
   set top $bottom
 }
 
-# APB, clocks, resets, divider and scan, south
+# clocks, south, just east of the reorder columns, under the registers' centre, where the tree's trunk starts;
+# the root mux sits beside them, so the port's weak driver sees a short net
+constrain {core_clk scan_clk} bottom [expr {$rob_east + 2.0}] [expr {$rob_east + 6.0}]
+
+# APB, resets, divider and scan, south
 set south {}
-foreach pattern {apb_* core_clk scan_clk rst_* div_* test_mode scan_*} {
+foreach pattern {apb_* rst_* div_* test_mode scan_en scan_in* scan_out*} {
   lappend south {*}[ports $pattern]
 }
 constrain $south bottom 0 $die_width

@@ -196,12 +196,18 @@ def check_pins(block, settings, keepout):
     )
 
 
+def facing(inst):
+    if re.search(r"bank0\D", inst.getName()) and inst.getMaster().getName() == "fakeram7_128x64":
+        return "MY"
+    return "R0"
+
+
 def check_macros(block):
     core = block.getCoreArea()
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     check(len(macros) == 19, f"19 macros ({len(macros)} found)")
-    turned = [inst.getName() for inst in macros if inst.getOrient() != "R0"]
-    check(not turned, f"every macro in R0, pins to the west ({len(turned)} turned)")
+    turned = [inst.getName() for inst in macros if inst.getOrient() != facing(inst)]
+    check(not turned, f"every macro's pins face its channel: bank 0 in MY, bank 1 and the tracker in R0 ({len(turned)} turned)")
     loose = [inst.getName() for inst in macros if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER")]
     check(not loose, f"every macro fixed ({len(loose)} loose)")
     outside = [inst.getName() for inst in macros if overlap(rect(inst.getBBox()), core) != area(rect(inst.getBBox()))]
@@ -223,11 +229,17 @@ def check_macros(block):
             tracker = rect(inst.getBBox())
     check(len(rob) == 18, f"18 reorder macros by bank and word ({len(rob)} found)")
     if len(rob) == 18:
-        columns = {box.xMin() for box in rob.values()}
-        check(len(columns) == 3, f"reorder macros in three columns ({len(columns)} found)")
-        bank0_top = max(box.yMax() for (bank, _), box in rob.items() if bank == 0)
-        bank1_bottom = min(box.yMin() for (bank, _), box in rob.items() if bank == 1)
-        check(bank0_top <= bank1_bottom, "bank 0 below bank 1")
+        columns = {bank: {box.xMin() for (b, _), box in rob.items() if b == bank} for bank in (0, 1)}
+        check(
+            all(len(x) == 1 for x in columns.values()),
+            f"each bank in one column ({len(columns[0])} and {len(columns[1])} found)",
+        )
+        bank0_east = max(box.xMax() for (bank, _), box in rob.items() if bank == 0)
+        bank1_west = min(box.xMin() for (bank, _), box in rob.items() if bank == 1)
+        check(bank0_east < bank1_west, "bank 0 west of bank 1, across one channel")
+        rows = {word: box.yMin() for (bank, word), box in rob.items() if bank == 0}
+        level = all(rows[word] == box.yMin() for (bank, word), box in rob.items() if bank == 1)
+        check(level, "word w of both banks at the same height")
         if tracker is not None:
             check(tracker.yMin() >= max(box.yMax() for box in rob.values()), "tracker in the north band")
 

@@ -8,7 +8,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
     set status [$inst getPlacementStatus]
     $inst setPlacementStatus PLACED
-    $inst setOrient MY
+    $inst setOrient R180
     $inst setPlacementStatus $status
     break
   }

@@ -20,7 +20,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 create_clock -name core_clk -period 888.9 [get_ports core_clk]
 create_generated_clock -name slice_clk -source [get_ports core_clk] -edges {1 2 5} \
-  [get_pins u_clock_reset.u_slice_gate.u_icg/GCLK]
+  [get_pins u_clock_reset.u_slice_gate.u_icg*/GCLK]
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 9} \
   [get_pins u_clock_reset.u_cfg_gate.u_icg/GCLK]
 set_propagated_clock [all_clocks]
