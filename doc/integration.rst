@@ -114,7 +114,7 @@ Power-up sequence
 Resets
 ------
 
-Each domain has its own reset pin. ``rst_core_n`` asserts asynchronously in every domain and is released through two flops of each clock. ``rst_slice_n`` and ``rst_cfg_n`` are sampled by two flops of their own clock, for assertion as well as release, so they take effect at a divided edge. Inside the block each pin reaches its synchronizers within one core period (888.9 ps).
+Each domain has its own reset pin. ``rst_core_n`` asserts asynchronously in every domain and is released through three flops of core_clk and of slice_clk (the synchronizer and a copy for each region of the die) and two of cfg_clk. ``rst_slice_n`` and ``rst_cfg_n`` are sampled by flops of their own clock, for assertion as well as release (three for the slice domain, two for the cfg domain), so they take effect at a divided edge. Inside the block each pin reaches its synchronizers within one core period (888.9 ps).
 
 .. list-table::
    :header-rows: 1

@@ -35,7 +35,7 @@ Every port of the slice and snoop channels is timed on slice_clk, and every APB 
 Power-up sequence
 ~~~~~~~~~~~~~~~~~
 
-The cluster must hold ``rst_core_n`` low while ``core_clk`` runs, pulse ``div_sync`` high for at least one core cycle while ``rst_core_n`` is still low, and then release ``rst_core_n``. The cfg domain leaves reset two cfg cycles later and the slice domain three slice cycles later, each on its own clock, and ``eng_desc_ready`` rises only after all three domains have left reset.
+The cluster must hold ``rst_core_n`` low while ``core_clk`` runs, pulse ``div_sync`` high for at least one core cycle while ``rst_core_n`` is still low, and then release ``rst_core_n``. The core logic leaves reset three core cycles later, the cfg domain two cfg cycles later and the slice domain three slice cycles later, each on its own clock, and ``eng_desc_ready`` rises only after all three domains have left reset.
 
 Resets
 ------
@@ -49,7 +49,7 @@ Resets
      - What it resets
    * - ``rst_core_n``
      - asynchronous, at once in every domain
-     - through two flops in the core and cfg domains, three in the slice domain
+     - through three flops in the core and slice domains, two in the cfg domain
      - the whole block
    * - ``rst_slice_n``
      - through three slice_clk flops
@@ -61,6 +61,8 @@ Resets
      - the APB registers, limits and error status
 
 ``rst_slice_n`` and ``rst_cfg_n`` are sampled by flops of their own domain, so their assertion as well as their release reaches the logic on a clock edge. Each must be held low for at least two cycles of its domain's clock (3.6 ns for ``rst_slice_n`` and 7.1 ns for ``rst_cfg_n``). A shorter pulse can fall between the sampling edges and be missed by the block, while the partners, which are reset from the same pin, drop their transfers in flight. ``rst_core_n`` also clears those flops asynchronously.
+
+The core reset leaves its synchronizer's two flops through one further core_clk flop for each region of the core logic, so that no single flop drives it across the die. ``rst_core_n`` clears these copies asynchronously, so its assertion still reaches every region at once, and they leave reset together on one core edge. Counted from the first core edge after ``rst_core_n`` rises, the core logic leaves reset at the third edge. The regional flop adds one core cycle to this release. It is not seen at the ports after a reset of the whole block, because the slice and cfg domains leave reset later and ``eng_desc_ready`` waits for them.
 
 The slice reset leaves its synchronizer's two flops through one further slice_clk flop for each region of the block that it resets, so that no single flop drives it across the die. These copies enter and leave reset on the same slice edge. Counted from the first slice edge at which ``rst_slice_n`` is sampled high with ``rst_core_n`` high, the slice domain leaves reset at the third edge, its ready outputs rise at the fourth, and the first slice or snoop transfer can complete at the fifth, four slice cycles after the first. The regional flop accounts for one slice cycle of this figure and of the delay with which an assertion of ``rst_slice_n`` reaches the logic.
 
@@ -471,7 +473,7 @@ Scan
 
 ``test_mode`` is 0 in functional operation. In shift mode ``test_mode`` and ``scan_en`` are 1, every flop is clocked by ``scan_clk``, and each of the 16 chains shifts from ``scan_in[n]`` to ``scan_out[n]``. The chains and their lengths are given in the integration notes. ``scan_out`` is low in functional operation.
 
-``core_clk`` may be stopped in shift mode. The reset synchronizers are not on the chains, and in shift mode they are clocked by ``scan_clk``, so a reset of the slice or cfg domain takes effect at the second rising edge of ``scan_clk`` after its pin falls. From that edge the domain's ready and valid outputs, and ``eng_desc_ready``, are low. Apart from these and ``scan_out``, the outputs are not defined in shift mode.
+``core_clk`` may be stopped in shift mode. The reset synchronizers are not on the chains, and in shift mode they are clocked by ``scan_clk``, so a reset of the cfg domain takes effect at the second rising edge of ``scan_clk`` after its pin falls, and a reset of the slice domain at the third, after its regional copies. From that edge the domain's ready and valid outputs, and ``eng_desc_ready``, are low. Apart from these and ``scan_out``, the outputs are not defined in shift mode.
 
 Ordering and collisions
 -----------------------

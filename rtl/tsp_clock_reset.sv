@@ -9,7 +9,13 @@ module tsp_clock_reset (
   output logic core_clk_g,
   output logic slice_clk,
   output logic cfg_clk,
-  output logic core_rst,
+  output logic core_rst_descriptor,
+  output logic core_rst_slots,
+  output logic core_rst_delivery,
+  output logic core_rst_write,
+  output logic [3:0] core_rst_gather,
+  output logic core_rst_probe,
+  output logic core_rst_status,
   output logic slice_rst,
   output logic slice_rst_engine,
   output logic slice_rst_probe,
@@ -25,12 +31,15 @@ module tsp_clock_reset (
   output logic div_sync_error
 );
 
+  localparam int CORE_REGIONS = 10;
   localparam int SLICE_REGIONS = 13;
 
   logic [1:0] phase;
   logic       slice_enable;
   logic       cfg_enable;
   logic       sync_allowed;
+  logic       core_sync_rst;
+  logic [CORE_REGIONS-1:0] core_copy_n;
   logic       slice_sync_rst;
   logic [SLICE_REGIONS-1:0] slice_copy_n;
 
@@ -87,8 +96,30 @@ module tsp_clock_reset (
     .clock    (core_clk_g),
     .clear_n  (rst_core_n),
     .sample_n (1'b1),
-    .reset    (core_rst)
+    .reset    (core_sync_rst)
   );
+
+  // core reset copies, one per region
+  // no flop drives the core reset across the die. The copies share data, clock and clear, so every region leaves reset
+  // on the same core edge, one edge after the synchronizer, and the keep attribute stops synthesis from merging them.
+  for (genvar k = 0; k < CORE_REGIONS; k++) begin : g_core_reset_copy
+    (* keep *)
+    always_ff @(posedge core_clk_g or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        core_copy_n[k] <= 1'b0;
+      end else begin
+        core_copy_n[k] <= ~core_sync_rst;
+      end
+    end
+  end
+
+  assign core_rst_descriptor = ~core_copy_n[0];
+  assign core_rst_slots = ~core_copy_n[1];
+  assign core_rst_delivery = ~core_copy_n[2];
+  assign core_rst_write = ~core_copy_n[3];
+  assign core_rst_gather = ~core_copy_n[7:4];
+  assign core_rst_probe = ~core_copy_n[8];
+  assign core_rst_status = ~core_copy_n[9];
 
   tsp_reset_sync u_slice_reset_sync (
     .clock    (slice_clk),

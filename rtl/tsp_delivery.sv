@@ -266,7 +266,8 @@ module tsp_delivery
   end
 
   // engine link, straight from the output register
-  // core_rst comes from the core reset synchronizer's last flop, so eng_row_valid drops as soon as rst_core_n is asserted
+  // core_rst is the delivery's own copy of the core reset, which rst_core_n clears asynchronously, so eng_row_valid drops
+  // as soon as rst_core_n is asserted
   assign eng_row_valid = out_valid & ~core_rst;
   assign eng_row_data = out_data;
   assign eng_row_tile = out_tile;

@@ -3,7 +3,10 @@ module tsp_reorder_buffer
 (
   input  logic               core_clk,
   input  logic               slice_clk,
-  input  logic               core_rst,
+  input  logic               core_rst_slots,
+  input  logic               core_rst_delivery,
+  input  logic               core_rst_write,
+  input  logic [CHANNELS-1:0] core_rst_gather,
   input  logic [CHANNELS-1:0] slice_rst_response,
   input  logic               slice_rst_reorder,
   input  logic               slice_rst_delivery,
@@ -119,7 +122,7 @@ module tsp_reorder_buffer
 
     tsp_gather u_gather (
       .core_clk      (core_clk),
-      .core_rst      (core_rst),
+      .core_rst      (core_rst_gather[c]),
       .slice_rst     (slice_rst_response[c]),
       .slice_first   (slice_first),
       .head_ready    (head_ready),
@@ -160,7 +163,7 @@ module tsp_reorder_buffer
   // bank writes
   tsp_rob_write u_write (
     .core_clk   (core_clk),
-    .core_rst   (core_rst),
+    .core_rst   (core_rst_write),
     .slice_rst  (slice_rst_reorder),
     .line_valid (line_valid),
     .line_slot  (line_slot),
@@ -198,7 +201,7 @@ module tsp_reorder_buffer
   // slot state
   tsp_slot_table u_slots (
     .core_clk      (core_clk),
-    .core_rst      (core_rst),
+    .core_rst      (core_rst_slots),
     .slice_rst     (slice_rst_reorder),
     .alloc_valid   (alloc_valid),
     .alloc_slot    (alloc_slot),
@@ -225,7 +228,7 @@ module tsp_reorder_buffer
   // in-order read, ecc and engine link
   tsp_delivery u_delivery (
     .core_clk             (core_clk),
-    .core_rst             (core_rst),
+    .core_rst             (core_rst_delivery),
     .slice_rst            (slice_rst_delivery),
     .head_ready           (head_ready),
     .head_abort           (head_abort),

@@ -108,7 +108,13 @@ module tsp_top
   logic                             core_clk_g;
   logic                             slice_clk;
   logic                             cfg_clk;
-  logic                             core_rst;
+  logic                             core_rst_descriptor;
+  logic                             core_rst_slots;
+  logic                             core_rst_delivery;
+  logic                             core_rst_write;
+  logic [CHANNELS-1:0]              core_rst_gather;
+  logic                             core_rst_probe;
+  logic                             core_rst_status;
   logic                             slice_rst;
   logic                             slice_rst_engine;
   logic                             slice_rst_probe;
@@ -208,35 +214,41 @@ module tsp_top
   assign scan_out = '0;
 
   tsp_clock_reset u_clock_reset (
-    .core_clk           (core_clk),
-    .scan_clk           (scan_clk),
-    .test_mode          (test_mode),
-    .rst_core_n         (rst_core_n),
-    .rst_slice_n        (rst_slice_n),
-    .rst_cfg_n          (rst_cfg_n),
-    .div_sync           (div_sync),
-    .core_clk_g         (core_clk_g),
-    .slice_clk          (slice_clk),
-    .cfg_clk            (cfg_clk),
-    .core_rst           (core_rst),
-    .slice_rst          (slice_rst),
-    .slice_rst_engine   (slice_rst_engine),
-    .slice_rst_probe    (slice_rst_probe),
-    .slice_rst_snoop    (slice_rst_snoop),
-    .slice_rst_request  (slice_rst_request),
-    .slice_rst_response (slice_rst_response),
-    .slice_rst_reorder  (slice_rst_reorder),
-    .cfg_rst            (cfg_rst),
-    .slice_first        (slice_first),
-    .cfg_first          (cfg_first),
-    .div_slice_phase    (div_slice_phase),
-    .div_cfg_phase      (div_cfg_phase),
-    .div_sync_error     (div_sync_error)
+    .core_clk            (core_clk),
+    .scan_clk            (scan_clk),
+    .test_mode           (test_mode),
+    .rst_core_n          (rst_core_n),
+    .rst_slice_n         (rst_slice_n),
+    .rst_cfg_n           (rst_cfg_n),
+    .div_sync            (div_sync),
+    .core_clk_g          (core_clk_g),
+    .slice_clk           (slice_clk),
+    .cfg_clk             (cfg_clk),
+    .core_rst_descriptor (core_rst_descriptor),
+    .core_rst_slots      (core_rst_slots),
+    .core_rst_delivery   (core_rst_delivery),
+    .core_rst_write      (core_rst_write),
+    .core_rst_gather     (core_rst_gather),
+    .core_rst_probe      (core_rst_probe),
+    .core_rst_status     (core_rst_status),
+    .slice_rst           (slice_rst),
+    .slice_rst_engine    (slice_rst_engine),
+    .slice_rst_probe     (slice_rst_probe),
+    .slice_rst_snoop     (slice_rst_snoop),
+    .slice_rst_request   (slice_rst_request),
+    .slice_rst_response  (slice_rst_response),
+    .slice_rst_reorder   (slice_rst_reorder),
+    .cfg_rst             (cfg_rst),
+    .slice_first         (slice_first),
+    .cfg_first           (cfg_first),
+    .div_slice_phase     (div_slice_phase),
+    .div_cfg_phase       (div_cfg_phase),
+    .div_sync_error      (div_sync_error)
   );
 
   tsp_descriptor u_descriptor (
     .core_clk        (core_clk_g),
-    .core_rst        (core_rst),
+    .core_rst        (core_rst_descriptor),
     .slice_rst       (slice_rst_engine),
     .cfg_rst         (cfg_rst),
     .eng_desc_valid  (eng_desc_valid),
@@ -269,7 +281,7 @@ module tsp_top
 
   tsp_probe u_probe (
     .core_clk          (core_clk_g),
-    .core_rst          (core_rst),
+    .core_rst          (core_rst_probe),
     .slice_rst         (slice_rst_probe),
     .slice_first       (slice_first),
     .take_entry        (take_entry),
@@ -415,7 +427,10 @@ module tsp_top
   tsp_reorder_buffer u_rob (
     .core_clk             (core_clk_g),
     .slice_clk            (slice_clk),
-    .core_rst             (core_rst),
+    .core_rst_slots       (core_rst_slots),
+    .core_rst_delivery    (core_rst_delivery),
+    .core_rst_write       (core_rst_write),
+    .core_rst_gather      (core_rst_gather),
     .slice_rst_response   (slice_rst_response),
     .slice_rst_reorder    (slice_rst_reorder),
     .slice_rst_delivery   (slice_rst_engine),
@@ -495,7 +510,7 @@ module tsp_top
 
   tsp_status u_status (
     .core_clk             (core_clk_g),
-    .core_rst             (core_rst),
+    .core_rst             (core_rst_status),
     .slice_rst            (slice_rst),
     .cfg_rst              (cfg_rst),
     .slice_first          (slice_first),

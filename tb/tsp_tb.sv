@@ -592,7 +592,7 @@ module tsp_tb;
     end
     if (rst_core_n && !core_pin_high) begin
       first_edge = cycle + 1;
-      core_free_edge = first_edge + 1;
+      core_free_edge = first_edge + 2;
       slice_free_edge = first_slice_edge(first_edge) + 2;
       cfg_free_edge = next_cfg_edge(first_edge) + 4;
     end
