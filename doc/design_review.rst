@@ -102,3 +102,63 @@ The plan was reviewed against the requirements before design work began, by revi
      - serious
      - The flush empties the gathers and the bank write registers and makes no SRAM write, and freeing a slot clears its valid bit.
      - Bench: slice reset in mid-traffic, with every later row checked.
+   * - R6
+     - If a read held its output-queue credit from issue until the cycle after its row left (read, two ECC stages, a cycle at the head and one for the registered return), four credits would give 4 rows in 5 cycles, 0.8 rows per core cycle.
+     - serious
+     - None needed. The loop is four cycles: a credit taken at the issuing edge returns at the edge after the row leaves the output register, because the count of outstanding reads and the credit flop both see the pop in the same cycle (plan, section Latency of the oldest line). Four credits cover it.
+     - Bench: ``peak`` (full reorder buffer, ``eng_row_ready`` high, ``eng_row_valid`` on 64 consecutive cycles) passes; ``make peak-faults`` shows it failing with three credits.
+   * - R7
+     - The rule that hung each SRAM clock pin on the leaf nearest the balance target could pick a leaf below a functional clock gate, where the macro gets no edge when it is only read.
+     - serious
+     - Only buffers reached from the root mux through buffers alone are candidates, and the tree stage traces every macro clock pin back to the root mux and stops on any gate in the way.
+     - Run: the tree stage's trace (20 of 20 pins traced in run 14); ``make clock-trace-faults`` stops on a macro moved below a gate. The gate simulation on a routed netlist with this tree has not run yet.
+   * - R8
+     - A snoop partner that offers two acks and beat 1 as one bundle, and moves on only when all are taken, deadlocks once the answer queue fills behind the entry that waits for beat 1, if ``snp_data_ready`` follows queue space.
+     - serious
+     - The interface specification states that the three snoop lanes are independent. The block reserves beat 1's buffer when it takes beat 0 and holds ``snp_data_ready`` high while a beat 1 is owed.
+     - Protocol model of the probe pipeline: the bundling partner deadlocks under the old ready rule and passes under the held rule. Bench: ``bundle`` (beat 1 held back 20 slice cycles), with the ``snp_data_ready`` check in every run. The former RTL raised the ready on every second edge and did not deadlock, but the check failed on it.
+   * - R9
+     - A 1.2 ns ``rst_slice_n`` pulse between slice edges is missed by the two sampling flops, while the partners, reset from the same pin, drop their answers. Their entries and slots are never freed.
+     - serious
+     - The interface specification states a minimum low time of two cycles of the domain's clock for ``rst_slice_n`` and ``rst_cfg_n`` (3.6 ns and 7.1 ns), which the integration notes repeat.
+     - Bench: a width check on both resets in the reset driver; ``reset_pulse`` gives a 1.2 ns pulse in mid-traffic, which the check rejects.
+   * - R10
+     - Ready outputs from flops with a synchronous reset would stay high until their domain's next edge after ``rst_core_n`` falls, so a transfer could complete into a block in reset.
+     - minor
+     - Every ready and valid output is gated with its domain's reset level, which ``rst_core_n`` sets asynchronously. The interface specification states that a transfer within the gate's propagation delay after ``rst_core_n`` falls is void.
+     - Bench: ``reset_void`` asserts ``rst_core_n`` at random points within a cycle during APB accesses and descriptor offers.
+   * - R11
+     - The clock budget leaves out the slice divider gate. With it, slice registers behind a functional gate sit about 35 ps later than gated core registers at SS, and padding every group to the latest mean pushes core registers over 350 ps, or else every crossing starts 35 ps apart.
+     - serious
+     - The budget table counts the divider gate. The gates are SLVT ICGx2 (about 22 ps at SS), and the core groups are no longer padded to the slice groups: each slice region is padded to the mean of the core registers around it.
+     - Run: the clock report at every corner (runs 14 to 16). Still open: core_clk insertion at SS.
+   * - R12
+     - Past the root mux the slice and core trees share nothing, and balancing matches only group means, so a slice port flop 25 ps late in its tree and its core partner 25 ps early give 85 ps of crossing skew with each domain inside 80 ps. The 5 ps hold margin is smaller than the 5% derate on about 300 ps of separate clock path.
+     - serious
+     - The slice gate is split into regional copies at the root, each with a compact tree of its own, padded to the core registers of its region. Copies at the core tree's taps were tried and dropped (slice registers 54 ps later than core, run 14).
+     - Run: crossing skew per corner (``make crossing-skew``, and the clock report on the global route). Still open: 119.0 ps at SS in run 15.
+   * - R13
+     - Each SRAM clock pin is 25 fF, as much as 49 register clock pins, and the hanging rule had no load limit, so a leaf with a few macros passes 60 ps of slew at TT.
+     - serious
+     - Every SRAM clock pin gets a buffer of its own, of the leaf buffer's kind, on the net above the chosen leaf.
+     - Run: the tree stage (20 buffers), with clock-pin slew at TT in sign-off after routing (not yet run).
+   * - R14
+     - The hold-cell count included the 18 SRAM clock pins, and the skew between a macro's clock and its write registers' clock was not bounded.
+     - minor
+     - The plan counts 1,314 inputs and names RVT HB4xp67. The macro's buffer sits on the net above a leaf of ungated core registers.
+     - Run: hold buffers by pin (150 on SRAM inputs in run 15).
+   * - R15
+     - The west strip and the north band both claimed the north-west corner, so both densities were understated.
+     - minor
+     - The west strip ends at y 210.6 um; its density is 54%.
+     - None needed.
+   * - R16
+     - The gap's track count left out the M2 followpins, and the nets that must use the gap were not counted.
+     - minor
+     - The plan counts about 190 tracks. The count of nets that use the gap is read from the global route.
+     - Run: global route (detoured nets touching the banks, runs 14 and 15).
+   * - R17
+     - The trunk budget gave no wire length or wire delay from the south-edge root to the far corners.
+     - minor
+     - The clock paths of run 14 give it: the first trunk buffer after the root driver takes 72 ps at SS on placement parasitics, and up to 82 ps on global-route parasitics (run 15).
+     - Run: clock paths in the run records.

@@ -59,11 +59,51 @@ The clock tree is built from the root mux output and the two divider gates. Targ
    * - skew between core_clk and slice_clk registers on each crossing path
      - at most 80 ps
 
-Hold at the fast corner is the main risk on the crossing paths, because a slice flop and a core flop clocked by aligned edges sit on trees that differ by the divider gate. The divider gates therefore sit beside the root mux, and the tree builder balances the three domains from one root. The root mux and both divider gates are held beside the ``core_clk`` pin through global placement, and a BUFx16f beside the mux and another beside the slice gate drive the long wires into the tree. SRAM clock pins are taken off the macro tree before the tree is built and are hung on the register tree afterwards: of the eight buffers nearest the pin that clock core_clk registers directly, on the one whose registers' mean arrival is nearest the balance target.
+Hold at the fast corner is the main risk on the crossing paths, because a slice flop and a core flop clocked by aligned edges sit on trees that differ by the divider gate. Insertion delay is the other constraint: at 350 ps for core_clk at SS it leaves room for about nine stages of 30 to 40 ps each from the pin to the register. The first tree (the tree builder's, rebalanced to the gated groups' mean) reached 667.5 ps and 124.8 ps of core_clk skew at SS (run 11), for four reasons, each read from its paths: the ``core_clk`` port's BUFx2 driver (the SDC's) drove a 25.7 fF net from the pin to the root mux, which cost 113 ps and a 205 ps slew into the mux; the 490 functional clock gates of the synthesized netlist each clocked every register of one enable, up to 584 of them spread over half the die, so the tree had four levels below a gate and five above it; every level was LVT; and the padding brought every group to the latest group's mean.
 
-The tree builder splits each clock into a tree for the clock gates and a tree for the registers that no gate follows, and pads them against each other with delay buffers. Its padding treats the two divider gates as shallow sinks and puts up to 35 buffers (700 ps at the slow corner) ahead of them, so the flow removes every buffer of that padding and balances by hand. The divider gates are moved onto the root mux output, and the registers are sorted into five groups: core_clk behind a functional gate, core_clk free, slice_clk behind a gate, slice_clk free, and cfg_clk. The latest mean of the two gated groups is the target. A chain of delay buffers is built at the head of each other group's tree (ahead of the slice gate, ahead of the free register trees and ahead of the cfg gate) until its mean latency at the slow corner is within 8 ps of the target. The trunk of the tree (every net between clock buffers) uses M5 to M7 with a double-width, double-space rule. Leaf nets, from the last buffer to the register pins, stay on the signal layers, because a stack of vias from M5 at each of the 28,800 register pins would block M2 to M4 around every flop.
+The tree is therefore built to a budget at SS:
 
-Timing is repaired after the tree with the constraints read again, so that port budgets count from the registers' mean clock arrival. Setup is repaired with the slow corner alone and hold with the fast corner alone, each in a session of its own, because with both corners loaded a divided clock's latency at the fast corner takes the slow corner's delay up to its gate. The setup margin is 10 ps. The hold margin is 5 ps: at 15 ps the repair found 28,500 endpoints within the margin and stopped at its limit of 20% new cells (22,654 buffers), most of them on scan shift paths between registers of different clock-gate branches.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Budget at SS
+     - Run 14, SS, placement parasitics
+   * - port driver (SDC) and root mux
+     - BUFx2 into a net of a few fF, AO22x2 beside the pin
+     - 70 ps
+     - 46 ps
+   * - root driver
+     - BUFx16f, SLVT
+     - 25 ps
+     - 28 ps
+   * - trunk to the gates, with its wire from the south edge to the die's middle
+     - four or five levels of SLVT buffers on M5 to M7 at double spacing
+     - 150 ps
+     - 232 ps (72 ps for the first level, which drives 130 um of wire)
+   * - divider gate, for slice and cfg registers
+     - ICGx2, SLVT, beside the root mux, with a BUFx16f
+     - 45 ps
+     - 45 ps
+   * - functional clock gate
+     - ICGx2 to ICGx5, SLVT, at its registers' centre, driving them directly
+     - 35 ps
+     - 21 ps, and 40 ps for the tree builder's two levels below it, since removed
+   * - total to a gated core register
+     -
+     - 280 ps
+     - 367 ps
+
+The ``core_clk`` and ``scan_clk`` pins sit on the south edge just east of bank 1, under the registers' centre, with the root mux beside them. Every functional clock gate is cloned until each copy clocks at most 48 registers within 40 um (half perimeter), each copy sits at its registers' centre, and it drives its registers itself, sized for them (ICGx2 up to 16, ICGx3 up to 32, ICGx5 up to 48). All clock buffers and gates are SLVT, a few thousand cells, which leaves the SLVT share far below its limit of 28%. The trunk's wire from the south edge is the largest single stage, and the trunk levels grow on global-route parasitics (run 15), which is where the remaining insertion delay lies.
+
+The divider gates stay beside the root mux, where the trunk starts. The slice gate is split into copies by region of the die, each clocking at most 160 sinks within 120 um, all beside the root mux, each with a BUFx16f and a tree of its own. One slice tree over the east edge and the north band had 180.8 ps of skew at SS (run 14); copies hung on the core tree's taps instead were tried, and put the slice registers 54 ps later than the gated core registers (run 14), so that every group would be padded to about 420 ps.
+
+The tree builder makes the trunk and the trees of the divider gates. Its own latency padding treats the divider gates as shallow sinks and puts up to 35 buffers (700 ps at the slow corner) ahead of them, so the flow removes every buffer of that padding and balances by hand. The registers are sorted by the gate at the root of their branch (the root mux, each slice gate copy, the cfg gate) and by whether a functional gate follows. The gated core registers' mean latency at SS is the target. A chain of delay buffers is built ahead of the free core registers' trees and ahead of the cfg gate until their mean is within 8 ps of the target, and ahead of each slice gate copy until its registers' mean is within 8 ps of the mean of the core registers around them (within 10 um of their bounding box), because those are the other ends of its crossings. The trunk of the tree (every net between clock buffers) uses M5 to M7 with a double-spacing rule. Leaf nets, from the last buffer or gate to the register pins, stay on the signal layers, because a stack of vias from M5 at each of the 28,800 register pins would block M2 to M4 around every flop.
+
+SRAM clock pins are taken off the macro tree before the tree is built and are hung on the register tree afterwards: of the eight buffers nearest the pin that clock core_clk registers directly, on the one whose registers' mean arrival is nearest the balance target. Only buffers reached from the root mux through buffers alone are candidates, and the tree stage traces every macro clock pin back to the root mux and stops on any clock gate in the way (``make clock-trace-faults`` shows it stopping on a macro moved below a gate). A macro below a functional gate would get no edge when only its read is enabled, and ECC stage 1 would take another slot's codeword as valid.
+
+Timing is repaired after the tree with the constraints read again, so that port budgets count from the registers' mean clock arrival. Setup is repaired with the slow corner alone and hold with the fast corner alone, each in a session of its own, because with both corners loaded a divided clock's latency at the fast corner takes the slow corner's delay up to its gate. The setup margin is 10 ps. The hold margin is 5 ps: at 15 ps the repair found 28,500 endpoints within the margin and stopped at its limit of 20% new cells (22,654 buffers), most of them on scan shift paths between registers of different clock-gate branches. Hold repair may use the platform's hold buffer HB4xp67 (RVT), which its dont-use list bars with every cell of fractional drive: at FF it gives about 34 ps, against 13 ps for a BUFx2, so an SRAM input that needs about 50 ps of hold takes one or two cells rather than four or five. With it, the repair on run 12's database met hold with 6,810 buffers where it had given up at -61.0 ps after 12,651, and on the new floorplan it needs about 2,100 (runs 14 and 15).
 
 Resets
 ------
@@ -75,16 +115,18 @@ Resets
      - Synchronizer
      - What the reset alone does
    * - ``rst_core_n``
-     - one in each domain, cleared asynchronously, released through two flops of its clock
+     - one in each domain, cleared asynchronously, released through two flops of its clock and, in the core and slice domains, one further flop for each region
      - resets the whole block except the divider phase counter
    * - ``rst_slice_n``
-     - two slice_clk flops, for assertion and release
+     - two slice_clk flops and the regional flop, for assertion and release
      - resets the slice and snoop interface flops, and flushes the core logic behind them
    * - ``rst_cfg_n``
      - two cfg_clk flops, for assertion and release
      - returns the APB, limit and error status registers to their reset values while traffic continues
 
-Every flop except the synchronizers and the phase counter uses a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. ``rst_slice_n`` and ``rst_cfg_n`` reach the logic only on a clock edge of their own domain. If either cleared its synchronizer asynchronously, its assertion would reach running core logic between clock edges, and two flops of one transaction (a row counter and a slot pointer, for example) could take different values. ``rst_core_n`` resets everything, so its asynchronous assertion is harmless.
+Every flop except the synchronizers, their regional copies and the phase counter uses a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. ``rst_slice_n`` and ``rst_cfg_n`` reach the logic only on a clock edge of their own domain. If either cleared its synchronizer asynchronously, its assertion would reach running core logic between clock edges, and two flops of one transaction (a row counter and a slot pointer, for example) could take different values. ``rst_core_n`` resets everything, so its asynchronous assertion is harmless.
+
+The core and slice synchronizers each drive one further flop of their clock for every region that they reset (ten on core_clk, thirteen on slice_clk), so that no single flop drives a reset across the die. The copies of a domain share data, clock and asynchronous clear, so they enter and leave reset on the same edge. They add one cycle of their clock to the release, and a synthesis keep attribute holds them apart.
 
 Core logic that depends on a divided domain being out of reset takes that domain's synchronizer output directly, as an ordinary synchronous path, and never through a second synchronizer. The core side therefore never sends into interface flops that are still in reset. ``eng_desc_ready`` stays low until all three domains have left reset.
 
@@ -158,7 +200,7 @@ A line's last beat at the east pins must reach the west output within 11 core cy
 
 Nine cycles leave two in hand, one of which can hold a write-data stage across the die.
 
-The macros have no read register, and a write changes a single-port macro's outputs. A row read from a bank exists only on the macro outputs until ECC stage 1 captures it, so the read, ECC and output stages never stall. A read is made only against a credit of the output queue, and ``eng_row_ready`` only pops that queue.
+The macros have no read register, and a write changes a single-port macro's outputs. A row read from a bank exists only on the macro outputs until ECC stage 1 captures it, so the read and ECC stages never stall. ECC stage 2 loads the output register, which drives every ``eng_row_*`` output directly, or, while that register holds a row that is not being taken, a three-row queue behind it from which the register refills. ``eng_row_ready`` only moves rows out of this storage. A read is made only against one of four credits, one for each row of storage. The credit is taken in the cycle in which the read is issued. Its row reaches the output register three cycles later (read, ECC stage 1, ECC stage 2), and when the row is taken in that cycle the credit is counted back in the same cycle and is in the registered credit flag at the next edge. A credit therefore goes round its loop in four cycles, so four credits allow a read in every cycle, and with the reorder buffer full and ``eng_row_ready`` held high a row leaves in every core cycle.
 
 ECC stage 1 has about 700 ps of the 862 ps available at the slow corner (the period less the setup uncertainty): 240 ps of macro clock-to-output with the 10% derate, about 150 ps of route, 45 ps of bank mux, 230 ps of syndrome and 30 ps of setup.
 
@@ -192,6 +234,24 @@ Sustained throughput is 0.9 rows per core cycle, one at peak, stated at ``SLICE_
 By Little's law, 0.9 rows per core cycle over a probe round trip of 110 ns (123.8 core cycles) holds 111 tracker entries, and about 120 with the internal cycles of the probe loop, of the 128 that exist. Over a probe plus slice latency of 220 ns (247.5 core cycles) and about 26 internal cycles it holds 246 slots, of the 256 that exist. Both tables are therefore sized by the requirement and have little margin, so the internal cycles of the probe loop and of the return path are kept to the counts above.
 
 The response channels have no margin over 1.0, so 0.9 needs the four channels to stay 90% busy. The channel hash spreads rows of any pitch evenly, and the 256 slots absorb the difference between channel latencies.
+
+The workload run counts rows delivered in a window of 100,000 core cycles that opens 2,000 core cycles after the traffic starts. Over the 12,000-cycle window used before, seeds 1 to 8 gave 889 to 917 rows per kcycle at depth 4, which is too wide to judge a 900 goal. With the longer window, every seed lies within 0.5% of the mean at both depths, and the run takes about 1.5 s of simulation. The figures below come from ``python3 scripts/workload_depth.py --depth D --seeds 1 2 3 4 5 6 7 8`` on the frozen RTL of 25e14d3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SLICE_QUEUE_DEPTH``
+     - Mean of seeds 1 to 8 (rows per kcycle)
+     - Lowest
+     - Highest
+   * - 4 (built)
+     - 906.9
+     - 903
+     - 909
+   * - 8 (stated)
+     - 910.4
+     - 907
+     - 914
 
 Memories
 --------
@@ -236,22 +296,39 @@ Data flows counter-clockwise: descriptors enter on the west, probes leave on the
 .. list-table::
    :header-rows: 1
 
-   * - Region (x from west, y from south)
+   * - Region (x from the die's west edge, y from its south edge, um)
      - Contents
-   * - north-east corner, 92.88 x 51.84 um
+   * - north-east corner, x 95.04 to 187.92, y 210.60 to 262.44
      - Keep-out for the cluster's process monitor: no placement, no M1 to M5. It is wide and short so that 80% of the east edge stays free for slice pins.
-   * - north band west of the keep-out
-     - snoop pins, snoop interface flops, probe unit, tracker macro
-   * - west strip
-     - engine link pins (descriptor pins in the upper half, row pins beside the delivery), descriptor unit, delivery, ECC and output queue
-   * - centre-west
-     - reorder macros in three columns of six, bank 0 in the lower three rows and bank 1 in the upper three, pins (west edge, M4) facing a 10 um channel on the west of each column, which holds that column's write and read registers
-   * - upper east, below the keep-out
+   * - north band, x 2.16 to 95.04, y 210.6 to 262.44
+     - descriptor pins on the west edge, snoop pins on the north edge, snoop interface flops, probe unit, tracker macro above the register channel
+   * - west strip, x 2.16 to 40.2, y 2.16 to 210.6
+     - row pins beside the macro row of their word, slot table, ECC stage 2, output register and output queue, descriptor unit
+   * - bank 0, x 42.34 to 59.06, y 8.64 to 207.36
+     - nine reorder macros in one column, mirrored so that their pins face east
+   * - register channel, x 59.06 to 76.46
+     - bank write registers of both banks, bank select and ECC stage 1 with its registers, the macros' hold cells
+   * - bank 1, x 76.46 to 93.18, y 8.64 to 207.36
+     - nine reorder macros in one column, pins facing west
+   * - upper east, x 95 to 187.92, below the keep-out
      - slice request queues, request port flops, request pins of channels 0 to 3
    * - lower east
      - response pins of channels 0 to 3, capture flops and gather
-   * - south band
-     - APB pins and registers, clock pins, root clock mux, dividers and reset synchronizers, scan pins
+   * - south band, y 2.16 to 6.6
+     - clock pins just east of bank 1, root clock mux, APB pins and registers, dividers and reset synchronizers, scan pins
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The 18 reorder macros (16.72 x 21.6 um, pins on one long edge on M4, M1 to M4 blocked) stand as two columns of nine, one per bank, facing one register channel: bank 0 mirrored with its pins east and bank 1 with its pins west. Word w of both banks sits at the same height, and the check word (word 8) sits in the middle row, because every codeword's syndrome needs its own data word and one byte of the check word. A line is written from the gather on the east into the bank registers in the channel, and a row is read from both banks' macro pins in the channel into ECC stage 1, whose registers feed stage 2 and the output register in the west strip. The first floorplan had three abutted columns of six with every macro's pins facing a 10 um channel on its west side, which put bank 1's write data 50 to 100 um from its registers through walls 129.6 um tall, and routed one 116 um net 522 um on M2 and M3 (run 11).
+
+The register channel holds about 1,750 flops (583 write registers per bank and 576 ECC stage 1 registers), the bank select and the syndrome trees. At the design's 0.58 um2 per flop, with the logic around it, that is about 1,050 um2, and the hold cells of the 1,314 macro data, address and enable inputs (one or two RVT HB4xp67 each, about 0.1 um2) add about 250 um2. The channel is 17.28 um wide (17.41 um between the macro edges once the columns are snapped to the placement grid), or 3,460 um2 over the columns' height, so its cells take 38% of it. That leaves the horizontal tracks for the pins: each macro row brings 280 pins into the channel on M4 (6.5 per um of each edge, against 20.8 M4 tracks per um), and every net between a pin and its register stays within its row.
+
+The macros block M1 to M4, so a net that crosses a column goes over it on M6, the only east-west layer above them, or through a gap. M6 has a 64 nm pitch, and its power straps (two 0.288 um straps every 5.4 um) leave about 13 tracks per um, 287 per macro row. Over bank 1, each row carries the write data of both banks' word w (128 nets, 45% of the row's M6 tracks), and over bank 0 the corrected row's word w and its syndrome byte (72 nets, 25%). The clock trunk and the few control nets take M6 and M7 elsewhere. One gap of 4.32 um parts each column between the check word's row and word 4, at y 116.64, and lines up across both columns, so that the nets that the global router can't place on M6 cross on M2 and M4 instead of going round a column 199 um tall. The gap is 16 rows of M2 tracks less the 17 M2 followpins, and 90 M4 tracks, about 190 in all.
+
+The macros stand in the centre-west and not at the east edge. The east edge carries 2,580 slice pins, and the gather and capture flops (about 8,200) and the request queues (about 5,500) must sit within a few tens of um of them, since every slice port lands in a slice_clk flop. The keep-out takes 51.84 um of that edge. Macros at the east edge would push those 13,700 flops west, across the columns, and put the delivery's read path (macro outputs to the west row pins, two core cycles) across the die. In the centre-west, the gather's write data crosses one column (16.72 um) to the channel, and the read path crosses the other to the west strip.
+
+The cell areas of each region follow from its flops at 0.58 um2 each: the west strip holds the slot table (4,370 flops), the delivery (2,778) and the descriptor unit, about 4,300 um2 in 38 x 208.4 um (54%); the east holds the gather, capture flops, queues and request ports (about 14,000 flops, 8,100 um2) in 92.9 x 208 um (42%); the north band holds the probe unit (3,028 flops) and the tracker in 92.9 x 52 um (43%).
 
 Pins
 ~~~~

@@ -92,9 +92,9 @@ cts: $(FLOW_DIR)/cts_repair.odb
 
 # the SRAM clock trace must stop the tree stage on a macro below a functional clock gate
 clock-trace-faults: $(FLOW_DIR)/cts.odb flow/clock_trace.tcl
-	! FAULT_INPUT=$< $(OPENROAD) -log $(FLOW_DIR)/logs/clock_trace_faults.log tests/cases/clock_trace_fault.tcl
-	grep -q "SRAM clock pins not on an ungated core_clk leaf: 1," $(FLOW_DIR)/logs/clock_trace_faults.log
-	grep "SRAM clock pins not on" $(FLOW_DIR)/logs/clock_trace_faults.log
+	! FAULT_INPUT=$< $(OPENROAD) tests/cases/clock_trace_fault.tcl > $(REPORTS_DIR)/clock_trace_faults.txt 2>&1
+	grep "SRAM clock pins not on" $(REPORTS_DIR)/clock_trace_faults.txt
+	grep -q "SRAM clock pins not on an ungated core_clk leaf: 1," $(REPORTS_DIR)/clock_trace_faults.txt
 
 .PHONY: clock-trace-faults
 

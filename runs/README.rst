@@ -160,3 +160,47 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - A 118,722 after hold repair; B not counted
      - n/a
+   * - `13 <13-views-readback.rst>`_
+     - 4131f25 (run 11's database)
+     - 4
+     - hand-off views with arcs on every port, crossing skew per corner, divider sync through domain resets, views read back; no flow stage run again
+     - -743.8 (run 11, unchanged)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `14 <14-two-columns-and-gate-copies.rst>`_
+     - 38f3d3b with the frozen netlist of 25e14d3
+     - 4
+     - two facing columns of nine, clock gates split by region, SLVT tree, HB4xp67 for hold; clock tree and global route, judged there
+     - -85.7 (global-route parasitics)
+     - -16,666.5
+     - met after 2,511 buffers; -11.1 ps at SS on global-route parasitics
+     - 0
+     - n/a
+     - 109,799 after hold repair
+     - n/a
+   * - `15 <15-new-rtl-at-global-route.rst>`_
+     - RTL of 8d66dda, flow of 38f3d3b with the slice gate whole at the root
+     - 4
+     - synthesis to global route with the RTL changed after freeze; judged at global route
+     - -186.6 (global-route parasitics)
+     - -61,424.8
+     - met after 2,091 buffers; -86.2 ps at SS on global-route parasitics
+     - 0
+     - n/a
+     - 94,865 synthesized, 99,111 placed
+     - 17,279 (placed)
+   * - `16 <16-slice-regions.rst>`_
+     - RTL of 8d66dda (run 15's placement), flow of 38f3d3b
+     - 4
+     - clock tree with the slice gate split by region, to global route; judged there
+     - -110.0 (global-route parasitics)
+     - -8,396.6
+     - met after 2,100 buffers; -12.6 ps at SS on global-route parasitics
+     - 0
+     - n/a
+     - n/a
+     - n/a
