@@ -66,7 +66,7 @@ Open, in `signoff/pending`: a detailed route of the new floorplan (and with it D
 
 ## Using it
 
-The project needs the tools of the machine image: `signoff` (the project's sign-off command), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3 with pytest. `rumur` (a Debian package) is needed only for `make model`.
+The project needs the tools of the machine image: `signoff` (the project's sign-off command; the design counts as signed off only when `make signoff` ends in SIGNOFF PASS and every project script passes), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3 with pytest. `rumur` (a Debian package) is needed only for `make model`.
 
 | Command | What it does |
 |---|---|
