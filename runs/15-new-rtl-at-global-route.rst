@@ -61,6 +61,14 @@ Hold buffers:
      pin     SRAM input                        150
      pin     register data                       1
 
+Routing congestion of the global route (``make congestion-picture``):
+
+.. image:: ../doc/two_columns_congestion.png
+
+The east half, with the gather, the capture flops and the request queues, is the most crowded, and the
+gap in bank 1's column is red; the west strip has room to spare, so moving the columns west would give the
+east more of the die.
+
 Causes read from the paths
 --------------------------
 
