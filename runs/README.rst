@@ -204,3 +204,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - n/a
      - n/a
+   * - `17 <17-core-reset-copies.rst>`_
+     - b9e9c0a (RTL), flow of f2afb64
+     - 4
+     - synthesis to global route with the core reset copies; judged there
+     - -187.4 (global-route parasitics)
+     - -18,841.8
+     - met after 2,926 buffers; -53.8 ps at SS on global-route parasitics
+     - 0
+     - n/a
+     - 94,600 synthesized, 99,014 placed
+     - 17,293 (placed)
