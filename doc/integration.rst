@@ -5,7 +5,7 @@ Columbine-TSP is placed once in each core cluster, beside the shared cache, with
 
 Routed figures come from run 11 (commit bea30a7). Figures marked run 13 were made on run 11's database by the checks and views of commit 312b2bc with the changes that run 13 records. The design is not signed off, and each miss below is given with its figure.
 
-These notes describe the last routed database, run 11's, which is the one the views are built from. The current flow (from commit 38f3d3b) has a new floorplan and clock tree that have reached the global route but not yet a detailed route (runs 14 to 16). It keeps the outline, keep-out, pin sides and supply pins given here, and moves these pins within their edges: ``core_clk`` and ``scan_clk`` to x = 95.2 to 99.2 um on the south edge, ``eng_row_data`` word w beside the reorder macro row that holds word w on the west edge, and the descriptor pins above the reorder columns. Its insertion delay at global route is 436.0, 352.1 and 308.4 ps at SS, TT and FF to core_clk registers (run 16). The figures below will be replaced from its first routed database.
+These notes describe the last routed database, run 11's, which is the one the views are built from. The current flow (from commit 38f3d3b) has a new floorplan and clock tree that have reached the global route but not yet a detailed route (runs 14 to 16). It keeps the outline, keep-out, pin sides and supply pins given here, and moves these pins within their edges: ``core_clk`` and ``scan_clk`` to x = 87.4 to 91.4 um on the south edge, ``eng_row_data`` word w beside the reorder macro row that holds word w on the west edge, and the descriptor pins above the reorder columns. Its insertion delay at global route is 386.0, 306.4 and 265.6 ps at SS, TT and FF to core_clk registers (run 18). The figures below will be replaced from its first routed database.
 
 Outline and pins
 ----------------

@@ -302,15 +302,15 @@ Data flows counter-clockwise: descriptors enter on the west, probes leave on the
      - Keep-out for the cluster's process monitor: no placement, no M1 to M5. It is wide and short so that 80% of the east edge stays free for slice pins.
    * - north band, x 2.16 to 95.04, y 210.6 to 262.44
      - descriptor pins on the west edge, snoop pins on the north edge, snoop interface flops, probe unit, tracker macro above the register channel
-   * - west strip, x 2.16 to 40.2, y 2.16 to 210.6
+   * - west strip, x 2.16 to 32.6, y 2.16 to 210.6
      - row pins beside the macro row of their word, slot table, ECC stage 2, output register and output queue, descriptor unit
-   * - bank 0, x 42.34 to 59.06, y 8.64 to 207.36
+   * - bank 0, x 34.56 to 51.28, y 8.64 to 207.36
      - nine reorder macros in one column, mirrored so that their pins face east
-   * - register channel, x 59.06 to 76.46
+   * - register channel, x 51.28 to 68.69
      - bank write registers of both banks, bank select and ECC stage 1 with its registers, the macros' hold cells
-   * - bank 1, x 76.46 to 93.18, y 8.64 to 207.36
+   * - bank 1, x 68.69 to 85.41, y 8.64 to 207.36
      - nine reorder macros in one column, pins facing west
-   * - upper east, x 95 to 187.92, below the keep-out
+   * - upper east, x 87.4 to 187.92, below the keep-out
      - slice request queues, request port flops, request pins of channels 0 to 3
    * - lower east
      - response pins of channels 0 to 3, capture flops and gather
@@ -328,7 +328,7 @@ The macros block M1 to M4, so a net that crosses a column goes over it on M6, th
 
 The macros stand in the centre-west and not at the east edge. The east edge carries 2,580 slice pins, and the gather and capture flops (about 8,200) and the request queues (about 5,500) must sit within a few tens of um of them, since every slice port lands in a slice_clk flop. The keep-out takes 51.84 um of that edge. Macros at the east edge would push those 13,700 flops west, across the columns, and put the delivery's read path (macro outputs to the west row pins, two core cycles) across the die. In the centre-west, the gather's write data crosses one column (16.72 um) to the channel, and the read path crosses the other to the west strip.
 
-The cell areas of each region follow from its flops at 0.58 um2 each: the west strip holds the slot table (4,370 flops), the delivery (2,778) and the descriptor unit, about 4,300 um2 in 38 x 208.4 um (54%); the east holds the gather, capture flops, queues and request ports (about 14,000 flops, 8,100 um2) in 92.9 x 208 um (42%); the north band holds the probe unit (3,028 flops) and the tracker in 92.9 x 52 um (43%).
+The cell areas of each region follow from its flops at 0.58 um2 each: the west strip holds the slot table (4,370 flops), the delivery (2,778) and the descriptor unit, about 4,300 um2 in 30.4 x 208.4 um (68%); the east holds the gather, capture flops, queues and request ports (about 14,000 flops, 8,100 um2) in 100.5 x 208 um (39%); the north band holds the probe unit (3,028 flops) and the tracker in 92.9 x 52 um (43%). The west strip is the denser because its cells are mostly flops with short local nets, while the east carries the 2,580 slice pins and the wide buses between the capture flops, the gathers and the queues: with a west strip of 40 um the east was the most congested part of the global route (run 15), and at 32.4 um the global route's wire fell from 1,320,761 to 1,275,808 um and its worst setup from -187.4 to -125.3 ps (runs 17 and 18).
 
 Pins
 ~~~~

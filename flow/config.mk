@@ -44,7 +44,7 @@ export GRID_CUT_M6_OVER_MACROS ?= 0
 # macros
 # reorder columns: the west strip and the register channel between the banks, in um (doc/plan.rst derives them),
 # and the gap that parts each column once
-export MACRO_WEST_STRIP ?= 40.0
+export MACRO_WEST_STRIP ?= 32.4
 export MACRO_CHANNEL ?= 17.28
 export MACRO_COLUMN_GAP ?= 4.32
 export MACRO_HALO = 2.0

@@ -215,3 +215,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - 94,600 synthesized, 99,014 placed
      - 17,293 (placed)
+   * - `18 <18-west-strip.rst>`_
+     - b9e9c0a (RTL), flow of the commit recording it (west strip 32.4 um)
+     - 4
+     - macros to global route with the reorder columns 7.6 um further west; judged there
+     - -125.3 (global-route parasitics)
+     - -8,675.0
+     - met after 2,735 buffers; +7.5 ps at SS on global-route parasitics
+     - 0
+     - n/a
+     - 98,957 placed
+     - 17,264 (placed)
