@@ -4,13 +4,13 @@ Columbine-TSP is the tile streaming port that sits beside the shared cache in ea
 
 ![Routed design](doc/routed.png)
 
-The picture is the last routed design, run 11 (bea30a7), after one pass of the detailed router (`make report-routed`, scaled to 500 pixels): the first floorplan, with the reorder buffer's 18 macros in three columns of six. The floorplan has since been redesigned as two facing columns of nine; `doc/placed.png` shows it placed (run 15), and it has been through the clock tree and the global route (runs 14 to 16) but not yet through the detailed router.
+The picture is the last routed design, run 11 (bea30a7), after one pass of the detailed router (`make report-routed`, scaled to 500 pixels): the first floorplan, with the reorder buffer's 18 macros in three columns of six. The floorplan has since been redesigned as two facing columns of nine; `doc/placed.png` shows it placed (run 15, before the columns moved 7.6 um west in run 18), and it has been through the clock tree and the global route (runs 14 to 18) but not yet through the detailed router.
 
 ## Status
 
-The design is not signed off. The last whole `signoff run` is run 11's (SIGNOFF FAIL, on the first floorplan and RTL). Since then the RTL has changed with reasons from the reports (engine outputs from flops, reset copies by region, snoop beat 1 reserved), and the floorplan, the clock tree and the hold repair have been redesigned from run 11's causes; the new design has been judged at global route only. Bench, coverage and mutants pass on the current RTL (b9e9c0a). Every open item stands in `signoff/pending` with its figure.
+The design is not signed off. The last whole `signoff run` is run 11's (SIGNOFF FAIL, on the first floorplan and RTL). Since then the RTL has changed with reasons from the reports (engine outputs from flops, reset copies by region, snoop beat 1 reserved), and the floorplan, the clock tree and the hold repair have been redesigned from run 11's causes; the new design has been judged at global route only (runs 14 to 18). Bench, coverage and mutants pass on the current RTL (b9e9c0a). Every open item stands in `signoff/pending` with its figure.
 
-Figures name the run and commit that gave them. Runs 14 to 16 are judged at global route, on global-route parasitics; run 11 is the last routed design, with extracted parasitics.
+Figures name the run and commit that gave them. Runs 14 to 18 are judged at global route, on global-route parasitics; run 11 is the last routed design, with extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,21 +24,21 @@ Figures name the run and commit that gave them. Runs 14 to 16 are judged at glob
 | Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | signoff coverage at b9e9c0a |
 | Equivalence, RTL to the netlist | proven | passes on run 11's routed netlist; not run on the current RTL, which has no final database yet | run 11 at bea30a7 |
 | Gate simulation (bench on the netlists) | every run passes | run 11's routed netlist fails at cycle 9 (scan_out not gated then); not run since | run 11 at bea30a7 |
-| Setup at global route, SS | not negative | -110.0 ps, TNS -8,397 ps (clock-gate enables, error status, descriptor; the core reset copies were not yet in) | run 16 (RTL of 8d66dda, flow of 38f3d3b) |
-| Hold at global route, SS | not negative | -12.6 ps | run 16 |
-| Hold buffers after the tree | few, converged at FF | 2,100 HB4xp67, met | run 16 |
+| Setup at global route, SS | not negative | -125.3 ps, TNS -8,675 ps (slot table decode -121.1 ps, then slice request and probe address registers near -28 ps) | run 18 (RTL of b9e9c0a, flow of f6ef074) |
+| Hold at global route, SS | not negative | +7.5 ps | run 18 |
+| Hold buffers after the tree | few, converged at FF | 2,735 HB4xp67, met | run 18 |
 | Setup and hold, routed, extracted parasitics | not negative | last measured on the first floorplan: setup -743.8 ps at SS, hold func -44.6 ps at FF, shift -102.5 ps at SS (before the tester's timing was stated) | run 11 at bea30a7 |
-| Insertion delay | 350 ps core_clk, 420 ps divided | core_clk 436.0 / 352.1 / 308.4 ps at SS / TT / FF; slice_clk 375.8 / 302.2 / 266.3; cfg_clk 378.3 / 285.8 / 236.0 | run 16, `make clock-report`, global-route parasitics |
-| Skew within a domain | 80 ps | core_clk 89.1 / 79.0 / 75.8 ps; slice_clk 72.3 / 53.8 / 43.5; cfg_clk 9.3 / 9.0 / 8.7 | run 16 |
-| Skew between core_clk and slice_clk on crossings | 80 ps | SS 60.5 ps core to slice, 90.5 ps slice to core (4 hold endpoints over 80); TT 71.5, FF 60.8, every crossing within | run 16 |
+| Insertion delay | 350 ps core_clk, 420 ps divided | core_clk 386.0 / 306.4 / 265.6 ps at SS / TT / FF; slice_clk 369.3 / 295.8 / 262.7; cfg_clk 367.3 / 275.9 / 226.5 | run 18, `make clock-report`, global-route parasitics |
+| Skew within a domain | 80 ps | core_clk 75.5 / 60.9 / 52.8 ps; slice_clk 31.8 / 25.1 / 23.2; cfg_clk 2.1 / 1.6 / 1.3 | run 18 |
+| Skew between core_clk and slice_clk on crossings | 80 ps | every crossing within 80 ps: worst 60.3 / 46.0 / 45.5 ps at SS / TT / FF | run 18 |
 | Scan shift through every chain | every chain shifts | 16 chains pass on run 11's routed netlist | run 11 at bea30a7 |
 | No unknown control output after reset (four-state) | none | passes on the RTL and the synthesized netlist | b9e9c0a, `make four-state` |
 | Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and on run 11's routed netlist, through resets of each domain | run 13 at 4131f25 |
-| Starting utilization, plan's definition | 54% | 54.03% (core 185.76 x 260.28 um, keep-out 92.88 x 51.84 um) | run 15, `make check-floorplan` |
+| Starting utilization, plan's definition | 54% | 53.98% (core 185.76 x 260.28 um, keep-out 92.88 x 51.84 um) | run 17, floorplan report |
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline fixed at RTL freeze |
-| SLVT share of cells | at most 28% | 3.3% at placement; 5.4% in run 11's routed design | run 15; run 11 |
-| Cells | about 100,000 placed (corrected plan) | 94,600 synthesized (b9e9c0a), 99,111 placed (run 15) | as named |
-| Global route | no overflow | none; 1,302,495 um | run 16 |
+| SLVT share of cells | at most 28% | 4.3% at placement; 5.4% in run 11's routed design | run 18; run 11 |
+| Cells | about 100,000 placed (corrected plan) | 94,600 synthesized (b9e9c0a), 98,957 placed (run 18) | as named |
+| Global route | no overflow | none; 1,275,808 um | run 18 |
 | Detailed routing, DRC, LVS | no violation | run 11 (first floorplan, one router pass): 57,157 violations, 18 of 21 DRC rule items failing, 2,420 LVS shorts; the new floorplan has not been routed | run 11 at bea30a7 |
 | Power and IR drop | 3% static drop per rail | not measured | none yet |
 
@@ -48,21 +48,22 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed since run 11, each with its run: the reorder floorplan's detours (longest detour at global route 224 um against 760, run 16); hold repair (2,100 HB4xp67 and met, against 11,313 to 12,651 buffers); slice and cfg insertion and skew, and the crossing skew at TT and FF (run 16); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port, the crossing-skew report and the divider-sync simulation through domain resets (run 13); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`).
+Closed since run 11, each with its run, on global-route parasitics until a detailed route confirms them: the reorder floorplan's detours (longest detour at global route 226 um against 760, run 18); hold repair (2,735 HB4xp67 and met, against 11,313 to 12,651 buffers); skew within every domain and on every crossing at every corner, slice and cfg insertion at every corner, and core_clk insertion at TT and FF (run 18); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port, the crossing-skew report and the divider-sync simulation through domain resets (run 13); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`).
 
-Open, in `signoff/pending`: a detailed route of the new floorplan (and with it DRC, LVS, routing, extracted timing at every corner in both modes, slew and the clock checks on extracted parasitics); core_clk insertion at SS (436.0 ps) and core_clk skew at SS (89.1 ps); four crossing endpoints at SS; the gate simulation, power and IR on a routed netlist with gated scan_out; equivalence on the current RTL; release 1.0.
+Open, in `signoff/pending`: a detailed route of the new floorplan (and with it DRC, LVS, routing, extracted timing at every corner in both modes, slew and the clock checks on extracted parasitics); setup at global route (-125.3 ps at SS, the slot table's decode); core_clk insertion at SS (386.0 ps); the gate simulation, power and IR on a routed netlist with gated scan_out; equivalence on the current RTL; release 1.0.
 
 ### Known weaknesses
 
 - The detailed router has not run on the new floorplan. On the first floorplan two passes took 4 h 34 min and 46 GB and left 10,961 violations (run 10), so a route needs a session of its own.
-- Core clock insertion at SS is 436.0 ps on global-route parasitics (run 16). The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; the latest registers are bank write-data registers in the narrow register channel, where the router takes clock leaf nets the long way (about 1,200 clock nets detoured).
-- The functional clock gates' enables are the worst setup endpoints at global route (-110.0 ps, run 16): a gate's copies sit among their registers, ahead of them on the tree, and its enable reaches every copy.
+- Core clock insertion at SS is 386.0 ps on global-route parasitics (run 18). The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; the latest registers are bank write-data registers in the narrow register channel, where the router takes clock leaf nets the long way (about 1,100 clock nets detoured).
+- The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode is the worst setup at global route (runs 17 and 18).
+- The functional clock gates' enables were the worst setup endpoints at global route in run 16 (-110.0 ps): a gate's copies sit among their registers, ahead of them on the tree, and its enable reaches every copy.
 - The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive; their pin access has not been through the detailed router yet.
 - One drawn mutant survives: channel 3's gather copy of the core reset stuck inactive (`tsp_clock_reset.sv`). The gather and the bank write logic reset on `core_rst | slice_rst`, and the slice reset is asserted whenever `rst_core_n` is low and released later, so no port can see it; the term is redundant, and the design is not changed for the mutant.
 - The Liberty models give optimistic hold on block outputs (the late clock-to-output is used for hold, run 13), so the integration notes send output hold to flat timing.
 - The gather's third line buffer, the 16-entry answer queue and the parking register are not in the protocol models. The message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
 - The scan shift simulation has no delays and no unknown values (Verilator), so it does not check hold on the shift paths. The clock report judges skew without the 5% derates.
-- Runs 14 to 16 ran at 4 or 6 threads, and the committed flow runs at `NUM_CORES` (4 by default); results at another thread count differ slightly.
+- Runs 14 to 18 ran at 4 or 6 threads, and the committed flow runs at `NUM_CORES` (4 by default); results at another thread count differ slightly.
 
 ## Using it
 
