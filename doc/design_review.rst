@@ -136,7 +136,7 @@ The plan was reviewed against the requirements before design work began, by revi
      - Past the root mux the slice and core trees share nothing, and balancing matches only group means, so a slice port flop 25 ps late in its tree and its core partner 25 ps early give 85 ps of crossing skew with each domain inside 80 ps. The 5 ps hold margin is smaller than the 5% derate on about 300 ps of separate clock path.
      - serious
      - The slice gate is split into regional copies at the root, each with a compact tree of its own, padded to the core registers of its region. Copies at the core tree's taps were tried and dropped (slice registers 54 ps later than core, run 14).
-     - Run: crossing skew per corner (``make crossing-skew``, and the clock report on the global route). Still open: 119.0 ps at SS in run 15.
+     - Run: crossing skew per corner (``make crossing-skew``, and the clock report on the global route). Every crossing within 80 ps at every corner on global-route parasitics (run 18: 60.3 ps at SS); not yet measured after a detailed route.
    * - R13
      - Each SRAM clock pin is 25 fF, as much as 49 register clock pins, and the hanging rule had no load limit, so a leaf with a few macros passes 60 ps of slew at TT.
      - serious
