@@ -354,6 +354,8 @@ Pins
 
 The east edge is the crowded one. Of its 260.28 um, the keep-out takes 51.84, which leaves 208.44 um for 2,580 pins, or 12.4 pins per um. East and west pins go on the horizontal layers M4 (pitch 48 nm, 20.8 tracks per um) and M6 (pitch 64 nm, 15.6 tracks per um). At the pin placer's default spacing of two tracks, the edge holds 10.4 + 7.8 = 18.2 pins per um, or about 17 after the M6 straps, so it fits with about 27% margin.
 
+On the west edge the 512 row data pins are spread over the whole height of the reorder columns, each word of 64 beside the macro row that holds it, where its ECC stage 2 and output register sit; the row's control pins sit beside the check word's row, and the descriptor pins above the columns, beside the descriptor unit. That is 3 pins per um, where one group of 530 in the lower half of the edge had been 4.2. The clock pins sit on the south edge just east of bank 1.
+
 Every slice and snoop port, ready signals included, lands in or leaves from a slice_clk flop. A slice input into a core flop would have 888.9 - 800 - 26.7 = 62 ps left, and a snoop input none.
 
 Power grid
