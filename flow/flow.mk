@@ -173,6 +173,19 @@ judge-global-route: $(FLOW_DIR)/global_route.odb flow/judge_global_route.tcl scr
 
 .PHONY: judge-global-route
 
+# a detailed-route pass judged from its snapshot (JUDGE_ROUTE_DB, for example drt_snapshots/drt_iter0.odb)
+JUDGE_ROUTE_DB ?= $(FLOW_DIR)/drt_snapshots/drt_iter0.odb
+judge-route: flow/judge_route.tcl
+	LIBRARY_CORNERS=$(JUDGE_CORNER) JUDGE_DB=$(JUDGE_ROUTE_DB) $(OPENROAD) \
+	  -log $(FLOW_DIR)/logs/judge_route_$(JUDGE_CORNER).log flow/judge_route.tcl > /dev/null
+	grep -E "^(worst|tns)|VIOLATED" $(FLOW_DIR)/logs/judge_route_$(JUDGE_CORNER).log \
+	  > $(REPORTS_DIR)/route_judge_$(JUDGE_CORNER).txt
+	cat $(REPORTS_DIR)/route_judge_$(JUDGE_CORNER).txt
+
+JUDGE_CORNER ?= slow
+
+.PHONY: judge-route
+
 # congestion heat map of the global route
 $(REPORTS_DIR)/global_route_congestion.png: $(FLOW_DIR)/cts_repair.odb flow/congestion_picture.tcl flow/config.mk
 	$(call STAGE,congestion_picture)

@@ -218,11 +218,11 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - `18 <18-west-strip.rst>`_
      - b9e9c0a (RTL), flow of the commit recording it (west strip 32.4 um)
      - 4
-     - macros to global route with the reorder columns 7.6 um further west; judged there
-     - -125.3 (global-route parasitics)
-     - -8,675.0
-     - met after 2,735 buffers; +7.5 ps at SS on global-route parasitics
+     - macros to global route with the reorder columns 7.6 um further west, judged there; detailed route pass 0 (32 min), judged from its snapshot
+     - -125.3 (global-route parasitics); -130.2 (extracted after pass 0)
+     - -8,675.0; -10,988.8
+     - met after 2,735 buffers; +7.5 ps at SS on global-route parasitics, -17.9 ps at SS extracted after pass 0
      - 0
-     - n/a
+     - 42,881 router violations after pass 0
      - 98,957 placed
      - 17,264 (placed)

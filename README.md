@@ -2,13 +2,13 @@
 
 Columbine-TSP is the tile streaming port that sits beside the shared cache in each core cluster of a server processor. It takes tile descriptors from the cluster's matrix engine, splits them into 64-byte line requests, probes the private caches for each line over the snoop channel, reads the line from its home cache slice over one of four slice channels, reorders the returning lines in 18 SRAMs and delivers one 512-bit row per core cycle to the engine, in order, after SEC-DED check and correction. It is one flat block, `tsp_top`, in ASAP7 at 1.125 GHz, with on-block divide-by-2 (slice_clk) and divide-by-4 (cfg_clk) clock domains and 19 SRAM macros.
 
-![Routed design](doc/routed.png)
+![Routed design](doc/route_pass0.png)
 
-The picture is the last routed design, run 11 (bea30a7), after one pass of the detailed router (`make report-routed`, scaled to 500 pixels): the first floorplan, with the reorder buffer's 18 macros in three columns of six. The floorplan has since been redesigned as two facing columns of nine; `doc/placed.png` shows it placed (run 15, before the columns moved 7.6 um west in run 18), and it has been through the clock tree and the global route (runs 14 to 18) but not yet through the detailed router.
+The picture is the newest routed design, run 18 (RTL of b9e9c0a, flow of f6ef074), after pass 0 of the detailed router, with its violations still in (M1 hidden, scaled to 500 pixels): the reorder buffer's 18 macros in two facing columns of nine west of the middle, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed.png` is the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
 
 ## Status
 
-The design is not signed off. The last whole `signoff run` is run 11's (SIGNOFF FAIL, on the first floorplan and RTL). Since then the RTL has changed with reasons from the reports (engine outputs from flops, reset copies by region, snoop beat 1 reserved), and the floorplan, the clock tree and the hold repair have been redesigned from run 11's causes; the new design has been judged at global route only (runs 14 to 18). Bench, coverage and mutants pass on the current RTL (b9e9c0a). Every open item stands in `signoff/pending` with its figure.
+The design is not signed off. The last whole `signoff run` is run 11's (SIGNOFF FAIL, on the first floorplan and RTL). Since then the RTL has changed with reasons from the reports (engine outputs from flops, reset copies by region, snoop beat 1 reserved), and the floorplan, the clock tree and the hold repair have been redesigned from run 11's causes; the new design has been judged at global route (runs 14 to 18) and after the detailed router's first pass (run 18). Bench, coverage and mutants pass on the current RTL (b9e9c0a). Every open item stands in `signoff/pending` with its figure.
 
 Figures name the run and commit that gave them. Runs 14 to 18 are judged at global route, on global-route parasitics; run 11 is the last routed design, with extracted parasitics.
 
@@ -39,7 +39,9 @@ Figures name the run and commit that gave them. Runs 14 to 18 are judged at glob
 | SLVT share of cells | at most 28% | 4.3% at placement; 5.4% in run 11's routed design | run 18; run 11 |
 | Cells | about 100,000 placed (corrected plan) | 94,600 synthesized (b9e9c0a), 98,957 placed (run 18) | as named |
 | Global route | no overflow | none; 1,275,808 um | run 18 |
-| Detailed routing, DRC, LVS | no violation | run 11 (first floorplan, one router pass): 57,157 violations, 18 of 21 DRC rule items failing, 2,420 LVS shorts; the new floorplan has not been routed | run 11 at bea30a7 |
+| Detailed routing | no violation | 42,881 violations after pass 0 (32 min, 40.0 GB at 8 threads; the first floorplan: 57,157 after 1 h 39 min); later passes not run | run 18 |
+| Setup and hold after pass 0, SS, parasitics extracted from the snapshot | not negative | setup -130.2 ps, TNS -10,989 ps; hold -17.9 ps | run 18, `make judge-route` |
+| DRC, LVS | clean | last measured on the first floorplan after one pass: 18 of 21 DRC rule items failing, 2,420 LVS shorts | run 11 at bea30a7 |
 | Power and IR drop | 3% static drop per rail | not measured | none yet |
 
 ### RTL freeze
@@ -54,7 +56,7 @@ Open, in `signoff/pending`: a detailed route of the new floorplan (and with it D
 
 ### Known weaknesses
 
-- The detailed router has not run on the new floorplan. On the first floorplan two passes took 4 h 34 min and 46 GB and left 10,961 violations (run 10), so a route needs a session of its own.
+- The detailed router has run one pass on the new floorplan (run 18: 42,881 violations, mostly end-of-line keep-outs and rechecks on M2 and M3 at cell pins). Its report is written only at the end of a route, so the violations have not been read by region and cell yet. On the first floorplan two passes took 4 h 34 min and 46 GB and left 10,961 violations (run 10); a whole route needs a session of its own.
 - Core clock insertion at SS is 386.0 ps on global-route parasitics (run 18). The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; the latest registers are bank write-data registers in the narrow register channel, where the router takes clock leaf nets the long way (about 1,100 clock nets detoured).
 - The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode is the worst setup at global route (runs 17 and 18).
 - The functional clock gates' enables were the worst setup endpoints at global route in run 16 (-110.0 ps): a gate's copies sit among their registers, ahead of them on the tree, and its enable reaches every copy.
@@ -77,6 +79,7 @@ The project needs the tools of the machine image: `signoff` (the project's sign-
 | `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global and detailed routing, in `build/flow/`, each stage saving its database. |
 | `make final`, `make gds`, `make views` | The final database and netlist, the GDS, and the hand-off views (LEF, Liberty per corner, SPEF, netlist, GDS and the SDC for both modes) in `build/views/`. |
 | `make report-STAGE`, `make report-routed` | Worst setup and hold by clock pair at SS and FF for a stage's database (placement parasitics), and for the routed design in modes func and shift at SS, TT and FF on the views' SPEF. In mode shift OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so these reports time only the registers that no functional clock gate follows (6,120 endpoints); `signoff` times them all. |
+| `make judge-route` | Setup and hold at one corner on parasitics extracted from a detailed-route pass's snapshot, and a picture of it. |
 | `make judge-global-route` | Setup and hold at SS on the global route's parasitics and the nets whose guides run far beyond their span, to judge a global route before detailed routing. |
 | `make congestion-picture` | The routing congestion heat map of the global route, in `build/flow/reports/`. |
 | `make clock-report`, `make figures` | Insertion delay, skew per domain and crossing skew at SS, TT and FF; SLVT share and utilization. `DB=` names the database. |
