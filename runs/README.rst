@@ -226,3 +226,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 42,881 router violations after pass 0
      - 98,957 placed
      - 17,264 (placed)
+   * - `19 <19-stronger-clock-buffers.rst>`_
+     - run 18's placement, flow of 5936956 with larger clock buffers
+     - 4
+     - clock tree only; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
