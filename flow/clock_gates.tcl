@@ -53,6 +53,26 @@ proc centre {sinks} {
   return [list [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]]
 }
 
+# a copy of a gate on the same inputs, which takes over the given sinks
+proc copy_gate {gate index sinks} {
+  set block [ord::get_db_block]
+  set name [$gate getName]_region$index
+  set clone [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+  return $clone
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clock_reset.* [$inst getName]]} {
@@ -77,20 +97,7 @@ foreach gate $gates {
   incr split
   set index 0
   foreach part [lrange $parts 1 end] {
-    set name [$gate getName]_region[incr index]
-    set clone [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-      }
-    }
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
-    foreach sink $part {
-      $sink disconnect
-      $sink connect $net
-    }
+    set clone [copy_gate $gate [incr index] $part]
     lassign [centre $part] x y
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
@@ -115,20 +122,7 @@ foreach iterm [[[$slice_gate findITerm GCLK] getNet] getITerms] {
 set parts [split_sinks $sinks $::env(CLOCK_SLICE_REGION_SINKS) [expr {round($::env(CLOCK_SLICE_REGION_SPAN) * $dbu)}]]
 set index 0
 foreach part [lrange $parts 1 end] {
-  set name [$slice_gate getName]_region[incr index]
-  set clone [odb::dbInst_create $block [$slice_gate getMaster] $name]
-  foreach iterm [$slice_gate getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
-  }
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$clone findITerm GCLK] connect $net
-  foreach sink $part {
-    $sink disconnect
-    $sink connect $net
-  }
+  set clone [copy_gate $slice_gate [incr index] $part]
   $clone setLocation [expr {$gate_x + $index * round(0.864 * $dbu)}] $gate_y
   $clone setPlacementStatus PLACED
 }
