@@ -24,25 +24,25 @@ Figures name the run and commit that gave them. Runs 14 to 18 are judged at glob
 | Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | signoff coverage at b9e9c0a |
 | Equivalence, RTL to the netlist | proven | passes on run 11's routed netlist; not run on the current RTL, which has no final database yet | run 11 at bea30a7 |
 | Gate simulation (bench on the netlists) | every run passes | run 11's routed netlist fails at cycle 9 (scan_out not gated then); not run since | run 11 at bea30a7 |
-| Setup at global route, SS | not negative | -125.3 ps, TNS -8,675 ps (slot table decode -121.1 ps, then slice request and probe address registers near -28 ps) | run 18 (RTL of b9e9c0a, flow of f6ef074) |
-| Hold at global route, SS | not negative | +7.5 ps | run 18 |
-| Hold buffers after the tree | few, converged at FF | 2,735 HB4xp67, met | run 18 |
+| Setup at global route, SS | not negative | -125.3 ps, TNS -8,675 ps (slot table decode -121.1 ps, then slice request and probe address registers near -28 ps) | run 18 at f6ef074 (RTL of b9e9c0a) |
+| Hold at global route, SS | not negative | +7.5 ps | run 18 at f6ef074 (RTL of b9e9c0a) |
+| Hold buffers after the tree | few, converged at FF | 2,735 HB4xp67, met | run 18 at f6ef074 (RTL of b9e9c0a) |
 | Setup and hold, routed, extracted parasitics | not negative | last measured on the first floorplan: setup -743.8 ps at SS, hold func -44.6 ps at FF, shift -102.5 ps at SS (before the tester's timing was stated) | run 11 at bea30a7 |
-| Insertion delay | 350 ps core_clk, 420 ps divided | core_clk 386.0 / 306.4 / 265.6 ps at SS / TT / FF; slice_clk 369.3 / 295.8 / 262.7; cfg_clk 367.3 / 275.9 / 226.5 | run 18, `make clock-report`, global-route parasitics |
-| Skew within a domain | 80 ps | core_clk 75.5 / 60.9 / 52.8 ps; slice_clk 31.8 / 25.1 / 23.2; cfg_clk 2.1 / 1.6 / 1.3 | run 18 |
-| Skew between core_clk and slice_clk on crossings | 80 ps | every crossing within 80 ps: worst 60.3 / 46.0 / 45.5 ps at SS / TT / FF | run 18 |
+| Insertion delay | 350 ps core_clk, 420 ps divided | core_clk 386.0 / 306.4 / 265.6 ps at SS / TT / FF; slice_clk 369.3 / 295.8 / 262.7; cfg_clk 367.3 / 275.9 / 226.5 | run 18 at f6ef074 (RTL of b9e9c0a), `make clock-report`, global-route parasitics |
+| Skew within a domain | 80 ps | core_clk 75.5 / 60.9 / 52.8 ps; slice_clk 31.8 / 25.1 / 23.2; cfg_clk 2.1 / 1.6 / 1.3 | run 18 at f6ef074 (RTL of b9e9c0a) |
+| Skew between core_clk and slice_clk on crossings | 80 ps | every crossing within 80 ps: worst 60.3 / 46.0 / 45.5 ps at SS / TT / FF | run 18 at f6ef074 (RTL of b9e9c0a) |
 | Scan shift through every chain | every chain shifts | 16 chains pass on run 11's routed netlist | run 11 at bea30a7 |
 | No unknown control output after reset (four-state) | none | passes on the RTL and the synthesized netlist | b9e9c0a, `make four-state` |
 | Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and on run 11's routed netlist, through resets of each domain | run 13 at 4131f25 |
-| Starting utilization, plan's definition | 54% | 53.98% (core 185.76 x 260.28 um, keep-out 92.88 x 51.84 um) | run 17, floorplan report |
-| Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline fixed at RTL freeze |
-| SLVT share of cells | at most 28% | 4.3% at placement; 5.4% in run 11's routed design | run 18; run 11 |
-| Cells | about 100,000 placed (corrected plan) | 94,600 synthesized (b9e9c0a), 98,957 placed (run 18) | as named |
-| Global route | no overflow | none; 1,275,808 um | run 18 |
-| Detailed routing | no violation | 42,881 violations after pass 0 (32 min, 40.0 GB at 8 threads; the first floorplan: 57,157 after 1 h 39 min); later passes not run | run 18 |
-| Setup and hold after pass 0, SS, parasitics extracted from the snapshot | not negative | setup -130.2 ps, TNS -10,989 ps; hold -17.9 ps | run 18, `make judge-route` |
+| Starting utilization, plan's definition | 54% | 53.98% (core 185.76 x 260.28 um, keep-out 92.88 x 51.84 um) | run 17 at f2afb64 (RTL of b9e9c0a), floorplan report |
+| Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline of 25e14d3, fixed in `flow/config.mk` since 38f3d3b |
+| SLVT share of cells | at most 28% | 4.3% at placement; 5.4% in run 11's routed design | run 18 at f6ef074 (RTL of b9e9c0a); run 11 at bea30a7 |
+| Cells | about 100,000 placed (corrected plan) | 94,600 synthesized, 98,957 placed | b9e9c0a synthesis; run 18 at f6ef074 (RTL of b9e9c0a) |
+| Global route | no overflow | none; 1,275,808 um | run 18 at f6ef074 (RTL of b9e9c0a) |
+| Detailed routing | no violation | 42,881 violations after pass 0 (32 min, 40.0 GB at 8 threads; the first floorplan: 57,157 after 1 h 39 min); later passes not run | run 18 at f6ef074 (RTL of b9e9c0a) |
+| Setup and hold after pass 0, SS, parasitics extracted from the snapshot | not negative | setup -130.2 ps, TNS -10,989 ps; hold -17.9 ps | run 18 at f6ef074 (RTL of b9e9c0a), `make judge-route` |
 | DRC, LVS | clean | last measured on the first floorplan after one pass: 18 of 21 DRC rule items failing, 2,420 LVS shorts | run 11 at bea30a7 |
-| Power and IR drop | 3% static drop per rail | not measured | none yet |
+| Power and IR drop | 3% static drop per rail | not measured | not run (no activity on a routed netlist since run 11 at bea30a7) |
 
 ### RTL freeze
 
@@ -50,9 +50,9 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed since run 11, each with its run, on global-route parasitics until a detailed route confirms them: the reorder floorplan's detours (longest detour at global route 226 um against 760, run 18); hold repair (2,735 HB4xp67 and met, against 11,313 to 12,651 buffers); skew within every domain and on every crossing at every corner, slice and cfg insertion at every corner, and core_clk insertion at TT and FF (run 18); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port, the crossing-skew report and the divider-sync simulation through domain resets (run 13); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`).
+Closed since run 11, each with its run, on global-route parasitics until a detailed route confirms them: the reorder floorplan's detours (longest detour at global route 226 um against 760, run 18); hold repair (2,735 HB4xp67 and met, against 11,313 to 12,651 buffers); skew within every domain and on every crossing at every corner, slice and cfg insertion at every corner, and core_clk insertion at TT and FF (run 18 at f6ef074); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port, the crossing-skew report and the divider-sync simulation through domain resets (run 13); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`).
 
-Open, in `signoff/pending`: a detailed route of the new floorplan (and with it DRC, LVS, routing, extracted timing at every corner in both modes, slew and the clock checks on extracted parasitics); setup at global route (-125.3 ps at SS, the slot table's decode); core_clk insertion at SS (386.0 ps); the gate simulation, power and IR on a routed netlist with gated scan_out; equivalence on the current RTL; release 1.0.
+Open, in `signoff/pending`: a detailed route of the new floorplan (and with it DRC, LVS, routing, extracted timing at every corner in both modes, slew and the clock checks on extracted parasitics); setup at global route (-125.3 ps at SS, the slot table's decode); core_clk insertion at SS (386.0 ps; larger clock buffers made it worse, run 19 at 5936956); the gate simulation, power and IR on a routed netlist with gated scan_out; equivalence on the current RTL; release 1.0.
 
 ### Known weaknesses
 
