@@ -13,7 +13,7 @@ if {![grt::have_routes]} {
 file mkdir $::env(FLOW_DIR)/drt_snapshots
 detailed_route_debug -snapshot_dir $::env(FLOW_DIR)/drt_snapshots
 set_debug_level DRT snapshot 1
-detailed_route -output_drc $::env(REPORTS_DIR)/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+detailed_route -output_drc $::env(REPORTS_DIR)/detail_route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
 check_antennas -report_file $::env(REPORTS_DIR)/detail_route_antennas.txt
 

@@ -16,6 +16,10 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+# the detailed router and the ECO's routing run at a pinned thread count, since the router's result depends on it
+# (runs 18 and 20 at 8 threads, 40 GB at the peak)
+ROUTE_CORES = 8
+OPENROAD_ROUTE = openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 STAGE = mkdir -p $(FLOW_DIR)/logs $(REPORTS_DIR) && $(OPENROAD) -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl
 # the long stages run a copy of their script: OpenROAD reads a script as it runs it, so an edit to the checkout
 # during a run changes what the rest of the run does (run 10 lost four and a half hours of detailed routing so)
@@ -25,7 +29,7 @@ CONSTRAINTS = flow/tsp_flow.sdc constraints/tsp_func.sdc constraints/tsp_shift.s
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route ci-flow ci-checks early check-floorplan check-floorplan-faults clean-flow
+.PHONY: synth floorplan place cts route eco ci-flow ci-checks early check-floorplan check-floorplan-faults clean-flow
 
 synth: $(FLOW_DIR)/synth.v
 
@@ -104,9 +108,26 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_repair.odb flow/global_route.tcl f
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb flow/detail_route.tcl flow/corners.tcl
 	$(call RUN_COPY,detail_route,detail_route)
-	LIBRARY_CORNERS=slow $(OPENROAD) -log $(FLOW_DIR)/logs/detail_route.log $(FLOW_DIR)/logs/detail_route.run.tcl
+	LIBRARY_CORNERS=slow $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/detail_route.log $(FLOW_DIR)/logs/detail_route.run.tcl
 
 route: $(FLOW_DIR)/route.odb
+
+# the scripted ECO on the routed database: setup, slew and capacitance at the slow corner, then hold at the fast
+ECO_DEPS = flow/eco.tcl flow/corners.tcl $(CONSTRAINTS)
+
+$(FLOW_DIR)/eco_setup.odb: $(FLOW_DIR)/route.odb $(ECO_DEPS)
+	$(call RUN_COPY,eco,eco_setup)
+	LIBRARY_CORNERS=slow ECO_CHECK=setup ECO_INPUT=$< ECO_OUTPUT=$@ \
+	  $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/eco_setup.log $(FLOW_DIR)/logs/eco_setup.run.tcl
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_setup.odb $(ECO_DEPS)
+	$(call RUN_COPY,eco,eco_hold)
+	LIBRARY_CORNERS=fast ECO_CHECK=hold ECO_INPUT=$< ECO_OUTPUT=$@ \
+	  $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/eco_hold.log $(FLOW_DIR)/logs/eco_hold.run.tcl
+	grep -h "^eco " $(FLOW_DIR)/logs/eco_setup.log $(FLOW_DIR)/logs/eco_hold.log > $(REPORTS_DIR)/eco.txt
+	cat $(REPORTS_DIR)/eco.txt
+
+eco: $(FLOW_DIR)/eco.odb
 
 # CI places for wire length alone in a folder of its own, through stitching, and holds that database to its
 # checks; early, check-floorplan and check-floorplan-faults judge it unless CHECK_DIR names another

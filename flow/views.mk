@@ -8,7 +8,7 @@ VIEW_MODES = func shift
 
 .PHONY: final gds views lef liberty spef sdc views-readback
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/route.odb flow/final.tcl flow/netlist_cleanup.tcl
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/eco.odb flow/final.tcl flow/netlist_cleanup.tcl
 	$(call STAGE,final)
 
 final: $(FLOW_DIR)/final.odb

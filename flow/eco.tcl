@@ -1,0 +1,151 @@
+# ECO on the routed database: the timing and electrical misses left after detailed routing, repaired on parasitics
+# extracted from the routed wires, then routed again in place. One session per check and corner, since with
+# several corners loaded a divided clock's latency at the fast corner takes the slow corner's delay up to its gate:
+#   ECO_CHECK=setup  at the slow corner: slew, capacitance and fanout (repair_design), then setup
+#   ECO_CHECK=hold   at the fast corner: hold, with the platform's hold buffers allowed
+# Cells that the repair leaves alone keep their place (LOCKED while the new and resized cells are legalized), and
+# only nets whose pins changed lose their wires; the incremental global route gives those nets guides, and the
+# detailed router routes them and mends the violations around them.
+read_db $::env(ECO_INPUT)
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc flow/tsp_flow.sdc
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach layers {M2-M3 M4-M5 M6-M7} {
+  set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT_[string map {- _} $layers])
+}
+set block [ord::get_db_block]
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(REPORTS_DIR)/eco_$::env(ECO_CHECK).spef
+file delete $spef
+write_spef $spef
+if {![file exists $spef]} {
+  error "no parasitics extracted from $::env(ECO_INPUT)"
+}
+read_spef $spef
+
+proc eco_figures {label} {
+  set figures {}
+  foreach {name value} [list "setup WNS" [sta::worst_slack_cmd max] "TNS" [sta::total_negative_slack_cmd max] \
+                          "hold WNS" [sta::worst_slack_cmd min]] {
+    lappend figures "$name [format %.1f [sta::time_sta_ui $value]] ps"
+  }
+  puts "eco $::env(ECO_CHECK) $label: [join $figures {, }]"
+}
+eco_figures before
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# what each cell and net is before the repair
+remove_fillers
+set before_master [dict create]
+set before_place [dict create]
+foreach inst [$block getInsts] {
+  dict set before_master [$inst getName] [[$inst getMaster] getName]
+  dict set before_place [$inst getName] [$inst getLocation]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before_pins [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+if {$::env(ECO_CHECK) eq "setup"} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+} else {
+  if {$::env(HOLD_DELAY_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+}
+
+# legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins were added, removed, resized or moved lose their wires
+set changed_insts 0
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_master $name] || [dict get $before_master $name] ne [[$inst getMaster] getName]
+      || [dict get $before_place $name] ne [$inst getLocation]} {
+    incr changed_insts
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+    dict set dirty $name $net
+  }
+}
+set unwired 0
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "eco $::env(ECO_CHECK): [llength [$block getInsts]] cells, $changed_insts new, resized or moved, [dict size $dirty] nets changed, $unwired of them unwired"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_$::env(ECO_CHECK)_congestion.rpt
+
+# ECO_ROUTE=0 stops here, to judge a repair on a snapshot without routing it
+if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+if {[dict size $dirty] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_$::env(ECO_CHECK)_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+}
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# the figures after the ECO, on parasitics extracted again
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+file delete $spef
+write_spef $spef
+read_spef $spef
+eco_figures after
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(ECO_OUTPUT)
