@@ -89,6 +89,8 @@ export HOLD_DELAY_CELLS ?= HB4xp67_ASAP7_75t_R
 export ROUTING_ADJUSTMENT_M2_M3 = 0.3
 export ROUTING_ADJUSTMENT_M4_M5 = 0.2
 export ROUTING_ADJUSTMENT_M6_M7 = 0.05
-# the detailed router's last pass: it runs passes 0 to this one, and stops early once no violation is left
-export DETAIL_ROUTE_ITERATIONS ?= 64
+# the detailed router's passes (0 to 9), each ending early once no violation is left. In run 20 the count fell
+# from 42,881 after pass 0 to 17 after pass 4 and stayed at 15 or 16 through pass 9, while single stubborn
+# passes took up to 16 minutes; what is left after pass 9 stands as a routing miss for sign-off to judge
+export DETAIL_ROUTE_ITERATIONS ?= 10
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

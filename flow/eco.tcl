@@ -1,11 +1,16 @@
 # ECO on the routed database: the timing and electrical misses left after detailed routing, repaired on parasitics
-# extracted from the routed wires, then routed again in place. One session per check and corner, since with
-# several corners loaded a divided clock's latency at the fast corner takes the slow corner's delay up to its gate:
-#   ECO_CHECK=setup  at the slow corner: slew, capacitance and fanout (repair_design), then setup
-#   ECO_CHECK=hold   at the fast corner: hold, with the platform's hold buffers allowed
-# Cells that the repair leaves alone keep their place (LOCKED while the new and resized cells are legalized), and
-# only nets whose pins changed lose their wires; the incremental global route gives those nets guides, and the
-# detailed router routes them and mends the violations around them.
+# extracted from the routed wires, then routed again in place. Each repair runs in a session of its own at its own
+# corner, since with several corners loaded a divided clock at the fast corner takes the slow corner's delay up to
+# its gate (run 20: hold -115.1 ps and 6,048 endpoints with both corners loaded, against -22.6 ps with the fast
+# corner alone); the router runs once, after both, since an incremental detailed route on this design takes
+# about as long as a first pass.
+#   ECO_STEP=setup  slow corner: slew, capacitance and fanout (repair_design), then setup
+#   ECO_STEP=hold   fast corner: hold, with the platform's hold buffers allowed
+#   ECO_STEP=route  the nets that either repair changed get guides from an incremental global route and wires
+#                   from the detailed router
+# Cells that a repair leaves alone keep their place (LOCKED while the new and resized cells are legalized), and only
+# nets whose pins changed lose their wires; their names are kept in eco_nets.txt for the routing step.
+set step $::env(ECO_STEP)
 read_db $::env(ECO_INPUT)
 source flow/corners.tcl
 set ::clock_tree_built 1
@@ -15,27 +20,70 @@ foreach layers {M2-M3 M4-M5 M6-M7} {
   set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT_[string map {- _} $layers])
 }
 set block [ord::get_db_block]
+set nets_file $::env(REPORTS_DIR)/eco_nets.txt
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $::env(REPORTS_DIR)/eco_$::env(ECO_CHECK).spef
-file delete $spef
-write_spef $spef
-if {![file exists $spef]} {
-  error "no parasitics extracted from $::env(ECO_INPUT)"
+# parasitics of the routed wires (a net that an earlier step unwired has none until the routing step)
+proc eco_parasitics {} {
+  global step
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(REPORTS_DIR)/eco_$step.spef
+  file delete $spef
+  write_spef $spef
+  if {![file exists $spef]} {
+    error "no parasitics extracted from $::env(ECO_INPUT)"
+  }
+  read_spef $spef
 }
-read_spef $spef
 
 proc eco_figures {label} {
+  global step
   set figures {}
   foreach {name value} [list "setup WNS" [sta::worst_slack_cmd max] "TNS" [sta::total_negative_slack_cmd max] \
                           "hold WNS" [sta::worst_slack_cmd min]] {
     lappend figures "$name [format %.1f [sta::time_sta_ui $value]] ps"
   }
-  puts "eco $::env(ECO_CHECK) $label: [join $figures {, }]"
+  puts "eco $step at $::env(LIBRARY_CORNERS), $label: [join $figures {, }]"
 }
-eco_figures before
+
+if {$step eq "route"} {
+  # the changed nets are marked for the incremental global route by taking one pin off and back on
+  set names [split [string trim [read [set channel [open $nets_file]]]] "\n"]
+  close $channel
+  global_route -start_incremental
+  set marked 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
+  }
+  puts "eco route: [llength $names] nets changed by the repairs, $marked of them routed again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  if {$marked > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 \
+      -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  eco_parasitics
+  eco_figures "after routing"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+eco_parasitics
+eco_figures "before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # what each cell and net is before the repair
@@ -64,8 +112,7 @@ foreach net [$block getNets] {
   dict set before_pins [$net getName] [net_pins $net]
 }
 
-global_route -start_incremental
-if {$::env(ECO_CHECK) eq "setup"} {
+if {$step eq "setup"} {
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 } else {
@@ -74,6 +121,7 @@ if {$::env(ECO_CHECK) eq "setup"} {
   }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 }
+eco_figures "after repair, before routing"
 
 # legalize the new and resized cells only
 set locked {}
@@ -124,28 +172,13 @@ dict for {name net} $dirty {
     incr unwired
   }
 }
-puts "eco $::env(ECO_CHECK): [llength [$block getInsts]] cells, $changed_insts new, resized or moved, [dict size $dirty] nets changed, $unwired of them unwired"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_$::env(ECO_CHECK)_congestion.rpt
+puts "eco $step: [llength [$block getInsts]] cells, $changed_insts new, resized or moved,\
+  [dict size $dirty] nets changed, $unwired of them unwired"
 
-# ECO_ROUTE=0 stops here, to judge a repair on a snapshot without routing it
-if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
-  write_db $::env(ECO_OUTPUT)
-  exit
+# the setup step starts the list of changed nets, the hold step adds to it
+set channel [open $nets_file [expr {$step eq "setup" ? "w" : "a"}]]
+foreach name [dict keys $dirty] {
+  puts $channel $name
 }
-if {[dict size $dirty] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_$::env(ECO_CHECK)_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
-}
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-# the figures after the ECO, on parasitics extracted again
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-file delete $spef
-write_spef $spef
-read_spef $spef
-eco_figures after
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
+close $channel
 write_db $::env(ECO_OUTPUT)

@@ -112,19 +112,26 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb flow/detail_route.tcl flow/c
 
 route: $(FLOW_DIR)/route.odb
 
-# the scripted ECO on the routed database: setup, slew and capacitance at the slow corner, then hold at the fast
+# the scripted ECO on the routed database: slew, capacitance and setup at the slow corner, hold at the fast corner,
+# each in a session of its own, then one incremental route
 ECO_DEPS = flow/eco.tcl flow/corners.tcl $(CONSTRAINTS)
 
 $(FLOW_DIR)/eco_setup.odb: $(FLOW_DIR)/route.odb $(ECO_DEPS)
 	$(call RUN_COPY,eco,eco_setup)
-	LIBRARY_CORNERS=slow ECO_CHECK=setup ECO_INPUT=$< ECO_OUTPUT=$@ \
-	  $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/eco_setup.log $(FLOW_DIR)/logs/eco_setup.run.tcl
+	LIBRARY_CORNERS=slow ECO_STEP=setup ECO_INPUT=$< ECO_OUTPUT=$@ \
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/eco_setup.log $(FLOW_DIR)/logs/eco_setup.run.tcl
 
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_setup.odb $(ECO_DEPS)
+$(FLOW_DIR)/eco_hold.odb: $(FLOW_DIR)/eco_setup.odb $(ECO_DEPS)
 	$(call RUN_COPY,eco,eco_hold)
-	LIBRARY_CORNERS=fast ECO_CHECK=hold ECO_INPUT=$< ECO_OUTPUT=$@ \
-	  $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/eco_hold.log $(FLOW_DIR)/logs/eco_hold.run.tcl
-	grep -h "^eco " $(FLOW_DIR)/logs/eco_setup.log $(FLOW_DIR)/logs/eco_hold.log > $(REPORTS_DIR)/eco.txt
+	LIBRARY_CORNERS=fast ECO_STEP=hold ECO_INPUT=$< ECO_OUTPUT=$@ \
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/eco_hold.log $(FLOW_DIR)/logs/eco_hold.run.tcl
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_hold.odb $(ECO_DEPS)
+	$(call RUN_COPY,eco,eco_route)
+	LIBRARY_CORNERS=slow ECO_STEP=route ECO_INPUT=$< ECO_OUTPUT=$@ \
+	  $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/eco_route.log $(FLOW_DIR)/logs/eco_route.run.tcl
+	grep -h "^eco " $(FLOW_DIR)/logs/eco_setup.log $(FLOW_DIR)/logs/eco_hold.log $(FLOW_DIR)/logs/eco_route.log \
+	  > $(REPORTS_DIR)/eco.txt
 	cat $(REPORTS_DIR)/eco.txt
 
 eco: $(FLOW_DIR)/eco.odb
