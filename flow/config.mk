@@ -81,6 +81,8 @@ export CLOCK_SLICE_REGION_SPAN = 120
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 5
 export HOLD_DELAY_CELLS ?= HB4xp67_ASAP7_75t_R
+# the buffer that the ECO puts between each scan_out gate and its pin
+export ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # routing
 # capacity the global router holds back for detailed routing, by layer pair. Over the macros only M6 runs east to

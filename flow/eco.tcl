@@ -4,12 +4,14 @@
 # its gate (run 20: hold -115.1 ps and 6,048 endpoints with both corners loaded, against -22.6 ps with the fast
 # corner alone); the router runs once, after both, since an incremental detailed route on this design takes
 # about as long as a first pass.
-#   ECO_STEP=setup  slow corner: slew, capacitance and fanout (repair_design), then setup
-#   ECO_STEP=hold   fast corner: hold, with the platform's hold buffers allowed
+#   ECO_STEP=setup  slow corner: buffers on the scan_out pins, slew, capacitance and fanout (repair_design), setup,
+#                   then hold
+#   ECO_STEP=hold   fast corner: hold
 #   ECO_STEP=route  the nets that either repair changed get guides from an incremental global route and wires
 #                   from the detailed router
-# Cells that a repair leaves alone keep their place (LOCKED while the new and resized cells are legalized), and only
-# nets whose pins changed lose their wires; their names are kept in eco_nets.txt for the routing step.
+# Hold repair may take the platform's hold buffers. Cells that a repair leaves alone keep their place (LOCKED
+# while the new and resized cells are legalized), and only nets whose pins changed lose their wires;
+# their names are kept in eco_nets.txt for the routing step.
 set step $::env(ECO_STEP)
 read_db $::env(ECO_INPUT)
 source flow/corners.tcl
@@ -113,14 +115,37 @@ foreach net [$block getNets] {
 }
 
 if {$step eq "setup"} {
+  # each scan_out pin gets a buffer between it and the gate that holds it low in mode func (the stitch drives the
+  # pin from the gate itself)
+  foreach port [get_ports scan_out*] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {![string match BUF* $driver]} {
+      insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [$net getName]
+    }
+  }
+  # the resizer judges slew and capacitance on its own parasitics, which read_spef does not give it: on run 20's
+  # route, with the extracted parasitics alone, it found 8 slew misses where sign-off found 168 (the scan enable's
+  # leaves to the clock-gate copies, up to 563 ps). The global route's estimate of the routed nets agreed with
+  # extraction on those pins (560.5 ps) and on setup (-125.3 against -125.2 ps), so the setup repair uses it.
+  estimate_parasitics -global_routing
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-} else {
-  if {$::env(HOLD_DELAY_CELLS) ne ""} {
-    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-  }
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+  eco_figures "after setup repair on global-route parasitics"
+  # hold at the slow corner too, where the clock is latest: sign-off's hold misses at SS on run 20's route were
+  # scan inputs, which the fast corner's repair does not see; on the extracted parasitics, which the global route's
+  # estimate makes optimistic for hold (+7.5 against -16.9 ps)
+  read_spef $::env(REPORTS_DIR)/eco_$step.spef
 }
+if {$::env(HOLD_DELAY_CELLS) ne ""} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 eco_figures "after repair, before routing"
 
 # legalize the new and resized cells only
