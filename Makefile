@@ -26,10 +26,11 @@ ci:
 	python3 scripts/ci.py
 
 # the whole flow to GDS and the views, then the sign-off command and the project's own checks; every check runs
-# before the verdict
+# before the verdict; the clock report reads the views' extracted SPEF of each corner
 OWN_CHECKS = scan-shift scan-shift-faults four-state four-state-faults divider-sync divider-sync-faults \
   clock-report clock-report-faults figures figures-faults
 
 signoff: views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/tsp; \
-	  status=$$?; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
+	  status=$$?; $(MAKE) -k $(OWN_CHECKS) CLOCK_SPEF='$(VIEWS_DIR)/$(DESIGN_NAME)_CORNER.spef' || status=1; \
+	  exit $$status

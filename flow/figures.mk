@@ -33,12 +33,14 @@ clock-report:
 
 # A chain of delay cells on one slice_clk leaf net must break the crossing skew and the slice_clk skew. The
 # chain adds about 800 ps at the slow corner, so at least 500 ps is asked for, which sets the fault apart
-# from a tree that merely misses its targets
+# from a tree that merely misses its targets. The edited database's new nets have no route and no SPEF, so
+# its report estimates parasitics from placement
 clock-report-faults:
 	mkdir -p $(FIGURES_DIR)/faults
 	FAULT_INPUT=$(DB) FAULT_OUTPUT=$(FIGURES_DIR)/faults/clock_faults.odb \
 	  $(FIGURES_OPENROAD) -log $(FIGURES_DIR)/faults/clock_faults.log tests/cases/clock_faults.tcl
 	! CLOCK_CORNER=slow CLOCK_DB=$(FIGURES_DIR)/faults/clock_faults.odb CLOCK_REPORTS=$(FIGURES_DIR)/faults \
+	  CLOCK_PARASITICS=placement \
 	  $(FIGURES_OPENROAD) -log $(FIGURES_DIR)/faults/clock_report.log scripts/clock_report.tcl > /dev/null
 	grep '^FAIL' $(FIGURES_DIR)/faults/clock_report.log
 	grep -qE '^FAIL  crossing skew -?([5-9][0-9]{2}|[0-9]{4,})\.' $(FIGURES_DIR)/faults/clock_report.log

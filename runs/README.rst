@@ -237,3 +237,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - n/a
      - n/a
+   * - `20 <20-first-whole-route.rst>`_
+     - b9e9c0a (RTL), run 18's global route (f6ef074), router of 5be54c6
+     - 4
+     - detailed route to pass 10 at 8 threads (2 h 31 min), final, views, signoff (SIGNOFF FAIL)
+     - -125.2 (extracted, SS)
+     - -8,762
+     - -16.9 ps at SS, -22.6 ps at FF (extracted, func)
+     - 0
+     - 15 router violations; signoff drc (judged rules) and lvs pass
+     - 104,203 placed
+     - 18,171 (routed)

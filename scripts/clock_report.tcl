@@ -56,8 +56,19 @@ set spef ""
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set spef [string map [list CORNER $corner] $::env(CLOCK_SPEF)]
 }
+# CLOCK_PARASITICS=placement asks for placement estimates whatever the database holds: a database edited
+# after routing (the fault case) has nets that neither the SPEF nor the global route knows
+set placement_only [expr {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "placement"}]
+if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) ni {"" placement}} {
+  puts "FAIL  unknown CLOCK_PARASITICS $::env(CLOCK_PARASITICS)"
+  exit 1
+}
+if {$placement_only} {
+  set spef ""
+}
 set guides 0
 foreach net [$block getNets] {
+  if {$placement_only} break
   if {[llength [$net getGuides]]} {
     set guides 1
     break

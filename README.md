@@ -2,15 +2,13 @@
 
 Columbine-TSP is the tile streaming port that sits beside the shared cache in each core cluster of a server processor. It takes tile descriptors from the cluster's matrix engine, splits them into 64-byte line requests, probes the private caches for each line over the snoop channel, reads the line from its home cache slice over one of four slice channels, reorders the returning lines in 18 SRAMs and delivers one 512-bit row per core cycle to the engine, in order, after SEC-DED check and correction. It is one flat block, `tsp_top`, in ASAP7 at 1.125 GHz, with on-block divide-by-2 (slice_clk) and divide-by-4 (cfg_clk) clock domains and 19 SRAM macros.
 
-![Routed design](doc/route_pass0.png)
+![Routed design](doc/routed_run20.png)
 
-The picture is the newest routed design, run 18 (RTL of b9e9c0a, flow of f6ef074), after pass 0 of the detailed router, with its violations still in (M1 hidden, scaled to 500 pixels): the reorder buffer's 18 macros in two facing columns of nine west of the middle, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed.png` is the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
+The picture is the newest routed design, run 20 (RTL of b9e9c0a, run 18's global route of f6ef074, detailed router of 5be54c6), after the router's pass 9 with 15 violations left (M1 hidden, 420 x 570 pixels): the reorder buffer's 18 macros in two facing columns of nine west of the middle, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/route_pass0.png` is the same design after pass 0 (run 18), `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
 
 ## Status
 
-The design is not signed off. The last whole `signoff run` is run 11's (SIGNOFF FAIL, on the first floorplan and RTL). Since then the RTL has changed with reasons from the reports (engine outputs from flops, reset copies by region, snoop beat 1 reserved), and the floorplan, the clock tree and the hold repair have been redesigned from run 11's causes; the new design has been judged at global route (runs 14 to 18) and after the detailed router's first pass (run 18). Bench, coverage and mutants pass on the current RTL (b9e9c0a). Every open item stands in `signoff/pending` with its figure.
-
-Figures name the run and commit that gave them. Runs 14 to 18 are judged at global route, on global-route parasitics; run 11 is the last routed design, with extracted parasitics.
+The design is not signed off. The last whole `signoff run` is run 20's, the first on a whole route of the new floorplan and RTL (b9e9c0a): SIGNOFF FAIL, with 19 items passing, DRC (judged rules), LVS, gate simulation, power and IR met, and routing (15 router violations), slack (setup -125.2 ps at SS, hold -22.6 ps at FF), clock pin slew at TT and data slew (168 pins at SS) open; it ran without the ECO stage, which was written during that run. Every open item stands in `signoff/pending` with its figure. Figures name the run and commit that gave them; run 20's are on parasitics extracted from the routed design unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -22,27 +20,27 @@ Figures name the run and commit that gave them. Runs 14 to 18 are judged at glob
 | Peak delivery | one row per core cycle | 64 consecutive rows from a full reorder buffer | signoff bench at b9e9c0a (`peak`) |
 | Mutants caught | at least 85%, 70% in control | 29 of 30, 20 of 20; the survivor is a reset copy whose term is redundant (below) | signoff mutants at b9e9c0a |
 | Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | signoff coverage at b9e9c0a |
-| Equivalence, RTL to the netlist | proven | passes on run 11's routed netlist; not run on the current RTL, which has no final database yet | run 11 at bea30a7 |
-| Gate simulation (bench on the netlists) | every run passes | run 11's routed netlist fails at cycle 9 (scan_out not gated then); not run since | run 11 at bea30a7 |
+| Equivalence, RTL to the netlist | proven | 6 of 6 on the routed netlist of the current RTL | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), signoff equiv |
+| Gate simulation (bench on the netlists) | every run passes | met in sign-off (24 of 25 in its count; the pending row is closed) on the routed netlist with gated scan_out | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), signoff gatesim |
 | Setup at global route, SS | not negative | -125.3 ps, TNS -8,675 ps (slot table decode -121.1 ps, then slice request and probe address registers near -28 ps) | run 18 at f6ef074 (RTL of b9e9c0a) |
 | Hold at global route, SS | not negative | +7.5 ps | run 18 at f6ef074 (RTL of b9e9c0a) |
 | Hold buffers after the tree | few, converged at FF | 2,735 HB4xp67, met | run 18 at f6ef074 (RTL of b9e9c0a) |
-| Setup and hold, routed, extracted parasitics | not negative | last measured on the first floorplan: setup -743.8 ps at SS, hold func -44.6 ps at FF, shift -102.5 ps at SS (before the tester's timing was stated) | run 11 at bea30a7 |
-| Insertion delay | 350 ps core_clk, 420 ps divided | core_clk 386.0 / 306.4 / 265.6 ps at SS / TT / FF; slice_clk 369.3 / 295.8 / 262.7; cfg_clk 367.3 / 275.9 / 226.5 | run 18 at f6ef074 (RTL of b9e9c0a), `make clock-report`, global-route parasitics |
-| Skew within a domain | 80 ps | core_clk 75.5 / 60.9 / 52.8 ps; slice_clk 31.8 / 25.1 / 23.2; cfg_clk 2.1 / 1.6 / 1.3 | run 18 at f6ef074 (RTL of b9e9c0a) |
-| Skew between core_clk and slice_clk on crossings | 80 ps | every crossing within 80 ps: worst 60.3 / 46.0 / 45.5 ps at SS / TT / FF | run 18 at f6ef074 (RTL of b9e9c0a) |
-| Scan shift through every chain | every chain shifts | 16 chains pass on run 11's routed netlist | run 11 at bea30a7 |
+| Setup and hold, routed, extracted parasitics | not negative | func: setup -125.2 ps at SS (u_rob.u_slots.written[69], 190 endpoints, TNS -8,762 ps), +102.5 TT, +149.9 FF; hold -16.9 SS, -17.6 TT, -22.6 FF (744 endpoints). shift: setup +554 ps at SS; hold -14.5 SS, -12.2 TT, -22.6 FF. No ECO yet | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), signoff slack |
+| Insertion delay | 350 ps core_clk, 420 ps divided | core_clk 385.6 / 306.4 / 265.6 ps at SS / TT / FF; slice_clk 369.1 / 295.8 / 262.7; cfg_clk 367.3 / 275.9 / 226.5 (estimated from the routed database's global-route guides, not the SPEF) | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make clock-report` |
+| Skew within a domain | 80 ps | core_clk 75.1 / 60.6 / 52.4 ps (global-route guides, as above) | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make clock-report` |
+| Skew between core_clk and slice_clk on crossings | 80 ps | worst crossing 60.3 / 45.7 / 46.3 ps at SS / TT / FF (global-route guides, as above) | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make clock-report` |
+| Scan shift through every chain | every chain shifts | 16 chains pass on the routed netlist | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make scan-shift` |
 | No unknown control output after reset (four-state) | none | passes on the RTL and the synthesized netlist | b9e9c0a, `make four-state` |
-| Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and on run 11's routed netlist, through resets of each domain | run 13 at 4131f25 |
+| Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and on the routed netlist, through resets of each domain | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make divider-sync` |
 | Starting utilization, plan's definition | 54% | 53.98% (core 185.76 x 260.28 um, keep-out 92.88 x 51.84 um) | run 17 at f2afb64 (RTL of b9e9c0a), floorplan report |
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline of 25e14d3, fixed in `flow/config.mk` since 38f3d3b |
-| SLVT share of cells | at most 28% | 4.3% at placement; 5.4% in run 11's routed design | run 18 at f6ef074 (RTL of b9e9c0a); run 11 at bea30a7 |
-| Cells | about 100,000 placed (corrected plan) | 94,600 synthesized, 98,957 placed | b9e9c0a synthesis; run 18 at f6ef074 (RTL of b9e9c0a) |
+| SLVT share of cells | at most 28% | 6.7% of cells, routed | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make figures` |
+| Cells | about 100,000 placed (corrected plan) | 94,600 synthesized, 104,203 placed after routing (cell area 18,171 um2, 57.32% utilization) | b9e9c0a synthesis; run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6) |
 | Global route | no overflow | none; 1,275,808 um | run 18 at f6ef074 (RTL of b9e9c0a) |
-| Detailed routing | no violation | 42,881 violations after pass 0 (32 min, 40.0 GB at 8 threads; the first floorplan: 57,157 after 1 h 39 min); later passes not run | run 18 at f6ef074 (RTL of b9e9c0a) |
-| Setup and hold after pass 0, SS, parasitics extracted from the snapshot | not negative | setup -130.2 ps, TNS -10,989 ps; hold -17.9 ps | run 18 at f6ef074 (RTL of b9e9c0a), `make judge-route` |
-| DRC, LVS | clean | last measured on the first floorplan after one pass: 18 of 21 DRC rule items failing, 2,420 LVS shorts | run 11 at bea30a7 |
-| Power and IR drop | 3% static drop per rail | not measured | not run (no activity on a routed netlist since run 11 at bea30a7) |
+| Detailed routing | no violation | 15 violations after pass 9 (14 M4 spacing at bank 0 macros' rdata[0] pins, 1 M2), 2 h 31 min at 8 threads, 44.2 GB peak; 1,066,644 um of wire, 1,371,257 vias | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6) |
+| DRC, LVS | clean | signoff drc passes (no violation of a judged rule; 82,646 markers of the kit's stock rules not judged), signoff lvs passes | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6) |
+| Power and IR drop | 3% static drop per rail | 154.7 mW (macros 119.8 mW) from the workload's activity; static drop 2.12% (14.9 mV) | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), signoff power and ir |
+| Clock pin slew at TT, data slew | 60 ps at TT on clock pins; 320 ps on data pins | clock: 74.5 ps on 2,043 of 28,831 pins; data: 168 pins over 320 ps at SS, worst 563 ps at the clock gate copies' scan enable | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), signoff clocks and electrical |
 
 ### RTL freeze
 
@@ -50,22 +48,26 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed since run 11, each with its run, on global-route parasitics until a detailed route confirms them: the reorder floorplan's detours (longest detour at global route 226 um against 760, run 18); hold repair (2,735 HB4xp67 and met, against 11,313 to 12,651 buffers); skew within every domain and on every crossing at every corner, slice and cfg insertion at every corner, and core_clk insertion at TT and FF (run 18 at f6ef074); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port, the crossing-skew report and the divider-sync simulation through domain resets (run 13); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`).
+Closed on the routed design of run 20, by sign-off: DRC on the judged rules, LVS, antennas, gate simulation on the routed netlist with gated scan_out, power and static IR drop (2.12%), equivalence on the current RTL, port skew on every interface, the crossings; and by the project's checks on the routed netlist: scan shift through the 16 chains, four-state, divider sync. Closed earlier, each with its run: the reorder floorplan's detours (longest detour at global route 226 um against 760, run 18); hold repair after the tree (2,735 HB4xp67, against 11,313 to 12,651 buffers); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port, the crossing-skew report and the divider-sync simulation through domain resets (run 13); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`).
 
-Open, in `signoff/pending`: a detailed route of the new floorplan (and with it DRC, LVS, routing, extracted timing at every corner in both modes, slew and the clock checks on extracted parasitics); setup at global route (-125.3 ps at SS, the slot table's decode); core_clk insertion at SS (386.0 ps; larger clock buffers made it worse, run 19 at 5936956); the gate simulation, power and IR on a routed netlist with gated scan_out; equivalence on the current RTL; release 1.0.
+Open, in `signoff/pending`: 15 router violations (14 at bank 0's macro pins); setup at SS (-125.2 ps, the slot table's decode) and hold at every corner (-22.6 ps at FF) in both modes; clock pin slew at TT (74.5 ps on 2,043 pins); data slew (168 pins at SS, worst on the clock gate copies' scan-enable net) and the scan_out ports' buffers; core_clk insertion at SS (385.6 ps); skew within core_clk and on the crossings, met on global-route estimates but not yet read from extracted parasitics. The scripted ECO stage (`make eco`) reads setup +10.2 ps at SS and hold +5.0 ps at FF on a copy of run 20's route before routing its changes; its route step has not run. Release 1.0 is not made.
 
 ### Known weaknesses
 
-- The detailed router has run one pass on the new floorplan (run 18: 42,881 violations, mostly end-of-line keep-outs and rechecks on M2 and M3 at cell pins). Its report is written only at the end of a route, so the violations have not been read by region and cell yet. On the first floorplan two passes took 4 h 34 min and 46 GB and left 10,961 violations (run 10); a whole route needs a session of its own.
-- Core clock insertion at SS is 386.0 ps on global-route parasitics (run 18). The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; the latest registers are bank write-data registers in the narrow register channel, where the router takes clock leaf nets the long way (about 1,100 clock nets detoured).
-- The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode is the worst setup at global route (runs 17 and 18).
-- The functional clock gates' enables were the worst setup endpoints at global route in run 16 (-110.0 ps): a gate's copies sit among their registers, ahead of them on the tree, and its enable reaches every copy.
-- The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive; their pin access has not been through the detailed router yet.
+- The detailed router leaves 14 M4 spacing markers at reorder bank 0's macro `rdata[0]` pins, each against the next word's `rdata[0]` route, and one M2 marker; passes 4 to 10 did not move them (run 20). A whole route takes about 2.5 hours at 8 threads and 44 GB, so `make signoff` from a clean checkout takes about 5 hours and no clean-checkout run has been made.
+- The clock figures of run 20 were estimated from the routed database's global-route guides: `make signoff` did not pass the views' SPEF to the clock report. It now does; no run has been made with it yet.
+- `clock-report-faults` stopped with EST-0005 in run 20 (its edited database's new nets have no route) and so did not show its failure. It now estimates the faulty database from placement; not run since.
+- The ECO's route step (incremental global route and detailed route of the changed nets) has never run; its setup and hold steps ran on a copy of run 20's route without routing.
+- Core clock insertion at SS is 385.6 ps (run 20). The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
+- The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode is the worst setup (runs 17, 18 and 20).
+- One scan-enable net drives the SE pins of 45 clock gate copies across about 100 x 85 um from one BUFx16f (563 ps slew at SS, run 20); the scan-enable tree is not buffered by region.
+- The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive.
 - One drawn mutant survives: channel 3's gather copy of the core reset stuck inactive (`tsp_clock_reset.sv`). The gather and the bank write logic reset on `core_rst | slice_rst`, and the slice reset is asserted whenever `rst_core_n` is low and released later, so no port can see it; the term is redundant, and the design is not changed for the mutant.
 - The Liberty models give optimistic hold on block outputs (the late clock-to-output is used for hold, run 13), so the integration notes send output hold to flat timing.
 - The gather's third line buffer, the 16-entry answer queue and the parking register are not in the protocol models. The message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
 - The scan shift simulation has no delays and no unknown values (Verilator), so it does not check hold on the shift paths. The clock report judges skew without the 5% derates.
-- Runs 14 to 18 ran at 4 or 6 threads, and the committed flow runs at `NUM_CORES` (4 by default); results at another thread count differ slightly.
+- Runs 14 to 18 ran at 4 or 6 threads before routing and the router at 8 (`ROUTE_CORES`); the committed flow runs at `NUM_CORES` (4 by default) before routing; results at another thread count differ slightly.
+- Run 20's sign-off was not made with `--record`, so `runs/signoff.csv` keeps earlier figures.
 
 ## Using it
 
@@ -77,7 +79,8 @@ The project needs the tools of the machine image: `signoff` (the project's sign-
 | `make bench` | The testbench on the RTL under `signoff`. |
 | `make model` | The two Murphi protocol models in `proto/`. |
 | `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global and detailed routing, in `build/flow/`, each stage saving its database. |
-| `make final`, `make gds`, `make views` | The final database and netlist, the GDS, and the hand-off views (LEF, Liberty per corner, SPEF, netlist, GDS and the SDC for both modes) in `build/views/`. |
+| `make eco` | The scripted ECO on the routed database: setup and slew repair at SS, then hold repair at FF, each in a session of its own, then one incremental route of the changed nets, fill and extraction (`build/flow/eco.odb`). |
+| `make final`, `make gds`, `make views` | The final database (from the ECO's database) and netlist, the GDS, and the hand-off views (LEF, Liberty per corner, SPEF, netlist, GDS and the SDC for both modes) in `build/views/`. |
 | `make report-STAGE`, `make report-routed` | Worst setup and hold by clock pair at SS and FF for a stage's database (placement parasitics), and for the routed design in modes func and shift at SS, TT and FF on the views' SPEF. In mode shift OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so these reports time only the registers that no functional clock gate follows (6,120 endpoints); `signoff` times them all. |
 | `make judge-route` | Setup and hold at one corner on parasitics extracted from a detailed-route pass's snapshot, and a picture of it. |
 | `make judge-global-route` | Setup and hold at SS on the global route's parasitics and the nets whose guides run far beyond their span, to judge a global route before detailed routing. |
