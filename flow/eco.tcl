@@ -2,8 +2,10 @@
 # extracted from the routed wires, then routed again in place. Each repair runs in a session of its own at its own
 # corner, since with several corners loaded a divided clock at the fast corner takes the slow corner's delay up to
 # its gate (run 20: hold -115.1 ps and 6,048 endpoints with both corners loaded, against -22.6 ps with the fast
-# corner alone); the router runs once, after both, since an incremental detailed route on this design takes
+# corner alone); the router runs once, after all three, since an incremental detailed route on this design takes
 # about as long as a first pass.
+#   ECO_STEP=clock  typical corner, where sign-off holds clock pins to 60 ps: each clock leaf driver (a functional
+#                   clock gate's copy or a tree buffer) whose registers see a slower clock edge is sized up
 #   ECO_STEP=setup  slow corner: buffers on the scan_out pins, slew, capacitance and fanout (repair_design), setup,
 #                   then hold
 #   ECO_STEP=hold   fast corner: hold
@@ -45,31 +47,27 @@ proc eco_figures {label} {
                           "hold WNS" [sta::worst_slack_cmd min]] {
     lappend figures "$name [format %.1f [sta::time_sta_ui $value]] ps"
   }
+  # (sta::max_fanout_violation_count stopped with a segmentation fault in CheckFanouts)
+  lappend figures "slew misses [sta::max_slew_violation_count]" "capacitance misses [sta::max_capacitance_violation_count]"
   puts "eco $step at $::env(LIBRARY_CORNERS), $label: [join $figures {, }]"
 }
 
 if {$step eq "route"} {
-  # the changed nets are marked for the incremental global route by taking one pin off and back on
+  # The changed nets lost their wires in the repair steps. An incremental global route begun in a session that
+  # read the database routes only the nets that it is told of, and leaves the others without routes (RSZ-0074 in
+  # a trial), so the whole design is routed globally again, which gives every net a guide; the detailed router
+  # then gets the whole design with the wires that stand.
   set names [split [string trim [read [set channel [open $nets_file]]]] "\n"]
   close $channel
-  global_route -start_incremental
   set marked 0
   foreach name $names {
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      incr marked
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 0} {
-      continue
-    }
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-    incr marked
   }
-  puts "eco route: [llength $names] nets changed by the repairs, $marked of them routed again"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  puts "eco route: [llength $names] nets changed by the repairs, $marked of them without wires"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   if {$marked > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 \
       -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
@@ -83,10 +81,6 @@ if {$step eq "route"} {
   write_db $::env(ECO_OUTPUT)
   exit
 }
-
-eco_parasitics
-eco_figures "before"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # what each cell and net is before the repair
 remove_fillers
@@ -116,25 +110,60 @@ foreach net [$block getNets] {
 
 if {$step eq "setup"} {
   # each scan_out pin gets a buffer between it and the gate that holds it low in mode func (the stitch drives the
-  # pin from the gate itself)
+  # pin from the gate itself). The buffer is made in the database beside the pin and legalized with the other new
+  # cells: insert_buffer stopped with a segmentation fault on the global-routed database (in makeNewInstName
+  # without a buffer name, in the placer's legalCellPos with one)
+  # The estimate from the global route stops on nets that have no guide (EST-0005), and an incremental global
+  # route begun in a session that read the database routes only the changed nets (RSZ-0074 on the others), so
+  # the whole design is routed globally again once the buffers stand
+  set port_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+  set port_buffers 0
   foreach port [get_ports scan_out*] {
-    set net [[$block findBTerm [get_full_name $port]] getNet]
-    set driver {}
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver [[[$iterm getInst] getMaster] getName]
+        set driver $iterm
       }
     }
-    if {![string match BUF* $driver]} {
-      insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [$net getName]
+    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
     }
+    set name scan_out_buffer_$port_buffers
+    set buffer [odb::dbInst_create $block $port_master $name]
+    set inner [odb::dbNet_create $block ${name}_in]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
   }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_setup_congestion.rpt
+  puts "eco setup: $port_buffers scan_out pins buffered with $::env(ECO_PORT_BUFFER)"
+}
+
+# the netlist is edited before any parasitics are read: an estimate after an edit in this session stopped with
+# EST-0104 (inconsistent parasitics state)
+eco_parasitics
+eco_figures "before"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+if {$step eq "setup"} {
   # the resizer judges slew and capacitance on its own parasitics, which read_spef does not give it: on run 20's
   # route, with the extracted parasitics alone, it found 8 slew misses where sign-off found 168 (the scan enable's
   # leaves to the clock-gate copies, up to 563 ps). The global route's estimate of the routed nets agreed with
   # extraction on those pins (560.5 ps) and on setup (-125.3 against -125.2 ps), so the setup repair uses it.
   estimate_parasitics -global_routing
+  # The func constraints hold test_mode at 0, and the resizer repairs no net under case analysis, so the test_mode
+  # net (one BUFx2 to the 16 scan_out gates along the south edge and the clock-reset unit's gates, 480 to 520 ps
+  # at SS on a trial) is freed for the slew repair alone; sign-off judges its slew in both modes
+  unset_case_analysis [get_ports test_mode]
   repair_design
+  set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
   eco_figures "after setup repair on global-route parasitics"
   # hold at the slow corner too, where the clock is latest: sign-off's hold misses at SS on run 20's route were
@@ -142,10 +171,71 @@ if {$step eq "setup"} {
   # estimate makes optimistic for hold (+7.5 against -16.9 ps)
   read_spef $::env(REPORTS_DIR)/eco_$step.spef
 }
-if {$::env(HOLD_DELAY_CELLS) ne ""} {
-  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+if {$step eq "clock"} {
+  # Clock pin slew at TT: in run 20, 2,043 of 28,831 clock pins were over 60 ps (74.5 ps at worst), and at the
+  # tree on placement parasitics every pin over the limit hung on a functional clock gate's copy (ICGx2 to
+  # ICGx5 driving 14 to 43 registers over up to 25 x 20 um). ICGx2 to ICGx5 load their clock input alike
+  # (2.35 fF), so a larger copy changes nothing up the tree; ICGx8DC loads it with 6.4 fF. Each driver whose
+  # worst register pin is over ECO_CLOCK_SLEW takes the next size, until none is or the ladder ends.
+  set ladders [list \
+    [list ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL] \
+    [list BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]]
+  set limit $::env(ECO_CLOCK_SLEW)
+  set db [ord::get_db]
+  proc leaf_slews {limit} {
+    # worst clock pin slew of each driver whose register clock pins exceed the limit
+    set worst [dict create]
+    foreach pin [all_registers -clock_pins] {
+      # get_property gives the slew in the library's unit (ps)
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $limit} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getName]
+          if {![dict exists $worst $driver] || [dict get $worst $driver] < $slew} {
+            dict set worst $driver $slew
+          }
+        }
+      }
+    }
+    return $worst
+  }
+  set over [leaf_slews $limit]
+  puts "eco clock at $::env(LIBRARY_CORNERS), before: [dict size $over] clock leaf drivers with register pins over $limit ps"
+  set stuck {}
+  for {set round 1} {$round <= 4 && [dict size $over]} {incr round} {
+    set sized 0
+    dict for {name slew} $over {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set next ""
+      foreach ladder $ladders {
+        set index [lsearch -exact $ladder $master]
+        if {$index >= 0 && $index + 1 < [llength $ladder]} {
+          set next [lindex $ladder [expr {$index + 1}]]
+        }
+      }
+      if {$next eq ""} {
+        if {$name ni $stuck} { lappend stuck $name }
+        continue
+      }
+      $inst swapMaster [$db findMaster $next]
+      incr sized
+    }
+    set over [leaf_slews $limit]
+    puts "eco clock round $round: $sized drivers sized up, [dict size $over] still over $limit ps"
+    if {$sized == 0} break
+  }
+  dict for {name slew} $over {
+    puts [format "eco clock: %s (%s) still %.1f ps" $name [[[$block findInst $name] getMaster] getName] $slew]
+  }
+} else {
+  if {$::env(HOLD_DELAY_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 eco_figures "after repair, before routing"
 
 # legalize the new and resized cells only
@@ -200,8 +290,8 @@ dict for {name net} $dirty {
 puts "eco $step: [llength [$block getInsts]] cells, $changed_insts new, resized or moved,\
   [dict size $dirty] nets changed, $unwired of them unwired"
 
-# the setup step starts the list of changed nets, the hold step adds to it
-set channel [open $nets_file [expr {$step eq "setup" ? "w" : "a"}]]
+# the clock step starts the list of changed nets, the setup and hold steps add to it
+set channel [open $nets_file [expr {$step eq "clock" ? "w" : "a"}]]
 foreach name [dict keys $dirty] {
   puts $channel $name
 }
