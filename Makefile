@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 CONFIG := signoff/tsp.toml
 SIGNOFF_CORES ?= 6
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci bench function test-model model signoff
 
@@ -31,6 +33,6 @@ OWN_CHECKS = scan-shift scan-shift-faults four-state four-state-faults divider-s
   clock-report clock-report-faults figures figures-faults
 
 signoff: views
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/tsp; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/tsp; \
 	  status=$$?; $(MAKE) -k $(OWN_CHECKS) CLOCK_SPEF='$(VIEWS_DIR)/$(DESIGN_NAME)_CORNER.spef' || status=1; \
 	  exit $$status
