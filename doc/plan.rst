@@ -373,9 +373,9 @@ Closure after routing
 
 The last timing and electrical misses are repaired on the routed database by a scripted ECO (``make eco``), which ``make signoff`` runs before the final database. Each repair runs in a session of its own with one corner's views, since with several corners loaded a divided clock at the fast corner takes the slow corner's delay up to its gate (run 20: hold read -115.1 ps on 6,048 endpoints with two corners loaded, against -22.6 ps with the fast corner alone).
 
-1. Clock, at TT, where the specification holds clock pins to 60 ps: a functional clock gate's copy drives its registers itself, and in run 20 every clock pin over the limit hung on such a copy. Each leaf driver whose register pins see more than 54 ps takes the next size (ICGx2 to ICGx5, then ICGx8DC; BUFx4 to BUFx24). ICGx2 to ICGx5 load their clock input alike (2.35 fF), so the larger copies change nothing up the tree.
-2. Setup, at SS: a buffer between each ``scan_out`` gate and its pin; slew, capacitance and fanout repair with ``test_mode`` freed from its case value, since the resizer repairs no net under case analysis and sign-off judges the test_mode net's slew; setup repair; then hold repair at SS on the extracted parasitics, where the scan inputs miss. The resizer judges slew on its own parasitics, so slew and setup are repaired on the global route's estimate of the routed design, which agreed with extraction on run 20's worst slew pin and its worst setup path.
-3. Hold, at FF, with the platform's hold buffers allowed.
+1. Setup, at SS: slew, capacitance and fanout repair with ``test_mode`` freed from its case value, since the resizer repairs no net under case analysis and sign-off judges the test_mode net's slew; setup repair; then hold repair at SS on the extracted parasitics, where the scan inputs miss. The resizer judges slew on its own parasitics, not on extracted ones, so slew and setup are repaired on the estimate from placement: the estimate from the global route's guides agreed with extraction on run 20's worst slew pin and worst setup path, but stopped on run 21's routed database (RSZ-0074).
+2. Clock, at TT, where the specification holds clock pins to 60 ps: a functional clock gate's copy drives its registers itself, and in run 20 every clock pin over the limit hung on such a copy. Each leaf driver whose register pins see more than 54 ps takes the next size (ICGx2 to ICGx5, then ICGx8DC; BUFx4 to BUFx24). ICGx2 to ICGx5 load their clock input alike (2.35 fF), so the larger copies change nothing up the tree.
+3. Hold, at FF, with the platform's hold buffers allowed, after a buffer is put between each ``scan_out`` gate and its pin (this step reads extracted parasitics only, which new nets without a guide do not upset).
 4. Route: the nets whose pins changed lose their wires in steps 1 to 3; the whole design is routed globally again, so that every net has a guide, and the detailed router is run on the design with the wires that stand.
 
 Cells that a step leaves alone keep their place while the new and resized cells are legalized.

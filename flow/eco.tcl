@@ -4,11 +4,11 @@
 # its gate (run 20: hold -115.1 ps and 6,048 endpoints with both corners loaded, against -22.6 ps with the fast
 # corner alone); the router runs once, after all three, since an incremental detailed route on this design takes
 # about as long as a first pass.
+#   ECO_STEP=setup  slow corner: slew, capacitance and fanout (repair_design) and setup on the placement
+#                   estimate, then hold on the extracted parasitics
 #   ECO_STEP=clock  typical corner, where sign-off holds clock pins to 60 ps: each clock leaf driver (a functional
 #                   clock gate's copy or a tree buffer) whose registers see a slower clock edge is sized up
-#   ECO_STEP=setup  slow corner: buffers on the scan_out pins, slew, capacitance and fanout (repair_design), setup,
-#                   then hold
-#   ECO_STEP=hold   fast corner: hold
+#   ECO_STEP=hold   fast corner: buffers on the scan_out pins, then hold
 #   ECO_STEP=route  the nets that either repair changed get guides from an incremental global route and wires
 #                   from the detailed router
 # Hold repair may take the platform's hold buffers. Cells that a repair leaves alone keep their place (LOCKED
@@ -108,14 +108,14 @@ foreach net [$block getNets] {
   dict set before_pins [$net getName] [net_pins $net]
 }
 
-if {$step eq "setup"} {
+if {$step eq "hold"} {
   # each scan_out pin gets a buffer between it and the gate that holds it low in mode func (the stitch drives the
   # pin from the gate itself). The buffer is made in the database beside the pin and legalized with the other new
   # cells: insert_buffer stopped with a segmentation fault on the global-routed database (in makeNewInstName
   # without a buffer name, in the placer's legalCellPos with one)
-  # The estimate from the global route stops on nets that have no guide (EST-0005), and an incremental global
-  # route begun in a session that read the database routes only the changed nets (RSZ-0074 on the others), so
-  # the whole design is routed globally again once the buffers stand
+  # They are made in the hold step, whose repair reads the extracted parasitics only; an estimate after an edit
+  # in the same session stopped with EST-0104, and the estimate from the global route stops on new nets, which
+  # have no guide (EST-0005)
   set port_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
   set port_buffers 0
   foreach port [get_ports scan_out*] {
@@ -142,8 +142,7 @@ if {$step eq "setup"} {
     $buffer setPlacementStatus PLACED
     incr port_buffers
   }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_setup_congestion.rpt
-  puts "eco setup: $port_buffers scan_out pins buffered with $::env(ECO_PORT_BUFFER)"
+  puts "eco hold: $port_buffers scan_out pins buffered with $::env(ECO_PORT_BUFFER)"
 }
 
 # the netlist is edited before any parasitics are read: an estimate after an edit in this session stopped with
@@ -153,11 +152,13 @@ eco_figures "before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 if {$step eq "setup"} {
-  # the resizer judges slew and capacitance on its own parasitics, which read_spef does not give it: on run 20's
-  # route, with the extracted parasitics alone, it found 8 slew misses where sign-off found 168 (the scan enable's
-  # leaves to the clock-gate copies, up to 563 ps). The global route's estimate of the routed nets agreed with
-  # extraction on those pins (560.5 ps) and on setup (-125.3 against -125.2 ps), so the setup repair uses it.
-  estimate_parasitics -global_routing
+  # The resizer judges slew and capacitance on its own parasitics, which read_spef does not give it: on run 20's
+  # route, with the extracted parasitics alone, it found 8 slew misses where sign-off found 168. The estimate from
+  # the global route's guides stopped on this run's routed database (RSZ-0074, a net whose route reaches one of its
+  # two pins, both with the guides that the database keeps and after a new global route), so slew, capacitance and
+  # setup are repaired on the estimate from placement, and the figures after it are read again on the extracted
+  # parasitics.
+  estimate_parasitics -placement
   # The func constraints hold test_mode at 0, and the resizer repairs no net under case analysis, so the test_mode
   # net (one BUFx2 to the 16 scan_out gates along the south edge and the clock-reset unit's gates, 480 to 520 ps
   # at SS on a trial) is freed for the slew repair alone; sign-off judges its slew in both modes
@@ -165,11 +166,12 @@ if {$step eq "setup"} {
   repair_design
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-  eco_figures "after setup repair on global-route parasitics"
+  eco_figures "after setup repair, on the placement estimate"
   # hold at the slow corner too, where the clock is latest: sign-off's hold misses at SS on run 20's route were
   # scan inputs, which the fast corner's repair does not see; on the extracted parasitics, which the global route's
   # estimate makes optimistic for hold (+7.5 against -16.9 ps)
   read_spef $::env(REPORTS_DIR)/eco_$step.spef
+  eco_figures "after setup repair, on the extracted parasitics (changed nets without wires)"
 }
 if {$step eq "clock"} {
   # Clock pin slew at TT: in run 20, 2,043 of 28,831 clock pins were over 60 ps (74.5 ps at worst), and at the
@@ -290,8 +292,8 @@ dict for {name net} $dirty {
 puts "eco $step: [llength [$block getInsts]] cells, $changed_insts new, resized or moved,\
   [dict size $dirty] nets changed, $unwired of them unwired"
 
-# the clock step starts the list of changed nets, the setup and hold steps add to it
-set channel [open $nets_file [expr {$step eq "clock" ? "w" : "a"}]]
+# the setup step starts the list of changed nets, the clock and hold steps add to it
+set channel [open $nets_file [expr {$step eq "setup" ? "w" : "a"}]]
 foreach name [dict keys $dirty] {
   puts $channel $name
 }

@@ -112,24 +112,24 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb flow/detail_route.tcl flow/c
 
 route: $(FLOW_DIR)/route.odb
 
-# the scripted ECO on the routed database: clock pin slew at the typical corner, slew, capacitance and setup at the
-# slow corner, hold at the fast corner, each in a session of its own, then one incremental route
+# the scripted ECO on the routed database: slew, capacitance and setup at the slow corner, clock pin slew at the
+# typical corner, hold at the fast corner, each in a session of its own, then one route
 ECO_DEPS = flow/eco.tcl flow/corners.tcl $(CONSTRAINTS)
 # clock pin slew that the clock step sizes each leaf driver to, at TT, against sign-off's 60 ps: 10% for the
 # difference between this extraction and sign-off's
 export ECO_CLOCK_SLEW = 54
 
-$(FLOW_DIR)/eco_clock.odb: $(FLOW_DIR)/route.odb $(ECO_DEPS)
+$(FLOW_DIR)/eco_clock.odb: $(FLOW_DIR)/eco_setup.odb $(ECO_DEPS)
 	$(call RUN_COPY,eco,eco_clock)
 	LIBRARY_CORNERS=typical ECO_STEP=clock ECO_INPUT=$< ECO_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/eco_clock.log $(FLOW_DIR)/logs/eco_clock.run.tcl
 
-$(FLOW_DIR)/eco_setup.odb: $(FLOW_DIR)/eco_clock.odb $(ECO_DEPS)
+$(FLOW_DIR)/eco_setup.odb: $(FLOW_DIR)/route.odb $(ECO_DEPS)
 	$(call RUN_COPY,eco,eco_setup)
 	LIBRARY_CORNERS=slow ECO_STEP=setup ECO_INPUT=$< ECO_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/eco_setup.log $(FLOW_DIR)/logs/eco_setup.run.tcl
 
-$(FLOW_DIR)/eco_hold.odb: $(FLOW_DIR)/eco_setup.odb $(ECO_DEPS)
+$(FLOW_DIR)/eco_hold.odb: $(FLOW_DIR)/eco_clock.odb $(ECO_DEPS)
 	$(call RUN_COPY,eco,eco_hold)
 	LIBRARY_CORNERS=fast ECO_STEP=hold ECO_INPUT=$< ECO_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/eco_hold.log $(FLOW_DIR)/logs/eco_hold.run.tcl
@@ -138,7 +138,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_hold.odb $(ECO_DEPS)
 	$(call RUN_COPY,eco,eco_route)
 	LIBRARY_CORNERS=slow ECO_STEP=route ECO_INPUT=$< ECO_OUTPUT=$@ \
 	  $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/eco_route.log $(FLOW_DIR)/logs/eco_route.run.tcl
-	grep -h "^eco " $(FLOW_DIR)/logs/eco_clock.log $(FLOW_DIR)/logs/eco_setup.log $(FLOW_DIR)/logs/eco_hold.log $(FLOW_DIR)/logs/eco_route.log \
+	grep -h "^eco " $(FLOW_DIR)/logs/eco_setup.log $(FLOW_DIR)/logs/eco_clock.log $(FLOW_DIR)/logs/eco_hold.log $(FLOW_DIR)/logs/eco_route.log \
 	  > $(REPORTS_DIR)/eco.txt
 	cat $(REPORTS_DIR)/eco.txt
 
