@@ -70,7 +70,7 @@ if {$step eq "route"} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   if {$marked > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 \
-      -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
   }
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose

@@ -20,6 +20,10 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # (runs 18 and 20 at 8 threads, 40 GB at the peak)
 ROUTE_CORES = 8
 OPENROAD_ROUTE = openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
+# The ECO's detailed route starts from the routed wires and took more memory than a first route: at 8 threads it
+# was killed at 49 GB, 20% into its first pass (run 21), so it runs at 4
+ECO_ROUTE_CORES = 4
+OPENROAD_ECO_ROUTE = openroad -no_init -no_splash -exit -threads $(ECO_ROUTE_CORES)
 STAGE = mkdir -p $(FLOW_DIR)/logs $(REPORTS_DIR) && $(OPENROAD) -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl
 # the long stages run a copy of their script: OpenROAD reads a script as it runs it, so an edit to the checkout
 # during a run changes what the rest of the run does (run 10 lost four and a half hours of detailed routing so)
@@ -118,6 +122,9 @@ ECO_DEPS = flow/eco.tcl flow/corners.tcl $(CONSTRAINTS)
 # clock pin slew that the clock step sizes each leaf driver to, at TT, against sign-off's 60 ps: 10% for the
 # difference between this extraction and sign-off's
 export ECO_CLOCK_SLEW = 54
+# the ECO's detailed route stops after pass 4: in run 21's first route, passes 5 to 9 took 20 minutes and removed
+# nothing (the 14 markers left stand where two reorder macros abut)
+export ECO_ROUTE_ITERATIONS = 5
 
 $(FLOW_DIR)/eco_clock.odb: $(FLOW_DIR)/eco_setup.odb $(ECO_DEPS)
 	$(call RUN_COPY,eco,eco_clock)
@@ -137,7 +144,7 @@ $(FLOW_DIR)/eco_hold.odb: $(FLOW_DIR)/eco_clock.odb $(ECO_DEPS)
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_hold.odb $(ECO_DEPS)
 	$(call RUN_COPY,eco,eco_route)
 	LIBRARY_CORNERS=slow ECO_STEP=route ECO_INPUT=$< ECO_OUTPUT=$@ \
-	  $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/eco_route.log $(FLOW_DIR)/logs/eco_route.run.tcl
+	  $(OPENROAD_ECO_ROUTE) -log $(FLOW_DIR)/logs/eco_route.log $(FLOW_DIR)/logs/eco_route.run.tcl
 	grep -h "^eco " $(FLOW_DIR)/logs/eco_setup.log $(FLOW_DIR)/logs/eco_clock.log $(FLOW_DIR)/logs/eco_hold.log $(FLOW_DIR)/logs/eco_route.log \
 	  > $(REPORTS_DIR)/eco.txt
 	cat $(REPORTS_DIR)/eco.txt
