@@ -1,4 +1,4 @@
-read_db $::env(FLOW_DIR)/eco.odb
+read_db $::env(FINAL_INPUT)
 
 # a database stitched before the cleanup in scan_stitch.tcl still holds the drivers that held scan_out low
 source flow/netlist_cleanup.tcl

@@ -8,8 +8,11 @@ VIEW_MODES = func shift
 
 .PHONY: final gds views lef liberty spef sdc views-readback
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/eco.odb flow/final.tcl flow/netlist_cleanup.tcl
-	$(call STAGE,final)
+# FINAL_SOURCE=route builds the final database from the route without the ECO (run 21: the ECO's detailed route
+# ran out of memory at 4 and at 8 threads)
+FINAL_SOURCE ?= eco
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/netlist_cleanup.tcl
+	export FINAL_INPUT=$(FLOW_DIR)/$(FINAL_SOURCE).odb && $(call STAGE,final)
 
 final: $(FLOW_DIR)/final.odb
 
