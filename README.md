@@ -8,7 +8,7 @@ The picture is the newest routed design, run 20 (RTL of b9e9c0a, run 18's global
 
 ## Status
 
-The design is not signed off. The last whole `signoff run` is run 20's, the first on a whole route of the new floorplan and RTL (b9e9c0a): SIGNOFF FAIL, with 19 items passing, DRC (judged rules), LVS, gate simulation, power and IR met, and routing (15 router violations), slack (setup -125.2 ps at SS, hold -22.6 ps at FF), clock pin slew at TT and data slew (168 pins at SS) open; it ran without the ECO stage, which was written during that run. Every open item stands in `signoff/pending` with its figure. Figures name the run and commit that gave them; run 20's are on parasitics extracted from the routed design unless the row says otherwise.
+The design is not signed off. The last whole `signoff run` that has ended is run 20's, the first on a whole route of the new floorplan and RTL (b9e9c0a): SIGNOFF FAIL, with 19 items passing, DRC (judged rules), LVS, gate simulation, power and IR met, and routing (15 router violations), slack (setup -125.2 ps at SS, hold -22.6 ps at FF), clock pin slew at TT and data slew (168 pins at SS) open. Run 21 built the design again from the committed files at de7302f (14 router violations, all where two reorder macros abut) and ran the scripted ECO on its route: the repairs took setup at SS from -120.9 to -54.8 ps on extracted parasitics, hold to +5.0 ps at FF and +5.1 ps at SS, and every clock leaf but one under 54 ps at TT, but the ECO's detailed route ran out of memory, so those repairs are not in a routed database. Every open item stands in `signoff/pending` with its figure. Figures name the run and commit that gave them; runs 20 and 21 are on parasitics extracted from the routed design unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,7 +24,7 @@ The design is not signed off. The last whole `signoff run` is run 20's, the firs
 | Gate simulation (bench on the netlists) | every run passes | met in sign-off (24 of 25 in its count; the pending row is closed) on the routed netlist with gated scan_out | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), signoff gatesim |
 | Setup at global route, SS | not negative | -125.3 ps, TNS -8,675 ps (slot table decode -121.1 ps, then slice request and probe address registers near -28 ps) | run 18 at f6ef074 (RTL of b9e9c0a) |
 | Hold at global route, SS | not negative | +7.5 ps | run 18 at f6ef074 (RTL of b9e9c0a) |
-| Hold buffers after the tree | few, converged at FF | 2,735 HB4xp67, met | run 18 at f6ef074 (RTL of b9e9c0a) |
+| Hold buffers after the tree | few, converged at FF | 2,718 HB4xp67, met (run 18: 2,735) | run 21 at de7302f (RTL of b9e9c0a) |
 | Setup and hold, routed, extracted parasitics | not negative | func: setup -125.2 ps at SS (u_rob.u_slots.written[69], 190 endpoints, TNS -8,762 ps), +102.5 TT, +149.9 FF; hold -16.9 SS, -17.6 TT, -22.6 FF (744 endpoints). shift: setup +554 ps at SS; hold -14.5 SS, -12.2 TT, -22.6 FF. No ECO yet | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), signoff slack |
 | Insertion delay | 350 ps core_clk, 420 ps divided | core_clk 385.6 / 306.4 / 265.6 ps at SS / TT / FF; slice_clk 369.1 / 295.8 / 262.7; cfg_clk 367.3 / 275.9 / 226.5 (estimated from the routed database's global-route guides, not the SPEF) | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make clock-report` |
 | Skew within a domain | 80 ps | core_clk 75.1 / 60.6 / 52.4 ps (global-route guides, as above) | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make clock-report` |
@@ -36,8 +36,8 @@ The design is not signed off. The last whole `signoff run` is run 20's, the firs
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline of 25e14d3, fixed in `flow/config.mk` since 38f3d3b |
 | SLVT share of cells | at most 28% | 6.7% of cells, routed | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make figures` |
 | Cells | about 100,000 placed (corrected plan) | 94,600 synthesized, 104,203 placed after routing (cell area 18,171 um2, 57.32% utilization) | b9e9c0a synthesis; run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6) |
-| Global route | no overflow | none; 1,275,808 um | run 18 at f6ef074 (RTL of b9e9c0a) |
-| Detailed routing | no violation | 15 violations after pass 9 (14 M4 spacing at bank 0 macros' rdata[0] pins, 1 M2), 2 h 31 min at 8 threads, 44.2 GB peak; 1,066,644 um of wire, 1,371,257 vias | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6) |
+| Global route | no overflow | none; 1,276,055 um | run 21 at de7302f (RTL of b9e9c0a) |
+| Detailed routing | no violation | 14 violations after pass 9, all M4 spacing where two reorder macros of a column abut (cause in runs/21), 2 h 18 min at 8 threads, 45.3 GB peak; 1,067,032 um of wire, 1,370,208 vias (run 20: 15 violations) | run 21 at de7302f (RTL of b9e9c0a) |
 | DRC, LVS | clean | signoff drc passes (no violation of a judged rule; 82,646 markers of the kit's stock rules not judged), signoff lvs passes | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6) |
 | Power and IR drop | 3% static drop per rail | 154.7 mW (macros 119.8 mW) from the workload's activity; static drop 2.12% (14.9 mV) | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), signoff power and ir |
 | Clock pin slew at TT, data slew | 60 ps at TT on clock pins; 320 ps on data pins | clock: 74.5 ps on 2,043 of 28,831 pins; data: 168 pins over 320 ps at SS, worst 563 ps at the clock gate copies' scan enable | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), signoff clocks and electrical |
@@ -50,11 +50,12 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 Closed on the routed design of run 20, by sign-off: DRC on the judged rules, LVS, antennas, gate simulation on the routed netlist with gated scan_out, power and static IR drop (2.12%), equivalence on the current RTL, port skew on every interface, the crossings; and by the project's checks on the routed netlist: scan shift through the 16 chains, four-state, divider sync. Closed earlier, each with its run: the reorder floorplan's detours (longest detour at global route 226 um against 760, run 18); hold repair after the tree (2,735 HB4xp67, against 11,313 to 12,651 buffers); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port, the crossing-skew report and the divider-sync simulation through domain resets (run 13); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`).
 
-Open, in `signoff/pending`: 15 router violations (14 at bank 0's macro pins); setup at SS (-125.2 ps, the slot table's decode) and hold at every corner (-22.6 ps at FF) in both modes; clock pin slew at TT (74.5 ps on 2,043 pins); data slew (168 pins at SS, worst on the clock gate copies' scan-enable net) and the scan_out ports' buffers; core_clk insertion at SS (385.6 ps); skew within core_clk and on the crossings, met on global-route estimates but not yet read from extracted parasitics. The scripted ECO stage (`make eco`) reads setup +10.2 ps at SS and hold +5.0 ps at FF on a copy of run 20's route before routing its changes; its route step has not run. Release 1.0 is not made.
+Open, in `signoff/pending`: 14 router violations where two reorder macros of a column abut (a floorplan change); setup at SS (-125.2 ps in run 20, the slot table's decode) and hold at every corner (-22.6 ps at FF) in both modes; clock pin slew at TT (74.5 ps on 2,043 pins in run 20); data slew (168 pins at SS in run 20, worst on the clock gate copies' scan-enable net) and the scan_out ports' buffers; core_clk insertion at SS (385.6 ps); skew within core_clk and on the crossings, met on global-route estimates in run 20 and to be read from the extracted SPEF. The ECO repairs these but its detailed route ran out of memory (run 21). Release 1.0 is not made.
 
 ### Known weaknesses
 
-- The detailed router leaves 14 M4 spacing markers at reorder bank 0's macro `rdata[0]` pins, each against the next word's `rdata[0]` route, and one M2 marker; passes 4 to 10 did not move them (run 20). A whole route takes about 2.5 hours at 8 threads and 44 GB, so `make signoff` from a clean checkout takes about 5 hours and no clean-checkout run has been made.
+- The detailed router leaves 14 M4 spacing markers, one at each place where two reorder macros of a column abut: the upper macro's `rd_out[0]` pin lies 48 nm above its bottom edge and the macro below obstructs M4 up to that edge (run 21; run 20 left 15 of the kind). A space between stacked macros would remove them, but with the columns' top held at the keep-out's lower edge and macros on the 2.16 um `FLOORPLAN_GRID`, seven such spaces (15.12 um) do not fit in the core's height, so the floorplan needs another arrangement (a finer grid for the macros, or a lower top for the columns); not yet made. A whole route takes about 2 h 20 min at 8 threads and 45 GB, so `make signoff` from a clean checkout takes about 5 hours and no clean-checkout run has been made.
+- The ECO's setup step repairs on the placement estimate, since the estimate from the global route stopped with RSZ-0074 on run 21's route; that estimate is optimistic (-12.3 ps against -54.8 ps on the extracted parasitics in run 21), so the repair stops short. Its detailed route starts from the routed wires and needs more memory than a first route (killed at 49 GB at 8 threads), so it runs at 4 threads.
 - The clock figures of run 20 were estimated from the routed database's global-route guides: `make signoff` did not pass the views' SPEF to the clock report. It now does; no run has been made with it yet.
 - `clock-report-faults` stopped with EST-0005 in run 20 (its edited database's new nets have no route) and so did not show its failure. It now estimates the faulty database from placement; not run since.
 - The ECO's route step (incremental global route and detailed route of the changed nets) has never run; its setup and hold steps ran on a copy of run 20's route without routing.
@@ -79,7 +80,7 @@ The project needs the tools of the machine image: `signoff` (the project's sign-
 | `make bench` | The testbench on the RTL under `signoff`. |
 | `make model` | The two Murphi protocol models in `proto/`. |
 | `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global and detailed routing, in `build/flow/`, each stage saving its database. |
-| `make eco` | The scripted ECO on the routed database: setup and slew repair at SS, then hold repair at FF, each in a session of its own, then one incremental route of the changed nets, fill and extraction (`build/flow/eco.odb`). |
+| `make eco` | The scripted ECO on the routed database (its route step ran out of memory in run 21; `make final FINAL_SOURCE=route`, and so `make signoff FINAL_SOURCE=route`, builds the final database from the route without it): setup and slew repair at SS, clock leaf sizing at TT, hold repair at FF with the scan_out buffers, each in a session of its own, then a global route of the whole design and the detailed router on the standing wires, fill and extraction (`build/flow/eco.odb`). |
 | `make final`, `make gds`, `make views` | The final database (from the ECO's database) and netlist, the GDS, and the hand-off views (LEF, Liberty per corner, SPEF, netlist, GDS and the SDC for both modes) in `build/views/`. |
 | `make report-STAGE`, `make report-routed` | Worst setup and hold by clock pair at SS and FF for a stage's database (placement parasitics), and for the routed design in modes func and shift at SS, TT and FF on the views' SPEF. In mode shift OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so these reports time only the registers that no functional clock gate follows (6,120 endpoints); `signoff` times them all. |
 | `make judge-route` | Setup and hold at one corner on parasitics extracted from a detailed-route pass's snapshot, and a picture of it. |
