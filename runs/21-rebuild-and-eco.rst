@@ -84,3 +84,37 @@ the whole design peaks at 45 GB at 8 threads, and the memory here grew with the 
 with the threads, so fewer threads do not cure it. The cause is not found: the whole new global route that gives
 the unwired nets their guides, the router's handling of the standing wires, or both. The ECO's repairs were made
 and measured, but its database could not be routed in this run.
+
+Sign-off on the route without the ECO
+-------------------------------------
+
+``make signoff FINAL_SOURCE=route SIGNOFF_CORES=10 SIGNOFF_ARGS=--record`` (final database, views, then
+``signoff run``: 70 minutes, the routing check 4,179 s):
+
+.. code-block:: text
+
+   SIGNOFF OPEN tsp (not signed off): 24 passed; open: routing, slack, clocks, electrical
+   routing     rules/Metal_Spacing/M4: 14 (the macro abutments above)
+   slack       setup/func/SS -120.9 ps, read_ptr[0] to u_rob.u_slots.written[69]; 192 of 60,789 endpoints
+               hold/func SS -21.4, TT -19.5, FF -20.2 ps (757 endpoints), worst scan_in[9] to a scan input
+               hold/shift SS -17.8, TT -15.0, FF -19.9 ps
+   clocks      slew/TT 74.7 ps (at most 60), u_probe.probe_entry[7][43]; 1,905 of 28,831 pins over
+   electrical  slew/func/SS 196 pins over 320 ps (88 TT, 95 FF), worst _150338__region48/SE 563.9 ps;
+               port_buffers: the 16 scan_out ports
+
+Passed: lock, size, design, structure, bench (16 of 16), placement, coverage, crossings, equiv (6 of 6), grid,
+lvs (7 of 7), macros, parasitics, corners, rtl, gatesim (24 of 24), power (154.7 mW), mutants, drc (3 of 3), ir,
+exceptions, constrained, sdc, goals. The figures went to ``runs/signoff.csv``.
+
+The project's checks in the same ``make signoff``: scan shift (16 chains), four-state and divider sync pass on the
+routed netlist and fail on their bad inputs; figures pass (SLVT 6.7%, utilization 57.31%) and fail on theirs;
+``clock-report-faults`` fails as it should. The clock report, now on the views' extracted SPEF:
+
+.. code-block:: text
+
+   corner   core_clk insertion max (mean)   core skew   slice_clk max   cfg_clk max   worst crossing skew
+   SS       376.8 (341.4)  FAIL against 350   72.9        352.4           350.4         77.4 (slice to core, hold)
+   TT       299.3 (271.3)                     58.5        275.6           264.6         55.5
+   FF       259.6 (234.5)                     50.4        238.6           218.0         53.7
+
+Every skew target is met at every corner on extracted parasitics; core_clk insertion at SS is the one miss.

@@ -251,11 +251,11 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - `21 <21-rebuild-and-eco.rst>`_
      - de7302f (RTL of b9e9c0a), ECO of the commits recording it
      - 4
-     - synthesis to detailed route again from a clean folder (route 2 h 18 min at 8 threads); ECO repairs made, ECO route out of memory; sign-off on the route without the ECO
-     - -120.9 (extracted, SS, before the ECO); -54.8 after the ECO's setup repair, unrouted
-     - -11,262.7 before the ECO
-     - -20.6 ps at SS before the ECO; +5.1 (SS) and +5.0 (FF) after its repairs, unrouted
+     - synthesis to detailed route again from a clean folder (route 2 h 18 min at 8 threads); ECO repairs made, ECO route out of memory; sign-off on the route without the ECO: SIGNOFF OPEN (24 passed; routing, slack, clocks, electrical open and pending)
+     - -120.9 (extracted, SS); -54.8 after the ECO's setup repair, unrouted
+     - -8,417 (signoff); -11,262.7 by the ECO's own extraction
+     - -21.4 ps at SS, -20.2 ps at FF (signoff); +5.1 (SS) and +5.0 (FF) after the ECO's repairs, unrouted
      - 0
      - 14 router violations (macro abutments)
-     - 111,602 before the ECO, fillers aside
-     - n/a
+     - 104,185 placed (routed, without the ECO)
+     - 18,169 (routed)

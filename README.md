@@ -8,7 +8,7 @@ The picture is the newest routed design, run 21 (de7302f, RTL of b9e9c0a), after
 
 ## Status
 
-The design is not signed off. The last whole `signoff run` that has ended is run 20's, the first on a whole route of the new floorplan and RTL (b9e9c0a): SIGNOFF FAIL, with 19 items passing, DRC (judged rules), LVS, gate simulation, power and IR met, and routing (15 router violations), slack (setup -125.2 ps at SS, hold -22.6 ps at FF), clock pin slew at TT and data slew (168 pins at SS) open. Run 21 built the design again from the committed files at de7302f (14 router violations, all where two reorder macros abut) and ran the scripted ECO on its route: the repairs took setup at SS from -120.9 to -54.8 ps on extracted parasitics, hold to +5.0 ps at FF and +5.1 ps at SS, and every clock leaf but one under 54 ps at TT, but the ECO's detailed route ran out of memory, so those repairs are not in a routed database. Every open item stands in `signoff/pending` with its figure. Figures name the run and commit that gave them; runs 20 and 21 are on parasitics extracted from the routed design unless the row says otherwise.
+The design is not signed off. The newest sign-off is run 21's, on the route of the design built again from the committed files at de7302f (RTL of b9e9c0a), without the ECO: **SIGNOFF OPEN**, 24 items passing and every failing item in `signoff/pending` (routing: 14 markers where two reorder macros abut; slack: setup -120.9 ps at SS, hold -21.4 ps at SS and -20.2 ps at FF; clocks: clock pin slew at TT; electrical: data slew and the scan_out ports' buffers). DRC (judged rules), LVS, gate simulation, equivalence, power and IR pass. Of the project's own checks, scan shift, four-state, divider sync and figures pass with their bad inputs failing, and the clock report fails on core_clk insertion at SS only (376.8 ps against 350); skew within every domain and on every crossing is met at every corner on extracted parasitics. The scripted ECO's repairs (setup to -54.8 ps, hold to +5.0 ps at FF, clock leaves under 54 ps) were made on run 21's route but its detailed route ran out of memory, so they are not in the signed database. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise; `runs/signoff.csv` holds run 21's figures (`--record`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -20,27 +20,27 @@ The design is not signed off. The last whole `signoff run` that has ended is run
 | Peak delivery | one row per core cycle | 64 consecutive rows from a full reorder buffer | signoff bench at b9e9c0a (`peak`) |
 | Mutants caught | at least 85%, 70% in control | 29 of 30, 20 of 20; the survivor is a reset copy whose term is redundant (below) | signoff mutants at b9e9c0a |
 | Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | signoff coverage at b9e9c0a |
-| Equivalence, RTL to the netlist | proven | 6 of 6 on the routed netlist of the current RTL | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), signoff equiv |
-| Gate simulation (bench on the netlists) | every run passes | met in sign-off (24 of 25 in its count; the pending row is closed) on the routed netlist with gated scan_out | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), signoff gatesim |
+| Equivalence, RTL to the netlist | proven | 6 of 6 on the routed netlist | run 21 at de7302f (RTL of b9e9c0a), route without the ECO, signoff equiv |
+| Gate simulation (bench on the netlists) | every run passes | 24 of 24 on the routed netlist with gated scan_out | run 21 at de7302f (RTL of b9e9c0a), route without the ECO, signoff gatesim |
 | Setup at global route, SS | not negative | -125.3 ps, TNS -8,675 ps (slot table decode -121.1 ps, then slice request and probe address registers near -28 ps) | run 18 at f6ef074 (RTL of b9e9c0a) |
 | Hold at global route, SS | not negative | +7.5 ps | run 18 at f6ef074 (RTL of b9e9c0a) |
 | Hold buffers after the tree | few, converged at FF | 2,718 HB4xp67, met (run 18: 2,735) | run 21 at de7302f (RTL of b9e9c0a) |
-| Setup and hold, routed, extracted parasitics | not negative | func: setup -125.2 ps at SS (u_rob.u_slots.written[69], 190 endpoints, TNS -8,762 ps), +102.5 TT, +149.9 FF; hold -16.9 SS, -17.6 TT, -22.6 FF (744 endpoints). shift: setup +554 ps at SS; hold -14.5 SS, -12.2 TT, -22.6 FF. No ECO yet | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), signoff slack |
-| Insertion delay | 350 ps core_clk, 420 ps divided | core_clk 385.6 / 306.4 / 265.6 ps at SS / TT / FF; slice_clk 369.1 / 295.8 / 262.7; cfg_clk 367.3 / 275.9 / 226.5 (estimated from the routed database's global-route guides, not the SPEF) | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make clock-report` |
-| Skew within a domain | 80 ps | core_clk 75.1 / 60.6 / 52.4 ps (global-route guides, as above) | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make clock-report` |
-| Skew between core_clk and slice_clk on crossings | 80 ps | worst crossing 60.3 / 45.7 / 46.3 ps at SS / TT / FF (global-route guides, as above) | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make clock-report` |
-| Scan shift through every chain | every chain shifts | 16 chains pass on the routed netlist | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make scan-shift` |
-| No unknown control output after reset (four-state) | none | passes on the RTL and the synthesized netlist | b9e9c0a, `make four-state` |
-| Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and on the routed netlist, through resets of each domain | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make divider-sync` |
+| Setup and hold, routed, extracted parasitics | not negative | func: setup -120.9 ps at SS (slot table, 192 endpoints, 8.4 ns in all); hold -21.4 SS, -19.5 TT, -20.2 FF (757 endpoints at FF, worst scan_in[9] to a scan input). shift: hold -17.8 SS, -15.0 TT, -19.9 FF. The ECO's repairs (setup -54.8 ps, hold +5.0 ps at FF) are not routed | run 21 at de7302f (RTL of b9e9c0a), route without the ECO, signoff slack |
+| Insertion delay | 350 ps core_clk, 420 ps divided | core_clk max 376.8 / 299.3 / 259.6 ps at SS / TT / FF (mean 341.4 / 271.3 / 234.5); slice_clk 352.4 / 275.6 / 238.6; cfg_clk 350.4 / 264.6 / 218.0 | run 21 at de7302f (RTL of b9e9c0a), route without the ECO, `make clock-report` on the views' SPEF |
+| Skew within a domain | 80 ps | core_clk 72.9 / 58.5 / 50.4 ps; slice_clk and cfg_clk within 48 ps | run 21 at de7302f (RTL of b9e9c0a), route without the ECO, `make clock-report` on the views' SPEF |
+| Skew between core_clk and slice_clk on crossings | 80 ps | every crossing within 80 ps: worst 77.4 / 55.5 / 53.7 ps at SS / TT / FF (slice_clk to core_clk, hold) | run 21 at de7302f (RTL of b9e9c0a), route without the ECO, `make clock-report` on the views' SPEF |
+| Scan shift through every chain | every chain shifts | 16 chains pass on the routed netlist | run 21 at de7302f (RTL of b9e9c0a), route without the ECO, `make scan-shift` |
+| No unknown control output after reset (four-state) | none | passes on the RTL and the routed netlist | run 21 at de7302f (RTL of b9e9c0a), route without the ECO, `make four-state` |
+| Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and on the routed netlist, through resets of each domain | run 21 at de7302f (RTL of b9e9c0a), route without the ECO, `make divider-sync` |
 | Starting utilization, plan's definition | 54% | 53.98% (core 185.76 x 260.28 um, keep-out 92.88 x 51.84 um) | run 17 at f2afb64 (RTL of b9e9c0a), floorplan report |
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline of 25e14d3, fixed in `flow/config.mk` since 38f3d3b |
-| SLVT share of cells | at most 28% | 6.7% of cells, routed | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), `make figures` |
-| Cells | about 100,000 placed (corrected plan) | 94,600 synthesized, 104,203 placed after routing (cell area 18,171 um2, 57.32% utilization) | b9e9c0a synthesis; run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6) |
+| SLVT share of cells | at most 28% | 6.7% of cells (7,012 of 104,185), routed | run 21 at de7302f (RTL of b9e9c0a), route without the ECO, `make figures` |
+| Cells | about 100,000 placed (corrected plan) | 94,600 synthesized, 104,185 placed after routing (cell area 18,169 um2, 57.31% utilization) | b9e9c0a synthesis; run 21 at de7302f (RTL of b9e9c0a), route without the ECO |
 | Global route | no overflow | none; 1,276,055 um | run 21 at de7302f (RTL of b9e9c0a) |
 | Detailed routing | no violation | 14 violations after pass 9, all M4 spacing where two reorder macros of a column abut (cause in runs/21), 2 h 18 min at 8 threads, 45.3 GB peak; 1,067,032 um of wire, 1,370,208 vias (run 20: 15 violations) | run 21 at de7302f (RTL of b9e9c0a) |
-| DRC, LVS | clean | signoff drc passes (no violation of a judged rule; 82,646 markers of the kit's stock rules not judged), signoff lvs passes | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6) |
-| Power and IR drop | 3% static drop per rail | 154.7 mW (macros 119.8 mW) from the workload's activity; static drop 2.12% (14.9 mV) | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), signoff power and ir |
-| Clock pin slew at TT, data slew | 60 ps at TT on clock pins; 320 ps on data pins | clock: 74.5 ps on 2,043 of 28,831 pins; data: 168 pins over 320 ps at SS, worst 563 ps at the clock gate copies' scan enable | run 20 (RTL of b9e9c0a, route of f6ef074 and 5be54c6), signoff clocks and electrical |
+| DRC, LVS | clean | signoff drc passes (3 of 3; the kit's stock-rule markers are not judged), signoff lvs passes (7 of 7); the router's 14 spacing markers fail signoff routing | run 21 at de7302f (RTL of b9e9c0a), route without the ECO |
+| Power and IR drop | 3% static drop per rail | 154.7 mW from the workload's activity; signoff ir passes (run 20: 2.12%, 14.9 mV) | run 21 at de7302f (RTL of b9e9c0a), route without the ECO, signoff power and ir |
+| Clock pin slew at TT, data slew | 60 ps at TT on clock pins; 320 ps on data pins | clock: 74.7 ps on 1,905 of 28,831 pins; data: 196 pins over 320 ps at SS, worst 563.9 ps at the clock gate copies' scan enable; 16 scan_out ports without a buffer | run 21 at de7302f (RTL of b9e9c0a), route without the ECO, signoff clocks and electrical |
 
 ### RTL freeze
 
@@ -48,16 +48,15 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed on the routed design of run 20, by sign-off: DRC on the judged rules, LVS, antennas, gate simulation on the routed netlist with gated scan_out, power and static IR drop (2.12%), equivalence on the current RTL, port skew on every interface, the crossings; and by the project's checks on the routed netlist: scan shift through the 16 chains, four-state, divider sync. Closed earlier, each with its run: the reorder floorplan's detours (longest detour at global route 226 um against 760, run 18); hold repair after the tree (2,735 HB4xp67, against 11,313 to 12,651 buffers); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port, the crossing-skew report and the divider-sync simulation through domain resets (run 13); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`).
+Closed on the routed design of run 21 (and of run 20 before it), by sign-off: DRC on the judged rules, LVS, gate simulation on the routed netlist with gated scan_out, power and static IR drop, equivalence on the current RTL, port skew on every interface, the crossings; and by the project's checks on the routed netlist and extracted parasitics: scan shift through the 16 chains, four-state, divider sync, skew within every domain and between core_clk and slice_clk on every crossing at SS, TT and FF, slice and cfg insertion. Closed earlier, each with its run: the reorder floorplan's detours (run 18); hold repair after the tree (2,718 HB4xp67 in run 21, against 11,313 to 12,651 buffers on the first floorplan); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port, the crossing-skew report and the divider-sync simulation through domain resets (run 13); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`).
 
-Open, in `signoff/pending`: 14 router violations where two reorder macros of a column abut (a floorplan change); setup at SS (-125.2 ps in run 20, the slot table's decode) and hold at every corner (-22.6 ps at FF) in both modes; clock pin slew at TT (74.5 ps on 2,043 pins in run 20); data slew (168 pins at SS in run 20, worst on the clock gate copies' scan-enable net) and the scan_out ports' buffers; core_clk insertion at SS (385.6 ps); skew within core_clk and on the crossings, met on global-route estimates in run 20 and to be read from the extracted SPEF. The ECO repairs these but its detailed route ran out of memory (run 21). Release 1.0 is not made.
+Open, in `signoff/pending`: 14 router violations where two reorder macros of a column abut (a floorplan change); setup at SS (-120.9 ps, the slot table's decode) and hold at every corner (about -20 ps) in both modes; clock pin slew at TT (74.7 ps on 1,905 pins); data slew (196 pins at SS, worst on the clock gate copies' scan-enable net) and the scan_out ports' buffers; core_clk insertion at SS (376.8 ps against 350). The ECO repairs all but the first and the last, but its detailed route ran out of memory (run 21). Release 1.0 is not made.
 
 ### Known weaknesses
 
 - The detailed router leaves 14 M4 spacing markers, one at each place where two reorder macros of a column abut: the upper macro's `rd_out[0]` pin lies 48 nm above its bottom edge and the macro below obstructs M4 up to that edge (run 21; run 20 left 15 of the kind). A space between stacked macros would remove them, but with the columns' top held at the keep-out's lower edge and macros on the 2.16 um `FLOORPLAN_GRID`, seven such spaces (15.12 um) do not fit in the core's height, so the floorplan needs another arrangement (a finer grid for the macros, or a lower top for the columns); not yet made. A whole route takes about 2 h 20 min at 8 threads and 45 GB, so `make signoff` from a clean checkout takes about 5 hours and no clean-checkout run has been made.
 - The ECO's setup step repairs on the placement estimate, since the estimate from the global route stopped with RSZ-0074 on run 21's route; that estimate is optimistic (-12.3 ps against -54.8 ps on the extracted parasitics in run 21), so the repair stops short. Its detailed route starts from the routed wires and needs more memory than a first route (killed at 49 GB at 8 threads), so it runs at 4 threads.
-- The clock figures of run 20 were estimated from the routed database's global-route guides: `make signoff` did not pass the views' SPEF to the clock report. It now does; no run has been made with it yet.
-- `clock-report-faults` stopped with EST-0005 in run 20 (its edited database's new nets have no route) and so did not show its failure. It now estimates the faulty database from placement; not run since.
+- The clock figures of run 20 were estimated from the routed database's global-route guides; from run 21 `make signoff` gives the clock report the views' extracted SPEF. `clock-report-faults` stopped with EST-0005 in run 20 and did not show its failure; in run 21 it estimates the faulty database from placement and fails as it should.
 - The ECO's route step (incremental global route and detailed route of the changed nets) has never run; its setup and hold steps ran on a copy of run 20's route without routing.
 - Core clock insertion at SS is 385.6 ps (run 20). The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
 - The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode is the worst setup (runs 17, 18 and 20).
@@ -68,7 +67,7 @@ Open, in `signoff/pending`: 14 router violations where two reorder macros of a c
 - The gather's third line buffer, the 16-entry answer queue and the parking register are not in the protocol models. The message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
 - The scan shift simulation has no delays and no unknown values (Verilator), so it does not check hold on the shift paths. The clock report judges skew without the 5% derates.
 - Runs 14 to 18 ran at 4 or 6 threads before routing and the router at 8 (`ROUTE_CORES`); the committed flow runs at `NUM_CORES` (4 by default) before routing; results at another thread count differ slightly.
-- Run 20's sign-off was not made with `--record`, so `runs/signoff.csv` keeps earlier figures.
+- Run 21's sign-off was made on a database built by hand-chosen `FINAL_SOURCE=route` after the ECO's route failed; `make signoff` with the default (`FINAL_SOURCE=eco`) would stop at the ECO's route for want of memory on this machine.
 
 ## Using it
 
