@@ -3,9 +3,9 @@ Integration notes
 
 Columbine-TSP is placed once in each core cluster, beside the shared cache, with its engine link facing the matrix engine on the west, its four slice channels facing the cache slices on the east and its snoop channel facing the private caches on the north. The ports, protocols and registers are specified in the interface specification.
 
-Routed figures come from run 11 (commit bea30a7). Figures marked run 13 were made on run 11's database by the checks and views of commit 312b2bc with the changes that run 13 records. The design is not signed off, and each miss below is given with its figure.
+Most routed figures below come from run 11 (commit bea30a7), the database that the committed views were last read back from (run 13). The newest routed design is run 21 (commit de7302f, RTL of b9e9c0a, new floorplan and clock tree, without the ECO), whose sign-off ended SIGNOFF OPEN; its clock figures on extracted parasitics replace run 11's in the summary below, and the rest of these notes has not yet been rewritten from it. The new floorplan keeps the outline, keep-out, pin sides and supply pins given here, and moves these pins within their edges: ``core_clk`` and ``scan_clk`` to x = 87.4 to 91.4 um on the south edge, ``eng_row_data`` word w beside the reorder macro row that holds word w on the west edge, and the descriptor pins above the reorder columns. The design is not signed off, and each miss below is given with its figure.
 
-These notes describe the last routed database, run 11's, which is the one the views are built from. The current flow (from commit 38f3d3b) has a new floorplan and clock tree that have reached the global route but not yet a detailed route (runs 14 to 16). It keeps the outline, keep-out, pin sides and supply pins given here, and moves these pins within their edges: ``core_clk`` and ``scan_clk`` to x = 87.4 to 91.4 um on the south edge, ``eng_row_data`` word w beside the reorder macro row that holds word w on the west edge, and the descriptor pins above the reorder columns. Its insertion delay at global route is 386.0, 306.4 and 265.6 ps at SS, TT and FF to core_clk registers (run 18). The figures below will be replaced from its first routed database.
+Run 21, ``make clock-report`` on the views' extracted SPEF (no derate), core_clk insertion max (mean): 376.8 (341.4) ps at SS, 299.3 (271.3) at TT, 259.6 (234.5) at FF, against 350; slice_clk 352.4 / 275.6 / 238.6 ps and cfg_clk 350.4 / 264.6 / 218.0 ps, against 420; skew within core_clk 72.9 / 58.5 / 50.4 ps; worst core_clk to slice_clk crossing skew 77.4 / 55.5 / 53.7 ps, against 80. The cache's tree should be matched to these figures; the tables under Clocks are run 11's.
 
 Outline and pins
 ----------------
