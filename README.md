@@ -12,7 +12,7 @@ The design is not signed off. The newest sign-off is run 21's, on the route of t
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (workload, 10% dirty), queue depth 4 | 0.9 rows per core cycle (900 per kcycle) | 908 per kcycle (seed 1); seeds 1 to 8: mean 906.9, lowest 903, in a window of 100,000 core cycles | signoff bench at b9e9c0a; `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 5 6 7 8` at 8d66dda |
+| Sustained throughput (workload, 10% dirty), queue depth 4 | 0.9 rows per core cycle (900 per kcycle) | 908 per kcycle (seed 1; signoff bench of run 21 at de7302f, in runs/signoff.csv); seeds 1 to 8: mean 906.9, lowest 903, in a window of 100,000 core cycles | signoff bench at b9e9c0a; `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 5 6 7 8` at 8d66dda |
 | Throughput at queue depth 8, where the requirement states it | 900 per kcycle | mean 910.4, lowest 907 (seeds 1 to 8) | `scripts/workload_depth.py --depth 8` at 8d66dda |
 | All-dirty tiles | own figure (at most 250 by the snoop data lane) | 247 per kcycle | signoff bench at b9e9c0a |
 | 65-line row pitch | own figure | 944 per kcycle | signoff bench at b9e9c0a |
@@ -57,10 +57,9 @@ Open, in `signoff/pending`: 14 router violations where two reorder macros of a c
 - The detailed router leaves 14 M4 spacing markers, one at each place where two reorder macros of a column abut: the upper macro's `rd_out[0]` pin lies 48 nm above its bottom edge and the macro below obstructs M4 up to that edge (run 21; run 20 left 15 of the kind). A space between stacked macros would remove them, but with the columns' top held at the keep-out's lower edge and macros on the 2.16 um `FLOORPLAN_GRID`, seven such spaces (15.12 um) do not fit in the core's height, so the floorplan needs another arrangement (a finer grid for the macros, or a lower top for the columns); not yet made. A whole route takes about 2 h 20 min at 8 threads and 45 GB, so `make signoff` from a clean checkout takes about 5 hours and no clean-checkout run has been made.
 - The ECO's setup step repairs on the placement estimate, since the estimate from the global route stopped with RSZ-0074 on run 21's route; that estimate is optimistic (-12.3 ps against -54.8 ps on the extracted parasitics in run 21), so the repair stops short. Its detailed route starts from the routed wires and needs more memory than a first route (killed at 49 GB at 8 threads), so it runs at 4 threads.
 - The clock figures of run 20 were estimated from the routed database's global-route guides; from run 21 `make signoff` gives the clock report the views' extracted SPEF. `clock-report-faults` stopped with EST-0005 in run 20 and did not show its failure; in run 21 it estimates the faulty database from placement and fails as it should.
-- The ECO's route step (incremental global route and detailed route of the changed nets) has never run; its setup and hold steps ran on a copy of run 20's route without routing.
-- Core clock insertion at SS is 385.6 ps (run 20). The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
-- The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode is the worst setup (runs 17, 18 and 20).
-- One scan-enable net drives the SE pins of 45 clock gate copies across about 100 x 85 um from one BUFx16f (563 ps slew at SS, run 20); the scan-enable tree is not buffered by region.
+- Core clock insertion at SS is 376.8 ps at most, 341.4 ps on average, on extracted parasitics (run 21; 385.6 ps on run 20's global-route estimate). The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
+- The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode is the worst setup (runs 17, 18, 20 and 21).
+- One scan-enable net drives the SE pins of 45 clock gate copies across about 100 x 85 um from one BUFx16f (563.9 ps slew at SS, runs 20 and 21); the scan-enable tree is not buffered by region, and only the ECO, which is not routed, repairs it.
 - The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive.
 - One drawn mutant survives: channel 3's gather copy of the core reset stuck inactive (`tsp_clock_reset.sv`). The gather and the bank write logic reset on `core_rst | slice_rst`, and the slice reset is asserted whenever `rst_core_n` is low and released later, so no port can see it; the term is redundant, and the design is not changed for the mutant.
 - The Liberty models give optimistic hold on block outputs (the late clock-to-output is used for hold, run 13), so the integration notes send output hold to flat timing.
