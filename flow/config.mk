@@ -47,6 +47,8 @@ export GRID_CUT_M6_OVER_MACROS ?= 0
 export MACRO_WEST_STRIP ?= 32.4
 export MACRO_CHANNEL ?= 17.28
 export MACRO_COLUMN_GAP ?= 4.32
+# space between two stacked macros of a column, a whole number of M4 tracks (flow/macros.tcl)
+export MACRO_ROW_SPACE ?= 0.768
 export MACRO_HALO = 2.0
 
 # pins
@@ -79,10 +81,14 @@ export CLOCK_SLICE_REGION_SPAN = 120
 
 # repair after the tree and after global routing
 export SETUP_MARGIN = 10
+# hold margin of the ECO, which repairs on extracted parasitics
 export HOLD_MARGIN = 5
+# hold margin of the repair after the tree, on the placement estimate: with 5 ps there, run 21's route missed
+# hold by up to 20.2 ps at FF and 21.4 ps at SS (slice-domain gathers, snoop data, scan_in)
+export CTS_HOLD_MARGIN = 25
 export HOLD_DELAY_CELLS ?= HB4xp67_ASAP7_75t_R
-# the buffer that the ECO puts between each scan_out gate and its pin
-export ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
+# the buffer between each scan_out gate and its pin (flow/port_buffers.tcl)
+export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_R
 
 # routing
 # capacity the global router holds back for detailed routing, by layer pair. Over the macros only M6 runs east to

@@ -90,7 +90,11 @@ if {[llength $local_buffers]} {
 set db [ord::get_db]
 foreach pair $gate_loads {
   lassign $pair inst sinks
-  set size [expr {$sinks <= 16 ? "ICGx2" : ($sinks <= 32 ? "ICGx3" : "ICGx5")}]
+  # Clock pin slew at TT wants at most 60 ps. With ICGx2 up to 16 registers, ICGx3 up to 32 and ICGx5 above,
+  # run 21's route read up to 74.7 ps on 1,905 pins, and the ECO's clock step had to size 67 of 306 ICGx2 with 9
+  # to 16 registers, 239 of 456 ICGx3 and 71 of 276 ICGx5 (over 32) one step up. ICGx2 to ICGx5 load their
+  # clock input alike (2.35 fF) and ICGx8DC with 6.4 fF.
+  set size [expr {$sinks <= 8 ? "ICGx2" : ($sinks <= 16 ? "ICGx3" : ($sinks <= 32 ? "ICGx5" : "ICGx8DC"))}]
   $inst swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
 }
 

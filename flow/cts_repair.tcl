@@ -1,22 +1,58 @@
+# Repair after the tree, on the placement estimate, in three sessions (REPAIR_CHECK):
+#   setup      slow corner alone: the scan_out port buffers, slew and capacitance, setup, then hold at SS
+#   hold_core  slow and fast corners: hold at FF on paths that neither start nor end on a divided clock, with
+#              setup at SS in view, so that no hold cell lands on a path that setup at SS can't spare it. In run
+#              21 every one of the ten worst setup paths at SS (-120.9 ps) held one HB4xp67 (143 ps at SS) that
+#              the fast corner's repair had put there, since that session saw no slow corner.
+#   hold       fast corner alone: hold on every path, which leaves the divided-clock paths: with several corners
+#              loaded, a divided clock at the fast corner takes the slow corner's delay up to its gate (run 20:
+#              -115.1 ps on 6,048 endpoints that the fast corner alone does not miss)
 read_db $::env(REPAIR_INPUT)
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc flow/tsp_flow.sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(MIN_CLOCK_LAYER)
+set check $::env(REPAIR_CHECK)
+if {$check eq "setup"} {
+  source flow/port_buffers.tcl
+  puts "scan_out ports buffered: [buffer_scan_out_ports $::env(SCAN_OUT_BUFFER)]"
+}
 estimate_parasitics -placement
 
-# setup at the slow corner, hold at the fast corner, each in a session of its own
-if {$::env(REPAIR_CHECK) eq "setup"} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-} else {
+proc repair_hold {} {
   # the platform's hold buffers (HB1xp67 to HB4xp67) are barred by its dont-use list with every other cell of
   # fractional drive; the repair may take them, since one gives about three times a BUFx2's delay at FF and the
   # SRAM inputs need about 50 ps of hold each
   if {$::env(HOLD_DELAY_CELLS) ne ""} {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   }
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 20
+}
+
+if {$check eq "setup"} {
+  # Slew and capacitance on the nets that the tree stage made: the scan enable to the clock gates' copies
+  # reached 563.9 ps at SS in run 21, since no repair_design ran after the copies were made. The func constraints
+  # hold test_mode at 0, and the resizer repairs no net under case analysis, so test_mode is freed for this
+  # repair alone (its net reached 480 to 520 ps at SS in run 21); sign-off judges its slew in both modes.
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+  # hold at SS, where the clock is latest (run 21: -21.4 ps at SS on scan_in and snoop data paths, which no
+  # repair at FF saw), with setup at the same corner in view
+  repair_hold
+} elseif {$check eq "hold_core"} {
+  # the divided-clock paths are left to the fast corner's own session (this session's figures for them mix the
+  # corners); this exception exists in this repair session only, never in the constraints
+  set divided [get_clocks {slice_clk cfg_clk}]
+  set_false_path -hold -from $divided
+  set_false_path -hold -to $divided
+  repair_hold
+} elseif {$check eq "hold"} {
+  repair_hold
+} else {
+  error "REPAIR_CHECK $check is not setup, hold_core or hold"
 }
 detailed_placement
 optimize_mirroring
@@ -25,4 +61,3 @@ global_connect
 
 estimate_parasitics -placement
 write_db $::env(REPAIR_OUTPUT)
-

@@ -109,40 +109,13 @@ foreach net [$block getNets] {
 }
 
 if {$step eq "hold"} {
-  # each scan_out pin gets a buffer between it and the gate that holds it low in mode func (the stitch drives the
-  # pin from the gate itself). The buffer is made in the database beside the pin and legalized with the other new
-  # cells: insert_buffer stopped with a segmentation fault on the global-routed database (in makeNewInstName
-  # without a buffer name, in the placer's legalCellPos with one)
-  # They are made in the hold step, whose repair reads the extracted parasitics only; an estimate after an edit
-  # in the same session stopped with EST-0104, and the estimate from the global route stops on new nets, which
-  # have no guide (EST-0005)
-  set port_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
-  set port_buffers 0
-  foreach port [get_ports scan_out*] {
-    set bterm [$block findBTerm [get_full_name $port]]
-    set net [$bterm getNet]
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set name scan_out_buffer_$port_buffers
-    set buffer [odb::dbInst_create $block $port_master $name]
-    set inner [odb::dbNet_create $block ${name}_in]
-    $driver disconnect
-    $driver connect $inner
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-    set box [$bterm getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    incr port_buffers
-  }
-  puts "eco hold: $port_buffers scan_out pins buffered with $::env(ECO_PORT_BUFFER)"
+  # each scan_out pin without an output buffer gets one (the flow's repair stage makes them since run 22, so
+  # this finds none on a database built since); made in the hold step, whose repair reads the extracted
+  # parasitics only: an estimate after an edit in the same session stopped with EST-0104, and the estimate from
+  # the global route stops on new nets, which have no guide (EST-0005)
+  source flow/port_buffers.tcl
+  set port_buffers [buffer_scan_out_ports $::env(SCAN_OUT_BUFFER)]
+  puts "eco hold: $port_buffers scan_out pins buffered with $::env(SCAN_OUT_BUFFER)"
 }
 
 # the netlist is edited before any parasitics are read: an estimate after an edit in this session stopped with

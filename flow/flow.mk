@@ -16,14 +16,16 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
-# the detailed router and the ECO's routing run at a pinned thread count, since the router's result depends on it
-# (runs 18 and 20 at 8 threads, 40 GB at the peak)
-ROUTE_CORES = 8
-OPENROAD_ROUTE = openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
-# The ECO's detailed route starts from the routed wires and took more memory than a first route: at 8 threads it
-# was killed at 49 GB, 20% into its first pass (run 21), so it runs at 4
-ECO_ROUTE_CORES = 4
-OPENROAD_ECO_ROUTE = openroad -no_init -no_splash -exit -threads $(ECO_ROUTE_CORES)
+# The detailed router and the ECO's routing run at a pinned thread count, since the router's result depends on it,
+# and with jemalloc (Debian package libjemalloc2) in place of the C library's allocator. The router builds every
+# worker of a batch before routing it, so its memory follows the batch more than the threads: run 21's route at 8
+# threads peaked at 45.3 GB of this machine's 47, and its ECO route was killed at 49 GB (8 threads) and 47 GB (4).
+# With jemalloc the first pass of the same route at 8 threads rose to 22.7 and 30.5 GB in its batches and fell to
+# 9 to 15 GB between them, where the C library's allocator held 30 to 39 GB (runs/22).
+ROUTE_CORES = 12
+JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+OPENROAD_ROUTE = env LD_PRELOAD=$(JEMALLOC) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
+ROUTE_ALLOCATOR = test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing: apt-get install libjemalloc2"; exit 1; }
 STAGE = mkdir -p $(FLOW_DIR)/logs $(REPORTS_DIR) && $(OPENROAD) -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl
 # the long stages run a copy of their script: OpenROAD reads a script as it runs it, so an edit to the checkout
 # during a run changes what the rest of the run does (run 10 lost four and a half hours of detailed routing so)
@@ -86,12 +88,18 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb flow/cts.tcl flow/clock_gates.tcl fl
 	$(call RUN_COPY,cts,cts)
 	LIBRARY_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/logs/cts.log $(FLOW_DIR)/logs/cts.run.tcl
 
-$(FLOW_DIR)/cts_setup.odb: $(FLOW_DIR)/cts.odb flow/cts_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/cts_setup.odb: $(FLOW_DIR)/cts.odb flow/cts_repair.tcl flow/port_buffers.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,cts_repair,cts_setup)
 	LIBRARY_CORNERS=slow REPAIR_CHECK=setup REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/cts_setup.log $(FLOW_DIR)/logs/cts_setup.run.tcl
 
-$(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_setup.odb flow/cts_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+# hold at FF on the core_clk paths with setup at SS in view, then at FF alone on the rest (flow/cts_repair.tcl)
+$(FLOW_DIR)/cts_hold_core.odb: $(FLOW_DIR)/cts_setup.odb flow/cts_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+	$(call RUN_COPY,cts_repair,cts_hold_core)
+	LIBRARY_CORNERS="slow fast" REPAIR_CHECK=hold_core REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/cts_hold_core.log $(FLOW_DIR)/logs/cts_hold_core.run.tcl
+
+$(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_hold_core.odb flow/cts_repair.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,cts_repair,cts_hold)
 	LIBRARY_CORNERS=fast REPAIR_CHECK=hold REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/cts_hold.log $(FLOW_DIR)/logs/cts_hold.run.tcl
@@ -112,13 +120,14 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_repair.odb flow/global_route.tcl f
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb flow/detail_route.tcl flow/corners.tcl
 	$(call RUN_COPY,detail_route,detail_route)
+	$(ROUTE_ALLOCATOR)
 	LIBRARY_CORNERS=slow $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/detail_route.log $(FLOW_DIR)/logs/detail_route.run.tcl
 
 route: $(FLOW_DIR)/route.odb
 
 # the scripted ECO on the routed database: slew, capacitance and setup at the slow corner, clock pin slew at the
 # typical corner, hold at the fast corner, each in a session of its own, then one route
-ECO_DEPS = flow/eco.tcl flow/corners.tcl $(CONSTRAINTS)
+ECO_DEPS = flow/eco.tcl flow/port_buffers.tcl flow/corners.tcl $(CONSTRAINTS)
 # clock pin slew that the clock step sizes each leaf driver to, at TT, against sign-off's 60 ps: 10% for the
 # difference between this extraction and sign-off's
 export ECO_CLOCK_SLEW = 54
@@ -143,8 +152,9 @@ $(FLOW_DIR)/eco_hold.odb: $(FLOW_DIR)/eco_clock.odb $(ECO_DEPS)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_hold.odb $(ECO_DEPS)
 	$(call RUN_COPY,eco,eco_route)
+	$(ROUTE_ALLOCATOR)
 	LIBRARY_CORNERS=slow ECO_STEP=route ECO_INPUT=$< ECO_OUTPUT=$@ \
-	  $(OPENROAD_ECO_ROUTE) -log $(FLOW_DIR)/logs/eco_route.log $(FLOW_DIR)/logs/eco_route.run.tcl
+	  $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/eco_route.log $(FLOW_DIR)/logs/eco_route.run.tcl
 	grep -h "^eco " $(FLOW_DIR)/logs/eco_setup.log $(FLOW_DIR)/logs/eco_clock.log $(FLOW_DIR)/logs/eco_hold.log $(FLOW_DIR)/logs/eco_route.log \
 	  > $(REPORTS_DIR)/eco.txt
 	cat $(REPORTS_DIR)/eco.txt

@@ -37,23 +37,39 @@ if {[dict size $rob] != 18 || [llength $tracker] != 1} {
 # bank 1 with its pins west. Word w of both banks sits at the same height, with the check word in the middle,
 # so each codeword's read select and syndrome stay within one row of the channel. One gap parts each column
 # after the check word, for the buses that the router can't take over the macros on M6.
+# Stacked macros stand MACRO_ROW_SPACE apart: abutted, each upper macro's rd_out[0] pin (48 nm above its bottom
+# edge) faced the lower macro's M4 obstruction at that edge, and the router left one M4 spacing violation at
+# every abutment (runs 20 and 21). The space is a whole number of M4 tracks (0.048 um), so that every macro's
+# pins stay on the track grid; the halo keeps rows and cells out of it.
 set sample [[dict get $rob 0,0] getMaster]
 set macro_width [expr {double([$sample getWidth]) / $dbu}]
 set macro_height [expr {double([$sample getHeight]) / $dbu}]
 set keepout_y [expr {double([[[lindex [$block getBlockages] 0] getBBox] yMin]) / $dbu}]
 set gap [snap $::env(MACRO_COLUMN_GAP) $::env(FLOORPLAN_GRID)]
+set space $::env(MACRO_ROW_SPACE)
+set space_tracks [expr {$space / 0.048}]
+if {abs($space_tracks - round($space_tracks)) > 1e-6 || $space <= 0} {
+  error "MACRO_ROW_SPACE $space um is not a positive whole number of M4 tracks (0.048 um)"
+}
+set column_height [expr {9 * $macro_height + $gap + 7 * $space}]
 set top [expr {$keepout_y - $::env(MACRO_HALO)}]
-set bottom [snap [expr {$top - 9 * $macro_height - $gap}] $::env(FLOORPLAN_GRID)]
-if {$bottom + 9 * $macro_height + $gap > $top} {
+set bottom [snap [expr {$top - $column_height}] $::env(FLOORPLAN_GRID)]
+if {$bottom + $column_height > $top + 1e-6} {
   set bottom [expr {$bottom - $::env(FLOORPLAN_GRID)}]
 }
+if {$bottom < $core_y} {
+  error "reorder columns of [format %.3f $column_height] um do not fit between the core's south edge and the keep-out"
+}
+puts [format "reorder columns: y %.3f to %.3f, %.3f um between stacked macros, gap %.3f um" $bottom \
+  [expr {$bottom + $column_height}] $space $gap]
 set bank0_x [snap [expr {$core_x + $::env(MACRO_WEST_STRIP)}] 0.432]
 set bank1_x [snap [expr {$bank0_x + $macro_width + $::env(MACRO_CHANNEL)}] 0.432]
 set rows {0 1 2 3 8 4 5 6 7}
 dict for {key inst} $rob {
   lassign [split $key ,] bank word
   set row [lsearch $rows $word]
-  set y [expr {$bottom + $row * $macro_height + ($row > 4 ? $gap : 0)}]
+  # four spaces below the gap, three above it
+  set y [expr {$bottom + $row * $macro_height + ($row > 4 ? $gap + ($row - 1) * $space : $row * $space)}]
   if {$bank == 0} {
     place_macro -macro_name [$inst getName] -location [list $bank0_x $y] -orientation MY
   } else {
