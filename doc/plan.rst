@@ -87,7 +87,7 @@ The tree is therefore built to a budget at SS:
      - 45 ps
      - 45 ps
    * - functional clock gate
-     - ICGx2 to ICGx5, SLVT, at its registers' centre, driving them directly
+     - ICGx2 to ICGx8DC, SLVT, at its registers' centre, driving them directly
      - 35 ps
      - 21 ps, and 40 ps for the tree builder's two levels below it, since removed
    * - total to a gated core register
@@ -95,7 +95,7 @@ The tree is therefore built to a budget at SS:
      - 280 ps
      - 367 ps
 
-The ``core_clk`` and ``scan_clk`` pins sit on the south edge just east of bank 1, under the registers' centre, with the root mux beside them. Every functional clock gate is cloned until each copy clocks at most 48 registers within 40 um (half perimeter), each copy sits at its registers' centre, and it drives its registers itself, sized for them (ICGx2 up to 16, ICGx3 up to 32, ICGx5 up to 48). All clock buffers and gates are SLVT, a few thousand cells, which leaves the SLVT share far below its limit of 28%. The trunk's wire from the south edge is the largest single stage, and the trunk levels grow on global-route parasitics (run 15), which is where the remaining insertion delay lies.
+The ``core_clk`` and ``scan_clk`` pins sit on the south edge just east of bank 1, under the registers' centre, with the root mux beside them. Every functional clock gate is cloned until each copy clocks at most 48 registers within 40 um (half perimeter), each copy sits at its registers' centre, and it drives its registers itself, sized for them (ICGx2 up to 8, ICGx3 up to 16, ICGx5 up to 32, ICGx8DC up to 48). The sizes are one step above those of runs 14 to 21 (ICGx2 up to 16, ICGx3 up to 32, ICGx5 above), which left 1,905 clock pins over 60 ps at TT on run 21's route; the ECO's clock step on that route had to size 67 of the 306 ICGx2 with 9 to 16 registers, 239 of the 456 ICGx3 and 71 of the 276 ICGx5 one step up. ICGx2 to ICGx5 load their clock input alike (2.35 fF), ICGx8DC with 6.4 fF. All clock buffers and gates are SLVT, a few thousand cells, which leaves the SLVT share far below its limit of 28%. The trunk's wire from the south edge is the largest single stage, and the trunk levels grow on global-route parasitics (run 15), which is where the remaining insertion delay lies.
 
 The divider gates stay beside the root mux, where the trunk starts. The slice gate is split into copies by region of the die, each clocking at most 160 sinks within 120 um, all beside the root mux, each with a BUFx16f and a tree of its own. One slice tree over the east edge and the north band had 180.8 ps of skew at SS (run 14); copies hung on the core tree's taps instead were tried, and put the slice registers 54 ps later than the gated core registers (run 14), so that every group would be padded to about 420 ps.
 
@@ -103,7 +103,7 @@ The tree builder makes the trunk and the trees of the divider gates. Its own lat
 
 SRAM clock pins are taken off the macro tree before the tree is built and are hung on the register tree afterwards: of the eight buffers nearest the pin that clock core_clk registers directly, on the one whose registers' mean arrival is nearest the balance target. Only buffers reached from the root mux through buffers alone are candidates, and the tree stage traces every macro clock pin back to the root mux and stops on any clock gate in the way (``make clock-trace-faults`` shows it stopping on a macro moved below a gate). A macro below a functional gate would get no edge when only its read is enabled, and ECC stage 1 would take another slot's codeword as valid.
 
-Timing is repaired after the tree with the constraints read again, so that port budgets count from the registers' mean clock arrival. Setup is repaired with the slow corner alone and hold with the fast corner alone, each in a session of its own, because with both corners loaded a divided clock's latency at the fast corner takes the slow corner's delay up to its gate. The setup margin is 10 ps. The hold margin is 5 ps: at 15 ps the repair found 28,500 endpoints within the margin and stopped at its limit of 20% new cells (22,654 buffers), most of them on scan shift paths between registers of different clock-gate branches. Hold repair may use the platform's hold buffer HB4xp67 (RVT), which its dont-use list bars with every cell of fractional drive: at FF it gives about 34 ps, against 13 ps for a BUFx2, so an SRAM input that needs about 50 ps of hold takes one or two cells rather than four or five. With it, the repair on run 12's database met hold with 6,810 buffers where it had given up at -61.0 ps after 12,651, and on the new floorplan it needs about 2,100 (runs 14 and 15).
+Timing is repaired after the tree with the constraints read again, so that port budgets count from the registers' mean clock arrival, in three sessions. With both corners loaded a divided clock's latency at the fast corner takes the slow corner's delay up to its gate, so a session that loads both may judge no hold path of a divided clock. (1) With the slow corner alone: a buffer between each ``scan_out`` gate and its pin, slew and capacitance repair with ``test_mode`` freed from its case value (the resizer repairs no net under case analysis, and the scan-enable net to the gate copies, made by the tree stage, reached 563.9 ps at SS on run 21's route with no repair after it), setup repair, and hold repair at SS. (2) With both corners: hold repair on every path that neither starts nor ends on slice_clk or cfg_clk, whose hold is set false in that session alone, so that the repair sees setup at SS while it adds delay. Through run 21 hold was repaired with the fast corner alone, which sees no setup at SS: each of run 21's ten worst setup paths at SS (-120.9 ps) held one HB4xp67 (143 ps at SS) that it had placed. (3) With the fast corner alone: hold repair on the rest, which are the divided-clock paths. The setup margin is 10 ps. The hold margin after the tree is 25 ps, since with 5 ps run 21's route missed hold by up to 20.2 ps at FF and 21.4 ps at SS, on slice-domain gather and snoop data registers and scan inputs; in run 12, 15 ps had found 28,500 endpoints within the margin on the old floorplan and stopped at the limit of 20% new cells, so the buffer count of run 22 is the figure to read. Hold repair may use the platform's hold buffer HB4xp67 (RVT), which its dont-use list bars with every cell of fractional drive: at FF it gives about 34 ps, against 13 ps for a BUFx2, so an SRAM input that needs about 50 ps of hold takes one or two cells rather than four or five. With it, the repair on run 12's database met hold with 6,810 buffers where it had given up at -61.0 ps after 12,651, and on the new floorplan it needs about 2,100 (runs 14 and 15).
 
 Resets
 ------
@@ -304,11 +304,11 @@ Data flows counter-clockwise: descriptors enter on the west, probes leave on the
      - descriptor pins on the west edge, snoop pins on the north edge, snoop interface flops, probe unit, tracker macro above the register channel
    * - west strip, x 2.16 to 32.6, y 2.16 to 210.6
      - row pins beside the macro row of their word, slot table, ECC stage 2, output register and output queue, descriptor unit
-   * - bank 0, x 34.56 to 51.28, y 8.64 to 207.36
+   * - bank 0, x 34.56 to 51.28, y 4.32 to 208.42
      - nine reorder macros in one column, mirrored so that their pins face east
    * - register channel, x 51.28 to 68.69
      - bank write registers of both banks, bank select and ECC stage 1 with its registers, the macros' hold cells
-   * - bank 1, x 68.69 to 85.41, y 8.64 to 207.36
+   * - bank 1, x 68.69 to 85.41, y 4.32 to 208.42
      - nine reorder macros in one column, pins facing west
    * - upper east, x 87.4 to 187.92, below the keep-out
      - slice request queues, request port flops, request pins of channels 0 to 3
@@ -324,7 +324,9 @@ The 18 reorder macros (16.72 x 21.6 um, pins on one long edge on M4, M1 to M4 bl
 
 The register channel holds about 1,750 flops (583 write registers per bank and 576 ECC stage 1 registers), the bank select and the syndrome trees. At the design's 0.58 um2 per flop, with the logic around it, that is about 1,050 um2, and the hold cells of the 1,314 macro data, address and enable inputs (one or two RVT HB4xp67 each, about 0.1 um2) add about 250 um2. The channel is 17.28 um wide (17.41 um between the macro edges once the columns are snapped to the placement grid), or 3,460 um2 over the columns' height, so its cells take 38% of it. That leaves the horizontal tracks for the pins: each macro row brings 280 pins into the channel on M4 (6.5 per um of each edge, against 20.8 M4 tracks per um), and every net between a pin and its register stays within its row.
 
-The macros block M1 to M4, so a net that crosses a column goes over it on M6, the only east-west layer above them, or through a gap. M6 has a 64 nm pitch, and its power straps (two 0.288 um straps every 5.4 um) leave about 13 tracks per um, 287 per macro row. Over bank 1, each row carries the write data of both banks' word w (128 nets, 45% of the row's M6 tracks), and over bank 0 the corrected row's word w and its syndrome byte (72 nets, 25%). The clock trunk and the few control nets take M6 and M7 elsewhere. One gap of 4.32 um parts each column between the check word's row and word 4, at y 116.64, and lines up across both columns, so that the nets that the global router can't place on M6 cross on M2 and M4 instead of going round a column 199 um tall. The gap is 16 rows of M2 tracks less the 17 M2 followpins, and 90 M4 tracks, about 190 in all.
+The macros block M1 to M4, so a net that crosses a column goes over it on M6, the only east-west layer above them, or through a gap. M6 has a 64 nm pitch, and its power straps (two 0.288 um straps every 5.4 um) leave about 13 tracks per um, 287 per macro row. Over bank 1, each row carries the write data of both banks' word w (128 nets, 45% of the row's M6 tracks), and over bank 0 the corrected row's word w and its syndrome byte (72 nets, 25%). The clock trunk and the few control nets take M6 and M7 elsewhere. One gap of 4.32 um parts each column between the check word's row and word 4, at y 115.39, and lines up across both columns, so that the nets that the global router can't place on M6 cross on M2 and M4 instead of going round a column 204 um tall. The gap is 16 rows of M2 tracks less the 17 M2 followpins, and 90 M4 tracks, about 190 in all.
+
+Stacked macros stand 0.768 um apart (16 M4 tracks, so that every macro's pins stay on the M4 track grid; the halo keeps rows and cells out of the space). Abutted, each upper macro's ``rd_out[0]`` pin, 48 nm above its bottom edge, faced the lower macro's M4 obstruction at that edge, and the router left one M4 spacing violation at each of the 14 abutments (runs 20 and 21). Seven spaces and the gap take 9.70 um, so the columns start at y 4.32, 2.16 um above the core's edge, where runs 14 to 21 started them at 8.64; ``make check-floorplan`` holds the spaces.
 
 The macros stand in the centre-west and not at the east edge. The east edge carries 2,580 slice pins, and the gather and capture flops (about 8,200) and the request queues (about 5,500) must sit within a few tens of um of them, since every slice port lands in a slice_clk flop. The keep-out takes 51.84 um of that edge. Macros at the east edge would push those 13,700 flops west, across the columns, and put the delivery's read path (macro outputs to the west row pins, two core cycles) across the die. In the centre-west, the gather's write data crosses one column (16.72 um) to the channel, and the read path crosses the other to the west strip.
 
@@ -371,7 +373,7 @@ Sixteen chains, each within one clock domain. The cfg domain, 69 flops, has one 
 Closure after routing
 ---------------------
 
-The last timing and electrical misses are repaired on the routed database by a scripted ECO (``make eco``), which ``make signoff`` runs before the final database. Each repair runs in a session of its own with one corner's views, since with several corners loaded a divided clock at the fast corner takes the slow corner's delay up to its gate (run 20: hold read -115.1 ps on 6,048 endpoints with two corners loaded, against -22.6 ps with the fast corner alone).
+The last timing and electrical misses are repaired on the routed database by a scripted ECO (``make eco``). ``make signoff`` signs off the route by default and runs the ECO with ``FINAL_SOURCE=eco``: the ECO's detailed route starts from the routed wires but reroutes nearly every net in its first pass (on a small trial, 415 of 425 nets changed length), so it costs about as much as a first route, and on run 21 it ran out of memory at 4 and at 8 threads. Since run 22 the repairs that run 21's ECO made are made before routing instead (the clock gate sizes, the repair of the scan-enable and test_mode nets, the scan_out buffers, and hold with setup at SS in view). The ECO's hold step still repairs with the fast corner alone, so it can put a hold cell on a path that setup at SS can't spare. Each repair runs in a session of its own with one corner's views, since with several corners loaded a divided clock at the fast corner takes the slow corner's delay up to its gate (run 20: hold read -115.1 ps on 6,048 endpoints with two corners loaded, against -22.6 ps with the fast corner alone).
 
 1. Setup, at SS: slew, capacitance and fanout repair with ``test_mode`` freed from its case value, since the resizer repairs no net under case analysis and sign-off judges the test_mode net's slew; setup repair; then hold repair at SS on the extracted parasitics, where the scan inputs miss. The resizer judges slew on its own parasitics, not on extracted ones, so slew and setup are repaired on the estimate from placement: the estimate from the global route's guides agreed with extraction on run 20's worst slew pin and worst setup path, but stopped on run 21's routed database (RSZ-0074).
 2. Clock, at TT, where the specification holds clock pins to 60 ps: a functional clock gate's copy drives its registers itself, and in run 20 every clock pin over the limit hung on such a copy. Each leaf driver whose register pins see more than 54 ps takes the next size (ICGx2 to ICGx5, then ICGx8DC; BUFx4 to BUFx24). ICGx2 to ICGx5 load their clock input alike (2.35 fF), so the larger copies change nothing up the tree.

@@ -192,6 +192,7 @@ check-floorplan-faults:
 	grep -q "FAIL  pin sides by prefix" $(CHECK_DIR)/reports/floorplan_faults.txt
 	grep -q "FAIL  16 scan chains.*chain 3 does not run" $(CHECK_DIR)/reports/floorplan_faults.txt
 	grep -q "FAIL  16 scan chains.*chain 7 does not run" $(CHECK_DIR)/reports/floorplan_faults.txt
+	grep -q "FAIL  stacked reorder macros at least .* um apart (1 closer)" $(CHECK_DIR)/reports/floorplan_faults.txt
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -202,7 +202,7 @@ def facing(inst):
     return "R0"
 
 
-def check_macros(block):
+def check_macros(block, settings):
     core = block.getCoreArea()
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     check(len(macros) == 19, f"19 macros ({len(macros)} found)")
@@ -240,6 +240,13 @@ def check_macros(block):
         rows = {word: box.yMin() for (bank, word), box in rob.items() if bank == 0}
         level = all(rows[word] == box.yMin() for (bank, word), box in rob.items() if bank == 1)
         check(level, "word w of both banks at the same height")
+        # abutted macros leave the upper macro's lowest M4 pin against the lower macro's M4 obstruction
+        space = round(float(settings["MACRO_ROW_SPACE"]) * block.getDbUnitsPerMicron())
+        tight = []
+        for bank in (0, 1):
+            stack = sorted((box for (b, _), box in rob.items() if b == bank), key=lambda box: box.yMin())
+            tight += [upper.yMin() - lower.yMax() for lower, upper in zip(stack, stack[1:]) if upper.yMin() - lower.yMax() < space]
+        check(not tight, f"stacked reorder macros at least {settings['MACRO_ROW_SPACE']} um apart ({len(tight)} closer)")
         if tracker is not None:
             check(tracker.yMin() >= max(box.yMax() for box in rob.values()), "tracker in the north band")
 
@@ -412,7 +419,7 @@ def main():
     check_utilization(args.start, placed, settings)
     keepout = check_keepout(placed, settings)
     check_pins(placed, settings, keepout)
-    check_macros(placed)
+    check_macros(placed, settings)
     check_scan(placed, settings)
     with open(args.limits, "rb") as file:
         allowed = tomllib.load(file)["routing"]["top_layer"]

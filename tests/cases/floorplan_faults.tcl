@@ -1,6 +1,6 @@
 # one fault of each kind that check_floorplan must report: a turned macro, a cell in the keep-out,
-# an engine pin on the east edge, a broken scan chain, and a chain whose output gate is opened by scan_en
-# instead of test_mode
+# an engine pin on the east edge, a broken scan chain, a chain whose output gate is opened by scan_en
+# instead of test_mode, and two reorder macros abutted
 read_db $::env(FAULT_INPUT)
 set block [ord::get_db_block]
 
@@ -40,5 +40,16 @@ foreach iterm $flop {
 set gate [$block findInst scan_out_gate_7]
 [$gate findITerm B] disconnect
 [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+
+# bank 1's word 1 moved down onto word 0
+set lower [$block findInst {u_rob.u_bank1.g_word\[0\].u_sram.u_macro}]
+set upper [$block findInst {u_rob.u_bank1.g_word\[1\].u_sram.u_macro}]
+if {$lower eq "NULL" || $upper eq "NULL"} {
+  error "bank 1 words 0 and 1 not found"
+}
+set status [$upper getPlacementStatus]
+$upper setPlacementStatus PLACED
+$upper setLocation [[$upper getBBox] xMin] [[$lower getBBox] yMax]
+$upper setPlacementStatus $status
 
 write_db $::env(FAULT_OUTPUT)
