@@ -81,10 +81,11 @@ export CLOCK_SLICE_REGION_SPAN = 120
 
 # repair after the tree and after global routing
 export SETUP_MARGIN = 10
-# hold margin of the ECO, which repairs on extracted parasitics
+# hold margin of the ECO, which repairs on extracted parasitics, and of the core_clk paths at FF after the tree
 export HOLD_MARGIN = 5
-# hold margin of the repair after the tree, on the placement estimate: with 5 ps there, run 21's route missed
-# hold by up to 20.2 ps at FF and 21.4 ps at SS (slice-domain gathers, snoop data, scan_in)
+# hold margin of the repair after the tree at SS and of its divided-clock paths at FF, on the placement
+# estimate: with 5 ps there, run 21's route missed hold by up to 20.2 ps at FF and 21.4 ps at SS, every one of
+# the worst on a slice or cfg register or a scan input (core_clk paths at FF keep HOLD_MARGIN, flow/cts_repair.tcl)
 export CTS_HOLD_MARGIN = 25
 export HOLD_DELAY_CELLS ?= HB4xp67_ASAP7_75t_R
 # the buffer between each scan_out gate and its pin (flow/port_buffers.tcl)

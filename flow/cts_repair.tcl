@@ -4,7 +4,8 @@
 #              setup at SS in view, so that no hold cell lands on a path that setup at SS can't spare it. In run
 #              21 every one of the ten worst setup paths at SS (-120.9 ps) held one HB4xp67 (143 ps at SS) that
 #              the fast corner's repair had put there, since that session saw no slow corner.
-#   hold       fast corner alone: hold on every path, which leaves the divided-clock paths: with several corners
+#   hold       fast corner alone: hold on every path, which leaves the divided-clock paths (where run 21's route
+#              missed hold, so at CTS_HOLD_MARGIN, where hold_core repairs at HOLD_MARGIN): with several corners
 #              loaded, a divided clock at the fast corner takes the slow corner's delay up to its gate (run 20:
 #              -115.1 ps on 6,048 endpoints that the fast corner alone does not miss)
 read_db $::env(REPAIR_INPUT)
@@ -20,14 +21,14 @@ if {$check eq "setup"} {
 }
 estimate_parasitics -placement
 
-proc repair_hold {} {
+proc repair_hold {margin} {
   # the platform's hold buffers (HB1xp67 to HB4xp67) are barred by its dont-use list with every other cell of
   # fractional drive; the repair may take them, since one gives about three times a BUFx2's delay at FF and the
   # SRAM inputs need about 50 ps of hold each
   if {$::env(HOLD_DELAY_CELLS) ne ""} {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   }
-  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 20
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 20
 }
 
 if {$check eq "setup"} {
@@ -41,16 +42,19 @@ if {$check eq "setup"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
   # hold at SS, where the clock is latest (run 21: -21.4 ps at SS on scan_in and snoop data paths, which no
   # repair at FF saw), with setup at the same corner in view
-  repair_hold
+  repair_hold $::env(CTS_HOLD_MARGIN)
 } elseif {$check eq "hold_core"} {
   # the divided-clock paths are left to the fast corner's own session (this session's figures for them mix the
   # corners); this exception exists in this repair session only, never in the constraints
   set divided [get_clocks {slice_clk cfg_clk}]
   set_false_path -hold -from $divided
   set_false_path -hold -to $divided
-  repair_hold
+  # at the ECO's margin: run 21's routed core_clk paths met hold with it; at 25 ps this session found 27,543
+  # endpoints within the margin and inserted 22,087 buffers (+9.4% of cell area; run 22's first try, stopped),
+  # as 15 ps had found 28,500 on the first floorplan, most of them scan shift paths (run 12)
+  repair_hold $::env(HOLD_MARGIN)
 } elseif {$check eq "hold"} {
-  repair_hold
+  repair_hold $::env(CTS_HOLD_MARGIN)
 } else {
   error "REPAIR_CHECK $check is not setup, hold_core or hold"
 }
