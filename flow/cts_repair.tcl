@@ -4,7 +4,7 @@
 #              setup at SS in view, so that no hold cell lands on a path that setup at SS can't spare it. In run
 #              21 every one of the ten worst setup paths at SS (-120.9 ps) held one HB4xp67 (143 ps at SS) that
 #              the fast corner's repair had put there, since that session saw no slow corner.
-#   hold       fast corner alone: hold on every path, which leaves the divided-clock paths (where run 21's route
+#   hold       fast corner alone: hold on every path that starts or ends on a divided clock (where run 21's route
 #              missed hold, so at CTS_HOLD_MARGIN, where hold_core repairs at HOLD_MARGIN): with several corners
 #              loaded, a divided clock at the fast corner takes the slow corner's delay up to its gate (run 20:
 #              -115.1 ps on 6,048 endpoints that the fast corner alone does not miss)
@@ -52,8 +52,16 @@ if {$check eq "setup"} {
   # at the ECO's margin: run 21's routed core_clk paths met hold with it; at 25 ps this session found 27,543
   # endpoints within the margin and inserted 22,087 buffers (+9.4% of cell area; run 22's first try, stopped),
   # as 15 ps had found 28,500 on the first floorplan, most of them scan shift paths (run 12)
+  # The scan inputs are core_clk ports whose hold the placement estimate reads about 25 ps better than the routed
+  # design (run 21: -20.2 ps at FF from scan_in[9] after a repair to +5 ps), so in this session they change 20 ps
+  # earlier than the constraints say, which gives them the divided paths' 25 ps
+  set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports scan_in*]
   repair_hold $::env(HOLD_MARGIN)
 } elseif {$check eq "hold"} {
+  # core_clk to core_clk paths were repaired in hold_core, with setup at SS in view; at 25 ps this session found
+  # 31,259 endpoints within the margin when it judged them too (a trial on run 22's database, stopped at the
+  # buffer limit), so their hold is set false in this session alone
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
   repair_hold $::env(CTS_HOLD_MARGIN)
 } else {
   error "REPAIR_CHECK $check is not setup, hold_core or hold"
