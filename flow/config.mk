@@ -87,6 +87,10 @@ export HOLD_MARGIN = 5
 # estimate: with 5 ps there, run 21's route missed hold by up to 20.2 ps at FF and 21.4 ps at SS, every one of
 # the worst on a slice or cfg register or a scan input (core_clk paths at FF keep HOLD_MARGIN, flow/cts_repair.tcl)
 export CTS_HOLD_MARGIN = 25
+# setup slack at SS (ps) under which a net's driver keeps the fast corner's hold repair off the net
+export HOLD_PROTECT_SLACK = 150
+# setup slack (ps) that the hold repairs after the tree leave on the placement estimate where they add a cell
+export HOLD_SETUP_MARGIN = 60
 export HOLD_DELAY_CELLS ?= HB4xp67_ASAP7_75t_R
 # the buffer between each scan_out gate and its pin (flow/port_buffers.tcl)
 export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_R

@@ -28,7 +28,10 @@ proc repair_hold {margin} {
   if {$::env(HOLD_DELAY_CELLS) ne ""} {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   }
-  repair_timing -hold -hold_margin $margin -max_buffer_percent 20
+  # setup keeps HOLD_SETUP_MARGIN on the estimate wherever a hold cell goes: the placement estimate reads some
+  # paths far better than the global route does (a slice request write data register: a hold cell made at SS
+  # left it at 0 on the estimate, -68.6 ps on the global route's parasitics; trial on run 22's first tree)
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_SETUP_MARGIN) -max_buffer_percent 20
 }
 
 if {$check eq "setup"} {
@@ -57,12 +60,43 @@ if {$check eq "setup"} {
   # earlier than the constraints say, which gives them the divided paths' 25 ps
   set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports scan_in*]
   repair_hold $::env(HOLD_MARGIN)
+  # Nets on which setup at SS can't spare a hold cell, for the fast corner's session, which sees no SS: a net
+  # whose driver has less than HOLD_PROTECT_SLACK of setup slack (the slow corner's, with both loaded; an
+  # HB4xp67 takes about 143 ps at SS). Without this, that session's cells on the slice request write data
+  # registers read -115.7 ps of setup at SS at global route (a trial on run 22's first tree).
+  set protect [open $::env(REPORTS_DIR)/hold_protected_nets.txt w]
+  set protected 0
+  foreach net [get_nets -hierarchical *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set slack [get_property $driver slack_max]
+    if {$slack ne "" && $slack < $::env(HOLD_PROTECT_SLACK)} {
+      puts $protect [get_full_name $net]
+      incr protected
+    }
+  }
+  close $protect
+  puts "nets kept from the fast corner's hold repair: $protected"
 } elseif {$check eq "hold"} {
   # core_clk to core_clk paths were repaired in hold_core, with setup at SS in view; at 25 ps this session found
   # 31,259 endpoints within the margin when it judged them too (a trial on run 22's database, stopped at the
   # buffer limit), so their hold is set false in this session alone
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
+  set protected {}
+  set channel [open $::env(REPORTS_DIR)/hold_protected_nets.txt]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$name ne "" && $net ne "NULL"} {
+      $net setDoNotTouch 1
+      lappend protected $net
+    }
+  }
+  close $channel
+  puts "nets kept from this repair: [llength $protected]"
   repair_hold $::env(CTS_HOLD_MARGIN)
+  foreach net $protected {
+    $net setDoNotTouch 0
+  }
 } else {
   error "REPAIR_CHECK $check is not setup, hold_core or hold"
 }
