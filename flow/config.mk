@@ -89,8 +89,6 @@ export HOLD_MARGIN = 5
 export CTS_HOLD_MARGIN = 25
 # setup slack at SS (ps) under which a net's driver keeps the fast corner's hold repair off the net
 export HOLD_PROTECT_SLACK = 150
-# setup slack (ps) that the hold repairs after the tree leave on the placement estimate where they add a cell
-export HOLD_SETUP_MARGIN = 60
 export HOLD_DELAY_CELLS ?= HB4xp67_ASAP7_75t_R
 # the buffer between each scan_out gate and its pin (flow/port_buffers.tcl)
 export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_R

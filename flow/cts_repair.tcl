@@ -28,10 +28,7 @@ proc repair_hold {margin} {
   if {$::env(HOLD_DELAY_CELLS) ne ""} {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   }
-  # setup keeps HOLD_SETUP_MARGIN on the estimate wherever a hold cell goes: the placement estimate reads some
-  # paths far better than the global route does (a slice request write data register: a hold cell made at SS
-  # left it at 0 on the estimate, -68.6 ps on the global route's parasitics; trial on run 22's first tree)
-  repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_SETUP_MARGIN) -max_buffer_percent 20
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 20
 }
 
 if {$check eq "setup"} {
