@@ -247,3 +247,11 @@ $(REPORTS_DIR)/global_route_congestion.png: $(FLOW_DIR)/cts_repair.odb flow/cong
 congestion-picture: $(REPORTS_DIR)/global_route_congestion.png
 
 .PHONY: congestion-picture
+
+# the routed design's picture for the README (doc/routed_runNN.png is a copy of it)
+layout-picture: $(FLOW_DIR)/final.odb flow/layout_picture.tcl
+	mkdir -p $(REPORTS_DIR)
+	$(call STAGE,layout_picture)
+	test -s $(REPORTS_DIR)/routed.png
+
+.PHONY: layout-picture
