@@ -103,7 +103,7 @@ The tree builder makes the trunk and the trees of the divider gates. Its own lat
 
 SRAM clock pins are taken off the macro tree before the tree is built and are hung on the register tree afterwards: of the eight buffers nearest the pin that clock core_clk registers directly, on the one whose registers' mean arrival is nearest the balance target. Only buffers reached from the root mux through buffers alone are candidates, and the tree stage traces every macro clock pin back to the root mux and stops on any clock gate in the way (``make clock-trace-faults`` shows it stopping on a macro moved below a gate). A macro below a functional gate would get no edge when only its read is enabled, and ECC stage 1 would take another slot's codeword as valid.
 
-Timing is repaired after the tree with the constraints read again, so that port budgets count from the registers' mean clock arrival, in three sessions. With both corners loaded a divided clock's latency at the fast corner takes the slow corner's delay up to its gate, so a session that loads both may judge no hold path of a divided clock. (1) With the slow corner alone: a buffer between each ``scan_out`` gate and its pin, slew and capacitance repair with ``test_mode`` freed from its case value (the resizer repairs no net under case analysis, and the scan-enable net to the gate copies, made by the tree stage, reached 563.9 ps at SS on run 21's route with no repair after it), setup repair, and hold repair at SS. (2) With both corners: hold repair on every path that neither starts nor ends on slice_clk or cfg_clk, whose hold is set false in that session alone, so that the repair sees setup at SS while it adds delay. Through run 21 hold was repaired with the fast corner alone, which sees no setup at SS: each of run 21's ten worst setup paths at SS (-120.9 ps) held one HB4xp67 (143 ps at SS) that it had placed. (3) With the fast corner alone: hold repair on the rest, which are the divided-clock paths. The setup margin is 10 ps. The hold margin after the tree is 25 ps, since with 5 ps run 21's route missed hold by up to 20.2 ps at FF and 21.4 ps at SS, on slice-domain gather and snoop data registers and scan inputs; in run 12, 15 ps had found 28,500 endpoints within the margin on the old floorplan and stopped at the limit of 20% new cells, so the buffer count of run 22 is the figure to read. Hold repair may use the platform's hold buffer HB4xp67 (RVT), which its dont-use list bars with every cell of fractional drive: at FF it gives about 34 ps, against 13 ps for a BUFx2, so an SRAM input that needs about 50 ps of hold takes one or two cells rather than four or five. With it, the repair on run 12's database met hold with 6,810 buffers where it had given up at -61.0 ps after 12,651, and on the new floorplan it needs about 2,100 (runs 14 and 15).
+Timing is repaired after the tree with the constraints read again, so that port budgets count from the registers' mean clock arrival, in three sessions. With both corners loaded a divided clock's latency at the fast corner takes the slow corner's delay up to its gate, so a session that loads both may judge no hold path of a divided clock. (1) With the slow corner alone: a buffer between each ``scan_out`` gate and its pin, slew and capacitance repair with ``test_mode`` freed from its case value (the resizer repairs no net under case analysis, and the scan-enable net to the gate copies, made by the tree stage, reached 563.9 ps at SS on run 21's route with no repair after it), setup repair, and hold repair at SS. (2) With both corners: hold repair on every path that neither starts nor ends on slice_clk or cfg_clk, whose hold is set false in that session alone, so that the repair sees setup at SS while it adds delay. Through run 21 hold was repaired with the fast corner alone, which sees no setup at SS: each of run 21's ten worst setup paths at SS (-120.9 ps) held one HB4xp67 (143 ps at SS) that it had placed. (3) With the fast corner alone: hold repair on the paths that start or end on slice_clk or cfg_clk (core_clk to core_clk hold is set false in that session alone). That session sees no SS either, and on run 22's tree its cells took the slice request write data registers to -115.7 ps of setup at SS at global route; since commit a0b5bd5 the second session lists every net whose driver has less than 150 ps of setup slack at SS, and the third keeps its cells off them (dont_touch in that session alone), which gave -68.6 ps on the same tree. The list is not updated as cells go in, so two cells can still land on one path (runs/22); run 22's sign-off predates the list. The setup margin is 10 ps. The hold margin after the tree is 25 ps, since with 5 ps run 21's route missed hold by up to 20.2 ps at FF and 21.4 ps at SS, on slice-domain gather and snoop data registers and scan inputs; in run 12, 15 ps had found 28,500 endpoints within the margin on the old floorplan and stopped at the limit of 20% new cells, so the buffer count of run 22 is the figure to read. Hold repair may use the platform's hold buffer HB4xp67 (RVT), which its dont-use list bars with every cell of fractional drive: at FF it gives about 34 ps, against 13 ps for a BUFx2, so an SRAM input that needs about 50 ps of hold takes one or two cells rather than four or five. With it, the repair on run 12's database met hold with 6,810 buffers where it had given up at -61.0 ps after 12,651, and on the new floorplan it needs about 2,100 (runs 14 and 15).
 
 Resets
 ------
