@@ -23,3 +23,7 @@ check_placement -verbose
 global_connect
 
 write_db $::env(FLOW_DIR)/route.odb
+# the recipe accepts the router's exit status only after this mark (flow/flow.mk)
+set mark [open $::env(FLOW_DIR)/route.written w]
+puts $mark "route.odb written"
+close $mark

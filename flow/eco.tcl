@@ -79,6 +79,10 @@ if {$step eq "route"} {
   eco_figures "after routing"
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   write_db $::env(ECO_OUTPUT)
+  # the recipe accepts the router's exit status only after this mark (flow/flow.mk)
+  set mark [open $::env(ECO_OUTPUT).written w]
+  puts $mark "$::env(ECO_OUTPUT) written"
+  close $mark
   exit
 }
 

@@ -25,6 +25,9 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ROUTE_CORES = 12
 JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 OPENROAD_ROUTE = env LD_PRELOAD=$(JEMALLOC) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
+# In run 22 the router's session stopped with a segmentation fault in its destructor at exit (in jemalloc's
+# operator delete), after the database had been written, and make deleted the database: a nonzero exit status is
+# therefore accepted once the script has marked route.odb written after write_db, and no sooner.
 ROUTE_ALLOCATOR = test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing: apt-get install libjemalloc2"; exit 1; }
 STAGE = mkdir -p $(FLOW_DIR)/logs $(REPORTS_DIR) && $(OPENROAD) -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl
 # the long stages run a copy of their script: OpenROAD reads a script as it runs it, so an edit to the checkout
@@ -121,7 +124,10 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_repair.odb flow/global_route.tcl f
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb flow/detail_route.tcl flow/corners.tcl
 	$(call RUN_COPY,detail_route,detail_route)
 	$(ROUTE_ALLOCATOR)
-	LIBRARY_CORNERS=slow $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/detail_route.log $(FLOW_DIR)/logs/detail_route.run.tcl
+	rm -f $(FLOW_DIR)/route.written
+	LIBRARY_CORNERS=slow $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/detail_route.log $(FLOW_DIR)/logs/detail_route.run.tcl || \
+	  { status=$$?; test -s $(FLOW_DIR)/route.written || exit $$status; \
+	    echo "the router exited with status $$status after route.odb was written"; }
 
 route: $(FLOW_DIR)/route.odb
 
@@ -153,8 +159,11 @@ $(FLOW_DIR)/eco_hold.odb: $(FLOW_DIR)/eco_clock.odb $(ECO_DEPS)
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_hold.odb $(ECO_DEPS)
 	$(call RUN_COPY,eco,eco_route)
 	$(ROUTE_ALLOCATOR)
+	rm -f $@.written
 	LIBRARY_CORNERS=slow ECO_STEP=route ECO_INPUT=$< ECO_OUTPUT=$@ \
-	  $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/eco_route.log $(FLOW_DIR)/logs/eco_route.run.tcl
+	  $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/eco_route.log $(FLOW_DIR)/logs/eco_route.run.tcl || \
+	  { status=$$?; test -s $@.written || exit $$status; \
+	    echo "the router exited with status $$status after $@ was written"; }
 	grep -h "^eco " $(FLOW_DIR)/logs/eco_setup.log $(FLOW_DIR)/logs/eco_clock.log $(FLOW_DIR)/logs/eco_hold.log $(FLOW_DIR)/logs/eco_route.log \
 	  > $(REPORTS_DIR)/eco.txt
 	cat $(REPORTS_DIR)/eco.txt
