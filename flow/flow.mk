@@ -257,10 +257,12 @@ congestion-picture: $(REPORTS_DIR)/global_route_congestion.png
 
 .PHONY: congestion-picture
 
-# the routed design's picture for the README (doc/routed_runNN.png is a copy of it)
+# the routed design's picture for the README (doc/routed_runNN.png is a copy of routed_small.png, reduced to 64
+# colours by ImageMagick's magick, Debian package imagemagick)
 layout-picture: $(FLOW_DIR)/final.odb flow/layout_picture.tcl
 	mkdir -p $(REPORTS_DIR)
 	$(call STAGE,layout_picture)
 	test -s $(REPORTS_DIR)/routed.png
+	magick $(REPORTS_DIR)/routed.png -colors 64 PNG8:$(REPORTS_DIR)/routed_small.png
 
 .PHONY: layout-picture
