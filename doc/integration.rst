@@ -3,9 +3,7 @@ Integration notes
 
 Columbine-TSP is placed once in each core cluster, beside the shared cache, with its engine link facing the matrix engine on the west, its four slice channels facing the cache slices on the east and its snoop channel facing the private caches on the north. The ports, protocols and registers are specified in the interface specification.
 
-Most routed figures below come from run 11 (commit bea30a7), the database that the committed views were last read back from (run 13). The newest routed design is run 21 (commit de7302f, RTL of b9e9c0a, new floorplan and clock tree, without the ECO), whose sign-off ended SIGNOFF OPEN; its clock figures on extracted parasitics replace run 11's in the summary below, and the rest of these notes has not yet been rewritten from it. The new floorplan keeps the outline, keep-out, pin sides and supply pins given here, and moves these pins within their edges: ``core_clk`` and ``scan_clk`` to x = 87.4 to 91.4 um on the south edge, ``eng_row_data`` word w beside the reorder macro row that holds word w on the west edge, and the descriptor pins above the reorder columns. The design is not signed off, and each miss below is given with its figure.
-
-Run 21, ``make clock-report`` on the views' extracted SPEF (no derate), core_clk insertion max (mean): 376.8 (341.4) ps at SS, 299.3 (271.3) at TT, 259.6 (234.5) at FF, against 350; slice_clk 352.4 / 275.6 / 238.6 ps and cfg_clk 350.4 / 264.6 / 218.0 ps, against 420; skew within core_clk 72.9 / 58.5 / 50.4 ps; worst core_clk to slice_clk crossing skew 77.4 / 55.5 / 53.7 ps, against 80. The cache's tree should be matched to these figures; the tables under Clocks are run 11's.
+The routed figures below come from run 22: ``make signoff`` from a clean checkout of commit 38b565b (RTL of b9e9c0a), whose sign-off ended SIGNOFF OPEN (the checkout was resumed by hand after the router's session crashed at exit, and the final database is built from the router's snapshot after pass 6; runs/22). The views in ``build/views/`` are that run's, and they were read back once as the cluster top reads them (``make views-readback``, runs/22). The design is not signed off, and each miss below is given with its figure.
 
 Outline and pins
 ----------------
@@ -22,7 +20,7 @@ The block is a rectangle of 190.08 x 264.60 um (the abstract's ``SIZE``), with t
    * - west
      - engine link
      - 607
-     - M4 (382), M6 (225)
+     - M4 (460), M6 (147)
    * - north
      - snoop channel
      - 426
@@ -36,23 +34,23 @@ The block is a rectangle of 190.08 x 264.60 um (the abstract's ``SIZE``), with t
      - 123
      - M5
 
-``core_clk`` is on the south edge at x = 90.82 um, next to ``scan_clk`` (90.34 um), ``div_sync`` and the three resets.
+``core_clk`` is on the south edge at x = 91.30 um (left edge of the M5 pin), next to ``scan_clk`` (91.39 um), the three resets (90.24 to 90.43 um), ``test_mode`` (88.70 um), ``div_sync`` (96.48 um) and ``scan_en`` (96.58 um), just east of the reorder columns. ``eng_row_data`` word w leaves the west edge beside the reorder macro row that holds word w, and the descriptor pins stand above the reorder columns. Inside the block the reorder buffer's 18 macros stand in two columns of nine from y = 4.32 to 208.42 um, the tracker in the north band; none reaches the outline.
 
 Power
 -----
 
 The grid has M1 rails and M2 followpins, straps on M5 and M6, sparse M7 straps that join M6 to M8, and an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch. The supply pins are the nine M9 VDD straps at x = 8.88 + 21.6 k um and the nine M9 VSS straps at x = 5.68 + 21.6 k um (k = 0 to 8, left edges), each running from y = 2.15 um to 262.45 um. The cluster grid connects to the block on these straps only. M1 to M5 stop at the keep-out, and M6 and above cross it.
 
-The static IR-drop limit of 3% per rail is the block's share of the chip's budget, measured from the block's own M9 pins. Drops add across the levels of the hierarchy, so the cluster and chip grids must keep their drop to those pins within the rest of the budget. The block's figure rests on 3 mW for each reorder SRAM and 2 mW for the tracker SRAM, from their typical-only views, and is therefore an estimate. No IR-drop figure exists yet, because run 11's activity run failed on the routed netlist (scan_out not gated) and left no switching activity to rate.
+The static IR-drop limit of 3% per rail is the block's share of the chip's budget, measured from the block's own M9 pins. Drops add across the levels of the hierarchy, so the cluster and chip grids must keep their drop to those pins within the rest of the budget. The block's figure rests on 3 mW for each reorder SRAM and 2 mW for the tracker SRAM, from their typical-only views, and is therefore an estimate: run 22 gives a static drop of 2.06% on VDD (14.5 mV, at a reorder macro) and 1.99% on VSS (13.9 mV), with ideal supplies at the nine M9 pin straps of each rail. Power from the workload's switching activity: 155.7 mW (run 22).
 
 Clocks
 ------
 
 The block has one functional clock pin, ``core_clk`` (1.125 GHz, 888.9 ps), from the cluster tree. It divides the clock by two (slice_clk) and by four (cfg_clk) with clock gates at the root of its own tree, so every divided rising edge is a core rising edge and each divided clock is high for one core high phase. ``scan_clk`` (10 ns) is used in shift mode only.
 
-The cache slices, the snoop partner and the APB master run from the same PLL, and the cache's tree must deliver their channel clocks at the block's slice_clk arrival. The specification's targets are 350 ps to core_clk registers and 420 ps to divided registers. The routed tree misses them, so the cache's tree must match the figures below until the tree is closed. A cache edge that differs from the block's mean slice_clk arrival shortens one side of each slice and snoop budget by the difference.
+The cache slices, the snoop partner and the APB master run from the same PLL, and the cache's tree must deliver their channel clocks at the block's slice_clk arrival. The specification's targets are 350 ps to core_clk registers and 420 ps to divided registers, and 80 ps of skew within each domain and between core_clk and slice_clk on every crossing. A cache edge that differs from the block's mean slice_clk arrival shortens one side of each slice and snoop budget by the difference.
 
-.. list-table:: Insertion delay from the ``core_clk`` pin, run 11, extracted parasitics, no derate (ps)
+.. list-table:: Insertion delay from the ``core_clk`` pin, run 22, extracted parasitics, no derate (ps)
    :header-rows: 1
 
    * - Clock
@@ -61,24 +59,24 @@ The cache slices, the snoop partner and the APB master run from the same PLL, an
      - TT mean / max
      - FF mean / max
    * - core_clk
-     - 25,740
-     - 573.8 / 667.5
-     - 416.6 / 498.2
-     - 330.6 / 405.3
+     - 25,751
+     - 339.7 / 382.6
+     - 272.0 / 305.9
+     - 236.4 / 265.9
    * - slice_clk
-     - 3,015
-     - 588.8 / 649.6
-     - 422.8 / 477.3
-     - 331.7 / 381.6
+     - 3,029
+     - 327.0 / 346.1
+     - 258.4 / 275.1
+     - 221.9 / 244.2
    * - cfg_clk
      - 71
-     - 595.8 / 597.4
-     - 430.3 / 431.8
-     - 336.9 / 338.5
+     - 348.5 / 351.1
+     - 263.0 / 265.3
+     - 216.3 / 218.5
 
-Skew within core_clk is 124.8, 101.8 and 89.2 ps at SS, TT and FF against 80 ps (run 11). On the crossings between core_clk and slice_clk the skew is capture minus launch latency on the worst setup and hold path to each crossing endpoint (``make crossing-skew``, run 13 on run 11's database and SPEF).
+core_clk insertion misses 350 ps at SS only; the divided clocks meet 420 ps at every corner. Skew within core_clk is 75.3, 59.5 and 49.9 ps at SS, TT and FF, within slice_clk 66.8, 51.0 and 42.7 ps, against 80 ps. On the crossings between core_clk and slice_clk the skew is capture minus launch latency on the worst setup and hold path to each crossing endpoint (``make clock-report``, which ``make signoff`` runs on the final database with the views' SPEF; ``make crossing-skew`` writes the same lists on their own).
 
-.. list-table:: Crossing skew, run 13 on run 11's database (limit 80 ps)
+.. list-table:: Crossing skew, run 22 (limit 80 ps)
    :header-rows: 1
 
    * - Direction
@@ -88,16 +86,16 @@ Skew within core_clk is 124.8, 101.8 and 89.2 ps at SS, TT and FF against 80 ps 
      - FF worst (over 80 ps)
    * - core_clk to slice_clk
      - 1,502
-     - 89.7 ps on hold (0 / 48)
-     - 65.8 ps (0 / 0)
-     - 51.0 ps (0 / 0)
+     - -85.8 ps on setup (6 / 6)
+     - -65.5 ps (0 / 0)
+     - -53.6 ps (0 / 0)
    * - slice_clk to core_clk
      - 9,520
-     - -137.8 ps (1,136 / 1,550)
-     - -109.6 ps (197 / 89)
-     - -92.8 ps (197 / 46)
+     - 98.6 ps on hold (39 / 240)
+     - 79.0 ps (0 / 0)
+     - 69.5 ps (0 / 0)
 
-At every corner the worst slice_clk to core_clk crossings start at the slice reset synchronizer's second stage (``u_clock_reset.u_slice_reset_sync.second_n``), whose output reaches the descriptor and probe registers directly. At SS the next worst start at the request channels' ``loaded`` flags (94 ps) and at the snoop answer registers (up to 112 ps). Core_clk to slice_clk misses at SS only, on channel 1's request port registers.
+The misses at SS start or end at the slice request channels: the worst are ``g_channel[1].loaded`` to ``g_channel[3].u_queue.entry[0][339]`` (98.6 ps, hold), ``g_channel[3].loaded`` to ``u_probe.free_write[2]`` (94.5 ps, setup), and the queue counters ``g_channel[3].u_queue.count[2]`` and ``g_channel[2].u_queue.count[1]`` to the request ports (-85.8 and -84.6 ps). The per-corner lists are ``build/figures/final/CORNER_crossings.txt``.
 
 Divider phase
 ~~~~~~~~~~~~~
@@ -145,7 +143,7 @@ The snoop partner must also follow the ordering rule of the interface specificat
 Port timing
 -----------
 
-The block's constraints give each interface a budget outside the block, counted from the mean arrival of the interface's clock at the block's own registers (a register clock pin nearest that mean is the reference pin). In run 11 that arrival at SS is about 573.8 ps for core_clk, 588.8 ps for slice_clk and 595.8 ps for cfg_clk after the edge at the ``core_clk`` pin. Minimum input and output delays are 0 unless given.
+The block's constraints give each interface a budget outside the block, counted from the mean arrival of the interface's clock at the block's own registers (a register clock pin nearest that mean is the reference pin). In run 22 that arrival at SS is about 339.7 ps for core_clk, 327.0 ps for slice_clk and 348.5 ps for cfg_clk (the registers' mean arrival from the clock report) after the edge at the ``core_clk`` pin. Minimum input and output delays are 0 unless given.
 
 .. list-table::
    :header-rows: 1
@@ -206,12 +204,12 @@ The Liberty models time every port on ``core_clk``, the only clock pin. The bloc
      - the core edges at which cfg_clk rises (``phase_q`` of ``div_cfg_phase`` high)
      - 4, 3
 
-The models carry only the late clock-to-output delay, and OpenSTA uses it for hold as well. Compared with flat timing, hold at the cluster's registers behind an output is 166 to 411 ps too optimistic with the models at SS and 87 to 270 ps at FF (run 13). Hold on paths from block outputs must therefore be timed flat, with the netlist, the SPEF and the constraints. Setup and hold checks at inputs and clock-to-output for setup agree with flat timing to within 1 ps. The models carry no OCV derate, and the SRAM delays in them come from typical-only views. The reset pins have setup arcs only, and the scan and test pins (``scan_clk``, ``scan_en``, ``test_mode``) and the 22 unused ``apb_pwdata`` bits have none.
+The models carry only the late clock-to-output delay, and OpenSTA uses it for hold as well. Read back under a stub cluster top (``make views-readback``, run 22), the abstract and each model have the same 3,738 pins, and input setup and hold and output setup agree with flat timing within 1.1 ps at SS and FF; hold behind an output is optimistic with the models by 41 to 193 ps at SS (``eng_row_valid`` 41.2, ``slc0_req_valid`` 56.1, ``snp_ack_ready`` 94.5, ``apb_pready`` 193.0) and by 22.5 to 112.7 ps at FF. Hold on paths from block outputs must therefore be timed flat, with the netlist, the SPEF and the constraints. The models carry no OCV derate, and the SRAM delays in them come from typical-only views. In run 22's models the reset pins have setup arcs only, and ``scan_clk``, ``scan_en``, ``test_mode``, the 16 ``scan_out`` pins (held low in mode func) and the 22 unused ``apb_pwdata`` bits have none.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain. ``scan_out`` is low in mode func in the netlist with the gated scan outputs (commit aec3b91). The routed netlist of run 11 predates that gate and drives ``scan_out`` from the last flop of each chain.
+Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain. ``scan_out`` is held low in mode func by a gate on ``test_mode``, and a BUFx4 drives each ``scan_out`` pin. The chains' lengths are run 22's.
 
 .. list-table::
    :header-rows: 1
@@ -224,10 +222,10 @@ Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, each within one clock
      - 69
    * - 1, 2
      - slice
-     - 1,506 and 1,507
+     - 1,507
    * - 3 to 15
      - core
-     - 1,978 (chains 6, 9, 12 and 15: 1,979)
+     - 1,978 (chains 5, 8, 10, 13 and 15: 1,979)
 
 Modes
 -----
@@ -294,27 +292,27 @@ What was run
    * - Check
      - Run
      - Result
-   * - Insertion delay and skew per domain, SS, TT and FF, extracted parasitics
-     - run 11
-     - misses, figures above
-   * - Crossing skew, both directions, SS, TT and FF (``make crossing-skew``)
-     - run 13
-     - misses at every corner, figures above. ``make crossing-skew-faults`` fails as it must on a delayed slice_clk leaf (-915.3 ps).
+   * - Insertion delay and skew per domain, SS, TT and FF, extracted parasitics (``make clock-report``)
+     - run 22
+     - core_clk insertion misses at SS, the rest met; figures above. ``make clock-report-faults`` fails as it must.
+   * - Crossing skew, both directions, SS, TT and FF (``make clock-report``; ``make crossing-skew`` lists the same on its own)
+     - run 22
+     - misses at SS, met at TT and FF; figures above
    * - Divider phase after ``div_sync`` in reset, through a slice reset and a cfg reset with ignored pulses, and after a new ``div_sync`` with both divided domains in reset (``make divider-sync``)
-     - run 13
-     - passes on the RTL and on run 11's routed netlist. ``make divider-sync-faults`` fails on each of its three bad inputs.
-   * - Abstract and timing models read by a stub cluster top and compared with flat timing on one port of each interface at SS and FF
-     - run 13
+     - run 22
+     - passes on the RTL and on the routed netlist. ``make divider-sync-faults`` fails on each of its bad inputs.
+   * - Abstract and timing models read by a stub cluster top and compared with flat timing on one port of each interface at SS and FF (``make views-readback``)
+     - run 22
      - pins agree (3,738), timing as stated under Timing models
    * - Written constraints against their sources, flat at SS and FF
-     - run 13
-     - the same worst slack in both modes at both corners, and the same total slack except for hold in mode func at FF (-35,965.1 against -35,673.0 ps)
+     - run 22
+     - the same worst and total slack in both modes at SS; at FF in mode func the same worst hold (-17.9 ps) and total hold within 1 ps, worst setup 175.1 against 178.7 ps; mode shift the same
    * - Setup and hold in modes func and shift at SS, TT and FF (``signoff run``)
-     - run 11
-     - misses (setup -743.8 ps at SS in mode func)
-   * - Static IR drop and power
-     - not run
-     - no switching activity on the routed netlist of run 11
+     - run 22
+     - setup -165.5 ps at SS; hold met at SS, -9.8 ps at TT, -17.9 ps at FF
+   * - Static IR drop and power (``signoff run``)
+     - run 22
+     - 2.06% on VDD, 1.99% on VSS; 155.7 mW
    * - Timing models at TT against flat timing
      - not run
      - no figure

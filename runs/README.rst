@@ -259,3 +259,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 14 router violations (macro abutments)
      - 104,185 placed (routed, without the ECO)
      - 18,169 (routed)
+   * - `22 <22-spaced-macros-and-repairs-before-route.rst>`_
+     - 38b565b (RTL of b9e9c0a), clean checkout
+     - 4
+     - make signoff from a clean checkout: synthesis to detailed route (0 violations after pass 7, 1 h 14 min at 12 threads); router crashed at exit, route.odb deleted; resumed by hand from the pass-6 snapshot: SIGNOFF OPEN (24 passed; routing 1 marker, slack, clocks, electrical open and pending)
+     - -115.7 at global route; -165.5 (extracted, SS)
+     - -9,794 at global route; -14,430 (signoff)
+     - met at SS; -9.8 ps at TT, -17.9 ps at FF (35 endpoints)
+     - 0
+     - 1 marker in the pass-6 snapshot (0 after pass 7)
+     - 107,560 (routed)
+     - 18,632 (routed)
