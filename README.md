@@ -4,7 +4,7 @@ Columbine-TSP is the tile streaming port that sits beside the shared cache in ea
 
 ![Routed design](doc/routed_run22.png)
 
-The picture is run 22's routed design (clean checkout of 38b565b, RTL of b9e9c0a, final database built from the router's snapshot after pass 6, `make layout-picture`; M1 hidden, 420 x 570 pixels): the reorder buffer's 18 macros in two facing columns of nine west of the middle, now 0.768 um apart within each column, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run21.png` is run 21's route (macros abutted), `doc/routed_run20.png` run 20's, `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
+The picture is run 22's routed design (clean checkout of 38b565b, RTL of b9e9c0a, final database built from the router's snapshot after pass 6, `make layout-picture`; M1 hidden, 420 x 569 pixels): the reorder buffer's 18 macros in two facing columns of nine west of the middle, now 0.768 um apart within each column, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run21.png` is run 21's route (macros abutted), `doc/routed_run20.png` run 20's, `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
 
 ## Status
 
