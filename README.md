@@ -12,7 +12,7 @@ The design is not signed off. The newest sign-off is run 22's: `make signoff` fr
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (workload, 10% dirty), queue depth 4 | 0.9 rows per core cycle (900 per kcycle) | 908 per kcycle (seed 1, signoff bench, in runs/signoff.csv); seeds 1 to 8: mean 906.9, lowest 903, in a window of 100,000 core cycles | signoff bench of run 22; `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 5 6 7 8` at 8d66dda |
+| Sustained throughput (workload, 10% dirty), queue depth 4 | 0.9 rows per core cycle (900 per kcycle) | 908 per kcycle (seed 1, signoff bench, in runs/signoff.csv); seeds 1 to 8: mean 906.9, lowest 903, in a window of 100,000 core cycles | signoff bench of run 22 at 38b565b (RTL of b9e9c0a); `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 5 6 7 8` at 8d66dda |
 | Throughput at queue depth 8, where the requirement states it | 900 per kcycle | mean 910.4, lowest 907 (seeds 1 to 8) | `scripts/workload_depth.py --depth 8` at 8d66dda |
 | All-dirty tiles | own figure (at most 250 by the snoop data lane) | 247 per kcycle | signoff bench at b9e9c0a |
 | 65-line row pitch | own figure | 944 per kcycle | signoff bench at b9e9c0a |
@@ -22,8 +22,8 @@ The design is not signed off. The newest sign-off is run 22's: `make signoff` fr
 | Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | signoff coverage, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
 | Equivalence, RTL to the netlist | proven | 6 of 6 on the routed netlist | signoff equiv, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
 | Gate simulation (bench on the netlists) | every run passes | 24 of 24 on the routed netlist with gated and buffered scan_out | signoff gatesim, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Setup at global route, SS | not negative | -115.7 ps, TNS -9,794 ps (slice request write data, hold cells from the fast corner's session); -68.6 ps with the protected nets of a0b5bd5 on the same tree (trial) | `make judge-global-route`, run 22 |
-| Hold buffers after the tree | few, converged at FF | 5,864 (1,267 at SS, 1,018 on core_clk paths, 3,579 on divided-clock paths), all sessions met on the estimate | run 22 |
+| Setup at global route, SS | not negative | -115.7 ps, TNS -9,794 ps (slice request write data, hold cells from the fast corner's session); -68.6 ps with the protected nets of a0b5bd5 on the same tree (trial) | `make judge-global-route`, run 22 at 38b565b (RTL of b9e9c0a); the trial on the same tree at a0b5bd5 |
+| Hold buffers after the tree | few, converged at FF | 5,864 (1,267 at SS, 1,018 on core_clk paths, 3,579 on divided-clock paths), all sessions met on the estimate | run 22 at 38b565b (RTL of b9e9c0a) |
 | Setup and hold, routed, extracted parasitics | not negative | func: setup -165.5 ps at SS (slice request write data, 253 endpoints, 14.43 ns in all; core_clk worst -56.2 ps); hold met at SS, -9.8 ps at TT (4 endpoints), -17.9 ps at FF (35 endpoints). shift: hold -9.8 TT, -17.9 FF | signoff slack, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
 | Insertion delay | 350 ps core_clk, 420 ps divided | core_clk max 382.6 / 305.9 / 265.9 ps at SS / TT / FF (mean 339.7 / 272.0 / 236.4); slice_clk 346.1 / 275.1 / 244.2; cfg_clk 351.1 / 265.3 / 218.5 | `make clock-report` on the views' SPEF, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
 | Skew within a domain | 80 ps | core_clk 75.3 / 59.5 / 49.9 ps; slice_clk 66.8 / 51.0 / 42.7; cfg_clk within 3 ps | `make clock-report` on the views' SPEF, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
@@ -35,8 +35,8 @@ The design is not signed off. The newest sign-off is run 22's: `make signoff` fr
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline of 25e14d3, fixed in `flow/config.mk` since 38f3d3b |
 | SLVT share of cells | at most 28% | 6.6% of cells (7,072 of 107,560), routed | `make figures`, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
 | Cells | about 100,000 placed (corrected plan) | 94,600 synthesized; 107,560 after routing (cell area 18,632 um2, 58.38% utilization) | b9e9c0a synthesis; `make figures`, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Global route | no overflow | none; 1,295,493 um | run 22 |
-| Detailed routing | no violation | 0 after the router's pass 7 (42,863 after pass 0), 1 h 14 min at 12 threads, 39.9 GB peak, 1,081,947 um of wire, 1,391,394 vias; the signed database is pass 6's, with 1 marker (below) | run 22 |
+| Global route | no overflow | none; 1,295,493 um | run 22 at 38b565b (RTL of b9e9c0a) |
+| Detailed routing | no violation | 0 after the router's pass 7 (42,863 after pass 0), 1 h 14 min at 12 threads, 39.9 GB peak, 1,081,947 um of wire, 1,391,394 vias; the signed database is pass 6's, with 1 marker (below) | run 22 at 38b565b (RTL of b9e9c0a) |
 | DRC, LVS | clean | signoff drc passes (3 of 3; 83,187 markers of 16 stock-block rules not judged), signoff lvs passes (7 of 7); signoff routing finds the one M4 spacing marker of the pass-6 snapshot | run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
 | Power and IR drop | 3% static drop per rail | 155.7 mW from the workload's activity; static drop 2.06% on VDD (14.5 mV), 1.99% on VSS; signoff ir passes | signoff power and ir, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
 | Clock pin slew at TT, data slew | 60 ps at TT on clock pins; 320 ps on data pins | clock: 62.5 ps on 11 of 28,831 pins (run 21: 74.7 ps on 1,905); data: 139 pins over 320 ps at SS (worst 483.9 ps, one BUFx24 net to 60 loads), the scan_out ports buffered | signoff clocks and electrical, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
