@@ -90,6 +90,11 @@ export CTS_HOLD_MARGIN = 25
 # setup slack at SS (ps) under which a net's driver keeps the fast corner's hold repair off the net
 export HOLD_PROTECT_SLACK = 150
 export HOLD_DELAY_CELLS ?= HB4xp67_ASAP7_75t_R
+# repair on the global route's parasitics (flow/global_route_repair.tcl): the slew margin of its repair_design, and
+# its hold margin at FF, which allows for the global route's estimate reading hold at FF about 5 ps better than the
+# routed design (run 22: -12.5 at global route, -17.9 extracted)
+export GR_SLEW_MARGIN = 10
+export GR_HOLD_MARGIN = 10
 # the buffer between each scan_out gate and its pin (flow/port_buffers.tcl)
 export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_R
 

@@ -1,10 +1,10 @@
-read_db $::env(FLOW_DIR)/global_route.odb
+read_db $::env(FLOW_DIR)/global_route_repair.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc flow/tsp_flow.sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {![grt::have_routes]} {
-  error "global_route.odb holds no global routes"
+  error "global_route_repair.odb holds no global routes"
 }
 
 # detailed route

@@ -121,7 +121,27 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_repair.odb flow/global_route.tcl f
 	$(call RUN_COPY,global_route,global_route)
 	LIBRARY_CORNERS=slow $(OPENROAD) -log $(FLOW_DIR)/logs/global_route.log $(FLOW_DIR)/logs/global_route.run.tcl
 
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb flow/detail_route.tcl flow/corners.tcl
+# repair on the global route's parasitics: setup at SS, hold at FF with SS in view, setup at SS by sizing, each
+# with an incremental global route (flow/global_route_repair.tcl)
+$(FLOW_DIR)/global_route_setup.odb: $(FLOW_DIR)/global_route.odb flow/global_route_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+	$(call RUN_COPY,global_route_repair,global_route_setup)
+	LIBRARY_CORNERS=slow GR_REPAIR_CHECK=setup REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/global_route_setup.log $(FLOW_DIR)/logs/global_route_setup.run.tcl
+
+$(FLOW_DIR)/global_route_hold.odb: $(FLOW_DIR)/global_route_setup.odb flow/global_route_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+	$(call RUN_COPY,global_route_repair,global_route_hold)
+	LIBRARY_CORNERS="slow fast" GR_REPAIR_CHECK=hold_core REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/global_route_hold.log $(FLOW_DIR)/logs/global_route_hold.run.tcl
+
+$(FLOW_DIR)/global_route_repair.odb: $(FLOW_DIR)/global_route_hold.odb flow/global_route_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+	$(call RUN_COPY,global_route_repair,global_route_setup_final)
+	LIBRARY_CORNERS=slow GR_REPAIR_CHECK=setup_final REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/global_route_setup_final.log $(FLOW_DIR)/logs/global_route_setup_final.run.tcl
+	grep -h "^global route repair" $(FLOW_DIR)/logs/global_route_setup.log $(FLOW_DIR)/logs/global_route_hold.log \
+	  $(FLOW_DIR)/logs/global_route_setup_final.log > $(REPORTS_DIR)/global_route_repair.txt
+	cat $(REPORTS_DIR)/global_route_repair.txt
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route_repair.odb flow/detail_route.tcl flow/corners.tcl
 	$(call RUN_COPY,detail_route,detail_route)
 	$(ROUTE_ALLOCATOR)
 	rm -f $(FLOW_DIR)/route.written
@@ -226,8 +246,9 @@ report-routed: $(ROUTED_REPORTS)
 
 .PHONY: report-routed
 
-# a global route judged before detailed routing: slack at SS on its parasitics, and the nets it takes far round
-judge-global-route: $(FLOW_DIR)/global_route.odb flow/judge_global_route.tcl scripts/detours.py
+# a global route judged before detailed routing, after its repair: slack at SS on its parasitics, and the nets it
+# takes far round
+judge-global-route: $(FLOW_DIR)/global_route_repair.odb flow/judge_global_route.tcl scripts/detours.py
 	LIBRARY_CORNERS=slow JUDGE_DB=$< $(OPENROAD) -log $(FLOW_DIR)/logs/judge_global_route.log flow/judge_global_route.tcl \
 	  > /dev/null
 	grep -E "^(worst|tns)|VIOLATED" $(FLOW_DIR)/logs/judge_global_route.log > $(REPORTS_DIR)/global_route_judge.txt

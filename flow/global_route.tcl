@@ -9,10 +9,9 @@ foreach layers {M2-M3 M4-M5 M6-M7} {
 # maze routing estimates parasitics for slack at every pass, which ran for over 50 minutes at this size, so the
 # critical nets get no preference. The libraries and constraints are not read: with them loaded the first route
 # was still in its maze passes after 40 minutes, against 5 without them.
-# No timing is repaired here. Repair on global-route parasitics (repair_design, then setup) reached -787 ps, and
-# the incremental route after it ended with congestion (GRT-0116); the paths that miss are nets that the maze
-# router took the long way round the congested gcells, which repair cannot shorten. They stand as misses of the
-# routed design until placement leaves the router room.
+# Timing is repaired on this route's parasitics in the next stage (flow/global_route_repair.tcl). On the first
+# floorplan such a repair reached -787 ps and its incremental route overflowed (GRT-0116); with the floorplan of
+# run 20 and later it has room.
 global_route -congestion_iterations 30 -critical_nets_percentage 0 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 global_connect

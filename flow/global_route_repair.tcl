@@ -1,0 +1,74 @@
+# Repair on the global route's parasitics, in three sessions (GR_REPAIR_CHECK), each followed by an incremental
+# global route of the nets that the repair and the legalization changed. The placement estimate, on which the
+# repairs after the tree run, does not see how far the router takes the long buffered nets.
+#   setup        slow corner alone: slew and capacitance, setup, then slew and capacitance again; no unbuffering,
+#                which would take out the hold cells of the repairs after the tree
+#   hold_core    slow and fast corners: hold at FF at GR_HOLD_MARGIN on paths that neither start nor end on a
+#                divided clock, with setup at SS in view (as after the tree); the divided-clock paths keep the
+#                fast corner's repair after the tree (with several corners loaded their latency at FF takes the
+#                slow corner's delay up to the gate)
+#   setup_final  slow corner alone: setup again by sizing and Vt only, which add no cell to a path
+# Trials on run 22's global route (same tree): setup at SS -115.7 ps and 47 slew misses as routed; +7.5 ps and 4
+# misses after the setup session; hold at FF -20.9 ps after it (-12.5 before) and +1.0 ps after hold_core (501
+# buffers), which left setup at SS at -7.5 ps. A hold session at FF alone, with the nets under 150 ps of setup
+# slack at SS kept from it (27,833 nets), left -5.7 ps on two SRAM write data scan inputs.
+read_db $::env(REPAIR_INPUT)
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc flow/tsp_flow.sdc
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach layers {M2-M3 M4-M5 M6-M7} {
+  set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT_[string map {- _} $layers])
+}
+set check $::env(GR_REPAIR_CHECK)
+set block [ord::get_db_block]
+
+proc figures {label} {
+  set figures {}
+  foreach {name value} [list "setup WNS" [sta::worst_slack_cmd max] "TNS" [sta::total_negative_slack_cmd max] \
+                          "hold WNS" [sta::worst_slack_cmd min]] {
+    lappend figures "$name [format %.1f [sta::time_sta_ui $value]] ps"
+  }
+  lappend figures "slew misses [sta::max_slew_violation_count]" "capacitance misses [sta::max_capacitance_violation_count]"
+  puts "global route repair $::env(GR_REPAIR_CHECK) at $::env(LIBRARY_CORNERS), $label: [join $figures {, }]"
+}
+
+# legalize what the repair changed and route the nets that moved
+proc reroute {label} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/global_route_repair_$label.rpt
+  estimate_parasitics -global_routing
+  figures "after the incremental route ($label)"
+}
+
+estimate_parasitics -global_routing
+figures "before"
+if {$check eq "setup"} {
+  repair_design -slew_margin $::env(GR_SLEW_MARGIN)
+  reroute design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap,buffer,vt_swap"
+  reroute setup
+  repair_design -slew_margin $::env(GR_SLEW_MARGIN)
+  reroute design_again
+} elseif {$check eq "setup_final"} {
+  # setup at SS once more after the hold cells, by sizing and Vt alone, which add no cell to a path
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap,vt_swap"
+  reroute setup_final
+} elseif {$check eq "hold_core"} {
+  # slow and fast corners: hold at FF on paths that neither start nor end on a divided clock, with setup at SS
+  # in view (as after the tree); this exception exists in this repair session only, never in the constraints
+  set divided [get_clocks {slice_clk cfg_clk}]
+  set_false_path -hold -from $divided
+  set_false_path -hold -to $divided
+  if {$::env(HOLD_DELAY_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  }
+  repair_timing -hold -hold_margin $::env(GR_HOLD_MARGIN) -max_buffer_percent 5
+  reroute hold_core
+} else {
+  error "GR_REPAIR_CHECK $check is not setup, hold_core or setup_final"
+}
+check_placement -verbose
+global_connect
+write_db $::env(REPAIR_OUTPUT)
