@@ -3,7 +3,7 @@ Integration notes
 
 Columbine-TSP is placed once in each core cluster, beside the shared cache, with its engine link facing the matrix engine on the west, its four slice channels facing the cache slices on the east and its snoop channel facing the private caches on the north. The ports, protocols and registers are specified in the interface specification.
 
-The routed figures below come from run 22: ``make signoff`` from a clean checkout of commit 38b565b (RTL of b9e9c0a), whose sign-off ended SIGNOFF OPEN (the checkout was resumed by hand after the router's session crashed at exit, and the final database is built from the router's snapshot after pass 6; runs/22). The views in ``build/views/`` are that run's, and they were read back once as the cluster top reads them (``make views-readback``, runs/22). The design is not signed off, and each miss below is given with its figure.
+The routed figures below come from run 23: ``make signoff`` from a clean checkout of commit 7ccea61 (RTL of b9e9c0a) in an empty folder, whose sign-off ended SIGNOFF OPEN (runs/23). The views in ``build/views/`` are that run's, released as 1.0, and they were read back once as the cluster top reads them (``make views-readback``, runs/23). The design is not signed off, and each miss below is given with its figure.
 
 Outline and pins
 ----------------
@@ -41,7 +41,7 @@ Power
 
 The grid has M1 rails and M2 followpins, straps on M5 and M6, sparse M7 straps that join M6 to M8, and an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch. The supply pins are the nine M9 VDD straps at x = 8.88 + 21.6 k um and the nine M9 VSS straps at x = 5.68 + 21.6 k um (k = 0 to 8, left edges), each running from y = 2.15 um to 262.45 um. The cluster grid connects to the block on these straps only. M1 to M5 stop at the keep-out, and M6 and above cross it.
 
-The static IR-drop limit of 3% per rail is the block's share of the chip's budget, measured from the block's own M9 pins. Drops add across the levels of the hierarchy, so the cluster and chip grids must keep their drop to those pins within the rest of the budget. The block's figure rests on 3 mW for each reorder SRAM and 2 mW for the tracker SRAM, from their typical-only views, and is therefore an estimate: run 22 gives a static drop of 2.06% on VDD (14.5 mV, at a reorder macro) and 1.99% on VSS (13.9 mV), with ideal supplies at the nine M9 pin straps of each rail. Power from the workload's switching activity: 155.7 mW (run 22).
+The static IR-drop limit of 3% per rail is the block's share of the chip's budget, measured from the block's own M9 pins. Drops add across the levels of the hierarchy, so the cluster and chip grids must keep their drop to those pins within the rest of the budget. The block's figure rests on 3 mW for each reorder SRAM and 2 mW for the tracker SRAM, from their typical-only views, and is therefore an estimate: run 23 gives a static drop of 2.06% on VDD (14.5 mV, at a reorder macro) and 1.98% on VSS (13.9 mV), with ideal supplies at the nine M9 pin straps of each rail. Power from the workload's switching activity: 155.7 mW (run 22).
 
 Clocks
 ------
@@ -50,7 +50,7 @@ The block has one functional clock pin, ``core_clk`` (1.125 GHz, 888.9 ps), from
 
 The cache slices, the snoop partner and the APB master run from the same PLL, and the cache's tree must deliver their channel clocks at the block's slice_clk arrival. The specification's targets are 350 ps to core_clk registers and 420 ps to divided registers, and 80 ps of skew within each domain and between core_clk and slice_clk on every crossing. A cache edge that differs from the block's mean slice_clk arrival shortens one side of each slice and snoop budget by the difference.
 
-.. list-table:: Insertion delay from the ``core_clk`` pin, run 22, extracted parasitics, no derate (ps)
+.. list-table:: Insertion delay from the ``core_clk`` pin, run 23, extracted parasitics, no derate (ps)
    :header-rows: 1
 
    * - Clock
@@ -60,23 +60,23 @@ The cache slices, the snoop partner and the APB master run from the same PLL, an
      - FF mean / max
    * - core_clk
      - 25,751
-     - 339.7 / 382.6
-     - 272.0 / 305.9
-     - 236.4 / 265.9
+     - 326.9 / 370.1
+     - 259.4 / 293.8
+     - 223.8 / 255.7
    * - slice_clk
      - 3,029
-     - 327.0 / 346.1
-     - 258.4 / 275.1
-     - 221.9 / 244.2
+     - 323.0 / 347.3
+     - 254.2 / 272.5
+     - 217.8 / 241.1
    * - cfg_clk
      - 71
-     - 348.5 / 351.1
-     - 263.0 / 265.3
-     - 216.3 / 218.5
+     - 354.4 / 356.5
+     - 267.2 / 269.1
+     - 219.6 / 221.4
 
-core_clk insertion misses 350 ps at SS only; the divided clocks meet 420 ps at every corner. Skew within core_clk is 75.3, 59.5 and 49.9 ps at SS, TT and FF, within slice_clk 66.8, 51.0 and 42.7 ps, against 80 ps. On the crossings between core_clk and slice_clk the skew is capture minus launch latency on the worst setup and hold path to each crossing endpoint (``make clock-report``, which ``make signoff`` runs on the final database with the views' SPEF; ``make crossing-skew`` writes the same lists on their own).
+core_clk insertion misses 350 ps at SS only; the divided clocks meet 420 ps at every corner. Skew within core_clk is 74.5, 59.0 and 49.7 ps at SS, TT and FF, within slice_clk 68.5, 52.5 and 44.6 ps, against 80 ps. On the crossings between core_clk and slice_clk the skew is capture minus launch latency on the worst setup and hold path to each crossing endpoint (``make clock-report``, which ``make signoff`` runs on the final database with the views' SPEF; ``make crossing-skew`` writes the same lists on their own).
 
-.. list-table:: Crossing skew, run 22 (limit 80 ps)
+.. list-table:: Crossing skew, run 23 (limit 80 ps)
    :header-rows: 1
 
    * - Direction
@@ -86,16 +86,16 @@ core_clk insertion misses 350 ps at SS only; the divided clocks meet 420 ps at e
      - FF worst (over 80 ps)
    * - core_clk to slice_clk
      - 1,502
-     - -85.8 ps on setup (6 / 6)
-     - -65.5 ps (0 / 0)
-     - -53.6 ps (0 / 0)
+     - -84.1 ps on setup (4 / 4)
+     - -63.5 ps (0 / 0)
+     - -51.6 ps (0 / 0)
    * - slice_clk to core_clk
      - 9,520
-     - 98.6 ps on hold (39 / 240)
-     - 79.0 ps (0 / 0)
-     - 69.5 ps (0 / 0)
+     - 98.7 ps on hold (2 / 236)
+     - 79.6 ps (0 / 0)
+     - 69.6 ps (0 / 0)
 
-The misses at SS start or end at the slice request channels: the worst are ``g_channel[1].loaded`` to ``g_channel[3].u_queue.entry[0][339]`` (98.6 ps, hold), ``g_channel[3].loaded`` to ``u_probe.free_write[2]`` (94.5 ps, setup), and the queue counters ``g_channel[3].u_queue.count[2]`` and ``g_channel[2].u_queue.count[1]`` to the request ports (-85.8 and -84.6 ps). The per-corner lists are ``build/figures/final/CORNER_crossings.txt``.
+The misses at SS start or end at the slice request channels: the worst are ``g_channel[1].loaded`` to ``g_channel[3].u_queue.entry[0][307]`` (98.7 ps, hold), ``g_channel[2].loaded`` to ``g_channel[2].u_queue.read_index[1]`` (82.7 ps, setup), and the queue counters ``g_channel[3].u_queue.count[2]`` and ``g_channel[2].u_queue.count[0]`` to the request ports (-84.1 and -82.6 ps). Each request port's ``loaded`` flag reaches the queues and the probe unit's push gating of every channel, and the flags of channels 1 to 3 sit on the earliest slice_clk leaves. The per-corner lists are ``build/figures/final/CORNER_crossings.txt``.
 
 Divider phase
 ~~~~~~~~~~~~~
@@ -143,7 +143,7 @@ The snoop partner must also follow the ordering rule of the interface specificat
 Port timing
 -----------
 
-The block's constraints give each interface a budget outside the block, counted from the mean arrival of the interface's clock at the block's own registers (a register clock pin nearest that mean is the reference pin). In run 22 that arrival at SS is about 339.7 ps for core_clk, 327.0 ps for slice_clk and 348.5 ps for cfg_clk (the registers' mean arrival from the clock report) after the edge at the ``core_clk`` pin. Minimum input and output delays are 0 unless given.
+The block's constraints give each interface a budget outside the block, counted from the mean arrival of the interface's clock at the block's own registers (a register clock pin nearest that mean is the reference pin). In run 23 that arrival at SS is about 326.9 ps for core_clk, 323.0 ps for slice_clk and 354.4 ps for cfg_clk (the registers' mean arrival from the clock report) after the edge at the ``core_clk`` pin. Minimum input and output delays are 0 unless given.
 
 .. list-table::
    :header-rows: 1
@@ -204,12 +204,12 @@ The Liberty models time every port on ``core_clk``, the only clock pin. The bloc
      - the core edges at which cfg_clk rises (``phase_q`` of ``div_cfg_phase`` high)
      - 4, 3
 
-The models carry only the late clock-to-output delay, and OpenSTA uses it for hold as well. Read back under a stub cluster top (``make views-readback``, run 22), the abstract and each model have the same 3,738 pins, and input setup and hold and output setup agree with flat timing within 1.1 ps at SS and FF; hold behind an output is optimistic with the models by 41 to 193 ps at SS (``eng_row_valid`` 41.2, ``slc0_req_valid`` 56.1, ``snp_ack_ready`` 94.5, ``apb_pready`` 193.0) and by 22.5 to 112.7 ps at FF. Hold on paths from block outputs must therefore be timed flat, with the netlist, the SPEF and the constraints. The models carry no OCV derate, and the SRAM delays in them come from typical-only views. In run 22's models the reset pins have setup arcs only, and ``scan_clk``, ``scan_en``, ``test_mode``, the 16 ``scan_out`` pins (held low in mode func) and the 22 unused ``apb_pwdata`` bits have none.
+The models carry only the late clock-to-output delay, and OpenSTA uses it for hold as well. Read back under a stub cluster top (``make views-readback``, run 23), the abstract and each model have the same 3,738 pins, and input setup and hold and output setup agree with flat timing within 0.8 ps at SS; hold behind an output is optimistic with the models by 42 to 209 ps at SS (``eng_row_valid`` 41.8, ``slc0_req_valid`` 63.5, ``snp_ack_ready`` 96.9, ``apb_pready`` 209.2) and by 21 to 121 ps at FF (20.9, 41.9, 54.2 and 121.4 ps), where output setup agrees within 0.7 ps. Hold on paths from block outputs must therefore be timed flat, with the netlist, the SPEF and the constraints. The models carry no OCV derate, and the SRAM delays in them come from typical-only views. In run 23's models the reset pins have setup arcs only, and ``scan_clk``, ``scan_en``, ``test_mode``, the 16 ``scan_out`` pins (held low in mode func) and the 22 unused ``apb_pwdata`` bits have none.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain. ``scan_out`` is held low in mode func by a gate on ``test_mode``, and a BUFx4 drives each ``scan_out`` pin. The chains' lengths are run 22's.
+Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain. ``scan_out`` is held low in mode func by a gate on ``test_mode``, and a BUFx4 drives each ``scan_out`` pin. The chains' lengths are run 23's.
 
 .. list-table::
    :header-rows: 1
@@ -293,26 +293,26 @@ What was run
      - Run
      - Result
    * - Insertion delay and skew per domain, SS, TT and FF, extracted parasitics (``make clock-report``)
-     - run 22
+     - run 23
      - core_clk insertion misses at SS, the rest met; figures above. ``make clock-report-faults`` fails as it must.
    * - Crossing skew, both directions, SS, TT and FF (``make clock-report``; ``make crossing-skew`` lists the same on its own)
-     - run 22
+     - run 23
      - misses at SS, met at TT and FF; figures above
    * - Divider phase after ``div_sync`` in reset, through a slice reset and a cfg reset with ignored pulses, and after a new ``div_sync`` with both divided domains in reset (``make divider-sync``)
-     - run 22
+     - run 23
      - passes on the RTL and on the routed netlist. ``make divider-sync-faults`` fails on each of its bad inputs.
    * - Abstract and timing models read by a stub cluster top and compared with flat timing on one port of each interface at SS and FF (``make views-readback``)
-     - run 22
+     - run 23
      - pins agree (3,738), timing as stated under Timing models
    * - Written constraints against their sources, flat at SS and FF
-     - run 22
-     - the same worst and total slack in both modes at SS; at FF in mode func the same worst hold (-17.9 ps) and total hold within 1 ps, worst setup 175.1 against 178.7 ps; mode shift the same
+     - run 23
+     - the same worst and total slack in both modes at SS; at FF in mode func the same worst hold (+1.0 ps) and worst setup 169.5 against 173.6 ps; mode shift the same
    * - Setup and hold in modes func and shift at SS, TT and FF (``signoff run``)
-     - run 22
-     - setup -165.5 ps at SS; hold met at SS, -9.8 ps at TT, -17.9 ps at FF
+     - run 23
+     - setup -31.4 ps at SS in mode func (41 endpoints), met elsewhere; hold met in both modes at every corner (worst +1.0 ps at FF)
    * - Static IR drop and power (``signoff run``)
-     - run 22
-     - 2.06% on VDD, 1.99% on VSS; 155.7 mW
+     - run 23
+     - 2.06% on VDD, 1.98% on VSS; 155.8 mW
    * - Timing models at TT against flat timing
      - not run
      - no figure

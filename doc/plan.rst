@@ -375,6 +375,10 @@ Closure after routing
 
 The last timing and electrical misses are repaired on the routed database by a scripted ECO (``make eco``). ``make signoff`` signs off the route by default and runs the ECO with ``FINAL_SOURCE=eco``: the ECO's detailed route starts from the routed wires but reroutes nearly every net in its first pass (on a small trial, 415 of 425 nets changed length), so it costs about as much as a first route, and on run 21 it ran out of memory at 4 and at 8 threads. Since run 22 the repairs that run 21's ECO made are made before routing instead (the clock gate sizes, the repair of the scan-enable and test_mode nets, the scan_out buffers, and hold with setup at SS in view). The ECO's hold step still repairs with the fast corner alone, so it can put a hold cell on a path that setup at SS can't spare. Each repair runs in a session of its own with one corner's views, since with several corners loaded a divided clock at the fast corner takes the slow corner's delay up to its gate (run 20: hold read -115.1 ps on 6,048 endpoints with two corners loaded, against -22.6 ps with the fast corner alone).
 
+The global route is repaired on its own parasitics before detailed routing (``flow/global_route_repair.tcl``), because the placement estimate, which the repairs after the tree read, does not see how far the router takes the long buffered nets. Three sessions each end with an incremental global route of the nets that changed. The first, at SS, repairs slew and capacitance, then setup by sizing, buffering and Vt (without unbuffering, which would take out hold cells), then slew again. The second repairs hold at FF at 10 ps on core_clk paths with SS loaded as well, so that no hold cell lands on a path whose setup can't spare it; the divided-clock paths keep the fast-corner repair after the tree. The third repairs setup at SS once more by sizing and Vt only. The 10 ps allow for the global route's estimate reading hold at FF about 5 ps better than the routed design. On run 22's global route the sessions took setup at SS from -115.7 to +10.2 ps and slew misses from 47 to 4, with hold at FF at +1.0 ps.
+
+The ECO below follows the route:
+
 1. Setup, at SS: slew, capacitance and fanout repair with ``test_mode`` freed from its case value, since the resizer repairs no net under case analysis and sign-off judges the test_mode net's slew; setup repair; then hold repair at SS on the extracted parasitics, where the scan inputs miss. The resizer judges slew on its own parasitics, not on extracted ones, so slew and setup are repaired on the estimate from placement: the estimate from the global route's guides agreed with extraction on run 20's worst slew pin and worst setup path, but stopped on run 21's routed database (RSZ-0074).
 2. Clock, at TT, where the specification holds clock pins to 60 ps: a functional clock gate's copy drives its registers itself, and in run 20 every clock pin over the limit hung on such a copy. Each leaf driver whose register pins see more than 54 ps takes the next size (ICGx2 to ICGx5, then ICGx8DC; BUFx4 to BUFx24). ICGx2 to ICGx5 load their clock input alike (2.35 fF), so the larger copies change nothing up the tree.
 3. Hold, at FF, with the platform's hold buffers allowed, after a buffer is put between each ``scan_out`` gate and its pin (this step reads extracted parasitics only, which new nets without a guide do not upset).

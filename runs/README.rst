@@ -270,3 +270,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 1 marker in the pass-6 snapshot (0 after pass 7)
      - 107,560 (routed)
      - 18,632 (routed)
+   * - `23 <23-global-route-repair.rst>`_
+     - 7ccea61 (RTL of b9e9c0a), clean checkout
+     - 4
+     - make signoff from a clean checkout, completed (3 h 58 min): repair on the global route's parasitics, detailed route 0 violations (1 h 32 min at 12 threads, the router's exit crash handled by the recipe): SIGNOFF OPEN (25 passed; slack, clocks, electrical open and pending); signoff --release: SIGNOFF FAIL on the same three
+     - +10.2 at global route after its repair; -31.4 (extracted, SS, 41 endpoints)
+     - 0 at global route; -353 (signoff)
+     - met at SS, TT and FF in both modes (worst +1.0 ps)
+     - 0
+     - 0
+     - 108,280 (routed)
+     - 18,712 (routed)

@@ -2,44 +2,44 @@
 
 Columbine-TSP is the tile streaming port that sits beside the shared cache in each core cluster of a server processor. It takes tile descriptors from the cluster's matrix engine, splits them into 64-byte line requests, probes the private caches for each line over the snoop channel, reads the line from its home cache slice over one of four slice channels, reorders the returning lines in 18 SRAMs and delivers one 512-bit row per core cycle to the engine, in order, after SEC-DED check and correction. It is one flat block, `tsp_top`, in ASAP7 at 1.125 GHz, with on-block divide-by-2 (slice_clk) and divide-by-4 (cfg_clk) clock domains and 19 SRAM macros.
 
-![Routed design](doc/routed_run22.png)
+![Routed design](doc/routed_run23.png)
 
-The picture is run 22's routed design (clean checkout of 38b565b, RTL of b9e9c0a, final database built from the router's snapshot after pass 6, `make layout-picture`; M1 hidden, 420 x 569 pixels): the reorder buffer's 18 macros in two facing columns of nine west of the middle, now 0.768 um apart within each column, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run21.png` is run 21's route (macros abutted), `doc/routed_run20.png` run 20's, `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
+The picture is run 23's routed design (clean checkout of 7ccea61, RTL of b9e9c0a, `make layout-picture`; M1 hidden, 420 x 569 pixels): the reorder buffer's 18 macros in two facing columns of nine west of the middle, 0.768 um apart within each column, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run22.png` to `doc/routed_run20.png` are the earlier routes, `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
 
 ## Status
 
-The design is not signed off. The newest sign-off is run 22's: `make signoff` from a clean checkout of 38b565b (RTL of b9e9c0a), resumed by hand after the router's session crashed at exit (runs/22). It ended **SIGNOFF OPEN**: 24 items passing and every failing item in `signoff/pending` (routing: 1 marker, in the router's pass-6 snapshot that the signed database comes from; slack: setup -165.5 ps at SS, hold -17.9 ps at FF on 35 endpoints; clocks: clock pin slew 62.5 ps at TT on 11 pins; electrical: data slew on 139 pins). DRC (judged rules), LVS, gate simulation, equivalence, power and IR pass. Of the project's own checks, scan shift, four-state, divider sync and figures pass with their bad inputs failing; the clock report fails at SS on core_clk insertion (382.6 ps against 350) and crossing skew (98.6 ps against 80), and passes at TT and FF. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise; `runs/signoff.csv` holds run 22's figures (`--record`). This README's figures are those of the commit that recorded run 22.
+The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Run 23 is `make signoff` from a clean checkout of 7ccea61 (RTL of b9e9c0a) in an empty folder, which ran to its end in 3 h 58 min (runs/23). Its sign-off ended **SIGNOFF OPEN**: 25 items pass, and every failing item is in `signoff/pending` (slack: setup -31.4 ps at SS on 41 endpoints; clocks: clock pin slew 91.2 ps at TT on 194 pins; electrical: data slew on 13 pins at SS). Routing (0 violations), DRC on the judged rules, LVS, gate simulation, equivalence, power, IR drop and hold in both modes at every corner pass. `signoff run signoff/tsp.toml --release` on the same folder ended **SIGNOFF FAIL** on those three items, which the release bars do not allow open. Of the project's own checks, scan shift, four-state, divider sync and figures pass with their bad inputs failing; the clock report fails at SS on core_clk insertion (370.1 ps against 350) and crossing skew (98.7 ps against 80), and passes at TT and FF. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise; `runs/signoff.csv` holds run 23's figures (`--record`). This README's figures are those of the commit that recorded run 23.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (workload, 10% dirty), queue depth 4 | 0.9 rows per core cycle (900 per kcycle) | 908 per kcycle (seed 1, signoff bench, in runs/signoff.csv); seeds 1 to 8: mean 906.9, lowest 903, in a window of 100,000 core cycles | signoff bench of run 22 at 38b565b (RTL of b9e9c0a); `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 5 6 7 8` at 8d66dda |
+| Sustained throughput (workload, 10% dirty), queue depth 4 | 0.9 rows per core cycle (900 per kcycle) | 908 per kcycle (seed 1, signoff bench, in runs/signoff.csv); seeds 1 to 8: mean 906.9, lowest 903, in a window of 100,000 core cycles | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a); `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 5 6 7 8` at 8d66dda |
 | Throughput at queue depth 8, where the requirement states it | 900 per kcycle | mean 910.4, lowest 907 (seeds 1 to 8) | `scripts/workload_depth.py --depth 8` at 8d66dda |
 | All-dirty tiles | own figure (at most 250 by the snoop data lane) | 247 per kcycle | signoff bench at b9e9c0a |
 | 65-line row pitch | own figure | 944 per kcycle | signoff bench at b9e9c0a |
 | Oldest line's last beat to row output | at most 11 core cycles | 8, asserted in every run; equal to a lone line's with a younger line waiting for the bank | signoff bench at b9e9c0a |
 | Peak delivery | one row per core cycle | 64 consecutive rows from a full reorder buffer | signoff bench at b9e9c0a (`peak`) |
-| Mutants caught | at least 85%, 70% in control | 29 of 30, 20 of 20; the survivor is a reset copy whose term is redundant (below) | signoff mutants, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | signoff coverage, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Equivalence, RTL to the netlist | proven | 6 of 6 on the routed netlist | signoff equiv, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Gate simulation (bench on the netlists) | every run passes | 24 of 24 on the routed netlist with gated and buffered scan_out | signoff gatesim, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Setup at global route, SS | not negative | -115.7 ps, TNS -9,794 ps (slice request write data, hold cells from the fast corner's session); -68.6 ps with the protected nets of a0b5bd5 on the same tree (trial) | `make judge-global-route`, run 22 at 38b565b (RTL of b9e9c0a); the trial on the same tree at a0b5bd5 |
-| Hold buffers after the tree | few, converged at FF | 5,864 (1,267 at SS, 1,018 on core_clk paths, 3,579 on divided-clock paths), all sessions met on the estimate | run 22 at 38b565b (RTL of b9e9c0a) |
-| Setup and hold, routed, extracted parasitics | not negative | func: setup -165.5 ps at SS (slice request write data, 253 endpoints, 14.43 ns in all; core_clk worst -56.2 ps); hold met at SS, -9.8 ps at TT (4 endpoints), -17.9 ps at FF (35 endpoints). shift: hold -9.8 TT, -17.9 FF | signoff slack, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Insertion delay | 350 ps core_clk, 420 ps divided | core_clk max 382.6 / 305.9 / 265.9 ps at SS / TT / FF (mean 339.7 / 272.0 / 236.4); slice_clk 346.1 / 275.1 / 244.2; cfg_clk 351.1 / 265.3 / 218.5 | `make clock-report` on the views' SPEF, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Skew within a domain | 80 ps | core_clk 75.3 / 59.5 / 49.9 ps; slice_clk 66.8 / 51.0 / 42.7; cfg_clk within 3 ps | `make clock-report` on the views' SPEF, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Skew between core_clk and slice_clk on crossings | 80 ps | misses at SS: 98.6 ps slice_clk to core_clk (hold, 240 endpoints over 80; setup 94.5, 39) and 85.8 ps core_clk to slice_clk (6 endpoints); met at TT (79.0) and FF (69.5) | `make clock-report` on the views' SPEF, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Scan shift through every chain | every chain shifts | 16 chains pass on the routed netlist | `make scan-shift`, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| No unknown control output after reset (four-state) | none | passes on the RTL and the routed netlist | `make four-state`, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and on the routed netlist, through resets of each domain | `make divider-sync`, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
+| Mutants caught | at least 85%, 70% in control | 29 of 30, 20 of 20; the survivor is a reset copy whose term is redundant (below) | signoff mutants, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | signoff coverage, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Equivalence, RTL to the netlist | proven | 6 of 6 on the routed netlist | signoff equiv, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Gate simulation (bench on the netlists) | every run passes | 24 of 24 on the routed netlist with gated and buffered scan_out | signoff gatesim, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Setup at global route, SS | not negative | -68.6 ps as routed (TNS -1,799 ps); +10.2 ps after the repair on its parasitics (TNS 0, 4 slew misses), hold at FF +0.7 ps on its estimate | `build/flow/reports/global_route_repair.txt`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Hold buffers | few, converged at FF | 6,511: after the tree 1,267 at SS, 1,018 on core_clk paths, 3,710 on divided-clock paths; 516 on the global route; every session met on its estimate but the divided-clock session at FF (RSZ-0064) | run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Setup and hold, routed, extracted parasitics | not negative | func: setup -31.4 ps at SS (41 endpoints, 0.353 ns in all; SRAM write data from a gather flag), +123.7 ps at TT, +173.6 ps at FF; hold +21.6 / +13.4 / +1.0 ps at SS / TT / FF. shift: setup met (+565.7 ps at SS), hold as in func | signoff slack, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Insertion delay | 350 ps core_clk, 420 ps divided | core_clk max 370.1 / 293.8 / 255.7 ps at SS / TT / FF (mean 326.9 / 259.4 / 223.8); slice_clk 347.3 / 272.5 / 241.1; cfg_clk 356.5 / 269.1 / 221.4 | `make clock-report` on the views' SPEF, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Skew within a domain | 80 ps | core_clk 74.5 / 59.0 / 49.7 ps; slice_clk 68.5 / 52.5 / 44.6; cfg_clk within 2 ps | `make clock-report` on the views' SPEF, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Skew between core_clk and slice_clk on crossings | 80 ps | misses at SS: 98.7 ps slice_clk to core_clk (hold, 236 endpoints over 80; setup 82.7, 2) and 84.1 ps core_clk to slice_clk (4 endpoints); met at TT (79.6) and FF (69.6) | `make clock-report` on the views' SPEF, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Scan shift through every chain | every chain shifts | 16 chains pass on the routed netlist | `make scan-shift`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| No unknown control output after reset (four-state) | none | passes on the RTL and the routed netlist | `make four-state`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and on the routed netlist, through resets of each domain | `make divider-sync`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Starting utilization, plan's definition | 54% | 53.98% (core 185.76 x 260.28 um, keep-out 92.88 x 51.84 um) | run 17 at f2afb64 (RTL of b9e9c0a), floorplan report |
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline of 25e14d3, fixed in `flow/config.mk` since 38f3d3b |
-| SLVT share of cells | at most 28% | 6.6% of cells (7,072 of 107,560), routed | `make figures`, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Cells | about 100,000 placed (corrected plan) | 94,600 synthesized; 107,560 after routing (cell area 18,632 um2, 58.38% utilization) | b9e9c0a synthesis; `make figures`, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Global route | no overflow | none; 1,295,493 um | run 22 at 38b565b (RTL of b9e9c0a) |
-| Detailed routing | no violation | 0 after the router's pass 7 (42,863 after pass 0), 1 h 14 min at 12 threads, 39.9 GB peak, 1,081,947 um of wire, 1,391,394 vias; the signed database is pass 6's, with 1 marker (below) | run 22 at 38b565b (RTL of b9e9c0a) |
-| DRC, LVS | clean | signoff drc passes (3 of 3; 83,187 markers of 16 stock-block rules not judged), signoff lvs passes (7 of 7); signoff routing finds the one M4 spacing marker of the pass-6 snapshot | run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Power and IR drop | 3% static drop per rail | 155.7 mW from the workload's activity; static drop 2.06% on VDD (14.5 mV), 1.99% on VSS; signoff ir passes | signoff power and ir, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
-| Clock pin slew at TT, data slew | 60 ps at TT on clock pins; 320 ps on data pins | clock: 62.5 ps on 11 of 28,831 pins (run 21: 74.7 ps on 1,905); data: 139 pins over 320 ps at SS (worst 483.9 ps, one BUFx24 net to 60 loads), the scan_out ports buffered | signoff clocks and electrical, run 22, clean checkout of 38b565b (RTL of b9e9c0a), route from the router's pass 6 |
+| SLVT share of cells | at most 28% | 6.6% of cells (7,130 of 108,280), routed | `make figures`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Cells | about 100,000 placed (corrected plan) | 94,600 synthesized; 108,280 after routing (cell area 18,712 um2) | b9e9c0a synthesis; signoff figures, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Global route | no overflow | none, after the repair's incremental routes as well | run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Detailed routing | no violation | 0 after the router's pass 8 (60,998 after pass 0), 1 h 32 min at 12 threads, 40.2 GB peak, 1,097,528 um of wire, 1,402,684 vias | signoff routing, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| DRC, LVS | clean | signoff drc passes (3 of 3; 76,766 markers of stock-block rules not judged), signoff lvs passes (7 of 7), signoff routing passes (5 of 5) | run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Power and IR drop | 3% static drop per rail | 155.8 mW from the workload's activity; static drop 2.06% on VDD (14.5 mV), 1.98% on VSS; signoff ir passes | signoff power and ir, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Clock pin slew at TT, data slew | 60 ps at TT on clock pins; 320 ps on data pins | clock: 91.2 ps on 194 of 28,831 pins, on functional clock gate copies with 33 to 44 registers (run 22: 62.5 ps on 11); data: 13 pins over 320 ps at SS (worst 340.6 ps), two of them on the slice_clk tree | signoff clocks and electrical, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 
 ### RTL freeze
 
@@ -47,25 +47,26 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed on run 22's routed design by sign-off: DRC on the judged rules, LVS, gate simulation on the routed netlist with gated and buffered scan_out, power and static IR drop, equivalence on the current RTL, port skew on every interface, the crossings, hold at SS in both modes, the scan_out port buffers and the scan-enable and test_mode slew of run 21; and by the project's checks on the routed netlist and extracted parasitics: scan shift through the 16 chains, four-state, divider sync, skew within every domain at SS, TT and FF, slice and cfg insertion, and crossing skew at TT and FF. The router cleared every marker by its pass 7, including the 14 at the reorder macro abutments of runs 20 and 21, which the spaced columns removed (the signed database is pass 6's, below). Closed earlier, each with its run: the reorder floorplan's detours (run 18); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port and the divider-sync simulation through domain resets (run 13, read back again on run 22); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`).
+Closed on run 23's routed design by sign-off: routing with no violation, DRC on the judged rules, LVS, gate simulation on the routed netlist with gated and buffered scan_out, power and static IR drop, equivalence on the current RTL, port skew on every interface, the crossings, and hold in both modes at SS, TT and FF; and by the project's checks on the routed netlist and extracted parasitics: scan shift through the 16 chains, four-state, divider sync, skew within every domain at SS, TT and FF, slice and cfg insertion, and crossing skew at TT and FF. `make signoff` runs from a clean checkout to its end without a hand in it (run 23, 3 h 58 min). Closed earlier, each with its run: the reorder floorplan's detours (run 18) and the macro abutment markers (run 22); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port and the divider-sync simulation through domain resets (run 13, read back again on run 23); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`).
 
-Open, in `signoff/pending`: 1 routing marker (the signed database is the router's pass-6 snapshot; pass 7 had none); setup at SS (-165.5 ps, slice request write data paths that carry hold cells from the fast corner's hold session) and hold at TT and FF (-9.8 and -17.9 ps, 4 and 35 endpoints) in both modes; clock pin slew at TT (62.5 ps on 11 pins); data slew (139 pins at SS on long buffered nets and the slot table's alloc_hit nets); core_clk insertion at SS (382.6 ps against 350); crossing skew at SS (98.6 ps against 80). Release 1.0 is not made: the clean-checkout `make signoff` of 38b565b stopped at the router's exit (below), so no clean-checkout run has finished.
+Open, in `signoff/pending`: setup at SS in mode func (-31.4 ps on 41 endpoints); clock pin slew at TT (91.2 ps on 194 pins); data slew at SS (13 pins, worst 340.6 ps); core_clk insertion at SS (370.1 ps against 350); crossing skew at SS (98.7 ps against 80). Release 1.0 carries these as listed misses and is not signed off.
 
 ### Known weaknesses
 
-- Run 22's `make signoff` from a clean checkout stopped when the router's session crashed at exit, after it had written `route.odb` with 0 violations (a segmentation fault in the router's destructor under jemalloc); make deleted the database. The sign-off figures come from the same checkout resumed by hand on the router's snapshot after pass 6, which carries one marker that pass 7 cleared. The recipes now accept the router's status once the database is marked written (ef1f155), which has not yet run in a whole flow.
-- Setup at SS misses on the slice request write data paths (-165.5 ps) because the fast corner's hold session, which sees no slow corner, gives them HB4xp67 cells (about 105 ps each at SS). Keeping that session off nets with under 150 ps of setup at SS took the global route's figure from -115.7 to -68.6 ps on the same tree (a0b5bd5), but the list is not updated as cells go in, and it has not been routed.
-- Hold at FF misses by up to 17.9 ps on 35 core_clk endpoints (queue scan inputs, SRAM write data), which the core_clk session repaired to +5 ps on the placement estimate; at 25 ps that session inserted 22,087 cells, so its margin stays at 5 ps.
-- 139 data pins exceed 320 ps at SS on nets that placement's repair buffered with one large buffer and that the route made long, and on the slot table's alloc_hit nets; the repair after the tree found 5 on the placement estimate. No repair runs on global-route parasitics.
-- Core clock insertion at SS is 382.6 ps at most, 339.7 ps on average (run 22; 376.8 in run 21). The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19). Crossing skew, met at SS in run 21, misses there in run 22 (98.6 ps); its cause is not read yet.
-- The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode is the worst core_clk setup (-56.2 ps in run 22).
-- The ECO (`make eco`) is not part of `make signoff` by default: its detailed route reroutes nearly every net, as long as a first route, and its hold step still repairs with the fast corner alone.
+- Setup at SS misses by 31.4 ps on 41 core_clk endpoints, mostly SRAM write data registers fed through placement's buffers; the repair on the global route's parasitics left +10.2 ps on its estimate, which reads these paths faster than extraction does. The ECO (`make eco`), which repairs on extracted parasitics, has not run on this route.
+- Clock pin slew at TT rose from 11 pins (run 22) to 194 (91.2 ps) on functional clock gate copies with 33 to 44 registers, whose tree and placement are unchanged; their routes were not compared.
+- Data slew misses at SS on 13 pins, among them two nets of the slice_clk tree (from the region 8 gate to its first buffer, 340.4 ps) that no data repair touches, and the enables of three functional clock gates.
+- Core clock insertion at SS is 370.1 ps at most, 326.9 ps on average (run 23; 382.6 in run 22). The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
+- Crossing skew at SS misses because each request port's `loaded` flag reaches about 2,019 core_clk registers of every channel combinationally, and the flags of channels 1 to 3 sit on the earliest slice_clk leaves. A step after the tree that delays early crossing registers met every crossing on the placement estimate in a trial on run 22's tree (runs/23); it is not in the flow of release 1.0 and has not been routed.
+- The router's session still crashes in its destructor at exit (run 23, after writing `route.odb`); the route recipe accepts the exit status only once the database is marked written.
+- The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode was the worst core_clk setup in run 22 (-56.2 ps).
+- The ECO (`make eco`) is not part of `make signoff` by default: its detailed route reroutes nearly every net, as long as a first route, and its hold step still repairs with the fast corner alone. The requirements ask `make signoff` to include the ECOs, so this stands open.
 - The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive.
 - One drawn mutant survives: a core reset copy (`u_clock_reset.core_copy_n[7]` stuck at 1, `tsp_clock_reset.sv`). The gather and the bank write logic reset on `core_rst | slice_rst`, and the slice reset is asserted whenever `rst_core_n` is low and released later, so no port can see it; the term is redundant, and the design is not changed for the mutant.
-- The Liberty models give optimistic hold on block outputs (the late clock-to-output is used for hold; 41 to 193 ps at SS in run 22's read-back), so the integration notes send output hold to flat timing.
+- The Liberty models give optimistic hold on block outputs (the late clock-to-output is used for hold; 41 to 193 ps at SS in run 22's read-back; run 23's below), so the integration notes send output hold to flat timing.
 - The gather's third line buffer, the 16-entry answer queue and the parking register are not in the protocol models. The message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
 - The scan shift simulation has no delays and no unknown values (Verilator), so it does not check hold on the shift paths. The clock report judges skew without the 5% derates.
-- The flow gives the same databases at 4 and 8 threads up to the global route (run 22 against its trials); the router is pinned at 12 threads since run 22 (8 before), and its result depends on the count.
+- The flow gives the same databases at 4 and 8 threads up to the global route (run 22 against its trials), and run 23 rebuilt run 22's stages up to the repairs after the tree with the same figures; the router is pinned at 12 threads since run 22 (8 before), and its result depends on the count.
 
 ## Using it
 
@@ -76,13 +77,13 @@ The project needs the tools of the machine image: `signoff` (the project's sign-
 | `make ci` | The test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` and the floorplan and scan check. CI runs it through `.ci/run`. |
 | `make bench` | The testbench on the RTL under `signoff`. |
 | `make model` | The two Murphi protocol models in `proto/`. |
-| `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global and detailed routing, in `build/flow/`, each stage saving its database. |
+| `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global routing with its repair on the global route's parasitics and detailed routing, in `build/flow/`, each stage saving its database. |
 | `make eco` | The scripted ECO on the routed database, not part of `make signoff` by default (`make signoff FINAL_SOURCE=eco` uses it): setup and slew repair at SS, clock leaf sizing at TT, hold repair at FF with the scan_out buffers, each in a session of its own, then a global route of the whole design and the detailed router on the standing wires, fill and extraction (`build/flow/eco.odb`). Its route reroutes nearly every net and ran out of memory on run 21's route, before the router ran with jemalloc. |
 | `make final`, `make gds`, `make views` | The final database (from the route, or from the ECO with `FINAL_SOURCE=eco`) and netlist, the GDS, and the hand-off views (LEF, Liberty per corner, SPEF, netlist, GDS and the SDC for both modes) in `build/views/`. |
 | `make layout-picture` | The routed design's picture (`build/flow/reports/routed_small.png`; the README's is a copy). |
 | `make report-STAGE`, `make report-routed` | Worst setup and hold by clock pair at SS and FF for a stage's database (placement parasitics), and for the routed design in modes func and shift at SS, TT and FF on the views' SPEF. In mode shift OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so these reports time only the registers that no functional clock gate follows (6,120 endpoints); `signoff` times them all. |
 | `make judge-route` | Setup and hold at one corner on parasitics extracted from a detailed-route pass's snapshot, and a picture of it. |
-| `make judge-global-route` | Setup and hold at SS on the global route's parasitics and the nets whose guides run far beyond their span, to judge a global route before detailed routing. |
+| `make judge-global-route` | Setup and hold at SS on the repaired global route's parasitics and the nets whose guides run far beyond their span, to judge a global route before detailed routing. |
 | `make congestion-picture` | The routing congestion heat map of the global route, in `build/flow/reports/`. |
 | `make clock-report`, `make figures` | Insertion delay, skew per domain and crossing skew at SS, TT and FF; SLVT share and utilization. `DB=` names the database. |
 | `make views-readback` | Reads the LEF and Liberty views back under a small top netlist in a fresh session and compares the Liberty's port timing with flat timing (record in runs/13). |
