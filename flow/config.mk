@@ -78,6 +78,11 @@ export CLOCK_GATE_SINKS = 48
 export CLOCK_GATE_SPAN = 40
 export CLOCK_SLICE_REGION_SINKS = 160
 export CLOCK_SLICE_REGION_SPAN = 120
+# Crossing skew that flow/crossing_balance.tcl allows on the placement estimate, below the 80 ps limit. On run
+# 22's tree the estimate read slice_clk registers 6.7 to 37.7 ps later than the extracted route (18.1 ps median),
+# mostly on the long slice trunk wires, and core_clk registers within a few ps, so a crossing read up to 38.2 ps
+# worse once routed.
+export CROSSING_SKEW_TARGET = 45
 
 # repair after the tree and after global routing
 export SETUP_MARGIN = 10

@@ -91,7 +91,12 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb flow/cts.tcl flow/clock_gates.tcl fl
 	$(call RUN_COPY,cts,cts)
 	LIBRARY_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/logs/cts.log $(FLOW_DIR)/logs/cts.run.tcl
 
-$(FLOW_DIR)/cts_setup.odb: $(FLOW_DIR)/cts.odb flow/cts_repair.tcl flow/port_buffers.tcl flow/corners.tcl $(CONSTRAINTS)
+# slice_clk registers that the tree clocks too early for their core_clk partners get delay cells
+$(FLOW_DIR)/cts_balanced.odb: $(FLOW_DIR)/cts.odb flow/crossing_balance.tcl flow/corners.tcl $(CONSTRAINTS)
+	$(call RUN_COPY,crossing_balance,crossing_balance)
+	LIBRARY_CORNERS=slow $(OPENROAD) -log $(FLOW_DIR)/logs/crossing_balance.log $(FLOW_DIR)/logs/crossing_balance.run.tcl
+
+$(FLOW_DIR)/cts_setup.odb: $(FLOW_DIR)/cts_balanced.odb flow/cts_repair.tcl flow/port_buffers.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,cts_repair,cts_setup)
 	LIBRARY_CORNERS=slow REPAIR_CHECK=setup REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/cts_setup.log $(FLOW_DIR)/logs/cts_setup.run.tcl

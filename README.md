@@ -57,7 +57,7 @@ Open, in `signoff/pending`: setup at SS in mode func (-31.4 ps on 41 endpoints);
 - Clock pin slew at TT rose from 11 pins (run 22) to 194 (91.2 ps) on functional clock gate copies with 33 to 44 registers, whose tree and placement are unchanged; their routes were not compared.
 - Data slew misses at SS on 13 pins, among them two nets of the slice_clk tree (from the region 8 gate to its first buffer, 340.4 ps) that no data repair touches, and the enables of three functional clock gates.
 - Core clock insertion at SS is 370.1 ps at most, 326.9 ps on average (run 23; 382.6 in run 22). The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
-- Crossing skew at SS misses because each request port's `loaded` flag reaches about 2,019 core_clk registers of every channel combinationally, and the flags of channels 1 to 3 sit on the earliest slice_clk leaves. A step after the tree that delays early crossing registers met every crossing on the placement estimate in a trial on run 22's tree (runs/23); it is not in the flow of release 1.0 and has not been routed.
+- Crossing skew at SS misses because each request port's `loaded` flag reaches about 2,019 core_clk registers of every channel combinationally, and the flags of channels 1 to 3 sit on the earliest slice_clk leaves. A step after the tree (`flow/crossing_balance.tcl`) delays the clock pins of early crossing registers and met every crossing on the placement estimate in a trial on run 22's tree (runs/23). It is in the flow since the commit after release 1.0, ran through make on run 23's tree (15 cells, 39 registers), and no run has routed it yet; the figures of this README do not include it.
 - The router's session still crashes in its destructor at exit (run 23, after writing `route.odb`); the route recipe accepts the exit status only once the database is marked written.
 - The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode was the worst core_clk setup in run 22 (-56.2 ps).
 - The ECO (`make eco`) is not part of `make signoff` by default: its detailed route reroutes nearly every net, as long as a first route, and its hold step still repairs with the fast corner alone. The requirements ask `make signoff` to include the ECOs, so this stands open.
