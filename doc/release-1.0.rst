@@ -52,6 +52,27 @@ Each stands in ``signoff/pending`` with its cause and the attempts made.
      - 80 ps
      - 98.7 ps slice_clk to core_clk, 84.1 ps core_clk to slice_clk; met at TT (79.6) and FF (69.6)
 
+Attempts behind the misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Attempts, each with its run
+   * - Setup at SS
+     - repairs in three sessions after the tree (run 22, -165.5 ps); the fast corner's hold session kept off nets that setup at SS can't spare (a0b5bd5, -68.6 ps at global route); repair on the global route's parasitics (run 23, -31.4 ps)
+   * - Clock pin slew at TT
+     - stronger clock buffers (run 19); the ECO's clock step, unrouted (run 21); gate copies sized one step up from their load (run 22, 11 pins); run 23 rose to 194 pins with the same tree and placement, and the cause in the routes is not read
+   * - Data slew
+     - the ECO's repair, unrouted (run 21); repair after the tree with ``test_mode`` freed (run 22, 139 pins); repair on the global route's parasitics (run 23, 13 pins)
+   * - core_clk insertion
+     - root driver and gate copies (run 08); gates cloned by region with an SLVT tree (run 14); stronger clock buffers (run 19)
+   * - Crossing skew
+     - slice gates by region at the trunk's taps (run 14, met in run 21); a step after the tree that delays early crossing registers, on the placement estimate only (runs/23)
+
+Crossing skew has had two attempts, one of them not routed, and the clock pin slew's regression in run 23 has no cause yet, so for these two items the release is made short of three well-founded attempts.
+
 Deliverables
 ------------
 
