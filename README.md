@@ -14,10 +14,10 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 |---|---|---|---|
 | Sustained throughput (workload, 10% dirty), queue depth 4 | 0.9 rows per core cycle (900 per kcycle) | 908 per kcycle (seed 1, signoff bench, in runs/signoff.csv); seeds 1 to 8: mean 906.9, lowest 903, in a window of 100,000 core cycles | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a); `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 5 6 7 8` at 8d66dda |
 | Throughput at queue depth 8, where the requirement states it | 900 per kcycle | mean 910.4, lowest 907 (seeds 1 to 8) | `scripts/workload_depth.py --depth 8` at 8d66dda |
-| All-dirty tiles | own figure (at most 250 by the snoop data lane) | 247 per kcycle | signoff bench at b9e9c0a |
-| 65-line row pitch | own figure | 944 per kcycle | signoff bench at b9e9c0a |
-| Oldest line's last beat to row output | at most 11 core cycles | 8, asserted in every run; equal to a lone line's with a younger line waiting for the bank | signoff bench at b9e9c0a |
-| Peak delivery | one row per core cycle | 64 consecutive rows from a full reorder buffer | signoff bench at b9e9c0a (`peak`) |
+| All-dirty tiles | own figure (at most 250 by the snoop data lane) | 247 per kcycle | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| 65-line row pitch | own figure | 944 per kcycle | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Oldest line's last beat to row output | at most 11 core cycles | 8, asserted in every run; equal to a lone line's with a younger line waiting for the bank | the figure from the signoff bench at b9e9c0a; the assertion held in the signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Peak delivery | one row per core cycle | 64 consecutive rows from a full reorder buffer, asserted | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) (`peak`) |
 | Mutants caught | at least 85%, 70% in control | 29 of 30, 20 of 20; the survivor is a reset copy whose term is redundant (below) | signoff mutants, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | signoff coverage, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Equivalence, RTL to the netlist | proven | 6 of 6 on the routed netlist | signoff equiv, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
@@ -63,7 +63,7 @@ Open, in `signoff/pending`: setup at SS in mode func (-31.4 ps on 41 endpoints);
 - The ECO (`make eco`) is not part of `make signoff` by default: its detailed route reroutes nearly every net, as long as a first route, and its hold step still repairs with the fast corner alone. The requirements ask `make signoff` to include the ECOs, so this stands open.
 - The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive.
 - One drawn mutant survives: a core reset copy (`u_clock_reset.core_copy_n[7]` stuck at 1, `tsp_clock_reset.sv`). The gather and the bank write logic reset on `core_rst | slice_rst`, and the slice reset is asserted whenever `rst_core_n` is low and released later, so no port can see it; the term is redundant, and the design is not changed for the mutant.
-- The Liberty models give optimistic hold on block outputs (the late clock-to-output is used for hold; 41 to 193 ps at SS in run 22's read-back; run 23's below), so the integration notes send output hold to flat timing.
+- The Liberty models give optimistic hold on block outputs (the late clock-to-output is used for hold; 42 to 209 ps at SS and 21 to 121 ps at FF in run 23's read-back), so the integration notes send output hold to flat timing.
 - The gather's third line buffer, the 16-entry answer queue and the parking register are not in the protocol models. The message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
 - The scan shift simulation has no delays and no unknown values (Verilator), so it does not check hold on the shift paths. The clock report judges skew without the 5% derates.
 - The flow gives the same databases at 4 and 8 threads up to the global route (run 22 against its trials), and run 23 rebuilt run 22's stages up to the repairs after the tree with the same figures; the router is pinned at 12 threads since run 22 (8 before), and its result depends on the count.
