@@ -8,12 +8,12 @@ VIEW_MODES = func shift
 
 .PHONY: final gds views lef liberty spef sdc views-readback
 
-# The final database is built from the route (FINAL_SOURCE=route) or from the ECO on the route (FINAL_SOURCE=eco).
-# The route is the default: the ECO's detailed route, started from the routed wires, reroutes nearly every net
-# in its first pass (a small trial changed the length of 415 of 425 nets), so it costs about a first route, and
-# on run 21 it ran out of memory at 4 and at 8 threads. The repairs that it made on run 21 are made before
-# routing since run 22 (flow/cts.tcl, flow/cts_repair.tcl).
-FINAL_SOURCE ?= route
+# The final database is built from the metal-neutral ECO on the route (FINAL_SOURCE=eco_vt, flow/eco_vt.tcl),
+# which swaps threshold-voltage flavours only and leaves every wire as routed. FINAL_SOURCE=route takes the route
+# as it is, and FINAL_SOURCE=eco the ECO that resizes and buffers (flow/eco.tcl): that ECO's detailed route,
+# started from the routed wires, reroutes nearly every net in its first pass (a small trial changed the length of
+# 415 of 425 nets), so it costs about a first route, and on run 21 it ran out of memory at 4 and at 8 threads.
+FINAL_SOURCE ?= eco_vt
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/netlist_cleanup.tcl
 	export FINAL_INPUT=$(FLOW_DIR)/$(FINAL_SOURCE).odb && $(call STAGE,final)
 
