@@ -136,10 +136,68 @@ proc strong_driver {pin_name buffer_name} {
   return [$inst findITerm Y]
 }
 estimate_parasitics -placement
-set mux_out [strong_driver u_clock_reset.u_root_mux.u_mux/Y clkbuf_root_mux]
-foreach gate $slice_gates {
-  strong_driver $gate/GCLK clkbuf_root_slice
+# Repeaters on the long slice_clk trunk nets. Each region's slice gate sits beside the root at the south edge, and
+# its buffer drove one wire of up to 282 um to the head of its region's tree: in run 23 the far end of region 8's
+# read 340.4 ps of slew at SS (and region 10's 312.4), against 320. A net whose farthest load lies more than
+# TRUNK_REPEATER_SPAN from its driver gets a chain of buffers of the root's kind, spaced evenly on the line to its
+# loads' centre and moved off the macros; the region's padding below then brings its latency back to its target.
+proc off_macros {x y} {
+  set block [ord::get_db_block]
+  set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    if {$x > $x0 && $x < $x1 && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+    }
+  }
+  return [list $x $y]
 }
+proc repeat_trunk {driver} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {$::env(TRUNK_REPEATER_SPAN) * $dbu}]
+  set loads {}
+  set far 0
+  set sum_x 0.0
+  set sum_y 0.0
+  lassign [$driver getAvgXY] found x0 y0
+  foreach load [[$driver getNet] getITerms] {
+    if {[$load isOutputSignal]} continue
+    lappend loads $load
+    lassign [$load getAvgXY] found x y
+    set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [expr {int($far / $span)}]
+  if {$count == 0} { return 0 }
+  set cx [expr {$sum_x / [llength $loads]}]
+  set cy [expr {$sum_y / [llength $loads]}]
+  set net [$driver getNet]
+  for {set k 1} {$k <= $count} {incr k} {
+    set fraction [expr {double($k) / ($count + 1)}]
+    lassign [off_macros [expr {round($x0 + ($cx - $x0) * $fraction)}] [expr {round($y0 + ($cy - $y0) * $fraction)}]] x y
+    set pins {}
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets [$net getName]] \
+      -load_pins $pins -buffer_name clkbuf_trunk_repeater -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]]
+    set net [[$inst findITerm Y] getNet]
+  }
+  puts [format "%s: %d repeaters on %.1f um to its farthest load" [[$driver getInst] getName] $count [expr {$far / double($dbu)}]]
+  return $count
+}
+set mux_out [strong_driver u_clock_reset.u_root_mux.u_mux/Y clkbuf_root_mux]
+set repeaters 0
+foreach gate $slice_gates {
+  incr repeaters [repeat_trunk [strong_driver $gate/GCLK clkbuf_root_slice]]
+}
+puts "slice_clk trunk repeaters: $repeaters"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
