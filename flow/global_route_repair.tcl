@@ -33,11 +33,49 @@ proc figures {label} {
   puts "global route repair $::env(GR_REPAIR_CHECK) at $::env(LIBRARY_CORNERS), $label: [join $figures {, }]"
 }
 
+# The cells of the clock network (every cell on a net that reaches a register's clock pin, and on the tree's own
+# nets) as they stand before the repair. In run 23 the legalization after each repair turned 38,092 cells that the
+# flow's mirroring had flipped back to their row's orientation, with no displacement; their nets were routed
+# again, and the router gives the clock layers only to clock nets that reach no register clock pin, so 2,250 of
+# 2,766 clock nets, the leaf nets of the clock gate copies among them, went from M4 and M5 down to M2 and M3
+# (79% of the gate copies' wire against 9% in run 22), and clock pin slew at TT rose from 43.5 to 91.2 ps on the
+# worst copy's registers. The clock cells that a repair leaves as they were are therefore held in place (FIRM)
+# while the new and resized cells are legalized, and their nets keep their routes.
+set clock_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL"} { dict set clock_nets [$net getName] $net }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { dict set clock_nets [$net getName] $net }
+}
+set clock_cells [dict create]
+dict for {name net} $clock_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    dict set clock_cells [$inst getName] [[$inst getMaster] getName]
+  }
+}
+puts "clock network: [dict size $clock_nets] nets, [dict size $clock_cells] cells"
+
 # legalize what the repair changed and route the nets that moved
 proc reroute {label} {
+  set block [ord::get_db_block]
+  set held {}
+  dict for {name master} $::clock_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  puts "clock cells held in place for the legalization ($label): [llength $held]"
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/global_route_repair_$label.rpt
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   estimate_parasitics -global_routing
   figures "after the incremental route ($label)"
 }
