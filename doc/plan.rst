@@ -97,7 +97,7 @@ The tree is therefore built to a budget at SS:
 
 The ``core_clk`` and ``scan_clk`` pins sit on the south edge just east of bank 1, under the registers' centre, with the root mux beside them. Every functional clock gate is cloned until each copy clocks at most 48 registers within 40 um (half perimeter), each copy sits at its registers' centre, and it drives its registers itself, sized for them (ICGx2 up to 8, ICGx3 up to 16, ICGx5 up to 32, ICGx8DC up to 48). The sizes are one step above those of runs 14 to 21 (ICGx2 up to 16, ICGx3 up to 32, ICGx5 above), which left 1,905 clock pins over 60 ps at TT on run 21's route; the ECO's clock step on that route had to size 67 of the 306 ICGx2 with 9 to 16 registers, 239 of the 456 ICGx3 and 71 of the 276 ICGx5 one step up. ICGx2 to ICGx5 load their clock input alike (2.35 fF), ICGx8DC with 6.4 fF. All clock buffers and gates are SLVT, a few thousand cells, which leaves the SLVT share far below its limit of 28%. The trunk's wire from the south edge is the largest single stage, and the trunk levels grow on global-route parasitics (run 15), which is where the remaining insertion delay lies.
 
-The divider gates stay beside the root mux, where the trunk starts. The slice gate is split into copies by region of the die, each clocking at most 160 sinks within 120 um, all beside the root mux, each with a BUFx16f and a tree of its own. One slice tree over the east edge and the north band had 180.8 ps of skew at SS (run 14); copies hung on the core tree's taps instead were tried, and put the slice registers 54 ps later than the gated core registers (run 14), so that every group would be padded to about 420 ps.
+The divider gates stay beside the root mux, where the trunk starts. The slice gate is split into copies by region of the die, each clocking at most 160 sinks within 120 um, all beside the root mux, each with a BUFx16f and a tree of its own. Each copy's BUFx16f drove one wire of up to 282 um to the head of its region's tree, and the far end of the longest read 340.4 ps of slew at SS in run 23 against 320, so a trunk net whose farthest load lies more than 100 um from its driver gets a chain of BUFx16f repeaters spaced on the line to its loads' centre, off the macros (``TRUNK_REPEATER_SPAN``); the padding below then brings each region's latency back to its target. One slice tree over the east edge and the north band had 180.8 ps of skew at SS (run 14); copies hung on the core tree's taps instead were tried, and put the slice registers 54 ps later than the gated core registers (run 14), so that every group would be padded to about 420 ps.
 
 The tree builder makes the trunk and the trees of the divider gates. Its own latency padding treats the divider gates as shallow sinks and puts up to 35 buffers (700 ps at the slow corner) ahead of them, so the flow removes every buffer of that padding and balances by hand. The registers are sorted by the gate at the root of their branch (the root mux, each slice gate copy, the cfg gate) and by whether a functional gate follows. The gated core registers' mean latency at SS is the target. A chain of delay buffers is built ahead of the free core registers' trees and ahead of the cfg gate until their mean is within 8 ps of the target, and ahead of each slice gate copy until its registers' mean is within 8 ps of the mean of the core registers around them (within 10 um of their bounding box), because those are the other ends of its crossings. The trunk of the tree (every net between clock buffers) uses M5 to M7 with a double-spacing rule. Leaf nets, from the last buffer or gate to the register pins, stay on the signal layers, because a stack of vias from M5 at each of the 28,800 register pins would block M2 to M4 around every flop.
 
@@ -373,11 +373,13 @@ Sixteen chains, each within one clock domain. The cfg domain, 69 flops, has one 
 Closure after routing
 ---------------------
 
-The last timing and electrical misses are repaired on the routed database by a scripted ECO (``make eco``). ``make signoff`` signs off the route by default and runs the ECO with ``FINAL_SOURCE=eco``: the ECO's detailed route starts from the routed wires but reroutes nearly every net in its first pass (on a small trial, 415 of 425 nets changed length), so it costs about as much as a first route, and on run 21 it ran out of memory at 4 and at 8 threads. Since run 22 the repairs that run 21's ECO made are made before routing instead (the clock gate sizes, the repair of the scan-enable and test_mode nets, the scan_out buffers, and hold with setup at SS in view). The ECO's hold step still repairs with the fast corner alone, so it can put a hold cell on a path that setup at SS can't spare. Each repair runs in a session of its own with one corner's views, since with several corners loaded a divided clock at the fast corner takes the slow corner's delay up to its gate (run 20: hold read -115.1 ps on 6,048 endpoints with two corners loaded, against -22.6 ps with the fast corner alone).
+The last timing and electrical misses are taken on the routed database by a metal-neutral ECO (``make eco-vt``, ``flow/eco_vt.tcl``), from which ``make signoff`` builds the final database. It swaps threshold-voltage flavours only: the R, L and SL twins of a cell have the same outline, pins and metal and differ only in their implant layers, so no cell moves and no wire changes. It runs in four sessions of one corner each, on parasitics extracted from the routed wires: at SS, every cell on a path with less than 10 ps of setup slack, and the driver of every data pin over 300 ps of slew, goes to SL; at FF and then at TT, a swapped cell that lies on a path with less than 3 ps of hold slack goes back; at SS the figures are read again. Clock tree cells, clock gates and hold buffers are never swapped, so the tree's balance and the hold repair stand. On run 23's route its extraction read the same setup, hold and slew figures as sign-off before the swaps (setup -31.4 ps at SS, 13 slew misses), and after 524 swaps setup +10.7 ps at SS and hold +1.0 ps at FF (SL 7.1% of the logic cells).
 
-The global route is repaired on its own parasitics before detailed routing (``flow/global_route_repair.tcl``), because the placement estimate, which the repairs after the tree read, does not see how far the router takes the long buffered nets. Three sessions each end with an incremental global route of the nets that changed. The first, at SS, repairs slew and capacitance, then setup by sizing, buffering and Vt (without unbuffering, which would take out hold cells), then slew again. The second repairs hold at FF at 10 ps on core_clk paths with SS loaded as well, so that no hold cell lands on a path whose setup can't spare it; the divided-clock paths keep the fast-corner repair after the tree. The third repairs setup at SS once more by sizing and Vt only. The 10 ps allow for the global route's estimate reading hold at FF about 5 ps better than the routed design. On run 22's global route the sessions took setup at SS from -115.7 to +10.2 ps and slew misses from 47 to 4, with hold at FF at +1.0 ps.
+The ECO that resizes and buffers (``make eco``, ``flow/eco.tcl``; ``make signoff FINAL_SOURCE=eco``) stays in the flow for misses that a swap can't take. Its detailed route starts from the routed wires but reroutes nearly every net in its first pass (on a small trial, 415 of 425 nets changed length), so it costs about as much as a first route, and on run 21 it ran out of memory at 4 and at 8 threads; its hold step repairs with the fast corner alone. Since run 22 the repairs that run 21's ECO made are made before routing instead (the clock gate sizes, the repair of the scan-enable and test_mode nets, the scan_out buffers, and hold with setup at SS in view). Each repair runs in a session of its own with one corner's views, since with several corners loaded a divided clock at the fast corner takes the slow corner's delay up to its gate (run 20: hold read -115.1 ps on 6,048 endpoints with two corners loaded, against -22.6 ps with the fast corner alone).
 
-The ECO below follows the route:
+The global route is repaired on its own parasitics before detailed routing (``flow/global_route_repair.tcl``), because the placement estimate, which the repairs after the tree read, does not see how far the router takes the long buffered nets. Three sessions each end with an incremental global route of the nets that changed. The first, at SS, repairs slew and capacitance, then setup by sizing, buffering and Vt (without unbuffering, which would take out hold cells), then slew again. The second repairs hold at FF at 10 ps on core_clk paths with SS loaded as well, so that no hold cell lands on a path whose setup can't spare it; the divided-clock paths keep the fast-corner repair after the tree. The third repairs setup at SS once more by sizing and Vt only. The 10 ps allow for the global route's estimate reading hold at FF about 5 ps better than the routed design. While each repair's new and resized cells are legalized, every unchanged cell of the clock network is held in place: in run 23 the legalization turned 38,092 cells that the flow's mirroring had flipped back to their row's orientation, their nets were routed again, and since the global router gives the clock layers only to clock nets that reach no register clock pin, the clock gate copies' leaf nets went from M4 and M5 to M2 and M3 (79% of their wire against 9% in run 22) and clock pin slew at TT rose to 91.2 ps. On run 22's global route the sessions took setup at SS from -115.7 to +10.2 ps and slew misses from 47 to 4, with hold at FF at +1.0 ps.
+
+The ECO that resizes and buffers (``make eco``) takes these steps:
 
 1. Setup, at SS: slew, capacitance and fanout repair with ``test_mode`` freed from its case value, since the resizer repairs no net under case analysis and sign-off judges the test_mode net's slew; setup repair; then hold repair at SS on the extracted parasitics, where the scan inputs miss. The resizer judges slew on its own parasitics, not on extracted ones, so slew and setup are repaired on the estimate from placement: the estimate from the global route's guides agreed with extraction on run 20's worst slew pin and worst setup path, but stopped on run 21's routed database (RSZ-0074).
 2. Clock, at TT, where the specification holds clock pins to 60 ps: a functional clock gate's copy drives its registers itself, and in run 20 every clock pin over the limit hung on such a copy. Each leaf driver whose register pins see more than 54 ps takes the next size (ICGx2 to ICGx5, then ICGx8DC; BUFx4 to BUFx24). ICGx2 to ICGx5 load their clock input alike (2.35 fF), so the larger copies change nothing up the tree.
