@@ -78,8 +78,9 @@ The project needs the tools of the machine image: `signoff` (the project's sign-
 | `make bench` | The testbench on the RTL under `signoff`. |
 | `make model` | The two Murphi protocol models in `proto/`. |
 | `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global routing with its repair on the global route's parasitics and detailed routing, in `build/flow/`, each stage saving its database. |
-| `make eco` | The scripted ECO on the routed database, not part of `make signoff` by default (`make signoff FINAL_SOURCE=eco` uses it): setup and slew repair at SS, clock leaf sizing at TT, hold repair at FF with the scan_out buffers, each in a session of its own, then a global route of the whole design and the detailed router on the standing wires, fill and extraction (`build/flow/eco.odb`). Its route reroutes nearly every net and ran out of memory on run 21's route, before the router ran with jemalloc. |
-| `make final`, `make gds`, `make views` | The final database (from the route, or from the ECO with `FINAL_SOURCE=eco`) and netlist, the GDS, and the hand-off views (LEF, Liberty per corner, SPEF, netlist, GDS and the SDC for both modes) in `build/views/`. |
+| `make eco-vt` | The metal-neutral ECO on the routed database, from which `make signoff` builds the final database: threshold-voltage swaps only (R, L and SL twins share outline, pins and metal), in four sessions of one corner each on parasitics extracted from the routed wires: at SS every cell on a path under 10 ps of setup slack and the driver of every data pin over 300 ps of slew goes to SL; at FF and then TT a swapped cell on a path under 3 ps of hold slack goes back; at SS the figures are read again (`build/flow/eco_vt.odb`, `build/flow/reports/eco_vt.txt`). Clock tree cells, clock gates and hold buffers are never swapped. |
+| `make eco` | The scripted ECO that resizes and buffers, for misses that a swap can't take (`make signoff FINAL_SOURCE=eco` uses it): setup and slew repair at SS, clock leaf sizing at TT, hold repair at FF with the scan_out buffers, each in a session of its own, then a global route of the whole design and the detailed router on the standing wires, fill and extraction (`build/flow/eco.odb`). Its route reroutes nearly every net and ran out of memory on run 21's route, before the router ran with jemalloc. |
+| `make final`, `make gds`, `make views` | The final database (from the Vt-swap ECO by default, `FINAL_SOURCE=eco_vt`; from the route with `FINAL_SOURCE=route`, or from the resizing ECO with `FINAL_SOURCE=eco`) and netlist, the GDS, and the hand-off views (LEF, Liberty per corner, SPEF, netlist, GDS and the SDC for both modes) in `build/views/`. |
 | `make layout-picture` | The routed design's picture (`build/flow/reports/routed_small.png`; the README's is a copy). |
 | `make report-STAGE`, `make report-routed` | Worst setup and hold by clock pair at SS and FF for a stage's database (placement parasitics), and for the routed design in modes func and shift at SS, TT and FF on the views' SPEF. In mode shift OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so these reports time only the registers that no functional clock gate follows (6,120 endpoints); `signoff` times them all. |
 | `make judge-route` | Setup and hold at one corner on parasitics extracted from a detailed-route pass's snapshot, and a picture of it. |
