@@ -79,10 +79,52 @@ cells held in place at each legalization:
 Before the repair the global route read -37.0 ps (run 23: -68.6 ps). The sessions inserted 40 buffers for slew,
 25 for setup and 435 hold cells, and resized 145 cells.
 
-The detailed route (12 threads, jemalloc) went 56,349, 10,709, 9,298 and 377 violations over passes 0 to 3, in
-41, 53, 38 and 20 min, with a peak of 40.3 GB (run 23: 60,998, 11,836, 9,825 and 363).
+The detailed route (12 threads, jemalloc) went 56,349, 10,709, 9,298, 377, 35 violations over passes 0 to 4 and
+then stayed at 1 over passes 5 to 8, in 2 h 51 min with a peak of 40.3 GB (run 23: 60,998, 11,836, 9,825, 363,
+32, then 10, 5, 5 and 0 after pass 8, in 1 h 32 min); 1,089,775 um of wire and 1,442,950 vias. The router's
+session crashed in its destructor after ``route.odb`` was written, as in run 23, and the recipe took it. The one
+violation left (``build/flow/reports/detail_route_drc.rpt``):
 
-At this commit the router was in its pass 4; the rest of the run is recorded when it ends.
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: obstruction: obstruction: obstruction: obstruction: obstruction: net:net13060
+     bbox = (95.0270, 259.2360) - (95.0400, 259.2540) on Layer M2
+
+``net13060`` runs from the input buffer ``input13068`` at the north edge (91.3, 261.1 um) to
+``data[100]$_DFF_P_`` at (94.4, 193.3 um), down the west side of the north-east keep-out, whose routing
+obstructions on M1 to M5 start at x = 95.04 um. An M2 line end of the net stops 13 nm short of that edge, and the
+router's last four passes left it there.
+
+The ECO on the route (``build/flow/reports/eco_vt.txt``, 23 min, partly beside another job):
+
+.. code-block:: text
+
+   eco_vt setup at slow, before: setup WNS -46.9 ps, TNS -789.0 ps, hold WNS 22.2 ps, slew misses 28
+   eco_vt setup round 1: 175 endpoints under 10 ps, 550 cells swapped to SL
+   eco_vt setup round 2: 2 endpoints under 10 ps, 6 cells swapped to SL
+   eco_vt setup at slow, after the setup swaps: setup WNS 14.3 ps, TNS 0.0 ps, hold WNS 21.9 ps, slew misses 14
+   eco_vt setup: 556 cells swapped for setup, 16 drivers for data slew over 300 ps
+   eco_vt setup at slow, after the slew swaps: setup WNS 14.3 ps, TNS 0.0 ps, slew misses 0
+   eco_vt hold_fast at fast, before: setup WNS 174.2 ps, hold WNS -5.1 ps, TNS -5.4 ps, slew misses 28
+   eco_vt hold_fast round 1: 6 endpoints under 3 ps of hold, 1 swapped cells on them swapped back
+   eco_vt hold_fast round 2: 6 endpoints under 3 ps of hold, 0 swapped cells on them swapped back
+   eco_vt hold_fast at fast, after: hold WNS -0.3 ps, TNS -0.3 ps, slew misses 28
+   eco_vt hold_typical at typical, before: setup WNS 119.4 ps, hold WNS 9.5 ps, slew misses 4; 0 swapped back
+   eco_vt check at slow, after the swaps: setup WNS 14.3 ps, TNS 0.0 ps, hold WNS 21.9 ps, slew misses 0
+   eco_vt check: 571 swaps stand; logic cells by flavour: R 64059, L 34759, SL 7712
+
+The hold miss at FF is the route's own: ``route.odb`` and ``eco_vt.odb`` read the same -0.3 ps at FF on the same
+extracted parasitics (a session of one corner with ``flow/tsp_flow.sdc``, made for this reading). Its path is a
+scan shift path inside core_clk, ``u_probe.probe_entry[4][47]`` QN straight to ``u_probe.in_use[116]`` SI, with
+the launch clock at 213.5 ps and the capture clock at 251.8 ps; no swapped cell lies on it. The ECO swaps data
+cells only, so it has nothing to slow there.
+
+The slew misses at FF (28, against the Liberty limits) stand on two buffered nets whose drivers are already SL,
+read in the same kind of session on ``eco_vt_setup.odb``: the scan enable of the clock gate copies
+(``net15684``, 57 loads, from the repeater ``wire15703``, BUFx16f; 333.4 ps at ``_150331__region12/SE``, 317.4
+ps at SS) and ``net7229`` (61 loads, from ``place7230``, BUFx10; 330.4 ps). Both read under 320 ps at SS, where
+the global route repair and the ECO judge slew, and over it at FF; a swap can't take them, a buffer can.
 
 Core clock insertion: the latest sinks
 --------------------------------------
@@ -114,3 +156,32 @@ after the register mean. The late registers sit on leaf buffers 70 um and more f
 the south-edge root to the balance buffers at the die's middle (125 um) costs about 80 ps before the first tree
 level. Not tried yet: the macro buffers one level higher or one size larger, so that they land on the register
 mean, and the tree builder's leaf buffers kept near their parents.
+
+Sign-off (not ended at this record)
+-----------------------------------
+
+The sign-off started about 15:00 and was still running the clock, IR and routing items at this record. Items
+that had ended:
+
+.. code-block:: text
+
+   PASS  bench, coverage, equiv, mutants, rtl, gatesim, placement, grid, macros, power, crossings, parasitics,
+         corners, size, structure, design, lock
+   OPEN  slack        40 of 42: hold/func/FF and hold/shift/FF -0.000318 ns, u_probe.probe_entry[4][47]$_DFFE_PP_/QN
+                      to u_probe.in_use[116]$_SDFFE_PN0P_/SI; 1 of 60810 endpoints
+   OPEN  electrical   9 of 13: slew/func/FF 28 pins over, worst _150331__region12/SE 0.3334 ns; slew/func/TT 4 pins
+                      over, worst 0.3209 ns; the same in mode shift
+   FAIL  lvs          6 of 7: gds/wires: 22 wires, vias or pins of the database are missing from the GDS
+   FAIL  drc          2 of 9: gds/wires as above; V1.M2.EN.2 28215, M3.S.6 2833, M2.S.6 555, V1.S.3 53,
+                      M2.S.2 4, M4.S.2 4 markers
+
+Setup at SS now passes. DRC and LVS, clean in run 23, fail; whether their markers sit on the wires missing from
+the GDS, on the one router violation or elsewhere on the route was not read. The clock item, the project's clock
+report and the other own checks of this run had not ended.
+
+Not run or not checked
+----------------------
+
+- The end of the sign-off and the project's checks on this run.
+- The cause of the GDS's missing wires and the DRC markers.
+- A repair of the one router violation, of the hold path at FF, and of the slew at FF.

@@ -281,3 +281,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0
      - 108,280 (routed)
      - 18,712 (routed)
+   * - `24 <24-vt-eco-and-clock-nets.rst>`_
+     - 09c07e4 (RTL of b9e9c0a), clean checkout
+     - 4
+     - make signoff from a clean checkout with the Vt-swap ECO; detailed route 1 violation (2 h 51 min at 12 threads); sign-off not ended at the record: slack open (hold -0.3 ps at FF), electrical open (slew at FF and TT), DRC and LVS fail (22 wires missing from the GDS)
+     - +10.1 at global route after its repair; +14.3 on the ECO's extraction at SS
+     - 0 (ECO's extraction)
+     - -0.3 ps at FF, 1 endpoint
+     - 0
+     - 1 router violation
+     - 106,530 logic cells (ECO)
+     - n/a

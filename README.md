@@ -2,11 +2,13 @@
 
 Columbine-TSP is the tile streaming port that sits beside the shared cache in each core cluster of a server processor. It takes tile descriptors from the cluster's matrix engine, splits them into 64-byte line requests, probes the private caches for each line over the snoop channel, reads the line from its home cache slice over one of four slice channels, reorders the returning lines in 18 SRAMs and delivers one 512-bit row per core cycle to the engine, in order, after SEC-DED check and correction. It is one flat block, `tsp_top`, in ASAP7 at 1.125 GHz, with on-block divide-by-2 (slice_clk) and divide-by-4 (cfg_clk) clock domains and 19 SRAM macros.
 
-![Routed design](doc/routed_run23.png)
+![Routed design](doc/routed_run24.png)
 
-The picture is run 23's routed design (clean checkout of 7ccea61, RTL of b9e9c0a, `make layout-picture`; M1 hidden, 420 x 569 pixels): the reorder buffer's 18 macros in two facing columns of nine west of the middle, 0.768 um apart within each column, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run22.png` to `doc/routed_run20.png` are the earlier routes, `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
+The picture is run 24's routed design (clean checkout of 09c07e4, RTL of b9e9c0a, `make layout-picture`; M1 hidden, 420 x 569 pixels): the reorder buffer's 18 macros in two facing columns of nine west of the middle, 0.768 um apart within each column, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run23.png` to `doc/routed_run20.png` are the earlier routes, `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
 
 ## Status
+
+**Run 24** (runs/24) is `make signoff` from a clean checkout of 09c07e4 (RTL of b9e9c0a), the first with the Vt-swap ECO (`make eco-vt`) in `make signoff`, the slice trunk repeaters and the clock cells held in place during the global route repair. Its sign-off had not ended when this README was written; the items that had ended: setup met at SS in both modes (ECO's extraction +14.3 ps; run 23 -31.4 ps), bench, coverage, equivalence, mutants, gate simulation, placement, grid, macros, power, crossings, parasitics and corners pass; hold misses by 0.3 ps at FF on one scan shift path that the route made (slack); data slew misses at FF (28 pins, worst 333.4 ps) and TT (4) on two buffered nets with SL drivers (electrical); the router left 1 violation at the keep-out's edge (run 23: 0); and DRC (22 wires missing from the GDS, and markers of six judged rules) and LVS (the same 22 wires) fail, which run 23 passed, with their cause not yet read. Each is in `signoff/pending`. The figures below remain run 23's where the row says so.
 
 The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Run 23 is `make signoff` from a clean checkout of 7ccea61 (RTL of b9e9c0a) in an empty folder, which ran to its end in 3 h 58 min (runs/23). Its sign-off ended **SIGNOFF OPEN**: 25 items pass, and every failing item is in `signoff/pending` (slack: setup -31.4 ps at SS on 41 endpoints; clocks: clock pin slew 91.2 ps at TT on 194 pins; electrical: data slew on 13 pins at SS). Routing (0 violations), DRC on the judged rules, LVS, gate simulation, equivalence, power, IR drop and hold in both modes at every corner pass. `signoff run signoff/tsp.toml --release` on the same folder ended **SIGNOFF FAIL** on those three items, which the release bars do not allow open. Of the project's own checks, scan shift, four-state, divider sync and figures pass with their bad inputs failing; the clock report fails at SS on core_clk insertion (370.1 ps against 350) and crossing skew (98.7 ps against 80), and passes at TT and FF. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise; `runs/signoff.csv` holds run 23's figures (`--record`). This README's figures are those of the commit that recorded run 23.
 
