@@ -51,7 +51,7 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 Closed on run 23's routed design by sign-off: routing with no violation, DRC on the judged rules, LVS, gate simulation on the routed netlist with gated and buffered scan_out, power and static IR drop, equivalence on the current RTL, port skew on every interface, the crossings, and hold in both modes at SS, TT and FF; and by the project's checks on the routed netlist and extracted parasitics: scan shift through the 16 chains, four-state, divider sync, skew within every domain at SS, TT and FF, slice and cfg insertion, and crossing skew at TT and FF. `make signoff` runs from a clean checkout to its end without a hand in it (run 23, 3 h 58 min). Closed earlier, each with its run: the reorder floorplan's detours (run 18) and the macro abutment markers (run 22); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port and the divider-sync simulation through domain resets (run 13, read back again on run 23); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`).
 
-Open, in `signoff/pending`: setup at SS in mode func (-31.4 ps on 41 endpoints); clock pin slew at TT (91.2 ps on 194 pins); data slew at SS (13 pins, worst 340.6 ps); core_clk insertion at SS (370.1 ps against 350); crossing skew at SS (98.7 ps against 80). Release 1.0 carries these as listed misses and is not signed off.
+Open, in `signoff/pending`: from run 24, hold at FF (-0.3 ps, 1 endpoint), data slew at FF and TT (28 and 4 pins), one router violation, DRC and LVS (22 wires missing from the GDS, markers of six judged rules); from run 23, clock pin slew at TT (91.2 ps on 194 pins) and crossing skew at SS (98.7 ps against 80); core_clk insertion at SS (377.5 ps on run 24's SPEF). Release 1.0 carries run 23's misses and is not signed off.
 
 ### Known weaknesses
 
@@ -62,7 +62,7 @@ Open, in `signoff/pending`: setup at SS in mode func (-31.4 ps on 41 endpoints);
 - Crossing skew at SS misses because each request port's `loaded` flag reaches about 2,019 core_clk registers of every channel combinationally, and the flags of channels 1 to 3 sit on the earliest slice_clk leaves. A step after the tree (`flow/crossing_balance.tcl`) delays the clock pins of early crossing registers and met every crossing on the placement estimate in a trial on run 22's tree (runs/23). It is in the flow since the commit after release 1.0, ran through make on run 23's tree (15 cells, 39 registers), and no run has routed it yet; the figures of this README do not include it.
 - The router's session still crashes in its destructor at exit (run 23, after writing `route.odb`); the route recipe accepts the exit status only once the database is marked written.
 - The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode was the worst core_clk setup in run 22 (-56.2 ps).
-- The ECO (`make eco`) is not part of `make signoff` by default: its detailed route reroutes nearly every net, as long as a first route, and its hold step still repairs with the fast corner alone. The requirements ask `make signoff` to include the ECOs, so this stands open.
+- `make signoff` builds the final database from the Vt-swap ECO (`make eco-vt`), which swaps no register, clock cell or hold buffer and adds no buffer, so it can't take a hold miss or a slew miss whose driver is already SL (run 24). The resizing ECO (`make eco`) is not in `make signoff`: its detailed route reroutes nearly every net, and its hold step repairs with the fast corner alone.
 - The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive.
 - One drawn mutant survives: a core reset copy (`u_clock_reset.core_copy_n[7]` stuck at 1, `tsp_clock_reset.sv`). The gather and the bank write logic reset on `core_rst | slice_rst`, and the slice reset is asserted whenever `rst_core_n` is low and released later, so no port can see it; the term is redundant, and the design is not changed for the mutant.
 - The Liberty models give optimistic hold on block outputs (the late clock-to-output is used for hold; 42 to 209 ps at SS and 21 to 121 ps at FF in run 23's read-back), so the integration notes send output hold to flat timing.
