@@ -27,7 +27,9 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | Setup at global route, SS | not negative | -68.6 ps as routed (TNS -1,799 ps); +10.2 ps after the repair on its parasitics (TNS 0, 4 slew misses), hold at FF +0.7 ps on its estimate | `build/flow/reports/global_route_repair.txt`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Hold buffers | few, converged at FF | 6,511: after the tree 1,267 at SS, 1,018 on core_clk paths, 3,710 on divided-clock paths; 516 on the global route; every session met on its estimate but the divided-clock session at FF (RSZ-0064) | run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Setup and hold, routed, extracted parasitics | not negative | func: setup -31.4 ps at SS (41 endpoints, 0.353 ns in all; SRAM write data from a gather flag), +123.7 ps at TT, +173.6 ps at FF; hold +21.6 / +13.4 / +1.0 ps at SS / TT / FF. shift: setup met (+565.7 ps at SS), hold as in func | signoff slack, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Setup and hold, routed, run 24 | not negative | setup met at SS in both modes (+14.3 ps on the Vt-swap ECO's extraction; sign-off item passes at SS); hold -0.3 ps at FF on 1 of 60,810 endpoints, both modes | signoff slack, run 24, clean checkout of 09c07e4 (RTL of b9e9c0a), `build/flow/reports/eco_vt.txt` |
 | Insertion delay | 350 ps core_clk, 420 ps divided | core_clk max 370.1 / 293.8 / 255.7 ps at SS / TT / FF (mean 326.9 / 259.4 / 223.8); slice_clk 347.3 / 272.5 / 241.1; cfg_clk 356.5 / 269.1 / 221.4 | `make clock-report` on the views' SPEF, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Insertion delay at SS, run 24 | 350 ps core_clk | 377.5 ps (macro clock pins 357.8 to 377.5; registers up to 364.4, mean 335.6), from a latency reading on the views' SPEF, not the clock report, which had not run | run 24, clean checkout of 09c07e4 (RTL of b9e9c0a) |
 | Skew within a domain | 80 ps | core_clk 74.5 / 59.0 / 49.7 ps; slice_clk 68.5 / 52.5 / 44.6; cfg_clk within 2 ps | `make clock-report` on the views' SPEF, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Skew between core_clk and slice_clk on crossings | 80 ps | misses at SS: 98.7 ps slice_clk to core_clk (hold, 236 endpoints over 80; setup 82.7, 2) and 84.1 ps core_clk to slice_clk (4 endpoints); met at TT (79.6) and FF (69.6) | `make clock-report` on the views' SPEF, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Scan shift through every chain | every chain shifts | 16 chains pass on the routed netlist | `make scan-shift`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
@@ -39,9 +41,12 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | Cells | about 100,000 placed (corrected plan) | 94,600 synthesized; 108,280 after routing (cell area 18,712 um2) | b9e9c0a synthesis; signoff figures, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Global route | no overflow | none, after the repair's incremental routes as well | run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Detailed routing | no violation | 0 after the router's pass 8 (60,998 after pass 0), 1 h 32 min at 12 threads, 40.2 GB peak, 1,097,528 um of wire, 1,402,684 vias | signoff routing, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Detailed routing, run 24 | no violation | 1 (M2 spacing at the keep-out's edge, net13060) after pass 8, 2 h 51 min at 12 threads, 40.3 GB peak | `detail_route_drc.rpt`, run 24, clean checkout of 09c07e4 (RTL of b9e9c0a) |
 | DRC, LVS | clean | signoff drc passes (3 of 3; 76,766 markers of stock-block rules not judged), signoff lvs passes (7 of 7), signoff routing passes (5 of 5) | run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| DRC, LVS, run 24 | clean | signoff drc fails (2 of 9: 22 wires missing from the GDS; V1.M2.EN.2 28,215, M3.S.6 2,833, M2.S.6 555 and three more judged rules), signoff lvs fails (6 of 7, the same 22 wires) | run 24, clean checkout of 09c07e4 (RTL of b9e9c0a) |
 | Power and IR drop | 3% static drop per rail | 155.8 mW from the workload's activity; static drop 2.06% on VDD (14.5 mV), 1.98% on VSS; signoff ir passes | signoff power and ir, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Clock pin slew at TT, data slew | 60 ps at TT on clock pins; 320 ps on data pins | clock: 91.2 ps on 194 of 28,831 pins, on functional clock gate copies with 33 to 44 registers (run 22: 62.5 ps on 11); data: 13 pins over 320 ps at SS (worst 340.6 ps), two of them on the slice_clk tree | signoff clocks and electrical, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Data slew, run 24 | 320 ps on data pins | none at SS; 4 pins at TT (320.9 ps), 28 at FF (333.4 ps), both modes | signoff electrical, run 24, clean checkout of 09c07e4 (RTL of b9e9c0a) |
 
 ### RTL freeze
 
