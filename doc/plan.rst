@@ -373,7 +373,7 @@ Sixteen chains, each within one clock domain. The cfg domain, 69 flops, has one 
 Closure after routing
 ---------------------
 
-The last timing and electrical misses are taken on the routed database by a metal-neutral ECO (``make eco-vt``, ``flow/eco_vt.tcl``), from which ``make signoff`` builds the final database. It swaps threshold-voltage flavours only: the R, L and SL twins of a cell have the same outline, pins and metal and differ only in their implant layers, so no cell moves and no wire changes. It runs in four sessions of one corner each, on parasitics extracted from the routed wires: at SS, every cell on a path with less than 10 ps of setup slack, and the driver of every data pin over 300 ps of slew, goes to SL; at FF and then at TT, a swapped cell that lies on a path with less than 3 ps of hold slack goes back; at SS the figures are read again. Clock tree cells, clock gates and hold buffers are never swapped, so the tree's balance and the hold repair stand. On run 23's route its extraction read the same setup, hold and slew figures as sign-off before the swaps (setup -31.4 ps at SS, 13 slew misses), and after 524 swaps setup +10.7 ps at SS and hold +1.0 ps at FF (SL 7.1% of the logic cells).
+The last timing and electrical misses are taken on the routed database by a metal-neutral ECO (``make eco-vt``, ``flow/eco_vt.tcl``), from which ``make signoff`` builds the final database. It swaps threshold-voltage flavours only: the R, L and SL twins of a cell have the same outline, pins and metal and differ only in their implant layers, so no cell moves and no wire changes. It runs in four sessions of one corner each, on parasitics extracted from the routed wires: at SS, every cell on a path with less than 10 ps of setup slack, and the driver of every data pin over 300 ps of slew, goes to SL; at FF and then at TT, a swapped cell that lies on a path with less than 3 ps of hold slack goes back, and on each path still under that margin (a path short before the ECO) one cell, the one nearest the endpoint other than the capturing register, goes one flavour slower; at SS the figures are read again. The parasitics come from a session of their own that writes no database (``flow/extract.tcl``): extraction reorders the wires of the database that it reads and drops the router's patch shapes, and a database written after it breaks the router's rules, which run 24's sign-off showed as DRC, LVS and routing failures. Clock tree cells, clock gates and hold buffers are never swapped, so the tree's balance and the hold repair stand. On run 23's route its extraction read the same setup, hold and slew figures as sign-off before the swaps (setup -31.4 ps at SS, 13 slew misses), and after 524 swaps setup +10.7 ps at SS and hold +1.0 ps at FF (SL 7.1% of the logic cells).
 
 The ECO that resizes and buffers (``make eco``, ``flow/eco.tcl``; ``make signoff FINAL_SOURCE=eco``) stays in the flow for misses that a swap can't take. Its detailed route starts from the routed wires but reroutes nearly every net in its first pass (on a small trial, 415 of 425 nets changed length), so it costs about as much as a first route, and on run 21 it ran out of memory at 4 and at 8 threads; its hold step repairs with the fast corner alone. Since run 22 the repairs that run 21's ECO made are made before routing instead (the clock gate sizes, the repair of the scan-enable and test_mode nets, the scan_out buffers, and hold with setup at SS in view). Each repair runs in a session of its own with one corner's views, since with several corners loaded a divided clock at the fast corner takes the slow corner's delay up to its gate (run 20: hold read -115.1 ps on 6,048 endpoints with two corners loaded, against -22.6 ps with the fast corner alone).
 

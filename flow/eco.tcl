@@ -26,14 +26,18 @@ foreach layers {M2-M3 M4-M5 M6-M7} {
 set block [ord::get_db_block]
 set nets_file $::env(REPORTS_DIR)/eco_nets.txt
 
-# parasitics of the routed wires (a net that an earlier step unwired has none until the routing step)
+# parasitics of the routed wires (a net that an earlier step unwired has none until the routing step), extracted
+# from a copy of this session's database by flow/extract.tcl in a session of its own: extraction reorders the
+# wires of the database that it reads and drops the router's patches, and this session writes its database
 proc eco_parasitics {} {
   global step
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set odb $::env(REPORTS_DIR)/eco_${step}_extract.odb
   set spef $::env(REPORTS_DIR)/eco_$step.spef
   file delete $spef
-  write_spef $spef
+  write_db $odb
+  exec env EXTRACT_INPUT=$odb EXTRACT_OUTPUT=$spef openroad -no_init -no_splash -exit \
+    -log $::env(REPORTS_DIR)/eco_${step}_extract.log flow/extract.tcl >@ stdout 2>@ stderr
+  file delete $odb
   if {![file exists $spef]} {
     error "no parasitics extracted from $::env(ECO_INPUT)"
   }

@@ -8,7 +8,8 @@
 #   ECO_STEP=setup         slow corner: every cell on a path with setup slack under ECO_VT_SETUP_MARGIN, and every
 #                          driver of a data pin whose slew is over ECO_VT_SLEW, is swapped to its SL twin
 #   ECO_STEP=hold_fast     fast corner: every swapped cell on a path with hold slack under ECO_VT_HOLD_MARGIN
-#   ECO_STEP=hold_typical  typical corner: the same       is swapped back to its first flavour
+#   ECO_STEP=hold_typical  typical corner: the same       is swapped back to its first flavour; then on each path
+#                          still under that margin one cell goes one flavour slower (a path short before the ECO)
 #   ECO_STEP=check         slow corner: the figures after the swaps; no change
 # Clock tree cells, clock gates and hold buffers are never swapped: the tree's balance and the hold repair stand.
 # The swaps are listed in eco_vt_swaps.txt (cell, first flavour, flavour now), which later steps read.
@@ -21,15 +22,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set swaps_file $::env(REPORTS_DIR)/eco_vt_swaps.txt
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $::env(REPORTS_DIR)/eco_vt_$step.spef
-file delete $spef
-write_spef $spef
-if {![file exists $spef]} {
-  error "no parasitics extracted from $::env(ECO_INPUT)"
-}
-read_spef $spef
+# parasitics of the routed wires, extracted from the route by flow/extract.tcl in a session of its own: extraction
+# reorders the wires of the database that it reads and drops the router's patches, and this session writes its
+# database. The swaps change no wire, so the one SPEF serves every step.
+read_spef $::env(ECO_SPEF)
 
 proc figures {label} {
   global step
@@ -67,6 +63,11 @@ proc swappable {inst} {
     if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { return 0 }
   }
   return 1
+}
+# the flavour's rank, slowest first: R 0, L 1, SL 2
+proc speed {master} {
+  regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour
+  return [lsearch {R L SL} $flavour]
 }
 proc twin {master flavour} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_$flavour" name
@@ -165,7 +166,8 @@ if {$step eq "setup"} {
         set name [$inst getName]
         if {![dict exists $first $name]} continue
         set master [dict get $first $name]
-        if {[[$inst getMaster] getName] eq $master} continue
+        # only a swap to a faster flavour is taken back; a hold swap below stands
+        if {[speed [[$inst getMaster] getName]] <= [speed $master]} continue
         $inst swapMaster [$db findMaster $master]
         incr count
       }
@@ -175,6 +177,46 @@ if {$step eq "setup"} {
     if {$count == 0} break
   }
   puts "eco_vt $step: $reverted cells swapped back"
+  figures "after the swaps back"
+  # Hold misses that no swap back mends (paths that were short before the ECO): one cell of the path, the one
+  # nearest the endpoint other than the capturing register, goes one flavour slower (SL to L, L to R). On a path
+  # from register to register that is the launching register. Each round takes one cell a path; the check step
+  # reports setup at SS after these swaps.
+  set slowed 0
+  for {set round 1} {$round <= $::env(ECO_VT_ROUNDS)} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count $group_count -endpoint_path_count 1]
+    set count 0
+    foreach path_end $ends {
+      set insts [path_insts $path_end]
+      set endpoint [sta::sta_to_db_pin [[$path_end path] pin]]
+      set capture [expr {$endpoint eq "NULL" ? "" : [$endpoint getInst]}]
+      set done 0
+      foreach inst [lreverse $insts] {
+        if {$inst eq $capture || ![swappable $inst]} continue
+        set master [[$inst getMaster] getName]
+        set flavour [lindex {"" R L} [speed $master]]
+        if {$flavour eq ""} continue
+        set new [$db findMaster [twin $master $flavour]]
+        if {$new eq "NULL"} continue
+        set name [$inst getName]
+        if {![dict exists $first $name]} { dict set first $name $master }
+        $inst swapMaster $new
+        puts [format "eco_vt %s: hold %.1f ps at %s, %s %s swapped to %s" $step \
+          [sta::time_sta_ui [$path_end slack]] [get_full_name [[$path_end path] pin]] $name $master $flavour]
+        incr count
+        set done 1
+        break
+      }
+      if {!$done} {
+        puts [format "eco_vt %s: hold %.1f ps at %s, no cell of the path left to slow" $step \
+          [sta::time_sta_ui [$path_end slack]] [get_full_name [[$path_end path] pin]]]
+      }
+    }
+    incr slowed $count
+    puts "eco_vt $step hold round $round: [llength $ends] endpoints under $margin ps of hold, $count cells swapped slower"
+    if {$count == 0} break
+  }
+  puts "eco_vt $step: $slowed cells swapped to a slower flavour for hold"
   figures "after"
 } elseif {$step eq "check"} {
   figures "after the swaps"

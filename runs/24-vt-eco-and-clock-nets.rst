@@ -183,5 +183,7 @@ Not run or not checked
 ----------------------
 
 - The end of the sign-off and the project's checks on this run.
-- The cause of the GDS's missing wires and the DRC markers.
+- The cause of the GDS's missing wires and the DRC markers, read afterwards on this run's databases and given in
+  the record of run 25: the ECO extracted parasitics in the session that wrote its database, and extraction had
+  reordered the routed wires and dropped the router's patch shapes.
 - A repair of the one router violation, of the hold path at FF, and of the slew at FF.
