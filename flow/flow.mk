@@ -198,7 +198,7 @@ eco: $(FLOW_DIR)/eco.odb
 # The metal-neutral ECO on the routed database (flow/eco_vt.tcl): threshold-voltage swaps on the last setup paths
 # and data slew drivers at SS, swaps that cost hold taken back at FF and then TT, and the figures at SS; no cell
 # moves and no wire changes, so the route stands. make signoff builds the final database from it (flow/views.mk).
-ECO_VT_DEPS = flow/eco_vt.tcl flow/corners.tcl $(CONSTRAINTS) $(FLOW_DIR)/route.spef
+ECO_VT_DEPS = flow/eco_vt.tcl flow/corners.tcl $(CONSTRAINTS) $(FLOW_DIR)/$(ECO_VT_SOURCE).spef
 # setup slack that every path is swapped to at SS, and hold slack that no swapped cell may take a path under at FF
 # and TT, on this extraction: a margin for the difference from sign-off's parasitics
 export ECO_VT_SETUP_MARGIN = 10
@@ -207,30 +207,51 @@ export ECO_VT_HOLD_MARGIN = 3
 export ECO_VT_SLEW = 300
 export ECO_VT_ROUNDS = 6
 
-# the route's parasitics, from a session that writes no database (flow/extract.tcl says why)
-$(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb flow/extract.tcl
+# a routed database's parasitics, from a session that writes no database (flow/extract.tcl says why)
+$(FLOW_DIR)/route.spef $(FLOW_DIR)/eco_metal.spef: $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
 	mkdir -p $(FLOW_DIR)/logs
-	EXTRACT_INPUT=$< EXTRACT_OUTPUT=$@ $(OPENROAD) -log $(FLOW_DIR)/logs/extract_route.log flow/extract.tcl
+	EXTRACT_INPUT=$< EXTRACT_OUTPUT=$@ $(OPENROAD) -log $(FLOW_DIR)/logs/extract_$*.log flow/extract.tcl
 
-$(FLOW_DIR)/eco_vt_setup.odb: $(FLOW_DIR)/route.odb $(ECO_VT_DEPS)
+# The metal ECO on the route (flow/eco_metal.tcl), ahead of the Vt swaps: a second driver for each data net with a
+# pin over ECO_METAL_SLEW at FF, and the nets of the router's last violations routed again. Its detailed route
+# starts from the routed wires but goes over the whole die in its first pass.
+export ECO_METAL_SLEW = 300
+$(FLOW_DIR)/eco_metal.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/eco_metal.tcl flow/corners.tcl $(CONSTRAINTS)
+	$(call RUN_COPY,eco_metal,eco_metal)
+	$(ROUTE_ALLOCATOR)
+	rm -f $@.written
+	LIBRARY_CORNERS=fast ECO_INPUT=$< ECO_SPEF=$(FLOW_DIR)/route.spef ECO_OUTPUT=$@ \
+	  ECO_DRC_REPORT=$(REPORTS_DIR)/detail_route_drc.rpt \
+	  $(OPENROAD_ROUTE) -log $(FLOW_DIR)/logs/eco_metal.log $(FLOW_DIR)/logs/eco_metal.run.tcl || \
+	  { status=$$?; test -s $@.written || exit $$status; \
+	    echo "the router exited with status $$status after $@ was written"; }
+	grep -h "^eco_metal" $(FLOW_DIR)/logs/eco_metal.log > $(REPORTS_DIR)/eco_metal.txt
+	cat $(REPORTS_DIR)/eco_metal.txt
+
+eco-metal: $(FLOW_DIR)/eco_metal.odb
+.PHONY: eco-metal
+
+# the database that the Vt swaps start from: route, or eco_metal (the metal ECO, whose trial has not ended)
+ECO_VT_SOURCE ?= route
+$(FLOW_DIR)/eco_vt_setup.odb: $(FLOW_DIR)/$(ECO_VT_SOURCE).odb $(ECO_VT_DEPS)
 	$(call RUN_COPY,eco_vt,eco_vt_setup)
 	mkdir -p $(REPORTS_DIR)
-	LIBRARY_CORNERS=slow ECO_STEP=setup ECO_INPUT=$< ECO_SPEF=$(FLOW_DIR)/route.spef ECO_OUTPUT=$@ \
+	LIBRARY_CORNERS=slow ECO_STEP=setup ECO_INPUT=$< ECO_SPEF=$(FLOW_DIR)/$(ECO_VT_SOURCE).spef ECO_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/eco_vt_setup.log $(FLOW_DIR)/logs/eco_vt_setup.run.tcl
 
 $(FLOW_DIR)/eco_vt_hold_fast.odb: $(FLOW_DIR)/eco_vt_setup.odb $(ECO_VT_DEPS)
 	$(call RUN_COPY,eco_vt,eco_vt_hold_fast)
-	LIBRARY_CORNERS=fast ECO_STEP=hold_fast ECO_INPUT=$< ECO_SPEF=$(FLOW_DIR)/route.spef ECO_OUTPUT=$@ \
+	LIBRARY_CORNERS=fast ECO_STEP=hold_fast ECO_INPUT=$< ECO_SPEF=$(FLOW_DIR)/$(ECO_VT_SOURCE).spef ECO_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/eco_vt_hold_fast.log $(FLOW_DIR)/logs/eco_vt_hold_fast.run.tcl
 
 $(FLOW_DIR)/eco_vt_hold_typical.odb: $(FLOW_DIR)/eco_vt_hold_fast.odb $(ECO_VT_DEPS)
 	$(call RUN_COPY,eco_vt,eco_vt_hold_typical)
-	LIBRARY_CORNERS=typical ECO_STEP=hold_typical ECO_INPUT=$< ECO_SPEF=$(FLOW_DIR)/route.spef ECO_OUTPUT=$@ \
+	LIBRARY_CORNERS=typical ECO_STEP=hold_typical ECO_INPUT=$< ECO_SPEF=$(FLOW_DIR)/$(ECO_VT_SOURCE).spef ECO_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/eco_vt_hold_typical.log $(FLOW_DIR)/logs/eco_vt_hold_typical.run.tcl
 
 $(FLOW_DIR)/eco_vt.odb: $(FLOW_DIR)/eco_vt_hold_typical.odb $(ECO_VT_DEPS)
 	$(call RUN_COPY,eco_vt,eco_vt_check)
-	LIBRARY_CORNERS=slow ECO_STEP=check ECO_INPUT=$< ECO_SPEF=$(FLOW_DIR)/route.spef ECO_OUTPUT=$@ \
+	LIBRARY_CORNERS=slow ECO_STEP=check ECO_INPUT=$< ECO_SPEF=$(FLOW_DIR)/$(ECO_VT_SOURCE).spef ECO_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/eco_vt_check.log $(FLOW_DIR)/logs/eco_vt_check.run.tcl
 	grep -h "^eco_vt " $(foreach step,setup hold_fast hold_typical check,$(FLOW_DIR)/logs/eco_vt_$(step).log) \
 	  > $(REPORTS_DIR)/eco_vt.txt

@@ -1,0 +1,122 @@
+# Metal ECO on the routed database, before the Vt-swap ECO: the misses that no swap can take.
+#   data slew at FF: each signal net with a load pin over ECO_METAL_SLEW at the fast corner (on the route's
+#     extracted parasitics) gets a second driver, a buffer of the driver's own master placed at the centroid of the
+#     half of its loads farthest from the driver, which then drives that half
+#   router violations: each net named in the router's last report loses its wires
+# The new buffers are legalized with every other cell LOCKED, so that only they move; the nets whose pins changed
+# and the nets of the router's violations lose their wires, an incremental global route gives them guides, and
+# the detailed router routes them among the wires that stand.
+# Fast corner alone (LIBRARY_CORNERS=fast), on the parasitics of flow/extract.tcl (ECO_SPEF).
+read_db $::env(ECO_INPUT)
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc flow/tsp_flow.sdc
+read_spef $::env(ECO_SPEF)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach layers {M2-M3 M4-M5 M6-M7} {
+  set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT_[string map {- _} $layers])
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {![grt::have_routes]} {
+  error "$::env(ECO_INPUT) holds no global routes"
+}
+
+# nets over the slew limit at FF, with their worst pin
+set limit $::env(ECO_METAL_SLEW)
+set over [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $limit} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set name [$net getName]
+  if {![dict exists $over $name] || [dict get $over $name] < $slew} { dict set over $name $slew }
+}
+puts "eco_metal: [dict size $over] signal nets with a pin over $limit ps at $::env(LIBRARY_CORNERS)"
+
+# the routed nets that the router's last report names
+set violation_nets {}
+set channel [open $::env(ECO_DRC_REPORT)]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni $violation_nets} { lappend violation_nets $name }
+    }
+  }
+}
+close $channel
+puts "eco_metal: [llength $violation_nets] nets in the router's violations: $violation_nets"
+
+remove_fillers
+set changed_nets {}
+set new_insts {}
+set index 0
+dict for {name slew} $over {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    puts [format "eco_metal: %s slew %.1f ps, %d loads, not split (a port drives it or one load)" $name $slew [llength $loads]]
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set ranked [lsort -real -decreasing -index 0 [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y
+  }]]
+  set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+  set sx 0; set sy 0
+  foreach entry $far { set sx [expr {$sx + [lindex $entry 2]}]; set sy [expr {$sy + [lindex $entry 3]}] }
+  set cx [expr {$sx / [llength $far] / double($dbu)}]
+  set cy [expr {$sy / [llength $far] / double($dbu)}]
+  set master [[[$driver getInst] getMaster] getName]
+  set pins [lmap entry $far { get_pins [[[lindex $entry 1] getInst] getName]/[[[lindex $entry 1] getMTerm] getName] }]
+  set buffer_name eco_slew_buf_[incr index]
+  # insert_buffer appends a number to the names that it is given
+  set made [insert_buffer -buffer_cell $master -net $name -load_pins $pins -location [list $cx $cy] \
+    -buffer_name $buffer_name -net_name eco_slew_net_$index]
+  set cells [get_cells -quiet ${buffer_name}*]
+  if {[llength $cells] != 1} { error "insert_buffer on $name gave '$made' and [llength $cells] cells named $buffer_name*" }
+  set inst [sta::sta_to_db_inst [lindex $cells 0]]
+  lappend new_insts $inst
+  foreach iterm [$inst getITerms] {
+    set n [$iterm getNet]
+    if {$n ne "NULL" && [$n getSigType] eq "SIGNAL" && [$n getName] ni $changed_nets} { lappend changed_nets [$n getName] }
+  }
+  puts [format "eco_metal: %s slew %.1f ps, %d loads from %s %s; %d far loads to %s at (%.1f %.1f)" $name $slew \
+    [llength $loads] [[$driver getInst] getName] $master [llength $far] $buffer_name $cx $cy]
+}
+
+# legalize the new cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst in $new_insts} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach name [concat $changed_nets $violation_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "no net $name" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_metal_congestion.rpt
+puts "eco_metal: [llength $new_insts] buffers, [llength [concat $changed_nets $violation_nets]] nets without wires: [concat $changed_nets $violation_nets]"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_metal_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+write_db $::env(ECO_OUTPUT)
+set mark [open $::env(ECO_OUTPUT).written w]
+puts $mark "$::env(ECO_OUTPUT) written"
+close $mark
