@@ -292,3 +292,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 1 router violation
      - 106,530 logic cells (ECO)
      - n/a
+   * - `25 <25-eco-without-extracted-wires.rst>`_
+     - 0998d4f on run 24's route (09c07e4, RTL of b9e9c0a)
+     - 4
+     - the Vt-swap ECO with parasitics from a session that writes no database, hold swaps; sign-off: DRC, LVS, setup and hold met; data slew at FF and TT, 1 router violation open; the clock, SDC and exception items timed out
+     - +14.3 on the ECO's extraction at SS; sign-off setup +17.5
+     - 0
+     - +3.6 ps (sign-off)
+     - 0
+     - 1 router violation
+     - 106,631 logic cells
+     - 18,547

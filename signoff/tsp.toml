@@ -1,5 +1,8 @@
 include = "signoff/tsp.limits.toml"
 design = "$design"
+# Each tool's time-out is multiplied by this. Run 25's clock item (one single-threaded OpenSTA session a mode and
+# corner, reporting every port) was stopped by its 60-minute time-out at SS with 1,197 of 3,691 ports done.
+patience = 8
 
 [vars]
 design = "design.json"

@@ -8,9 +8,9 @@ The picture is run 24's routed design (clean checkout of 09c07e4, RTL of b9e9c0a
 
 ## Status
 
-**Run 24** (runs/24) is `make signoff` from a clean checkout of 09c07e4 (RTL of b9e9c0a), the first with the Vt-swap ECO (`make eco-vt`) in `make signoff`, the slice trunk repeaters and the clock cells held in place during the global route repair. Its sign-off had not ended when this README was written; the items that had ended: setup met at SS in both modes (ECO's extraction +14.3 ps; run 23 -31.4 ps), bench, coverage, equivalence, mutants, gate simulation, placement, grid, macros, power, crossings, parasitics and corners pass; hold misses by 0.3 ps at FF on one scan shift path that the route made (slack); data slew misses at FF (28 pins, worst 333.4 ps) and TT (4) on two buffered nets with SL drivers (electrical); the router left 1 violation at the keep-out's edge (run 23: 0); and DRC (22 wires missing from the GDS, and markers of six judged rules) and LVS (the same 22 wires) fail, which run 23 passed, with their cause not yet read. Each is in `signoff/pending`. The figures below remain run 23's where the row says so.
+**Run 25** (runs/25) is run 24's route (clean checkout of 09c07e4, RTL of b9e9c0a) taken on by `make signoff` from 0998d4f: the Vt-swap ECO now reads the route's parasitics from a session that writes no database, and slows one cell of each path still short of hold. Run 24's ECO had extracted in the session that wrote its database, which dropped the router's patch shapes and broke DRC, LVS and sign-off's routing check (runs/25). On run 25 sign-off passes DRC on the judged rules, LVS, setup and hold in both modes at SS, TT and FF (+17.5 ps setup, +3.6 ps hold), gate simulation, equivalence, power and IR drop; it leaves open data slew at FF (28 pins, 333.4 ps) and TT (4 pins, 320.9 ps) on two nets with SL drivers, and one router violation at the keep-out's edge; its clock, SDC, exception and constraint items stopped at their time-out (60 minutes at patience 3; `signoff/tsp.toml` now sets 8, and the items' run again had not ended at this README). The sign-off verdict was SIGNOFF FAIL, on those timed-out items and on three pending rows that were no longer needed and are now removed. Of the project's checks, scan shift, four-state, divider sync and figures pass, and the clock report passes every crossing and skew at every corner (crossing skew 49.8 ps at SS, run 23: 98.7) and misses core_clk insertion at SS (377.5 ps against 350). Every open item is in `signoff/pending`. `runs/signoff.csv` holds run 25's figures (`--record`), without the four that the timed-out items give. The layout picture is run 24's, whose route run 25 keeps.
 
-The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Run 23 is `make signoff` from a clean checkout of 7ccea61 (RTL of b9e9c0a) in an empty folder, which ran to its end in 3 h 58 min (runs/23). Its sign-off ended **SIGNOFF OPEN**: 25 items pass, and every failing item is in `signoff/pending` (slack: setup -31.4 ps at SS on 41 endpoints; clocks: clock pin slew 91.2 ps at TT on 194 pins; electrical: data slew on 13 pins at SS). Routing (0 violations), DRC on the judged rules, LVS, gate simulation, equivalence, power, IR drop and hold in both modes at every corner pass. `signoff run signoff/tsp.toml --release` on the same folder ended **SIGNOFF FAIL** on those three items, which the release bars do not allow open. Of the project's own checks, scan shift, four-state, divider sync and figures pass with their bad inputs failing; the clock report fails at SS on core_clk insertion (370.1 ps against 350) and crossing skew (98.7 ps against 80), and passes at TT and FF. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise; `runs/signoff.csv` holds run 23's figures (`--record`). This README's figures are those of the commit that recorded run 23.
+The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Run 23 was `make signoff` from a clean checkout of 7ccea61 (RTL of b9e9c0a) in an empty folder, which ran to its end in 3 h 58 min (runs/23). Its sign-off ended **SIGNOFF OPEN**: 25 items pass, and every failing item is in `signoff/pending` (slack: setup -31.4 ps at SS on 41 endpoints; clocks: clock pin slew 91.2 ps at TT on 194 pins; electrical: data slew on 13 pins at SS). Routing (0 violations), DRC on the judged rules, LVS, gate simulation, equivalence, power, IR drop and hold in both modes at every corner pass. `signoff run signoff/tsp.toml --release` on the same folder ended **SIGNOFF FAIL** on those three items, which the release bars do not allow open. Of the project's own checks, scan shift, four-state, divider sync and figures pass with their bad inputs failing; the clock report fails at SS on core_clk insertion (370.1 ps against 350) and crossing skew (98.7 ps against 80), and passes at TT and FF. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise; This README's figures are those of the commit that recorded run 25, and each row names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -22,31 +22,31 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | Peak delivery | one row per core cycle | 64 consecutive rows from a full reorder buffer, asserted | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) (`peak`) |
 | Mutants caught | at least 85%, 70% in control | 29 of 30, 20 of 20; the survivor is a reset copy whose term is redundant (below) | signoff mutants, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | signoff coverage, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
-| Equivalence, RTL to the netlist | proven | 6 of 6 on the routed netlist | signoff equiv, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
-| Gate simulation (bench on the netlists) | every run passes | 24 of 24 on the routed netlist with gated and buffered scan_out | signoff gatesim, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Equivalence, RTL to the netlist | proven | 6 of 6 on the routed netlist | signoff equiv, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
+| Gate simulation (bench on the netlists) | every run passes | 24 of 24 on the routed netlist with gated and buffered scan_out | signoff gatesim, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Setup at global route, SS | not negative | -68.6 ps as routed (TNS -1,799 ps); +10.2 ps after the repair on its parasitics (TNS 0, 4 slew misses), hold at FF +0.7 ps on its estimate | `build/flow/reports/global_route_repair.txt`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Hold buffers | few, converged at FF | 6,511: after the tree 1,267 at SS, 1,018 on core_clk paths, 3,710 on divided-clock paths; 516 on the global route; every session met on its estimate but the divided-clock session at FF (RSZ-0064) | run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Setup and hold, routed, extracted parasitics | not negative | func: setup -31.4 ps at SS (41 endpoints, 0.353 ns in all; SRAM write data from a gather flag), +123.7 ps at TT, +173.6 ps at FF; hold +21.6 / +13.4 / +1.0 ps at SS / TT / FF. shift: setup met (+565.7 ps at SS), hold as in func | signoff slack, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
-| Setup and hold, routed, run 24 | not negative | setup met at SS in both modes (+14.3 ps on the Vt-swap ECO's extraction; sign-off item passes at SS); hold -0.3 ps at FF on 1 of 60,810 endpoints, both modes | signoff slack, run 24, clean checkout of 09c07e4 (RTL of b9e9c0a), `build/flow/reports/eco_vt.txt` |
+| Setup and hold, routed, run 25 | not negative | met in both modes at SS, TT and FF: setup +17.5 ps, hold +3.6 ps (sign-off's worst figures); on the ECO's extraction setup +14.3 ps at SS, hold +3.7 ps at FF after 6 cells slowed for hold | signoff slack, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a); `build/flow/reports/eco_vt.txt` |
 | Insertion delay | 350 ps core_clk, 420 ps divided | core_clk max 370.1 / 293.8 / 255.7 ps at SS / TT / FF (mean 326.9 / 259.4 / 223.8); slice_clk 347.3 / 272.5 / 241.1; cfg_clk 356.5 / 269.1 / 221.4 | `make clock-report` on the views' SPEF, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
-| Insertion delay at SS, run 24 | 350 ps core_clk | 377.5 ps (macro clock pins 357.8 to 377.5; registers up to 364.4, mean 335.6), from a latency reading on the views' SPEF, not the clock report, which had not run | run 24, clean checkout of 09c07e4 (RTL of b9e9c0a) |
-| Skew within a domain | 80 ps | core_clk 74.5 / 59.0 / 49.7 ps; slice_clk 68.5 / 52.5 / 44.6; cfg_clk within 2 ps | `make clock-report` on the views' SPEF, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
-| Skew between core_clk and slice_clk on crossings | 80 ps | misses at SS: 98.7 ps slice_clk to core_clk (hold, 236 endpoints over 80; setup 82.7, 2) and 84.1 ps core_clk to slice_clk (4 endpoints); met at TT (79.6) and FF (69.6) | `make clock-report` on the views' SPEF, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
-| Scan shift through every chain | every chain shifts | 16 chains pass on the routed netlist | `make scan-shift`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
-| No unknown control output after reset (four-state) | none | passes on the RTL and the routed netlist | `make four-state`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
-| Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and on the routed netlist, through resets of each domain | `make divider-sync`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Insertion delay, run 25 | 350 ps core_clk, 420 ps divided | core_clk max 377.5 / 301.3 / 260.4 ps at SS / TT / FF (mean 335.6 / 268.4 / 233.0): misses at SS; slice_clk 352.2 / 273.5 / 232.9; cfg_clk 350.4 / 264.9 / 218.1 | `make clock-report` on the views' SPEF, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
+| Skew within a domain | 80 ps | core_clk 74.1 / 58.3 / 48.6 ps at SS / TT / FF; slice_clk 29.8 / 29.6 / 31.7; cfg_clk within 2.5 | `make clock-report` on the views' SPEF, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
+| Skew between core_clk and slice_clk on crossings | 80 ps | met at every corner: at SS 49.8 ps slice_clk to core_clk (9,520 endpoints), -47.5 ps core_clk to slice_clk (1,502); within 43.5 at TT and 46.1 at FF (run 23: 98.7 ps at SS) | `make clock-report` on the views' SPEF, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
+| Scan shift through every chain | every chain shifts | 16 chains pass on the routed netlist | `make scan-shift`, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
+| No unknown control output after reset (four-state) | none | passes on the RTL and the routed netlist | `make four-state`, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
+| Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and on the routed netlist, through resets of each domain | `make divider-sync`, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Starting utilization, plan's definition | 54% | 53.98% (core 185.76 x 260.28 um, keep-out 92.88 x 51.84 um) | run 17 at f2afb64 (RTL of b9e9c0a), floorplan report |
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline of 25e14d3, fixed in `flow/config.mk` since 38f3d3b |
-| SLVT share of cells | at most 28% | 6.6% of cells (7,130 of 108,280), routed | `make figures`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| SLVT share of cells | at most 28% | 7.2% of cells (7,712 of 106,631), routed, after the Vt-swap ECO | `make figures`, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Cells | about 100,000 placed (corrected plan) | 94,600 synthesized; 108,280 after routing (cell area 18,712 um2) | b9e9c0a synthesis; signoff figures, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Global route | no overflow | none, after the repair's incremental routes as well | run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Detailed routing | no violation | 0 after the router's pass 8 (60,998 after pass 0), 1 h 32 min at 12 threads, 40.2 GB peak, 1,097,528 um of wire, 1,402,684 vias | signoff routing, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
-| Detailed routing, run 24 | no violation | 1 (M2 spacing at the keep-out's edge, net13060) after pass 8, 2 h 51 min at 12 threads, 40.3 GB peak | `detail_route_drc.rpt`, run 24, clean checkout of 09c07e4 (RTL of b9e9c0a) |
+| Detailed routing, run 24 and 25 | no violation | 1 (M2 spacing at the keep-out's edge, net13060) after pass 8, 2 h 51 min at 12 threads, 40.3 GB peak; signoff routing on run 25 finds the same one and nothing else | `detail_route_drc.rpt`, run 24, clean checkout of 09c07e4 (RTL of b9e9c0a); signoff routing, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | DRC, LVS | clean | signoff drc passes (3 of 3; 76,766 markers of stock-block rules not judged), signoff lvs passes (7 of 7), signoff routing passes (5 of 5) | run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
-| DRC, LVS, run 24 | clean | signoff drc fails (2 of 9: 22 wires missing from the GDS; V1.M2.EN.2 28,215, M3.S.6 2,833, M2.S.6 555 and three more judged rules), signoff lvs fails (6 of 7, the same 22 wires) | run 24, clean checkout of 09c07e4 (RTL of b9e9c0a) |
-| Power and IR drop | 3% static drop per rail | 155.8 mW from the workload's activity; static drop 2.06% on VDD (14.5 mV), 1.98% on VSS; signoff ir passes | signoff power and ir, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| DRC, LVS, run 25 | clean | signoff drc passes on the judged rules (85,519 markers of 16 stock-block rules not judged; 108 of 540 windows), signoff lvs passes; both items fail only on their pending rows, now removed (run 24: 22 wires missing from the GDS and six judged rules, from the ECO's extraction) | run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
+| Power and IR drop | 3% static drop per rail | 155.8 mW from the workload's activity, signoff ir passes (run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a)); static drop 2.06% on VDD (14.5 mV), 1.98% on VSS (run 23) | signoff power and ir, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a); run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Clock pin slew at TT, data slew | 60 ps at TT on clock pins; 320 ps on data pins | clock: 91.2 ps on 194 of 28,831 pins, on functional clock gate copies with 33 to 44 registers (run 22: 62.5 ps on 11); data: 13 pins over 320 ps at SS (worst 340.6 ps), two of them on the slice_clk tree | signoff clocks and electrical, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
-| Data slew, run 24 | 320 ps on data pins | none at SS; 4 pins at TT (320.9 ps), 28 at FF (333.4 ps), both modes | signoff electrical, run 24, clean checkout of 09c07e4 (RTL of b9e9c0a) |
+| Data slew, run 25 | 320 ps on data pins | none at SS; 4 pins at TT (320.9 ps), 28 at FF (333.4 ps), both modes, on net15684 and net7229 (SL drivers) | signoff electrical, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 
 ### RTL freeze
 
@@ -54,20 +54,18 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed on run 23's routed design by sign-off: routing with no violation, DRC on the judged rules, LVS, gate simulation on the routed netlist with gated and buffered scan_out, power and static IR drop, equivalence on the current RTL, port skew on every interface, the crossings, and hold in both modes at SS, TT and FF; and by the project's checks on the routed netlist and extracted parasitics: scan shift through the 16 chains, four-state, divider sync, skew within every domain at SS, TT and FF, slice and cfg insertion, and crossing skew at TT and FF. `make signoff` runs from a clean checkout to its end without a hand in it (run 23, 3 h 58 min). Closed earlier, each with its run: the reorder floorplan's detours (run 18) and the macro abutment markers (run 22); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port and the divider-sync simulation through domain resets (run 13, read back again on run 23); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`).
+Closed on run 25's routed design by sign-off: DRC on the judged rules, LVS, setup and hold in both modes at SS, TT and FF, gate simulation on the routed netlist with gated and buffered scan_out, power and static IR drop, equivalence on the current RTL, the crossings; and by the project's checks on the routed netlist and extracted parasitics: scan shift through the 16 chains, four-state, divider sync, skew within every domain and crossing skew at SS, TT and FF, slice and cfg insertion, the SLVT share and the utilization. Closed earlier, each with its run: routing with no violation (run 23), port skew on every interface (run 23), the reorder floorplan's detours (run 18) and the macro abutment markers (run 22); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port and the divider-sync simulation through domain resets (run 13, read back again on run 23); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`). `make signoff` ran from a clean checkout to its end without a hand in it in run 23 (3 h 58 min); run 24's clean checkout took 2 h 51 min in the router alone on this machine.
 
-Open, in `signoff/pending`: from run 24, hold at FF (-0.3 ps, 1 endpoint), data slew at FF and TT (28 and 4 pins), one router violation, DRC and LVS (22 wires missing from the GDS, markers of six judged rules); from run 23, clock pin slew at TT (91.2 ps on 194 pins) and crossing skew at SS (98.7 ps against 80); core_clk insertion at SS (377.5 ps on run 24's SPEF). Release 1.0 carries run 23's misses and is not signed off.
+Open, in `signoff/pending`: data slew at FF and TT (28 and 4 pins, run 25), one router violation at the keep-out's edge (runs 24 and 25), core_clk insertion at SS (377.5 ps, run 25), and the clock item, whose run on run 25 stopped at its time-out (clock pin slew was last measured on run 23: 91.2 ps on 194 pins). The SDC, exception and constraint items stopped at the same time-out on run 25 and are not in `signoff/pending`: they passed in run 23, and their run with the longer time-out had not ended at this README. Release 1.0 carries run 23's misses and is not signed off.
 
 ### Known weaknesses
 
-- Setup at SS misses by 31.4 ps on 41 core_clk endpoints, mostly SRAM write data registers fed through placement's buffers; the repair on the global route's parasitics left +10.2 ps on its estimate, which reads these paths faster than extraction does. The ECO (`make eco`), which repairs on extracted parasitics, has not run on this route.
-- Clock pin slew at TT rose from 11 pins (run 22) to 194 (91.2 ps) on functional clock gate copies with 33 to 44 registers, whose tree and placement are unchanged; their routes were not compared.
-- Data slew misses at SS on 13 pins, among them two nets of the slice_clk tree (from the region 8 gate to its first buffer, 340.4 ps) that no data repair touches, and the enables of three functional clock gates.
-- Core clock insertion at SS is 370.1 ps at most, 326.9 ps on average (run 23; 382.6 in run 22). The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
-- Crossing skew at SS misses because each request port's `loaded` flag reaches about 2,019 core_clk registers of every channel combinationally, and the flags of channels 1 to 3 sit on the earliest slice_clk leaves. A step after the tree (`flow/crossing_balance.tcl`) delays the clock pins of early crossing registers and met every crossing on the placement estimate in a trial on run 22's tree (runs/23). It is in the flow since the commit after release 1.0, ran through make on run 23's tree (15 cells, 39 registers), and no run has routed it yet; the figures of this README do not include it.
+- Data slew misses at FF and TT on two buffered nets (the scan enable of the clock gate copies, 57 loads, and net7229, 61 loads) whose drivers are SL already; the global route read them 52 and 118 ps lower than the route, so repair before routing does not see them. The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`) that gives such nets a second driver is not in `make signoff`: its one trial was killed by the machine's memory in the router's first pass, beside a sign-off, and its router goes over the whole die.
+- Clock pin slew at TT was last measured on run 23 (91.2 ps on 194 pins, functional clock gate copies); 4b0d3e3 addresses the cause found there, and no sign-off clock item has ended on a route since.
+- Core clock insertion at SS is 377.5 ps at most, 335.6 ps on average (run 25; 370.1 in run 23, 382.6 in run 22); the latest sinks are the macros, each behind a buffer of its own at its pin. The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
 - The router's session still crashes in its destructor at exit (run 23, after writing `route.odb`); the route recipe accepts the exit status only once the database is marked written.
 - The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode was the worst core_clk setup in run 22 (-56.2 ps).
-- `make signoff` builds the final database from the Vt-swap ECO (`make eco-vt`), which swaps no register, clock cell or hold buffer and adds no buffer, so it can't take a hold miss or a slew miss whose driver is already SL (run 24). The resizing ECO (`make eco`) is not in `make signoff`: its detailed route reroutes nearly every net, and its hold step repairs with the fast corner alone.
+- `make signoff` builds the final database from the Vt-swap ECO (`make eco-vt`), which swaps no clock cell or hold buffer and adds no buffer, so it can't take a slew miss whose driver is already SL (run 25); it slows registers and data cells only for hold, one flavour a round. The resizing ECO (`make eco`) is not in `make signoff`: its detailed route reroutes nearly every net, and its hold step repairs with the fast corner alone.
 - The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive.
 - One drawn mutant survives: a core reset copy (`u_clock_reset.core_copy_n[7]` stuck at 1, `tsp_clock_reset.sv`). The gather and the bank write logic reset on `core_rst | slice_rst`, and the slice reset is asserted whenever `rst_core_n` is low and released later, so no port can see it; the term is redundant, and the design is not changed for the mutant.
 - The Liberty models give optimistic hold on block outputs (the late clock-to-output is used for hold; 42 to 209 ps at SS and 21 to 121 ps at FF in run 23's read-back), so the integration notes send output hold to flat timing.
@@ -86,6 +84,7 @@ The project needs the tools of the machine image: `signoff` (the project's sign-
 | `make model` | The two Murphi protocol models in `proto/`. |
 | `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global routing with its repair on the global route's parasitics and detailed routing, in `build/flow/`, each stage saving its database. |
 | `make eco-vt` | The metal-neutral ECO on the routed database, from which `make signoff` builds the final database: threshold-voltage swaps only (R, L and SL twins share outline, pins and metal), in four sessions of one corner each on parasitics extracted from the routed wires: at SS every cell on a path under 10 ps of setup slack and the driver of every data pin over 300 ps of slew goes to SL; at FF and then TT a swapped cell on a path under 3 ps of hold slack goes back; at SS the figures are read again (`build/flow/eco_vt.odb`, `build/flow/reports/eco_vt.txt`). Clock tree cells, clock gates and hold buffers are never swapped. |
+| `make eco-metal` | The metal ECO on the route, ahead of the swaps (`make signoff ECO_VT_SOURCE=eco_metal` uses it): a second driver at the farther loads' centroid for each data net over `ECO_METAL_SLEW` at FF, and the nets of the router's last violations unwired, then an incremental global route and the detailed router on the routed wires. Its one trial did not end (runs/25); its router needs the machine to itself. |
 | `make eco` | The scripted ECO that resizes and buffers, for misses that a swap can't take (`make signoff FINAL_SOURCE=eco` uses it): setup and slew repair at SS, clock leaf sizing at TT, hold repair at FF with the scan_out buffers, each in a session of its own, then a global route of the whole design and the detailed router on the standing wires, fill and extraction (`build/flow/eco.odb`). Its route reroutes nearly every net and ran out of memory on run 21's route, before the router ran with jemalloc. |
 | `make final`, `make gds`, `make views` | The final database (from the Vt-swap ECO by default, `FINAL_SOURCE=eco_vt`; from the route with `FINAL_SOURCE=route`, or from the resizing ECO with `FINAL_SOURCE=eco`) and netlist, the GDS, and the hand-off views (LEF, Liberty per corner, SPEF, netlist, GDS and the SDC for both modes) in `build/views/`. |
 | `make layout-picture` | The routed design's picture (`build/flow/reports/routed_small.png`; the README's is a copy). |
