@@ -141,10 +141,19 @@ clock report (``build/figures/final/clock_report.txt``):
 Crossing skew is met at every corner for the first time on a route (run 23: 98.7 ps at SS), with the crossing
 balance of the tree stage; core_clk insertion at SS still misses.
 
+The items again, with patience 8, by ``signoff run --only`` on this run's database in folders of their own:
+
+.. code-block:: text
+
+   FAIL  clocks       16 of 17 items passed, 7768 s: only "nothing fails under the pending row tsp:clocks: remove the row"
+   PASS  exceptions   3 of 3, constrained 19 of 19, sdc 21 of 21 (7447 s)
+
+Clock pin slew and port skew now pass on a route (run 23: 91.2 ps at TT on 194 pins), with 4b0d3e3's clock
+cells held in place, and the tsp:clocks row is removed.
+
 Not run or not checked
 ----------------------
 
-- The clock, SDC, exception and constraint items with the longer time-out: started, not ended at this record.
 - The metal ECO to its end; the one router violation and the slew at FF and TT stand.
 - Core_clk insertion at SS (377.5 ps); no change to the tree in this run.
 - The layout picture: the route is run 24's and ``doc/routed_run24.png`` stands for it.

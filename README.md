@@ -8,7 +8,7 @@ The picture is run 24's routed design (clean checkout of 09c07e4, RTL of b9e9c0a
 
 ## Status
 
-**Run 25** (runs/25) is run 24's route (clean checkout of 09c07e4, RTL of b9e9c0a) taken on by `make signoff` from 0998d4f: the Vt-swap ECO now reads the route's parasitics from a session that writes no database, and slows one cell of each path still short of hold. Run 24's ECO had extracted in the session that wrote its database, which dropped the router's patch shapes and broke DRC, LVS and sign-off's routing check (runs/25). On run 25 sign-off passes DRC on the judged rules, LVS, setup and hold in both modes at SS, TT and FF (+17.5 ps setup, +3.6 ps hold), gate simulation, equivalence, power and IR drop; it leaves open data slew at FF (28 pins, 333.4 ps) and TT (4 pins, 320.9 ps) on two nets with SL drivers, and one router violation at the keep-out's edge; its clock, SDC, exception and constraint items stopped at their time-out (60 minutes at patience 3; `signoff/tsp.toml` now sets 8, and the items' run again had not ended at this README). The sign-off verdict was SIGNOFF FAIL, on those timed-out items and on three pending rows that were no longer needed and are now removed. Of the project's checks, scan shift, four-state, divider sync and figures pass, and the clock report passes every crossing and skew at every corner (crossing skew 49.8 ps at SS, run 23: 98.7) and misses core_clk insertion at SS (377.5 ps against 350). Every open item is in `signoff/pending`. `runs/signoff.csv` holds run 25's figures (`--record`), without the four that the timed-out items give. The layout picture is run 24's, whose route run 25 keeps.
+**Run 25** (runs/25) is run 24's route (clean checkout of 09c07e4, RTL of b9e9c0a) taken on by `make signoff` from 0998d4f: the Vt-swap ECO now reads the route's parasitics from a session that writes no database, and slows one cell of each path still short of hold. Run 24's ECO had extracted in the session that wrote its database, which dropped the router's patch shapes and broke DRC, LVS and sign-off's routing check (runs/25). On run 25 sign-off passes DRC on the judged rules, LVS, setup and hold in both modes at SS, TT and FF (+17.5 ps setup, +3.6 ps hold), gate simulation, equivalence, power and IR drop; it leaves open data slew at FF (28 pins, 333.4 ps) and TT (4 pins, 320.9 ps) on two nets with SL drivers, and one router violation at the keep-out's edge; its clock, SDC, exception and constraint items stopped at their time-out (60 minutes at patience 3); run again with patience 8 (`signoff/tsp.toml`) by `signoff run --only`, they pass, clock pin slew and port skew included (run 23: 91.2 ps clock pin slew at TT). The whole run's verdict was SIGNOFF FAIL, on those timed-out items and on four pending rows that were no longer needed and are now removed. Of the project's checks, scan shift, four-state, divider sync and figures pass, and the clock report passes every crossing and skew at every corner (crossing skew 49.8 ps at SS, run 23: 98.7) and misses core_clk insertion at SS (377.5 ps against 350). Every open item is in `signoff/pending`. `runs/signoff.csv` holds run 25's figures (`--record`), without the four that the timed-out items give. The layout picture is run 24's, whose route run 25 keeps.
 
 The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Run 23 was `make signoff` from a clean checkout of 7ccea61 (RTL of b9e9c0a) in an empty folder, which ran to its end in 3 h 58 min (runs/23). Its sign-off ended **SIGNOFF OPEN**: 25 items pass, and every failing item is in `signoff/pending` (slack: setup -31.4 ps at SS on 41 endpoints; clocks: clock pin slew 91.2 ps at TT on 194 pins; electrical: data slew on 13 pins at SS). Routing (0 violations), DRC on the judged rules, LVS, gate simulation, equivalence, power, IR drop and hold in both modes at every corner pass. `signoff run signoff/tsp.toml --release` on the same folder ended **SIGNOFF FAIL** on those three items, which the release bars do not allow open. Of the project's own checks, scan shift, four-state, divider sync and figures pass with their bad inputs failing; the clock report fails at SS on core_clk insertion (370.1 ps against 350) and crossing skew (98.7 ps against 80), and passes at TT and FF. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise; This README's figures are those of the commit that recorded run 25, and each row names its run.
 
@@ -56,12 +56,11 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 Closed on run 25's routed design by sign-off: DRC on the judged rules, LVS, setup and hold in both modes at SS, TT and FF, gate simulation on the routed netlist with gated and buffered scan_out, power and static IR drop, equivalence on the current RTL, the crossings; and by the project's checks on the routed netlist and extracted parasitics: scan shift through the 16 chains, four-state, divider sync, skew within every domain and crossing skew at SS, TT and FF, slice and cfg insertion, the SLVT share and the utilization. Closed earlier, each with its run: routing with no violation (run 23), port skew on every interface (run 23), the reorder floorplan's detours (run 18) and the macro abutment markers (run 22); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port and the divider-sync simulation through domain resets (run 13, read back again on run 23); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`). `make signoff` ran from a clean checkout to its end without a hand in it in run 23 (3 h 58 min); run 24's clean checkout took 2 h 51 min in the router alone on this machine.
 
-Open, in `signoff/pending`: data slew at FF and TT (28 and 4 pins, run 25), one router violation at the keep-out's edge (runs 24 and 25), core_clk insertion at SS (377.5 ps, run 25), and the clock item, whose run on run 25 stopped at its time-out (clock pin slew was last measured on run 23: 91.2 ps on 194 pins). The SDC, exception and constraint items stopped at the same time-out on run 25 and are not in `signoff/pending`: they passed in run 23, and their run with the longer time-out had not ended at this README. Release 1.0 carries run 23's misses and is not signed off.
+Open, in `signoff/pending`: data slew at FF and TT (28 and 4 pins, run 25), one router violation at the keep-out's edge (runs 24 and 25), core_clk insertion at SS (377.5 ps, run 25). The clock, SDC, exception and constraint items pass on run 25 with patience 8 (`signoff run --only`); in the whole run they stopped at the old time-out. Release 1.0 carries run 23's misses and is not signed off.
 
 ### Known weaknesses
 
 - Data slew misses at FF and TT on two buffered nets (the scan enable of the clock gate copies, 57 loads, and net7229, 61 loads) whose drivers are SL already; the global route read them 52 and 118 ps lower than the route, so repair before routing does not see them. The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`) that gives such nets a second driver is not in `make signoff`: its one trial was killed by the machine's memory in the router's first pass, beside a sign-off, and its router goes over the whole die.
-- Clock pin slew at TT was last measured on run 23 (91.2 ps on 194 pins, functional clock gate copies); 4b0d3e3 addresses the cause found there, and no sign-off clock item has ended on a route since.
 - Core clock insertion at SS is 377.5 ps at most, 335.6 ps on average (run 25; 370.1 in run 23, 382.6 in run 22); the latest sinks are the macros, each behind a buffer of its own at its pin. The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
 - The router's session still crashes in its destructor at exit (run 23, after writing `route.odb`); the route recipe accepts the exit status only once the database is marked written.
 - The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode was the worst core_clk setup in run 22 (-56.2 ps).
