@@ -45,7 +45,7 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | DRC, LVS | clean | signoff drc passes (3 of 3; 76,766 markers of stock-block rules not judged), signoff lvs passes (7 of 7), signoff routing passes (5 of 5) | run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | DRC, LVS, run 25 | clean | signoff drc passes on the judged rules (85,519 markers of 16 stock-block rules not judged; 108 of 540 windows), signoff lvs passes; both items fail only on their pending rows, now removed (run 24: 22 wires missing from the GDS and six judged rules, from the ECO's extraction) | run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Power and IR drop | 3% static drop per rail | 155.8 mW from the workload's activity, signoff ir passes (run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a)); static drop 2.06% on VDD (14.5 mV), 1.98% on VSS (run 23) | signoff power and ir, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a); run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
-| Clock pin slew at TT, data slew | 60 ps at TT on clock pins; 320 ps on data pins | clock: 91.2 ps on 194 of 28,831 pins, on functional clock gate copies with 33 to 44 registers (run 22: 62.5 ps on 11); data: 13 pins over 320 ps at SS (worst 340.6 ps), two of them on the slice_clk tree | signoff clocks and electrical, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Clock pin slew at TT | 60 ps at TT on clock pins | passes: signoff clocks 16 of 17, the one miss the stale pending row, now removed (run 23: 91.2 ps on 194 of 28,831 pins) | signoff clocks by `signoff run --only` at patience 8, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Data slew, run 25 | 320 ps on data pins | none at SS; 4 pins at TT (320.9 ps), 28 at FF (333.4 ps), both modes, on net15684 and net7229 (SL drivers) | signoff electrical, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 
 ### RTL freeze
