@@ -73,6 +73,7 @@ export MIN_CLOCK_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_SL
 # the longest slice_clk trunk wire from a region's gate buffer without a repeater, in um (flow/cts.tcl)
 export TRUNK_REPEATER_SPAN = 100
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_SL

@@ -42,6 +42,9 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 foreach name $root_cells place $root_places {
   [$block findInst $name] setLocation {*}$place
 }
+# the root mux in the SLVT flavour, as every other cell of the tree: the RTL names the RVT cell, and the port's
+# driver and the mux took 44 ps at SS on run 26's first tree
+[$block findInst u_clock_reset.u_root_mux.u_mux] swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
 
 # the tree builder's own latency balancing put chains of up to 35 buffers (700 ps at the slow corner) ahead of
 # the divider gates, which it reads as shallow sinks, so its chains are removed and the tree is balanced below
@@ -93,8 +96,10 @@ foreach pair $gate_loads {
   # Clock pin slew at TT wants at most 60 ps. With ICGx2 up to 16 registers, ICGx3 up to 32 and ICGx5 above,
   # run 21's route read up to 74.7 ps on 1,905 pins, and the ECO's clock step had to size 67 of 306 ICGx2 with 9
   # to 16 registers, 239 of 456 ICGx3 and 71 of 276 ICGx5 (over 32) one step up. ICGx2 to ICGx5 load their
-  # clock input alike (2.35 fF) and ICGx8DC with 6.4 fF.
-  set size [expr {$sinks <= 8 ? "ICGx2" : ($sinks <= 16 ? "ICGx3" : ($sinks <= 32 ? "ICGx5" : "ICGx8DC"))}]
+  # clock input alike (2.35 fF) and ICGx8DC with 6.4 fF. An ICGx5 with 25 to 32 registers took 40 ps at SS and
+  # gave the latest core_clk registers of run 26's first tree (367.0 ps on this stage's estimate, against a gated
+  # mean of 337.7), where an ICGx8DC with 36 took 30 ps, so ICGx8DC starts above 24.
+  set size [expr {$sinks <= 8 ? "ICGx2" : ($sinks <= 16 ? "ICGx3" : ($sinks <= 24 ? "ICGx5" : "ICGx8DC"))}]
   $inst swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
 }
 
@@ -193,6 +198,35 @@ proc repeat_trunk {driver} {
   return $count
 }
 set mux_out [strong_driver u_clock_reset.u_root_mux.u_mux/Y clkbuf_root_mux]
+# one repeater halfway up the core trunk
+# The root buffer beside the south-edge pins drove both the divider gates beside it and the wire to the heads of
+# the core trees in the die's middle, 133 um away: 75 ps at SS on this stage's estimate (run 26's first tree), the
+# largest stage of the core tree. A wire's delay grows with the square of its length, so the loads farther than
+# half of TRUNK_REPEATER_SPAN get a buffer of the root's kind of their own, halfway to their centre.
+proc repeat_far {driver} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$driver getAvgXY] found x0 y0
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load [[$driver getNet] getITerms] {
+    if {[$load isOutputSignal]} continue
+    lassign [$load getAvgXY] found x y
+    if {abs($x - $x0) + abs($y - $y0) <= $::env(TRUNK_REPEATER_SPAN) * $dbu / 2} continue
+    lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {![llength $pins]} { error "no core trunk load lies far from [[$driver getInst] getName]" }
+  lassign [off_macros [expr {round(($x0 + $sum_x / [llength $pins]) / 2)}] [expr {round(($y0 + $sum_y / [llength $pins]) / 2)}]] x y
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets [[$driver getNet] getName]] \
+    -load_pins $pins -buffer_name clkbuf_root_repeater -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]]
+  puts [format "core trunk repeater %s at (%.1f %.1f) drives %d loads" [$inst getName] [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] [llength $pins]]
+  return [$inst findITerm Y]
+}
+set core_root [repeat_far $mux_out]
 set repeaters 0
 foreach gate $slice_gates {
   incr repeaters [repeat_trunk [strong_driver $gate/GCLK clkbuf_root_slice]]
@@ -274,19 +308,35 @@ proc group_heads {root_pin gated} {
 }
 
 set ::balance_index 0
-proc pad {heads pins target label} {
+# With at_most set, a level of padding that takes the group's mean over the target is taken out again. The core_clk
+# registers that no functional gate follows were padded 23 ps past the gated registers' mean (351 against 338 ps on
+# this stage's estimate at SS, run 26's first tree), and they and the SRAMs, which hang on their tree, were then the
+# latest core_clk sinks, which sets the insertion delay.
+proc pad {heads pins target label {at_most 0}} {
   set before [mean_latency $pins]
   set added 0
   while {[llength $heads] && $added < 60} {
     set mean [mean_latency $pins]
     if {$mean >= $target - 8.0} break
+    set level {}
     foreach head $heads {
       set net [$head getNet]
-      insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [get_nets [$net getName]] \
+      lappend level [get_name [insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [get_nets [$net getName]] \
         -load_pins [get_pins [[$head getInst] getName]/[[$head getMTerm] getName]] \
-        -buffer_name clock_balance_${label}_[incr ::balance_index]
+        -buffer_name clock_balance_${label}_[incr ::balance_index]]]
     }
     estimate_parasitics -placement
+    set after [mean_latency $pins]
+    if {$at_most && $after > $target} {
+      # remove_buffers with no name strips every buffer, the clock tree's too
+      if {[llength $level] != [llength $heads] || [llength [get_cells -quiet $level]] != [llength $level]} {
+        error "balance $label: the level's buffers are not found by name: $level"
+      }
+      remove_buffers {*}$level
+      estimate_parasitics -placement
+      puts [format "balance %-12s a level to %.1f ps taken out again" $label $after]
+      break
+    }
     incr added
   }
   puts [format "balance %-12s %2d buffers, mean latency %6.1f -> %6.1f ps (target %6.1f)" $label $added $before \
@@ -297,7 +347,7 @@ set core_gated [dict get $groups u_clock_reset.u_root_mux.u_mux,1]
 set core_free [dict get $groups u_clock_reset.u_root_mux.u_mux,0]
 set cfg_all [dict get $groups u_clock_reset.u_cfg_gate.u_icg,0]
 set target [mean_latency $core_gated]
-pad [group_heads $mux_out 0] $core_free $target core_free
+pad [concat [group_heads $mux_out 0] [group_heads $core_root 0]] $core_free $target core_free 1
 
 # each slice region to the core registers around it, which are the other ends of its crossings
 proc pin_xy {pin} {
@@ -407,8 +457,8 @@ foreach iterm $macro_clock_pins {
   lappend chosen [list $iterm $best $best_distance $best_latency]
 }
 
-# a macro clock pin is 25 fF, as much as 49 register clock pins, so each macro gets a buffer of its own, of the
-# leaf buffer's kind, on the net above the chosen leaf; its edge then comes as the leaf's registers' does
+# a macro clock pin is 25 fF, as much as 49 register clock pins, so each macro gets a buffer of its own
+# (CTS_MACRO_BUFFER), at its pin, on the net above the chosen leaf
 set index 0
 foreach choice $chosen {
   lassign $choice iterm leaf distance latency
@@ -416,7 +466,7 @@ foreach choice $chosen {
     if {[$driver isOutputSignal]} { set leaf_buffer [$driver getInst] }
   }
   set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_[incr index]]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_MACRO_BUFFER)] clkbuf_macro_[incr index]]
   [$buffer findITerm A] connect $parent
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
@@ -430,6 +480,51 @@ foreach choice $chosen {
 }
 global_connect
 estimate_parasitics -placement
+
+# one level higher where that lands nearer the target
+# A macro's buffer, its wire and its 25 fF pin came after its parent net's edge about 45 ps at SS (run 26's first
+# tree: SRAM clock pins 361 to 388 ps against a gated register mean of 338), one tree level more than the leaf's
+# registers see. Each macro whose pin ends later than the target moves its buffer's input to the net above its
+# parent when the arrival there, less the parent's, predicts a pin nearer the target.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc arrival_of {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+set moves {}
+foreach iterm $macro_clock_pins {
+  set pin_arrival [arrival_of $iterm]
+  if {$pin_arrival <= $target} continue
+  set buffer_input [[[driver_of [$iterm getNet]] getInst] findITerm A]
+  set parent_driver [driver_of [$buffer_input getNet]]
+  if {$parent_driver eq "" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} continue
+  set above [[$parent_driver getInst] findITerm A]
+  set grand_driver [driver_of [$above getNet]]
+  if {$grand_driver eq ""} continue
+  set predicted [expr {$pin_arrival - ([arrival_of $parent_driver] - [arrival_of $grand_driver])}]
+  if {abs($predicted - $target) < $pin_arrival - $target} {
+    lappend moves [list $buffer_input [$above getNet] $pin_arrival $predicted]
+  }
+}
+foreach move $moves {
+  lassign $move buffer_input net pin_arrival predicted
+  $buffer_input disconnect
+  $buffer_input connect $net
+}
+estimate_parasitics -placement
+foreach move $moves {
+  lassign $move buffer_input net pin_arrival predicted
+  puts [format "%s one level up, on %s: %.1f ps predicted %.1f" [[$buffer_input getInst] getName] [$net getName] \
+    $pin_arrival $predicted]
+}
+foreach iterm $macro_clock_pins {
+  puts [format "%s/%s at %.1f ps (target %.1f)" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [arrival_of $iterm] $target]
+}
 
 source flow/clock_trace.tcl
 
