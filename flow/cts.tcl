@@ -202,7 +202,9 @@ set mux_out [strong_driver u_clock_reset.u_root_mux.u_mux/Y clkbuf_root_mux]
 # The root buffer beside the south-edge pins drove both the divider gates beside it and the wire to the heads of
 # the core trees in the die's middle, 133 um away: 75 ps at SS on this stage's estimate (run 26's first tree), the
 # largest stage of the core tree. A wire's delay grows with the square of its length, so the loads farther than
-# half of TRUNK_REPEATER_SPAN get a buffer of the root's kind of their own, halfway to their centre.
+# half of TRUNK_REPEATER_SPAN get a buffer of the root's kind of their own, halfway to their centre. On the same
+# estimate the stage then took 75.9 ps with the repeater, against 75.3 without: the two buffer delays eat what the
+# shorter wires save, and on routed parasitics it has not been read yet.
 proc repeat_far {driver} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
