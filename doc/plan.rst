@@ -107,7 +107,7 @@ The ``core_clk`` and ``scan_clk`` pins sit on the south edge just east of bank 1
 
 The divider gates stay beside the root mux, where the trunk starts. The slice gate is split into copies by region of the die, each clocking at most 160 sinks within 120 um, all beside the root mux, each with a BUFx16f and a tree of its own. Each copy's BUFx16f drove one wire of up to 282 um to the head of its region's tree, and the far end of the longest read 340.4 ps of slew at SS in run 23 against 320, so a trunk net whose farthest load lies more than 100 um from its driver gets a chain of BUFx16f repeaters spaced on the line to its loads' centre, off the macros (``TRUNK_REPEATER_SPAN``); the padding below then brings each region's latency back to its target. One slice tree over the east edge and the north band had 180.8 ps of skew at SS (run 14); copies hung on the core tree's taps instead were tried, and put the slice registers 54 ps later than the gated core registers (run 14), so that every group would be padded to about 420 ps.
 
-The tree builder makes the trunk and the trees of the divider gates. Its own latency padding treats the divider gates as shallow sinks and puts up to 35 buffers (700 ps at the slow corner) ahead of them, so the flow removes every buffer of that padding and balances by hand. The registers are sorted by the gate at the root of their branch (the root mux, each slice gate copy, the cfg gate) and by whether a functional gate follows. The gated core registers' mean latency at SS is the target. A chain of delay buffers is built ahead of the free core registers' trees and ahead of the cfg gate until their mean is within 8 ps of the target; for the free core registers a level that takes their mean over the target is taken out again (run 26's first tree padded them to 350.9 ps against a gated mean of 337.7, and they and the SRAMs on their tree were the latest core_clk sinks), and ahead of each slice gate copy until its registers' mean is within 8 ps of the mean of the core registers around them (within 10 um of their bounding box), because those are the other ends of its crossings. The trunk of the tree (every net between clock buffers) uses M5 to M7 with a double-spacing rule. Leaf nets, from the last buffer or gate to the register pins, stay on the signal layers, because a stack of vias from M5 at each of the 28,800 register pins would block M2 to M4 around every flop.
+The tree builder makes the trunk and the trees of the divider gates. Its own latency padding treats the divider gates as shallow sinks and puts up to 35 buffers (700 ps at the slow corner) ahead of them, so the flow removes every buffer of that padding and balances by hand. The registers are sorted by the gate at the root of their branch (the root mux, each slice gate copy, the cfg gate) and by whether a functional gate follows. The gated core registers' mean latency at SS is the target. A chain of delay buffers is built ahead of the free core registers' trees and ahead of the cfg gate until their mean is within 8 ps of the target; for the free core registers a level that takes their mean over the target is taken out again (run 26's first tree padded them to 351.1 ps against a gated mean of 337.7, and they and the SRAMs on their tree were the latest core_clk sinks), and ahead of each slice gate copy until its registers' mean is within 8 ps of the mean of the core registers around them (within 10 um of their bounding box), because those are the other ends of its crossings. The trunk of the tree (every net between clock buffers) uses M5 to M7 with a double-spacing rule. Leaf nets, from the last buffer or gate to the register pins, stay on the signal layers, because a stack of vias from M5 at each of the 28,800 register pins would block M2 to M4 around every flop.
 
 SRAM clock pins are taken off the macro tree before the tree is built and are hung on the register tree afterwards: of the eight buffers nearest the pin that clock core_clk registers directly, on the one whose registers' mean arrival is nearest the balance target. Each SRAM clock pin gets a buffer of its own (BUFx12f, SLVT) at the pin, on the net above that leaf; a pin that still ends later than the target moves its buffer one level up the tree where the arrivals there predict a pin nearer the target. The buffer, its wire and the 25 fF pin come about 45 ps after the parent net's edge, so through run 25 the SRAM pins were the latest core_clk sinks (377.5 ps at SS on run 25's route); a buffer beside the leaf buffer, driving the wire to the pin, was tried on run 26's placement and read the same (361 to 388 ps against 361 to 385 at the pin). Only buffers reached from the root mux through buffers alone are candidates, and the tree stage traces every macro clock pin back to the root mux and stops on any clock gate in the way (``make clock-trace-faults`` shows it stopping on a macro moved below a gate). A macro below a functional gate would get no edge when only its read is enabled, and ECC stage 1 would take another slot's codeword as valid.
 

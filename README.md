@@ -2,15 +2,17 @@
 
 Columbine-TSP is the tile streaming port that sits beside the shared cache in each core cluster of a server processor. It takes tile descriptors from the cluster's matrix engine, splits them into 64-byte line requests, probes the private caches for each line over the snoop channel, reads the line from its home cache slice over one of four slice channels, reorders the returning lines in 18 SRAMs and delivers one 512-bit row per core cycle to the engine, in order, after SEC-DED check and correction. It is one flat block, `tsp_top`, in ASAP7 at 1.125 GHz, with on-block divide-by-2 (slice_clk) and divide-by-4 (cfg_clk) clock domains and 19 SRAM macros.
 
-![Routed design](doc/routed_run24.png)
+![Routed design](doc/routed_run26.png)
 
-The picture is run 24's routed design (clean checkout of 09c07e4, RTL of b9e9c0a, `make layout-picture`; M1 hidden, 420 x 569 pixels): the reorder buffer's 18 macros in two facing columns of nine west of the middle, 0.768 um apart within each column, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run23.png` to `doc/routed_run20.png` are the earlier routes, `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
+The picture is run 26's routed design (c104a8f, RTL of b9e9c0a, `make layout-picture`; M1 hidden, 420 x 569 pixels): the reorder buffer's 18 macros in two facing columns of nine west of the middle, 0.768 um apart within each column, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run24.png` to `doc/routed_run20.png` are the earlier routes, `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
 
 ## Status
 
+**Run 26** (runs/26) is `make` from an empty folder at c104a8f (RTL of b9e9c0a): a lower core_clk tree (the root mux in SLVT, the free registers' padding held under the gated registers' mean, ICGx8DC above 24 registers, the SRAM buffers at their pins) and a fan-out limit of 32 in the flow's repairs. The detailed route ends with 0 violations (1 h 51 min at 12 threads), so the router violation at the keep-out's edge of runs 24 and 25 is gone. The project's clock report on the views' SPEF meets core_clk insertion at every corner for the first time on a route: 339.9 ps at SS against 350 (run 25: 377.5), with skew 47.9 ps and crossing skew 39.3 ps at SS. The ECO's reading at FF on the route's extraction leaves data slew over 320 ps on 7 pins of one net (329.7 ps; run 25: 28 pins on two nets, 333.4 ps), none at TT or SS; setup +10.6 ps at SS and hold +3.2 ps at FF on that extraction. The flow took about 3 h 25 min to the views. At this commit run 26's sign-off (`make signoff`, started at 07:19) had not ended; its figures are recorded when it does.
+
 **Run 25** (runs/25) is run 24's route (clean checkout of 09c07e4, RTL of b9e9c0a) taken on by `make signoff` from 0998d4f: the Vt-swap ECO now reads the route's parasitics from a session that writes no database, and slows one cell of each path still short of hold. Run 24's ECO had extracted in the session that wrote its database, which dropped the router's patch shapes and broke DRC, LVS and sign-off's routing check (runs/25). On run 25 sign-off passes DRC on the judged rules, LVS, setup and hold in both modes at SS, TT and FF (+17.5 ps setup, +3.6 ps hold), gate simulation, equivalence, power and IR drop; it leaves open data slew at FF (28 pins, 333.4 ps) and TT (4 pins, 320.9 ps) on two nets with SL drivers, and one router violation at the keep-out's edge; its clock, SDC, exception and constraint items stopped at their time-out (60 minutes at patience 3); run again with patience 8 (`signoff/tsp.toml`) by `signoff run --only`, they pass, clock pin slew and port skew included (run 23: 91.2 ps clock pin slew at TT). The whole run's verdict was SIGNOFF FAIL, on those timed-out items and on four pending rows that were no longer needed and are now removed. Of the project's checks, scan shift, four-state, divider sync and figures pass, and the clock report passes every crossing and skew at every corner (crossing skew 49.8 ps at SS, run 23: 98.7) and misses core_clk insertion at SS (377.5 ps against 350). Every open item is in `signoff/pending`. `runs/signoff.csv` holds run 25's figures (`--record`), without the four that the timed-out items give. The layout picture is run 24's, whose route run 25 keeps.
 
-The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Run 23 was `make signoff` from a clean checkout of 7ccea61 (RTL of b9e9c0a) in an empty folder, which ran to its end in 3 h 58 min (runs/23). Its sign-off ended **SIGNOFF OPEN**: 25 items pass, and every failing item is in `signoff/pending` (slack: setup -31.4 ps at SS on 41 endpoints; clocks: clock pin slew 91.2 ps at TT on 194 pins; electrical: data slew on 13 pins at SS). Routing (0 violations), DRC on the judged rules, LVS, gate simulation, equivalence, power, IR drop and hold in both modes at every corner pass. `signoff run signoff/tsp.toml --release` on the same folder ended **SIGNOFF FAIL** on those three items, which the release bars do not allow open. Of the project's own checks, scan shift, four-state, divider sync and figures pass with their bad inputs failing; the clock report fails at SS on core_clk insertion (370.1 ps against 350) and crossing skew (98.7 ps against 80), and passes at TT and FF. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise; This README's figures are those of the commit that recorded run 25, and each row names its run.
+The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Run 23 was `make signoff` from a clean checkout of 7ccea61 (RTL of b9e9c0a) in an empty folder, which ran to its end in 3 h 58 min (runs/23). Its sign-off ended **SIGNOFF OPEN**: 25 items pass, and every failing item is in `signoff/pending` (slack: setup -31.4 ps at SS on 41 endpoints; clocks: clock pin slew 91.2 ps at TT on 194 pins; electrical: data slew on 13 pins at SS). Routing (0 violations), DRC on the judged rules, LVS, gate simulation, equivalence, power, IR drop and hold in both modes at every corner pass. `signoff run signoff/tsp.toml --release` on the same folder ended **SIGNOFF FAIL** on those three items, which the release bars do not allow open. Of the project's own checks, scan shift, four-state, divider sync and figures pass with their bad inputs failing; the clock report fails at SS on core_clk insertion (370.1 ps against 350) and crossing skew (98.7 ps against 80), and passes at TT and FF. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise; This README's figures are those of the commit that recorded run 26, and each row names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,10 +29,14 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | Setup at global route, SS | not negative | -68.6 ps as routed (TNS -1,799 ps); +10.2 ps after the repair on its parasitics (TNS 0, 4 slew misses), hold at FF +0.7 ps on its estimate | `build/flow/reports/global_route_repair.txt`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Hold buffers | few, converged at FF | 6,511: after the tree 1,267 at SS, 1,018 on core_clk paths, 3,710 on divided-clock paths; 516 on the global route; every session met on its estimate but the divided-clock session at FF (RSZ-0064) | run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Setup and hold, routed, extracted parasitics | not negative | func: setup -31.4 ps at SS (41 endpoints, 0.353 ns in all; SRAM write data from a gather flag), +123.7 ps at TT, +173.6 ps at FF; hold +21.6 / +13.4 / +1.0 ps at SS / TT / FF. shift: setup met (+565.7 ps at SS), hold as in func | signoff slack, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Setup and hold on the ECO's extraction, run 26 | not negative | setup +10.6 ps at SS after 507 cells swapped to SL, hold +3.2 ps at FF after 11 cells slowed, +13.0 ps at TT | `build/flow/logs/eco_vt_*.log`, run 26 (c104a8f, RTL of b9e9c0a, empty folder) |
 | Setup and hold, routed, run 25 | not negative | met in both modes at SS, TT and FF: setup +17.5 ps, hold +3.6 ps (sign-off's worst figures); on the ECO's extraction setup +14.3 ps at SS, hold +3.7 ps at FF after 6 cells slowed for hold | signoff slack, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a); `build/flow/reports/eco_vt.txt` |
 | Insertion delay | 350 ps core_clk, 420 ps divided | core_clk max 370.1 / 293.8 / 255.7 ps at SS / TT / FF (mean 326.9 / 259.4 / 223.8); slice_clk 347.3 / 272.5 / 241.1; cfg_clk 356.5 / 269.1 / 221.4 | `make clock-report` on the views' SPEF, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Insertion delay, run 26 | 350 ps core_clk, 420 ps divided | core_clk max 339.9 / 273.2 / 239.3 ps at SS / TT / FF (mean 305.1 / 241.5 / 208.2): met at every corner; slice_clk 320.5 / 250.0 / 215.8; cfg_clk 335.0 / 255.5 / 212.4 | `make clock-report` on the views' SPEF, run 26 (c104a8f, RTL of b9e9c0a, empty folder) |
 | Insertion delay, run 25 | 350 ps core_clk, 420 ps divided | core_clk max 377.5 / 301.3 / 260.4 ps at SS / TT / FF (mean 335.6 / 268.4 / 233.0): misses at SS; slice_clk 352.2 / 273.5 / 232.9; cfg_clk 350.4 / 264.9 / 218.1 | `make clock-report` on the views' SPEF, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
+| Skew within a domain, run 26 | 80 ps | core_clk 47.9 / 40.4 / 38.9 ps at SS / TT / FF; slice_clk -44.8 / -30.5 / -27.1; cfg_clk within 2.7 | `make clock-report` on the views' SPEF, run 26 (c104a8f, RTL of b9e9c0a, empty folder) |
 | Skew within a domain | 80 ps | core_clk 74.1 / 58.3 / 48.6 ps at SS / TT / FF; slice_clk 29.8 / 29.6 / 31.7; cfg_clk within 2.5 | `make clock-report` on the views' SPEF, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
+| Crossing skew, run 26 | 80 ps | met at every corner: at SS 39.3 ps slice_clk to core_clk (9,520 endpoints), -37.4 ps core_clk to slice_clk (1,502); within 35.5 at TT and 36.3 at FF | `make clock-report` on the views' SPEF, run 26 (c104a8f, RTL of b9e9c0a, empty folder) |
 | Skew between core_clk and slice_clk on crossings | 80 ps | met at every corner: at SS 49.8 ps slice_clk to core_clk (9,520 endpoints), -47.5 ps core_clk to slice_clk (1,502); within 43.5 at TT and 46.1 at FF (run 23: 98.7 ps at SS) | `make clock-report` on the views' SPEF, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Scan shift through every chain | every chain shifts | 16 chains pass on the routed netlist | `make scan-shift`, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | No unknown control output after reset (four-state) | none | passes on the RTL and the routed netlist | `make four-state`, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
@@ -41,11 +47,13 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | Cells | about 100,000 placed (corrected plan) | 94,600 synthesized; 108,280 after routing (cell area 18,712 um2) | b9e9c0a synthesis; signoff figures, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Global route | no overflow | none, after the repair's incremental routes as well | run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Detailed routing | no violation | 0 after the router's pass 8 (60,998 after pass 0), 1 h 32 min at 12 threads, 40.2 GB peak, 1,097,528 um of wire, 1,402,684 vias | signoff routing, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Detailed routing, run 26 | no violation | 0 after the router's pass 8 (57,425 after pass 0), 1 h 51 min at 12 threads, 40.4 GB peak, 1,102,364 um of wire, 1,457,079 vias | `build/flow/logs/detail_route.log`, run 26 (c104a8f, RTL of b9e9c0a, empty folder) |
 | Detailed routing, run 24 and 25 | no violation | 1 (M2 spacing at the keep-out's edge, net13060) after pass 8, 2 h 51 min at 12 threads, 40.3 GB peak; signoff routing on run 25 finds the same one and nothing else | `detail_route_drc.rpt`, run 24, clean checkout of 09c07e4 (RTL of b9e9c0a); signoff routing, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | DRC, LVS | clean | signoff drc passes (3 of 3; 76,766 markers of stock-block rules not judged), signoff lvs passes (7 of 7), signoff routing passes (5 of 5) | run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | DRC, LVS, run 25 | clean | signoff drc passes on the judged rules (85,519 markers of 16 stock-block rules not judged; 108 of 540 windows), signoff lvs passes; both items fail only on their pending rows, now removed (run 24: 22 wires missing from the GDS and six judged rules, from the ECO's extraction) | run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Power and IR drop | 3% static drop per rail | 155.8 mW from the workload's activity, signoff ir passes (run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a)); static drop 2.06% on VDD (14.5 mV), 1.98% on VSS (run 23) | signoff power and ir, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a); run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Clock pin slew at TT | 60 ps at TT on clock pins | passes: signoff clocks 16 of 17, the one miss the stale pending row, now removed (run 23: 91.2 ps on 194 of 28,831 pins) | signoff clocks by `signoff run --only` at patience 8, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
+| Data slew, run 26 | 320 ps on data pins | none at SS (54 misses on the route, all taken by the ECO's driver swaps) or TT; 7 pins at FF on net9038 (30 loads, SL driver), 329.7 ps; read by the ECO and a session of one corner at FF on the route's extraction | `build/flow/logs/eco_vt_*.log`, run 26 (c104a8f, RTL of b9e9c0a, empty folder) |
 | Data slew, run 25 | 320 ps on data pins | none at SS; 4 pins at TT (320.9 ps), 28 at FF (333.4 ps), both modes, on net15684 and net7229 (SL drivers) | signoff electrical, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 
 ### RTL freeze
@@ -56,7 +64,7 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 Closed on run 25's routed design by sign-off: DRC on the judged rules, LVS, setup and hold in both modes at SS, TT and FF, gate simulation on the routed netlist with gated and buffered scan_out, power and static IR drop, equivalence on the current RTL, the crossings; and by the project's checks on the routed netlist and extracted parasitics: scan shift through the 16 chains, four-state, divider sync, skew within every domain and crossing skew at SS, TT and FF, slice and cfg insertion, the SLVT share and the utilization. Closed earlier, each with its run: routing with no violation (run 23), port skew on every interface (run 23), the reorder floorplan's detours (run 18) and the macro abutment markers (run 22); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port and the divider-sync simulation through domain resets (run 13, read back again on run 23); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`). `make signoff` ran from a clean checkout to its end without a hand in it in run 23 (3 h 58 min); run 24's clean checkout took 2 h 51 min in the router alone on this machine.
 
-Open, in `signoff/pending`: data slew at FF and TT (28 and 4 pins, run 25), one router violation at the keep-out's edge (runs 24 and 25), core_clk insertion at SS (377.5 ps, run 25). The clock, SDC, exception and constraint items pass on run 25 with patience 8 (`signoff run --only`); in the whole run they stopped at the old time-out. Release 1.0 carries run 23's misses and is not signed off.
+Closed by run 26 (c104a8f, empty folder) as far as its route and the project's checks read it: core_clk insertion at SS, TT and FF (339.9 ps at SS, `make clock-report`), and the router violation at the keep-out's edge (the route has none). Open, in `signoff/pending`: data slew at FF on 7 pins of one net (329.7 ps on the ECO's extraction, run 26); run 25's slew misses at TT are gone. Run 26's sign-off had not ended at this commit, so its items are not yet read on the new route. Release 1.0 carries run 23's misses and is not signed off.
 
 ### Known weaknesses
 
