@@ -102,6 +102,9 @@ export HOLD_DELAY_CELLS ?= HB4xp67_ASAP7_75t_R
 # its hold margin at FF, which allows for the global route's estimate reading hold at FF about 5 ps better than the
 # routed design (run 22: -12.5 at global route, -17.9 extracted)
 export GR_SLEW_MARGIN = 10
+# the slew margin (%) of the fast corner's repair_design on the global route: its target of 256 ps allows for the
+# global route reading the worst wire-bound net 14% under the route's extraction at FF (run 27, net9038)
+export GR_FAST_SLEW_MARGIN = 20
 export GR_HOLD_MARGIN = 10
 # the buffer between each scan_out gate and its pin (flow/port_buffers.tcl)
 export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_R

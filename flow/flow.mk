@@ -126,7 +126,7 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_repair.odb flow/global_route.tcl f
 	$(call RUN_COPY,global_route,global_route)
 	LIBRARY_CORNERS=slow $(OPENROAD) -log $(FLOW_DIR)/logs/global_route.log $(FLOW_DIR)/logs/global_route.run.tcl
 
-# repair on the global route's parasitics: setup at SS, hold at FF with SS in view, setup at SS by sizing, each
+# repair on the global route's parasitics: setup at SS, hold at FF with SS in view, slew at FF, setup at SS by sizing, each
 # with an incremental global route (flow/global_route_repair.tcl)
 $(FLOW_DIR)/global_route_setup.odb: $(FLOW_DIR)/global_route.odb flow/global_route_repair.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,global_route_repair,global_route_setup)
@@ -138,12 +138,17 @@ $(FLOW_DIR)/global_route_hold.odb: $(FLOW_DIR)/global_route_setup.odb flow/globa
 	LIBRARY_CORNERS="slow fast" GR_REPAIR_CHECK=hold_core REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/global_route_hold.log $(FLOW_DIR)/logs/global_route_hold.run.tcl
 
-$(FLOW_DIR)/global_route_repair.odb: $(FLOW_DIR)/global_route_hold.odb flow/global_route_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/global_route_slew.odb: $(FLOW_DIR)/global_route_hold.odb flow/global_route_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+	$(call RUN_COPY,global_route_repair,global_route_slew)
+	LIBRARY_CORNERS=fast GR_REPAIR_CHECK=slew_fast REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/global_route_slew.log $(FLOW_DIR)/logs/global_route_slew.run.tcl
+
+$(FLOW_DIR)/global_route_repair.odb: $(FLOW_DIR)/global_route_slew.odb flow/global_route_repair.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,global_route_repair,global_route_setup_final)
 	LIBRARY_CORNERS=slow GR_REPAIR_CHECK=setup_final REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/global_route_setup_final.log $(FLOW_DIR)/logs/global_route_setup_final.run.tcl
 	grep -h "^global route repair" $(FLOW_DIR)/logs/global_route_setup.log $(FLOW_DIR)/logs/global_route_hold.log \
-	  $(FLOW_DIR)/logs/global_route_setup_final.log > $(REPORTS_DIR)/global_route_repair.txt
+	  $(FLOW_DIR)/logs/global_route_slew.log $(FLOW_DIR)/logs/global_route_setup_final.log > $(REPORTS_DIR)/global_route_repair.txt
 	cat $(REPORTS_DIR)/global_route_repair.txt
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route_repair.odb flow/detail_route.tcl flow/corners.tcl

@@ -1,4 +1,4 @@
-# Repair on the global route's parasitics, in three sessions (GR_REPAIR_CHECK), each followed by an incremental
+# Repair on the global route's parasitics, in four sessions (GR_REPAIR_CHECK), each followed by an incremental
 # global route of the nets that the repair and the legalization changed. The placement estimate, on which the
 # repairs after the tree run, does not see how far the router takes the long buffered nets.
 #   setup        slow corner alone: slew and capacitance, setup, then slew and capacitance again; no unbuffering,
@@ -7,6 +7,11 @@
 #                divided clock, with setup at SS in view (as after the tree); the divided-clock paths keep the
 #                fast corner's repair after the tree (with several corners loaded their latency at FF takes the
 #                slow corner's delay up to the gate)
+#   slew_fast    fast corner alone: slew and capacitance at FF at GR_FAST_SLEW_MARGIN. The loads' input
+#                capacitance is about 18% higher at FF than at SS (AO22x1 A2: 0.451 against 0.381 fF in RVT), so a
+#                net whose slew is set by its wire reads higher at FF: run 26's net9038 (30 loads, BUFx10 driver)
+#                was within the SS repair's target and read 329.7 ps at FF on the route's extraction, against the
+#                limit of 320; run 27's global route read that pin at 283.3 ps at FF, 14% under the extraction
 #   setup_final  slow corner alone: setup again by sizing and Vt only, which add no cell to a path
 # Trials on run 22's global route (same tree): setup at SS -115.7 ps and 47 slew misses as routed; +7.5 ps and 4
 # misses after the setup session; hold at FF -20.9 ps after it (-12.5 before) and +1.0 ps after hold_core (501
@@ -89,6 +94,9 @@ if {$check eq "setup"} {
   reroute setup
   repair_design -slew_margin $::env(GR_SLEW_MARGIN)
   reroute design_again
+} elseif {$check eq "slew_fast"} {
+  repair_design -slew_margin $::env(GR_FAST_SLEW_MARGIN)
+  reroute slew_fast
 } elseif {$check eq "setup_final"} {
   # setup at SS once more after the hold cells, by sizing and Vt alone, which add no cell to a path
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap,vt_swap"
@@ -105,7 +113,7 @@ if {$check eq "setup"} {
   repair_timing -hold -hold_margin $::env(GR_HOLD_MARGIN) -max_buffer_percent 5
   reroute hold_core
 } else {
-  error "GR_REPAIR_CHECK $check is not setup, hold_core or setup_final"
+  error "GR_REPAIR_CHECK $check is not setup, hold_core, slew_fast or setup_final"
 }
 check_placement -verbose
 global_connect

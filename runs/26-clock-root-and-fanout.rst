@@ -142,5 +142,11 @@ The layout picture is ``doc/routed_run26.png`` (``make layout-picture``).
 Sign-off
 --------
 
-``make signoff`` started its sign-off command at 07:19 on this run's views; it had not ended when this record was
-first committed, and its result is added here when it ends.
+``make signoff`` started its sign-off command at 07:19 on this run's views. The machine was shut down while the
+command was still running, and the build folder and the logs were lost with it. The items that its
+log had reported by then, as read from the log before the shutdown: lock, size, structure, bench, design,
+coverage, placement, crossings, equiv, mutants, lvs, rtl, parasitics, slack (42 of 42 timing items), corners,
+macros and power passed; electrical was open (slew at FF in modes func and shift, the 7 pins of ``net9038`` above,
+worst 0.3297 ns at ``_113777_/A2``); antenna, frozen and rebuilt were not applicable. drc, routing, ir, gatesim,
+clocks, sdc, exceptions, constrained and goals had not reported, and no verdict was given. The same commit's flow
+was run again from an empty folder as run 27.

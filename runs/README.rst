@@ -306,7 +306,7 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - `26 <26-clock-root-and-fanout.rst>`_
      - c104a8f (RTL of b9e9c0a), empty folder
      - 4
-     - a lower core_clk tree and a fan-out limit of 32; detailed route 0 violations (1 h 51 min at 12 threads); core_clk insertion met at every corner (339.9 ps at SS); data slew at FF on 7 pins of one net; sign-off not ended at the record
+     - a lower core_clk tree and a fan-out limit of 32; detailed route 0 violations (1 h 51 min at 12 threads); core_clk insertion met at every corner (339.9 ps at SS); data slew at FF on 7 pins of one net; sign-off cut by the machine's shutdown, its result lost (run 27 repeats it)
      - +10.1 at global route after its repair; +10.6 on the ECO's extraction at SS
      - 0
      - +3.2 ps at FF (ECO's extraction)
