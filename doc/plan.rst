@@ -385,7 +385,7 @@ The last timing and electrical misses are taken on the routed database by a meta
 
 The ECO that resizes and buffers (``make eco``, ``flow/eco.tcl``; ``make signoff FINAL_SOURCE=eco``) stays in the flow for misses that a swap can't take. Its detailed route starts from the routed wires but reroutes nearly every net in its first pass (on a small trial, 415 of 425 nets changed length), so it costs about as much as a first route, and on run 21 it ran out of memory at 4 and at 8 threads; its hold step repairs with the fast corner alone. Since run 22 the repairs that run 21's ECO made are made before routing instead (the clock gate sizes, the repair of the scan-enable and test_mode nets, the scan_out buffers, and hold with setup at SS in view). Each repair runs in a session of its own with one corner's views, since with several corners loaded a divided clock at the fast corner takes the slow corner's delay up to its gate (run 20: hold read -115.1 ps on 6,048 endpoints with two corners loaded, against -22.6 ps with the fast corner alone).
 
-The global route is repaired on its own parasitics before detailed routing (``flow/global_route_repair.tcl``), because the placement estimate, which the repairs after the tree read, does not see how far the router takes the long buffered nets. Three sessions each end with an incremental global route of the nets that changed. The first, at SS, repairs slew and capacitance, then setup by sizing, buffering and Vt (without unbuffering, which would take out hold cells), then slew again. The second repairs hold at FF at 10 ps on core_clk paths with SS loaded as well, so that no hold cell lands on a path whose setup can't spare it; the divided-clock paths keep the fast-corner repair after the tree. The third repairs setup at SS once more by sizing and Vt only. The 10 ps allow for the global route's estimate reading hold at FF about 5 ps better than the routed design. While each repair's new and resized cells are legalized, every unchanged cell of the clock network is held in place: in run 23 the legalization turned 38,092 cells that the flow's mirroring had flipped back to their row's orientation, their nets were routed again, and since the global router gives the clock layers only to clock nets that reach no register clock pin, the clock gate copies' leaf nets went from M4 and M5 to M2 and M3 (79% of their wire against 9% in run 22) and clock pin slew at TT rose to 91.2 ps. On run 22's global route the sessions took setup at SS from -115.7 to +10.2 ps and slew misses from 47 to 4, with hold at FF at +1.0 ps.
+The global route is repaired on its own parasitics before detailed routing (``flow/global_route_repair.tcl``), because the placement estimate, which the repairs after the tree read, does not see how far the router takes the long buffered nets. Four sessions each end with an incremental global route of the nets that changed. The first, at SS, repairs slew and capacitance, then setup by sizing, buffering and Vt (without unbuffering, which would take out hold cells), then slew again. The second repairs hold at FF at 10 ps on core_clk paths with SS loaded as well, so that no hold cell lands on a path whose setup can't spare it; the divided-clock paths keep the fast-corner repair after the tree. The third, at FF alone, repairs slew and capacitance with a 20% margin (256 ps): the loads' input capacitance is about 18% higher at FF than at SS (AO22x1 A2 in RVT, 0.451 against 0.381 fF), so a net whose slew is set by its wire reads higher at FF than at the corner that the first session repairs. Run 26's one data slew miss was such a net (net9038, 30 loads from a BUFx10, 329.7 ps at FF on the route's extraction against 320); run 27's global route read its worst load at 283.3 ps at FF, 14% under that extraction, and the session buffered that one net. The fourth repairs setup at SS once more by sizing and Vt only. The 10 ps allow for the global route's estimate reading hold at FF about 5 ps better than the routed design. While each repair's new and resized cells are legalized, every unchanged cell of the clock network is held in place: in run 23 the legalization turned 38,092 cells that the flow's mirroring had flipped back to their row's orientation, their nets were routed again, and since the global router gives the clock layers only to clock nets that reach no register clock pin, the clock gate copies' leaf nets went from M4 and M5 to M2 and M3 (79% of their wire against 9% in run 22) and clock pin slew at TT rose to 91.2 ps. On run 22's global route the sessions took setup at SS from -115.7 to +10.2 ps and slew misses from 47 to 4, with hold at FF at +1.0 ps.
 
 The ECO that resizes and buffers (``make eco``) takes these steps:
 

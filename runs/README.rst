@@ -314,3 +314,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0
      - 107,149 logic cells (ECO)
      - n/a
+   * - `27 <27-fast-corner-slew-at-global-route.rst>`_
+     - b24040d (flow of c104a8f and a slew session at FF on the global route; RTL of b9e9c0a), empty folder
+     - 4
+     - run 26 again; the global route read run 26's slew miss (net9038) 14% low at FF, and a repair session at FF with a 20% margin buffered that net; detailed route in its pass 1 at the record (this machine about half as fast as run 26's); route, ECO and sign-off not yet reached
+     - +10.1 at global route after its repair
+     - 0
+     - +6.8 ps at FF on the global route's estimate (slew session)
+     - 0
+     - n/a (pass 0: 57,759)
+     - n/a
+     - n/a

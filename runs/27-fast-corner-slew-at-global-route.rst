@@ -1,0 +1,73 @@
+27: run 26 again from an empty folder, with a slew session at FF on the global route
+=====================================================================================
+
+Run 26's sign-off was cut by the machine's shutdown and its folder lost (runs/26), so this run starts from an
+empty folder. Run 26's one open item on its route was data slew at FF on 7 loads of ``net9038`` (329.7 ps on the
+route's extraction against the Liberty limit of 320).
+
+How the run was made
+--------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=14 SIGNOFF_ARGS=--record`` in an empty build folder at 3eaddda (the
+flow of c104a8f, RTL of b9e9c0a). The stages to the global route's repair gave run 26's figures again: 1,077
+buffers in 723 nets in the placement repair, the core trunk repeater at (87.5 67.3), the free registers' padding
+at one buffer (mean 305.1 to 328.8 ps on the stage's estimate), 6 delay cells in 2 rounds in the crossing balance,
+and on the global route (``build/flow/reports/global_route_repair.txt``):
+
+.. code-block:: text
+
+   global route repair setup at slow, before: setup WNS -28.6 ps, TNS -2433.6 ps, hold WNS 15.1 ps, slew misses 47
+   ... after the incremental route (setup): setup WNS 3.9 ps, TNS 0.0 ps, slew misses 0
+   global route repair hold_core at slow fast, before: hold WNS -97.0 ps; after the incremental route: 10.0 ps
+   global route repair setup_final at slow, after the incremental route (setup_final): setup WNS 10.1 ps,
+     TNS 0.0 ps, hold WNS 27.1 ps, slew misses 0
+
+The cause of the slew miss, read on this global route
+-----------------------------------------------------
+
+A session of the fast corner alone on the first try's repaired global route (``global_route_repair.odb`` before
+the change below) and its estimate
+(``estimate_parasitics -global_routing``, the constraints of mode func; made for this reading, not committed)
+listed the load pins over 200 ps:
+
+.. code-block:: text
+
+   _113777_/A2   283.3 ps      _113867_/A2   283.1      _113791_/A2   282.3      _113801_/A2   280.2
+   ... 72 pins over 200 ps; the 15 worst, to 245.2 ps, are loads of net9038
+
+``_113777_/A2`` is the pin that read 329.7 ps at FF on run 26's extraction, so the global route reads it 14%
+low. The first session's repair holds slew at SS to 288 ps (10% margin), and the loads' input capacitance is
+about 18% higher at FF (AO22x1 A2 in RVT: 0.451 fF at FF, 0.381 at SS), so a net whose slew is set by its wire
+(30 loads within 55 um of HPWL from a BUFx10; the thin layers' resistance, 46 ohm per um on M2) passes at SS and
+misses at FF. The driver's own output slew is 11.7 ps (run 26), so no driver swap takes it.
+
+The change (b24040d)
+--------------------
+
+A fourth session in the repair on the global route, at FF alone, before the final setup session: slew and
+capacitance repair at a 20% margin (256 ps, ``GR_FAST_SLEW_MARGIN``), then an incremental route
+(``flow/global_route_repair.tcl``, ``flow/flow.mk``). The detailed route of the first try had started at 10:32
+and was stopped at 10:49 for it; the stages before the new session were kept, since their scripts changed only
+in the new branch and comments (their outputs' dates were set so that make kept them). On this run the session found one net
+and put a buffer in it:
+
+.. code-block:: text
+
+   global route repair slew_fast at fast, before: setup WNS 169.8 ps, TNS 0.0 ps, hold WNS 6.8 ps, slew misses 0
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   global route repair setup_final at slow, before: setup WNS -10.6 ps, TNS -21.9 ps, hold WNS 28.7 ps
+   global route repair setup_final at slow, after the incremental route (setup_final): setup WNS 10.1 ps,
+     TNS 0.0 ps, hold WNS 27.1 ps, slew misses 0
+
+``net9038`` now drives one load, a BUFx16f (``wire21490``) that drives its 30 loads. The final setup session gave
+the same figures as without the new one.
+
+The route
+---------
+
+This machine is slower than run 26's (Xeon at 2.0 GHz): the tree stage took 39 minutes (run 26: 20), and the
+detailed route's pass 0 51 min 41 s at 12 threads, with 57,759 violations (run 26: 57,425) and a peak of
+39.9 GB. At the time of this record (14:10) the router was in its pass 1 (2 h 46 min after its start), so the
+route, the ECO's reading at FF on its extraction and the sign-off were not reached in this session; with run
+26's times doubled, the flow to the views takes about 6 h 30 min here and the sign-off about 4 h more.
