@@ -55,7 +55,7 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | DRC, LVS, run 25 | clean | signoff drc passes on the judged rules (85,519 markers of 16 stock-block rules not judged; 108 of 540 windows), signoff lvs passes; both items fail only on their pending rows, now removed (run 24: 22 wires missing from the GDS and six judged rules, from the ECO's extraction) | run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Power and IR drop | 3% static drop per rail | 155.8 mW from the workload's activity, signoff ir passes (run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a)); static drop 2.06% on VDD (14.5 mV), 1.98% on VSS (run 23) | signoff power and ir, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a); run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Clock pin slew at TT | 60 ps at TT on clock pins | passes: signoff clocks 16 of 17, the one miss the stale pending row, now removed (run 23: 91.2 ps on 194 of 28,831 pins) | signoff clocks by `signoff run --only` at patience 8, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
-| Data slew on the global route's estimate at FF, run 27 | 320 ps on data pins (the flow's repair at FF holds 256) | before the FF session: 283.3 ps worst, on net9038 (run 26's miss, 329.7 ps extracted); after it: no net over 256 ps, 1 buffer in 1 net; setup at SS +10.1 ps after the final session | `build/flow/reports/global_route_repair.txt` and a session of one corner at FF, run 27 (b24040d, RTL of b9e9c0a, empty folder) |
+| Data slew on the global route's estimate at FF, run 27 | 320 ps on data pins (the flow's repair at FF holds 256) | before the FF session: 283.3 ps worst, on net9038 (run 26's miss, 329.7 ps extracted); the session found that one net over its 256 ps target and buffered it (1 buffer), and reads no miss over 320 after it; setup at SS +10.1 ps after the final session | `build/flow/reports/global_route_repair.txt` and a session of one corner at FF, run 27 (b24040d, RTL of b9e9c0a, empty folder) |
 | Data slew, run 26 | 320 ps on data pins | none at SS (54 misses on the route, all taken by the ECO's driver swaps) or TT; 7 pins at FF on net9038 (30 loads, SL driver), 329.7 ps; read by the ECO and a session of one corner at FF on the route's extraction | `build/flow/logs/eco_vt_*.log`, run 26 (c104a8f, RTL of b9e9c0a, empty folder) |
 | Data slew, run 25 | 320 ps on data pins | none at SS; 4 pins at TT (320.9 ps), 28 at FF (333.4 ps), both modes, on net15684 and net7229 (SL drivers) | signoff electrical, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 
