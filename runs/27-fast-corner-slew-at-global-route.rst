@@ -66,8 +66,33 @@ the same figures as without the new one.
 The route
 ---------
 
-This machine is slower than run 26's (Xeon at 2.0 GHz): the tree stage took 39 minutes (run 26: 20), and the
-detailed route's pass 0 51 min 41 s at 12 threads, with 57,759 violations (run 26: 57,425) and a peak of
-39.9 GB. At the time of this record (14:10) the router was in its pass 1 (2 h 46 min after its start), so the
-route, the ECO's reading at FF on its extraction and the sign-off were not reached in this session; with run
-26's times doubled, the flow to the views takes about 6 h 30 min here and the sign-off about 4 h more.
+This machine is slower than run 26's (Xeon at 2.0 GHz): the tree stage took 39 minutes (run 26: 20). The
+detailed route (12 threads, jemalloc) ran from 11:12 to 14:45: 57,759, 11,408, 9,800, 335, 8, 5 and 5 violations
+after passes 0 to 6 (pass 0 51 min 41 s, pass 3 29 min), with a peak of 40.5 GB; 1,102,669 um of wire and
+1,458,885 vias after pass 6 (run 26: 1,102,364 um, 1,457,079 vias). The router's session crashed in its destructor
+after ``route.odb`` was written (exit status 139, taken by the recipe as in runs 23 to 26), and this time the log's
+tail was lost with it: the log stops in pass 7 at "Completing 10% with 5 violations". The router's own reports of
+pass 7 (``detail_route_drc.rpt-7.rpt``) and of the end (``detail_route_drc.rpt``) are empty, against 15 lines for
+the 5 violations of passes 5 and 6; the route's violations are read by sign-off's routing item below.
+
+The ECO on the route (``build/flow/logs/eco_vt_*.log``):
+
+.. code-block:: text
+
+   eco_vt setup at slow, before: setup WNS -24.1 ps, TNS -739.1 ps, hold WNS 21.6 ps, slew misses 70
+   eco_vt setup: 601 cells swapped for setup, 22 drivers for data slew over 300 ps
+   eco_vt setup at slow, after the slew swaps: setup WNS 10.1 ps, TNS 0.0 ps, hold WNS 18.4 ps, slew misses 0
+   eco_vt hold_fast at fast, before: setup WNS 167.8 ps, hold WNS -8.6 ps, TNS -34.6 ps, slew misses 0,
+     capacitance misses 0
+   eco_vt hold_fast hold round 1: 11 endpoints under 3 ps of hold, 11 cells swapped slower
+   eco_vt hold_fast at fast, after: hold WNS 3.0 ps, TNS 0.0 ps, slew misses 0
+   eco_vt hold_typical at typical, before: setup WNS 109.8 ps, hold WNS 10.4 ps, slew misses 0
+   eco_vt check at slow, after the swaps: setup WNS 10.1 ps, TNS 0.0 ps, hold WNS 18.4 ps, slew misses 0
+   eco_vt check: 633 swaps stand; logic cells by flavour: R 63683, L 35579, SL 7888
+
+At FF the ECO's session, on the route's extraction, finds no slew miss (run 26: 7, on net9038), so the session
+at FF on the global route took run 26's one open item on this route. The SS slew misses (70 on the route over
+300 ps, the ECO's own threshold) are on the 23 nets that the ECO names; the 22 drivers swapped to SL are 13 INVx1 on the slot array's
+``alloc_hit`` nets, 7 ``fanout`` buffers of the repairs, ``place8820`` and one AND3x1, and they take them all; one
+driver already SL (``fanout15476``, 313.9 ps) stays under the limit of 320. The 11 hold swaps at FF are the tracker macro's write data inputs from
+``line_addr`` registers (-8.6 ps before).

@@ -8,13 +8,13 @@ The picture is run 26's routed design (c104a8f, RTL of b9e9c0a, `make layout-pic
 
 ## Status
 
-**Run 27** (runs/27) is run 26 again from an empty folder, at b24040d: the flow of c104a8f with one more repair session on the global route, slew and capacitance at FF alone with a 20% margin. The global route read run 26's one open miss, data slew at FF on the loads of net9038 (30 loads, wire-bound; 329.7 ps on run 26's extraction against 320), at 283.3 ps, 14% low, and the SS repair's 10% margin let it through, since the loads' input capacitance is about 18% higher at FF; the new session buffered that net (1 buffer), with setup at SS again +10.1 ps and hold +27.1 ps on the global route's estimate. This machine runs the flow at about half run 26's speed (the router's pass 0 took 52 min), so at this commit run 27's router was in its pass 1, and its route, its reading at FF and its sign-off are not yet known. Run 26's own sign-off was cut by the machine's shutdown and its result lost; the items its log had reported by then are in runs/26.
+**Run 27** (runs/27) is run 26 again from an empty folder, at b24040d: the flow of c104a8f with one more repair session on the global route, slew and capacitance at FF alone with a 20% margin. The global route read run 26's one open miss, data slew at FF on the loads of net9038 (30 loads, wire-bound; 329.7 ps on run 26's extraction against 320), at 283.3 ps, 14% low, and the SS repair's 10% margin let it through, since the loads' input capacitance is about 18% higher at FF; the new session buffered that net (1 buffer), with setup at SS again +10.1 ps and hold +27.1 ps on the global route's estimate. On the route's extraction the ECO's session at FF finds no slew miss (run 26: 7 pins); the ECO ends with setup +10.1 ps at SS (601 cells to SL, 22 slew drivers swapped), hold +3.0 ps at FF (11 cells slowed) and +10.4 ps at TT. The router's log was cut by its crash at exit, in pass 7 at 5 violations; its final report is empty. This machine runs the flow at about half run 26's speed (detailed route 11:12 to 14:45), so the whole sign-off, about 4 h here, could not run in this session; `signoff run --only electrical,routing` was run on run 27's views instead (below in runs/27).
 
 **Run 26** (runs/26) is `make` from an empty folder at c104a8f (RTL of b9e9c0a): a lower core_clk tree (the root mux in SLVT, the free registers' padding held under the gated registers' mean, ICGx8DC above 24 registers, the SRAM buffers at their pins) and a fan-out limit of 32 in the flow's repairs. The detailed route ends with 0 violations (1 h 51 min at 12 threads), so the router violation at the keep-out's edge of runs 24 and 25 is gone. The project's clock report on the views' SPEF meets core_clk insertion at every corner for the first time on a route: 339.9 ps at SS against 350 (run 25: 377.5), with skew 47.9 ps and crossing skew 39.3 ps at SS. The ECO's reading at FF on the route's extraction leaves data slew over 320 ps on 7 pins of one net (329.7 ps; run 25: 28 pins on two nets, 333.4 ps), none at TT or SS; setup +10.6 ps at SS and hold +3.2 ps at FF on that extraction. The flow took about 3 h 25 min to the views. Its sign-off (`make signoff`, started at 07:19) was cut by the machine's shutdown; lock, size, structure, bench, design, coverage, placement, crossings, equiv, mutants, lvs, rtl, parasitics, slack (42 of 42), corners, macros and power had passed and electrical was open, and drc, routing, ir, gatesim, clocks, sdc, exceptions, constrained and goals had not reported (runs/26).
 
 **Run 25** (runs/25) is run 24's route (clean checkout of 09c07e4, RTL of b9e9c0a) taken on by `make signoff` from 0998d4f: the Vt-swap ECO now reads the route's parasitics from a session that writes no database, and slows one cell of each path still short of hold. Run 24's ECO had extracted in the session that wrote its database, which dropped the router's patch shapes and broke DRC, LVS and sign-off's routing check (runs/25). On run 25 sign-off passes DRC on the judged rules, LVS, setup and hold in both modes at SS, TT and FF (+17.5 ps setup, +3.6 ps hold), gate simulation, equivalence, power and IR drop; it leaves open data slew at FF (28 pins, 333.4 ps) and TT (4 pins, 320.9 ps) on two nets with SL drivers, and one router violation at the keep-out's edge; its clock, SDC, exception and constraint items stopped at their time-out (60 minutes at patience 3); run again with patience 8 (`signoff/tsp.toml`) by `signoff run --only`, they pass, clock pin slew and port skew included (run 23: 91.2 ps clock pin slew at TT). The whole run's verdict was SIGNOFF FAIL, on those timed-out items and on four pending rows that were no longer needed and are now removed. Of the project's checks, scan shift, four-state, divider sync and figures pass, and the clock report passes every crossing and skew at every corner (crossing skew 49.8 ps at SS, run 23: 98.7) and misses core_clk insertion at SS (377.5 ps against 350). Every open item is in `signoff/pending`. `runs/signoff.csv` holds run 25's figures (`--record`), without the four that the timed-out items give. The layout picture is run 24's, whose route run 25 keeps.
 
-The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Run 23 was `make signoff` from a clean checkout of 7ccea61 (RTL of b9e9c0a) in an empty folder, which ran to its end in 3 h 58 min (runs/23). Its sign-off ended **SIGNOFF OPEN**: 25 items pass, and every failing item is in `signoff/pending` (slack: setup -31.4 ps at SS on 41 endpoints; clocks: clock pin slew 91.2 ps at TT on 194 pins; electrical: data slew on 13 pins at SS). Routing (0 violations), DRC on the judged rules, LVS, gate simulation, equivalence, power, IR drop and hold in both modes at every corner pass. `signoff run signoff/tsp.toml --release` on the same folder ended **SIGNOFF FAIL** on those three items, which the release bars do not allow open. Of the project's own checks, scan shift, four-state, divider sync and figures pass with their bad inputs failing; the clock report fails at SS on core_clk insertion (370.1 ps against 350) and crossing skew (98.7 ps against 80), and passes at TT and FF. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise; This README's figures are those of the commit that recorded run 27's global route (after b24040d), and each row names its run.
+The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Run 23 was `make signoff` from a clean checkout of 7ccea61 (RTL of b9e9c0a) in an empty folder, which ran to its end in 3 h 58 min (runs/23). Its sign-off ended **SIGNOFF OPEN**: 25 items pass, and every failing item is in `signoff/pending` (slack: setup -31.4 ps at SS on 41 endpoints; clocks: clock pin slew 91.2 ps at TT on 194 pins; electrical: data slew on 13 pins at SS). Routing (0 violations), DRC on the judged rules, LVS, gate simulation, equivalence, power, IR drop and hold in both modes at every corner pass. `signoff run signoff/tsp.toml --release` on the same folder ended **SIGNOFF FAIL** on those three items, which the release bars do not allow open. Of the project's own checks, scan shift, four-state, divider sync and figures pass with their bad inputs failing; the clock report fails at SS on core_clk insertion (370.1 ps against 350) and crossing skew (98.7 ps against 80), and passes at TT and FF. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise; This README's figures are those of the commit that recorded run 27's route and ECO (after b24040d), and each row names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,6 +55,8 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | DRC, LVS, run 25 | clean | signoff drc passes on the judged rules (85,519 markers of 16 stock-block rules not judged; 108 of 540 windows), signoff lvs passes; both items fail only on their pending rows, now removed (run 24: 22 wires missing from the GDS and six judged rules, from the ECO's extraction) | run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Power and IR drop | 3% static drop per rail | 155.8 mW from the workload's activity, signoff ir passes (run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a)); static drop 2.06% on VDD (14.5 mV), 1.98% on VSS (run 23) | signoff power and ir, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a); run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Clock pin slew at TT | 60 ps at TT on clock pins | passes: signoff clocks 16 of 17, the one miss the stale pending row, now removed (run 23: 91.2 ps on 194 of 28,831 pins) | signoff clocks by `signoff run --only` at patience 8, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
+| Data slew, run 27 | 320 ps on data pins | none at FF or TT on the route's extraction (the ECO's sessions of one corner); at SS 70 pins over the ECO's 300 ps on the route, none after 22 driver swaps | `build/flow/logs/eco_vt_*.log`, run 27 (b24040d, RTL of b9e9c0a, empty folder) |
+| Setup and hold on the ECO's extraction, run 27 | not negative | setup +10.1 ps at SS after 601 cells swapped to SL, hold +3.0 ps at FF after 11 cells slowed, +10.4 ps at TT | `build/flow/logs/eco_vt_*.log`, run 27 (b24040d, RTL of b9e9c0a, empty folder) |
 | Data slew on the global route's estimate at FF, run 27 | 320 ps on data pins (the flow's repair at FF holds 256) | before the FF session: 283.3 ps worst, on net9038 (run 26's miss, 329.7 ps extracted); the session found that one net over its 256 ps target and buffered it (1 buffer), and reads no miss over 320 after it; setup at SS +10.1 ps after the final session | `build/flow/reports/global_route_repair.txt` and a session of one corner at FF, run 27 (b24040d, RTL of b9e9c0a, empty folder) |
 | Data slew, run 26 | 320 ps on data pins | none at SS (54 misses on the route, all taken by the ECO's driver swaps) or TT; 7 pins at FF on net9038 (30 loads, SL driver), 329.7 ps; read by the ECO and a session of one corner at FF on the route's extraction | `build/flow/logs/eco_vt_*.log`, run 26 (c104a8f, RTL of b9e9c0a, empty folder) |
 | Data slew, run 25 | 320 ps on data pins | none at SS; 4 pins at TT (320.9 ps), 28 at FF (333.4 ps), both modes, on net15684 and net7229 (SL drivers) | signoff electrical, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
@@ -67,11 +69,11 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 Closed on run 25's routed design by sign-off: DRC on the judged rules, LVS, setup and hold in both modes at SS, TT and FF, gate simulation on the routed netlist with gated and buffered scan_out, power and static IR drop, equivalence on the current RTL, the crossings; and by the project's checks on the routed netlist and extracted parasitics: scan shift through the 16 chains, four-state, divider sync, skew within every domain and crossing skew at SS, TT and FF, slice and cfg insertion, the SLVT share and the utilization. Closed earlier, each with its run: routing with no violation (run 23), port skew on every interface (run 23), the reorder floorplan's detours (run 18) and the macro abutment markers (run 22); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port and the divider-sync simulation through domain resets (run 13, read back again on run 23); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`). `make signoff` ran from a clean checkout to its end without a hand in it in run 23 (3 h 58 min); run 24's clean checkout took 2 h 51 min in the router alone on this machine.
 
-Closed by run 26 (c104a8f, empty folder) as far as its route and the project's checks read it: core_clk insertion at SS, TT and FF (339.9 ps at SS, `make clock-report`), and the router violation at the keep-out's edge (the route has none). Open, in `signoff/pending`: data slew at FF on 7 pins of one net (329.7 ps on the ECO's extraction, run 26); run 25's slew misses at TT are gone. Run 26's sign-off was cut by the machine's shutdown, so drc, routing, ir, gatesim, clocks, sdc, exceptions, constrained and goals are not read on the new tree's route; the rest of its items had passed. Run 27 (b24040d) buffers the slew miss's net at the global route; its route and sign-off had not been reached at this commit. Release 1.0 carries run 23's misses and is not signed off.
+Closed by run 26 (c104a8f, empty folder) as far as its route and the project's checks read it: core_clk insertion at SS, TT and FF (339.9 ps at SS, `make clock-report`), and the router violation at the keep-out's edge (the route has none). Open, in `signoff/pending`: data slew at FF on 7 pins of one net (329.7 ps on the ECO's extraction, run 26); run 25's slew misses at TT are gone. Run 26's sign-off was cut by the machine's shutdown, so drc, routing, ir, gatesim, clocks, sdc, exceptions, constrained and goals are not read on the new tree's route; the rest of its items had passed. Run 27 (b24040d) buffers the slew miss's net at the global route, and its ECO reads no slew miss at FF on the route's extraction; its full sign-off was not run (see its status paragraph). Release 1.0 carries run 23's misses and is not signed off.
 
 ### Known weaknesses
 
-- Data slew misses at FF on wire-bound nets whose drivers are SL already (run 25: two nets of 57 and 61 loads, which the global route read 52 and 118 ps lower than the route; run 26: net9038, 30 loads, read 14% low at FF). Repair before routing judged slew at SS until b24040d, which adds a session at FF with a 20% margin; whether that margin covers the global route's error on every net is not yet shown on a route. The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`) that gives such nets a second driver is not in `make signoff`: its one trial was killed by the machine's memory in the router's first pass, beside a sign-off, and its router goes over the whole die.
+- Data slew misses at FF on wire-bound nets whose drivers are SL already (run 25: two nets of 57 and 61 loads, which the global route read 52 and 118 ps lower than the route; run 26: net9038, 30 loads, read 14% low at FF). Repair before routing judged slew at SS until b24040d, which adds a session at FF with a 20% margin; on run 27's route the ECO's reading at FF finds no miss, but the margin rests on one net's error (14%), and a net that the global route reads more than 20% low would pass it (run 25's two nets were read 52 and 118 ps low). The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`) that gives such nets a second driver is not in `make signoff`: its one trial was killed by the machine's memory in the router's first pass, beside a sign-off, and its router goes over the whole die.
 - Core clock insertion at SS is 377.5 ps at most, 335.6 ps on average (run 25; 370.1 in run 23, 382.6 in run 22); the latest sinks are the macros, each behind a buffer of its own at its pin. The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
 - The router's session still crashes in its destructor at exit (run 23, after writing `route.odb`); the route recipe accepts the exit status only once the database is marked written.
 - The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode was the worst core_clk setup in run 22 (-56.2 ps).
