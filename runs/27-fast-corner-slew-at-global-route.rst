@@ -96,3 +96,31 @@ at FF on the global route took run 26's one open item on this route. The SS slew
 ``alloc_hit`` nets, 7 ``fanout`` buffers of the repairs, ``place8820`` and one AND3x1, and they take them all; one
 driver already SL (``fanout15476``, 313.9 ps) stays under the limit of 320. The 11 hold swaps at FF are the tracker macro's write data inputs from
 ``line_addr`` registers (-8.6 ps before).
+
+Sign-off
+--------
+
+``make signoff`` reached its sign-off command at 15:17 after the views; on this machine the whole command takes
+about 4 h, longer than the session had left, so it was stopped, and ``signoff run signoff/tsp.toml --only
+electrical,routing -j 14 --out build/signoff/partial`` was run on the same views instead (the project's own
+checks were not run on this run):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 1412 s
+           fail pending/*: nothing fails under the pending row tsp:electrical: remove the row
+           note: neither Liberty nor the SDC limits fanout
+
+Every slew, capacitance and fanout item passes in both modes at SS, TT and FF; the one failing item is the
+pending row that no longer has a miss under it, and the row is removed (``signoff/pending`` is empty).
+
+.. code-block:: text
+
+   PASS  routing      5 of 5 items passed, 2370 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   figures: wire_length_um=1.1027e+06
+
+Sign-off's routing item finds no violation on the route, which the router's cut log could not show.
+The other items (drc, lvs, antenna, slack, clocks, sdc, exceptions, constrained, gatesim, equiv, power, ir and the
+rest) were not run on run 27's route; on run 26's route the items that had reported before the shutdown passed
+(runs/26).

@@ -317,11 +317,11 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - `27 <27-fast-corner-slew-at-global-route.rst>`_
      - b24040d (flow of c104a8f and a slew session at FF on the global route; RTL of b9e9c0a), empty folder
      - 4
-     - run 26 again; the global route read run 26's slew miss (net9038) 14% low at FF, and a repair session at FF with a 20% margin buffered that net; route: log cut by the router's crash at exit in pass 7 at 5 violations, final report empty; the ECO reads no slew miss at FF (run 26: 7 pins), setup +10.1 ps at SS, hold +3.0 ps at FF; this machine about half as fast as run 26's, so only sign-off's electrical and routing items were run
+     - run 26 again; the global route read run 26's slew miss (net9038) 14% low at FF, and a repair session at FF with a 20% margin buffered that net; route: log cut by the router's crash at exit in pass 7 at 5 violations, final report empty; the ECO reads no slew miss at FF (run 26: 7 pins), setup +10.1 ps at SS, hold +3.0 ps at FF; this machine about half as fast as run 26's, so only sign-off's electrical and routing items were run: both pass (electrical fails only on its pending row, now removed)
      - +10.1 at global route after its repair; +10.1 on the ECO's extraction at SS
      - 0
      - +3.0 ps at FF (ECO's extraction)
      - 0
-     - see runs/27 (log cut in pass 7 at 5)
+     - 0 (signoff routing)
      - 107,150 logic cells (ECO)
      - n/a

@@ -8,7 +8,7 @@ The picture is run 26's routed design (c104a8f, RTL of b9e9c0a, `make layout-pic
 
 ## Status
 
-**Run 27** (runs/27) is run 26 again from an empty folder, at b24040d: the flow of c104a8f with one more repair session on the global route, slew and capacitance at FF alone with a 20% margin. The global route read run 26's one open miss, data slew at FF on the loads of net9038 (30 loads, wire-bound; 329.7 ps on run 26's extraction against 320), at 283.3 ps, 14% low, and the SS repair's 10% margin let it through, since the loads' input capacitance is about 18% higher at FF; the new session buffered that net (1 buffer), with setup at SS again +10.1 ps and hold +27.1 ps on the global route's estimate. On the route's extraction the ECO's session at FF finds no slew miss (run 26: 7 pins); the ECO ends with setup +10.1 ps at SS (601 cells to SL, 22 slew drivers swapped), hold +3.0 ps at FF (11 cells slowed) and +10.4 ps at TT. The router's log was cut by its crash at exit, in pass 7 at 5 violations; its final report is empty. This machine runs the flow at about half run 26's speed (detailed route 11:12 to 14:45), so the whole sign-off, about 4 h here, could not run in this session; `signoff run --only electrical,routing` was run on run 27's views instead (below in runs/27).
+**Run 27** (runs/27) is run 26 again from an empty folder, at b24040d: the flow of c104a8f with one more repair session on the global route, slew and capacitance at FF alone with a 20% margin. The global route read run 26's one open miss, data slew at FF on the loads of net9038 (30 loads, wire-bound; 329.7 ps on run 26's extraction against 320), at 283.3 ps, 14% low, and the SS repair's 10% margin let it through, since the loads' input capacitance is about 18% higher at FF; the new session buffered that net (1 buffer), with setup at SS again +10.1 ps and hold +27.1 ps on the global route's estimate. On the route's extraction the ECO's session at FF finds no slew miss (run 26: 7 pins); the ECO ends with setup +10.1 ps at SS (601 cells to SL, 22 slew drivers swapped), hold +3.0 ps at FF (11 cells slowed) and +10.4 ps at TT. The router's log was cut by its crash at exit, in pass 7 at 5 violations; its final report is empty. This machine runs the flow at about half run 26's speed (detailed route 11:12 to 14:45), so the whole sign-off, about 4 h here, could not run in this session; `signoff run --only electrical,routing` on run 27's views passes routing (5 of 5) and every slew, capacitance and fanout item in both modes at SS, TT and FF (13 of 14; the 14th was the pending row with no miss left under it, now removed). The other sign-off items and the project's own checks were not run on run 27's route.
 
 **Run 26** (runs/26) is `make` from an empty folder at c104a8f (RTL of b9e9c0a): a lower core_clk tree (the root mux in SLVT, the free registers' padding held under the gated registers' mean, ICGx8DC above 24 registers, the SRAM buffers at their pins) and a fan-out limit of 32 in the flow's repairs. The detailed route ends with 0 violations (1 h 51 min at 12 threads), so the router violation at the keep-out's edge of runs 24 and 25 is gone. The project's clock report on the views' SPEF meets core_clk insertion at every corner for the first time on a route: 339.9 ps at SS against 350 (run 25: 377.5), with skew 47.9 ps and crossing skew 39.3 ps at SS. The ECO's reading at FF on the route's extraction leaves data slew over 320 ps on 7 pins of one net (329.7 ps; run 25: 28 pins on two nets, 333.4 ps), none at TT or SS; setup +10.6 ps at SS and hold +3.2 ps at FF on that extraction. The flow took about 3 h 25 min to the views. Its sign-off (`make signoff`, started at 07:19) was cut by the machine's shutdown; lock, size, structure, bench, design, coverage, placement, crossings, equiv, mutants, lvs, rtl, parasitics, slack (42 of 42), corners, macros and power had passed and electrical was open, and drc, routing, ir, gatesim, clocks, sdc, exceptions, constrained and goals had not reported (runs/26).
 
@@ -55,7 +55,8 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | DRC, LVS, run 25 | clean | signoff drc passes on the judged rules (85,519 markers of 16 stock-block rules not judged; 108 of 540 windows), signoff lvs passes; both items fail only on their pending rows, now removed (run 24: 22 wires missing from the GDS and six judged rules, from the ECO's extraction) | run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Power and IR drop | 3% static drop per rail | 155.8 mW from the workload's activity, signoff ir passes (run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a)); static drop 2.06% on VDD (14.5 mV), 1.98% on VSS (run 23) | signoff power and ir, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a); run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Clock pin slew at TT | 60 ps at TT on clock pins | passes: signoff clocks 16 of 17, the one miss the stale pending row, now removed (run 23: 91.2 ps on 194 of 28,831 pins) | signoff clocks by `signoff run --only` at patience 8, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
-| Data slew, run 27 | 320 ps on data pins | none at FF or TT on the route's extraction (the ECO's sessions of one corner); at SS 70 pins over the ECO's 300 ps on the route, none after 22 driver swaps | `build/flow/logs/eco_vt_*.log`, run 27 (b24040d, RTL of b9e9c0a, empty folder) |
+| Data slew, run 27 | 320 ps on data pins | signoff electrical: every slew, capacitance and fanout item passes in both modes at SS, TT and FF; the ECO's sessions read no miss at FF or TT, and at SS 70 pins over its 300 ps on the route, none after 22 driver swaps | signoff electrical by `signoff run --only electrical,routing`, run 27 (b24040d, RTL of b9e9c0a, empty folder); `build/flow/logs/eco_vt_*.log` |
+| Detailed routing, run 27 | no violation | signoff routing passes (5 of 5), 1,102,700 um of wire | signoff routing by `signoff run --only electrical,routing`, run 27 (b24040d, RTL of b9e9c0a, empty folder) |
 | Setup and hold on the ECO's extraction, run 27 | not negative | setup +10.1 ps at SS after 601 cells swapped to SL, hold +3.0 ps at FF after 11 cells slowed, +10.4 ps at TT | `build/flow/logs/eco_vt_*.log`, run 27 (b24040d, RTL of b9e9c0a, empty folder) |
 | Data slew on the global route's estimate at FF, run 27 | 320 ps on data pins (the flow's repair at FF holds 256) | before the FF session: 283.3 ps worst, on net9038 (run 26's miss, 329.7 ps extracted); the session found that one net over its 256 ps target and buffered it (1 buffer), and reads no miss over 320 after it; setup at SS +10.1 ps after the final session | `build/flow/reports/global_route_repair.txt` and a session of one corner at FF, run 27 (b24040d, RTL of b9e9c0a, empty folder) |
 | Data slew, run 26 | 320 ps on data pins | none at SS (54 misses on the route, all taken by the ECO's driver swaps) or TT; 7 pins at FF on net9038 (30 loads, SL driver), 329.7 ps; read by the ECO and a session of one corner at FF on the route's extraction | `build/flow/logs/eco_vt_*.log`, run 26 (c104a8f, RTL of b9e9c0a, empty folder) |
@@ -69,7 +70,7 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 Closed on run 25's routed design by sign-off: DRC on the judged rules, LVS, setup and hold in both modes at SS, TT and FF, gate simulation on the routed netlist with gated and buffered scan_out, power and static IR drop, equivalence on the current RTL, the crossings; and by the project's checks on the routed netlist and extracted parasitics: scan shift through the 16 chains, four-state, divider sync, skew within every domain and crossing skew at SS, TT and FF, slice and cfg insertion, the SLVT share and the utilization. Closed earlier, each with its run: routing with no violation (run 23), port skew on every interface (run 23), the reorder floorplan's detours (run 18) and the macro abutment markers (run 22); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port and the divider-sync simulation through domain resets (run 13, read back again on run 23); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`). `make signoff` ran from a clean checkout to its end without a hand in it in run 23 (3 h 58 min); run 24's clean checkout took 2 h 51 min in the router alone on this machine.
 
-Closed by run 26 (c104a8f, empty folder) as far as its route and the project's checks read it: core_clk insertion at SS, TT and FF (339.9 ps at SS, `make clock-report`), and the router violation at the keep-out's edge (the route has none). Open, in `signoff/pending`: data slew at FF on 7 pins of one net (329.7 ps on the ECO's extraction, run 26); run 25's slew misses at TT are gone. Run 26's sign-off was cut by the machine's shutdown, so drc, routing, ir, gatesim, clocks, sdc, exceptions, constrained and goals are not read on the new tree's route; the rest of its items had passed. Run 27 (b24040d) buffers the slew miss's net at the global route, and its ECO reads no slew miss at FF on the route's extraction; its full sign-off was not run (see its status paragraph). Release 1.0 carries run 23's misses and is not signed off.
+Closed by run 26 (c104a8f, empty folder) as far as its route and the project's checks read it: core_clk insertion at SS, TT and FF (339.9 ps at SS, `make clock-report`), and the router violation at the keep-out's edge (the route has none). Run 26 left data slew at FF on 7 pins of one net (329.7 ps on the ECO's extraction); run 25's slew misses at TT are gone. Run 26's sign-off was cut by the machine's shutdown, so drc, routing, ir, gatesim, clocks, sdc, exceptions, constrained and goals are not read on the new tree's route; the rest of its items had passed. Closed by run 27 (b24040d, empty folder) in sign-off's electrical and routing items: data slew at every corner in both modes, and routing with no violation; `signoff/pending` is empty. Open: the full `make signoff` on one route, since run 26's was cut by the machine's shutdown and run 27's did not fit the session on this machine (drc, lvs, antenna, slack, clocks, sdc, exceptions, constrained, gatesim, equiv, power, ir and the project's checks are not read on run 27's route); and `make signoff` from a clean checkout takes about 6 h 30 min to the views and about 4 h of sign-off on this machine, over the six hours that closure asks for. Release 1.0 carries run 23's misses and is not signed off.
 
 ### Known weaknesses
 
