@@ -97,6 +97,8 @@ at FF on the global route took run 26's one open item on this route. The SS slew
 driver already SL (``fanout15476``, 313.9 ps) stays under the limit of 320. The 11 hold swaps at FF are the tracker macro's write data inputs from
 ``line_addr`` registers (-8.6 ps before).
 
+The layout picture is ``doc/routed_run27.png`` (``make layout-picture`` on the final database).
+
 Sign-off
 --------
 
