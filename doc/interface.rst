@@ -35,7 +35,7 @@ Every port of the slice and snoop channels is timed on slice_clk, and every APB 
 Power-up sequence
 ~~~~~~~~~~~~~~~~~
 
-The cluster must hold ``rst_core_n`` low while ``core_clk`` runs, pulse ``div_sync`` high for at least one core cycle while ``rst_core_n`` is still low, and then release ``rst_core_n``. The core logic leaves reset three core cycles later, the cfg domain two cfg cycles later and the slice domain three slice cycles later, each on its own clock, and ``eng_desc_ready`` rises only after all three domains have left reset.
+The cluster must hold ``rst_core_n`` low while ``core_clk`` runs, pulse ``div_sync`` high for at least one core cycle while ``rst_core_n`` is still low, and then release ``rst_core_n``. The core logic leaves reset three core cycles later, the cfg domain two cfg cycles later and the slice domain three slice cycles later, each on its own clock. ``eng_desc_ready`` rises from the core edge at which the last of the three domains leaves reset.
 
 Resets
 ------
@@ -86,7 +86,7 @@ Reset of the slice domain
 * Every row that has been given a reorder slot and has not yet been read from the reorder buffer is delivered, in order, as an aborted row. If a descriptor is part-way through its rows, its remaining rows are given slots and are delivered as aborted rows too, so the engine always receives every row of every accepted descriptor.
 * No descriptor is accepted until the slice domain has left reset.
 
-A row that was read from the reorder buffer before the flush began is delivered normally. Aborted rows carry ``eng_row_err`` = 1, ``eng_row_corrected`` = 0 and all-zero data, set ``ERR_STATUS.ABORT`` and count in ``ABORTED``. They bypass the ECC check, so they never set the ECC status bits, count as ECC events or take the first-error capture.
+A row that was read from the reorder buffer before the flush began is delivered normally. Rows are read in order, and at most four rows, the one on ``eng_row_*`` included, have been read and not yet transferred. When a flush begins, only rows among the four oldest undelivered can therefore have been read, and how many of them were is left free. Aborted rows carry ``eng_row_err`` = 1, ``eng_row_corrected`` = 0 and all-zero data, set ``ERR_STATUS.ABORT`` and count in ``ABORTED``. They bypass the ECC check, so they never set the ECC status bits, count as ECC events or take the first-error capture.
 
 Reset of the cfg domain
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,9 +166,9 @@ All engine ports are timed on core_clk, with 350 ps of input and output delay ou
      - 1
      - At least one codeword of the row had a corrected error.
 
-Rows are delivered in the order in which descriptors were accepted, and within a descriptor in row order. The block accepts a new descriptor only after it has given slots to every row of the previous one. A descriptor with ``eng_desc_rows`` equal to 0 or above 16 is accepted and dropped: it gives no row and no probe, sets ``ERR_STATUS.DESC`` and is not counted. ``eng_desc_ready`` is low while ``CTRL.ENABLE`` is 0.
+Rows are delivered in the order in which descriptors were accepted, and within a descriptor in row order. The block accepts a new descriptor only after it has given slots to every row of the previous one. A descriptor with ``eng_desc_rows`` equal to 0 or above 16 is accepted and dropped: it gives no row and no probe, sets ``ERR_STATUS.DESC`` and is not counted. A write of ``CTRL.ENABLE`` reaches ``eng_desc_ready`` one core cycle before it takes effect, so a descriptor can transfer at the core edge at which ENABLE = 1 takes effect, and none at the edge at which ENABLE = 0 does.
 
-The block sustains 0.9 rows per core cycle, and one row per core cycle at peak, when at most 25% of the lines are dirty, the probe round trip is under 110 ns, and probe plus slice latency is under 220 ns. Each accepted row takes one reorder slot from the time its line request is made until the row is read from the reorder buffer, and one tracker entry from the time its probe is made until its ack is processed. A line request is made when fewer than ``SLOT_LIMIT`` slots and fewer than ``PROBE_LIMIT`` tracker entries are in use.
+The block sustains 0.9 rows per core cycle, and one row per core cycle at peak, for tiles at random base addresses with random or power-of-two row pitches, when at most 25% of the lines are dirty, the probe round trip is under 110 ns, and probe plus slice latency is under 220 ns. Both latencies are means over the lines, taken at the pins as they would be if the block took every transfer when first offered. The probe round trip runs from a probe's transfer to that of its answer (beat 1 for a dirty ack), and probe plus slice latency adds to it the time from the read's transfer to that of its beat 1. Each accepted row takes one reorder slot from the time its line request is made until the row is read from the reorder buffer, and one tracker entry from its line request until its answer is processed, or for a dirty ack until its beat 1 is. A line request is made when fewer than ``SLOT_LIMIT`` slots and fewer than ``PROBE_LIMIT`` tracker entries are in use.
 
 Snoop channel
 -------------
@@ -185,7 +185,7 @@ All snoop ports are timed on slice_clk, with 900 ps of input and output delay ou
    * - ``snp_probe_valid``
      - out
      - 2
-     - Probe lanes 0 and 1. Lane 1 is valid only together with lane 0, and holds the younger probe.
+     - Probe lanes 0 and 1. Lane 1 is valid only together with lane 0, and holds the younger probe. Lane 1 never becomes valid while lane 0 waits for ``snp_probe_ready``.
    * - ``snp_probe_ready``
      - in
      - 1
@@ -312,7 +312,7 @@ A slice performs the requests of its channel in the order in which it accepts th
 
 While ``slcN_req_valid`` is low, the other ``slcN_req_*`` outputs hold the values of the last request beat that the channel offered. Before the first request beat after a reset their values are undefined.
 
-A response beat whose slot is not waiting for data is dropped, as is a beat 1 that does not follow beat 0 of the same slot on that channel. It sets ``ERR_STATUS.STALE_BEAT``, counts in ``PROTOCOL`` and takes the first-error capture. When beats are dropped on more than one channel at one edge, the first-error capture takes the tag and channel of the lowest channel. A slot waits for data from the time its line request is made until both beats of its line have been accepted. A beat can therefore never arrive in the cycle in which its slot is read, since a slot is read only after both beats were accepted.
+A response beat whose slot is not waiting for data is dropped, as is a beat 1 that does not follow beat 0 of the same slot on that channel. It sets ``ERR_STATUS.STALE_BEAT``, counts in ``PROTOCOL`` and takes the first-error capture. A beat 0 whose slot is not waiting is dropped one core cycle later than a beat 1 dropped from the same slice edge. Among beats dropped at one core edge, the first-error capture takes the tag and channel of the lowest channel. A slot waits for data from the time its line request is made until both beats of its line have been accepted. A beat can therefore never arrive in the cycle in which its slot is read, since a slot is read only after both beats were accepted.
 
 Channel hash
 ~~~~~~~~~~~~
@@ -357,7 +357,7 @@ A row sets ``eng_row_corrected`` when any codeword counts as corrected, and ``en
 APB
 ---
 
-The APB ports are timed on cfg_clk, with 1.6 ns of input and output delay outside the block. Every access takes two cfg cycles: the setup phase (``apb_psel`` high, ``apb_penable`` low) and then the access phase, in which ``apb_pready`` is high. ``apb_pready`` is low outside the access phase and throughout a cfg reset. ``apb_prdata`` is valid in the access phase of a read and zero otherwise.
+The APB ports are timed on cfg_clk, with 1.6 ns of input and output delay outside the block. Every access takes two cfg cycles: the setup phase (``apb_psel`` high, ``apb_penable`` low) and then the access phase, in which ``apb_pready`` is high. ``apb_pready`` is low outside the access phase and throughout a cfg reset. An access still in progress when the cfg domain leaves reset completes as though its setup phase ended at the first cfg edge after the domain left reset. ``apb_prdata`` is valid in the access phase of a read and zero otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +381,7 @@ The APB ports are timed on cfg_clk, with 1.6 ns of input and output delay outsid
      - out
      - 1
 
-``apb_pslverr`` is high in the access phase of a write of an out-of-range limit, which leaves the register unchanged, and of any access to an address not in the map below (unaligned addresses included), which reads zero and writes nothing. Only the limit's field is checked, and the bits above it are ignored. A write to ``STATUS`` is ignored without an error. A write takes effect at the core edge that follows the cfg edge ending its access phase. A read returns the values that the registers held just before the cfg edge that ends its setup phase. Bits not named read as zero.
+``apb_pslverr`` is high in the access phase of a write of an out-of-range limit, which leaves the register unchanged, and of any access to an address not in the map below (unaligned addresses included), which reads zero and writes nothing. Only the limit's field is checked, and the bits above it are ignored. A write to ``STATUS`` is ignored without an error. A write takes effect at the core edge that follows the cfg edge ending its access phase. A write that completes at the cfg edge at which the cfg domain enters reset still takes effect, and ``CTRL``, ``PROBE_LIMIT`` and ``SLOT_LIMIT`` then hold the written value until the next cfg edge, where they take their reset values. A read returns the values that the registers held just before the cfg edge that ends its setup phase. Bits not named read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +462,7 @@ The APB ports are timed on cfg_clk, with 1.6 ns of input and output delay outsid
      - 0
      - Dirty lines discarded by a slice flush before their write-back was accepted.
 
-The counters are 32 bits wide, count in core_clk, wrap at 2^32 and are reset by ``rst_core_n`` alone. RC means that a write of any value clears the counter. An event at the same core edge as the clearing write is lost. A read taken while a counter increments returns the value it had before the cfg edge that ends the setup phase, never a torn value, because the counters and the APB registers share one clock source.
+The counters are 32 bits wide, count in core_clk, wrap at 2^32 and are reset by ``rst_core_n`` alone. ``ROWS``, ``CORRECTED``, ``UNCORRECTABLE`` and ``ABORTED`` count at the edge of the row's transfer, and ``LINES`` at the core edge after the probe's transfer. ``DIRTY`` counts at a core edge between the transfers of beat 1 and of the read, ``DIRTY_LOST`` at the core edge after the slice domain enters reset, and ``PROTOCOL`` at a core edge after the dropped answer or beat was taken, which is left free. RC means that a write of any value clears the counter. An event at the same core edge as the clearing write is lost. A read taken while a counter increments returns the value it had before the cfg edge that ends the setup phase, never a torn value, because the counters and the APB registers share one clock source.
 
 An error sets its ``ERR_STATUS`` bit at the core edge at which it is detected. Row errors (corrected, uncorrectable, abort) are detected at the edge at which the row is transferred to the engine. When the same edge also carries a write of one to that bit, the bit stays set. ``FIRST_ERR`` captures the first error (ECC errors of delivered rows, stale acks and stale beats only) while its valid bit is 0. A write of one to bit 31 clears the whole register, and an error detected at the same edge is captured. While the cfg domain is in reset, ``ERR_STATUS`` and ``FIRST_ERR`` stay at their reset values and errors detected then are not recorded, though the counters count them. ``CORRECTED`` and ``UNCORRECTABLE`` errors record the slot, tile and row index of the row. If two errors are detected at the same edge, the one with the lower status bit number is captured.
 
