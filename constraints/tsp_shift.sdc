@@ -15,9 +15,9 @@ source /opt/signoff/sdc.tcl
 
 # ports while shifting
 # The tester drives every input, scan_in and the held functional inputs alike, between 1 ns and 3 ns after
-# scan_clk rises at the pins, and strobes every output in the last 3 ns of the 10 ns cycle. The 1 ns floor is
-# the hold budget: inputs change only after every register has taken the edge, so no input needs hold buffers
-# for a clock tree of up to about 900 ps.
+# scan_clk reaches the register clock pin nearest its mean arrival, not after the edge at the scan_clk pin, and
+# strobes every output in the last 3 ns of the 10 ns cycle by the same reference. The 1 ns floor is the hold
+# budget: inputs change only after every register has taken the edge, so no input needs hold buffers.
 set scan [at_mean_arrival scan_clk]
 set shift_inputs [get_ports -filter "direction == input" {scan_in* eng_* slc* snp_* apb_* div_sync}]
 set shift_outputs [get_ports -filter "direction == output" {scan_out* eng_* slc* snp_* apb_* div_*}]

@@ -102,14 +102,14 @@ Divider phase
 
 ``div_sync`` sets the phase of both divided clocks while the slice and cfg domains are both in reset. If it is sampled high at core edge E0 while it is honoured, slice_clk rises at E0+2 and every second core edge after it, and cfg_clk at E0+4 and every fourth. No reset changes the phase. A pulse while only one divided domain is in reset, or outside reset, is ignored and sets ``ERR_STATUS.DIV_SYNC``.
 
-``div_slice_phase`` and ``div_cfg_phase`` are core_clk register outputs, high in every core cycle that begins with a rising edge of slice_clk or cfg_clk. The cluster finds the divided edges with one register of its own on core_clk for each (``phase_q``). A core edge at which ``phase_q`` holds 1 is a rising edge of the divided clock, so ``phase_q`` is the enable of the cluster's registers that talk to a divided port.
+``div_slice_phase`` and ``div_cfg_phase`` are core_clk register outputs, high in every core cycle that begins with a rising edge of slice_clk or cfg_clk. The cluster finds the divided edges with core_clk registers of its own. A core edge is a rising edge of slice_clk when one register on ``div_slice_phase`` (``phase_q``) holds 1, and of cfg_clk when the third register of a chain of three on ``div_cfg_phase`` holds 1. That register is the enable of the cluster's registers that talk to a port of its clock. A single register on ``div_cfg_phase`` would mark the core edge two cycles after each cfg edge, which is not a cfg edge.
 
 Power-up sequence
 ~~~~~~~~~~~~~~~~~
 
 1. Start ``core_clk`` with ``rst_core_n``, ``rst_slice_n`` and ``rst_cfg_n`` low.
 2. Pulse ``div_sync`` high for at least one core cycle while ``rst_core_n`` is still low.
-3. Release the three resets. ``eng_desc_ready`` rises once all three domains have left reset, two divided cycles after the last release.
+3. Release the three resets. ``eng_desc_ready`` rises from the core edge at which the last of the three domains leaves reset.
 
 Resets
 ------
@@ -125,8 +125,8 @@ Each domain has its own reset pin. ``rst_core_n`` asserts asynchronously in ever
      - What the partners must do
    * - ``rst_core_n``
      - not limited
-     - Resets everything except the divider phase. The synchronizers assert at once, and the ready and valid outputs fall at the first edge of their clock after the assertion.
-     - The slice and snoop partners are reset with the block and drop every transfer in flight, including answers and response beats still owed. The engine drops its expectation of rows for descriptors accepted before the reset. A transfer at the first edge of its interface's clock after the assertion is void on both sides.
+     - Resets everything except the divider phase. The synchronizers assert at once, and every ready and valid output goes low as soon as ``rst_core_n`` falls, without waiting for a clock edge.
+     - The slice and snoop partners are reset with the block and drop every transfer in flight, including answers and response beats still owed. The engine drops its expectation of rows for descriptors accepted before the reset. A transfer at an edge that comes less than the delay from the fall of ``rst_core_n`` to the block's ready and valid outputs going low is void on both sides.
    * - ``rst_slice_n``
      - two slice_clk cycles (3.6 ns)
      - Resets the slice and snoop interfaces, flushes the core logic behind them and delivers every row of an accepted descriptor, as an aborted row where its data was lost.
@@ -143,7 +143,7 @@ The snoop partner must also follow the ordering rule of the interface specificat
 Port timing
 -----------
 
-The block's constraints give each interface a budget outside the block, counted from the mean arrival of the interface's clock at the block's own registers (a register clock pin nearest that mean is the reference pin). In run 23 that arrival at SS is about 326.9 ps for core_clk, 323.0 ps for slice_clk and 354.4 ps for cfg_clk (the registers' mean arrival from the clock report) after the edge at the ``core_clk`` pin. Minimum input and output delays are 0 unless given.
+The block's constraints give each interface a budget outside the block, counted from the mean arrival of the interface's clock at the block's own registers (a register clock pin nearest that mean is the reference pin). In run 23 that arrival at SS is about 326.9 ps for core_clk, 323.0 ps for slice_clk and 354.4 ps for cfg_clk (the registers' mean arrival from the clock report) after the edge at the ``core_clk`` pin. In mode shift every budget counts in the same way from the mean arrival of scan_clk, which in run 23 is about 0.33 ns after the edge at the ``scan_clk`` pin at SS, so a tester timed at the pins must add that arrival to the input window. Minimum input and output delays are 0 unless given.
 
 .. list-table::
    :header-rows: 1
@@ -155,27 +155,27 @@ The block's constraints give each interface a budget outside the block, counted 
    * - engine link
      - ``eng_*``
      - core_clk, 350 ps input and output delay
-     - scan_clk, 3 ns
+     - scan_clk, inputs 1 ns to 3 ns after its mean arrival, 3 ns output delay
    * - divider
      - ``div_sync``, ``div_slice_phase``, ``div_cfg_phase``
      - core_clk, 350 ps
-     - scan_clk, 3 ns
+     - scan_clk, inputs 1 ns to 3 ns after its mean arrival, 3 ns output delay
    * - slice channels
      - ``slc0_*`` to ``slc3_*``
      - slice_clk, input valid 800 ps after the edge and held 120 ps, 850 ps output delay
-     - scan_clk, 3 ns
+     - scan_clk, inputs 1 ns to 3 ns after its mean arrival, 3 ns output delay
    * - snoop channel
      - ``snp_*``
      - slice_clk, 900 ps input and output delay
-     - scan_clk, 3 ns
+     - scan_clk, inputs 1 ns to 3 ns after its mean arrival, 3 ns output delay
    * - APB
      - ``apb_*``
      - cfg_clk, 1.6 ns input and output delay
-     - scan_clk, 3 ns
+     - scan_clk, inputs 1 ns to 3 ns after its mean arrival, 3 ns output delay
    * - scan
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - core_clk, 350 ps (held)
-     - scan_clk, 3 ns
+     - scan_clk, inputs 1 ns to 3 ns after its mean arrival, 3 ns output delay
    * - resets
      - ``rst_core_n``, ``rst_slice_n``, ``rst_cfg_n``
      - at most 888.9 ps from the pin to the synchronizers, no hold
@@ -198,10 +198,10 @@ The Liberty models time every port on ``core_clk``, the only clock pin. The bloc
      - every core edge
      - none
    * - ``slc*``, ``snp_*``
-     - the core edges at which slice_clk rises (``phase_q`` of ``div_slice_phase`` high)
+     - the core edges at which slice_clk rises (one register on ``div_slice_phase`` high)
      - 2, 1
    * - ``apb_*``
-     - the core edges at which cfg_clk rises (``phase_q`` of ``div_cfg_phase`` high)
+     - the core edges at which cfg_clk rises (the third register of a chain of three on ``div_cfg_phase`` high)
      - 4, 3
 
 The models carry only the late clock-to-output delay, and OpenSTA uses it for hold as well. Read back under a stub cluster top (``make views-readback``, run 23), the abstract and each model have the same 3,738 pins, and input setup and hold and output setup agree with flat timing within 0.8 ps at SS; hold behind an output is optimistic with the models by 42 to 209 ps at SS (``eng_row_valid`` 41.8, ``slc0_req_valid`` 63.5, ``snp_ack_ready`` 96.9, ``apb_pready`` 209.2) and by 21 to 121 ps at FF (20.9, 41.9, 54.2 and 121.4 ps), where output setup agrees within 0.7 ps. Hold on paths from block outputs must therefore be timed flat, with the netlist, the SPEF and the constraints. The models carry no OCV derate, and the SRAM delays in them come from typical-only views. In run 23's models the reset pins have setup arcs only, and ``scan_clk``, ``scan_en``, ``test_mode``, the 16 ``scan_out`` pins (held low in mode func) and the 22 unused ``apb_pwdata`` bits have none.

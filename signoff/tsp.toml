@@ -34,8 +34,9 @@ modes = ["func"]
 input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.35]
 
-# while shifting, the tester drives every input 1 ns to 3 ns after scan_clk rises at the pins and strobes
-# every output in the last 3 ns of the cycle; the 1 ns floor keeps input changes behind the clock tree
+# while shifting, the tester drives every input 1 ns to 3 ns after scan_clk's mean arrival at the registers
+# (not its edge at the pin) and strobes every output in the last 3 ns of the cycle; the 1 ns floor keeps input
+# changes behind the clock tree
 [[timing.port]]
 name = "*"
 modes = ["shift"]
