@@ -1120,7 +1120,7 @@ module tsp_tb;
   endtask
 
   // rows delivered per 1000 core cycles over a window of edges
-  task automatic throughput_window(string figure, int warmup, int length, int dirty_percent, int pitch);
+  task automatic throughput_window(string figure, int warmup, int length, int dirty_percent, int pitch, bit scattered = 0);
     longint start;
     longint finish;
     int tiles;
@@ -1145,7 +1145,10 @@ module tsp_tb;
     tiles = 0;
     while (cycle < finish) begin
       while (u_engine.queue.size() < 4) begin
-        if (pitch > 0) begin
+        // scattered tiles each start at a random base and probe with invalidates
+        if (scattered) begin
+          request_tile(random_address(), 16'(pitch), 16, 0, dirty_percent);
+        end else if (pitch > 0) begin
           request_tile(base + 46'(tiles % 64) + 46'(tiles / 64) * 46'(16 * pitch), 16'(pitch), 16, random_range(0, 1) == 1,
                        dirty_percent);
         end else begin
@@ -1262,10 +1265,10 @@ module tsp_tb;
   endtask
 
   // the sustained throughput goal, judged after every other check of the run
-  task automatic throughput_goal(string figure, int dirty_percent);
+  task automatic throughput_goal(string figure, int dirty_percent, int pitch, bit scattered);
     max_cycles = 72000;
     power_up(0);
-    throughput_window(figure, 2000, 60000, dirty_percent, 0);
+    throughput_window(figure, 2000, 60000, dirty_percent, pitch, scattered);
     wait_quiet();
     check_counters();
     check_err_status();
@@ -1280,14 +1283,19 @@ module tsp_tb;
   // a quarter of the lines dirty, which keeps the snoop data lane busy on nine slice edges in ten
   task automatic test_dirty25();
     partners_in_order(5, 20);
-    throughput_goal("rows_per_kcycle_dirty25", 25);
+    throughput_goal("rows_per_kcycle_dirty25", 25, 0, 0);
   endtask
 
   task automatic test_dirty25_even();
     partners_in_order(5, 20);
     dirty_even = 1;
     dirty_credit = 0;
-    throughput_goal("rows_per_kcycle_dirty25_even", 25);
+    throughput_goal("rows_per_kcycle_dirty25_even", 25, 0, 0);
+  endtask
+
+  // 16-row tiles of a 16 KB row pitch, each at a random base
+  task automatic test_pitch256();
+    throughput_goal("rows_per_kcycle_pitch256", 10, 256, 1);
   endtask
 
   function automatic int burst_channel(int i);
@@ -2555,6 +2563,7 @@ module tsp_tb;
           "pitch65": test_pitch65();
           "dirty25": test_dirty25();
           "dirty25_even": test_dirty25_even();
+          "pitch256": test_pitch256();
           "latency": test_latency();
           "bank_age": test_bank_age();
           "backpressure": test_backpressure();
