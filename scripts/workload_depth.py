@@ -8,13 +8,17 @@ import sys
 from pathlib import Path
 
 GOAL = 900
+# the bench check takes at most twelve runs at a time
+RUNS_PER_BENCH = 12
 
 
 def main():
-    parser = argparse.ArgumentParser(description="workload run of the bench at another slice queue depth")
+    parser = argparse.ArgumentParser(description="throughput runs of the bench at another slice queue depth")
     parser.add_argument("--depth", type=int, default=8)
     parser.add_argument("--seeds", type=int, nargs="+", default=[1])
+    parser.add_argument("--tests", default="workload", help="bench tests, separated by commas")
     args = parser.parse_args()
+    tests = [name for name in args.tests.split(",") if name]
 
     folder = Path(f"build/depth{args.depth}")
     if folder.exists():
@@ -34,32 +38,53 @@ def main():
         copy.write_text(text)
         files.append(str(copy))
     design["files"] = files
-    design["bench"]["plusargs"] = [f"+test=workload +seed={seed}" for seed in args.seeds]
-    (folder / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 
-    out = folder / "signoff"
-    command = ["signoff", "run", "signoff/tsp.toml", "-D", f"design={folder}/design.json", "--only", "bench",
-               "-j", "4", "--out", str(out)]
-    print(" ".join(command), flush=True)
-    subprocess.run(command, check=False)
+    # one run for each test and seed, since a run stops at its first failure
+    runs = [(test, seed) for test in tests for seed in args.seeds]
+    logs = {}
+    for batch_start in range(0, len(runs), RUNS_PER_BENCH):
+        batch = runs[batch_start:batch_start + RUNS_PER_BENCH]
+        batch_folder = folder / f"batch{batch_start // RUNS_PER_BENCH}" if batch_start else folder
+        batch_folder.mkdir(exist_ok=True)
+        design["bench"]["plusargs"] = [f"+test={test} +seed={seed}" for test, seed in batch]
+        (batch_folder / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+        out = batch_folder / "signoff"
+        command = ["signoff", "run", "signoff/tsp.toml", "-D", f"design={batch_folder}/design.json", "--only", "bench",
+                   "-j", "4", "--out", str(out)]
+        print(" ".join(command), flush=True)
+        subprocess.run(command, check=False)
+        for test, seed in batch:
+            logs[(test, seed)] = out / "bench" / f"run.test={test},seed={seed}.log"
 
-    # every seed's own figure, from its run's log
-    figures = {}
-    for seed in args.seeds:
-        log = out / "bench" / f"run.test=workload,seed={seed}.log"
-        found = re.findall(r"^FIGURE rows_per_kcycle (\d+)$", log.read_text(), re.M) if log.exists() else []
-        if not found:
-            print(f"depth {args.depth}: seed {seed} printed no rows_per_kcycle figure ({log})")
-            return 1
-        figures[seed] = int(found[-1])
-    values = list(figures.values())
-    mean = sum(values) / len(values)
-    low = min(values)
-    passed = low >= GOAL
-    print("  ".join(f"seed {seed}: {value}" for seed, value in figures.items()))
-    print(f"depth {args.depth}: rows_per_kcycle mean {mean:.1f}, lowest {low}, highest {max(values)} over "
-          f"{len(values)} seeds, goal {GOAL}: {'met' if passed else 'missed'}")
-    return 0 if passed else 1
+    # every run's own figure, and any failure other than the goal
+    all_met = True
+    for test in tests:
+        figures = {}
+        for seed in args.seeds:
+            log = logs[(test, seed)]
+            text = log.read_text() if log.exists() else ""
+            found = re.findall(r"^FIGURE (rows_per_kcycle\S*) (\d+)$", text, re.M)
+            if not found:
+                print(f"depth {args.depth} {test}: seed {seed} printed no rows_per_kcycle figure ({log})")
+                all_met = False
+                continue
+            figure_name = found[-1][0]
+            figures[seed] = int(found[-1][1])
+            for line in re.findall(r"^BENCH FAIL: .*$", text, re.M):
+                if "below the goal of" not in line:
+                    print(f"depth {args.depth} {test}: seed {seed}: {line}")
+                    all_met = False
+        if not figures:
+            continue
+        values = list(figures.values())
+        mean = sum(values) / len(values)
+        low = min(values)
+        passed = low >= GOAL and len(figures) == len(args.seeds)
+        all_met = all_met and passed
+        print(f"{test}: " + "  ".join(f"seed {seed}: {value}" for seed, value in figures.items()))
+        print(f"depth {args.depth} {test}: {figure_name} mean {mean:.1f}, lowest {low}, highest {max(values)} over "
+              f"{len(values)} seeds, goal {GOAL}: {'met' if passed else 'missed'}")
+    return 0 if all_met else 1
 
 
 if __name__ == "__main__":
