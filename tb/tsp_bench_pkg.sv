@@ -14,6 +14,9 @@ package tsp_bench_pkg;
   // latency limit from the last beat at the pins to the row output
   localparam int OLDEST_LATENCY_LIMIT = 11;
 
+  // sustained rows per 1000 core cycles
+  localparam int THROUGHPUT_GOAL = 900;
+
   // register map
   localparam logic [11:0] REG_CTRL = 12'h000;
   localparam logic [11:0] REG_PROBE_LIMIT = 12'h004;

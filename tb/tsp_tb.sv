@@ -376,6 +376,8 @@ module tsp_tb;
   longint enable_change_edge;
 
   int next_tile;
+  bit dirty_even;
+  int dirty_credit;
   longint last_slice_edge;
   longint last_cfg_edge;
   longint window_cycles;
@@ -384,6 +386,8 @@ module tsp_tb;
   longint window_rsp_stall [4];
   longint window_rsp_busy [4];
   longint window_ack_stall;
+  longint window_data_stall;
+  longint window_figure;
   longint window_in_flight;
   bit phase_check;
 
@@ -506,6 +510,9 @@ module tsp_tb;
         end
         if (snp_ack_valid != 2'b00 && !snp_ack_ready) begin
           window_ack_stall++;
+        end
+        if (snp_data_valid && !snp_data_beat && !snp_data_ready) begin
+          window_data_stall++;
         end
       end
       window_in_flight += rows_pending();
@@ -878,12 +885,25 @@ module tsp_tb;
     check_register(REG_STATUS, 32'd0, 32'h01FF_FFFF);
   endtask
 
+  // with dirty_even set, the dirty lines are spread evenly over the line requests instead of drawn
+  function automatic bit line_dirty(int dirty_percent);
+    if (!dirty_even) begin
+      return random_range(1, 100) <= dirty_percent;
+    end
+    dirty_credit += dirty_percent;
+    if (dirty_credit >= 100) begin
+      dirty_credit -= 100;
+      return 1;
+    end
+    return 0;
+  endfunction
+
   // a descriptor, with the lines that the private caches hold modified
   task automatic request_tile(logic [45:0] address, logic [15:0] stride, int count, bit pull, int dirty_percent, int gap = 0);
     logic [45:0] line_address;
     for (int i = 0; i < count && i < 16; i++) begin
       line_address = address + 46'(i) * 46'(stride);
-      if (random_range(1, 100) <= dirty_percent) begin
+      if (line_dirty(dirty_percent)) begin
         private_dirty[line_address] = random_line();
       end
     end
@@ -964,6 +984,33 @@ module tsp_tb;
     u_slice2.latency_max = 57;
     u_slice3.latency_min = 35;
     u_slice3.latency_max = 57;
+    u_slice0.in_order = 0;
+    u_slice1.in_order = 0;
+    u_slice2.in_order = 0;
+    u_slice3.in_order = 0;
+  endfunction
+
+  // both partners answer from low to high slice cycles after the request, each slice in the order of its reads
+  function automatic void partners_in_order(int low, int high);
+    u_snoop.probe_ready_percent = 100;
+    u_snoop.delay_min = low;
+    u_snoop.delay_max = high;
+    u_snoop.lane1_alone_percent = 0;
+    u_snoop.data_gap_min = 0;
+    u_snoop.data_gap_max = 0;
+    u_slice0.latency_min = low;
+    u_slice0.latency_max = high;
+    u_slice1.latency_min = low;
+    u_slice1.latency_max = high;
+    u_slice2.latency_min = low;
+    u_slice2.latency_max = high;
+    u_slice3.latency_min = low;
+    u_slice3.latency_max = high;
+    u_slice0.in_order = 1;
+    u_slice1.in_order = 1;
+    u_slice2.in_order = 1;
+    u_slice3.in_order = 1;
+    slices_gap(0);
   endfunction
 
   function automatic void partners_fast();
@@ -1083,6 +1130,7 @@ module tsp_tb;
     window_desc_stall = 0;
     window_row_idle = 0;
     window_ack_stall = 0;
+    window_data_stall = 0;
     window_in_flight = 0;
     for (int c = 0; c < 4; c++) begin
       window_rsp_stall[c] = 0;
@@ -1108,8 +1156,10 @@ module tsp_tb;
       @(posedge core_clk);
     end
     figure_value = longint'(u_engine.window_rows) * 1000 / longint'(length);
+    window_figure = figure_value;
     $display("window: descriptor waits %0d cycles, row output idle %0d cycles, %.1f rows owed on average, ack lanes held %0d slice cycles",
              window_desc_stall, window_row_idle, real'(window_in_flight) / real'(window_cycles), window_ack_stall);
+    $display("window: beat 0 held by snp_data_ready on %0d of %0d slice edges", window_data_stall, length / 2);
     $display("window: response beats offered per slice cycle %.3f %.3f %.3f %.3f, held by rsp_ready %0d %0d %0d %0d",
              real'(window_rsp_busy[0]) * 2.0 / real'(length), real'(window_rsp_busy[1]) * 2.0 / real'(length),
              real'(window_rsp_busy[2]) * 2.0 / real'(length), real'(window_rsp_busy[3]) * 2.0 / real'(length),
@@ -1209,6 +1259,35 @@ module tsp_tb;
     check_err_status();
     check_status_idle();
     print_activity();
+  endtask
+
+  // the sustained throughput goal, judged after every other check of the run
+  task automatic throughput_goal(string figure, int dirty_percent);
+    max_cycles = 72000;
+    power_up(0);
+    throughput_window(figure, 2000, 60000, dirty_percent, 0);
+    wait_quiet();
+    check_counters();
+    check_err_status();
+    check_first_err();
+    check_status_idle();
+    print_activity();
+    if (window_figure < THROUGHPUT_GOAL) begin
+      fail($sformatf("%s %0d, below the goal of %0d rows per 1000 core cycles", figure, window_figure, THROUGHPUT_GOAL));
+    end
+  endtask
+
+  // a quarter of the lines dirty, which keeps the snoop data lane busy on nine slice edges in ten
+  task automatic test_dirty25();
+    partners_in_order(5, 20);
+    throughput_goal("rows_per_kcycle_dirty25", 25);
+  endtask
+
+  task automatic test_dirty25_even();
+    partners_in_order(5, 20);
+    dirty_even = 1;
+    dirty_credit = 0;
+    throughput_goal("rows_per_kcycle_dirty25_even", 25);
   endtask
 
   function automatic int burst_channel(int i);
@@ -2474,6 +2553,8 @@ module tsp_tb;
           "workload": test_workload();
           "dirty": test_dirty();
           "pitch65": test_pitch65();
+          "dirty25": test_dirty25();
+          "dirty25_even": test_dirty25_even();
           "latency": test_latency();
           "bank_age": test_bank_age();
           "backpressure": test_backpressure();
@@ -2490,6 +2571,7 @@ module tsp_tb;
           default: fail($sformatf("unknown test %s", name));
         endcase
         partners_default();
+        dirty_even = 0;
       end
     end
   endtask
@@ -2535,12 +2617,16 @@ module tsp_tb;
     limits_lowered = 0;
     enable_change_edge = 0;
     next_tile = 0;
+    dirty_even = 0;
+    dirty_credit = 0;
     last_slice_edge = 0;
     last_cfg_edge = 0;
     window_cycles = 0;
     window_desc_stall = 0;
     window_row_idle = 0;
     window_ack_stall = 0;
+    window_data_stall = 0;
+    window_figure = 0;
     window_in_flight = 0;
     for (int c = 0; c < 4; c++) begin
       window_rsp_stall[c] = 0;

@@ -42,6 +42,7 @@ module tsp_tb_slice
   int latency_max;
   int gap_max;
   bit hold;
+  bit in_order;
   // error injection, in percent of reads
   int error_single_percent;
   int error_multi_single_percent;
@@ -72,6 +73,7 @@ module tsp_tb_slice
     latency_max = 20;
     gap_max = 0;
     hold = 0;
+    in_order = 0;
     error_single_percent = 0;
     error_multi_single_percent = 0;
     error_double_percent = 0;
@@ -299,13 +301,16 @@ module tsp_tb_slice
       return;
     end
 
-    // next response beat; reads of a channel may be answered in any order
+    // next response beat; reads of a channel may be answered in any order, or in the order taken
     if (state == 0) begin
       best = -1;
       foreach (waiting[i]) begin
         if (waiting[i].released && waiting[i].due <= edge_next && (best == -1 || waiting[i].due < waiting[best].due)) begin
           best = i;
         end
+      end
+      if (in_order && waiting.size() > 0) begin
+        best = (waiting[0].released && waiting[0].due <= edge_next) ? 0 : -1;
       end
       if (best != -1) begin
         current = waiting[best];
