@@ -49,7 +49,8 @@ module tsp_probe
   localparam int PROBE_W = 1 + ID_W + ADDR_W;
   localparam int PQ_W = $clog2(PROBE_QUEUE_DEPTH);
   localparam int AQ_W = $clog2(ACK_QUEUE_DEPTH);
-  localparam int ANSWER_W = 2 + ID_W;
+  localparam int LINE_INDEX_W = $clog2(SNOOP_LINES);
+  localparam int ANSWER_W = 1 + LINE_INDEX_W + ID_W;
 
   // free list
   logic                      allocate;
@@ -88,12 +89,12 @@ module tsp_probe
   logic                      beat_stray;
   logic                      pending;
   logic [ID_W-1:0]           pending_id;
-  logic                      pending_line;
-  logic [1:0][BEAT_W-1:0]    line_data [2];
-  logic                      write_line;
-  logic [1:0]                line_owned;
-  logic [1:0]                line_complete;
-  logic [1:0]                line_free;
+  logic [LINE_INDEX_W-1:0]   pending_line;
+  logic [1:0][BEAT_W-1:0]    line_data [SNOOP_LINES];
+  logic [LINE_INDEX_W-1:0]   write_line;
+  logic [SNOOP_LINES-1:0]    line_owned;
+  logic [SNOOP_LINES-1:0]    line_complete;
+  logic [SNOOP_LINES-1:0]    line_free;
   logic                      line_ok;
   logic                      beat_one_owed;
   logic                      beat_zero_now;
@@ -113,18 +114,18 @@ module tsp_probe
   // answer pipeline: stage 0 is the queue head, stage 1 reads the tracker, stage 2 pushes
   logic                      head_valid;
   logic                      head_dirty;
-  logic                      head_line;
+  logic [LINE_INDEX_W-1:0]   head_line;
   logic [ID_W-1:0]           head_id;
   logic                      head_move;
   logic                      read_valid;
   logic                      read_dirty;
-  logic                      read_line;
+  logic [LINE_INDEX_W-1:0]   read_line;
   logic [ID_W-1:0]           read_id;
   logic                      read_move;
   logic                      read_hold;
   logic                      push_stage_valid;
   logic                      push_stage_dirty;
-  logic                      push_stage_line;
+  logic [LINE_INDEX_W-1:0]   push_stage_line;
   logic [ID_W-1:0]           push_stage_id;
   logic                      push_stage_in_use;
   logic [ADDR_W-1:0]         push_stage_addr;
@@ -148,7 +149,7 @@ module tsp_probe
   logic [1:0]                sequence_channel;
   logic [ADDR_W-1:0]         sequence_addr;
   logic [SLOT_W-1:0]         sequence_slot;
-  logic                      sequence_line;
+  logic [LINE_INDEX_W-1:0]   sequence_line;
   logic                      sequence_push;
   logic [ID_W-1:0]           sequence_id;
 
@@ -274,13 +275,21 @@ module tsp_probe
   always_ff @(posedge core_clk) begin
     if (slice_rst) begin
       pending <= 1'b0;
-      write_line <= 1'b0;
     end else begin
       if (beat_open) begin
         pending <= 1'b1;
-        write_line <= ~write_line;
       end else if (beat_close) begin
         pending <= 1'b0;
+      end
+    end
+  end
+
+  // lowest free line buffer
+  always_comb begin
+    write_line = '0;
+    for (int k = SNOOP_LINES - 1; k >= 0; k--) begin
+      if (~line_owned[k]) begin
+        write_line = LINE_INDEX_W'(k);
       end
     end
   end
@@ -297,7 +306,7 @@ module tsp_probe
   end
 
   // a line buffer is held from beat 0 until beat 1 is queued or its answer is dropped, and since a stale answer can be
-  // dropped before its beat 1 arrives, that beat must not mark a free line complete
+  // dropped before its beat 1 arrives, that beat must not mark a line complete once it is free
   always_comb begin
     line_free = '0;
     if (sequence_push) begin
@@ -313,13 +322,13 @@ module tsp_probe
       line_owned <= '0;
       line_complete <= '0;
     end else begin
-      for (int k = 0; k < 2; k++) begin
-        if (beat_open & (write_line == 1'(k))) begin
+      for (int k = 0; k < SNOOP_LINES; k++) begin
+        if (beat_open & (write_line == LINE_INDEX_W'(k))) begin
           line_owned[k] <= 1'b1;
         end else if (line_free[k]) begin
           line_owned[k] <= 1'b0;
         end
-        if (beat_close & (pending_line == 1'(k)) & ~line_free[k]) begin
+        if (beat_close & (pending_line == LINE_INDEX_W'(k)) & line_owned[k] & ~line_free[k]) begin
           line_complete[k] <= 1'b1;
         end else if (line_free[k]) begin
           line_complete[k] <= 1'b0;
@@ -331,8 +340,8 @@ module tsp_probe
   // answer queue
   assign answer_push = {unpack & ack_valid[1], unpack & ack_valid[0], beat_open};
   assign answer_new[0] = {write_line, 1'b1, data_id};
-  assign answer_new[1] = {1'b0, 1'b0, ack_id[0]};
-  assign answer_new[2] = {1'b0, 1'b0, ack_id[1]};
+  assign answer_new[1] = {LINE_INDEX_W'(0), 1'b0, ack_id[0]};
+  assign answer_new[2] = {LINE_INDEX_W'(0), 1'b0, ack_id[1]};
   assign answer_added = (AQ_W + 1)'(answer_push[0]) + (AQ_W + 1)'(answer_push[1]) + (AQ_W + 1)'(answer_push[2]);
   assign answer_count = answer_write - answer_read;
 
@@ -362,13 +371,13 @@ module tsp_probe
 
   // snoop readies for the next slice cycle
   // the edge already granted can still bring two acks and a beat 0, and a beat 0 there makes the next data beat a beat 1,
-  // so the two edges add one dirty answer at most
+  // so the two edges add one dirty answer and take one line buffer at most
   // an owed beat 1 is always taken because the sequencer may be holding a channel for it, and otherwise the data lane
   // opens only together with the ack lanes so that it never starves them
   assign beat_one_owed = pending & ~data_ready_now;
   assign beat_zero_now = data_ready_now & ~pending;
   assign answer_room = (AQ_W + 2)'(ACK_QUEUE_DEPTH) - (AQ_W + 2)'(answer_count) - (ack_ready_now ? (AQ_W + 2)'(2) : '0);
-  assign line_ok = ~line_owned[write_line];
+  assign line_ok = ~&line_owned;
   assign data_ready_next = beat_one_owed | (line_ok & (answer_room >= (AQ_W + 2)'(3)));
   assign data_reserve = beat_zero_now | (data_ready_next & ~beat_one_owed);
   assign ack_ready_next = answer_room >= (AQ_W + 2)'(2) + (AQ_W + 2)'(data_reserve);
