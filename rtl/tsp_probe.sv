@@ -372,13 +372,15 @@ module tsp_probe
   // snoop readies for the next slice cycle
   // the edge already granted can still bring two acks and a beat 0, and a beat 0 there makes the next data beat a beat 1,
   // so the two edges add one dirty answer and take one line buffer at most
-  // an owed beat 1 is always taken because the sequencer may be holding a channel for it, and otherwise the data lane
-  // opens only together with the ack lanes so that it never starves them
+  // an owed beat 1 is always taken because the sequencer may be holding a channel for it
+  // a beat 0 needs room for its own answer and the acks need room for two more, so the data lane goes first when the
+  // queue is nearly full. It is the busier lane at 25% dirty lines, and the acks still get in because the queue drains
+  // two answers per slice cycle.
   assign beat_one_owed = pending & ~data_ready_now;
   assign beat_zero_now = data_ready_now & ~pending;
   assign answer_room = (AQ_W + 2)'(ACK_QUEUE_DEPTH) - (AQ_W + 2)'(answer_count) - (ack_ready_now ? (AQ_W + 2)'(2) : '0);
   assign line_ok = ~&line_owned;
-  assign data_ready_next = beat_one_owed | (line_ok & (answer_room >= (AQ_W + 2)'(3)));
+  assign data_ready_next = beat_one_owed | (line_ok & (answer_room >= (AQ_W + 2)'(1)));
   assign data_reserve = beat_zero_now | (data_ready_next & ~beat_one_owed);
   assign ack_ready_next = answer_room >= (AQ_W + 2)'(2) + (AQ_W + 2)'(data_reserve);
 
