@@ -58,6 +58,8 @@ module tsp_tb_snoop
   int data_gap_min;
   int data_gap_max;
   int stale_acks [$];
+  int stale_lines [$];
+  int stale_line_gap;
   bit bundle_mode;
   bit beat_one_check;
 
@@ -65,6 +67,7 @@ module tsp_tb_snoop
   int dirty_answers;
   int bundles;
   int acks_refused_owed;
+  int stale_lines_taken;
 
   // previous slice edge, for the hold checks
   logic previous_probe_pending;
@@ -97,12 +100,15 @@ module tsp_tb_snoop
     data_gap_min = 0;
     data_gap_max = 0;
     stale_acks.delete();
+    stale_lines.delete();
+    stale_line_gap = 0;
     bundle_mode = 0;
     beat_one_check = 1;
     probes_taken = 0;
     dirty_answers = 0;
     bundles = 0;
     acks_refused_owed = 0;
+    stale_lines_taken = 0;
     previous_probe_pending = 0;
     probe_ready_next = 0;
   endfunction
@@ -150,7 +156,7 @@ module tsp_tb_snoop
   endfunction
 
   function automatic bit ack_blocked(answer_t answer);
-    if (data_state != 0 && data_offer.address == answer.address) begin
+    if (data_state != 0 && !data_offer.stale && data_offer.address == answer.address) begin
       return 1;
     end
     foreach (dirty_ready[i]) begin
@@ -203,12 +209,23 @@ module tsp_tb_snoop
     end
 
     // data lane first, as the block orders it
+    // a stale beat 0 counts once, and its beat 1 is dropped with it
     if (snp_data_valid && snp_data_ready) begin
-      if (data_state == 1) begin
+      if (data_state == 1 && data_offer.stale) begin
+        count_event(CNT_PROTOCOL, edge_next);
+        error_event(ERR_STALE_ACK, edge_next);
+        capture_event(ERR_STALE_ACK, edge_next, data_offer.entry, 0, 0, 0);
+        stale_lines_taken++;
+        data_state = 2;
+        data_first_cycle = edge_next;
+        data_gap_left = stale_line_gap;
+      end else if (data_state == 1) begin
         dirty_first_beat_accepted(data_offer.row, data_offer.line, edge_next);
         data_state = 2;
         data_first_cycle = edge_next;
         data_gap_left = random_range(data_gap_min, (data_gap_max > data_gap_min) ? data_gap_max : data_gap_min);
+      end else if (data_state == 3 && data_offer.stale) begin
+        data_state = 0;
       end else if (data_state == 3) begin
         answer_accepted(data_offer.row, 1, data_offer.line, edge_next, 0);
         dirty_answers++;
@@ -305,7 +322,14 @@ module tsp_tb_snoop
     end
 
     // next data lane beat
-    if (data_state == 0 && !bundle_open) begin
+    if (data_state == 0 && !bundle_open && stale_lines.size() > 0) begin
+      data_offer = '{default: '0};
+      data_offer.row = -1;
+      data_offer.entry = stale_lines.pop_front();
+      data_offer.line = random_line();
+      data_offer.stale = 1;
+      data_state = 1;
+    end else if (data_state == 0 && !bundle_open) begin
       for (int i = 0; i < dirty_ready.size(); i++) begin
         if (!dirty_blocked(dirty_ready[i])) begin
           data_offer = dirty_ready[i];
@@ -320,7 +344,9 @@ module tsp_tb_snoop
         data_gap_left--;
       end else begin
         data_state = 3;
-        rows[data_offer.row].last_beat_offer_cycle = edge_next;
+        if (!data_offer.stale) begin
+          rows[data_offer.row].last_beat_offer_cycle = edge_next;
+        end
         // beat 1 never waits for an ack transfer, but no new answer is offered until the bundle is taken
         if (bundle_mode) begin
           if (!ack_offer_valid[0] && !ack_offer_valid[1]) begin
