@@ -81,7 +81,7 @@
       "+test=reset_core,reset_void +seed=8",
       "+test=divider +seed=9",
       "+test=apb +seed=10",
-      "+test=collision +seed=11",
+      "+test=collision,stale_dirty +seed=11",
       "+test=peak +seed=12",
       "+test=bundle +seed=13"
     ]

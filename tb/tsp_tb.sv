@@ -2544,6 +2544,73 @@ module tsp_tb;
     print_activity();
   endtask
 
+  // an entry with no probe outstanding, preferring the given one
+  function automatic int entry_not_in_use(int preferred);
+    int entry;
+    if (preferred >= 0 && id_row[preferred] == -1) begin
+      return preferred;
+    end
+    entry = random_range(0, ENTRIES - 1);
+    while (id_row[entry] != -1) begin
+      entry = (entry + 1) % ENTRIES;
+    end
+    return entry;
+  endfunction
+
+  // A dirty answer on an entry not in use, whose beat 1 comes only after its beat 0 was dropped and its line buffer
+  // freed. Dirty lines held back until then take the buffers again, and their write beats must match their own lines.
+  task automatic test_stale_dirty();
+    int entry;
+    int previous_entry;
+    int channel;
+    logic [45:0] address;
+    power_up(1);
+    partners_fast();
+    u_snoop.data_gap_min = 2;
+    u_snoop.data_gap_max = 5;
+    previous_entry = -1;
+    for (int round = 0; round < 4; round++) begin
+      // the last round backs up one channel so that every line buffer is held at once
+      if (round == 3) begin
+        slices_ready(15);
+      end
+      u_snoop.hold_answers = 1;
+      u_snoop.answer_budget = 0;
+      channel = random_range(0, 3);
+      for (int i = 0; i < 12; i++) begin
+        address = (round == 3) ? address_on_channel(2'(channel)) : random_address();
+        request_tile(address, 16'd0, 1, random_range(0, 1) == 1, (i % 3 == 2) ? 0 : 100);
+      end
+
+      // every line request probed, so an entry with no probe outstanding is not in use
+      while (u_engine.queue.size() > 0 || u_engine.offering || next_probe < rows.size()) begin
+        @(posedge core_clk);
+      end
+      entry = entry_not_in_use((round % 2 == 1) ? previous_entry : -1);
+      u_snoop.stale_line_gap = 6 + 3 * round;
+      u_snoop.stale_lines.push_back(entry);
+      while (u_snoop.stale_lines_taken <= round) begin
+        @(posedge core_clk);
+      end
+      u_snoop.hold_answers = 0;
+      wait_quiet();
+      slices_ready(100);
+      previous_entry = rows[rows.size() - 1].entry;
+
+      check_counter(CNT_PROTOCOL);
+      check_err_status();
+      check_first_err();
+      clear_first_err();
+      clear_err_status();
+    end
+    $display("stale dirty: %0d stale answers, beat 1 held back 6 to 15 slice cycles", u_snoop.stale_lines_taken);
+    u_snoop.data_gap_min = 0;
+    u_snoop.data_gap_max = 0;
+    check_counters();
+    check_status_idle();
+    print_activity();
+  endtask
+
   // runs the tests named in +test=, separated by commas, one after the other
   task automatic run_tests(string names);
     string name;
@@ -2577,6 +2644,7 @@ module tsp_tb;
           "collision": test_collision();
           "peak": test_peak();
           "bundle": test_bundle();
+          "stale_dirty": test_stale_dirty();
           default: fail($sformatf("unknown test %s", name));
         endcase
         partners_default();
