@@ -401,6 +401,6 @@ Verification
 
 The protocol of probes, acks, write-backs and reads is model-checked in Murphi before the probe unit's RTL, in two models under ``proto/``: one of the messages at the smallest size at which requests collide, and one of the probe unit's pipeline cycle by cycle. ``make model`` runs them.
 
-A reference model in Python (``model/tsp_model.py``) gives rows from descriptors, the ECC code and the channel hash, and checks the hash against row pitches of 1, 2^k and 2^k plus or minus 1 lines.
+A reference model in Python (``model/tsp_model.py``) gives rows from descriptors, the ECC code and the channel hash. It checks the hash in two ways. No channel may take more than 27% of any 1,024 consecutive rows of pitch 1, 2^k or 2^k plus or minus 1 lines (k up to 10), and no channel may take more than 5 of the 16 rows of a tile of pitch 2^k lines at any base, for every k up to 44 (8 at pitch 2^45, whose tile holds two lines). The bound of 5 is the least that any hash can meet. When no carry leaves address bits k to k+3, a hash whose columns at those bits have rank 2 gives every channel exactly 4 rows, but a carry out of bit k+3 moves the later rows of the tile by a fixed channel offset, and a tile that starts one row past an aligned group then gives one channel 5. Every channel stays within 5 when the mask columns of every two neighbouring address bits have rank 2.
 
 The self-checking top-level testbench (``tb/``) is written from the interface specification alone, and runs under ``signoff``. Its workload run measures the throughput figure ``rows_per_kcycle`` and gives the activity for power.

@@ -123,3 +123,31 @@ def test_channel_hash_window(pitch):
     assert rows <= model.WINDOW_LIMIT * model.WINDOW_ROWS, (
         f"pitch {pitch}: channel {value} takes {rows} of {model.WINDOW_ROWS} rows from start residue {start:#07x} (carry flip {flip})"
     )
+
+
+def test_tile_check_covers_random_bases():
+    """The representative bases must find at least the worst tile of random bases."""
+    masks = (model.HASH_MASK_0, model.HASH_MASK_1)
+    rng = random.Random(7)
+    for k in (0, 3, 8, 9, 17, 30, 42, 44, 45):
+        sampled = 0
+        for _ in range(2000):
+            base = rng.getrandbits(model.ADDRESS_BITS)
+            counts = [0] * 4
+            for row in model.descriptor_rows(base, 1 << k, model.TILE_ROWS):
+                counts[model.channel(row, masks)] += 1
+            sampled = max(sampled, max(counts))
+        assert sampled <= model.tile_worst(masks, k)[0]
+
+
+def test_xor_fold_meets_tile_limit():
+    fold = sum(1 << b for b in range(0, 46, 2)), sum(1 << b for b in range(1, 46, 2))
+    assert all(model.tile_worst(fold, k)[0] <= model.tile_limit(k) for k in range(model.ADDRESS_BITS))
+
+
+@pytest.mark.parametrize("k", range(model.ADDRESS_BITS))
+def test_channel_hash_tile(k):
+    rows, base, value = model.tile_worst((model.HASH_MASK_0, model.HASH_MASK_1), k)
+    assert rows <= model.tile_limit(k), (
+        f"pitch 2**{k}: channel {value} takes {rows} of {model.TILE_ROWS} rows from base {base:#014x}"
+    )

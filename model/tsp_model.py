@@ -19,6 +19,10 @@ HASH_MASK_1 = 0x231DB23CB0CF
 WINDOW_ROWS = 1024
 WINDOW_LIMIT = 0.27
 
+# the tile target: no channel above 5 of the 16 rows of a power-of-two pitch
+TILE_ROWS = 16
+TILE_LIMIT = 5
+
 
 def parity(value):
     return bin(value).count("1") & 1
@@ -155,3 +159,39 @@ def worst_window(masks, pitch, window=WINDOW_ROWS, low_bits=20):
 def hash_check(masks=(HASH_MASK_0, HASH_MASK_1), max_k=10):
     """Worst window of every pitch, as {pitch: (rows, start residue, e, channel)}."""
     return {pitch: worst_window(masks, pitch) for pitch in hash_pitches(max_k)}
+
+
+def tile_limit(k):
+    """Bound on one channel's rows in a tile of pitch 2**k.
+
+    Above k = 42 the tile wraps the address and repeats its 2**(46 - k) lines, so pitch
+    2**45 can do no better than 8 rows for each of its two lines.
+    """
+    return max(TILE_LIMIT, TILE_ROWS >> (ADDRESS_BITS - k))
+
+
+def tile_worst(masks, k):
+    """Largest count of one channel among the 16 rows of a tile of pitch 2**k, over every base.
+
+    The rows differ only in address bits k and up, and the bits below k flip every row's
+    channel alike. Bits k to k+3 run through 16 consecutive values from some r, and at most
+    one carry leaves bit k+3, which flips the channel of the rows after it by the mask
+    columns of the t+1 bits it clears or sets (t ones above bit k+3, then a zero or the top
+    of the address). The bases (r + 16 * (2**t - 1)) * 2**k for every r and t therefore
+    stand for all bases. Returns (rows, base, channel) of the worst tile.
+    """
+    worst = (0, 0, 0)
+    for ones in range(max(0, ADDRESS_BITS - 4 - k) + 1):
+        for low in range(TILE_ROWS):
+            base = ((low + TILE_ROWS * ((1 << ones) - 1)) << k) & ADDRESS_MASK
+            counts = [0] * 4
+            for row in range(TILE_ROWS):
+                counts[channel((base + (row << k)) & ADDRESS_MASK, masks)] += 1
+            if max(counts) > worst[0]:
+                worst = (max(counts), base, counts.index(max(counts)))
+    return worst
+
+
+def tile_check(masks=(HASH_MASK_0, HASH_MASK_1)):
+    """Worst tile of every power-of-two pitch, as {k: (rows, base, channel)}."""
+    return {k: tile_worst(masks, k) for k in range(ADDRESS_BITS)}
