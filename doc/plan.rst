@@ -241,7 +241,7 @@ Sustained throughput is 0.9 rows per core cycle, one at peak, stated at ``SLICE_
 
 By Little's law, 0.9 rows per core cycle over a probe round trip of 110 ns (123.8 core cycles) holds 111 tracker entries, and about 120 with the internal cycles of the probe loop, of the 128 that exist. Over a probe plus slice latency of 220 ns (247.5 core cycles) and about 26 internal cycles it holds 246 slots, of the 256 that exist. Both tables are therefore sized by the requirement and have little margin, so the internal cycles of the probe loop and of the return path are kept to the counts above.
 
-The response channels have no margin over 1.0, so 0.9 needs the four channels to stay 90% busy. The channel hash spreads rows of any pitch evenly, and the 256 slots absorb the difference between channel latencies.
+The response channels have no margin over 1.0, so 0.9 needs the four channels to stay 90% busy. The channel hash spreads rows of random pitch evenly, and keeps every channel within 27% of any 1,024 consecutive rows of pitch 1, 2^k or 2^k plus or minus 1 lines. The 256 slots absorb the difference between channel latencies. Short tiles of some power-of-two pitches, 128 to 512 lines among them, reach only one or two channels with the present masks, and fall below 0.9 rows per core cycle.
 
 The workload run counts rows delivered in a window of 100,000 core cycles that opens 2,000 core cycles after the traffic starts. Over the 12,000-cycle window used before, seeds 1 to 8 gave 889 to 917 rows per kcycle at depth 4, which is too wide to judge a 900 goal. With the longer window, every seed lies within 0.5% of the mean at both depths, and the run takes about 1.5 s of simulation. The figures below come from ``python3 scripts/workload_depth.py --depth D --seeds 1 2 3 4 5 6 7 8`` on the frozen RTL of 25e14d3.
 
@@ -401,6 +401,6 @@ Verification
 
 The protocol of probes, acks, write-backs and reads is model-checked in Murphi before the probe unit's RTL, in two models under ``proto/``: one of the messages at the smallest size at which requests collide, and one of the probe unit's pipeline cycle by cycle. ``make model`` runs them.
 
-A reference model in Python (``model/tsp_model.py``) gives rows from descriptors, the ECC code and the channel hash. It checks the hash in two ways. No channel may take more than 27% of any 1,024 consecutive rows of pitch 1, 2^k or 2^k plus or minus 1 lines (k up to 10), and no channel may take more than 5 of the 16 rows of a tile of pitch 2^k lines at any base, for every k up to 44 (8 at pitch 2^45, whose tile holds two lines). The bound of 5 is the least that any hash can meet. When no carry leaves address bits k to k+3, a hash whose columns at those bits have rank 2 gives every channel exactly 4 rows, but a carry out of bit k+3 moves the later rows of the tile by a fixed channel offset, and a tile that starts one row past an aligned group then gives one channel 5. Every channel stays within 5 when the mask columns of every two neighbouring address bits have rank 2.
+A reference model in Python (``model/tsp_model.py``) gives rows from descriptors, the ECC code and the channel hash. It checks the hash in two ways. No channel may take more than 27% of any 1,024 consecutive rows of pitch 1, 2^k or 2^k plus or minus 1 lines (k up to 10), and no channel may take more than 8 of the 16 rows of a tile of pitch 2^k lines at any base, for every k up to 45. A hash whose mask columns at every four neighbouring address bits have rank 2 meets the second bound, since a tile's rows then fall evenly on the four channels until a carry leaves those bits. The present masks meet the first check and miss the second at pitches 2^7, 2^8, 2^9, 2^13, 2^14, 2^19, 2^25 and 2^29, where a tile takes 9 to 16 rows on one channel. These cases are kept in the model's tests as expected failures.
 
 The self-checking top-level testbench (``tb/``) is written from the interface specification alone, and runs under ``signoff``. Its workload run measures the throughput figure ``rows_per_kcycle`` and gives the activity for power.

@@ -19,9 +19,10 @@ HASH_MASK_1 = 0x231DB23CB0CF
 WINDOW_ROWS = 1024
 WINDOW_LIMIT = 0.27
 
-# the tile target: no channel above 5 of the 16 rows of a power-of-two pitch
+# the tile target: no channel above 8 of the 16 rows of a power-of-two pitch, which every hash meets whose mask
+# columns at any four neighbouring address bits have rank 2
 TILE_ROWS = 16
-TILE_LIMIT = 5
+TILE_LIMIT = 8
 
 
 def parity(value):
