@@ -4,7 +4,7 @@ SIGNOFF_CORES ?= 6
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci bench function test-model model signoff
+.PHONY: all ci bench function test-model model signoff throughput-depth8
 
 all: place
 
@@ -23,6 +23,10 @@ function:
 
 model:
 	$(MAKE) -C proto
+
+# the throughput at 25% dirty lines, at the queue depth where the requirement states it
+throughput-depth8:
+	python3 scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 --tests dirty25,dirty25_even
 
 ci:
 	python3 scripts/ci.py

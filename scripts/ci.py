@@ -51,6 +51,9 @@ def main():
     finished = {name: finish(name, process, began) for name, process, began in running}
     results += finished.values()
 
+    process, began = start("throughput", ["make", "throughput-depth8"])
+    results.append(finish("throughput", process, began))
+
     for name, command in AFTER:
         if not finished["flow"]:
             print(f"FAIL {name} (not run: the flow failed)")
