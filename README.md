@@ -8,18 +8,20 @@ The picture is run 27's routed design (b24040d, RTL of b9e9c0a, `make layout-pic
 
 ## Status
 
-**Run 27** (runs/27) is run 26 again from an empty folder, at b24040d: the flow of c104a8f with one more repair session on the global route, slew and capacitance at FF alone with a 20% margin. The global route read run 26's one open miss, data slew at FF on the loads of net9038 (30 loads, wire-bound; 329.7 ps on run 26's extraction against 320), at 283.3 ps, 14% low, and the SS repair's 10% margin let it through, since the loads' input capacitance is about 18% higher at FF; the new session buffered that net (1 buffer), with setup at SS again +10.1 ps and hold +27.1 ps on the global route's estimate. On the route's extraction the ECO's session at FF finds no slew miss (run 26: 7 pins); the ECO ends with setup +10.1 ps at SS (601 cells to SL, 22 slew drivers swapped), hold +3.0 ps at FF (11 cells slowed) and +10.4 ps at TT. The router's log was cut by its crash at exit, in pass 7 at 5 violations; its final report is empty. This machine runs the flow at about half run 26's speed (detailed route 11:12 to 14:45), so the whole sign-off, about 4 h here, could not run in this session; `signoff run --only electrical,routing` on run 27's views passes routing (5 of 5) and every slew, capacitance and fanout item in both modes at SS, TT and FF (13 of 14; the 14th was the pending row with no miss left under it, now removed). The other sign-off items and the project's own checks were not run on run 27's route.
+The RTL changed after run 27 for throughput at 25% dirty lines (bbcf638): the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 851 to 867, a miss that the interface specification states. The channel hash is unchanged: no pair of masks was found that keeps the model's 1,024-row check and also spreads 16-row tiles of every power-of-two pitch, so tiles of pitch 128 to 512 lines, among others, stay on one or two channels (pitch 256: 753 to 767 rows per kcycle at depth 4), an open miss. The interface specification and the integration notes were corrected in thirteen places (6d8eaae).
 
-**Run 26** (runs/26) is `make` from an empty folder at c104a8f (RTL of b9e9c0a): a lower core_clk tree (the root mux in SLVT, the free registers' padding held under the gated registers' mean, ICGx8DC above 24 registers, the SRAM buffers at their pins) and a fan-out limit of 32 in the flow's repairs. The detailed route ends with 0 violations (1 h 51 min at 12 threads), so the router violation at the keep-out's edge of runs 24 and 25 is gone. The project's clock report on the views' SPEF meets core_clk insertion at every corner for the first time on a route: 339.9 ps at SS against 350 (run 25: 377.5), with skew 47.9 ps and crossing skew 39.3 ps at SS. The ECO's reading at FF on the route's extraction leaves data slew over 320 ps on 7 pins of one net (329.7 ps; run 25: 28 pins on two nets, 333.4 ps), none at TT or SS; setup +10.6 ps at SS and hold +3.2 ps at FF on that extraction. The flow took about 3 h 25 min to the views. Its sign-off (`make signoff`, started at 07:19) was cut by the machine's shutdown; lock, size, structure, bench, design, coverage, placement, crossings, equiv, mutants, lvs, rtl, parasitics, slack (42 of 42), corners, macros and power had passed and electrical was open, and drc, routing, ir, gatesim, clocks, sdc, exceptions, constrained and goals had not reported (runs/26).
+**Run 28** is `make views` from an empty folder on a clean checkout of bbcf638 (the flow of b24040d, which run 27 used), followed by the sign-off command and the project's checks; it is the first layout of the current RTL. Its figures are in runs/28 as far as the run has reached. Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
 
-**Run 25** (runs/25) is run 24's route (clean checkout of 09c07e4, RTL of b9e9c0a) taken on by `make signoff` from 0998d4f: the Vt-swap ECO now reads the route's parasitics from a session that writes no database, and slows one cell of each path still short of hold. Run 24's ECO had extracted in the session that wrote its database, which dropped the router's patch shapes and broke DRC, LVS and sign-off's routing check (runs/25). On run 25 sign-off passes DRC on the judged rules, LVS, setup and hold in both modes at SS, TT and FF (+17.5 ps setup, +3.6 ps hold), gate simulation, equivalence, power and IR drop; it leaves open data slew at FF (28 pins, 333.4 ps) and TT (4 pins, 320.9 ps) on two nets with SL drivers, and one router violation at the keep-out's edge; its clock, SDC, exception and constraint items stopped at their time-out (60 minutes at patience 3); run again with patience 8 (`signoff/tsp.toml`) by `signoff run --only`, they pass, clock pin slew and port skew included (run 23: 91.2 ps clock pin slew at TT). The whole run's verdict was SIGNOFF FAIL, on those timed-out items and on four pending rows that were no longer needed and are now removed. Of the project's checks, scan shift, four-state, divider sync and figures pass, and the clock report passes every crossing and skew at every corner (crossing skew 49.8 ps at SS, run 23: 98.7) and misses core_clk insertion at SS (377.5 ps against 350). Every open item is in `signoff/pending`. `runs/signoff.csv` holds run 25's figures (`--record`), without the four that the timed-out items give. The layout picture is run 24's, whose route run 25 keeps.
-
-The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Run 23 was `make signoff` from a clean checkout of 7ccea61 (RTL of b9e9c0a) in an empty folder, which ran to its end in 3 h 58 min (runs/23). Its sign-off ended **SIGNOFF OPEN**: 25 items pass, and every failing item is in `signoff/pending` (slack: setup -31.4 ps at SS on 41 endpoints; clocks: clock pin slew 91.2 ps at TT on 194 pins; electrical: data slew on 13 pins at SS). Routing (0 violations), DRC on the judged rules, LVS, gate simulation, equivalence, power, IR drop and hold in both modes at every corner pass. `signoff run signoff/tsp.toml --release` on the same folder ended **SIGNOFF FAIL** on those three items, which the release bars do not allow open. Of the project's own checks, scan shift, four-state, divider sync and figures pass with their bad inputs failing; the clock report fails at SS on core_clk insertion (370.1 ps against 350) and crossing skew (98.7 ps against 80), and passes at TT and FF. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise; This README's figures are those of the commit that recorded run 27's route and ECO (after b24040d), and each row names its run.
+The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are those of 06520be; its layout figures are those of the runs that each row names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (workload, 10% dirty), queue depth 4 | 0.9 rows per core cycle (900 per kcycle) | 908 per kcycle (seed 1, signoff bench, in runs/signoff.csv); seeds 1 to 8: mean 906.9, lowest 903, in a window of 100,000 core cycles | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a); `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 5 6 7 8` at 8d66dda |
-| Throughput at queue depth 8, where the requirement states it | 900 per kcycle | mean 910.4, lowest 907 (seeds 1 to 8) | `scripts/workload_depth.py --depth 8` at 8d66dda |
+| Sustained throughput at 25% dirty lines, queue depth 8 | 900 per kcycle | random dirty lines 939 to 946, every fourth line dirty 949 to 955 (seeds 1 to 4; before bbcf638: 869 to 884 and 888 to 894) | `make throughput-depth8` at 06520be |
+| Sustained throughput at 25% dirty lines, queue depth 4 (built) | 900 per kcycle | **missed**: 851 to 865 and 860 to 867 (before bbcf638: 807 to 809 and 814 to 818); the four-entry slice queues hold the single write-back sequencer, since a dirty line takes three entries of its channel | `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even` at 06520be |
+| 16-row tiles of pitch 256 lines, 10% dirty | 900 per kcycle | **missed**: 753 to 767 at depth 4, 765 to 767 at depth 8 (before bbcf638: 711 to 733 and 746 to 755); the hash's masks have address bits 8 to 11 clear | `scripts/workload_depth.py --tests pitch256` at 06520be |
+| Channel hash, tiles of power-of-two pitch | no channel above 8 of 16 rows | **missed** at pitches 2^7 (9 rows), 2^8 and 2^9 (16), 2^13 (9), 2^14 (10), 2^19, 2^25 and 2^29 (9); the 1,024-row check passes (272 of 1,024 at most, limit 276) | `python3 -m pytest -q model` at 3c2dae1 (79 passed, 8 expected failures) |
+| Sustained throughput (workload, 10% dirty), queue depth 4 | 900 per kcycle | 911 (seed 1, signoff bench); seeds 1 to 8: mean 909.6, lowest 906, in a window of 100,000 core cycles | signoff bench on bbcf638's RTL; `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 5 6 7 8` at 06520be |
+| Throughput (workload, 10% dirty) at queue depth 8 | 900 per kcycle | mean 910.1, lowest 907 (seeds 1 to 8) | `scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 5 6 7 8` at 06520be |
 | All-dirty tiles | own figure (at most 250 by the snoop data lane) | 247 per kcycle | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | 65-line row pitch | own figure | 944 per kcycle | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Oldest line's last beat to row output | at most 11 core cycles | 8, asserted in every run; equal to a lone line's with a younger line waiting for the bank | the figure from the signoff bench at b9e9c0a; the assertion held in the signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
@@ -64,15 +66,23 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 
 ### RTL freeze
 
-The RTL was frozen at 25e14d3 and changed after it, each time with the reason from a report in the commit: 8d66dda (engine outputs from flops, slice reset copies by region, snoop beat 1 reserved) and b9e9c0a (core reset copies by region). The freeze is declared again at b9e9c0a: 94,600 synthesized cells, with the outline of 25e14d3 unchanged (core 185.76 x 260.28 um, die 190.08 x 264.60 um, keep-out 92.88 x 51.84 um, fixed in `flow/config.mk`). The requirement's estimate of about 50,000 cells was corrected by the first synthesis (run 01): about 95,000 synthesized and 100,000 placed at `SLICE_QUEUE_DEPTH` = 4, with no unit shrunk and no logic added.
+The RTL was frozen at 25e14d3 and changed after it, each time with the reason from a report in the commit: 8d66dda (engine outputs from flops, slice reset copies by region, snoop beat 1 reserved), b9e9c0a (core reset copies by region) and bbcf638 (four snoop line buffers and the data lane's room rule, for throughput at 25% dirty lines; 97,822 synthesized cells in run 28, against 94,600 at b9e9c0a). The outline of 25e14d3 is unchanged (core 185.76 x 260.28 um, die 190.08 x 264.60 um, keep-out 92.88 x 51.84 um, fixed in `flow/config.mk`). The requirement's estimate of about 50,000 cells was corrected by the first synthesis (run 01): about 95,000 synthesized and 100,000 placed at `SLICE_QUEUE_DEPTH` = 4, with no unit shrunk and no logic added.
 
 ### Closed and open
+
+Open on the current RTL (bbcf638): the whole sign-off and the project's checks on its first layout (run 28, runs/28); throughput at 25% dirty lines at the built depth of 4 (851 to 867 per kcycle; met at depth 8, where the requirement states it); 16-row tiles of pitch 128 to 512 lines and the other power-of-two pitches that the model's tile check lists, which the channel hash leaves on one or two channels. `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran at 0998d4f on run 24's route (runs/25) and the second at de7302f (runs/21), and neither is needed by the flow that run 28 uses.
+
+The rest of this section is of the RTL of b9e9c0a.
 
 Closed on run 25's routed design by sign-off: DRC on the judged rules, LVS, setup and hold in both modes at SS, TT and FF, gate simulation on the routed netlist with gated and buffered scan_out, power and static IR drop, equivalence on the current RTL, the crossings; and by the project's checks on the routed netlist and extracted parasitics: scan shift through the 16 chains, four-state, divider sync, skew within every domain and crossing skew at SS, TT and FF, slice and cfg insertion, the SLVT share and the utilization. Closed earlier, each with its run: routing with no violation (run 23), port skew on every interface (run 23), the reorder floorplan's detours (run 18) and the macro abutment markers (run 22); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port and the divider-sync simulation through domain resets (run 13, read back again on run 23); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`). `make signoff` ran from a clean checkout to its end without a hand in it in run 23 (3 h 58 min); run 24's clean checkout took 2 h 51 min in the router alone on this machine.
 
 Closed by run 26 (c104a8f, empty folder) as far as its route and the project's checks read it: core_clk insertion at SS, TT and FF (339.9 ps at SS, `make clock-report`), and the router violation at the keep-out's edge (the route has none). Run 26 left data slew at FF on 7 pins of one net (329.7 ps on the ECO's extraction); run 25's slew misses at TT are gone. Run 26's sign-off was cut by the machine's shutdown, so drc, routing, ir, gatesim, clocks, sdc, exceptions, constrained and goals are not read on the new tree's route; of the items that had reported, all but electrical had passed. Closed by run 27 (b24040d, empty folder) in sign-off's electrical and routing items: data slew at every corner in both modes, and routing with no violation; `signoff/pending` is empty. Open: the full `make signoff` on one route, since run 26's was cut by the machine's shutdown and run 27's did not fit the session on this machine (drc, lvs, antenna, slack, clocks, sdc, exceptions, constrained, gatesim, equiv, power, ir and the project's checks are not read on run 27's route); and `make signoff` from a clean checkout takes about 6 h 30 min to the views and about 4 h of sign-off on this machine, over the six hours that closure asks for. Release 1.0 carries run 23's misses and is not signed off.
 
 ### Known weaknesses
+
+- The probe pipeline's protocol model (`proto/tsp_probe_pipeline.m`) has one dirty line buffer and the data lane's former rule (room for three answers). `make model` passes, but it no longer describes the probe unit of bbcf638; a copy of the model with the new rule fails at its answer queue depth of 3 ("drained port keeps refusing a transfer") and passes at 4 and 5, where the RTL's queue holds 16.
+- The bench's `pitch256` test and the 25% dirty-line tests at depth 4 fail and are not in the sign-off bench's list; `make throughput-depth8` runs the dirty-line tests at depth 8 in CI. The `dirty25_even` test missed by only 6 to 12 per kcycle at depth 8 before bbcf638 and already passed at depth 16, so it is a weak test of the line buffers.
+- The mask search for the channel hash (greedy, hill-climbing and annealing over the mask columns, not committed) came no nearer than 279 of 1,024 rows (limit 276) with every four neighbouring address bits at rank 2; with that rule dropped for the lowest bits it met 275, but put 16 consecutive lines on one channel. No proof says such masks can't exist.
 
 - Data slew misses at FF on wire-bound nets whose drivers are SL already (run 25: two nets of 57 and 61 loads, which the global route read 52 and 118 ps lower than the route; run 26: net9038, 30 loads, read 14% low at FF). Repair before routing judged slew at SS until b24040d, which adds a session at FF with a 20% margin; on run 27's route the ECO's reading at FF finds no miss, but the margin rests on one net's error (14%), and a net that the global route reads more than 20% low would pass it (run 25's two nets were read 52 and 118 ps low). The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`) that gives such nets a second driver is not in `make signoff`: its one trial was killed by the machine's memory in the router's first pass, beside a sign-off, and its router goes over the whole die.
 - Core clock insertion at SS is 377.5 ps at most, 335.6 ps on average (run 25; 370.1 in run 23, 382.6 in run 22); the latest sinks are the macros, each behind a buffer of its own at its pin. The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
@@ -82,7 +92,7 @@ Closed by run 26 (c104a8f, empty folder) as far as its route and the project's c
 - The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive.
 - One drawn mutant survives: a core reset copy (`u_clock_reset.core_copy_n[7]` stuck at 1, `tsp_clock_reset.sv`). The gather and the bank write logic reset on `core_rst | slice_rst`, and the slice reset is asserted whenever `rst_core_n` is low and released later, so no port can see it; the term is redundant, and the design is not changed for the mutant.
 - The Liberty models give optimistic hold on block outputs (the late clock-to-output is used for hold; 42 to 209 ps at SS and 21 to 121 ps at FF in run 23's read-back), so the integration notes send output hold to flat timing.
-- The gather's third line buffer, the 16-entry answer queue and the parking register are not in the protocol models. The message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
+- The gather's third line buffer, the four snoop line buffers, the 16-entry answer queue and the parking register are not in the protocol models. The message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
 - The scan shift simulation has no delays and no unknown values (Verilator), so it does not check hold on the shift paths. The clock report judges skew without the 5% derates.
 - The flow gives the same databases at 4 and 8 threads up to the global route (run 22 against its trials), and run 23 rebuilt run 22's stages up to the repairs after the tree with the same figures; the router is pinned at 12 threads since run 22 (8 before), and its result depends on the count.
 
