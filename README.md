@@ -26,8 +26,8 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | 65-line row pitch | own figure | 944 per kcycle | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Oldest line's last beat to row output | at most 11 core cycles | 8, asserted in every run; equal to a lone line's with a younger line waiting for the bank | the figure from the signoff bench at b9e9c0a; the assertion held in the signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Peak delivery | one row per core cycle | 64 consecutive rows from a full reorder buffer, asserted | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) (`peak`) |
-| Mutants caught | at least 85%, 70% in control | 29 of 30, 20 of 20; the survivor is a reset copy whose term is redundant (below) | signoff mutants, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
-| Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | signoff coverage, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| Mutants caught | at least 85%, 70% in control | 29 of 30, 20 of 20; the survivor is a reset copy whose term is redundant (below) | signoff mutants in CI's `make ci` on a clean clone of 06520be |
+| Coverage | 90% of lines and of branches | 100% of lines (702 of 702), 99.7% of branches (294 of 295; not `tsp_descriptor.sv:116`) | signoff coverage in CI's `make ci` on a clean clone of 06520be |
 | Equivalence, RTL to the netlist | proven | 6 of 6 on the routed netlist | signoff equiv, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Gate simulation (bench on the netlists) | every run passes | 24 of 24 on the routed netlist with gated and buffered scan_out | signoff gatesim, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Setup at global route, SS | not negative | -68.6 ps as routed (TNS -1,799 ps); +10.2 ps after the repair on its parasitics (TNS 0, 4 slew misses), hold at FF +0.7 ps on its estimate | `build/flow/reports/global_route_repair.txt`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
