@@ -102,7 +102,8 @@ The project needs the tools of the machine image: `signoff` (the project's sign-
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` and the floorplan and scan check. CI runs it through `.ci/run`. |
+| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `make throughput-depth8`, `signoff run --early` and the floorplan and scan check. CI runs it through `.ci/run`. |
+| `make throughput-depth8` | The bench's 25% dirty-line tests at `SLICE_QUEUE_DEPTH` = 8, four seeds each, judged against 900 per kcycle. `scripts/workload_depth.py --depth D --tests NAMES` runs any bench tests at another depth. |
 | `make bench` | The testbench on the RTL under `signoff`. |
 | `make model` | The two Murphi protocol models in `proto/`. |
 | `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global routing with its repair on the global route's parasitics and detailed routing, in `build/flow/`, each stage saving its database. |
