@@ -1,0 +1,32 @@
+28: first layout of the RTL with four snoop line buffers
+=========================================================
+
+The RTL of bbcf638 keeps dirty lines in four snoop line buffers (two before), takes the lowest free one for each
+beat 0, and opens the snoop data lane with answer queue room for its own answer alone (three before). At 25% dirty
+lines the bench's tests reach 939 to 955 rows per kcycle at queue depth 8 and 851 to 867 at the built depth of 4
+(869 to 894 and 807 to 818 before). The probe unit gains about 1,150 flops. The flow is run 27's (b24040d).
+
+How the run was made
+--------------------
+
+``make views NUM_CORES=8`` in an empty build folder on a clean clone of bbcf638, then
+``signoff run signoff/tsp.toml -j 11 --record`` beside the project's checks (``make -k scan-shift ... figures-faults``
+with the views' SPEF), from one script. CI's ``make ci`` ran on a clean clone of 06520be beside the tree stage.
+
+Stages
+------
+
+.. code-block:: text
+
+   synthesis          97,822 cells, SLVT 7.6% (b9e9c0a: 94,600)
+   placement          103,821 cells, 18,045 um2; setup at SS on placement parasitics met (core_clk +1.2 ps)
+   tree               00:36 to 01:08 (32 min, beside CI); crossing balance 1 delay cell
+   repairs after it   setup: 96 buffers and 42 slew buffers; hold: 190 (SS), 750 (core_clk paths), 3,049 (FF)
+   global route       before repair: setup -126.5 ps (TNS -7,628.5 ps), 147 slew misses at SS
+                      after setup: +10.1 ps; hold_core: 457 buffers, hold +8.6 ps; slew_fast: no miss at FF;
+                      setup_final: setup +10.1 ps, hold +29.7 ps, 33 slew misses at SS left to the ECO's swaps
+   detailed route     from 01:37, 12 threads
+
+Setup on the global route before its repair was 98 ps worse than run 27's (-28.6 ps), with three times the slew
+misses (147 against 47); the repair's setup step met it again (1,415 endpoints, 323 cells resized, 19 buffers).
+The 33 slew misses at SS that the repair leaves are at SS only (none at FF); run 27 had none left there.
