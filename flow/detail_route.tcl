@@ -27,3 +27,7 @@ write_db $::env(FLOW_DIR)/route.odb
 set mark [open $::env(FLOW_DIR)/route.written w]
 puts $mark "route.odb written"
 close $mark
+
+# run 28's session hung in its exit after this point, in the allocator's lock with every thread spinning, so the
+# session ends itself once the database is marked written; the recipe accepts that exit status after the mark
+exec kill -9 [pid]
