@@ -25,8 +25,22 @@ Stages
    global route       before repair: setup -126.5 ps (TNS -7,628.5 ps), 147 slew misses at SS
                       after setup: +10.1 ps; hold_core: 457 buffers, hold +8.6 ps; slew_fast: no miss at FF;
                       setup_final: setup +10.1 ps, hold +29.7 ps, 33 slew misses at SS left to the ECO's swaps
-   detailed route     from 01:37, 12 threads
+   detailed route     01:37 to 03:35 (12 threads, peak 41.6 GB): violations after passes 0 to 10
+                      62,781 / 13,260 / 10,521 / 339 / 29 / 32 / 7 / 24 / 2 / 2 / 2; 1,135,817 um of wire,
+                      1,520,807 vias; the session then hung in its exit and was killed at 03:41 (route.odb written)
 
 Setup on the global route before its repair was 98 ps worse than run 27's (-28.6 ps), with three times the slew
 misses (147 against 47); the repair's setup step met it again (1,415 endpoints, 323 cells resized, 19 buffers).
 The 33 slew misses at SS that the repair leaves are at SS only (none at FF); run 27 had none left there.
+
+Two violations are left by the router (``build/flow/reports/detail_route_drc.rpt``), both Metal Spacing against the
+keep-out's obstruction at x = 95.04 um, as in runs 24 and 25:
+
+.. code-block:: text
+
+   Metal Spacing  net23031   (94.9690, 217.0560) - (95.0400, 217.0800) on M4
+   Metal Spacing  _030313_   (95.0270, 211.5900) - (95.0400, 211.6080) on M2
+
+The router's session hung in its exit after writing ``route.odb`` and its mark, with every thread waiting on
+jemalloc's lock, and make went on only once it was killed. ``flow/detail_route.tcl`` now ends the session itself
+after the mark (beace53); this run used the script of bbcf638.
