@@ -44,3 +44,21 @@ keep-out's obstruction at x = 95.04 um, as in runs 24 and 25:
 The router's session hung in its exit after writing ``route.odb`` and its mark, with every thread waiting on
 jemalloc's lock, and make went on only once it was killed. ``flow/detail_route.tcl`` now ends the session itself
 after the mark (beace53); this run used the script of bbcf638.
+
+ECO on the route's extraction
+-----------------------------
+
+``build/flow/reports/eco_vt.txt``, the Vt-swap ECO of b24040d's flow, 03:42 to 03:51:
+
+.. code-block:: text
+
+   eco_vt setup at slow, before: setup WNS -36.3 ps, TNS -1240.4 ps, hold WNS 16.8 ps, slew misses 62
+   eco_vt setup rounds 1 to 3: 888, 55 and 7 cells swapped to SL; 23 slew drivers swapped to SL
+   eco_vt setup at slow, after the slew swaps: setup WNS 11.6 ps, TNS 0.0 ps, slew misses 0
+   eco_vt hold_fast at fast, before: hold WNS -2.8 ps; after 3 cells slowed: hold WNS 3.2 ps, slew misses 0
+   eco_vt hold_typical at typical: hold WNS 9.6 ps, no swap
+   eco_vt check at slow, after the swaps: setup WNS 11.6 ps, hold WNS 17.4 ps, slew misses 0
+   970 swaps stand; logic cells by flavour: R 66,878, L 37,117, SL 7,766 (111,761)
+
+Against run 27 (RTL of b9e9c0a): setup before the ECO -36.3 ps (run 27: -24.1), 950 cells to SL (601), hold at
+FF +3.2 ps (+3.0), 4,446 more logic cells (107,150).
