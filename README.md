@@ -2,9 +2,9 @@
 
 Columbine-TSP is the tile streaming port that sits beside the shared cache in each core cluster of a server processor. It takes tile descriptors from the cluster's matrix engine, splits them into 64-byte line requests, probes the private caches for each line over the snoop channel, reads the line from its home cache slice over one of four slice channels, reorders the returning lines in 18 SRAMs and delivers one 512-bit row per core cycle to the engine, in order, after SEC-DED check and correction. It is one flat block, `tsp_top`, in ASAP7 at 1.125 GHz, with on-block divide-by-2 (slice_clk) and divide-by-4 (cfg_clk) clock domains and 19 SRAM macros.
 
-![Routed design](doc/routed_run27.png)
+![Routed design](doc/routed_run28.png)
 
-The picture is run 27's routed design (b24040d, RTL of b9e9c0a, `make layout-picture` on its final database; M1 hidden): the reorder buffer's 18 macros in two facing columns of nine west of the middle, 0.768 um apart within each column, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run26.png` to `doc/routed_run20.png` are the earlier routes, `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
+The picture is run 28's routed design (clean clone of bbcf638, `make layout-picture` on its final database; M1 hidden), the first layout of the current RTL: the reorder buffer's 18 macros in two facing columns of nine west of the middle, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run27.png` to `doc/routed_run20.png` are the earlier routes (RTL of b9e9c0a), `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
 
 ## Status
 
