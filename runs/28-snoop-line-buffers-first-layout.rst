@@ -9,7 +9,7 @@ lines the bench's tests reach 939 to 955 rows per kcycle at queue depth 8 and 85
 How the run was made
 --------------------
 
-``make views NUM_CORES=8`` in an empty build folder on a clean clone of bbcf638, then
+``make views NUM_CORES=8`` (00:13 to 04:00, 3 h 47 min) in an empty build folder on a clean clone of bbcf638, then
 ``signoff run signoff/tsp.toml -j 11 --record`` beside the project's checks (``make -k scan-shift ... figures-faults``
 with the views' SPEF), from one script. CI's ``make ci`` ran on a clean clone of 06520be beside the tree stage.
 
@@ -62,3 +62,28 @@ ECO on the route's extraction
 
 Against run 27 (RTL of b9e9c0a): setup before the ECO -36.3 ps (run 27: -24.1), 950 cells to SL (601), hold at
 FF +3.2 ps (+3.0), 4,446 more logic cells (107,150).
+
+The project's checks
+--------------------
+
+Run beside the sign-off command on the views (04:00 to 04:10, ``make -k`` of the eleven targets, exit 0): scan
+shift passes on the 16 chains of the routed netlist, four-state and divider sync pass on the RTL and the routed
+netlist, and each check's bad input fails as it should. ``make figures``: SLVT 7,766 of 111,862 cells (6.9%),
+starting utilization 55.40%, final 60.28%. The clock report on the views' SPEF
+(``build/figures/final/clock_report.txt``):
+
+.. code-block:: text
+
+   slow     core_clk  26926 sinks  280.6 / 311.6 / 340.9 ps  target 350  skew -48.6  PASS
+            slice_clk  3029 sinks  262.7 / 320.9 / 339.0 ps  target 420  skew  64.0  PASS
+            cfg_clk      71 sinks  323.9 / 325.9 / 327.8 ps  target 420  skew   1.9  PASS
+   slow     crossings: worst -39.5 ps core_clk -> slice_clk, -36.8 ps slice_clk -> core_clk   PASS
+   typical  core_clk 272.8 ps max, skew -41.3; crossings within 32.4 ps                     PASS
+   fast     core_clk 237.5 ps max, skew -37.4; crossings within 30.6 ps                     PASS
+
+Sign-off
+--------
+
+``signoff run signoff/tsp.toml -j 11 --record`` started at 04:00 on the views. By 04:10 size, design, structure,
+bench (16 of 16), placement, coverage, grid and equiv (6 of 6, with scan_en = 0) had passed; the rest had not
+reported when this record was written.

@@ -10,7 +10,7 @@ The picture is run 28's routed design (clean clone of bbcf638, `make layout-pict
 
 The RTL changed after run 27 for throughput at 25% dirty lines (bbcf638): the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 851 to 867, a miss that the interface specification states. The channel hash is unchanged: no pair of masks was found that keeps the model's 1,024-row check and also spreads 16-row tiles of every power-of-two pitch, so tiles of pitch 128 to 512 lines, among others, stay on one or two channels (pitch 256: 753 to 767 rows per kcycle at depth 4), an open miss. The interface specification and the integration notes were corrected in thirteen places (6d8eaae).
 
-**Run 28** (runs/28) is `make views` from an empty folder on a clean clone of bbcf638 (the flow of b24040d, which run 27 used), then the sign-off command and the project's checks side by side; it is the first layout of the current RTL. Setup on the global route was -126.5 ps before its repair (run 27: -28.6) and +10.1 ps after it. The detailed route ended after pass 10 with 2 Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (runs 24 and 25 had one there, runs 26 and 27 none); the router's session then hung in its exit and was killed by hand, and `flow/detail_route.tcl` now ends the session itself once its database is marked written (beace53). On the route's extraction the Vt-swap ECO meets setup at SS (+11.6 ps, 950 cells to SL and 23 slew drivers), hold at FF (+3.2 ps) and TT (+9.6 ps) and every slew limit. Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
+**Run 28** (runs/28) is `make views` from an empty folder on a clean clone of bbcf638 (the flow of b24040d, which run 27 used), then the sign-off command and the project's checks side by side; it is the first layout of the current RTL. Setup on the global route was -126.5 ps before its repair (run 27: -28.6) and +10.1 ps after it. The detailed route ended after pass 10 with 2 Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (runs 24 and 25 had one there, runs 26 and 27 none); the router's session then hung in its exit and was killed by hand, and `flow/detail_route.tcl` now ends the session itself once its database is marked written (beace53). On the route's extraction the Vt-swap ECO meets setup at SS (+11.6 ps, 950 cells to SL and 23 slew drivers), hold at FF (+3.2 ps) and TT (+9.6 ps) and every slew limit. The project's checks pass on run 28's routed netlist and views, the clock report included (core_clk insertion 340.9 ps at SS). Its sign-off command was still running when these figures were committed; size, design, structure, bench, placement, coverage, grid and equiv had passed. Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
 
 The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are those of 06520be; its layout figures are those of the runs that each row names.
 
@@ -23,6 +23,8 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | Sustained throughput (workload, 10% dirty), queue depth 4 | 900 per kcycle | 911 (seed 1, signoff bench); seeds 1 to 8: mean 909.6, lowest 906, in a window of 100,000 core cycles | signoff bench on bbcf638's RTL; `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 5 6 7 8` at 06520be |
 | Setup and hold on the ECO's extraction, run 28 | not negative | setup +11.6 ps at SS (before the ECO -36.3 ps, TNS -1,240 ps), hold +3.2 ps at FF (3 cells slowed) and +9.6 ps at TT; no slew or capacitance miss at SS, TT or FF | `build/flow/reports/eco_vt.txt`, run 28 (clean clone of bbcf638, empty folder) |
 | Detailed routing, run 28 | no violation | **2** Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (M4 net23031, M2 _030313_) after pass 10 (62,781 after pass 0), 1 h 58 min at 12 threads, 41.6 GB peak, 1,135,817 um of wire, 1,520,807 vias | `build/flow/reports/detail_route_drc.rpt`, run 28 (clean clone of bbcf638, empty folder) |
+| Clock report, run 28 | 350 ps core_clk, 420 ps divided; 80 ps skew and crossing skew | core_clk max 340.9 / 272.8 / 237.5 ps at SS / TT / FF, skew 48.6 / 41.3 / 37.4; slice_clk 339.0 ps at SS, skew 64.0; cfg_clk 327.8; crossing skew within 39.5 ps at SS: every item passes | `make clock-report` on the views' SPEF, run 28 (clean clone of bbcf638, empty folder) |
+| Scan shift, four-state, divider sync, figures, run 28 | pass, with each bad input failing | all pass on the routed netlist (16 chains; SLVT 6.9%, starting utilization 55.40%) | `make -k` of the project's checks, run 28 (clean clone of bbcf638, empty folder) |
 | Cells, run 28 | about 100,000 placed (corrected plan) | 97,822 synthesized; 103,821 placed; 111,761 logic cells after the ECO (R 66,878, L 37,117, SL 7,766: 6.9% SLVT) | run 28 (clean clone of bbcf638, empty folder) |
 | Throughput (workload, 10% dirty) at queue depth 8 | 900 per kcycle | mean 910.1, lowest 907 (seeds 1 to 8) | `scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 5 6 7 8` at 06520be |
 | All-dirty tiles | own figure (at most 250 by the snoop data lane) | 247 per kcycle | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
