@@ -75,7 +75,7 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Open on the current RTL (bbcf638): the whole sign-off and the project's checks on its first layout (run 28, runs/28); throughput at 25% dirty lines at the built depth of 4 (851 to 867 per kcycle; met at depth 8, where the requirement states it); 16-row tiles of pitch 128 to 512 lines and the other power-of-two pitches that the model's tile check lists, which the channel hash leaves on one or two channels. `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran at 0998d4f on run 24's route (runs/25) and the second at de7302f (runs/21), and neither is needed by the flow that run 28 uses.
+Closed on the current RTL by run 28's route and the project's checks: setup, hold and slew on the ECO's extraction at SS, TT and FF, the clock report at every corner (core_clk insertion included), scan shift, four-state, divider sync, the SLVT share and the utilization. Open on the current RTL (bbcf638): the sign-off command's verdict on run 28 (running when this was written); the router's 2 spacing violations at the keep-out's edge, which no stage of the flow removes (the metal ECO that would reroute those nets is not in `make signoff`); throughput at 25% dirty lines at the built depth of 4 (851 to 867 per kcycle; met at depth 8, where the requirement states it); 16-row tiles of pitch 128 to 512 lines and the other power-of-two pitches that the model's tile check lists, which the channel hash leaves on one or two channels. `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran at 0998d4f on run 24's route (runs/25) and the second at de7302f (runs/21), and neither is needed by the flow that run 28 uses.
 
 The rest of this section is of the RTL of b9e9c0a.
 
