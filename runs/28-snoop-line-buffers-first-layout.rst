@@ -84,6 +84,4 @@ starting utilization 55.40%, final 60.28%. The clock report on the views' SPEF
 Sign-off
 --------
 
-``signoff run signoff/tsp.toml -j 11 --record`` started at 04:00 on the views. By 04:10 size, design, structure,
-bench (16 of 16), placement, coverage, grid and equiv (6 of 6, with scan_en = 0) had passed; the rest had not
-reported when this record was written.
+``signoff run signoff/tsp.toml -j 11 --record`` started at 04:00 on the views. By 04:39 these items had passed: size, design, structure, bench, placement, coverage, grid, equiv, mutants, lvs, macros, rtl, crossings, gatesim, drc, power, parasitics, electrical, slack, corners (bench 16 of 16, equiv 6 of 6 with scan_en = 0, lvs 7 of 7, electrical 13 of 13, slack 42 of 42: setup and hold met in both modes at SS, TT and FF). Lock, frozen, routing, antenna, ir, clocks, sdc, exceptions, constrained, rebuilt, levels, goals, faults and record had not reported when this record was written.
