@@ -84,4 +84,11 @@ starting utilization 55.40%, final 60.28%. The clock report on the views' SPEF
 Sign-off
 --------
 
-``signoff run signoff/tsp.toml -j 11 --record`` started at 04:00 on the views. By 04:39 these items had passed: size, design, structure, bench, placement, coverage, grid, equiv, mutants, lvs, macros, rtl, crossings, gatesim, drc, power, parasitics, electrical, slack, corners (bench 16 of 16, equiv 6 of 6 with scan_en = 0, lvs 7 of 7, electrical 13 of 13, slack 42 of 42: setup and hold met in both modes at SS, TT and FF). Lock, frozen, routing, antenna, ir, clocks, sdc, exceptions, constrained, rebuilt, levels, goals, faults and record had not reported when this record was written.
+``signoff run signoff/tsp.toml -j 11 --record`` started at 04:00 on the views. By 05:30 these items had passed:
+size, design, structure, bench (16 of 16), placement, coverage, grid, equiv (6 of 6, with scan_en = 0; 38 of
+93,566 compare points rest on 20,000 random cycles), mutants, lvs (7 of 7), macros, rtl, crossings, gatesim (24 of
+24), drc (3 of 3 on the judged rules; 87,855 markers in 16 stock-block rules not judged, 108 of 540 windows),
+power, parasitics, electrical (13 of 13), slack (42 of 42: setup and hold in both modes at SS, TT and FF),
+corners, ir, exceptions, clocks, constrained (19 of 19) and sdc (21 of 21). The routing item was still checking
+the die in strips on its third cell grid (its strips on the first two grids reported 315 and 118 markers; the
+router's own report has 2); lock, frozen, antenna, rebuilt, levels, goals, faults and record had not reported.

@@ -10,7 +10,7 @@ The picture is run 28's routed design (clean clone of bbcf638, `make layout-pict
 
 The RTL changed after run 27 for throughput at 25% dirty lines (bbcf638): the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 851 to 867, a miss that the interface specification states. The channel hash is unchanged: no pair of masks was found that keeps the model's 1,024-row check and also spreads 16-row tiles of every power-of-two pitch, so tiles of pitch 128 to 512 lines, among others, stay on one or two channels (pitch 256: 753 to 767 rows per kcycle at depth 4), an open miss. The interface specification and the integration notes were corrected in thirteen places (6d8eaae).
 
-**Run 28** (runs/28) is `make views` from an empty folder on a clean clone of bbcf638 (the flow of b24040d, which run 27 used), then the sign-off command and the project's checks side by side; it is the first layout of the current RTL. Setup on the global route was -126.5 ps before its repair (run 27: -28.6) and +10.1 ps after it. The detailed route ended after pass 10 with 2 Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (runs 24 and 25 had one there, runs 26 and 27 none); the router's session then hung in its exit and was killed by hand, and `flow/detail_route.tcl` now ends the session itself once its database is marked written (beace53). On the route's extraction the Vt-swap ECO meets setup at SS (+11.6 ps, 950 cells to SL and 23 slew drivers), hold at FF (+3.2 ps) and TT (+9.6 ps) and every slew limit. The project's checks pass on run 28's routed netlist and views, the clock report included (core_clk insertion 340.9 ps at SS). Its sign-off command was still running when these figures were committed; 20 items had passed, drc, lvs, gatesim, equiv, electrical, power and slack (setup and hold in both modes at SS, TT and FF) among them, and routing, antenna, ir, clocks, sdc, exceptions, constrained and the rest had not reported (runs/28). Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
+**Run 28** (runs/28) is `make views` from an empty folder on a clean clone of bbcf638 (the flow of b24040d, which run 27 used), then the sign-off command and the project's checks side by side; it is the first layout of the current RTL. Setup on the global route was -126.5 ps before its repair (run 27: -28.6) and +10.1 ps after it. The detailed route ended after pass 10 with 2 Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (runs 24 and 25 had one there, runs 26 and 27 none); the router's session then hung in its exit and was killed by hand, and `flow/detail_route.tcl` now ends the session itself once its database is marked written (beace53). On the route's extraction the Vt-swap ECO meets setup at SS (+11.6 ps, 950 cells to SL and 23 slew drivers), hold at FF (+3.2 ps) and TT (+9.6 ps) and every slew limit. The project's checks pass on run 28's routed netlist and views, the clock report included (core_clk insertion 340.9 ps at SS). Its sign-off command was still running when these figures were committed; by 05:30 25 items had passed, drc, lvs, gatesim, equiv, electrical, power, ir, clocks, sdc, exceptions, constrained and slack (setup and hold in both modes at SS, TT and FF) among them, and routing, antenna, goals and record had not reported (runs/28). Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
 
 The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are those of 06520be; its layout figures are those of the runs that each row names.
 
