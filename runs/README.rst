@@ -328,11 +328,11 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - `28 <28-snoop-line-buffers-first-layout.rst>`_
      - bbcf638 (RTL with four snoop line buffers; flow of b24040d), clean clone, empty folder
      - 4
-     - first layout of the current RTL; global route -126.5 ps before its repair, +10.1 ps after; detailed route 2 spacing violations at the keep-out's edge after pass 10, the session hung at exit and was killed; the ECO meets setup, hold and slew on the route's extraction; sign-off started on the views
+     - first layout of the current RTL; global route -126.5 ps before its repair, +10.1 ps after; detailed route 2 spacing violations at the keep-out's edge after pass 10, the session hung at exit and was killed; the ECO meets setup, hold and slew on the route's extraction; sign-off: 26 items pass, routing fails on the router's 2 violations (SIGNOFF FAIL)
      - +10.1 at global route after its repair; +11.6 on the ECO's extraction at SS
      - 0
      - +3.2 ps at FF (ECO's extraction)
      - 0
-     - 2 (router's report)
+     - 2 (router's report and signoff routing)
      - 111,761 logic cells (ECO)
      - n/a

@@ -10,9 +10,9 @@ The picture is run 28's routed design (clean clone of bbcf638, `make layout-pict
 
 The RTL changed after run 27 for throughput at 25% dirty lines (bbcf638): the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 851 to 867, a miss that the interface specification states. The channel hash is unchanged: no pair of masks was found that keeps the model's 1,024-row check and also spreads 16-row tiles of every power-of-two pitch, so tiles of pitch 128 to 512 lines, among others, stay on one or two channels (pitch 256: 753 to 767 rows per kcycle at depth 4), an open miss. The interface specification and the integration notes were corrected in thirteen places (6d8eaae).
 
-**Run 28** (runs/28) is `make views` from an empty folder on a clean clone of bbcf638 (the flow of b24040d, which run 27 used), then the sign-off command and the project's checks side by side; it is the first layout of the current RTL. Setup on the global route was -126.5 ps before its repair (run 27: -28.6) and +10.1 ps after it. The detailed route ended after pass 10 with 2 Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (runs 24 and 25 had one there, runs 26 and 27 none); the router's session then hung in its exit and was killed by hand, and `flow/detail_route.tcl` now ends the session itself once its database is marked written (beace53). On the route's extraction the Vt-swap ECO meets setup at SS (+11.6 ps, 950 cells to SL and 23 slew drivers), hold at FF (+3.2 ps) and TT (+9.6 ps) and every slew limit. The project's checks pass on run 28's routed netlist and views, the clock report included (core_clk insertion 340.9 ps at SS). Its sign-off command was still running when these figures were committed; by 05:30 25 items had passed, drc, lvs, gatesim, equiv, electrical, power, ir, clocks, sdc, exceptions, constrained and slack (setup and hold in both modes at SS, TT and FF) among them, and routing, antenna, goals and record had not reported (runs/28). Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
+**Run 28** (runs/28) is `make views` from an empty folder on a clean clone of bbcf638 (the flow of b24040d, which run 27 used), then the sign-off command and the project's checks side by side; it is the first layout of the current RTL. Setup on the global route was -126.5 ps before its repair (run 27: -28.6) and +10.1 ps after it. The detailed route ended after pass 10 with 2 Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (runs 24 and 25 had one there, runs 26 and 27 none); the router's session then hung in its exit and was killed by hand, and `flow/detail_route.tcl` now ends the session itself once its database is marked written (beace53). On the route's extraction the Vt-swap ECO meets setup at SS (+11.6 ps, 950 cells to SL and 23 slew drivers), hold at FF (+3.2 ps) and TT (+9.6 ps) and every slew limit. The project's checks pass on run 28's routed netlist and views, the clock report included (core_clk insertion 340.9 ps at SS). Its sign-off (`signoff run --record`, 1 h 38 min) ended **SIGNOFF FAIL** on one item: routing, which finds exactly the router's 2 violations; the other 26 items pass, drc, lvs, gatesim, equiv, electrical, power, ir, clocks, sdc, exceptions, constrained and slack among them (setup +9.3 ps and hold +3.2 ps, both modes, SS, TT and FF). `signoff/pending` holds a row for the two violations, and `runs/signoff.csv` holds run 28's figures. Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
 
-The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are those of 06520be; its layout figures are those of the runs that each row names.
+The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are those of 06520be; its layout figures are those of the runs that each row names, run 28's from its clean clone of bbcf638 (records committed up to the commit that added its sign-off).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,6 +25,7 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | Detailed routing, run 28 | no violation | **2** Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (M4 net23031, M2 _030313_) after pass 10 (62,781 after pass 0), 1 h 58 min at 12 threads, 41.6 GB peak, 1,135,817 um of wire, 1,520,807 vias | `build/flow/reports/detail_route_drc.rpt`, run 28 (clean clone of bbcf638, empty folder) |
 | Clock report, run 28 | 350 ps core_clk, 420 ps divided; 80 ps skew and crossing skew | core_clk max 340.9 / 272.8 / 237.5 ps at SS / TT / FF, skew 48.6 / 41.3 / 37.4; slice_clk 339.0 ps at SS, skew 64.0; cfg_clk 327.8; crossing skew within 39.5 ps at SS: every item passes | `make clock-report` on the views' SPEF, run 28 (clean clone of bbcf638, empty folder) |
 | Scan shift, four-state, divider sync, figures, run 28 | pass, with each bad input failing | all pass on the routed netlist (16 chains; SLVT 6.9%, starting utilization 55.40%) | `make -k` of the project's checks, run 28 (clean clone of bbcf638, empty folder) |
+| Sign-off, run 28 | SIGNOFF PASS | **SIGNOFF FAIL**: 26 items pass; routing fails on 2 Metal Spacing violations at the keep-out's edge; setup +9.3 ps, hold +3.2 ps in both modes at SS, TT and FF; power 158.2 mW; 1,135,800 um of wire | `signoff run signoff/tsp.toml -j 11 --record`, run 28 (clean clone of bbcf638, empty folder) |
 | Cells, run 28 | about 100,000 placed (corrected plan) | 97,822 synthesized; 103,821 placed; 111,761 logic cells after the ECO (R 66,878, L 37,117, SL 7,766: 6.9% SLVT) | run 28 (clean clone of bbcf638, empty folder) |
 | Throughput (workload, 10% dirty) at queue depth 8 | 900 per kcycle | mean 910.1, lowest 907 (seeds 1 to 8) | `scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 5 6 7 8` at 06520be |
 | All-dirty tiles | own figure (at most 250 by the snoop data lane) | 247 per kcycle | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
@@ -75,7 +76,7 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed on the current RTL by run 28's route and the project's checks: setup, hold and slew on the ECO's extraction at SS, TT and FF, the clock report at every corner (core_clk insertion included), scan shift, four-state, divider sync, the SLVT share and the utilization. Open on the current RTL (bbcf638): the sign-off command's verdict on run 28 (running when this was written); the router's 2 spacing violations at the keep-out's edge, which no stage of the flow removes (the metal ECO that would reroute those nets is not in `make signoff`); throughput at 25% dirty lines at the built depth of 4 (851 to 867 per kcycle; met at depth 8, where the requirement states it); 16-row tiles of pitch 128 to 512 lines and the other power-of-two pitches that the model's tile check lists, which the channel hash leaves on one or two channels. `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran at 0998d4f on run 24's route (runs/25) and the second at de7302f (runs/21), and neither is needed by the flow that run 28 uses.
+Closed on the current RTL by run 28's route and the project's checks: setup, hold and slew on the ECO's extraction at SS, TT and FF, the clock report at every corner (core_clk insertion included), scan shift, four-state, divider sync, the SLVT share and the utilization. Closed on run 28 by sign-off: every item but routing (26 items, drc, lvs, gatesim, equiv, slack, electrical, clocks, power and ir among them). Open on the current RTL (bbcf638): sign-off's routing item, on the router's 2 spacing violations at the keep-out's edge, which no stage of `make signoff` removes (the metal ECO that would reroute those nets is not in it), so the design is not signed off; throughput at 25% dirty lines at the built depth of 4 (851 to 867 per kcycle; met at depth 8, where the requirement states it); 16-row tiles of pitch 128 to 512 lines and the other power-of-two pitches that the model's tile check lists, which the channel hash leaves on one or two channels. `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran at 0998d4f on run 24's route (runs/25) and the second at de7302f (runs/21), and neither is needed by the flow that run 28 uses.
 
 The rest of this section is of the RTL of b9e9c0a.
 
