@@ -4,7 +4,9 @@
 The RTL of bbcf638 keeps dirty lines in four snoop line buffers (two before), takes the lowest free one for each
 beat 0, and opens the snoop data lane with answer queue room for its own answer alone (three before). At 25% dirty
 lines the bench's tests reach 939 to 955 rows per kcycle at queue depth 8 and 851 to 867 at the built depth of 4
-(869 to 894 and 807 to 818 before). The probe unit gains about 1,150 flops. The flow is run 27's (b24040d).
+(869 to 894 and 807 to 818 before). The probe unit gains about 1,150 flops. The flow is run 27's (b24040d). The
+channel hash's masks are unchanged: the search for masks that keep the model's 1,024-row check and spread
+16-row tiles of every power-of-two pitch found none (3c2dae1), so this layout carries the dirty-line change alone.
 
 How the run was made
 --------------------

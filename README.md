@@ -80,9 +80,9 @@ Closed on the current RTL by run 28's route and the project's checks: setup, hol
 
 The rest of this section is of the RTL of b9e9c0a.
 
-Closed on run 25's routed design by sign-off: DRC on the judged rules, LVS, setup and hold in both modes at SS, TT and FF, gate simulation on the routed netlist with gated and buffered scan_out, power and static IR drop, equivalence on the current RTL, the crossings; and by the project's checks on the routed netlist and extracted parasitics: scan shift through the 16 chains, four-state, divider sync, skew within every domain and crossing skew at SS, TT and FF, slice and cfg insertion, the SLVT share and the utilization. Closed earlier, each with its run: routing with no violation (run 23), port skew on every interface (run 23), the reorder floorplan's detours (run 18) and the macro abutment markers (run 22); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port and the divider-sync simulation through domain resets (run 13, read back again on run 23); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`). `make signoff` ran from a clean checkout to its end without a hand in it in run 23 (3 h 58 min); run 24's clean checkout took 2 h 51 min in the router alone on this machine.
+Closed on run 25's routed design by sign-off: DRC on the judged rules, LVS, setup and hold in both modes at SS, TT and FF, gate simulation on the routed netlist with gated and buffered scan_out, power and static IR drop, equivalence to the RTL of b9e9c0a, the crossings; and by the project's checks on the routed netlist and extracted parasitics: scan shift through the 16 chains, four-state, divider sync, skew within every domain and crossing skew at SS, TT and FF, slice and cfg insertion, the SLVT share and the utilization. Closed earlier, each with its run: routing with no violation (run 23), port skew on every interface (run 23), the reorder floorplan's detours (run 18) and the macro abutment markers (run 22); the engine outputs straight from flops and the reset fan-out (RTL); the design review cases R6 to R17 (doc/design_review.rst); the views with arcs on every port and the divider-sync simulation through domain resets (run 13, read back again on run 23); the shift-mode port timing from the tester's drive timing (`signoff/tsp.toml`). `make signoff` ran from a clean checkout to its end without a hand in it in run 23 (3 h 58 min); run 24's clean checkout took 2 h 51 min in the router alone on this machine.
 
-Closed by run 26 (c104a8f, empty folder) as far as its route and the project's checks read it: core_clk insertion at SS, TT and FF (339.9 ps at SS, `make clock-report`), and the router violation at the keep-out's edge (the route has none). Run 26 left data slew at FF on 7 pins of one net (329.7 ps on the ECO's extraction); run 25's slew misses at TT are gone. Run 26's sign-off was cut by the machine's shutdown, so drc, routing, ir, gatesim, clocks, sdc, exceptions, constrained and goals are not read on the new tree's route; of the items that had reported, all but electrical had passed. Closed by run 27 (b24040d, empty folder) in sign-off's electrical and routing items: data slew at every corner in both modes, and routing with no violation; `signoff/pending` is empty. Open: the full `make signoff` on one route, since run 26's was cut by the machine's shutdown and run 27's did not fit the session on this machine (drc, lvs, antenna, slack, clocks, sdc, exceptions, constrained, gatesim, equiv, power, ir and the project's checks are not read on run 27's route); and `make signoff` from a clean checkout takes about 6 h 30 min to the views and about 4 h of sign-off on this machine, over the six hours that closure asks for. Release 1.0 carries run 23's misses and is not signed off.
+Closed by run 26 (c104a8f, empty folder) as far as its route and the project's checks read it: core_clk insertion at SS, TT and FF (339.9 ps at SS, `make clock-report`), and the router violation at the keep-out's edge (the route has none). Run 26 left data slew at FF on 7 pins of one net (329.7 ps on the ECO's extraction); run 25's slew misses at TT are gone. Run 26's sign-off was cut by the machine's shutdown, so drc, routing, ir, gatesim, clocks, sdc, exceptions, constrained and goals are not read on the new tree's route; of the items that had reported, all but electrical had passed. Closed by run 27 (b24040d, empty folder) in sign-off's electrical and routing items: data slew at every corner in both modes, and routing with no violation. The full sign-off was never read on run 26's or run 27's route; run 28, on the current RTL, is the first layout since run 25 with a whole sign-off (3 h 47 min to the views and 1 h 38 min of sign-off on the machine of runs 26 and 28; about twice that on run 27's). Release 1.0 carries run 23's misses and is not signed off.
 
 ### Known weaknesses
 
