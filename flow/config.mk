@@ -38,6 +38,8 @@ export CORE_SIZE ?= 185.76 260.28
 export KEEPOUT_WIDTH_FRACTION = 0.5
 export KEEPOUT_HEIGHT_FRACTION = 0.2
 export KEEPOUT_LAYERS = M1 M2 M3 M4 M5
+# rows beside the keep-out end this far (um) from its west edge, for the router's room at the obstruction
+export KEEPOUT_HALO = 2.16
 # power grid: 1 cuts the M6 straps back to the edges of the reorder columns (a trial, see flow/grid.tcl)
 export GRID_CUT_M6_OVER_MACROS ?= 0
 

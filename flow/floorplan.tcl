@@ -65,11 +65,15 @@ foreach name $::env(KEEPOUT_LAYERS) {
 }
 
 # rows end at the keep-out, and those that touch it too, since a rail on its edge is cut away
+# The rows beside the keep-out stop KEEPOUT_HALO short of its west edge. With cells up to that edge, the router
+# left Metal Spacing violations against the M2 and M4 obstructions there (runs 24, 25 and 28), where pins and
+# the last tracks before the edge crowd together.
+set row_end [expr {round(($x1 - $::env(KEEPOUT_HALO)) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] < round($y1 * $dbu)} continue
   set site [$row getSite]
-  set sites [expr {(round($x1 * $dbu) - [$box xMin]) / [$site getWidth]}]
+  set sites [expr {($row_end - [$box xMin]) / [$site getWidth]}]
   odb::dbRow_create $block [$row getName]_west $site [$box xMin] [$box yMin] [$row getOrient] \
     [$row getDirection] $sites [$site getWidth]
   odb::dbRow_destroy $row
