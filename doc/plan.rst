@@ -309,7 +309,7 @@ Data flows counter-clockwise: descriptors enter on the west, probes leave on the
    * - north-east corner, x 95.04 to 187.92, y 210.60 to 262.44
      - Keep-out for the cluster's process monitor: no placement, no M1 to M5. It is wide and short so that 80% of the east edge stays free for slice pins.
    * - north band, x 2.16 to 95.04, y 210.6 to 262.44
-     - descriptor pins on the west edge, snoop pins on the north edge, snoop interface flops, probe unit, tracker macro above the register channel
+     - descriptor pins on the west edge, snoop pins on the north edge, snoop interface flops, probe unit, tracker macro above the register channel. Its rows end at x 92.88, 2.16 um short of the keep-out, so that no pin sits against the M1 to M5 obstruction (runs 24, 25 and 28 left Metal Spacing violations there).
    * - west strip, x 2.16 to 32.6, y 2.16 to 210.6
      - row pins beside the macro row of their word, slot table, ECC stage 2, output register and output queue, descriptor unit
    * - bank 0, x 34.56 to 51.28, y 4.32 to 208.42
