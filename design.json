@@ -73,7 +73,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=dirty,pitch65 +seed=2",
+      "+test=dirty,pitch65,pitch256 +seed=2",
       "+test=latency,bank_age +seed=4",
       "+test=backpressure +seed=5",
       "+test=ecc +seed=6",

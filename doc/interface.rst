@@ -168,7 +168,7 @@ All engine ports are timed on core_clk, with 350 ps of input and output delay ou
 
 Rows are delivered in the order in which descriptors were accepted, and within a descriptor in row order. The block accepts a new descriptor only after it has given slots to every row of the previous one. A descriptor with ``eng_desc_rows`` equal to 0 or above 16 is accepted and dropped: it gives no row and no probe, sets ``ERR_STATUS.DESC`` and is not counted. A write of ``CTRL.ENABLE`` reaches ``eng_desc_ready`` one core cycle before it takes effect, so a descriptor can transfer at the core edge at which ENABLE = 1 takes effect, and none at the edge at which ENABLE = 0 does.
 
-With ``SLICE_QUEUE_DEPTH`` of 8 or more, the block sustains 0.9 rows per core cycle, and one row per core cycle at peak, for tiles at random base addresses with random row pitches, when at most 25% of the lines are dirty, the probe round trip is under 110 ns, and probe plus slice latency is under 220 ns. Both latencies are means over the lines, taken at the pins as they would be if the block took every transfer when first offered. The probe round trip runs from a probe's transfer to that of its answer (beat 1 for a dirty ack), and probe plus slice latency adds to it the time from the read's transfer to that of its beat 1. Each accepted row takes one reorder slot from the time its line request is made until the row is read from the reorder buffer, and one tracker entry from its line request until its answer is processed, or for a dirty ack until its beat 1 is. Tiles whose row pitch is a power of two from 128 to 512 lines, among others, fall short of the figure, since the channel hash gives their rows only one or two channels. A line request is made when fewer than ``SLOT_LIMIT`` slots and fewer than ``PROBE_LIMIT`` tracker entries are in use.
+With ``SLICE_QUEUE_DEPTH`` of 8 or more, the block sustains 0.9 rows per core cycle, and one row per core cycle at peak, for tiles at random base addresses with random or power-of-two row pitches, when at most 25% of the lines are dirty, the probe round trip is under 110 ns, and probe plus slice latency is under 220 ns. Both latencies are means over the lines, taken at the pins as they would be if the block took every transfer when first offered. The probe round trip runs from a probe's transfer to that of its answer (beat 1 for a dirty ack), and probe plus slice latency adds to it the time from the read's transfer to that of its beat 1. Each accepted row takes one reorder slot from the time its line request is made until the row is read from the reorder buffer, and one tracker entry from its line request until its answer is processed, or for a dirty ack until its beat 1 is. A line request is made when fewer than ``SLOT_LIMIT`` slots and fewer than ``PROBE_LIMIT`` tracker entries are in use.
 
 Snoop channel
 -------------
@@ -321,8 +321,8 @@ The channel of a line is a fixed GF(2) hash of its line address ``a``, which the
 
 .. code-block:: text
 
-   channel[0] = parity(a & 0x06FA1384105A)
-   channel[1] = parity(a & 0x231DB23CB0CF)
+   channel[0] = parity(a & 0x37BBD151511A)
+   channel[1] = parity(a & 0x2BE57FB71662)
 
 Latency
 ~~~~~~~

@@ -241,7 +241,7 @@ Sustained throughput is 0.9 rows per core cycle, one at peak, stated at ``SLICE_
 
 By Little's law, 0.9 rows per core cycle over a probe round trip of 110 ns (123.8 core cycles) holds 111 tracker entries, and about 120 with the internal cycles of the probe loop, of the 128 that exist. Over a probe plus slice latency of 220 ns (247.5 core cycles) and about 26 internal cycles it holds 246 slots, of the 256 that exist. Both tables are therefore sized by the requirement and have little margin, so the internal cycles of the probe loop and of the return path are kept to the counts above.
 
-The response channels have no margin over 1.0, so 0.9 needs the four channels to stay 90% busy. The channel hash spreads rows of random pitch evenly, and keeps every channel within 27% of any 1,024 consecutive rows of pitch 1, 2^k or 2^k plus or minus 1 lines. The 256 slots absorb the difference between channel latencies. Short tiles of some power-of-two pitches, 128 to 512 lines among them, reach only one or two channels with the present masks, and fall below 0.9 rows per core cycle.
+The response channels have no margin over 1.0, so 0.9 needs the four channels to stay 90% busy. The channel hash spreads rows of random pitch evenly, and keeps every channel within 27% of any 1,024 consecutive rows of pitch 1, 2^k or 2^k plus or minus 1 lines. The mask columns of any four neighbouring address bits have rank 2, so no channel takes more than 8 of the 16 rows of a tile of any power-of-two pitch, and each takes 4 when the tile's four changing address bits carry nothing out. The 1,024-row check reads only the lowest 20 mask columns, and with the rank rule it leaves little room: the worst window of the present masks takes 276 rows (pitch 31) against 276.5 at 27%. The 256 slots absorb the difference between channel latencies.
 
 The workload run counts rows delivered in a window of 100,000 core cycles that opens 2,000 core cycles after the traffic starts. Over the 12,000-cycle window used before, seeds 1 to 8 gave 889 to 917 rows per kcycle at depth 4, which is too wide to judge a 900 goal. With the longer window, every seed lies within 0.5% of the mean at both depths, and the run takes about 1.5 s of simulation. The figures below come from ``python3 scripts/workload_depth.py --depth D --seeds 1 2 3 4 5 6 7 8`` on the frozen RTL of 25e14d3.
 

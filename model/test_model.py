@@ -140,20 +140,17 @@ def test_tile_check_covers_random_bases():
         assert sampled <= model.tile_worst(masks, k)[0]
 
 
+def test_tile_check_fails_cleared_bits():
+    masks = (0x06FA1384105A, 0x231DB23CB0CF)
+    assert model.tile_worst(masks, 8)[0] == model.TILE_ROWS
+
+
 def test_xor_fold_meets_tile_limit():
     fold = sum(1 << b for b in range(0, 46, 2)), sum(1 << b for b in range(1, 46, 2))
     assert all(model.tile_worst(fold, k)[0] <= model.tile_limit(k) for k in range(model.ADDRESS_BITS))
 
 
-# the masks leave these pitches' tiles on fewer channels, a known miss of the present hash
-TILE_MISSES = {7, 8, 9, 13, 14, 19, 25, 29}
-
-
-@pytest.mark.parametrize("k", [
-    pytest.param(k, marks=pytest.mark.xfail(strict=True, reason="known miss: tile on fewer channels"))
-    if k in TILE_MISSES else k
-    for k in range(model.ADDRESS_BITS)
-])
+@pytest.mark.parametrize("k", range(model.ADDRESS_BITS))
 def test_channel_hash_tile(k):
     rows, base, value = model.tile_worst((model.HASH_MASK_0, model.HASH_MASK_1), k)
     assert rows <= model.tile_limit(k), (

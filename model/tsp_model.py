@@ -12,8 +12,8 @@ ADDRESS_MASK = (1 << ADDRESS_BITS) - 1
 MAX_ROWS = 16
 
 # channel hash masks, as the interface specification states them
-HASH_MASK_0 = 0x06FA1384105A
-HASH_MASK_1 = 0x231DB23CB0CF
+HASH_MASK_0 = 0x37BBD151511A
+HASH_MASK_1 = 0x2BE57FB71662
 
 # the hash target: no channel above 27% of any 1,024 consecutive rows
 WINDOW_ROWS = 1024

@@ -15,8 +15,8 @@ package tsp_pkg;
   localparam int SLICE_QUEUE_DEPTH = 4;
 
   // channel hash masks
-  localparam logic [ADDR_W-1:0] HASH_MASK_0 = 46'h06FA1384105A;
-  localparam logic [ADDR_W-1:0] HASH_MASK_1 = 46'h231DB23CB0CF;
+  localparam logic [ADDR_W-1:0] HASH_MASK_0 = 46'h37BBD151511A;
+  localparam logic [ADDR_W-1:0] HASH_MASK_1 = 46'h2BE57FB71662;
 
   // reorder buffer
   localparam int TILE_W = 8;

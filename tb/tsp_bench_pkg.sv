@@ -8,8 +8,8 @@ package tsp_bench_pkg;
   localparam int SLOTS = 256;
 
   // channel hash masks, as the interface specification states them
-  localparam logic [ADDR_W-1:0] HASH_MASK_0 = 46'h06FA1384105A;
-  localparam logic [ADDR_W-1:0] HASH_MASK_1 = 46'h231DB23CB0CF;
+  localparam logic [ADDR_W-1:0] HASH_MASK_0 = 46'h37BBD151511A;
+  localparam logic [ADDR_W-1:0] HASH_MASK_1 = 46'h2BE57FB71662;
 
   // latency limit from the last beat at the pins to the row output
   localparam int OLDEST_LATENCY_LIMIT = 11;
