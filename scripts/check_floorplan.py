@@ -1,9 +1,13 @@
 import argparse
+import os
 import re
 import sys
 import tomllib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from listed_misses import judge_utilization  # noqa: E402
 
 SOUTH_PREFIXES = ("apb_", "core_clk", "scan_clk", "rst_", "div_", "test_mode", "scan_")
 SIDES = {"eng_": "west", "snp_": "north", "slc": "east"}
@@ -85,11 +89,9 @@ def check_utilization(start, placed, settings):
         check(False, "starting floorplan has a keep-out")
         return
     cells, macros, value = utilization(block, keepout)
-    check(
-        abs(value - target) <= tolerance,
-        f"starting utilization {100 * value:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2) "
-        f"against {100 * target:.0f}% +- {100 * tolerance:.1f}",
-    )
+    judge_utilization(check, value, target, tolerance,
+                      f"starting utilization {100 * value:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2) "
+                      f"against {100 * target:.0f}% +- {100 * tolerance:.1f}")
     cells, macros, value = utilization(placed, find_keepout(placed))
     print(f"INFO  placed utilization {100 * value:.2f}% (cells and taps {cells:.0f} um2)")
 

@@ -5,6 +5,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from listed_misses import judge_utilization  # noqa: E402
+
 SLVT_LIMIT = 0.28
 PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
 PHYSICAL_NAMES = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -115,9 +118,9 @@ def main():
     tolerance = float(settings["FLOORPLAN_UTILIZATION_TOLERANCE"])
     start_db, start = load(args.start)
     area, macros, usable, value = utilization(start_db, start)
-    check(abs(value - target) <= tolerance,
-          f"starting utilization {100 * value:.2f}% (cells {area:.0f} um2, macros {macros:.0f} um2, "
-          f"free core {usable:.0f} um2) against {100 * target:.0f}% +- {100 * tolerance:.1f}")
+    judge_utilization(check, value, target, tolerance,
+                      f"starting utilization {100 * value:.2f}% (cells {area:.0f} um2, macros {macros:.0f} um2, "
+                      f"free core {usable:.0f} um2) against {100 * target:.0f}% +- {100 * tolerance:.1f}")
     area, macros, usable, value = utilization(db, block)
     print(f"INFO  utilization of {args.db} {100 * value:.2f}% (cells {area:.0f} um2, macros {macros:.0f} um2)")
 

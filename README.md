@@ -8,19 +8,19 @@ The picture is run 28's routed design (clean clone of bbcf638, `make layout-pict
 
 ## Status
 
-The RTL changed after run 27 for throughput at 25% dirty lines (bbcf638): the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 851 to 867, a miss that the interface specification states. The channel hash is unchanged: no pair of masks was found that keeps the model's 1,024-row check and also spreads 16-row tiles of every power-of-two pitch, so tiles of pitch 128 to 512 lines, among others, stay on one or two channels (pitch 256: 753 to 767 rows per kcycle at depth 4), an open miss. The interface specification and the integration notes were corrected in thirteen places (6d8eaae).
+The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 851 to 867, a miss that the interface specification states. In 83a0966 the channel hash has new masks, whose columns at any four neighbouring address bits have rank 2 and which keep the model's 1,024-row check (276 of 1,024 rows at most, pitch 31): 16-row tiles of pitch 256 lines now give 945 to 946 rows per kcycle at depth 4 (753 to 767 before), and no channel takes more than 8 of a tile's 16 rows at any power-of-two pitch. The rows beside the keep-out now end 2.16 um short of its west edge (57db6bb), where runs 24, 25 and 28 left their router violations. Run 28 is a layout of bbcf638 with the former masks; no layout of 83a0966 has been signed off.
 
 **Run 28** (runs/28) is `make views` from an empty folder on a clean clone of bbcf638 (the flow of b24040d, which run 27 used), then the sign-off command and the project's checks side by side; it is the first layout of the current RTL. Setup on the global route was -126.5 ps before its repair (run 27: -28.6) and +10.1 ps after it. The detailed route ended after pass 10 with 2 Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (runs 24 and 25 had one there, runs 26 and 27 none); the router's session then hung in its exit and was killed by hand, and `flow/detail_route.tcl` now ends the session itself once its database is marked written (beace53). On the route's extraction the Vt-swap ECO meets setup at SS (+11.6 ps, 950 cells to SL and 23 slew drivers), hold at FF (+3.2 ps) and TT (+9.6 ps) and every slew limit. The project's checks pass on run 28's routed netlist and views, the clock report included (core_clk insertion 340.9 ps at SS). Its sign-off (`signoff run --record`, 1 h 38 min) ended **SIGNOFF FAIL** on one item: routing, which finds exactly the router's 2 violations; the other 26 items pass, drc, lvs, gatesim, equiv, electrical, power, ir, clocks, sdc, exceptions, constrained and slack among them (setup +9.3 ps and hold +3.2 ps, both modes, SS, TT and FF). `signoff/pending` holds a row for the two violations, and `runs/signoff.csv` holds run 28's figures. Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
 
-The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are those of 06520be; its layout figures are those of the runs that each row names, run 28's from its clean clone of bbcf638 (records committed up to the commit that added its sign-off).
+The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are those of 06520be, except the pitch-256, hash and depth-4 workload rows, which are of 83a0966; its layout figures are those of the runs that each row names, run 28's from its clean clone of bbcf638 (records committed up to the commit that added its sign-off).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput at 25% dirty lines, queue depth 8 | 900 per kcycle | random dirty lines 939 to 946, every fourth line dirty 949 to 955 (seeds 1 to 4; before bbcf638: 869 to 884 and 888 to 894) | `make throughput-depth8` at 06520be |
 | Sustained throughput at 25% dirty lines, queue depth 4 (built) | 900 per kcycle | **missed**: 851 to 865 and 860 to 867 (before bbcf638: 807 to 809 and 814 to 818); the four-entry slice queues hold the single write-back sequencer, since a dirty line takes three entries of its channel | `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even` at 06520be |
-| 16-row tiles of pitch 256 lines, 10% dirty | 900 per kcycle | **missed**: 753 to 767 at depth 4, 765 to 767 at depth 8 (before bbcf638: 711 to 733 and 746 to 755); the hash's masks have address bits 8 to 11 clear | `scripts/workload_depth.py --tests pitch256` at 06520be |
-| Channel hash, tiles of power-of-two pitch | no channel above 8 of 16 rows | **missed** at pitches 2^7 (9 rows), 2^8 and 2^9 (16), 2^13 (9), 2^14 (10), 2^19, 2^25 and 2^29 (9); the 1,024-row check passes (272 of 1,024 at most, limit 276) | `python3 -m pytest -q model` at 3c2dae1 (79 passed, 8 expected failures) |
-| Sustained throughput (workload, 10% dirty), queue depth 4 | 900 per kcycle | 911 (seed 1, signoff bench); seeds 1 to 8: mean 909.6, lowest 906, in a window of 100,000 core cycles | signoff bench on bbcf638's RTL; `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 5 6 7 8` at 06520be |
+| 16-row tiles of pitch 256 lines, 10% dirty | 900 per kcycle | 945 to 946 at depth 4 (seeds 1 to 4; before 83a0966: 753 to 767, with the former masks' address bits 8 to 11 clear) | `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests pitch256,workload` at 83a0966 |
+| Channel hash, tiles of power-of-two pitch | no channel above 8 of 16 rows | met at every pitch 2^k, k = 0 to 45; the 1,024-row check passes (276 of 1,024 at most, pitch 31; limit 276); the former masks had 16 rows on one channel at 2^8 and 2^9 | `python3 -m pytest -q model` at 83a0966 (88 passed) |
+| Sustained throughput (workload, 10% dirty), queue depth 4 | 900 per kcycle | 914 (seed 1, signoff bench), 907 to 914 over seeds 1 to 4, in a window of 100,000 core cycles (former masks: 906 to 915 over seeds 1 to 8) | signoff bench and `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4` at 83a0966; 06520be for the former masks |
 | Setup and hold on the ECO's extraction, run 28 | not negative | setup +11.6 ps at SS (before the ECO -36.3 ps, TNS -1,240 ps), hold +3.2 ps at FF (3 cells slowed) and +9.6 ps at TT; no slew or capacitance miss at SS, TT or FF | `build/flow/reports/eco_vt.txt`, run 28 (clean clone of bbcf638, empty folder) |
 | Detailed routing, run 28 | no violation | **2** Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (M4 net23031, M2 _030313_) after pass 10 (62,781 after pass 0), 1 h 58 min at 12 threads, 41.6 GB peak, 1,135,817 um of wire, 1,520,807 vias | `build/flow/reports/detail_route_drc.rpt`, run 28 (clean clone of bbcf638, empty folder) |
 | Clock report, run 28 | 350 ps core_clk, 420 ps divided; 80 ps skew and crossing skew | core_clk max 340.9 / 272.8 / 237.5 ps at SS / TT / FF, skew 48.6 / 41.3 / 37.4; slice_clk 339.0 ps at SS, skew 64.0; cfg_clk 327.8; crossing skew within 39.5 ps at SS: every item passes | `make clock-report` on the views' SPEF, run 28 (clean clone of bbcf638, empty folder) |
@@ -51,7 +51,7 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | Scan shift through every chain | every chain shifts | 16 chains pass on the routed netlist | `make scan-shift`, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | No unknown control output after reset (four-state) | none | passes on the RTL and the routed netlist | `make four-state`, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and on the routed netlist, through resets of each domain | `make divider-sync`, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
-| Starting utilization, plan's definition | 54% | 53.98% (core 185.76 x 260.28 um, keep-out 92.88 x 51.84 um) | run 17 at f2afb64 (RTL of b9e9c0a), floorplan report |
+| Starting utilization, plan's definition | 54% (the project's check allows 1.5 points) | **missed**: 55.69% at the floorplan of 83a0966 (cells 17,461 um2 at scan size), listed in `signoff/pending`; 55.40% at bbcf638 (run 28), 53.98% at the freeze's outline (run 17). The outline can't grow: the die is at 50,295 um2 of the 50,300 allowed | CI's `make check-floorplan` on a clean clone of 83a0966; run 17 at f2afb64 |
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline of 25e14d3, fixed in `flow/config.mk` since 38f3d3b |
 | SLVT share of cells | at most 28% | 7.2% of cells (7,712 of 106,631), routed, after the Vt-swap ECO | `make figures`, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Cells | about 100,000 placed (corrected plan) | 94,600 synthesized; 108,280 after routing (cell area 18,712 um2) | b9e9c0a synthesis; signoff figures, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
@@ -76,7 +76,7 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed on the current RTL by run 28's route and the project's checks: setup, hold and slew on the ECO's extraction at SS, TT and FF, the clock report at every corner (core_clk insertion included), scan shift, four-state, divider sync, the SLVT share and the utilization. Closed on run 28 by sign-off: every item but routing (26 items, drc, lvs, gatesim, equiv, slack, electrical, clocks, power and ir among them). Open on the current RTL (bbcf638): sign-off's routing item, on the router's 2 spacing violations at the keep-out's edge, which no stage of `make signoff` removes (the metal ECO that would reroute those nets is not in it), so the design is not signed off; throughput at 25% dirty lines at the built depth of 4 (851 to 867 per kcycle; met at depth 8, where the requirement states it); 16-row tiles of pitch 128 to 512 lines and the other power-of-two pitches that the model's tile check lists, which the channel hash leaves on one or two channels. `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran at 0998d4f on run 24's route (runs/25) and the second at de7302f (runs/21), and neither is needed by the flow that run 28 uses.
+Closed on the RTL of bbcf638 by run 28's route and the project's checks: setup, hold and slew on the ECO's extraction at SS, TT and FF, the clock report at every corner (core_clk insertion included), scan shift, four-state, divider sync, the SLVT share and the utilization. Closed on run 28 by sign-off: every item but routing (26 items, drc, lvs, gatesim, equiv, slack, electrical, clocks, power and ir among them). Closed on the current RTL (83a0966) by the bench and the model: the pitch-256 tiles and the hash's tile check. Open: a signed-off layout of the current RTL, since run 28 (bbcf638, former masks) failed sign-off's routing item on 2 Metal Spacing violations at the keep-out's edge; two ECO attempts on run 28's route could not remove them (runs/29), and the floorplan change of 57db6bb is untried by a router. Throughput at 25% dirty lines at the built depth of 4 (851 to 867 per kcycle; met at depth 8, where the requirement states it) is an open miss. The starting utilization is 55.69% against 54% (plus or minus 1.5) since the hash change, which moved the mapper's result by 125 um2 of cells across the design; the project's checks list it from `signoff/pending` and fail beyond that figure. `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran on run 28's route, in its clone of bbcf638 (runs/29, stopped by the router) and the second at de7302f (runs/21).
 
 The rest of this section is of the RTL of b9e9c0a.
 
@@ -87,8 +87,8 @@ Closed by run 26 (c104a8f, empty folder) as far as its route and the project's c
 ### Known weaknesses
 
 - The probe pipeline's protocol model (`proto/tsp_probe_pipeline.m`) has one dirty line buffer and the data lane's former rule (room for three answers). `make model` passes, but it no longer describes the probe unit of bbcf638; a copy of the model with the new rule fails at its answer queue depth of 3 ("drained port keeps refusing a transfer") and passes at 4 and 5, where the RTL's queue holds 16.
-- The bench's `pitch256` test and the 25% dirty-line tests at depth 4 fail and are not in the sign-off bench's list; `make throughput-depth8` runs the dirty-line tests at depth 8 in CI. The `dirty25_even` test missed by only 6 to 12 per kcycle at depth 8 before bbcf638 and already passed at depth 16, so it is a weak test of the line buffers.
-- The mask search for the channel hash (greedy, hill-climbing and annealing over the mask columns, not committed) came no nearer than 279 of 1,024 rows (limit 276) with every four neighbouring address bits at rank 2; with that rule dropped for the lowest bits it met 275, but put 16 consecutive lines on one channel. No proof says such masks can't exist.
+- The bench's 25% dirty-line tests fail at depth 4 and are not in the sign-off bench's list; `make throughput-depth8` runs them at depth 8 in CI. The `dirty25_even` test missed by only 6 to 12 per kcycle at depth 8 before bbcf638 and already passed at depth 16, so it is a weak test of the line buffers.
+- The 1,024-row check has no margin with the present masks: the worst window, at pitch 31, takes 276 rows against 276.5 at 27%.
 
 - Data slew misses at FF on wire-bound nets whose drivers are SL already (run 25: two nets of 57 and 61 loads, which the global route read 52 and 118 ps lower than the route; run 26: net9038, 30 loads, read 14% low at FF). Repair before routing judged slew at SS until b24040d, which adds a session at FF with a 20% margin; on run 27's route the ECO's reading at FF finds no miss, but the margin rests on one net's error (14%), and a net that the global route reads more than 20% low would pass it (run 25's two nets were read 52 and 118 ps low). The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`) that gives such nets a second driver is not in `make signoff`: its one trial was killed by the machine's memory in the router's first pass, beside a sign-off, and its router goes over the whole die.
 - Core clock insertion at SS is 377.5 ps at most, 335.6 ps on average (run 25; 370.1 in run 23, 382.6 in run 22); the latest sinks are the macros, each behind a buffer of its own at its pin. The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
@@ -114,7 +114,7 @@ The project needs the tools of the machine image: `signoff` (the project's sign-
 | `make model` | The two Murphi protocol models in `proto/`. |
 | `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global routing with its repair on the global route's parasitics and detailed routing, in `build/flow/`, each stage saving its database. |
 | `make eco-vt` | The metal-neutral ECO on the routed database, from which `make signoff` builds the final database: threshold-voltage swaps only (R, L and SL twins share outline, pins and metal), in four sessions of one corner each on parasitics extracted from the routed wires: at SS every cell on a path under 10 ps of setup slack and the driver of every data pin over 300 ps of slew goes to SL; at FF and then TT a swapped cell on a path under 3 ps of hold slack goes back; at SS the figures are read again (`build/flow/eco_vt.odb`, `build/flow/reports/eco_vt.txt`). Clock tree cells, clock gates and hold buffers are never swapped. |
-| `make eco-metal` | The metal ECO on the route, ahead of the swaps (`make signoff ECO_VT_SOURCE=eco_metal` uses it): a second driver at the farther loads' centroid for each data net over `ECO_METAL_SLEW` at FF, and the nets of the router's last violations unwired, then an incremental global route and the detailed router on the routed wires. Its one trial did not end (runs/25); its router needs the machine to itself. |
+| `make eco-metal` | The metal ECO on the route, ahead of the swaps (`make signoff ECO_VT_SOURCE=eco_metal` uses it): a second driver at the farther loads' centroid for each data net over `ECO_METAL_SLEW` at FF, and the nets of the router's last violations unwired, then an incremental global route and the detailed router on the routed wires. Its trial beside a sign-off was killed by the machine's memory (runs/25); on run 28's route its router stopped in its first pass with DRT-1231, a pin without an access point (runs/29). |
 | `make eco` | The scripted ECO that resizes and buffers, for misses that a swap can't take (`make signoff FINAL_SOURCE=eco` uses it): setup and slew repair at SS, clock leaf sizing at TT, hold repair at FF with the scan_out buffers, each in a session of its own, then a global route of the whole design and the detailed router on the standing wires, fill and extraction (`build/flow/eco.odb`). Its route reroutes nearly every net and ran out of memory on run 21's route, before the router ran with jemalloc. |
 | `make final`, `make gds`, `make views` | The final database (from the Vt-swap ECO by default, `FINAL_SOURCE=eco_vt`; from the route with `FINAL_SOURCE=route`, or from the resizing ECO with `FINAL_SOURCE=eco`) and netlist, the GDS, and the hand-off views (LEF, Liberty per corner, SPEF, netlist, GDS and the SDC for both modes) in `build/views/`. |
 | `make layout-picture` | The routed design's picture (`build/flow/reports/routed_small.png`; the README's is a copy). |
