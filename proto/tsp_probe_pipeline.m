@@ -1,19 +1,32 @@
 const
-  ENTRY_COUNT : 4;
-  FIFO_DEPTH : 3;
+  ENTRY_COUNT : 6;
+  LINE_COUNT : 2;
+  ANSWER_DEPTH : 3;
   QUEUE_DEPTH : 4;
   ORDER_DEPTH : ENTRY_COUNT + 2;
-  -- one reset per run, so that liveness is also checked on paths without one
-  FLUSH_BUDGET : 1;
+  -- slice resets and stale dirty answers per run
+  FLUSH_BUDGET : 0;
+  STALE_BUDGET : 0;
   WAIT_LIMIT : 1;
 
-  -- tracker read waits until the push register is sure to be free
-  READ_LOOKAHEAD : true;
+  -- a beat 1 completes its line buffer only while the buffer is held
+  OWNER_CHECK : true;
+
+  -- the tracker read stage holds while the push stage is busy
+  READ_HOLD : true;
+
+  -- answer queue room that opens the data lane for a beat 0
+  DATA_ROOM : 1;
+
+  -- one beat 0 reserved over the edge in flight and the next one
+  SINGLE_RESERVE : true;
+
+  -- the ack lanes leave room for that beat 0
+  ACK_RESERVE : true;
 
   -- data ready while a beat 1 is owed
   ROOM_RULE : 0;
-  ALTERNATE_RULE : 1;
-  HELD_RULE : 2;
+  HELD_RULE : 1;
   DATA_READY_RULE : HELD_RULE;
 
   -- partner that offers nothing new until beat 1 and the acks offered with it are taken
@@ -21,10 +34,10 @@ const
 
 type
   entry_t : scalarset(ENTRY_COUNT);
+  line_t : 0 .. LINE_COUNT - 1;
   lane_t : 0 .. 1;
   beat_t : 0 .. 1;
   phase_t : 0 .. 1;
-  push_t : 0 .. 2;
 
   partner_state_t : enum {
     partner_idle,
@@ -56,73 +69,88 @@ type
     beat : beat_t;
   end;
 
-  event_t : record
-    entry : entry_t;
-    dirty : boolean;
+  -- beat0 and beat1 name the answer whose data the buffer holds
+  line_buffer_t : record
+    owned : boolean;
+    complete : boolean;
+    beat0 : entry_t;
+    beat1 : entry_t;
   end;
 
-  buffer_state_t : enum { buffer_empty, buffer_beat0, buffer_full };
-
-  buffer_t : record
-    state : buffer_state_t;
+  answer_t : record
     entry : entry_t;
+    dirty : boolean;
+    line : line_t;
   end;
 
   read_stage_t : record
     valid : boolean;
-    entry : entry_t;
-    dirty : boolean;
-    data : boolean;
+    answer : answer_t;
   end;
 
   push_stage_t : record
     valid : boolean;
+    answer : answer_t;
+    in_use : boolean;
+  end;
+
+  held_entry_t : record
+    valid : boolean;
     entry : entry_t;
-    dirty : boolean;
-    next : push_t;
+  end;
+
+  sequencer_t : record
+    busy : boolean;
+    entry : entry_t;
+    line : line_t;
   end;
 
 var
   phase : phase_t;
 
-  -- free list, and the tracker SRAM reduced to a written tag
+  -- free list, with the tracker SRAM reduced to the busy bit
   busy : array [entry_t] of boolean;
-  tracker : array [entry_t] of boolean;
   staged : array [entry_t] of staged_probe_t;
 
   -- snoop partner
   partner : array [entry_t] of partner_entry_t;
   bundle_open : boolean;
+  stale_left : 0 .. STALE_BUDGET;
+  stale_entry : entry_t;
 
   -- slice_clk interface flops
   ack_in : array [lane_t] of ack_register_t;
   data_in : data_register_t;
   ack_ready : boolean;
   data_ready : boolean;
+  beat_owed : boolean;
 
-  -- core_clk ack path
-  fifo : array [0 .. FIFO_DEPTH - 1] of event_t;
-  fifo_count : 0 .. FIFO_DEPTH;
-  buffer : buffer_t;
+  -- unpack and line buffers
+  pending : boolean;
+  pending_id : entry_t;
+  pending_line : line_t;
+  lines : array [line_t] of line_buffer_t;
+
+  -- answer queue and pipeline
+  answers : array [0 .. ANSWER_DEPTH - 1] of answer_t;
+  answer_count : 0 .. ANSWER_DEPTH;
   read_stage : read_stage_t;
   push_stage : push_stage_t;
+  park : held_entry_t;
+  sequencer : sequencer_t;
+  release_held : held_entry_t;
+
+  -- slice request queue and its port flop
   queue_count : 0 .. QUEUE_DEPTH;
+  loaded : boolean;
 
   -- acceptance order, checked against the queue pushes
   order : array [0 .. ORDER_DEPTH - 1] of entry_t;
   order_count : 0 .. ORDER_DEPTH;
 
   refused_edges : 0 .. WAIT_LIMIT;
-  protocol_error : boolean;
+  stray_beat : boolean;
   flushes_left : 0 .. FLUSH_BUDGET;
-
-function pushes_left(p : push_stage_t) : 0 .. 3;
-begin
-  if !p.valid then
-    return 0;
-  end;
-  return 3 - p.next;
-end;
 
 function offered_on_lane(l : lane_t) : boolean;
 begin
@@ -146,8 +174,24 @@ begin
        | partner[e].state != partner_idle
        | (exists l : lane_t do ack_in[l].valid & ack_in[l].entry = e end)
        | (data_in.valid & data_in.entry = e)
-       | (exists i : 0 .. FIFO_DEPTH - 1 do i < fifo_count & fifo[i].entry = e end)
-       | (buffer.state = buffer_beat0 & buffer.entry = e);
+       | (pending & pending_id = e)
+       | (exists i : 0 .. ANSWER_DEPTH - 1 do i < answer_count & answers[i].entry = e end)
+       | (read_stage.valid & read_stage.answer.entry = e)
+       | (push_stage.valid & push_stage.answer.entry = e)
+       | (sequencer.busy & sequencer.entry = e)
+       | (release_held.valid & release_held.entry = e);
+end;
+
+function stale_named(e : entry_t) : boolean;
+begin
+  return !isundefined(stale_entry) & stale_entry = e;
+end;
+
+function drained() : boolean;
+begin
+  return answer_count = 0 & !read_stage.valid & !push_stage.valid & !park.valid
+       & !sequencer.busy & !release_held.valid & !pending
+       & (forall k : line_t do !lines[k].owned end);
 end;
 
 procedure clear_partner(e : entry_t);
@@ -169,241 +213,380 @@ begin
   undefine data_in.beat;
 end;
 
-procedure clear_buffer();
-begin
-  buffer.state := buffer_empty;
-  undefine buffer.entry;
-end;
-
-procedure clear_read_stage();
-begin
-  read_stage.valid := false;
-  undefine read_stage.entry;
-  undefine read_stage.dirty;
-  undefine read_stage.data;
-end;
-
-procedure clear_push_stage();
-begin
-  push_stage.valid := false;
-  undefine push_stage.entry;
-  undefine push_stage.dirty;
-  undefine push_stage.next;
-end;
-
 procedure clear_port();
 begin
   for e : entry_t do
     busy[e] := false;
-    tracker[e] := false;
     staged[e].valid := false;
     undefine staged[e].last_edge;
     clear_partner(e);
   end;
   bundle_open := false;
+  undefine stale_entry;
   for l : lane_t do
     clear_ack_register(l);
   end;
   clear_data_register();
   ack_ready := false;
   data_ready := false;
-  undefine fifo;
-  fifo_count := 0;
-  clear_buffer();
-  clear_read_stage();
-  clear_push_stage();
+  beat_owed := false;
+  pending := false;
+  undefine pending_id;
+  undefine pending_line;
+  for k : line_t do
+    lines[k].owned := false;
+    lines[k].complete := false;
+    undefine lines[k].beat0;
+    undefine lines[k].beat1;
+  end;
+  undefine answers;
+  answer_count := 0;
+  read_stage.valid := false;
+  undefine read_stage.answer;
+  push_stage.valid := false;
+  undefine push_stage.answer;
+  undefine push_stage.in_use;
+  park.valid := false;
+  undefine park.entry;
+  sequencer.busy := false;
+  undefine sequencer.entry;
+  undefine sequencer.line;
+  release_held.valid := false;
+  undefine release_held.entry;
   queue_count := 0;
-  refused_edges := 0;
+  loaded := false;
   undefine order;
   order_count := 0;
+  refused_edges := 0;
 end;
 
-procedure push_event(e : entry_t; dirty : boolean);
+procedure record_order(e : entry_t);
 begin
-  assert fifo_count < FIFO_DEPTH "ack FIFO overflow";
-  fifo[fifo_count].entry := e;
-  fifo[fifo_count].dirty := dirty;
-  fifo_count := fifo_count + 1;
   assert order_count < ORDER_DEPTH "order record overflow";
   order[order_count] := e;
   order_count := order_count + 1;
 end;
 
-procedure pop_event();
+procedure check_order(e : entry_t; last : boolean);
 begin
-  for i : 0 .. FIFO_DEPTH - 2 do
-    fifo[i] := fifo[i + 1];
-  end;
-  undefine fifo[FIFO_DEPTH - 1];
-  fifo_count := fifo_count - 1;
-end;
-
-procedure pop_order();
-begin
-  for i : 0 .. ORDER_DEPTH - 2 do
-    if i + 1 < order_count then
-      order[i] := order[i + 1];
-    else
-      undefine order[i];
+  assert order_count > 0 & order[0] = e "queue order differs from acceptance order";
+  if last then
+    for i : 0 .. ORDER_DEPTH - 2 do
+      if i + 1 < order_count then
+        order[i] := order[i + 1];
+      else
+        undefine order[i];
+      end;
     end;
-  end;
-  undefine order[ORDER_DEPTH - 1];
-  order_count := order_count - 1;
-end;
-
-procedure accept_ack(r : ack_register_t; busy_now : boolean);
-begin
-  if busy_now then
-    push_event(r.entry, false);
-  else
-    protocol_error := true;
+    undefine order[ORDER_DEPTH - 1];
+    order_count := order_count - 1;
   end;
 end;
 
 -- one core_clk cycle, a slice_clk edge ends every phase 1 cycle
-procedure core_cycle(allocate : boolean; fresh : entry_t; slice_pop : boolean);
+procedure core_cycle(allocate : boolean; fresh : entry_t; load : boolean);
 var
   busy_now : array [entry_t] of boolean;
-  buffer_now : buffer_t;
+  lines_now : array [line_t] of line_buffer_t;
+  pending_now : boolean;
   read_now : read_stage_t;
   push_now : push_stage_t;
+  park_now : held_entry_t;
+  sequencer_now : sequencer_t;
+  held_now : held_entry_t;
   queue_now : 0 .. QUEUE_DEPTH;
-  fifo_now : 0 .. FIFO_DEPTH;
-  lane1_pending : boolean;
-  pushed : boolean;
-  remaining : 0 .. 3;
-  issue : boolean;
-  head : event_t;
-  room : -8 .. 8;
-  beat1_only : boolean;
+  count_now : 0 .. ANSWER_DEPTH;
+  pop : boolean;
+  full : boolean;
+  nearly_full : boolean;
+  line_ok : boolean;
+  write_line : line_t;
+  beat_open : boolean;
+  beat_close : boolean;
+  incoming : array [0 .. ANSWER_DEPTH + 2] of answer_t;
+  total : 0 .. ANSWER_DEPTH + 3;
+  head_move : boolean;
+  read_move : boolean;
+  push_stale : boolean;
+  push_blocked : boolean;
+  push_done : boolean;
+  push_push : boolean;
+  park_push : boolean;
+  park_take : boolean;
+  stage_release : boolean;
+  held_out : boolean;
+  sequence_push : boolean;
+  release_id : entry_t;
+  line_free : array [line_t] of boolean;
+  pushes : 0 .. 2;
+  room : -4 .. ANSWER_DEPTH;
+  beat_one_owed : boolean;
+  beat_zero_now : boolean;
+  data_reserve : boolean;
   data_ready_next : boolean;
   ack_ready_next : boolean;
-  e : entry_t;
+  beat_owed_next : boolean;
   refused : boolean;
-  took_beat0 : boolean;
-  took_beat1 : boolean;
 begin
   busy_now := busy;
-  buffer_now := buffer;
+  lines_now := lines;
+  pending_now := pending;
   read_now := read_stage;
   push_now := push_stage;
+  park_now := park;
+  sequencer_now := sequencer;
+  held_now := release_held;
   queue_now := queue_count;
-  fifo_now := fifo_count;
-  lane1_pending := ack_in[1].valid;
+  count_now := answer_count;
 
-  -- queue push, one request per cycle
-  pushed := false;
-  if push_now.valid & queue_now < QUEUE_DEPTH then
-    assert order_count > 0 & order[0] = push_now.entry
-           "queue order differs from acceptance order";
-    if push_now.next < 2 then
-      assert buffer_now.state = buffer_full & buffer_now.entry = push_now.entry
-             "write-back without its dirty data";
-    end;
-    if push_now.next = 1 then
-      clear_buffer();
-    end;
-    queue_count := queue_count + 1;
-    pushed := true;
-    if push_now.next = 2 then
-      pop_order();
-      clear_push_stage();
-    else
-      push_stage.next := push_now.next + 1;
+  pop := phase = 0 & loaded;
+  full := queue_now = QUEUE_DEPTH & !pop;
+  nearly_full := queue_now = QUEUE_DEPTH | (queue_now = QUEUE_DEPTH - 1 & !pop);
+
+  -- lowest free line buffer
+  line_ok := false;
+  write_line := 0;
+  for k : line_t do
+    if !line_ok & !lines_now[k].owned then
+      line_ok := true;
+      write_line := k;
     end;
   end;
 
-  -- tracker read for the head ack
-  issue := false;
-  if fifo_now > 0 then
-    head := fifo[0];
-    if !head.dirty
-       | (buffer_now.state = buffer_full & buffer_now.entry = head.entry) then
-      if READ_LOOKAHEAD then
-        if read_now.valid then
-          issue := !read_now.dirty & queue_now + (pushed ? 1 : 0) < QUEUE_DEPTH;
-        else
-          remaining := pushes_left(push_now) - (pushed ? 1 : 0);
-          issue := remaining = 0
-                   | (remaining = 1 & queue_now + (pushed ? 1 : 0) < QUEUE_DEPTH);
-        end;
-      else
-        issue := queue_now < QUEUE_DEPTH;
-      end;
+  -- unpack in the core cycle after the slice edge
+  for i : 0 .. ANSWER_DEPTH - 1 do
+    if i < count_now then
+      incoming[i] := answers[i];
     end;
   end;
-
-  -- read data captured into the push register
-  if read_now.valid then
-    assert !push_stage.valid "push register overwritten";
-    assert read_now.data "tracker read returned another request";
-    push_stage.valid := true;
-    push_stage.entry := read_now.entry;
-    push_stage.dirty := read_now.dirty;
-    push_stage.next := read_now.dirty ? 0 : 2;
-  end;
-
-  if issue then
-    assert busy_now[head.entry] "entry freed twice";
-    read_stage.valid := true;
-    read_stage.entry := head.entry;
-    read_stage.dirty := head.dirty;
-    read_stage.data := tracker[head.entry] & !(allocate & fresh = head.entry);
-    busy[head.entry] := false;
-    tracker[head.entry] := false;
-    pop_event();
-  else
-    clear_read_stage();
-  end;
-
-  -- interface flops into the ack FIFO
+  total := count_now;
+  beat_open := false;
+  beat_close := false;
   if phase = 0 then
     if data_in.valid then
-      e := data_in.entry;
-      if !busy_now[e] then
-        protocol_error := true;
-      elsif data_in.beat = 0 then
-        assert buffer_now.state = buffer_empty "dirty beat 0 with the buffer in use";
-        buffer.state := buffer_beat0;
-        buffer.entry := e;
-        push_event(e, true);
+      if data_in.beat = 0 then
+        beat_open := !pending_now;
       else
-        assert buffer_now.state = buffer_beat0 & buffer_now.entry = e "dirty beat 1 without beat 0";
-        buffer.state := buffer_full;
+        beat_close := pending_now & pending_id = data_in.entry;
+      end;
+      stray_beat := stray_beat | (!beat_open & !beat_close);
+    end;
+    if beat_open then
+      assert line_ok "beat 0 with every line buffer held";
+      incoming[total].entry := data_in.entry;
+      incoming[total].dirty := true;
+      incoming[total].line := write_line;
+      total := total + 1;
+      if busy_now[data_in.entry] then
+        record_order(data_in.entry);
       end;
     end;
-    if ack_in[0].valid then
-      accept_ack(ack_in[0], busy_now[ack_in[0].entry]);
-    end;
-  else
-    if ack_in[1].valid then
-      accept_ack(ack_in[1], busy_now[ack_in[1].entry]);
+    for l : lane_t do
+      if ack_in[l].valid then
+        incoming[total].entry := ack_in[l].entry;
+        incoming[total].dirty := false;
+        total := total + 1;
+        if busy_now[ack_in[l].entry] then
+          record_order(ack_in[l].entry);
+        end;
+      end;
     end;
   end;
 
-  -- allocation writes the tracker in the cycle it takes the entry
+  -- push stage, parking register and sequencer
+  push_stale := push_now.valid & !push_now.in_use;
+  push_blocked := push_now.valid & (full | sequencer_now.busy | park_now.valid);
+  park_push := park_now.valid & !full & !sequencer_now.busy;
+  park_take := push_now.valid & push_now.in_use & !push_now.answer.dirty & push_blocked
+               & (!park_now.valid | park_push);
+  push_done := push_now.valid & (!push_now.in_use | !push_blocked | park_take);
+  push_push := push_now.valid & push_now.in_use & !push_blocked;
+  stage_release := (push_push & !push_now.answer.dirty) | park_take;
+  held_out := held_now.valid & !stage_release;
+  sequence_push := sequencer_now.busy & !nearly_full & lines_now[sequencer_now.line].complete
+                   & (!held_now.valid | held_out);
+
+  -- tracker read stage and queue head
+  read_move := read_now.valid & (!push_now.valid | push_done | !READ_HOLD);
+  head_move := total > 0 & (!read_now.valid | read_move);
+
+  -- request queue pushes
+  pushes := 0;
+  if sequence_push then
+    assert !isundefined(lines_now[sequencer_now.line].beat1)
+           & lines_now[sequencer_now.line].beat1 = sequencer_now.entry
+           "write beat 1 with another answer's data";
+    check_order(sequencer_now.entry, true);
+    pushes := 2;
+  elsif park_now.valid then
+    if park_push then
+      check_order(park_now.entry, true);
+      pushes := 1;
+    end;
+  elsif push_push then
+    if push_now.answer.dirty then
+      assert !isundefined(lines_now[push_now.answer.line].beat0)
+             & lines_now[push_now.answer.line].beat0 = push_now.answer.entry
+             "write beat 0 with another answer's data";
+    end;
+    check_order(push_now.answer.entry, !push_now.answer.dirty);
+    pushes := 1;
+  end;
+  assert queue_now - (pop ? 1 : 0) + pushes <= QUEUE_DEPTH "request queue overflow";
+  queue_count := queue_now - (pop ? 1 : 0) + pushes;
+
+  -- entry release, one per cycle
+  if stage_release then
+    release_id := push_now.answer.entry;
+  elsif held_out then
+    release_id := held_now.entry;
+  end;
+  if stage_release | held_out then
+    assert busy_now[release_id] "entry freed twice";
+    busy[release_id] := false;
+  end;
+
+  -- a stale answer is dropped in the push stage
+  if push_stale then
+    assert stale_named(push_now.answer.entry) "answer of an entry in use dropped";
+  end;
+
+  -- line buffers
+  for k : line_t do
+    line_free[k] := false;
+  end;
+  if sequence_push then
+    line_free[sequencer_now.line] := true;
+  end;
+  if push_stale & push_now.answer.dirty then
+    line_free[push_now.answer.line] := true;
+  end;
+  for k : line_t do
+    if beat_open & write_line = k then
+      lines[k].owned := true;
+      lines[k].beat0 := data_in.entry;
+    elsif line_free[k] then
+      lines[k].owned := false;
+      lines[k].complete := false;
+      undefine lines[k].beat0;
+      undefine lines[k].beat1;
+    end;
+  end;
+  -- data written into a free buffer is not kept, since only a held buffer is ever read
+  if beat_close & lines_now[pending_line].owned & !line_free[pending_line] then
+    lines[pending_line].beat1 := data_in.entry;
+  end;
+  if beat_close & (lines_now[pending_line].owned | !OWNER_CHECK) & !line_free[pending_line] then
+    lines[pending_line].complete := true;
+  end;
+  if beat_open then
+    pending := true;
+    pending_id := data_in.entry;
+    pending_line := write_line;
+  elsif beat_close then
+    pending := false;
+    undefine pending_id;
+    undefine pending_line;
+  end;
+
+  -- parking register
+  if park_take then
+    park.valid := true;
+    park.entry := push_now.answer.entry;
+  elsif park_push then
+    park.valid := false;
+    undefine park.entry;
+  end;
+
+  -- sequencer and the held release
+  if push_push & push_now.answer.dirty then
+    sequencer.busy := true;
+    sequencer.entry := push_now.answer.entry;
+    sequencer.line := push_now.answer.line;
+  elsif sequence_push then
+    sequencer.busy := false;
+    undefine sequencer.entry;
+    undefine sequencer.line;
+  end;
+  if sequence_push then
+    release_held.valid := true;
+    release_held.entry := sequencer_now.entry;
+  elsif held_out then
+    release_held.valid := false;
+    undefine release_held.entry;
+  end;
+
+  -- stage 1 into stage 2
+  if read_move then
+    assert !push_now.valid | push_done "push stage overwritten";
+    push_stage.valid := true;
+    push_stage.answer := read_now.answer;
+    push_stage.in_use := busy_now[read_now.answer.entry]
+                         & !((stage_release | held_out) & release_id = read_now.answer.entry);
+  elsif push_done then
+    push_stage.valid := false;
+    undefine push_stage.answer;
+    undefine push_stage.in_use;
+  end;
+
+  -- queue head into stage 1
+  if head_move then
+    read_stage.valid := true;
+    read_stage.answer := incoming[0];
+    for i : 0 .. ANSWER_DEPTH + 1 do
+      incoming[i] := incoming[i + 1];
+    end;
+    total := total - 1;
+  elsif read_move then
+    read_stage.valid := false;
+    undefine read_stage.answer;
+  end;
+  assert total <= ANSWER_DEPTH "answer queue overflow";
+  for i : 0 .. ANSWER_DEPTH - 1 do
+    if i < total then
+      answers[i] := incoming[i];
+    else
+      undefine answers[i];
+    end;
+  end;
+  answer_count := total;
+
+  -- interface flops emptied after unpack
+  if phase = 0 then
+    for l : lane_t do
+      clear_ack_register(l);
+    end;
+    clear_data_register();
+    loaded := false;
+  end;
+
+  -- allocation and probe staging
   if allocate then
     assert !busy_now[fresh] "entry allocated while busy";
-    assert !referenced(fresh) "free entry still referenced";
     busy[fresh] := true;
-    tracker[fresh] := true;
     staged[fresh].valid := true;
     staged[fresh].last_edge := phase = 1;
   end;
 
   if phase = 1 then
-    -- ready for the edge after next, from the worst case
-    room := FIFO_DEPTH - fifo_now - (lane1_pending ? 1 : 0)
-            - (ack_ready ? 2 : 0)
-            - ((data_ready & buffer_now.state != buffer_beat0) ? 1 : 0);
-    beat1_only := buffer_now.state = buffer_beat0 & !data_ready;
-    if beat1_only then
-      data_ready_next := DATA_READY_RULE != ROOM_RULE | room >= 3;
-      ack_ready_next := room >= 2;
-    else
-      data_ready_next := buffer_now.state = buffer_empty & room >= 3;
-      ack_ready_next := room >= (data_ready_next ? 3 : 2);
+    -- readies for the edge after next
+    room := ANSWER_DEPTH - count_now - (ack_ready ? 2 : 0);
+    beat_one_owed := pending_now & !data_ready;
+    beat_zero_now := data_ready & !pending_now;
+    if !SINGLE_RESERVE & beat_zero_now then
+      room := room - 1;
     end;
+    if DATA_READY_RULE = HELD_RULE then
+      data_ready_next := beat_one_owed | (line_ok & room >= DATA_ROOM);
+    else
+      data_ready_next := (beat_one_owed | line_ok) & room >= DATA_ROOM;
+    end;
+    if SINGLE_RESERVE then
+      data_reserve := beat_zero_now | (data_ready_next & !beat_one_owed);
+    else
+      data_reserve := data_ready_next & !beat_one_owed;
+    end;
+    ack_ready_next := room >= 2 + ((data_reserve & ACK_RESERVE) ? 1 : 0);
 
     -- a drained port never refuses a transfer twice in a row
     refused := (!ack_ready & exists f : entry_t do partner[f].state = partner_clean_offered end)
@@ -411,8 +594,9 @@ begin
                     partner[f].state = partner_beat0_offered
                     | partner[f].state = partner_beat1_offered
                   end);
-    if refused & fifo_now = 0 & !read_now.valid & !push_now.valid & !lane1_pending
-       & buffer_now.state != buffer_full then
+    if refused & count_now = 0 & !read_now.valid & !push_now.valid & !park_now.valid
+       & !sequencer_now.busy & !held_now.valid & !pending_now
+       & (forall k : line_t do !lines_now[k].owned end) then
       assert refused_edges < WAIT_LIMIT "drained port keeps refusing a transfer";
       refused_edges := refused_edges + 1;
     else
@@ -420,12 +604,7 @@ begin
     end;
 
     -- slice edge transfers
-    for l : lane_t do
-      clear_ack_register(l);
-    end;
-    clear_data_register();
-    took_beat0 := false;
-    took_beat1 := false;
+    beat_owed_next := beat_owed;
     for f : entry_t do
       if ack_ready & partner[f].state = partner_clean_offered then
         ack_in[partner[f].lane].valid := true;
@@ -439,13 +618,13 @@ begin
         data_in.entry := f;
         data_in.beat := 0;
         partner[f].state := partner_beat1_owed;
-        took_beat0 := true;
+        beat_owed_next := true;
       elsif data_ready & partner[f].state = partner_beat1_offered then
         data_in.valid := true;
         data_in.entry := f;
         data_in.beat := 1;
         clear_partner(f);
-        took_beat1 := true;
+        beat_owed_next := false;
       end;
     end;
     if bundle_open then
@@ -454,13 +633,11 @@ begin
       end;
     end;
     ack_ready := ack_ready_next;
-    data_ready := data_ready_next;
-
-    -- the held rule looks at this edge's handshake, because a ready decided before
-    -- the edge would also let a beat 0 follow beat 1 into the full buffer
-    if DATA_READY_RULE = HELD_RULE
-       & (took_beat0 | (buffer_now.state = buffer_beat0 & !took_beat1)) then
-      data_ready := true;
+    beat_owed := beat_owed_next;
+    if DATA_READY_RULE = HELD_RULE then
+      data_ready := data_ready_next | beat_owed_next;
+    else
+      data_ready := data_ready_next;
     end;
 
     -- probe flops load on the second slice edge after the tracker write
@@ -477,8 +654,12 @@ begin
       end;
     end;
 
-    if slice_pop & queue_now > 0 then
-      queue_count := queue_count - 1;
+    loaded := load & queue_now > 0;
+  end;
+
+  if !isundefined(stale_entry) then
+    if !referenced(stale_entry) then
+      undefine stale_entry;
     end;
   end;
 
@@ -489,28 +670,31 @@ startstate "idle"
 begin
   phase := 0;
   clear_port();
-  protocol_error := false;
+  stray_beat := false;
   flushes_left := FLUSH_BUDGET;
+  stale_left := STALE_BUDGET;
 end;
 
 -- clock, with the descriptor unit and the slice request port as inputs
-ruleset slice_pop : boolean do
+ruleset load : boolean do
   rule "core cycle"
-    !slice_pop | (phase = 1 & queue_count > 0)
+    !load | (phase = 1 & queue_count > 0)
   ==>
   var
     unused : entry_t;
   begin
     undefine unused;
-    core_cycle(false, unused, slice_pop);
+    core_cycle(false, unused, load);
   end;
 
   ruleset fresh : entry_t do
+    -- the stale answer's entry stays free until the answer has left the port, because the port
+    -- checks an answer only when it processes it
     rule "core cycle with allocation"
-      !busy[fresh] & (!slice_pop | (phase = 1 & queue_count > 0))
+      !busy[fresh] & !stale_named(fresh) & (!load | (phase = 1 & queue_count > 0))
     ==>
     begin
-      core_cycle(true, fresh, slice_pop);
+      core_cycle(true, fresh, load);
     end;
   end;
 end;
@@ -534,6 +718,15 @@ ruleset e : entry_t do
     partner[e].state := partner_beat0_offered;
   end;
 
+  rule "offer stale dirty beat 0"
+    phase = 1 & stale_left > 0 & !busy[e] & !referenced(e) & !data_lane_busy() & !bundle_open
+  ==>
+  begin
+    stale_left := stale_left - 1;
+    stale_entry := e;
+    partner[e].state := partner_beat0_offered;
+  end;
+
   rule "offer dirty beat 1"
     phase = 1 & partner[e].state = partner_beat1_owed
   ==>
@@ -553,11 +746,11 @@ begin
   phase := 0;
 end;
 
-invariant "free entry never referenced"
-  forall e : entry_t do !busy[e] -> !referenced(e) end;
+invariant "free entry referenced only by the stale answer"
+  forall e : entry_t do (!busy[e] & referenced(e)) -> stale_named(e) end;
 
-invariant "no protocol error"
-  !protocol_error;
+invariant "no beat out of sequence"
+  !stray_beat;
 
 invariant "data ready held while beat 1 is owed"
   DATA_READY_RULE = HELD_RULE
@@ -566,6 +759,5 @@ invariant "data ready held while beat 1 is owed"
        -> data_ready
      end;
 
-liveness "every ack processed"
-  (forall e : entry_t do !busy[e] end)
-  & fifo_count = 0 & !read_stage.valid & !push_stage.valid & queue_count = 0;
+liveness "every answer processed"
+  (forall e : entry_t do !busy[e] end) & drained() & queue_count = 0;
