@@ -86,7 +86,7 @@ Closed by run 26 (c104a8f, empty folder) as far as its route and the project's c
 
 ### Known weaknesses
 
-- The probe pipeline's protocol model (`proto/tsp_probe_pipeline.m`) has one dirty line buffer and the data lane's former rule (room for three answers). `make model` passes, but it no longer describes the probe unit of bbcf638; a copy of the model with the new rule fails at its answer queue depth of 3 ("drained port keeps refusing a transfer") and passes at 4 and 5, where the RTL's queue holds 16.
+- The probe pipeline's protocol model (`proto/tsp_probe_pipeline.m`) follows the probe unit of bbcf638 with two snoop line buffers (four pass too, but take 4 min 26 s alone), six entries and an answer queue of 3, against four buffers, 128 entries and 16 in the RTL; it leaves out more than one slice channel, the probe queue, addresses and data, stale clean acks, out-of-sequence beats and the lost write-back count, and does not check the ready rule at 16 entries or a stale answer whose entry is taken again before it is processed (`proto/README.rst`).
 - The bench's 25% dirty-line tests fail at depth 4 and are not in the sign-off bench's list; `make throughput-depth8` runs them at depth 8 in CI. The `dirty25_even` test missed by only 6 to 12 per kcycle at depth 8 before bbcf638 and already passed at depth 16, so it is a weak test of the line buffers.
 - The 1,024-row check has no margin with the present masks: the worst window, at pitch 31, takes 276 rows against 276.5 at 27%.
 
@@ -98,7 +98,7 @@ Closed by run 26 (c104a8f, empty folder) as far as its route and the project's c
 - The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive.
 - One drawn mutant survives: a core reset copy (`u_clock_reset.core_copy_n[7]` stuck at 1, `tsp_clock_reset.sv`). The gather and the bank write logic reset on `core_rst | slice_rst`, and the slice reset is asserted whenever `rst_core_n` is low and released later, so no port can see it; the term is redundant, and the design is not changed for the mutant.
 - The Liberty models give optimistic hold on block outputs (the late clock-to-output is used for hold; 42 to 209 ps at SS and 21 to 121 ps at FF in run 23's read-back), so the integration notes send output hold to flat timing.
-- The gather's third line buffer, the four snoop line buffers, the 16-entry answer queue and the parking register are not in the protocol models. The message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
+- The gather's third line buffer is not in the protocol models. The message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
 - The scan shift simulation has no delays and no unknown values (Verilator), so it does not check hold on the shift paths. The clock report judges skew without the 5% derates.
 - The flow gives the same databases at 4 and 8 threads up to the global route (run 22 against its trials), and run 23 rebuilt run 22's stages up to the repairs after the tree with the same figures; the router is pinned at 12 threads since run 22 (8 before), and its result depends on the count.
 
