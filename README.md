@@ -2,17 +2,19 @@
 
 Columbine-TSP is the tile streaming port that sits beside the shared cache in each core cluster of a server processor. It takes tile descriptors from the cluster's matrix engine, splits them into 64-byte line requests, probes the private caches for each line over the snoop channel, reads the line from its home cache slice over one of four slice channels, reorders the returning lines in 18 SRAMs and delivers one 512-bit row per core cycle to the engine, in order, after SEC-DED check and correction. It is one flat block, `tsp_top`, in ASAP7 at 1.125 GHz, with on-block divide-by-2 (slice_clk) and divide-by-4 (cfg_clk) clock domains and 19 SRAM macros.
 
-![Routed design](doc/routed_run28.png)
+![Routed design](doc/routed_run29.png)
 
-The picture is run 28's routed design (clean clone of bbcf638, `make layout-picture` on its final database; M1 hidden), the first layout of the current RTL: the reorder buffer's 18 macros in two facing columns of nine west of the middle, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run27.png` to `doc/routed_run20.png` are the earlier routes (RTL of b9e9c0a), `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
+The picture is run 29's routed design (clean clone of 83a0966, `make layout-picture` on its final database; M1 hidden), the layout of the current RTL: the reorder buffer's 18 macros in two facing columns of nine west of the middle, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run28.png` is run 28's (bbcf638), `doc/routed_run27.png` to `doc/routed_run20.png` are the earlier routes (RTL of b9e9c0a), `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
 
 ## Status
 
-The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 851 to 867, a miss that the interface specification states. In 83a0966 the channel hash has new masks, whose columns at any four neighbouring address bits have rank 2 and which keep the model's 1,024-row check (276 of 1,024 rows at most, pitch 31): 16-row tiles of pitch 256 lines now give 945 to 946 rows per kcycle at depth 4 (753 to 767 before), and no channel takes more than 8 of a tile's 16 rows at any power-of-two pitch. The rows beside the keep-out now end 2.16 um short of its west edge (57db6bb), where runs 24, 25 and 28 left their router violations. Run 28 is a layout of bbcf638 with the former masks; no layout of 83a0966 has been signed off.
+The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 851 to 867, a miss that the interface specification states. In 83a0966 the channel hash has new masks, whose columns at any four neighbouring address bits have rank 2 and which keep the model's 1,024-row check (276 of 1,024 rows at most, pitch 31): 16-row tiles of pitch 256 lines now give 945 to 946 rows per kcycle at depth 4 (753 to 767 before), and no channel takes more than 8 of a tile's 16 rows at any power-of-two pitch. The rows beside the keep-out now end 2.16 um short of its west edge (57db6bb), where runs 24, 25 and 28 left their router violations. Run 29 is the layout of 83a0966 with that floorplan.
+
+**Run 29** (runs/29) is `make views` from an empty folder on a clean clone of 83a0966 (3 h 27 min), then the project's checks and the sign-off command. Setup on the global route was -124.6 ps before its repair and +10.0 ps after it. The detailed route ended with no violation after pass 7 (1 h 58 min at 12 threads, 41.6 GB peak), with nothing at the keep-out's edge. On the route's extraction the Vt-swap ECO meets setup at SS (+11.9 ps, 915 cells to SL and 22 slew drivers) and every slew limit, and reads hold at FF at +1.2 ps, under its own 3 ps margin, on `data[112]`, where no cell of the path is left to slow. The project's checks pass on the routed netlist and views (core_clk insertion 342.7 ps at SS), with the starting utilization as the listed miss. Its sign-off (`signoff run -j 11 --record`, started at 10:44 on the machine's clock) had reported 18 items when this was written, all passing but slack: hold in mode func at FF misses by 6.5 ps on `snp_data[112]` to `data[112]` and by 0.2 ps on bit 109 (2 of 63,269 endpoints), where each input buffer drives a long wire to a snoop data register on a late region of the slice tree; setup and every other corner and mode are met. drc, lvs, gatesim, equiv, electrical, crossings, placement and grid pass. The design is therefore not signed off.
 
 **Run 28** (runs/28) is `make views` from an empty folder on a clean clone of bbcf638 (the flow of b24040d, which run 27 used), then the sign-off command and the project's checks side by side; it is the first layout of the current RTL. Setup on the global route was -126.5 ps before its repair (run 27: -28.6) and +10.1 ps after it. The detailed route ended after pass 10 with 2 Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (runs 24 and 25 had one there, runs 26 and 27 none); the router's session then hung in its exit and was killed by hand, and `flow/detail_route.tcl` now ends the session itself once its database is marked written (beace53). On the route's extraction the Vt-swap ECO meets setup at SS (+11.6 ps, 950 cells to SL and 23 slew drivers), hold at FF (+3.2 ps) and TT (+9.6 ps) and every slew limit. The project's checks pass on run 28's routed netlist and views, the clock report included (core_clk insertion 340.9 ps at SS). Its sign-off (`signoff run --record`, 1 h 38 min) ended **SIGNOFF FAIL** on one item: routing, which finds exactly the router's 2 violations; the other 26 items pass, drc, lvs, gatesim, equiv, electrical, power, ir, clocks, sdc, exceptions, constrained and slack among them (setup +9.3 ps and hold +3.2 ps, both modes, SS, TT and FF). `signoff/pending` holds a row for the two violations, and `runs/signoff.csv` holds run 28's figures. Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
 
-The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are those of 06520be, except the pitch-256, hash and depth-4 workload rows, which are of 83a0966; its layout figures are those of the runs that each row names, run 28's from its clean clone of bbcf638 (records committed up to the commit that added its sign-off).
+The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are those of 06520be, except the pitch-256, hash and depth-4 workload rows, which are of 83a0966; its layout figures are those of the runs that each row names, run 29's from its clean clone of 83a0966 and run 28's from its clean clone of bbcf638 (records committed up to the commit that added each sign-off).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -21,6 +23,12 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | 16-row tiles of pitch 256 lines, 10% dirty | 900 per kcycle | 945 to 946 at depth 4 (seeds 1 to 4; before 83a0966: 753 to 767, with the former masks' address bits 8 to 11 clear) | `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests pitch256,workload` at 83a0966 |
 | Channel hash, tiles of power-of-two pitch | no channel above 8 of 16 rows | met at every pitch 2^k, k = 0 to 45; the 1,024-row check passes (276 of 1,024 at most, pitch 31; limit 276); the former masks had 16 rows on one channel at 2^8 and 2^9 | `python3 -m pytest -q model` at 83a0966 (88 passed) |
 | Sustained throughput (workload, 10% dirty), queue depth 4 | 900 per kcycle | 914 (seed 1, signoff bench), 907 to 914 over seeds 1 to 4, in a window of 100,000 core cycles (former masks: 906 to 915 over seeds 1 to 8) | signoff bench and `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4` at 83a0966; 06520be for the former masks |
+| Setup and hold on the ECO's extraction, run 29 | not negative | setup +11.9 ps at SS (before the ECO -39.2 ps, TNS -4,445 ps), hold +1.2 ps at FF (1 cell swapped back, 5 slowed) and +8.5 ps at TT; no slew or capacitance miss at SS, TT or FF | `build/flow/reports/eco_vt.txt`, run 29 (clean clone of 83a0966, empty folder) |
+| Detailed routing, run 29 | no violation | 0 after pass 7 (61,108 after pass 0), 1 h 58 min at 12 threads, 41.6 GB peak, 1,148,777 um of wire, 1,538,028 vias | `build/flow/reports/detail_route_drc.rpt`, run 29 (clean clone of 83a0966, empty folder) |
+| Clock report, run 29 | 350 ps core_clk, 420 ps divided; 80 ps skew and crossing skew | core_clk max 342.7 / 272.5 / 236.5 ps at SS / TT / FF, skew 41.7 / 33.9 / 29.5; slice_clk 335.1 ps at SS, skew 51.7; cfg_clk 323.0; crossing skew within 39.8 ps: every item passes | `make clock-report` on the views' SPEF, run 29 (clean clone of 83a0966, empty folder) |
+| Scan shift, four-state, divider sync, figures, run 29 | pass, with each bad input failing | all pass on the routed netlist (16 chains; SLVT 7.7%); the starting utilization is the listed miss (55.69%) | `make -k` of the project's checks, run 29 (clean clone of 83a0966, empty folder); `make figures` with the scripts of 959b27f |
+| Sign-off, run 29 | SIGNOFF PASS | **not passed**: slack fails on hold in mode func at FF, -6.5 ps (`snp_data[112]` to `data[112]`) and -0.2 ps (bit 109); the other 17 items reported by then pass, drc, lvs, gatesim, equiv and electrical among them; the rest were still running | `signoff run signoff/tsp.toml -j 11 --record`, run 29 (clean clone of 83a0966, empty folder) |
+| Cells, run 29 | about 100,000 placed (corrected plan) | 99,296 synthesized; 104,897 placed; 112,644 logic cells after the ECO (R 67,049, L 36,900, SL 8,695: 7.7% SLVT) | run 29 (clean clone of 83a0966, empty folder) |
 | Setup and hold on the ECO's extraction, run 28 | not negative | setup +11.6 ps at SS (before the ECO -36.3 ps, TNS -1,240 ps), hold +3.2 ps at FF (3 cells slowed) and +9.6 ps at TT; no slew or capacitance miss at SS, TT or FF | `build/flow/reports/eco_vt.txt`, run 28 (clean clone of bbcf638, empty folder) |
 | Detailed routing, run 28 | no violation | **2** Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (M4 net23031, M2 _030313_) after pass 10 (62,781 after pass 0), 1 h 58 min at 12 threads, 41.6 GB peak, 1,135,817 um of wire, 1,520,807 vias | `build/flow/reports/detail_route_drc.rpt`, run 28 (clean clone of bbcf638, empty folder) |
 | Clock report, run 28 | 350 ps core_clk, 420 ps divided; 80 ps skew and crossing skew | core_clk max 340.9 / 272.8 / 237.5 ps at SS / TT / FF, skew 48.6 / 41.3 / 37.4; slice_clk 339.0 ps at SS, skew 64.0; cfg_clk 327.8; crossing skew within 39.5 ps at SS: every item passes | `make clock-report` on the views' SPEF, run 28 (clean clone of bbcf638, empty folder) |
@@ -76,7 +84,7 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed on the RTL of bbcf638 by run 28's route and the project's checks: setup, hold and slew on the ECO's extraction at SS, TT and FF, the clock report at every corner (core_clk insertion included), scan shift, four-state, divider sync, the SLVT share and the utilization. Closed on run 28 by sign-off: every item but routing (26 items, drc, lvs, gatesim, equiv, slack, electrical, clocks, power and ir among them). Closed on the current RTL (83a0966) by the bench and the model: the pitch-256 tiles and the hash's tile check. Open: a signed-off layout of the current RTL, since run 28 (bbcf638, former masks) failed sign-off's routing item on 2 Metal Spacing violations at the keep-out's edge; two ECO attempts on run 28's route could not remove them (runs/29), and the floorplan change of 57db6bb is untried by a router. Throughput at 25% dirty lines at the built depth of 4 (851 to 867 per kcycle; met at depth 8, where the requirement states it) is an open miss. The starting utilization is 55.69% against 54% (plus or minus 1.5) since the hash change, which moved the mapper's result by 125 um2 of cells across the design; the project's checks list it from `signoff/pending` and fail beyond that figure. `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran on run 28's route, in its clone of bbcf638 (runs/29, stopped by the router) and the second at de7302f (runs/21).
+Closed on the current RTL (83a0966) by run 29's route and the project's checks: routing with no violation (the router's report), setup and slew on the ECO's extraction at SS, TT and FF, the clock report at every corner (core_clk insertion included), scan shift, four-state, divider sync and the SLVT share; by its sign-off so far: drc, lvs, gatesim, equiv, electrical, crossings, placement, grid, corners and parasitics. Closed by the bench and the model: the pitch-256 tiles and the hash's tile check. Open: hold at FF on two snoop data inputs (-6.5 and -0.2 ps in sign-off, +1.2 ps in the ECO's own reading, which slows no further cell on the path), which needs a hold buffer and so a metal ECO, whose router stopped with DRT-1231 on run 28's route; sign-off's remaining items of run 29; throughput at 25% dirty lines at the built depth of 4 (851 to 867 per kcycle; met at depth 8, where the requirement states it); the starting utilization, 55.69% against 54% (plus or minus 1.5) since the hash change, which moved the mapper's result by 125 um2 of cells across the design (the project's checks list it from `signoff/pending` and fail beyond that figure). Run 28 (bbcf638, former masks) passed 26 sign-off items and failed routing on 2 Metal Spacing violations at the keep-out's edge, which two ECO attempts on its route could not remove (runs/29). `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran on run 28's route, in its clone of bbcf638 (runs/29, stopped by the router), and the second at de7302f (runs/21).
 
 The rest of this section is of the RTL of b9e9c0a.
 
