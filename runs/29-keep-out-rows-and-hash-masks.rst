@@ -57,7 +57,7 @@ How the run was made
 ``make views NUM_CORES=8`` (07:04 to 10:31, 3 h 27 min) in an empty build folder on a clean clone of 83a0966, then the
 project's checks. A first start on 57db6bb, with the former masks, was stopped in its tree stage when the masks
 changed. Its script went on to sign-off in the new clone's build folder and left files there, so the sign-off of this
-run was started again by hand at 10:44 with a fresh folder; the clone's ``signoff/pending`` and the utilization
+run was started again by hand at 10:51 with a fresh folder; the clone's ``signoff/pending`` and the utilization
 scripts were brought to main's (959b27f), less the routing row, since the route has no violation.
 
 Stages
@@ -105,16 +105,53 @@ script, of 83a0966, failed it; ``make figures`` with the scripts of 959b27f prin
 Sign-off
 --------
 
-``signoff run signoff/tsp.toml -j 11 --record`` from 10:44. Slack fails on hold alone:
+``signoff run signoff/tsp.toml -j 11 --record`` from 10:51 to 12:23 ended SIGNOFF FAIL on two items; the other 25
+pass, routing among them (5 of 5, no violation), with drc, lvs, gatesim, equiv, electrical, power (158.3 mW), ir, sdc,
+exceptions, constrained and goals.
 
 .. code-block:: text
 
    FAIL  slack        41 of 42 items passed, 1211 s
          fail hold/func/FF: -0.006532 ns (at least 0), snp_data[112] to data[112]$_DFF_P_/D; 2 of 63269 endpoints
          miss, by 0.006761 ns in all
+   FAIL  clocks       14 of 16 items passed, 4885 s
+         fail slew/func/TT: 77.75 ps (at most 60), u_rob.u_slots.index[478]$_DFFE_PP_/CLK; 7 of 30006 pins over
+         fail slew/shift/TT: 77.75 ps (at most 60), u_rob.u_slots.index[478]$_DFFE_PP_/CLK; 7 of 30006 pins over
+   PASS  routing      5 of 5 items passed, 5458 s
+   SIGNOFF FAIL tsp (not signed off): 25 passed; failed: slack, clocks
 
-Both endpoints are snoop data registers (bits 112 and 109). The port's input buffer, an RVT BUFx2, drives 16.8 and
-19.7 fF of wire to the register, whose clock comes through region 5 of the slice tree at 225 ps against the port's
-reference of 139 ps at FF. The Vt-swap ECO read this path at +1.2 ps on the route's own extraction, under its 3 ps
-margin, with no cell of the path left to slow, so the difference between its extraction and sign-off's decides the
-miss. A Vt swap can't take it; a hold buffer ahead of each register can, as a metal ECO.
+The hold misses are two snoop data registers (bits 112 and 109). The port's input buffer, an RVT BUFx2, drives 16.8
+and 19.7 fF of wire to the register, whose clock comes through region 5 of the slice tree at 225 ps against the
+port's reference of 139 ps at FF. The Vt-swap ECO read this path at +1.2 ps on the route's own extraction, under its
+3 ps margin, with no cell of the path left to slow, so the difference between its extraction and sign-off's decides
+the miss. A Vt swap can't take it; a hold buffer ahead of each register can, as a metal ECO.
+
+The clock slew misses are on ``_158651__region1_clock``, the net of one functional clock gate copy (ICGx2) in the
+register channel between the reorder columns (its register ``u_rob.u_slots.index[478]`` at x = 64.4, y = 161.9 um).
+The ECO never swaps clock cells, and a larger gate changes the footprint, so this too needs a metal ECO. Run 28 had
+neither miss.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 28 (bbcf638)
+     - Run 29 (83a0966)
+   * - router violations
+     - 2 (keep-out's edge)
+     - 0
+   * - setup, sign-off
+     - +9.3 ps
+     - +11.9 ps
+   * - hold, sign-off
+     - +3.2 ps
+     - -6.5 ps (2 endpoints)
+   * - clock pin slew at TT
+     - met
+     - 77.75 ps on 7 pins
+   * - sign-off
+     - 26 pass, routing fails
+     - 25 pass, slack and clocks fail

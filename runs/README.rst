@@ -339,11 +339,11 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - `29 <29-keep-out-rows-and-hash-masks.rst>`_
      - 83a0966 (new hash masks; rows 2.16 um short of the keep-out, 57db6bb), clean clone, empty folder
      - 4
-     - layout of the current RTL after two failed ECO attempts on run 28's route; global route -124.6 ps before its repair, +10.0 ps after; detailed route 0 violations after pass 7; the ECO meets setup and slew, hold +1.2 ps at FF on its extraction; sign-off: slack fails on hold at FF on two snoop data inputs (-6.5 ps), the other items reported pass (see the record)
+     - layout of the current RTL after two failed ECO attempts on run 28's route; global route -124.6 ps before its repair, +10.0 ps after; detailed route 0 violations after pass 7; the ECO meets setup and slew, hold +1.2 ps at FF on its extraction; sign-off: 25 items pass, routing among them; slack fails on hold at FF on two snoop data inputs (-6.5 ps) and clocks on clock pin slew at TT on 7 pins (SIGNOFF FAIL)
      - +10.0 at global route after its repair; +11.9 on the ECO's extraction at SS
      - 0
      - +1.2 ps at FF (ECO's extraction); -6.5 ps in sign-off
      - 0
-     - 0 (router's report)
+     - 0 (router's report and signoff routing)
      - 112,644 logic cells (ECO)
      - n/a

@@ -10,7 +10,7 @@ The picture is run 29's routed design (clean clone of 83a0966, `make layout-pict
 
 The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 851 to 867, a miss that the interface specification states. In 83a0966 the channel hash has new masks, whose columns at any four neighbouring address bits have rank 2 and which keep the model's 1,024-row check (276 of 1,024 rows at most, pitch 31): 16-row tiles of pitch 256 lines now give 945 to 946 rows per kcycle at depth 4 (753 to 767 before), and no channel takes more than 8 of a tile's 16 rows at any power-of-two pitch. The rows beside the keep-out now end 2.16 um short of its west edge (57db6bb), where runs 24, 25 and 28 left their router violations. Run 29 is the layout of 83a0966 with that floorplan.
 
-**Run 29** (runs/29) is `make views` from an empty folder on a clean clone of 83a0966 (3 h 27 min), then the project's checks and the sign-off command. Setup on the global route was -124.6 ps before its repair and +10.0 ps after it. The detailed route ended with no violation after pass 7 (1 h 58 min at 12 threads, 41.6 GB peak), with nothing at the keep-out's edge. On the route's extraction the Vt-swap ECO meets setup at SS (+11.9 ps, 915 cells to SL and 22 slew drivers) and every slew limit, and reads hold at FF at +1.2 ps, under its own 3 ps margin, on `data[112]`, where no cell of the path is left to slow. The project's checks pass on the routed netlist and views (core_clk insertion 342.7 ps at SS), with the starting utilization as the listed miss. Its sign-off (`signoff run -j 11 --record`, started at 10:44 on the machine's clock) had reported 18 items when this was written, all passing but slack: hold in mode func at FF misses by 6.5 ps on `snp_data[112]` to `data[112]` and by 0.2 ps on bit 109 (2 of 63,269 endpoints), where each input buffer drives a long wire to a snoop data register on a late region of the slice tree; setup and every other corner and mode are met. drc, lvs, gatesim, equiv, electrical, crossings, placement and grid pass. The design is therefore not signed off.
+**Run 29** (runs/29) is `make views` from an empty folder on a clean clone of 83a0966 (3 h 27 min), then the project's checks and the sign-off command. Setup on the global route was -124.6 ps before its repair and +10.0 ps after it. The detailed route ended with no violation after pass 7 (1 h 58 min at 12 threads, 41.6 GB peak), with nothing at the keep-out's edge. On the route's extraction the Vt-swap ECO meets setup at SS (+11.9 ps, 915 cells to SL and 22 slew drivers) and every slew limit, and reads hold at FF at +1.2 ps, under its own 3 ps margin, on `data[112]`, where no cell of the path is left to slow. The project's checks pass on the routed netlist and views (core_clk insertion 342.7 ps at SS), with the starting utilization as the listed miss. Its sign-off (`signoff run -j 11 --record`, 10:51 to 12:23) ended **SIGNOFF FAIL** on two items: slack, on hold in mode func at FF, -6.5 ps on `snp_data[112]` to `data[112]` and -0.2 ps on bit 109 (2 of 63,269 endpoints), where each input buffer drives a long wire to a snoop data register on a late region of the slice tree; and clocks, on clock pin slew at TT, 77.75 ps against 60 on 7 of 30,006 pins, on one functional clock gate copy's net in the register channel. Setup is met everywhere (+11.9 ps). The other 25 items pass, routing (no violation), drc, lvs, gatesim, equiv, electrical, power (158.3 mW), ir, sdc, exceptions, constrained and goals among them. `signoff/pending` holds rows for both misses, and `runs/signoff.csv` holds run 29's figures. The design is not signed off.
 
 **Run 28** (runs/28) is `make views` from an empty folder on a clean clone of bbcf638 (the flow of b24040d, which run 27 used), then the sign-off command and the project's checks side by side; it is the first layout of the current RTL. Setup on the global route was -126.5 ps before its repair (run 27: -28.6) and +10.1 ps after it. The detailed route ended after pass 10 with 2 Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (runs 24 and 25 had one there, runs 26 and 27 none); the router's session then hung in its exit and was killed by hand, and `flow/detail_route.tcl` now ends the session itself once its database is marked written (beace53). On the route's extraction the Vt-swap ECO meets setup at SS (+11.6 ps, 950 cells to SL and 23 slew drivers), hold at FF (+3.2 ps) and TT (+9.6 ps) and every slew limit. The project's checks pass on run 28's routed netlist and views, the clock report included (core_clk insertion 340.9 ps at SS). Its sign-off (`signoff run --record`, 1 h 38 min) ended **SIGNOFF FAIL** on one item: routing, which finds exactly the router's 2 violations; the other 26 items pass, drc, lvs, gatesim, equiv, electrical, power, ir, clocks, sdc, exceptions, constrained and slack among them (setup +9.3 ps and hold +3.2 ps, both modes, SS, TT and FF). `signoff/pending` holds a row for the two violations, and `runs/signoff.csv` holds run 28's figures. Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
 
@@ -27,7 +27,7 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | Detailed routing, run 29 | no violation | 0 after pass 7 (61,108 after pass 0), 1 h 58 min at 12 threads, 41.6 GB peak, 1,148,777 um of wire, 1,538,028 vias | `build/flow/reports/detail_route_drc.rpt`, run 29 (clean clone of 83a0966, empty folder) |
 | Clock report, run 29 | 350 ps core_clk, 420 ps divided; 80 ps skew and crossing skew | core_clk max 342.7 / 272.5 / 236.5 ps at SS / TT / FF, skew 41.7 / 33.9 / 29.5; slice_clk 335.1 ps at SS, skew 51.7; cfg_clk 323.0; crossing skew within 39.8 ps: every item passes | `make clock-report` on the views' SPEF, run 29 (clean clone of 83a0966, empty folder) |
 | Scan shift, four-state, divider sync, figures, run 29 | pass, with each bad input failing | all pass on the routed netlist (16 chains; SLVT 7.7%); the starting utilization is the listed miss (55.69%) | `make -k` of the project's checks, run 29 (clean clone of 83a0966, empty folder); `make figures` with the scripts of 959b27f |
-| Sign-off, run 29 | SIGNOFF PASS | **not passed**: slack fails on hold in mode func at FF, -6.5 ps (`snp_data[112]` to `data[112]`) and -0.2 ps (bit 109); the other 17 items reported by then pass, drc, lvs, gatesim, equiv and electrical among them; the rest were still running | `signoff run signoff/tsp.toml -j 11 --record`, run 29 (clean clone of 83a0966, empty folder) |
+| Sign-off, run 29 | SIGNOFF PASS | **SIGNOFF FAIL**: 25 items pass (routing with no violation, drc, lvs, gatesim, equiv, electrical among them); slack fails on hold at FF in mode func, -6.5 ps (`snp_data[112]` to `data[112]`) and -0.2 ps (bit 109); clocks fails on clock pin slew at TT, 77.75 ps on 7 pins; setup +11.9 ps; power 158.3 mW; 1,148,800 um of wire | `signoff run signoff/tsp.toml -j 11 --record`, run 29 (clean clone of 83a0966, empty folder) |
 | Cells, run 29 | about 100,000 placed (corrected plan) | 99,296 synthesized; 104,897 placed; 112,644 logic cells after the ECO (R 67,049, L 36,900, SL 8,695: 7.7% SLVT) | run 29 (clean clone of 83a0966, empty folder) |
 | Setup and hold on the ECO's extraction, run 28 | not negative | setup +11.6 ps at SS (before the ECO -36.3 ps, TNS -1,240 ps), hold +3.2 ps at FF (3 cells slowed) and +9.6 ps at TT; no slew or capacitance miss at SS, TT or FF | `build/flow/reports/eco_vt.txt`, run 28 (clean clone of bbcf638, empty folder) |
 | Detailed routing, run 28 | no violation | **2** Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (M4 net23031, M2 _030313_) after pass 10 (62,781 after pass 0), 1 h 58 min at 12 threads, 41.6 GB peak, 1,135,817 um of wire, 1,520,807 vias | `build/flow/reports/detail_route_drc.rpt`, run 28 (clean clone of bbcf638, empty folder) |
@@ -84,7 +84,7 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed on the current RTL (83a0966) by run 29's route and the project's checks: routing with no violation (the router's report), setup and slew on the ECO's extraction at SS, TT and FF, the clock report at every corner (core_clk insertion included), scan shift, four-state, divider sync and the SLVT share; by its sign-off so far: drc, lvs, gatesim, equiv, electrical, crossings, placement, grid, corners and parasitics. Closed by the bench and the model: the pitch-256 tiles and the hash's tile check. Open: hold at FF on two snoop data inputs (-6.5 and -0.2 ps in sign-off, +1.2 ps in the ECO's own reading, which slows no further cell on the path), which needs a hold buffer and so a metal ECO, whose router stopped with DRT-1231 on run 28's route; sign-off's remaining items of run 29; throughput at 25% dirty lines at the built depth of 4 (851 to 867 per kcycle; met at depth 8, where the requirement states it); the starting utilization, 55.69% against 54% (plus or minus 1.5) since the hash change, which moved the mapper's result by 125 um2 of cells across the design (the project's checks list it from `signoff/pending` and fail beyond that figure). Run 28 (bbcf638, former masks) passed 26 sign-off items and failed routing on 2 Metal Spacing violations at the keep-out's edge, which two ECO attempts on its route could not remove (runs/29). `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran on run 28's route, in its clone of bbcf638 (runs/29, stopped by the router), and the second at de7302f (runs/21).
+Closed on the current RTL (83a0966) by run 29: routing with no violation (the router and sign-off), setup in both modes at SS, TT and FF, data slew, drc, lvs, gatesim, equiv, electrical, power and ir, sdc, exceptions and the crossings (sign-off), and the clock report at every corner (core_clk insertion included), scan shift, four-state, divider sync and the SLVT share (the project's checks). Closed by the bench and the model: the pitch-256 tiles and the hash's tile check. Open: hold at FF on two snoop data inputs (-6.5 and -0.2 ps in sign-off, +1.2 ps in the ECO's own reading, which slows no further cell on the path) and clock pin slew at TT on 7 pins of one clock gate copy's net (77.75 ps against 60); both need a metal ECO (a hold buffer, a larger gate), whose incremental router stopped with DRT-1231 on run 28's route, so the design is not signed off. Throughput at 25% dirty lines at the built depth of 4 (851 to 867 per kcycle; met at depth 8, where the requirement states it). The starting utilization, 55.69% against 54% (plus or minus 1.5) since the hash change, which moved the mapper's result by 125 um2 of cells across the design (the project's checks list it from `signoff/pending` and fail beyond that figure). Run 28 (bbcf638, former masks) passed 26 sign-off items and failed routing on 2 Metal Spacing violations at the keep-out's edge, which two ECO attempts on its route could not remove (runs/29); run 29's floorplan (57db6bb) left none there. `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran on run 28's route, in its clone of bbcf638 (runs/29, stopped by the router), and the second at de7302f (runs/21).
 
 The rest of this section is of the RTL of b9e9c0a.
 
@@ -96,6 +96,7 @@ Closed by run 26 (c104a8f, empty folder) as far as its route and the project's c
 
 - The probe pipeline's protocol model (`proto/tsp_probe_pipeline.m`) follows the probe unit of bbcf638 with two snoop line buffers (four pass too, but take 4 min 26 s alone), six entries and an answer queue of 3, against four buffers, 128 entries and 16 in the RTL; it leaves out more than one slice channel, the probe queue, addresses and data, stale clean acks, out-of-sequence beats and the lost write-back count, and does not check the ready rule at 16 entries or a stale answer whose entry is taken again before it is processed (`proto/README.rst`).
 - The bench's 25% dirty-line tests fail at depth 4 and are not in the sign-off bench's list; `make throughput-depth8` runs them at depth 8 in CI. The `dirty25_even` test missed by only 6 to 12 per kcycle at depth 8 before bbcf638 and already passed at depth 16, so it is a weak test of the line buffers.
+- The Vt-swap ECO reads hold on the route's own extraction. On run 29's two snoop data inputs it read +1.2 ps where sign-off reads -6.5 ps, so its 3 ps margin does not cover the difference between the two extractions at FF (run 28's worst hold read +3.2 ps in both).
 - The 1,024-row check has no margin with the present masks: the worst window, at pitch 31, takes 276 rows against 276.5 at 27%.
 
 - Data slew misses at FF on wire-bound nets whose drivers are SL already (run 25: two nets of 57 and 61 loads, which the global route read 52 and 118 ps lower than the route; run 26: net9038, 30 loads, read 14% low at FF). Repair before routing judged slew at SS until b24040d, which adds a session at FF with a 20% margin; on run 27's route the ECO's reading at FF finds no miss, but the margin rests on one net's error (14%), and a net that the global route reads more than 20% low would pass it (run 25's two nets were read 52 and 118 ps low). The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`) that gives such nets a second driver is not in `make signoff`: its one trial was killed by the machine's memory in the router's first pass, beside a sign-off, and its router goes over the whole die.
