@@ -8,19 +8,19 @@ The picture is run 29's routed design (clean clone of 83a0966, `make layout-pict
 
 ## Status
 
-The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 851 to 867, a miss that the interface specification states. In 83a0966 the channel hash has new masks, whose columns at any four neighbouring address bits have rank 2 and which keep the model's 1,024-row check (276 of 1,024 rows at most, pitch 31): 16-row tiles of pitch 256 lines now give 945 to 946 rows per kcycle at depth 4 (753 to 767 before), and no channel takes more than 8 of a tile's 16 rows at any power-of-two pitch. The rows beside the keep-out now end 2.16 um short of its west edge (57db6bb), where runs 24, 25 and 28 left their router violations. Run 29 is the layout of 83a0966 with that floorplan.
+The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 854 to 865, a miss that the interface specification states. In 83a0966 the channel hash has new masks, whose columns at any four neighbouring address bits have rank 2 and which keep the model's 1,024-row check (276 of 1,024 rows at most, pitch 31): 16-row tiles of pitch 256 lines now give 945 to 946 rows per kcycle at depth 4 (753 to 767 before), and no channel takes more than 8 of a tile's 16 rows at any power-of-two pitch. The rows beside the keep-out now end 2.16 um short of its west edge (57db6bb), where runs 24, 25 and 28 left their router violations. Run 29 is the layout of 83a0966 with that floorplan.
 
 **Run 29** (runs/29) is `make views` from an empty folder on a clean clone of 83a0966 (3 h 27 min), then the project's checks and the sign-off command. Setup on the global route was -124.6 ps before its repair and +10.0 ps after it. The detailed route ended with no violation after pass 7 (1 h 58 min at 12 threads, 41.6 GB peak), with nothing at the keep-out's edge. On the route's extraction the Vt-swap ECO meets setup at SS (+11.9 ps, 915 cells to SL and 22 slew drivers) and every slew limit, and reads hold at FF at +1.2 ps, under its own 3 ps margin, on `data[112]`, where no cell of the path is left to slow. The project's checks pass on the routed netlist and views (core_clk insertion 342.7 ps at SS), with the starting utilization as the listed miss. Its sign-off (`signoff run -j 11 --record`, 10:51 to 12:23) ended **SIGNOFF FAIL** on two items: slack, on hold in mode func at FF, -6.5 ps on `snp_data[112]` to `data[112]` and -0.2 ps on bit 109 (2 of 63,269 endpoints), where each input buffer drives a long wire to a snoop data register on a late region of the slice tree; and clocks, on clock pin slew at TT, 77.75 ps against 60 on 7 of 30,006 pins, on one functional clock gate copy's net in the register channel. Setup is met everywhere (+11.9 ps). The other 25 items pass, routing (no violation), drc, lvs, gatesim, equiv, electrical, power (158.3 mW), ir, sdc, exceptions, constrained and goals among them. `signoff/pending` holds rows for both misses, and `runs/signoff.csv` holds run 29's figures. The design is not signed off.
 
 **Run 28** (runs/28) is `make views` from an empty folder on a clean clone of bbcf638 (the flow of b24040d, which run 27 used), then the sign-off command and the project's checks side by side; it is the first layout of the current RTL. Setup on the global route was -126.5 ps before its repair (run 27: -28.6) and +10.1 ps after it. The detailed route ended after pass 10 with 2 Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (runs 24 and 25 had one there, runs 26 and 27 none); the router's session then hung in its exit and was killed by hand, and `flow/detail_route.tcl` now ends the session itself once its database is marked written (beace53). On the route's extraction the Vt-swap ECO meets setup at SS (+11.6 ps, 950 cells to SL and 23 slew drivers), hold at FF (+3.2 ps) and TT (+9.6 ps) and every slew limit. The project's checks pass on run 28's routed netlist and views, the clock report included (core_clk insertion 340.9 ps at SS). Its sign-off (`signoff run --record`, 1 h 38 min) ended **SIGNOFF FAIL** on one item: routing, which finds exactly the router's 2 violations; the other 26 items pass, drc, lvs, gatesim, equiv, electrical, power, ir, clocks, sdc, exceptions, constrained and slack among them (setup +9.3 ps and hold +3.2 ps, both modes, SS, TT and FF). `signoff/pending` holds a row for the two violations, and `runs/signoff.csv` holds run 28's figures. Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
 
-The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are those of 06520be, except the pitch-256, hash and depth-4 workload rows, which are of 83a0966; its layout figures are those of the runs that each row names, run 29's from its clean clone of 83a0966 and run 28's from its clean clone of bbcf638 (records committed up to the commit that added each sign-off).
+The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are of the RTL of 83a0966 (measured at 83a0966 or 97d4c32, as each row says), except where a row names the former masks; its layout figures are those of the runs that each row names, run 29's from its clean clone of 83a0966 and run 28's from its clean clone of bbcf638 (records committed up to the commit that added each sign-off).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput at 25% dirty lines, queue depth 8 | 900 per kcycle | random dirty lines 939 to 946, every fourth line dirty 949 to 955 (seeds 1 to 4; before bbcf638: 869 to 884 and 888 to 894) | `make throughput-depth8` at 06520be |
-| Sustained throughput at 25% dirty lines, queue depth 4 (built) | 900 per kcycle | **missed**: 851 to 865 and 860 to 867 (before bbcf638: 807 to 809 and 814 to 818); the four-entry slice queues hold the single write-back sequencer, since a dirty line takes three entries of its channel | `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even` at 06520be |
-| 16-row tiles of pitch 256 lines, 10% dirty | 900 per kcycle | 945 to 946 at depth 4 (seeds 1 to 4; before 83a0966: 753 to 767, with the former masks' address bits 8 to 11 clear) | `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests pitch256,workload` at 83a0966 |
+| Sustained throughput at 25% dirty lines, queue depth 8 | 900 per kcycle | random dirty lines 940 to 947, every fourth line dirty 949 to 952 (seeds 1 to 4; before bbcf638: 869 to 884 and 888 to 894) | `make throughput-depth8` in CI on a clean clone of 97d4c32 (RTL of 83a0966) |
+| Sustained throughput at 25% dirty lines, queue depth 4 (built) | 900 per kcycle | **missed**: 854 to 864 and 861 to 865 (before bbcf638: 807 to 809 and 814 to 818); the four-entry slice queues hold the single write-back sequencer, since a dirty line takes three entries of its channel; listed in `signoff/pending` | `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even` at 97d4c32 (RTL of 83a0966) |
+| 16-row tiles of pitch 256 lines, 10% dirty | 900 per kcycle | 945 to 946 at depth 4, 944 to 949 at depth 8 (seeds 1 to 4; before 83a0966: 753 to 767 and 765 to 767, with the former masks' address bits 8 to 11 clear) | `python3 scripts/workload_depth.py --tests pitch256,workload` at 83a0966 (depth 4) and 97d4c32 (depth 8) |
 | Channel hash, tiles of power-of-two pitch | no channel above 8 of 16 rows | met at every pitch 2^k, k = 0 to 45; the 1,024-row check passes (276 of 1,024 at most, pitch 31; limit 276); the former masks had 16 rows on one channel at 2^8 and 2^9 | `python3 -m pytest -q model` at 83a0966 (88 passed) |
 | Sustained throughput (workload, 10% dirty), queue depth 4 | 900 per kcycle | 914 (seed 1, signoff bench), 907 to 914 over seeds 1 to 4, in a window of 100,000 core cycles (former masks: 906 to 915 over seeds 1 to 8) | signoff bench and `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4` at 83a0966; 06520be for the former masks |
 | Setup and hold on the ECO's extraction, run 29 | not negative | setup +11.9 ps at SS (before the ECO -39.2 ps, TNS -4,445 ps), hold +1.2 ps at FF (1 cell swapped back, 5 slowed) and +8.5 ps at TT; no slew or capacitance miss at SS, TT or FF | `build/flow/reports/eco_vt.txt`, run 29 (clean clone of 83a0966, empty folder) |
@@ -35,13 +35,13 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | Scan shift, four-state, divider sync, figures, run 28 | pass, with each bad input failing | all pass on the routed netlist (16 chains; SLVT 6.9%, starting utilization 55.40%) | `make -k` of the project's checks, run 28 (clean clone of bbcf638, empty folder) |
 | Sign-off, run 28 | SIGNOFF PASS | **SIGNOFF FAIL**: 26 items pass; routing fails on 2 Metal Spacing violations at the keep-out's edge; setup +9.3 ps, hold +3.2 ps in both modes at SS, TT and FF; power 158.2 mW; 1,135,800 um of wire | `signoff run signoff/tsp.toml -j 11 --record`, run 28 (clean clone of bbcf638, empty folder) |
 | Cells, run 28 | about 100,000 placed (corrected plan) | 97,822 synthesized; 103,821 placed; 111,761 logic cells after the ECO (R 66,878, L 37,117, SL 7,766: 6.9% SLVT) | run 28 (clean clone of bbcf638, empty folder) |
-| Throughput (workload, 10% dirty) at queue depth 8 | 900 per kcycle | mean 910.1, lowest 907 (seeds 1 to 8) | `scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 5 6 7 8` at 06520be |
+| Throughput (workload, 10% dirty) at queue depth 8 | 900 per kcycle | 909 to 914 (seeds 1 to 4; former masks: mean 910.1, lowest 907 over seeds 1 to 8) | `scripts/workload_depth.py --depth 8 --seeds 1 2 3 4` at 97d4c32 (RTL of 83a0966); 06520be for the former masks |
 | All-dirty tiles | own figure (at most 250 by the snoop data lane) | 247 per kcycle | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | 65-line row pitch | own figure | 944 per kcycle | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Oldest line's last beat to row output | at most 11 core cycles | 8, asserted in every run; equal to a lone line's with a younger line waiting for the bank | the figure from the signoff bench at b9e9c0a; the assertion held in the signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Peak delivery | one row per core cycle | 64 consecutive rows from a full reorder buffer, asserted | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) (`peak`) |
-| Mutants caught | at least 85%, 70% in control | 29 of 30, 20 of 20; the survivor is a reset copy whose term is redundant (below) | signoff mutants in CI's `make ci` on a clean clone of 06520be |
-| Coverage | 90% of lines and of branches | 100% of lines (702 of 702), 99.7% of branches (294 of 295; not `tsp_descriptor.sv:116`) | signoff coverage in CI's `make ci` on a clean clone of 06520be |
+| Mutants caught | at least 85%, 70% in control | 29 of 30, 20 of 20; the survivor is a reset copy whose term is redundant (below) | signoff mutants in CI's `make ci` on a clean clone of 97d4c32 |
+| Coverage | 90% of lines and of branches | 100% of lines (702 of 702), 99.7% of branches (294 of 295; not `tsp_descriptor.sv:116`) | signoff coverage in CI's `make ci` on a clean clone of 97d4c32 |
 | Equivalence, RTL to the netlist | proven | 6 of 6 on the routed netlist | signoff equiv, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Gate simulation (bench on the netlists) | every run passes | 24 of 24 on the routed netlist with gated and buffered scan_out | signoff gatesim, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Setup at global route, SS | not negative | -68.6 ps as routed (TNS -1,799 ps); +10.2 ps after the repair on its parasitics (TNS 0, 4 slew misses), hold at FF +0.7 ps on its estimate | `build/flow/reports/global_route_repair.txt`, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
@@ -84,7 +84,7 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed on the current RTL (83a0966) by run 29: routing with no violation (the router and sign-off), setup in both modes at SS, TT and FF, data slew, drc, lvs, gatesim, equiv, electrical, power and ir, sdc, exceptions and the crossings (sign-off), and the clock report at every corner (core_clk insertion included), scan shift, four-state, divider sync and the SLVT share (the project's checks). Closed by the bench and the model: the pitch-256 tiles and the hash's tile check. Open: hold at FF on two snoop data inputs (-6.5 and -0.2 ps in sign-off, +1.2 ps in the ECO's own reading, which slows no further cell on the path) and clock pin slew at TT on 7 pins of one clock gate copy's net (77.75 ps against 60); both need a metal ECO (a hold buffer, a larger gate), whose incremental router stopped with DRT-1231 on run 28's route, so the design is not signed off. Throughput at 25% dirty lines at the built depth of 4 (851 to 867 per kcycle; met at depth 8, where the requirement states it). The starting utilization, 55.69% against 54% (plus or minus 1.5) since the hash change, which moved the mapper's result by 125 um2 of cells across the design (the project's checks list it from `signoff/pending` and fail beyond that figure). Run 28 (bbcf638, former masks) passed 26 sign-off items and failed routing on 2 Metal Spacing violations at the keep-out's edge, which two ECO attempts on its route could not remove (runs/29); run 29's floorplan (57db6bb) left none there. `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran on run 28's route, in its clone of bbcf638 (runs/29, stopped by the router), and the second at de7302f (runs/21).
+Closed on the current RTL (83a0966) by run 29: routing with no violation (the router and sign-off), setup in both modes at SS, TT and FF, data slew, drc, lvs, gatesim, equiv, electrical, power and ir, sdc, exceptions and the crossings (sign-off), and the clock report at every corner (core_clk insertion included), scan shift, four-state, divider sync and the SLVT share (the project's checks). Closed by the bench and the model: the pitch-256 tiles and the hash's tile check. Open: hold at FF on two snoop data inputs (-6.5 and -0.2 ps in sign-off, +1.2 ps in the ECO's own reading, which slows no further cell on the path) and clock pin slew at TT on 7 pins of one clock gate copy's net (77.75 ps against 60); both need a metal ECO (a hold buffer, a larger gate), whose incremental router stopped with DRT-1231 on run 28's route, so the design is not signed off. Throughput at 25% dirty lines at the built depth of 4 (854 to 865 per kcycle, listed in `signoff/pending`; met at depth 8, where the requirement states it). The starting utilization, 55.69% against 54% (plus or minus 1.5) since the hash change, which moved the mapper's result by 125 um2 of cells across the design (the project's checks list it from `signoff/pending` and fail beyond that figure). Run 28 (bbcf638, former masks) passed 26 sign-off items and failed routing on 2 Metal Spacing violations at the keep-out's edge, which two ECO attempts on its route could not remove (runs/29); run 29's floorplan (57db6bb) left none there. `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran on run 28's route, in its clone of bbcf638 (runs/29, stopped by the router), and the second at de7302f (runs/21).
 
 The rest of this section is of the RTL of b9e9c0a.
 
