@@ -401,6 +401,6 @@ Verification
 
 The protocol of probes, acks, write-backs and reads is model-checked in Murphi before the probe unit's RTL, in two models under ``proto/``: one of the messages at the smallest size at which requests collide, and one of the probe unit's pipeline cycle by cycle. ``make model`` runs them.
 
-A reference model in Python (``model/tsp_model.py``) gives rows from descriptors, the ECC code and the channel hash. It checks the hash in two ways. No channel may take more than 27% of any 1,024 consecutive rows of pitch 1, 2^k or 2^k plus or minus 1 lines (k up to 10), and no channel may take more than 8 of the 16 rows of a tile of pitch 2^k lines at any base, for every k up to 45. A hash whose mask columns at every four neighbouring address bits have rank 2 meets the second bound, since a tile's rows then fall evenly on the four channels until a carry leaves those bits. The present masks meet the first check and miss the second at pitches 2^7, 2^8, 2^9, 2^13, 2^14, 2^19, 2^25 and 2^29, where a tile takes 9 to 16 rows on one channel. These cases are kept in the model's tests as expected failures.
+A reference model in Python (``model/tsp_model.py``) gives rows from descriptors, the ECC code and the channel hash. It checks the hash in two ways. No channel may take more than 27% of any 1,024 consecutive rows of pitch 1, 2^k or 2^k plus or minus 1 lines (k up to 10), and no channel may take more than 8 of the 16 rows of a tile of pitch 2^k lines at any base, for every k up to 45. A hash whose mask columns at every four neighbouring address bits have rank 2 meets the second bound, since a tile's rows then fall evenly on the four channels until a carry leaves those bits. The masks meet both checks.
 
 The self-checking top-level testbench (``tb/``) is written from the interface specification alone, and runs under ``signoff``. Its workload run measures the throughput figure ``rows_per_kcycle`` and gives the activity for power.
