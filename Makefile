@@ -24,9 +24,9 @@ function:
 model:
 	$(MAKE) -C proto
 
-# the throughput at 25% dirty lines, at the queue depth where the requirement states it
+# the sustained throughput tests, at the queue depth where the requirement states it
 throughput-depth8:
-	python3 scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 --tests dirty25,dirty25_even
+	python3 scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 --tests dirty25,dirty25_even,latency_limits
 
 ci:
 	python3 scripts/ci.py

@@ -17,6 +17,10 @@ package tsp_bench_pkg;
   // sustained rows per 1000 core cycles
   localparam int THROUGHPUT_GOAL = 900;
 
+  // latency conditions of the sustained throughput, means over the lines
+  localparam real PROBE_ROUND_TRIP_LIMIT_NS = 110.0;
+  localparam real PROBE_SLICE_LIMIT_NS = 220.0;
+
   // register map
   localparam logic [11:0] REG_CTRL = 12'h000;
   localparam logic [11:0] REG_PROBE_LIMIT = 12'h004;

@@ -16,6 +16,7 @@ package tsp_scoreboard_pkg;
     longint answer_offer_cycle;
     longint last_beat_offer_cycle;
     longint data_offer_cycle;
+    longint data_last_offer_cycle;
     bit probed;
     int entry;
     bit dirty_first_beat;

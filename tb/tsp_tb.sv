@@ -1223,6 +1223,43 @@ module tsp_tb;
     end
   endfunction
 
+  // means over the lines probed in a window, each partner interval ending at the first offer of the answer or beat
+  function automatic void offered_latencies(longint from_cycle, longint to_cycle, output longint count, output real probe_ns,
+                                            output real total_ns);
+    longint probe_sum;
+    longint slice_sum;
+    longint answer_offer;
+    count = 0;
+    probe_sum = 0;
+    slice_sum = 0;
+    foreach (rows[i]) begin
+      if (rows[i].probed && rows[i].beats == 2 && rows[i].probe_cycle >= from_cycle && rows[i].probe_cycle < to_cycle) begin
+        answer_offer = rows[i].dirty_answer ? rows[i].last_beat_offer_cycle : rows[i].answer_offer_cycle;
+        count++;
+        probe_sum += answer_offer - rows[i].probe_cycle;
+        slice_sum += rows[i].data_last_offer_cycle - rows[i].read_cycle;
+      end
+    end
+    probe_ns = (count > 0) ? real'(probe_sum) * period_ns / real'(count) : 0.0;
+    total_ns = (count > 0) ? real'(probe_sum + slice_sum) * period_ns / real'(count) : 0.0;
+  endfunction
+
+  // the throughput window's lines against the latency limits, once every line has its data
+  function automatic void check_latency_limits();
+    longint count;
+    real probe_ns;
+    real total_ns;
+    offered_latencies(u_engine.window_start, u_engine.window_end, count, probe_ns, total_ns);
+    $display("latency as first offered over %0d lines: probe round trip mean %.1f ns (limit %.0f ns), probe plus slice mean %.1f ns (limit %.0f ns)",
+             count, probe_ns, PROBE_ROUND_TRIP_LIMIT_NS, total_ns, PROBE_SLICE_LIMIT_NS);
+    if (count == 0) begin
+      fail("no line was probed and answered in the window");
+    end else if (probe_ns >= PROBE_ROUND_TRIP_LIMIT_NS || total_ns >= PROBE_SLICE_LIMIT_NS) begin
+      fail($sformatf("latency means outside the conditions of the throughput figure: probe round trip %.1f ns (limit %.0f ns), probe plus slice %.1f ns (limit %.0f ns)",
+                     probe_ns, PROBE_ROUND_TRIP_LIMIT_NS, total_ns, PROBE_SLICE_LIMIT_NS));
+    end
+  endfunction
+
   function automatic void print_activity();
     $display("channel reads %0d %0d %0d %0d, write beats %0d %0d %0d %0d, probes %0d, dirty answers %0d", u_slice0.reads,
              u_slice1.reads, u_slice2.reads, u_slice3.reads, u_slice0.writes, u_slice1.writes, u_slice2.writes, u_slice3.writes,
@@ -1265,7 +1302,7 @@ module tsp_tb;
   endtask
 
   // the sustained throughput goal, judged after every other check of the run
-  task automatic throughput_goal(string figure, int dirty_percent, int pitch, bit scattered);
+  task automatic throughput_goal(string figure, int dirty_percent, int pitch, bit scattered, bit latency_limits = 0);
     max_cycles = 72000;
     power_up(0);
     throughput_window(figure, 2000, 60000, dirty_percent, pitch, scattered);
@@ -1275,6 +1312,9 @@ module tsp_tb;
     check_first_err();
     check_status_idle();
     print_activity();
+    if (latency_limits) begin
+      check_latency_limits();
+    end
     if (window_figure < THROUGHPUT_GOAL) begin
       fail($sformatf("%s %0d, below the goal of %0d rows per 1000 core cycles", figure, window_figure, THROUGHPUT_GOAL));
     end
@@ -1296,6 +1336,17 @@ module tsp_tb;
   // 16-row tiles of a 16 KB row pitch, each at a random base
   task automatic test_pitch256();
     throughput_goal("rows_per_kcycle_pitch256", 10, 256, 1);
+  endtask
+
+  // The snoop partner answers 105 ns after each probe, at the next slice edge, and every slice returns its reads in
+  // order 55 slice cycles (97.8 ns) after them, so the means sit just inside both latency limits.
+  task automatic test_latency_limits();
+    real answer_ns;
+    answer_ns = 105.0;
+    partners_in_order(55, 55);
+    u_snoop.delay_min = int'($ceil(answer_ns / (2.0 * period_ns)));
+    u_snoop.delay_max = u_snoop.delay_min;
+    throughput_goal("rows_per_kcycle_latency_limits", 10, 0, 0, 1);
   endtask
 
   function automatic int burst_channel(int i);
@@ -2631,6 +2682,7 @@ module tsp_tb;
           "dirty25": test_dirty25();
           "dirty25_even": test_dirty25_even();
           "pitch256": test_pitch256();
+          "latency_limits": test_latency_limits();
           "latency": test_latency();
           "bank_age": test_bank_age();
           "backpressure": test_backpressure();

@@ -325,6 +325,9 @@ module tsp_tb_slice
         gap_left--;
       end else begin
         state = 3;
+        if (!current.stale) begin
+          rows[current.row].data_last_offer_cycle = edge_next;
+        end
       end
     end
 
