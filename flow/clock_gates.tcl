@@ -14,7 +14,26 @@ proc sink_xy {iterm} {
   return [list $x $y]
 }
 
-# halves along the longer side until each part is small enough
+# macro outlines, inside which no copy can stay
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+proc inside_macro {x y} {
+  foreach box $::macro_boxes {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Halves along the longer side until each part is small enough, and further while a part's centre lies on a
+# macro: in run 29 the copy of three registers on both sides of a reorder column was legalized beside the column,
+# and its net, 31 um across the macro, had 77.75 ps of clock slew at TT against 60.
 proc split_sinks {sinks limit span} {
   set xs {}
   set ys {}
@@ -25,7 +44,8 @@ proc split_sinks {sinks limit span} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $limit && $width + $height <= $span} {
+  if {[llength $sinks] <= $limit && $width + $height <= $span &&
+      ([llength $sinks] == 1 || ![inside_macro {*}[centre $sinks]])} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 0 : 1}]

@@ -108,6 +108,9 @@ export GR_SLEW_MARGIN = 10
 # global route reading the worst wire-bound net 14% under the route's extraction at FF (run 27, net9038)
 export GR_FAST_SLEW_MARGIN = 20
 export GR_HOLD_MARGIN = 10
+# hold margin at FF of the divided-clock paths on the global route, with the fast corner alone: run 29's snoop
+# data input read +0.6 ps on the global route and -6.5 ps at sign-off
+export GR_FAST_HOLD_MARGIN = 15
 # the buffer between each scan_out gate and its pin (flow/port_buffers.tcl)
 export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_R
 

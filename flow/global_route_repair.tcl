@@ -7,7 +7,9 @@
 #                divided clock, with setup at SS in view (as after the tree); the divided-clock paths keep the
 #                fast corner's repair after the tree (with several corners loaded their latency at FF takes the
 #                slow corner's delay up to the gate)
-#   slew_fast    fast corner alone: slew and capacitance at FF at GR_FAST_SLEW_MARGIN. The loads' input
+#   slew_fast    fast corner alone: slew and capacitance at FF at GR_FAST_SLEW_MARGIN, then hold at FF at
+#                GR_FAST_HOLD_MARGIN on the paths that start or end on a divided clock, off the nets that hold_core
+#                lists as short of setup at SS. The loads' input
 #                capacitance is about 18% higher at FF than at SS (AO22x1 A2: 0.451 against 0.381 fF in RVT), so a
 #                net whose slew is set by its wire reads higher at FF: run 26's net9038 (30 loads, BUFx10 driver)
 #                was within the SS repair's target and read 329.7 ps at FF on the route's extraction, against the
@@ -97,6 +99,30 @@ if {$check eq "setup"} {
 } elseif {$check eq "slew_fast"} {
   repair_design -slew_margin $::env(GR_FAST_SLEW_MARGIN)
   reroute slew_fast
+  # Hold at FF on the divided-clock paths, which no session on the global route repaired before: run 29 read a
+  # worst hold of +0.6 ps here with no repair, and missed hold at sign-off by 6.5 ps on a snoop data input whose
+  # register sits on a late region of the slice tree. core_clk paths were repaired in hold_core with SS in view; this exception
+  # exists in this repair session only, never in the constraints.
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
+  set protected {}
+  set channel [open $::env(REPORTS_DIR)/global_route_hold_protected_nets.txt]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    set net [$block findNet $name]
+    if {$name ne "" && $net ne "NULL"} {
+      $net setDoNotTouch 1
+      lappend protected $net
+    }
+  }
+  close $channel
+  puts "nets kept from this repair: [llength $protected]"
+  if {$::env(HOLD_DELAY_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  }
+  repair_timing -hold -hold_margin $::env(GR_FAST_HOLD_MARGIN) -max_buffer_percent 2
+  foreach net $protected {
+    $net setDoNotTouch 0
+  }
+  reroute hold_fast
 } elseif {$check eq "setup_final"} {
   # setup at SS once more after the hold cells, by sizing and Vt alone, which add no cell to a path
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap,vt_swap"
@@ -112,6 +138,21 @@ if {$check eq "setup"} {
   }
   repair_timing -hold -hold_margin $::env(GR_HOLD_MARGIN) -max_buffer_percent 5
   reroute hold_core
+  # nets whose driver has less than HOLD_PROTECT_SLACK of setup slack at SS, which the fast corner's session
+  # below leaves alone (as after the tree, flow/cts_repair.tcl)
+  set protect [open $::env(REPORTS_DIR)/global_route_hold_protected_nets.txt w]
+  set protected 0
+  foreach net [get_nets -hierarchical *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set slack [get_property $driver slack_max]
+    if {$slack ne "" && $slack < $::env(HOLD_PROTECT_SLACK)} {
+      puts $protect [get_full_name $net]
+      incr protected
+    }
+  }
+  close $protect
+  puts "nets kept from the fast corner's hold repair: $protected"
 } else {
   error "GR_REPAIR_CHECK $check is not setup, hold_core, slew_fast or setup_final"
 }
