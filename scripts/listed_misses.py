@@ -30,3 +30,20 @@ def judge_utilization(check, value, target, tolerance, message):
         print(f"MISS  {message}, listed in signoff/pending at {100 * listed:.2f}%")
     else:
         check(False, message + f", beyond the {100 * listed:.2f}% listed in signoff/pending")
+
+
+def listed_floor(key, path="signoff/pending"):
+    """Lowest figure (rows per kcycle) of the pending row KEY, or None when no row has that key."""
+    try:
+        with open(path) as file:
+            lines = file.read().splitlines()
+    except FileNotFoundError:
+        return None
+    for line in lines:
+        fields = line.split(None, 1)
+        if fields and fields[0] == key:
+            match = re.search(r"(\d+) to \d+ rows per kcycle", fields[1] if len(fields) > 1 else "")
+            if match is None:
+                raise SystemExit(f"FAIL  pending row {key} gives no figure in rows per kcycle")
+            return int(match.group(1))
+    return None

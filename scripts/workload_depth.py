@@ -7,6 +7,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from listed_misses import listed_floor
+
 GOAL = 900
 # the bench check takes at most twelve runs at a time
 RUNS_PER_BENCH = 12
@@ -17,6 +19,7 @@ def main():
     parser.add_argument("--depth", type=int, default=8)
     parser.add_argument("--seeds", type=int, nargs="+", default=[1])
     parser.add_argument("--tests", default="workload", help="bench tests, separated by commas")
+    parser.add_argument("--pending", default="signoff/pending", help="file of listed misses")
     args = parser.parse_args()
     tests = [name for name in args.tests.split(",") if name]
 
@@ -79,11 +82,25 @@ def main():
         values = list(figures.values())
         mean = sum(values) / len(values)
         low = min(values)
-        passed = low >= GOAL and len(figures) == len(args.seeds)
-        all_met = all_met and passed
+        complete = len(figures) == len(args.seeds)
+        passed = low >= GOAL and complete
         print(f"{test}: " + "  ".join(f"seed {seed}: {value}" for seed, value in figures.items()))
         print(f"depth {args.depth} {test}: {figure_name} mean {mean:.1f}, lowest {low}, highest {max(values)} over "
               f"{len(values)} seeds, goal {GOAL}: {'met' if passed else 'missed'}")
+
+        # a miss listed in the pending file stands down to the row's lowest figure, and a met goal ends the row
+        key = f"throughput-depth{args.depth}-{test}"
+        floor = listed_floor(key, args.pending)
+        if floor is None:
+            all_met = all_met and passed
+        elif passed:
+            print(f"FAIL  depth {args.depth} {test}: met, so the row {key} in {args.pending} must go")
+            all_met = False
+        elif complete and low >= floor:
+            print(f"MISS  depth {args.depth} {test}: listed in {args.pending} down to {floor}")
+        else:
+            print(f"FAIL  depth {args.depth} {test}: lowest {low}, below the {floor} listed in {args.pending}")
+            all_met = False
     return 0 if all_met else 1
 
 
