@@ -239,7 +239,25 @@ Sustained throughput is 0.9 rows per core cycle, one at peak, stated at ``SLICE_
      - one beat per slice cycle, two beats a dirty line
      - 0.25 / d: 0.25 at d = 1, 2.5 at d = 0.1
 
-By Little's law, 0.9 rows per core cycle over a probe round trip of 110 ns (123.8 core cycles) holds 111 tracker entries, and about 120 with the internal cycles of the probe loop, of the 128 that exist. Over a probe plus slice latency of 220 ns (247.5 core cycles) and about 26 internal cycles it holds 246 slots, of the 256 that exist. Both tables are therefore sized by the requirement and have little margin, so the internal cycles of the probe loop and of the return path are kept to the counts above.
+By Little's law, 0.9 rows per core cycle over a probe round trip of 110 ns (123.8 core cycles) holds 111 tracker entries, and about 120 with the internal cycles of the probe loop, of the 128 that exist.
+
+A slot is held from the line request until its row is read from the reorder buffer. With fixed partner latencies just inside the stated limits (means of 106.9 ns and 217.5 ns, the bench's ``latency_limits`` test at depth 8), a slot is held 286 core cycles on average, 42 more than the latency at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Core cycles
+   * - line request to the probe's transfer
+     - 5.5
+   * - answer and last beat, first offer to transfer
+     - 4
+   * - answer to the read's transfer
+     - 8.7
+   * - last beat to the read from the reorder buffer
+     - 23
+
+The last interval is about 4 cycles for a lone line (gather, bank write register, write, read). The rest is the wait for older rows, whose latencies vary with the queues on the slices' response lanes, and for the rows ahead to be read at one per core cycle. At 0.9 rows per core cycle and 247.5 core cycles at the pins, 0.9 x (247.5 + 42) = 261 slots would be needed, of the 256 that exist, so at the stated latencies the slots cover about 0.89 rows per core cycle. In that test 254 of the 256 slots are in use on average.
 
 The response channels have no margin over 1.0, so 0.9 needs the four channels to stay 90% busy. The channel hash spreads rows of random pitch evenly, and keeps every channel within 27% of any 1,024 consecutive rows of pitch 1, 2^k or 2^k plus or minus 1 lines. The mask columns of any four neighbouring address bits have rank 2, so no channel takes more than 8 of the 16 rows of a tile of any power-of-two pitch, and each takes 4 when the tile's four changing address bits carry nothing out. The 1,024-row check reads only the lowest 20 mask columns, and with the rank rule it leaves little room: the worst window of the present masks takes 276 rows (pitch 31) against 276.5 at 27%. The 256 slots absorb the difference between channel latencies.
 
