@@ -976,6 +976,7 @@ module tsp_tb;
     u_snoop.delay_max = 57;
     u_snoop.lane1_alone_percent = 0;
     u_snoop.data_gap_max = 0;
+    u_snoop.any_order = 0;
     u_slice0.latency_min = 20;
     u_slice0.latency_max = 45;
     u_slice1.latency_min = 30;
@@ -1331,6 +1332,13 @@ module tsp_tb;
     dirty_even = 1;
     dirty_credit = 0;
     throughput_goal("rows_per_kcycle_dirty25_even", 25, 0, 0);
+  endtask
+
+  // ready answers leave the snoop partner in random order, within its rule for one line
+  task automatic test_dirty25_any_order();
+    partners_in_order(5, 20);
+    u_snoop.any_order = 1;
+    throughput_goal("rows_per_kcycle_dirty25_any_order", 25, 0, 0);
   endtask
 
   // 16-row tiles of a 16 KB row pitch, each at a random base
@@ -2681,6 +2689,7 @@ module tsp_tb;
           "pitch65": test_pitch65();
           "dirty25": test_dirty25();
           "dirty25_even": test_dirty25_even();
+          "dirty25_any_order": test_dirty25_any_order();
           "pitch256": test_pitch256();
           "latency_limits": test_latency_limits();
           "latency": test_latency();

@@ -62,6 +62,7 @@ module tsp_tb_snoop
   int stale_line_gap;
   bit bundle_mode;
   bit beat_one_check;
+  bit any_order;
 
   int probes_taken;
   int dirty_answers;
@@ -104,6 +105,7 @@ module tsp_tb_snoop
     stale_line_gap = 0;
     bundle_mode = 0;
     beat_one_check = 1;
+    any_order = 0;
     probes_taken = 0;
     dirty_answers = 0;
     bundles = 0;
@@ -178,21 +180,62 @@ module tsp_tb_snoop
         return 1;
       end
     end
+    // only the random order can reach a younger dirty answer of the line first
+    foreach (dirty_ready[i]) begin
+      if (dirty_ready[i].address == answer.address && dirty_ready[i].order < answer.order) begin
+        return 1;
+      end
+    end
     return 0;
+  endfunction
+
+  // the oldest ready answer that the line rule lets through, or with any_order one drawn evenly from all of them
+  function automatic int next_clean();
+    int allowed [$];
+    foreach (clean_ready[i]) begin
+      if (!ack_blocked(clean_ready[i])) begin
+        allowed.push_back(i);
+        if (!any_order) begin
+          break;
+        end
+      end
+    end
+    if (allowed.size() == 0) begin
+      return -1;
+    end
+    return allowed[random_range(0, allowed.size() - 1)];
+  endfunction
+
+  function automatic int next_dirty();
+    int allowed [$];
+    foreach (dirty_ready[i]) begin
+      if (!dirty_blocked(dirty_ready[i])) begin
+        allowed.push_back(i);
+        if (!any_order) begin
+          break;
+        end
+      end
+    end
+    if (allowed.size() == 0) begin
+      return -1;
+    end
+    return allowed[random_range(0, allowed.size() - 1)];
   endfunction
 
   function automatic void offer_clean_acks(longint edge_next);
     int lane;
+    int index;
     lane = (random_range(1, 100) <= lane1_alone_percent) ? 1 : 0;
-    for (int i = 0; i < clean_ready.size() && lane < 2; i++) begin
-      if (!ack_blocked(clean_ready[i])) begin
-        ack_offer[lane] = clean_ready[i];
-        ack_offer_valid[lane] = 1;
-        rows[ack_offer[lane].row].answer_offer_cycle = edge_next;
-        clean_ready.delete(i);
-        i--;
-        lane++;
+    while (lane < 2) begin
+      index = next_clean();
+      if (index < 0) begin
+        break;
       end
+      ack_offer[lane] = clean_ready[index];
+      ack_offer_valid[lane] = 1;
+      rows[ack_offer[lane].row].answer_offer_cycle = edge_next;
+      clean_ready.delete(index);
+      lane++;
     end
   endfunction
 
@@ -200,6 +243,7 @@ module tsp_tb_snoop
   function automatic void step(bit reset_now);
     longint edge_next;
     answer_t answer;
+    int index;
     edge_next = cycle + 1;
 
     // the buffer for beat 1 is reserved when beat 0 is taken
@@ -330,14 +374,12 @@ module tsp_tb_snoop
       data_offer.stale = 1;
       data_state = 1;
     end else if (data_state == 0 && !bundle_open) begin
-      for (int i = 0; i < dirty_ready.size(); i++) begin
-        if (!dirty_blocked(dirty_ready[i])) begin
-          data_offer = dirty_ready[i];
-          dirty_ready.delete(i);
-          data_state = 1;
-          rows[data_offer.row].answer_offer_cycle = edge_next;
-          break;
-        end
+      index = next_dirty();
+      if (index >= 0) begin
+        data_offer = dirty_ready[index];
+        dirty_ready.delete(index);
+        data_state = 1;
+        rows[data_offer.row].answer_offer_cycle = edge_next;
       end
     end else if (data_state == 2) begin
       if (data_gap_left > 0) begin
