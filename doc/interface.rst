@@ -80,7 +80,7 @@ Reset of the slice domain
 
 ``rst_slice_n`` is the reset of the half-rate cache domain. The slice and snoop partners must be reset with it and must drop every transfer in flight, including answers still owed. While the slice domain is in reset, the core logic is flushed as follows.
 
-* Every tracker entry is freed, and the probe queue, the ack queue and the three snoop line buffers are emptied.
+* Every tracker entry is freed, and the probe queue, the ack queue and the four snoop line buffers are emptied.
 * The four slice request queues are emptied. A modified line whose beat 0 the block had accepted, and whose write beat 1 its slice had not yet accepted, is lost with the cache's own state. Each such line counts once in ``DIRTY_LOST`` and sets ``ERR_STATUS.DIRTY_LOST``.
 * The gather buffers and the bank write registers are emptied, and no write to the reorder buffer is made.
 * Every row that has been given a reorder slot and has not yet been read from the reorder buffer is delivered, in order, as an aborted row. If a descriptor is part-way through its rows, its remaining rows are given slots and are delivered as aborted rows too, so the engine always receives every row of every accepted descriptor.

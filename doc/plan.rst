@@ -356,7 +356,7 @@ Stacked macros stand 0.768 um apart (16 M4 tracks, so that every macro's pins st
 
 The macros stand in the centre-west and not at the east edge. The east edge carries 2,580 slice pins, and the gather and capture flops (about 8,200) and the request queues (about 5,500) must sit within a few tens of um of them, since every slice port lands in a slice_clk flop. The keep-out takes 51.84 um of that edge. Macros at the east edge would push those 13,700 flops west, across the columns, and put the delivery's read path (macro outputs to the west row pins, two core cycles) across the die. In the centre-west, the gather's write data crosses one column (16.72 um) to the channel, and the read path crosses the other to the west strip.
 
-The cell areas of each region follow from its flops at 0.58 um2 each: the west strip holds the slot table (4,370 flops), the delivery (2,778) and the descriptor unit, about 4,300 um2 in 30.4 x 208.4 um (68%); the east holds the gather, capture flops, queues and request ports (about 14,000 flops, 8,100 um2) in 100.5 x 208 um (39%); the north band holds the probe unit (3,028 flops) and the tracker in 92.9 x 52 um (43%). The west strip is the denser because its cells are mostly flops with short local nets, while the east carries the 2,580 slice pins and the wide buses between the capture flops, the gathers and the queues: with a west strip of 40 um the east was the most congested part of the global route (run 15), and at 32.4 um the global route's wire fell from 1,320,761 to 1,275,808 um and its worst setup from -187.4 to -125.3 ps (runs 17 and 18).
+The cell areas of each region follow from its flops at 0.58 um2 each: the west strip holds the slot table (3,346 flops, with the row index counted at the head rather than stored for each slot), the delivery (2,778) and the descriptor unit, about 3,700 um2 in 30.4 x 208.4 um (58%); the east holds the gather, capture flops, queues and request ports (about 14,000 flops, 8,100 um2) in 100.5 x 208 um (39%); the north band holds the probe unit (3,028 flops) and the tracker in 92.9 x 52 um (43%). The west strip is the denser because its cells are mostly flops with short local nets, while the east carries the 2,580 slice pins and the wide buses between the capture flops, the gathers and the queues: with a west strip of 40 um the east was the most congested part of the global route (run 15), and at 32.4 um the global route's wire fell from 1,320,761 to 1,275,808 um and its worst setup from -187.4 to -125.3 ps (runs 17 and 18).
 
 Pins
 ~~~~

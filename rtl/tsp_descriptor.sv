@@ -21,7 +21,6 @@ module tsp_descriptor
   output logic               alloc_valid,
   output logic [SLOT_W-1:0]  alloc_slot,
   output logic [TILE_W-1:0]  alloc_tile,
-  output logic [INDEX_W-1:0] alloc_index,
   output logic               alloc_last,
   output logic               alloc_abort,
   output logic [SLOT_W:0]    alloc_ptr,
@@ -211,7 +210,6 @@ module tsp_descriptor
       line_channel[1] <= ^({addr_high, addr_low} & HASH_MASK_1);
       line_pull <= pull;
       alloc_tile <= tile;
-      alloc_index <= row_index;
       alloc_last <= last_row;
     end
   end

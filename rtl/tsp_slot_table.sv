@@ -7,7 +7,6 @@ module tsp_slot_table
   input  logic                             alloc_valid,
   input  logic [SLOT_W-1:0]                alloc_slot,
   input  logic [TILE_W-1:0]                alloc_tile,
-  input  logic [INDEX_W-1:0]               alloc_index,
   input  logic                             alloc_last,
   input  logic                             alloc_abort,
   input  logic [SLOT_W:0]                  alloc_ptr,
@@ -31,7 +30,6 @@ module tsp_slot_table
   logic [SLOTS-1:0]              written;
   logic [SLOTS-1:0]              aborted;
   logic [SLOTS-1:0][TILE_W-1:0]  tile;
-  logic [SLOTS-1:0][INDEX_W-1:0] index;
   logic [SLOTS-1:0]              last;
   logic [SLOTS-1:0]              alloc_hit;
   logic [SLOTS-1:0]              free_hit;
@@ -86,7 +84,6 @@ module tsp_slot_table
     for (int s = 0; s < SLOTS; s++) begin
       if (alloc_hit[s]) begin
         tile[s] <= alloc_tile;
-        index[s] <= alloc_index;
         last[s] <= alloc_last;
       end
     end
@@ -117,6 +114,16 @@ module tsp_slot_table
     assign ready_event[p] = abort_event[p] | (write_event[p] & position_used[p]);
   end
 
+  // Row index at the head, counted rather than stored: every descriptor's rows take consecutive slots from index 0
+  // to the row marked last, aborted rows too, and every slot passes the head in order.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      head_index <= '0;
+    end else if (advance) begin
+      head_index <= head_last ? '0 : head_index + INDEX_W'(1);
+    end
+  end
+
   // read pointer and head flags, kept ahead so that the read decision starts from flops
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -144,7 +151,6 @@ module tsp_slot_table
   end
 
   assign head_tile = tile[read_ptr[SLOT_W-1:0]];
-  assign head_index = index[read_ptr[SLOT_W-1:0]];
   assign head_last = last[read_ptr[SLOT_W-1:0]];
 
 endmodule

@@ -131,7 +131,6 @@ module tsp_top
   logic                             alloc_valid;
   logic [SLOT_W-1:0]                alloc_slot;
   logic [TILE_W-1:0]                alloc_tile;
-  logic [INDEX_W-1:0]               alloc_index;
   logic                             alloc_last;
   logic                             alloc_abort;
   logic [SLOT_W:0]                  alloc_ptr;
@@ -267,7 +266,6 @@ module tsp_top
     .alloc_valid     (alloc_valid),
     .alloc_slot      (alloc_slot),
     .alloc_tile      (alloc_tile),
-    .alloc_index     (alloc_index),
     .alloc_last      (alloc_last),
     .alloc_abort     (alloc_abort),
     .alloc_ptr       (alloc_ptr),
@@ -438,7 +436,6 @@ module tsp_top
     .alloc_valid          (alloc_valid),
     .alloc_slot           (alloc_slot),
     .alloc_tile           (alloc_tile),
-    .alloc_index          (alloc_index),
     .alloc_last           (alloc_last),
     .alloc_abort          (alloc_abort),
     .alloc_ptr            (alloc_ptr),
