@@ -8,7 +8,7 @@ The picture is run 29's routed design (clean clone of 83a0966, `make layout-pict
 
 ## Status
 
-The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 854 to 865, a miss that the interface specification states. In 83a0966 the channel hash has new masks, whose columns at any four neighbouring address bits have rank 2 and which keep the model's 1,024-row check (276 of 1,024 rows at most, pitch 31): 16-row tiles of pitch 256 lines now give 945 to 946 rows per kcycle at depth 4 (753 to 767 before), and no channel takes more than 8 of a tile's 16 rows at any power-of-two pitch. The rows beside the keep-out now end 2.16 um short of its west edge (57db6bb), where runs 24, 25 and 28 left their router violations. Run 29 is the layout of 83a0966 with that floorplan.
+The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 854 to 865, a miss that the interface specification states. In 83a0966 the channel hash has new masks, whose columns at any four neighbouring address bits have rank 2 and which keep the model's 1,024-row check (276 of 1,024 rows at most, pitch 31): 16-row tiles of pitch 256 lines now give 945 to 946 rows per kcycle at depth 4 (753 to 767 before), and no channel takes more than 8 of a tile's 16 rows at any power-of-two pitch. The rows beside the keep-out now end 2.16 um short of its west edge (57db6bb), where runs 24, 25 and 28 left their router violations. Run 29 is the layout of 83a0966 with that floorplan. In 573806c the slot table counts the head's row index instead of storing one for each slot (1,024 flops fewer), which brings the starting utilization to 54.18% (CI's floorplan flow), and the bench has two more throughput tests, `latency_limits` (traffic at the latency limits of the engine link) and `dirty25_any_order` (snoop answers in random order), both under 900 at depth 8 and listed in `signoff/pending`. The layout figures below are of 83a0966 (run 29) and earlier; 573806c has not been laid out yet.
 
 **Run 29** (runs/29) is `make views` from an empty folder on a clean clone of 83a0966 (3 h 27 min), then the project's checks and the sign-off command. Setup on the global route was -124.6 ps before its repair and +10.0 ps after it. The detailed route ended with no violation after pass 7 (1 h 58 min at 12 threads, 41.6 GB peak), with nothing at the keep-out's edge. On the route's extraction the Vt-swap ECO meets setup at SS (+11.9 ps, 915 cells to SL and 22 slew drivers) and every slew limit, and reads hold at FF at +1.2 ps, under its own 3 ps margin, on `data[112]`, where no cell of the path is left to slow. The project's checks pass on the routed netlist and views (core_clk insertion 342.7 ps at SS), with the starting utilization as the listed miss. Its sign-off (`signoff run -j 11 --record`, 10:51 to 12:23) ended **SIGNOFF FAIL** on two items: slack, on hold in mode func at FF, -6.5 ps on `snp_data[112]` to `data[112]` and -0.2 ps on bit 109 (2 of 63,269 endpoints), where each input buffer drives a long wire to a snoop data register on a late region of the slice tree; and clocks, on clock pin slew at TT, 77.75 ps against 60 on 7 of 30,006 pins, on one functional clock gate copy's net in the register channel. Setup is met everywhere (+11.9 ps). The other 25 items pass, routing (no violation), drc, lvs, gatesim, equiv, electrical, power (158.3 mW), ir, sdc, exceptions, constrained and goals among them. `signoff/pending` holds rows for both misses, and `runs/signoff.csv` holds run 29's figures. The design is not signed off.
 
@@ -18,8 +18,11 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput at 25% dirty lines, queue depth 8 | 900 per kcycle | random dirty lines 940 to 947, every fourth line dirty 949 to 952 (seeds 1 to 4; before bbcf638: 869 to 884 and 888 to 894) | `make throughput-depth8` in CI on a clean clone of 97d4c32 (RTL of 83a0966) |
-| Sustained throughput at 25% dirty lines, queue depth 4 (built) | 900 per kcycle | **missed**: 854 to 864 and 861 to 865 (before bbcf638: 807 to 809 and 814 to 818); the four-entry slice queues hold the single write-back sequencer, since a dirty line takes three entries of its channel; listed in `signoff/pending` | `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even` at 97d4c32 (RTL of 83a0966) |
+| Sustained throughput at the latency limits (10% dirty, partner means 106.9 and 217.5 ns), queue depth 8 | 900 per kcycle | **missed**: 886 to 890 (seeds 1 to 4); the 256 slots bind, each held about 42 core cycles beyond the latency at the pins (the plan, Throughput; runs/30); listed in `signoff/pending` | `make throughput-depth8` in CI on a clean clone of 8006663 (RTL of 573806c) |
+| Sustained throughput at the latency limits, queue depth 16 | 900 per kcycle | **missed**: 888 to 889 (seeds 1 to 4) | `python3 scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 --tests latency_limits,dirty25_any_order` at 8006663 |
+| Sustained throughput at 25% dirty lines, snoop answers in random order, queue depth 8 | 900 per kcycle | **missed**: 881 to 893 (seeds 1 to 4; three snoop line buffers, c72e323: 860 to 872); 906 to 914 at depth 16; listed in `signoff/pending` | `make throughput-depth8` in CI on a clean clone of 8006663 (RTL of 573806c); the same script at depth 16 |
+| Sustained throughput at 25% dirty lines, queue depth 8 | 900 per kcycle | random dirty lines 940 to 947, every fourth line dirty 949 to 952 (seeds 1 to 4; before bbcf638: 869 to 884 and 888 to 894) | `make throughput-depth8` in CI on a clean clone of 8006663 (RTL of 573806c) |
+| Sustained throughput at 25% dirty lines, queue depth 4 (built) | 900 per kcycle | **missed**: 854 to 864 and 861 to 865 (before bbcf638: 807 to 809 and 814 to 818); the four-entry slice queues hold the single write-back sequencer, since a dirty line takes three entries of its channel; listed in `signoff/pending` | `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even` at 8006663 (RTL of 573806c; the same figures at 97d4c32) |
 | 16-row tiles of pitch 256 lines, 10% dirty | 900 per kcycle | 945 to 946 at depth 4, 944 to 949 at depth 8 (seeds 1 to 4; before 83a0966: 753 to 767 and 765 to 767, with the former masks' address bits 8 to 11 clear) | `python3 scripts/workload_depth.py --tests pitch256,workload` at 83a0966 (depth 4) and 97d4c32 (depth 8) |
 | Channel hash, tiles of power-of-two pitch | no channel above 8 of 16 rows | met at every pitch 2^k, k = 0 to 45; the 1,024-row check passes (276 of 1,024 at most, pitch 31; limit 276); the former masks had 16 rows on one channel at 2^8 and 2^9 | `python3 -m pytest -q model` at 83a0966 (88 passed) |
 | Sustained throughput (workload, 10% dirty), queue depth 4 | 900 per kcycle | 914 (seed 1, signoff bench), 907 to 914 over seeds 1 to 4, in a window of 100,000 core cycles (former masks: 906 to 915 over seeds 1 to 8) | signoff bench and `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4` at 83a0966; 06520be for the former masks |
@@ -97,6 +100,9 @@ Closed by run 26 (c104a8f, empty folder) as far as its route and the project's c
 - The probe pipeline's protocol model (`proto/tsp_probe_pipeline.m`) follows the probe unit of bbcf638 with two snoop line buffers (four pass too, but take 4 min 26 s alone), six entries and an answer queue of 3, against four buffers, 128 entries and 16 in the RTL; it leaves out more than one slice channel, the probe queue, addresses and data, stale clean acks, out-of-sequence beats and the lost write-back count, and does not check the ready rule at 16 entries or a stale answer whose entry is taken again before it is processed (`proto/README.rst`).
 - The bench's 25% dirty-line tests fail at depth 4 and are not in the sign-off bench's list; `make throughput-depth8` runs them at depth 8 in CI. The `dirty25_even` test missed by only 6 to 12 per kcycle at depth 8 before bbcf638 and already passed at depth 16, so it is a weak test of the line buffers.
 - The Vt-swap ECO reads hold on the route's own extraction. On run 29's two snoop data inputs it read +1.2 ps where sign-off reads -6.5 ps, so its 3 ps margin does not cover the difference between the two extractions at FF (run 28's worst hold read +3.2 ps in both).
+- `latency_limits` takes each partner interval from a transfer to the first offer of the answer or beat. Counted to the earliest transfer instead, one slice cycle later, the means would be about 108.7 and 221 ns, and probe plus slice would leave its condition; the interface specification does not say which it means. The block's own `slcN_rsp_ready` stalls (17 to 41 slice edges per channel in a window) push later first offers back, which makes the test slightly stricter. The test uses random pitches only.
+- The bench's snoop partner keeps the rule that answers for one line stay in order by construction: no bench check fails when the partner breaks it (the collision test passed with the rule deleted, in a work copy), and in `dirty25_any_order` two answers for one line rarely meet. That test's cause (late answers holding the slots of the rows behind them) is read from the spread of answer times, not measured slot by slot.
+- The head's row index is counted, not stored (573806c): it holds only while every descriptor's rows take consecutive slots from index 0 and every slot passes the head in order, aborted rows included. The bench checks `eng_row_index` on every row, across slice resets and flushes.
 - The 1,024-row check has no margin with the present masks: the worst window, at pitch 31, takes 276 rows against 276.5 at 27%.
 
 - Data slew misses at FF on wire-bound nets whose drivers are SL already (run 25: two nets of 57 and 61 loads, which the global route read 52 and 118 ps lower than the route; run 26: net9038, 30 loads, read 14% low at FF). Repair before routing judged slew at SS until b24040d, which adds a session at FF with a 20% margin; on run 27's route the ECO's reading at FF finds no miss, but the margin rests on one net's error (14%), and a net that the global route reads more than 20% low would pass it (run 25's two nets were read 52 and 118 ps low). The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`) that gives such nets a second driver is not in `make signoff`: its one trial was killed by the machine's memory in the router's first pass, beside a sign-off, and its router goes over the whole die.
@@ -118,7 +124,7 @@ The project needs the tools of the machine image: `signoff` (the project's sign-
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `make throughput-depth8`, `signoff run --early` and the floorplan and scan check. CI runs it through `.ci/run`. |
-| `make throughput-depth8` | The bench's 25% dirty-line tests at `SLICE_QUEUE_DEPTH` = 8, four seeds each, judged against 900 per kcycle. `scripts/workload_depth.py --depth D --tests NAMES` runs any bench tests at another depth. |
+| `make throughput-depth8` | The bench's throughput tests at `SLICE_QUEUE_DEPTH` = 8 (25% dirty lines in three forms, and the latency limits), four seeds each, judged against 900 per kcycle; a miss with a row `throughput-depth8-TEST` in `signoff/pending` stands down to the row's lowest figure and fails below it. `scripts/workload_depth.py --depth D --tests NAMES` runs any bench tests at another depth. |
 | `make bench` | The testbench on the RTL under `signoff`. |
 | `make model` | The two Murphi protocol models in `proto/`. |
 | `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global routing with its repair on the global route's parasitics and detailed routing, in `build/flow/`, each stage saving its database. |
