@@ -38,15 +38,27 @@ puts "eco_metal: [dict size $over] signal nets with a pin over $limit ps at $::e
 
 # the routed nets that the router's last report names
 set violation_nets {}
+set guards {}
 set channel [open $::env(ECO_DRC_REPORT)]
 foreach line [split [read $channel] "\n"] {
   if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    set against_obstruction [string match *obstruction:* $sources]
     foreach source [split [string trim $sources]] {
       if {[regexp {^net:(.+)$} $source -> name] && $name ni $violation_nets} { lappend violation_nets $name }
     }
   }
+  if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer] &&
+      $against_obstruction} {
+    lappend guards [list $layer $x0 $y0 $x1 $y1]
+  }
 }
 close $channel
+
+# Nets whose pins the router found without an access point in an earlier try (DRT-1231), unwired as well: the
+# router then finds their access again (signoff's notes on ECOs after routing).
+foreach name [split [string trim [expr {[info exists ::env(ECO_EXTRA_NETS)] ? $::env(ECO_EXTRA_NETS) : ""}]]] {
+  if {$name ne "" && $name ni $violation_nets} { lappend violation_nets $name }
+}
 puts "eco_metal: [llength $violation_nets] nets in the router's violations: $violation_nets"
 
 remove_fillers
@@ -112,7 +124,24 @@ foreach name [concat $changed_nets $violation_nets] {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_metal_congestion.rpt
 puts "eco_metal: [llength $new_insts] buffers, [llength [concat $changed_nets $violation_nets]] nets without wires: [concat $changed_nets $violation_nets]"
 
+# A violation against an obstruction (the keep-out's edge) comes back where the router put it before, so a guard
+# obstruction 0.1 um wide and 1 um taller than the violation, against the obstruction's west edge on the violation's
+# layer, keeps the new wires off that edge while the router runs, and goes after it.
+set tech [[ord::get_db] getTech]
+set guard_obstructions {}
+foreach guard $guards {
+  lassign $guard layer x0 y0 x1 y1
+  set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [expr {round(($x1 - 0.1) * $dbu)}] [expr {round(($y0 - 0.5) * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round(($y1 + 0.5) * $dbu)}]]
+  lappend guard_obstructions $obstruction
+  puts "eco_metal: guard on $layer from x [expr {$x1 - 0.1}] to $x1, y [expr {$y0 - 0.5}] to [expr {$y1 + 0.5}]"
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_metal_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+foreach obstruction $guard_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
