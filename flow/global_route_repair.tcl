@@ -136,6 +136,10 @@ if {$check eq "setup"} {
   if {$::env(HOLD_DELAY_CELLS) ne ""} {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   }
+  # The scan inputs change 20 ps earlier than the constraints say, as in the session after the tree: each input
+  # buffer drives a long wire to a register clocked after the port's reference, and run 30 missed hold at sign-off
+  # by 7.6 ps at FF on scan_in[11], where the Vt-swap ECO had no cell of the path left to slow.
+  set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports scan_in*]
   repair_timing -hold -hold_margin $::env(GR_HOLD_MARGIN) -max_buffer_percent 5
   reroute hold_core
   # nets whose driver has less than HOLD_PROTECT_SLACK of setup slack at SS, which the fast corner's session
