@@ -347,3 +347,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 (router's report and signoff routing)
      - 112,644 logic cells (ECO)
      - n/a
+   * - `30 <30-slot-hold-and-row-index.rst>`_
+     - 573806c (head's row index counted, four snoop line buffers; hold at FF on divided-clock paths at the global route and clock gate copies off the macros, aee8b2b), clean clone, empty folder
+     - 4
+     - layout and sign-off; placement -0.7 ps; global route -94.4 ps before its repair, +10.1 ps after; detailed route 1 violation after pass 8, at the keep-out's edge; the ECO meets setup (+1.8 ps) and reads hold -5.9 ps at FF on a scan input; sign-off: 23 items pass, clocks among them; slack fails on hold at FF on scan_in[11] (-7.6 ps), drc on one V1.S.2 marker, electrical on data slew at FF on 6 pins (330.6 ps); routing open on its listed row (SIGNOFF FAIL)
+     - +10.1 at global route after its repair; +1.8 on the ECO's extraction at SS and in sign-off
+     - 0
+     - -5.9 ps at FF (ECO's extraction); -7.6 ps in sign-off
+     - 0
+     - 1 (router's report and signoff routing)
+     - 108,173 logic cells (ECO)
+     - 16,803 (scan flops, at floorplan); 18,822 routed

@@ -2,19 +2,21 @@
 
 Columbine-TSP is the tile streaming port that sits beside the shared cache in each core cluster of a server processor. It takes tile descriptors from the cluster's matrix engine, splits them into 64-byte line requests, probes the private caches for each line over the snoop channel, reads the line from its home cache slice over one of four slice channels, reorders the returning lines in 18 SRAMs and delivers one 512-bit row per core cycle to the engine, in order, after SEC-DED check and correction. It is one flat block, `tsp_top`, in ASAP7 at 1.125 GHz, with on-block divide-by-2 (slice_clk) and divide-by-4 (cfg_clk) clock domains and 19 SRAM macros.
 
-![Routed design](doc/routed_run29.png)
+![Routed design](doc/routed_run30.png)
 
-The picture is run 29's routed design (clean clone of 83a0966, `make layout-picture` on its final database; M1 hidden), the layout of the current RTL: the reorder buffer's 18 macros in two facing columns of nine west of the middle, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run28.png` is run 28's (bbcf638), `doc/routed_run27.png` to `doc/routed_run20.png` are the earlier routes (RTL of b9e9c0a), `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
+The picture is run 30's routed design (clean clone of 573806c, `make layout-picture` on its final database; M1 hidden), the layout of the current RTL: the reorder buffer's 18 macros in two facing columns of nine west of the middle, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run29.png` is run 29's (83a0966), `doc/routed_run28.png` run 28's (bbcf638), `doc/routed_run27.png` to `doc/routed_run20.png` are the earlier routes (RTL of b9e9c0a), `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
 
 ## Status
 
-The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 854 to 865, a miss that the interface specification states. In 83a0966 the channel hash has new masks, whose columns at any four neighbouring address bits have rank 2 and which keep the model's 1,024-row check (276 of 1,024 rows at most, pitch 31): 16-row tiles of pitch 256 lines now give 945 to 946 rows per kcycle at depth 4 (753 to 767 before), and no channel takes more than 8 of a tile's 16 rows at any power-of-two pitch. The rows beside the keep-out now end 2.16 um short of its west edge (57db6bb), where runs 24, 25 and 28 left their router violations. Run 29 is the layout of 83a0966 with that floorplan. In 573806c the slot table counts the head's row index instead of storing one for each slot (1,024 flops fewer), which brings the starting utilization to 54.18% (CI's floorplan flow), and the bench has two more throughput tests, `latency_limits` (traffic at the latency limits of the engine link) and `dirty25_any_order` (snoop answers in random order), both under 900 at depth 8 and listed in `signoff/pending`. The layout figures below are of 83a0966 (run 29) and earlier; 573806c has not been laid out yet.
+The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 854 to 865, a miss that the interface specification states. In 83a0966 the channel hash has new masks, whose columns at any four neighbouring address bits have rank 2 and which keep the model's 1,024-row check (276 of 1,024 rows at most, pitch 31): 16-row tiles of pitch 256 lines now give 945 to 946 rows per kcycle at depth 4 (753 to 767 before), and no channel takes more than 8 of a tile's 16 rows at any power-of-two pitch. The rows beside the keep-out now end 2.16 um short of its west edge (57db6bb), where runs 24, 25 and 28 left their router violations. Run 29 is the layout of 83a0966 with that floorplan. In 573806c the slot table counts the head's row index instead of storing one for each slot (1,024 flops fewer), which brings the starting utilization to 54.18% (CI's floorplan flow), and the bench has two more throughput tests, `latency_limits` (traffic at the latency limits of the engine link) and `dirty25_any_order` (snoop answers in random order), both under 900 at depth 8 and listed in `signoff/pending`. Run 30 is the layout of 573806c, with the flow's hold repair at FF on the divided-clock paths of the global route and clock gate copies split off the macros (aee8b2b).
 
-**Run 29** (runs/29) is `make views` from an empty folder on a clean clone of 83a0966 (3 h 27 min), then the project's checks and the sign-off command. Setup on the global route was -124.6 ps before its repair and +10.0 ps after it. The detailed route ended with no violation after pass 7 (1 h 58 min at 12 threads, 41.6 GB peak), with nothing at the keep-out's edge. On the route's extraction the Vt-swap ECO meets setup at SS (+11.9 ps, 915 cells to SL and 22 slew drivers) and every slew limit, and reads hold at FF at +1.2 ps, under its own 3 ps margin, on `data[112]`, where no cell of the path is left to slow. The project's checks pass on the routed netlist and views (core_clk insertion 342.7 ps at SS), with the starting utilization as the listed miss. Its sign-off (`signoff run -j 11 --record`, 10:51 to 12:23) ended **SIGNOFF FAIL** on two items: slack, on hold in mode func at FF, -6.5 ps on `snp_data[112]` to `data[112]` and -0.2 ps on bit 109 (2 of 63,269 endpoints), where each input buffer drives a long wire to a snoop data register on a late region of the slice tree; and clocks, on clock pin slew at TT, 77.75 ps against 60 on 7 of 30,006 pins, on one functional clock gate copy's net in the register channel. Setup is met everywhere (+11.9 ps). The other 25 items pass, routing (no violation), drc, lvs, gatesim, equiv, electrical, power (158.3 mW), ir, sdc, exceptions, constrained and goals among them. `signoff/pending` holds rows for both misses, and `runs/signoff.csv` holds run 29's figures. The design is not signed off.
+**Run 30** (runs/30) is `make views` from an empty folder on a clean clone of 573806c (3 h 00 min), then the project's checks and the sign-off command. Setup on the placement's parasitics was -0.7 ps (run 29: -34.3), on the global route -94.4 ps before its repair and +10.1 ps after it. The detailed route ended after pass 8 with one Metal Spacing violation on M2 at the keep-out's west edge (`scan_enable_trunk_5`, a VIA23 turn on the last M3 track before it), 1 h 36 min at 12 threads. On the route's extraction the Vt-swap ECO meets setup at SS (+1.8 ps, 1,289 cells to SL and 9 slew drivers) and reads hold at FF at -5.9 ps on a scan input, where no cell of the path is left to slow. The project's checks pass on the routed netlist and views (core_clk insertion 340.3 ps at SS, starting utilization 54.18%). Its sign-off (`signoff run -j 11 --record`, 17:29 to 18:34) ended **SIGNOFF FAIL**: 23 items pass, clocks among them (run 29's clock slew miss is gone, and so is its snoop data hold miss); slack fails on hold in mode func on one endpoint, `scan_in[11]` to a gather register's SI (-2.6 / -5.1 / -7.6 ps at SS / TT / FF); drc on one V1.S.2 marker; electrical on data slew at FF on 6 loads of one wire-bound net (330.6 ps against 320); routing stays open on its listed row. `signoff/pending` lists the four, and `runs/signoff.csv` holds run 30's figures. A metal ECO for the router's violation (`make eco-metal` with a guard beside the edge, bac0d27) passed pin access and was killed by the machine's memory beside the sign-off; it has not run to its end. 72b5f87 moves the scan inputs 20 ps earlier in the global route's hold repair, as the repair after the tree does, and has not been laid out. The design is not signed off.
+
+**Run 29** (runs/29), the layout of 83a0966, is `make views` from an empty folder on a clean clone of 83a0966 (3 h 27 min), then the project's checks and the sign-off command. Setup on the global route was -124.6 ps before its repair and +10.0 ps after it. The detailed route ended with no violation after pass 7 (1 h 58 min at 12 threads, 41.6 GB peak), with nothing at the keep-out's edge. On the route's extraction the Vt-swap ECO meets setup at SS (+11.9 ps, 915 cells to SL and 22 slew drivers) and every slew limit, and reads hold at FF at +1.2 ps, under its own 3 ps margin, on `data[112]`, where no cell of the path is left to slow. The project's checks pass on the routed netlist and views (core_clk insertion 342.7 ps at SS), with the starting utilization as the listed miss. Its sign-off (`signoff run -j 11 --record`, 10:51 to 12:23) ended **SIGNOFF FAIL** on two items: slack, on hold in mode func at FF, -6.5 ps on `snp_data[112]` to `data[112]` and -0.2 ps on bit 109 (2 of 63,269 endpoints), where each input buffer drives a long wire to a snoop data register on a late region of the slice tree; and clocks, on clock pin slew at TT, 77.75 ps against 60 on 7 of 30,006 pins, on one functional clock gate copy's net in the register channel. Setup is met everywhere (+11.9 ps). The other 25 items pass, routing (no violation), drc, lvs, gatesim, equiv, electrical, power (158.3 mW), ir, sdc, exceptions, constrained and goals among them. `signoff/pending` holds rows for both misses, and `runs/signoff.csv` holds run 29's figures. The design is not signed off.
 
 **Run 28** (runs/28) is `make views` from an empty folder on a clean clone of bbcf638 (the flow of b24040d, which run 27 used), then the sign-off command and the project's checks side by side; it is the first layout of the current RTL. Setup on the global route was -126.5 ps before its repair (run 27: -28.6) and +10.1 ps after it. The detailed route ended after pass 10 with 2 Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (runs 24 and 25 had one there, runs 26 and 27 none); the router's session then hung in its exit and was killed by hand, and `flow/detail_route.tcl` now ends the session itself once its database is marked written (beace53). On the route's extraction the Vt-swap ECO meets setup at SS (+11.6 ps, 950 cells to SL and 23 slew drivers), hold at FF (+3.2 ps) and TT (+9.6 ps) and every slew limit. The project's checks pass on run 28's routed netlist and views, the clock report included (core_clk insertion 340.9 ps at SS). Its sign-off (`signoff run --record`, 1 h 38 min) ended **SIGNOFF FAIL** on one item: routing, which finds exactly the router's 2 violations; the other 26 items pass, drc, lvs, gatesim, equiv, electrical, power, ir, clocks, sdc, exceptions, constrained and slack among them (setup +9.3 ps and hold +3.2 ps, both modes, SS, TT and FF). `signoff/pending` holds a row for the two violations, and `runs/signoff.csv` holds run 28's figures. Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
 
-The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are of the RTL of 83a0966 (measured at 83a0966 or 97d4c32, as each row says), except where a row names the former masks; its layout figures are those of the runs that each row names, run 29's from its clean clone of 83a0966 and run 28's from its clean clone of bbcf638 (records committed up to the commit that added each sign-off).
+The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are of the RTL of 573806c where a row names 573806c or 8006663, and of 83a0966 where a row names 83a0966 or 97d4c32 (the two give the same figures on the tests measured at both), except where a row names the former masks; its layout figures are those of the runs that each row names, run 30's from its clean clone of 573806c, run 29's from its clean clone of 83a0966 and run 28's from its clean clone of bbcf638 (records committed up to the commit that added each sign-off).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,6 +28,11 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | 16-row tiles of pitch 256 lines, 10% dirty | 900 per kcycle | 945 to 946 at depth 4, 944 to 949 at depth 8 (seeds 1 to 4; before 83a0966: 753 to 767 and 765 to 767, with the former masks' address bits 8 to 11 clear) | `python3 scripts/workload_depth.py --tests pitch256,workload` at 83a0966 (depth 4) and 97d4c32 (depth 8) |
 | Channel hash, tiles of power-of-two pitch | no channel above 8 of 16 rows | met at every pitch 2^k, k = 0 to 45; the 1,024-row check passes (276 of 1,024 at most, pitch 31; limit 276); the former masks had 16 rows on one channel at 2^8 and 2^9 | `python3 -m pytest -q model` at 83a0966 (88 passed) |
 | Sustained throughput (workload, 10% dirty), queue depth 4 | 900 per kcycle | 914 (seed 1, signoff bench), 907 to 914 over seeds 1 to 4, in a window of 100,000 core cycles (former masks: 906 to 915 over seeds 1 to 8) | signoff bench and `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4` at 83a0966; 06520be for the former masks |
+| Sign-off, run 30 | SIGNOFF PASS | **SIGNOFF FAIL**: 23 items pass (clocks, crossings, lvs, gatesim, equiv, power, ir, sdc, exceptions, constrained, goals among them); slack fails on hold at FF in mode func, -7.6 ps on `scan_in[11]` to a gather register's SI (1 endpoint; -2.6 at SS, -5.1 at TT); drc on one V1.S.2 marker at (173.83, 161.09) um; electrical on data slew at FF, 330.6 ps on 6 pins of one net; routing open on its listed row (1 violation); setup +1.8 ps; power 155.5 mW; 1,101,300 um of wire | `signoff run signoff/tsp.toml -j 11 --record`, run 30 (clean clone of 573806c, empty folder) |
+| Setup and hold on the ECO's extraction, run 30 | not negative | setup +1.8 ps at SS (before the ECO -57.2 ps, TNS -2,568 ps; 1,289 cells to SL, 9 slew drivers), hold -5.9 ps at FF and -9.4 ps at TT on `first_data[60]`/SI, no cell of the path left to slow; 6 data slew misses at FF | `build/flow/reports/eco_vt.txt`, run 30 (clean clone of 573806c, empty folder) |
+| Detailed routing, run 30 | no violation | **1** Metal Spacing violation on M2 against the keep-out's west edge (scan_enable_trunk_5) after pass 8 (62,074 after pass 0), 1 h 36 min at 12 threads, 1,101,336 um of wire, 1,478,191 vias; listed in `signoff/pending` | `build/flow/reports/detail_route_drc.rpt`, run 30 (clean clone of 573806c, empty folder) |
+| Clock report, run 30 | 350 ps core_clk, 420 ps divided; 80 ps skew and crossing skew | core_clk max 340.3 / 273.9 ps at SS / TT, skew -70.8 / -55.5; slice_clk 337.9 ps at SS, cfg_clk 323.5; crossing skew within 49.8 ps: every item passes | `make clock-report` on the views' SPEF, run 30 (clean clone of 573806c, empty folder) |
+| Scan shift, four-state, divider sync, figures, run 30 | pass, with each bad input failing | all pass on the routed netlist (16 chains; SLVT 7.6%, 8,228 of 108,173 cells; starting utilization 54.18%) | `make -k` of the project's checks, run 30 (clean clone of 573806c, empty folder) |
 | Setup and hold on the ECO's extraction, run 29 | not negative | setup +11.9 ps at SS (before the ECO -39.2 ps, TNS -4,445 ps), hold +1.2 ps at FF (1 cell swapped back, 5 slowed) and +8.5 ps at TT; no slew or capacitance miss at SS, TT or FF | `build/flow/reports/eco_vt.txt`, run 29 (clean clone of 83a0966, empty folder) |
 | Detailed routing, run 29 | no violation | 0 after pass 7 (61,108 after pass 0), 1 h 58 min at 12 threads, 41.6 GB peak, 1,148,777 um of wire, 1,538,028 vias | `build/flow/reports/detail_route_drc.rpt`, run 29 (clean clone of 83a0966, empty folder) |
 | Clock report, run 29 | 350 ps core_clk, 420 ps divided; 80 ps skew and crossing skew | core_clk max 342.7 / 272.5 / 236.5 ps at SS / TT / FF, skew 41.7 / 33.9 / 29.5; slice_clk 335.1 ps at SS, skew 51.7; cfg_clk 323.0; crossing skew within 39.8 ps: every item passes | `make clock-report` on the views' SPEF, run 29 (clean clone of 83a0966, empty folder) |
@@ -62,7 +69,7 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | Scan shift through every chain | every chain shifts | 16 chains pass on the routed netlist | `make scan-shift`, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | No unknown control output after reset (four-state) | none | passes on the RTL and the routed netlist | `make four-state`, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Divided clocks' phase after div_sync | as the interface specifies | passes on the RTL and on the routed netlist, through resets of each domain | `make divider-sync`, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
-| Starting utilization, plan's definition | 54% (the project's check allows 1.5 points) | **missed**: 55.69% at the floorplan of 83a0966 (cells 17,461 um2 at scan size), listed in `signoff/pending`; 55.40% at bbcf638 (run 28), 53.98% at the freeze's outline (run 17). The outline can't grow: the die is at 50,295 um2 of the 50,300 allowed | CI's `make check-floorplan` on a clean clone of 83a0966; run 17 at f2afb64 |
+| Starting utilization, plan's definition | 54% (the project's check allows 1.5 points) | 54.18% at the floorplan of 573806c (cells 16,803 um2 at scan size, with the head's row index counted); 55.69% at 83a0966 (run 29), 55.40% at bbcf638 (run 28), 53.98% at the freeze's outline (run 17). The die is at 50,295 um2 of the 50,300 allowed | CI's `make check-floorplan` on a clean clone of 8006663 and run 30 (573806c); run 17 at f2afb64 |
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline of 25e14d3, fixed in `flow/config.mk` since 38f3d3b |
 | SLVT share of cells | at most 28% | 7.2% of cells (7,712 of 106,631), routed, after the Vt-swap ECO | `make figures`, run 25 (0998d4f on run 24's route; clean checkout of 09c07e4, RTL of b9e9c0a) |
 | Cells | about 100,000 placed (corrected plan) | 94,600 synthesized; 108,280 after routing (cell area 18,712 um2) | b9e9c0a synthesis; signoff figures, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
@@ -83,11 +90,11 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 
 ### RTL freeze
 
-The RTL was frozen at 25e14d3 and changed after it, each time with the reason from a report in the commit: 8d66dda (engine outputs from flops, slice reset copies by region, snoop beat 1 reserved), b9e9c0a (core reset copies by region) and bbcf638 (four snoop line buffers and the data lane's room rule, for throughput at 25% dirty lines; 97,822 synthesized cells in run 28, against 94,600 at b9e9c0a). The outline of 25e14d3 is unchanged (core 185.76 x 260.28 um, die 190.08 x 264.60 um, keep-out 92.88 x 51.84 um, fixed in `flow/config.mk`). The requirement's estimate of about 50,000 cells was corrected by the first synthesis (run 01): about 95,000 synthesized and 100,000 placed at `SLICE_QUEUE_DEPTH` = 4, with no unit shrunk and no logic added.
+The RTL was frozen at 25e14d3 and changed after it, each time with the reason from a report in the commit: 8d66dda (engine outputs from flops, slice reset copies by region, snoop beat 1 reserved), b9e9c0a (core reset copies by region) bbcf638 (four snoop line buffers and the data lane's room rule, for throughput at 25% dirty lines; 97,822 synthesized cells in run 28, against 94,600 at b9e9c0a), 83a0966 (the channel hash's masks) and 573806c (the head's row index counted instead of stored in each slot, for the starting utilization; 94,700 synthesized cells in run 30). The outline of 25e14d3 is unchanged (core 185.76 x 260.28 um, die 190.08 x 264.60 um, keep-out 92.88 x 51.84 um, fixed in `flow/config.mk`). The requirement's estimate of about 50,000 cells was corrected by the first synthesis (run 01): about 95,000 synthesized and 100,000 placed at `SLICE_QUEUE_DEPTH` = 4, with no unit shrunk and no logic added.
 
 ### Closed and open
 
-Closed on the current RTL (83a0966) by run 29: routing with no violation (the router and sign-off), setup in both modes at SS, TT and FF, data slew, drc, lvs, gatesim, equiv, electrical, power and ir, sdc, exceptions and the crossings (sign-off), and the clock report at every corner (core_clk insertion included), scan shift, four-state, divider sync and the SLVT share (the project's checks). Closed by the bench and the model: the pitch-256 tiles and the hash's tile check. Open: hold at FF on two snoop data inputs (-6.5 and -0.2 ps in sign-off, +1.2 ps in the ECO's own reading, which slows no further cell on the path) and clock pin slew at TT on 7 pins of one clock gate copy's net (77.75 ps against 60); both need a metal ECO (a hold buffer, a larger gate), whose incremental router stopped with DRT-1231 on run 28's route, so the design is not signed off. Throughput at 25% dirty lines at the built depth of 4 (854 to 865 per kcycle, listed in `signoff/pending`; met at depth 8, where the requirement states it). The starting utilization, 55.69% against 54% (plus or minus 1.5) since the hash change, which moved the mapper's result by 125 um2 of cells across the design (the project's checks list it from `signoff/pending` and fail beyond that figure). Run 28 (bbcf638, former masks) passed 26 sign-off items and failed routing on 2 Metal Spacing violations at the keep-out's edge, which two ECO attempts on its route could not remove (runs/29); run 29's floorplan (57db6bb) left none there. `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran on run 28's route, in its clone of bbcf638 (runs/29, stopped by the router), and the second at de7302f (runs/21).
+Closed on the current RTL (573806c) by run 30: setup in both modes at SS, TT and FF, clock pin slew and every other clocks item, the crossings, lvs, gatesim, equiv, power and ir, sdc, exceptions and constrained (sign-off), and the clock report at every corner, scan shift, four-state, divider sync, the SLVT share and the starting utilization (54.18%) (the project's checks). Run 29's two misses, hold on the snoop data inputs and clock slew on one gate copy's net, are gone in run 30. Closed by the bench and the model: the pitch-256 tiles and the hash's tile check. Open, each listed in `signoff/pending`: hold at FF on one scan input (`scan_in[11]`, -7.6 ps), one V1.S.2 drc marker, data slew at FF on one wire-bound net (330.6 ps on 6 pins), and one router violation at the keep-out's edge; each needs a metal ECO or a new layout (72b5f87's scan-input hold change is untried), so the design is not signed off. Throughput: at the latency limits (886 to 890 per kcycle at depth 8, 888 to 889 at 16) and at 25% dirty lines with snoop answers in random order (881 to 893 at depth 8; met at 16) the figure is missed, the first because the 256 slots are each held about 42 core cycles beyond the latency at the pins (the plan, Throughput; runs/30); and at 25% dirty lines at the built depth of 4 (854 to 865; met at depth 8, where the requirement states it). `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran on run 30's route in its clone of 573806c with bac0d27's script (runs/30, killed by memory in the router's first pass), and the second at de7302f (runs/21).
 
 The rest of this section is of the RTL of b9e9c0a.
 
