@@ -139,8 +139,9 @@ Metal ECO for the violation
 ``make eco-metal`` on this route (bac0d27's ``flow/eco_metal.tcl``, ``ECO_METAL_SLEW=100000`` so that it buffers
 nothing, ``ROUTE_CORES=4``) unwired ``scan_enable_trunk_5`` and put a guard on M2 from x = 94.94 to 95.04 um beside the
 violation while the router ran. The router passed pin access with no DRT-1231 and read 0 violations at 10% of its
-first pass, and was then killed by the machine's memory (15.9 GB in its log, beside the sign-off), 26 minutes in. It
-has not been run to its end.
+first pass, and was then killed by the machine's memory (15.9 GB in its log, beside the sign-off), 26 minutes in. A
+second try alone after the sign-off, at 8 threads from 18:47, was past pin access and still in its first pass at
+19:10, when the work on this run stopped. It has not been run to its end.
 
 Sign-off
 --------
