@@ -25,9 +25,9 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | Sustained throughput at 25% dirty lines, snoop answers in random order, queue depth 8 | 900 per kcycle | **missed**: 881 to 893 (seeds 1 to 4; three snoop line buffers, c72e323: 860 to 872); 906 to 914 at depth 16; listed in `signoff/pending` | `make throughput-depth8` in CI on a clean clone of 8006663 (RTL of 573806c); the same script at depth 16 |
 | Sustained throughput at 25% dirty lines, queue depth 8 | 900 per kcycle | random dirty lines 940 to 947, every fourth line dirty 949 to 952 (seeds 1 to 4; before bbcf638: 869 to 884 and 888 to 894) | `make throughput-depth8` in CI on a clean clone of 8006663 (RTL of 573806c) |
 | Sustained throughput at 25% dirty lines, queue depth 4 (built) | 900 per kcycle | **missed**: 854 to 864 and 861 to 865 (before bbcf638: 807 to 809 and 814 to 818); the four-entry slice queues hold the single write-back sequencer, since a dirty line takes three entries of its channel; listed in `signoff/pending` | `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even` at 8006663 (RTL of 573806c; the same figures at 97d4c32) |
-| 16-row tiles of pitch 256 lines, 10% dirty | 900 per kcycle | 945 to 946 at depth 4, 944 to 949 at depth 8 (seeds 1 to 4; before 83a0966: 753 to 767 and 765 to 767, with the former masks' address bits 8 to 11 clear) | `python3 scripts/workload_depth.py --tests pitch256,workload` at 83a0966 (depth 4) and 97d4c32 (depth 8) |
+| 16-row tiles of pitch 256 lines, 10% dirty | 900 per kcycle | 947 in run 30's sign-off bench (RTL of 573806c, seed 2); 945 to 946 at depth 4, 944 to 949 at depth 8 (seeds 1 to 4; before 83a0966: 753 to 767 and 765 to 767, with the former masks' address bits 8 to 11 clear) | signoff bench, run 30 (clean clone of 573806c); `python3 scripts/workload_depth.py --tests pitch256,workload` at 83a0966 (depth 4) and 97d4c32 (depth 8) |
 | Channel hash, tiles of power-of-two pitch | no channel above 8 of 16 rows | met at every pitch 2^k, k = 0 to 45; the 1,024-row check passes (276 of 1,024 at most, pitch 31; limit 276); the former masks had 16 rows on one channel at 2^8 and 2^9 | `python3 -m pytest -q model` at 83a0966 (88 passed) |
-| Sustained throughput (workload, 10% dirty), queue depth 4 | 900 per kcycle | 914 (seed 1, signoff bench), 907 to 914 over seeds 1 to 4, in a window of 100,000 core cycles (former masks: 906 to 915 over seeds 1 to 8) | signoff bench and `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4` at 83a0966; 06520be for the former masks |
+| Sustained throughput (workload, 10% dirty), queue depth 4 | 900 per kcycle | 914 (seed 1, signoff bench, run 30, RTL of 573806c; 914 at 83a0966 too), 907 to 914 over seeds 1 to 4, in a window of 100,000 core cycles (former masks: 906 to 915 over seeds 1 to 8) | signoff bench and `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4` at 83a0966; 06520be for the former masks |
 | Sign-off, run 30 | SIGNOFF PASS | **SIGNOFF FAIL**: 23 items pass (clocks, crossings, lvs, gatesim, equiv, power, ir, sdc, exceptions, constrained, goals among them); slack fails on hold at FF in mode func, -7.6 ps on `scan_in[11]` to a gather register's SI (1 endpoint; -2.6 at SS, -5.1 at TT); drc on one V1.S.2 marker at (173.83, 161.09) um; electrical on data slew at FF, 330.6 ps on 6 pins of one net; routing open on its listed row (1 violation); setup +1.8 ps; power 155.5 mW; 1,101,300 um of wire | `signoff run signoff/tsp.toml -j 11 --record`, run 30 (clean clone of 573806c, empty folder) |
 | Setup and hold on the ECO's extraction, run 30 | not negative | setup +1.8 ps at SS (before the ECO -57.2 ps, TNS -2,568 ps; 1,289 cells to SL, 9 slew drivers), hold -5.9 ps at FF and -9.4 ps at TT on `first_data[60]`/SI, no cell of the path left to slow; 6 data slew misses at FF | `build/flow/reports/eco_vt.txt`, run 30 (clean clone of 573806c, empty folder) |
 | Detailed routing, run 30 | no violation | **1** Metal Spacing violation on M2 against the keep-out's west edge (scan_enable_trunk_5) after pass 8 (62,074 after pass 0), 1 h 36 min at 12 threads, 1,101,336 um of wire, 1,478,191 vias; listed in `signoff/pending` | `build/flow/reports/detail_route_drc.rpt`, run 30 (clean clone of 573806c, empty folder) |
@@ -38,6 +38,7 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | Clock report, run 29 | 350 ps core_clk, 420 ps divided; 80 ps skew and crossing skew | core_clk max 342.7 / 272.5 / 236.5 ps at SS / TT / FF, skew 41.7 / 33.9 / 29.5; slice_clk 335.1 ps at SS, skew 51.7; cfg_clk 323.0; crossing skew within 39.8 ps: every item passes | `make clock-report` on the views' SPEF, run 29 (clean clone of 83a0966, empty folder) |
 | Scan shift, four-state, divider sync, figures, run 29 | pass, with each bad input failing | all pass on the routed netlist (16 chains; SLVT 7.7%); the starting utilization is the listed miss (55.69%) | `make -k` of the project's checks, run 29 (clean clone of 83a0966, empty folder); `make figures` with the scripts of 959b27f |
 | Sign-off, run 29 | SIGNOFF PASS | **SIGNOFF FAIL**: 25 items pass (routing with no violation, drc, lvs, gatesim, equiv, electrical among them); slack fails on hold at FF in mode func, -6.5 ps (`snp_data[112]` to `data[112]`) and -0.2 ps (bit 109); clocks fails on clock pin slew at TT, 77.75 ps on 7 pins; setup +11.9 ps; power 158.3 mW; 1,148,800 um of wire | `signoff run signoff/tsp.toml -j 11 --record`, run 29 (clean clone of 83a0966, empty folder) |
+| Cells, run 30 | about 100,000 placed (corrected plan) | 94,700 synthesized; 100,681 placed; 108,173 logic cells after the ECO (R 64,143, L 35,802, SL 8,228: 7.6% SLVT); 18,822 um2 routed | run 30 (clean clone of 573806c, empty folder) |
 | Cells, run 29 | about 100,000 placed (corrected plan) | 99,296 synthesized; 104,897 placed; 112,644 logic cells after the ECO (R 67,049, L 36,900, SL 8,695: 7.7% SLVT) | run 29 (clean clone of 83a0966, empty folder) |
 | Setup and hold on the ECO's extraction, run 28 | not negative | setup +11.6 ps at SS (before the ECO -36.3 ps, TNS -1,240 ps), hold +3.2 ps at FF (3 cells slowed) and +9.6 ps at TT; no slew or capacitance miss at SS, TT or FF | `build/flow/reports/eco_vt.txt`, run 28 (clean clone of bbcf638, empty folder) |
 | Detailed routing, run 28 | no violation | **2** Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (M4 net23031, M2 _030313_) after pass 10 (62,781 after pass 0), 1 h 58 min at 12 threads, 41.6 GB peak, 1,135,817 um of wire, 1,520,807 vias | `build/flow/reports/detail_route_drc.rpt`, run 28 (clean clone of bbcf638, empty folder) |
@@ -46,8 +47,8 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | Sign-off, run 28 | SIGNOFF PASS | **SIGNOFF FAIL**: 26 items pass; routing fails on 2 Metal Spacing violations at the keep-out's edge; setup +9.3 ps, hold +3.2 ps in both modes at SS, TT and FF; power 158.2 mW; 1,135,800 um of wire | `signoff run signoff/tsp.toml -j 11 --record`, run 28 (clean clone of bbcf638, empty folder) |
 | Cells, run 28 | about 100,000 placed (corrected plan) | 97,822 synthesized; 103,821 placed; 111,761 logic cells after the ECO (R 66,878, L 37,117, SL 7,766: 6.9% SLVT) | run 28 (clean clone of bbcf638, empty folder) |
 | Throughput (workload, 10% dirty) at queue depth 8 | 900 per kcycle | 909 to 914 (seeds 1 to 4; former masks: mean 910.1, lowest 907 over seeds 1 to 8) | `scripts/workload_depth.py --depth 8 --seeds 1 2 3 4` at 97d4c32 (RTL of 83a0966); 06520be for the former masks |
-| All-dirty tiles | own figure (at most 250 by the snoop data lane) | 247 per kcycle | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
-| 65-line row pitch | own figure | 944 per kcycle | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
+| All-dirty tiles | own figure (at most 250 by the snoop data lane) | 250 per kcycle (run 23: 247) | signoff bench, run 30 (clean clone of 573806c) |
+| 65-line row pitch | own figure | 949 per kcycle (run 23: 944) | signoff bench, run 30 (clean clone of 573806c) |
 | Oldest line's last beat to row output | at most 11 core cycles | 8, asserted in every run; equal to a lone line's with a younger line waiting for the bank | the figure from the signoff bench at b9e9c0a; the assertion held in the signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) |
 | Peak delivery | one row per core cycle | 64 consecutive rows from a full reorder buffer, asserted | signoff bench, run 23, clean checkout of 7ccea61 (RTL of b9e9c0a) (`peak`) |
 | Mutants caught | at least 85%, 70% in control | 29 of 30, 20 of 20; the survivor is a reset copy whose term is redundant (below) | signoff mutants in CI's `make ci` on a clean clone of 97d4c32 |
