@@ -2,7 +2,8 @@
 #   data slew at FF: each signal net with a load pin over ECO_METAL_SLEW at the fast corner (on the route's
 #     extracted parasitics) gets a second driver, a buffer of the driver's own master placed at the centroid of the
 #     half of its loads farthest from the driver, which then drives that half
-#   router violations: each net named in the router's last report loses its wires
+#   hold at FF: each endpoint pin under ECO_METAL_HOLD_MARGIN gets a hold cell ahead of it (below)
+#   router violations: each net named in the router's last report loses its wires, as do those of ECO_EXTRA_NETS
 # The new buffers are legalized with every other cell LOCKED, so that only they move; the nets whose pins changed
 # and the nets of the router's violations lose their wires, an incremental global route gives them guides, and
 # the detailed router routes them among the wires that stand.
@@ -104,6 +105,48 @@ dict for {name slew} $over {
     [llength $loads] [[$driver getInst] getName] $master [llength $far] $buffer_name $cx $cy]
 }
 
+# Hold at FF that no Vt swap can mend (a short path whose cells are already the slowest flavour, or a port's
+# input buffer): each endpoint pin with hold slack under ECO_METAL_HOLD_MARGIN on the route's parasitics gets a
+# hold cell (ECO_METAL_HOLD_CELL) of its own ahead of it, placed at the pin. No margin set: none.
+set hold_margin [expr {[info exists ::env(ECO_METAL_HOLD_MARGIN)] ? [string trim $::env(ECO_METAL_HOLD_MARGIN)] : ""}]
+if {$hold_margin ne ""} {
+  set hold_cell $::env(ECO_METAL_HOLD_CELL)
+  unset_dont_use [get_lib_cells $hold_cell]
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
+  puts "eco_metal: [llength $ends] endpoints under $hold_margin ps of hold at $::env(LIBRARY_CORNERS)"
+  set hold_index 0
+  foreach path_end $ends {
+    set pin [[$path_end path] pin]
+    set pin_name [get_full_name $pin]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      puts [format "eco_metal: hold %.1f ps at port %s, not buffered" $slack $pin_name]
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set buffer_name eco_hold_buf_[incr hold_index]
+    set made [insert_buffer -buffer_cell $hold_cell -net [$net getName] -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $buffer_name -net_name eco_hold_net_$hold_index]
+    set cells [get_cells -quiet ${buffer_name}*]
+    if {[llength $cells] != 1} { error "insert_buffer at $pin_name gave '$made' and [llength $cells] cells named $buffer_name*" }
+    set inst [sta::sta_to_db_inst [lindex $cells 0]]
+    lappend new_insts $inst
+    foreach cell_iterm [$inst getITerms] {
+      set n [$cell_iterm getNet]
+      if {$n ne "NULL" && [$n getSigType] eq "SIGNAL" && [$n getName] ni $changed_nets} { lappend changed_nets [$n getName] }
+    }
+    puts [format "eco_metal: hold %.1f ps at %s: %s %s ahead of it on %s" $slack $pin_name $buffer_name $hold_cell \
+      [$net getName]]
+  }
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    puts [format "eco_metal: after the hold cells (new nets without parasitics): hold %.1f ps at %s" \
+      [sta::time_sta_ui [$path_end slack]] [get_full_name [[$path_end path] pin]]]
+  }
+}
+
 # legalize the new cells alone
 set locked {}
 foreach inst [$block getInsts] {
@@ -127,8 +170,21 @@ puts "eco_metal: [llength $new_insts] buffers, [llength [concat $changed_nets $v
 # A violation against an obstruction (the keep-out's edge) comes back where the router put it before, so a guard
 # obstruction 0.1 um wide and 1 um taller than the violation, against the obstruction's west edge on the violation's
 # layer, keeps the new wires off that edge while the router runs, and goes after it.
+# Guards named by hand (ECO_GUARD_BOXES, entries 'LAYER x0 y0 x1 y1' in um, separated by ';') do the same for a
+# shape that the router's own check does not see, such as a via that sign-off's deck finds too near a cell's metal.
 set tech [[ord::get_db] getTech]
 set guard_obstructions {}
+foreach entry [split [expr {[info exists ::env(ECO_GUARD_BOXES)] ? $::env(ECO_GUARD_BOXES) : ""}] ";"] {
+  set entry [string trim $entry]
+  if {$entry eq ""} continue
+  if {[llength $entry] != 5} { error "ECO_GUARD_BOXES entry '$entry' is not 'LAYER x0 y0 x1 y1'" }
+  lassign $entry layer x0 y0 x1 y1
+  set layer_object [$tech findLayer $layer]
+  if {$layer_object eq "NULL"} { error "ECO_GUARD_BOXES: no layer $layer" }
+  lappend guard_obstructions [odb::dbObstruction_create $block $layer_object \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  puts "eco_metal: guard on $layer from x $x0 to $x1, y $y0 to $y1 (ECO_GUARD_BOXES)"
+}
 foreach guard $guards {
   lassign $guard layer x0 y0 x1 y1
   set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer] \

@@ -221,6 +221,12 @@ $(FLOW_DIR)/route.spef $(FLOW_DIR)/eco_metal.spef: $(FLOW_DIR)/%.spef: $(FLOW_DI
 # pin over ECO_METAL_SLEW at FF, and the nets of the router's last violations routed again. Its detailed route
 # starts from the routed wires but goes over the whole die in its first pass.
 export ECO_METAL_SLEW = 300
+# hold slack at FF under which an endpoint pin gets a hold cell ahead of it (empty: none), and that cell
+export ECO_METAL_HOLD_MARGIN ?=
+export ECO_METAL_HOLD_CELL ?= $(HOLD_DELAY_CELLS)
+# more nets to unwire (DRT-1231 in an earlier try, or a sign-off deck's marker), and guards for the router's run
+export ECO_EXTRA_NETS ?=
+export ECO_GUARD_BOXES ?=
 $(FLOW_DIR)/eco_metal.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/eco_metal.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,eco_metal,eco_metal)
 	$(ROUTE_ALLOCATOR)
