@@ -62,6 +62,19 @@ foreach name [split [string trim [expr {[info exists ::env(ECO_EXTRA_NETS)] ? $:
 }
 puts "eco_metal: [llength $violation_nets] nets in the router's violations: $violation_nets"
 
+# Hold at FF that no Vt swap can mend (a short path whose cells are already the slowest flavour, or a port's
+# input buffer): each endpoint pin with hold slack under ECO_METAL_HOLD_MARGIN on the route's parasitics gets a
+# hold cell (ECO_METAL_HOLD_CELL) of its own ahead of it, placed at the pin. No margin set: none. The endpoints are
+# found before any edit, since a timing update after insert_buffer crashed the session (signal 11 in the search).
+set hold_margin [expr {[info exists ::env(ECO_METAL_HOLD_MARGIN)] ? [string trim $::env(ECO_METAL_HOLD_MARGIN)] : ""}]
+set hold_ends {}
+if {$hold_margin ne ""} {
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend hold_ends [list [[$path_end path] pin] [sta::time_sta_ui [$path_end slack]]]
+  }
+  puts "eco_metal: [llength $hold_ends] endpoints under $hold_margin ps of hold at $::env(LIBRARY_CORNERS)"
+}
+
 remove_fillers
 set changed_nets {}
 set new_insts {}
@@ -105,46 +118,35 @@ dict for {name slew} $over {
     [llength $loads] [[$driver getInst] getName] $master [llength $far] $buffer_name $cx $cy]
 }
 
-# Hold at FF that no Vt swap can mend (a short path whose cells are already the slowest flavour, or a port's
-# input buffer): each endpoint pin with hold slack under ECO_METAL_HOLD_MARGIN on the route's parasitics gets a
-# hold cell (ECO_METAL_HOLD_CELL) of its own ahead of it, placed at the pin. No margin set: none.
-set hold_margin [expr {[info exists ::env(ECO_METAL_HOLD_MARGIN)] ? [string trim $::env(ECO_METAL_HOLD_MARGIN)] : ""}]
-if {$hold_margin ne ""} {
+set hold_index 0
+if {[llength $hold_ends] > 0} {
   set hold_cell $::env(ECO_METAL_HOLD_CELL)
   unset_dont_use [get_lib_cells $hold_cell]
-  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
-  puts "eco_metal: [llength $ends] endpoints under $hold_margin ps of hold at $::env(LIBRARY_CORNERS)"
-  set hold_index 0
-  foreach path_end $ends {
-    set pin [[$path_end path] pin]
-    set pin_name [get_full_name $pin]
-    set slack [sta::time_sta_ui [$path_end slack]]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
-      puts [format "eco_metal: hold %.1f ps at port %s, not buffered" $slack $pin_name]
-      continue
-    }
-    set net [$iterm getNet]
-    lassign [$iterm getAvgXY] found x y
-    set buffer_name eco_hold_buf_[incr hold_index]
-    set made [insert_buffer -buffer_cell $hold_cell -net [$net getName] -load_pins [list $pin] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name $buffer_name -net_name eco_hold_net_$hold_index]
-    set cells [get_cells -quiet ${buffer_name}*]
-    if {[llength $cells] != 1} { error "insert_buffer at $pin_name gave '$made' and [llength $cells] cells named $buffer_name*" }
-    set inst [sta::sta_to_db_inst [lindex $cells 0]]
-    lappend new_insts $inst
-    foreach cell_iterm [$inst getITerms] {
-      set n [$cell_iterm getNet]
-      if {$n ne "NULL" && [$n getSigType] eq "SIGNAL" && [$n getName] ni $changed_nets} { lappend changed_nets [$n getName] }
-    }
-    puts [format "eco_metal: hold %.1f ps at %s: %s %s ahead of it on %s" $slack $pin_name $buffer_name $hold_cell \
-      [$net getName]]
+}
+foreach hold_end $hold_ends {
+  lassign $hold_end pin slack
+  set pin_name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    puts [format "eco_metal: hold %.1f ps at port %s, not buffered" $slack $pin_name]
+    continue
   }
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-    puts [format "eco_metal: after the hold cells (new nets without parasitics): hold %.1f ps at %s" \
-      [sta::time_sta_ui [$path_end slack]] [get_full_name [[$path_end path] pin]]]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set buffer_name eco_hold_buf_[incr hold_index]
+  set made [insert_buffer -buffer_cell $hold_cell -net [$net getName] -load_pins [list $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $buffer_name -net_name eco_hold_net_$hold_index]
+  set cells [get_cells -quiet ${buffer_name}*]
+  if {[llength $cells] != 1} { error "insert_buffer at $pin_name gave '$made' and [llength $cells] cells named $buffer_name*" }
+  set inst [sta::sta_to_db_inst [lindex $cells 0]]
+  lappend new_insts $inst
+  foreach cell_iterm [$inst getITerms] {
+    set n [$cell_iterm getNet]
+    if {$n ne "NULL" && [$n getSigType] eq "SIGNAL" && [$n getName] ni $changed_nets} { lappend changed_nets [$n getName] }
   }
+  puts [format "eco_metal: hold %.1f ps at %s: %s %s ahead of it on %s" $slack $pin_name $buffer_name $hold_cell \
+    [$net getName]]
 }
 
 # legalize the new cells alone
