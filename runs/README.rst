@@ -358,3 +358,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 1 (router's report and signoff routing)
      - 108,173 logic cells (ECO)
      - 16,803 (scan flops, at floorplan); 18,822 routed
+   * - `31 <31-latency-limits-bound.rst>`_
+     - 573806c, with work copies of the bench and RTL
+     - 8 and 16
+     - RTL simulation; ``latency_limits`` reaches 900 on seeds 1 to 4 only with 10 to 12 core cycles out of each slot's loop, and the block's slice-rate ports allow about 9 of its 18.6 to go; a line request in the cycle of the read that frees its slot gave 889 to 896 at depth 8 and 893 to 895 at depth 16
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -20,7 +20,7 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput at the latency limits (10% dirty, partner means 106.9 and 217.5 ns), queue depth 8 | 900 per kcycle | **missed**: 886 to 890 (seeds 1 to 4); the 256 slots bind, each held about 42 core cycles beyond the latency at the pins (the plan, Throughput; runs/30); listed in `signoff/pending` | `make throughput-depth8` in CI on a clean clone of 8006663 (RTL of 573806c) |
+| Sustained throughput at the latency limits (10% dirty, partner means 106.9 and 217.5 ns), queue depth 8 | 900 per kcycle | **missed**: 886 to 890 (seeds 1 to 4); the 256 slots bind, each held about 42 core cycles beyond the latency at the pins (the plan, Throughput; runs/30); every seed needs 10 to 12 core cycles out of each slot's loop, and about 9 can go within the block's slice-rate ports (runs/31); listed in `signoff/pending` | `make throughput-depth8` in CI on a clean clone of 8006663 (RTL of 573806c) |
 | Sustained throughput at the latency limits, queue depth 16 | 900 per kcycle | **missed**: 888 to 889 (seeds 1 to 4) | `python3 scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 --tests latency_limits,dirty25_any_order` at 8006663 |
 | Sustained throughput at 25% dirty lines, snoop answers in random order, queue depth 8 | 900 per kcycle | **missed**: 881 to 893 (seeds 1 to 4; three snoop line buffers, c72e323: 860 to 872); 906 to 914 at depth 16; listed in `signoff/pending` | `make throughput-depth8` in CI on a clean clone of 8006663 (RTL of 573806c); the same script at depth 16 |
 | Sustained throughput at 25% dirty lines, queue depth 8 | 900 per kcycle | random dirty lines 940 to 947, every fourth line dirty 949 to 952 (seeds 1 to 4; before bbcf638: 869 to 884 and 888 to 894) | `make throughput-depth8` in CI on a clean clone of 8006663 (RTL of 573806c) |
@@ -95,7 +95,7 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed on the current RTL (573806c) by run 30: setup in both modes at SS, TT and FF, clock pin slew and every other clocks item, the crossings, lvs, gatesim, equiv, power and ir, sdc, exceptions and constrained (sign-off), and the clock report at every corner, scan shift, four-state, divider sync, the SLVT share and the starting utilization (54.18%) (the project's checks). Run 29's two misses, hold on the snoop data inputs and clock slew on one gate copy's net, are gone in run 30. Closed by the bench and the model: the pitch-256 tiles and the hash's tile check. Open, each listed in `signoff/pending`: hold at FF on one scan input (`scan_in[11]`, -7.6 ps), one V1.S.2 drc marker, data slew at FF on one wire-bound net (330.6 ps on 6 pins), and one router violation at the keep-out's edge; each needs a metal ECO or a new layout (72b5f87's scan-input hold change is untried), so the design is not signed off. Throughput: at the latency limits (886 to 890 per kcycle at depth 8, 888 to 889 at 16) and at 25% dirty lines with snoop answers in random order (881 to 893 at depth 8; met at 16) the figure is missed, the first because the 256 slots are each held about 42 core cycles beyond the latency at the pins (the plan, Throughput; runs/30); and at 25% dirty lines at the built depth of 4 (854 to 865; met at depth 8, where the requirement states it). `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran on run 30's route in its clone of 573806c with bac0d27's script (runs/30, killed by memory in the router's first pass), and the second at de7302f (runs/21).
+Closed on the current RTL (573806c) by run 30: setup in both modes at SS, TT and FF, clock pin slew and every other clocks item, the crossings, lvs, gatesim, equiv, power and ir, sdc, exceptions and constrained (sign-off), and the clock report at every corner, scan shift, four-state, divider sync, the SLVT share and the starting utilization (54.18%) (the project's checks). Run 29's two misses, hold on the snoop data inputs and clock slew on one gate copy's net, are gone in run 30. Closed by the bench and the model: the pitch-256 tiles and the hash's tile check. Open, each listed in `signoff/pending`: hold at FF on one scan input (`scan_in[11]`, -7.6 ps), one V1.S.2 drc marker, data slew at FF on one wire-bound net (330.6 ps on 6 pins), and one router violation at the keep-out's edge; each needs a metal ECO or a new layout (72b5f87's scan-input hold change is untried), so the design is not signed off. Throughput: at the latency limits (886 to 890 per kcycle at depth 8, 888 to 889 at 16) and at 25% dirty lines with snoop answers in random order (881 to 893 at depth 8; met at 16) the figure is missed, the first because the 256 slots are each held about 42 core cycles beyond the latency at the pins (the plan, Throughput; runs/30), with no cut within the slot rule large enough (runs/31); and at 25% dirty lines at the built depth of 4 (854 to 865; met at depth 8, where the requirement states it). `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran on run 30's route in its clone of 573806c with bac0d27's script (runs/30, killed by memory in the router's first pass), and the second at de7302f (runs/21).
 
 The rest of this section is of the RTL of b9e9c0a.
 
