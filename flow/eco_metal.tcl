@@ -169,6 +169,21 @@ foreach name [concat $changed_nets $violation_nets] {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_metal_congestion.rpt
 puts "eco_metal: [llength $new_insts] buffers, [llength [concat $changed_nets $violation_nets]] nets without wires: [concat $changed_nets $violation_nets]"
 
+# ECO_METAL_UNWIRE_ALL=1: every signal and clock net loses its wires and the router starts again from the guides.
+# On run 30's route the router's first passes over the kept wires stopped three times on DRT-1231, each time on an
+# untouched pin (SE, SE, then a D pin in the second pass).
+if {[info exists ::env(ECO_METAL_UNWIRE_ALL)] && $::env(ECO_METAL_UNWIRE_ALL) eq "1"} {
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  puts "eco_metal: every net's wires destroyed ($unwired nets), routed again from the guides"
+}
+
 # A violation against an obstruction (the keep-out's edge) comes back where the router put it before, so a guard
 # obstruction 0.1 um wide and 1 um taller than the violation, against the obstruction's west edge on the violation's
 # layer, keeps the new wires off that edge while the router runs, and goes after it.

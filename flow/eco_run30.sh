@@ -11,7 +11,10 @@
 #           cell's own V1; the net is rerouted with that via's place guarded on V1
 #   DRT-1231: untouched nets whose pins lost their access in the router's first pass (scan_enable_leaf_906, then
 #             scan_enable_leaf_750, both SE pins of SDFHx1 cells at x = 167.346 um) are unwired as well, with every
-#             other SE net of that column; a try that stops on DRT-1231 adds the pin's net and runs again
+#             other SE net of that column; a third try stopped on DRT-1231 in the router's second pass at a D pin
+#             (u_rob.u_delivery.check_data[139]), so every net is unwired and routed again from the guides
+#             (ECO_METAL_UNWIRE_ALL=1, up to 10 passes as in the route); a try that still stops on DRT-1231 adds the
+#             pin's net and runs again
 set -e
 HOLD='-o build/flow/route.odb -o build/flow/route.spef'
 EXTRA="clknet_leaf_189_core_clk_g scan_enable_leaf_906 scan_enable_leaf_750 scan_enable_leaf_747 scan_enable_leaf_846
@@ -20,7 +23,7 @@ for try in 1 2 3 4; do
   rm -f build/flow/eco_metal.odb build/flow/eco_metal.odb.written
   if make -f flow/flow.mk $HOLD build/flow/eco_metal.odb ROUTE_CORES=${ROUTE_CORES:-8} \
       ECO_METAL_HOLD_MARGIN=1 ECO_EXTRA_NETS="$(echo $EXTRA)" \
-      ECO_GUARD_BOXES='V1 173.803 161.095 173.831 161.123'; then
+      ECO_GUARD_BOXES='V1 173.803 161.095 173.831 161.123' ECO_METAL_UNWIRE_ALL=1 ECO_ROUTE_ITERATIONS=10; then
     break
   fi
   pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' build/flow/logs/eco_metal.log | head -1)

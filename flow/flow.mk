@@ -227,6 +227,8 @@ export ECO_METAL_HOLD_CELL ?= $(HOLD_DELAY_CELLS)
 # more nets to unwire (DRT-1231 in an earlier try, or a sign-off deck's marker), and guards for the router's run
 export ECO_EXTRA_NETS ?=
 export ECO_GUARD_BOXES ?=
+# 1: every net unwired, and the router starts again from the guides
+export ECO_METAL_UNWIRE_ALL ?=
 $(FLOW_DIR)/eco_metal.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/eco_metal.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,eco_metal,eco_metal)
 	$(ROUTE_ALLOCATOR)
