@@ -9,6 +9,9 @@
 # the detailed router routes them among the wires that stand.
 # Fast corner alone (LIBRARY_CORNERS=fast), on the parasitics of flow/extract.tcl (ECO_SPEF).
 read_db $::env(ECO_INPUT)
+# timing in one thread: the arrival search crashed with 12 (signal 11) before any edit, and once after insert_buffer
+set route_threads [ord::thread_count]
+set_thread_count 1
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc flow/tsp_flow.sdc
@@ -211,6 +214,7 @@ foreach guard $guards {
   puts "eco_metal: guard on $layer from x [expr {$x1 - 0.1}] to $x1, y [expr {$y0 - 0.5}] to [expr {$y1 + 0.5}]"
 }
 
+set_thread_count $route_threads
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_metal_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 foreach obstruction $guard_obstructions {
   odb::dbObstruction_destroy $obstruction
