@@ -369,3 +369,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - n/a
      - n/a
+   * - `32 <32-slot-at-read.rst>`_
+     - e5a0aa8 and b72be37 on branch slot-at-read (slot taken when the read is sent)
+     - 8 and 16
+     - RTL simulation; ``latency_limits`` 901 to 902 at depth 8 with its partners inside 220 ns, 897 to 903 at depth 16; the bench passes 16 of 16 at depth 4; 8 rows beyond the slots, since more hold the slice queue heads (64: ``dirty25`` 561 to 575)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
