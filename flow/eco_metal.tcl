@@ -226,3 +226,7 @@ write_db $::env(ECO_OUTPUT)
 set mark [open $::env(ECO_OUTPUT).written w]
 puts $mark "$::env(ECO_OUTPUT) written"
 close $mark
+
+# the session hung in its exit after the router's threads (run 30's metal ECO, 12 minutes with signal 11 printed), as
+# the route's did in run 28, so it ends itself once the database is marked written
+exec kill -9 [pid]
