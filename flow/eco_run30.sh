@@ -15,12 +15,15 @@
 #             (u_rob.u_delivery.check_data[139]), so every net is unwired and routed again from the guides
 #             (ECO_METAL_UNWIRE_ALL=1, up to 10 passes as in the route); a try that still stops on DRT-1231 adds the
 #             pin's net and runs again
+#   open net: the router left eco_hold_net_123823 (hold cell to SI) without a wire and reported no violation, which
+#           sign-off's lvs and parasitics found; flow/eco_run30_wire.tcl draws it by hand on free tracks, and the
+#           extraction, the Vt swaps and the views are made again after it
 set -e
 HOLD='-o build/flow/route.odb -o build/flow/route.spef'
 EXTRA="clknet_leaf_189_core_clk_g scan_enable_leaf_906 scan_enable_leaf_750 scan_enable_leaf_747 scan_enable_leaf_846
   scan_enable_leaf_1104 scan_enable_leaf_1199 net18118 net18131 net18139"
 for try in 1 2 3 4; do
-  rm -f build/flow/eco_metal.odb build/flow/eco_metal.odb.written
+  test -f build/flow/eco_metal.odb.written && break
   if make -f flow/flow.mk $HOLD build/flow/eco_metal.odb ROUTE_CORES=${ROUTE_CORES:-8} \
       ECO_METAL_HOLD_MARGIN=1 ECO_EXTRA_NETS="$(echo $EXTRA)" \
       ECO_GUARD_BOXES='V1 173.803 161.095 173.831 161.123' ECO_METAL_UNWIRE_ALL=1 ECO_ROUTE_ITERATIONS=10; then
@@ -52,4 +55,10 @@ PY
   EXTRA="$EXTRA $net"
 done
 test -f build/flow/eco_metal.odb.written
+ECO_INPUT=build/flow/eco_metal.odb ECO_OUTPUT=build/flow/eco_metal_wired.odb \
+  openroad -no_init -no_splash -exit -log build/flow/logs/eco_run30_wire.log flow/eco_run30_wire.tcl
+if test -f build/flow/eco_metal_wired.odb; then
+  mv build/flow/eco_metal_wired.odb build/flow/eco_metal.odb
+  rm -f build/flow/eco_metal.spef build/flow/eco_vt*.odb
+fi
 make $HOLD -o build/flow/eco_metal.odb views ECO_VT_SOURCE=eco_metal NUM_CORES=${NUM_CORES:-8}
