@@ -380,3 +380,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - n/a
      - n/a
+   * - `33 <33-metal-eco-on-run-30.rst>`_
+     - 573806c, run 30's route with the metal ECO of flow/eco_run30.sh (81802a7)
+     - 4
+     - metal ECO and sign-off; hold cell on scan_in[11]'s path, second drivers for two slew nets, guards at the keep-out's edge and the V1.S.2 via; every net routed again from the guides, 0 violations after pass 5; one net hand-drawn after sign-off found it open; sign-off: slack, drc, electrical, lvs pass, clocks fails on clock pin slew at TT (60.737 ps on 8 pins)
+     - +10.2 on the ECO's extraction at SS; met in sign-off
+     - 0
+     - +3.2 ps at FF, +2.2 at TT (ECO's extraction); met in sign-off
+     - 0
+     - 0 (router's report)
+     - 108,176 logic cells (ECO)
+     - 16,803 (scan flops, at floorplan)

@@ -2,13 +2,15 @@
 
 Columbine-TSP is the tile streaming port that sits beside the shared cache in each core cluster of a server processor. It takes tile descriptors from the cluster's matrix engine, splits them into 64-byte line requests, probes the private caches for each line over the snoop channel, reads the line from its home cache slice over one of four slice channels, reorders the returning lines in 18 SRAMs and delivers one 512-bit row per core cycle to the engine, in order, after SEC-DED check and correction. It is one flat block, `tsp_top`, in ASAP7 at 1.125 GHz, with on-block divide-by-2 (slice_clk) and divide-by-4 (cfg_clk) clock domains and 19 SRAM macros.
 
-![Routed design](doc/routed_run30.png)
+![Routed design](doc/routed_run33.png)
 
-The picture is run 30's routed design (clean clone of 573806c, `make layout-picture` on its final database; M1 hidden), the layout of the current RTL: the reorder buffer's 18 macros in two facing columns of nine west of the middle, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run29.png` is run 29's (83a0966), `doc/routed_run28.png` run 28's (bbcf638), `doc/routed_run27.png` to `doc/routed_run20.png` are the earlier routes (RTL of b9e9c0a), `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
+The picture is run 33's routed design (run 30's database of 573806c after the metal ECO of `flow/eco_run30.sh`, `make layout-picture` on its final database; M1 hidden), the layout of the current RTL: the reorder buffer's 18 macros in two facing columns of nine west of the middle, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run30.png` is run 30's route before the ECO, `doc/routed_run29.png` run 29's (83a0966), `doc/routed_run28.png` run 28's (bbcf638), `doc/routed_run27.png` to `doc/routed_run20.png` are the earlier routes (RTL of b9e9c0a), `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
 
 ## Status
 
 The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 854 to 865, a miss that the interface specification states. In 83a0966 the channel hash has new masks, whose columns at any four neighbouring address bits have rank 2 and which keep the model's 1,024-row check (276 of 1,024 rows at most, pitch 31): 16-row tiles of pitch 256 lines now give 945 to 946 rows per kcycle at depth 4 (753 to 767 before), and no channel takes more than 8 of a tile's 16 rows at any power-of-two pitch. The rows beside the keep-out now end 2.16 um short of its west edge (57db6bb), where runs 24, 25 and 28 left their router violations. Run 29 is the layout of 83a0966 with that floorplan. In 573806c the slot table counts the head's row index instead of storing one for each slot (1,024 flops fewer), which brings the starting utilization to 54.18% (CI's floorplan flow), and the bench has two more throughput tests, `latency_limits` (traffic at the latency limits of the engine link) and `dirty25_any_order` (snoop answers in random order), both under 900 at depth 8 and listed in `signoff/pending`. Run 30 is the layout of 573806c, with the flow's hold repair at FF on the divided-clock paths of the global route and clock gate copies split off the macros (aee8b2b).
+
+**Run 33** (runs/33) is the metal ECO on run 30's routed database, in run 30's clone of 573806c, with `flow/eco_run30.sh` at 81802a7: an HB4xp67 hold cell ahead of `scan_in[11]`'s gather register (the one endpoint under 1 ps at FF), a second driver for each of the two nets over 300 ps of slew at FF (`net9722`, `net9975`), and guards while the router runs, on M2 at the keep-out's west edge and on V1 where run 30's V1.S.2 via stood. Routes that kept the other wires stopped three times on DRT-1231 at pins that no edit had touched, so every net was unwired and routed again from the global route's guides: no violation after pass 5 (1 h 19 min at 12 threads, 42.3 GB, 1,101,505 um of wire). The router left the hold cell's two-pin output net without a wire and reported nothing; a first sign-off found it open (lvs, parasitics), and `flow/eco_run30_wire.tcl` draws it by hand on free tracks. On the new extraction the Vt-swap ECO meets setup at SS (+10.2 ps), hold at FF (+3.2 ps) and TT (+2.2 ps) and every slew limit. The project's checks pass (core_clk insertion 338.3 ps at SS, skew -71.8; crossing skew within 50.2 ps; 16 scan chains; SLVT 7.7%). Its sign-off (`signoff run -j 11 --record`, 00:48 to 02:07) ended **SIGNOFF FAIL** on one item: clocks, on clock pin slew at TT, 60.737 ps against 60 on 8 of 28,982 pins, the loads of one clock gate copy's net whose route changed in the ECO. The other 26 items pass, slack (setup +10.2 ps, hold +3.2 ps), drc, lvs, routing, electrical, gatesim, equiv, power (155.5 mW), ir and goals among them. `signoff/pending` lists the miss, and `runs/signoff.csv` holds run 33's figures. The design is not signed off.
 
 **Run 30** (runs/30) is `make views` from an empty folder on a clean clone of 573806c (3 h 00 min), then the project's checks and the sign-off command. Setup on the placement's parasitics was -0.7 ps (run 29: -34.3), on the global route -94.4 ps before its repair and +10.1 ps after it. The detailed route ended after pass 8 with one Metal Spacing violation on M2 at the keep-out's west edge (`scan_enable_trunk_5`, a VIA23 turn on the last M3 track before it), 1 h 36 min at 12 threads. On the route's extraction the Vt-swap ECO meets setup at SS (+1.8 ps, 1,289 cells to SL and 9 slew drivers) and reads hold at FF at -5.9 ps on a scan input, where no cell of the path is left to slow. The project's checks pass on the routed netlist and views (core_clk insertion 340.3 ps at SS, starting utilization 54.18%). Its sign-off (`signoff run -j 11 --record`, 17:29 to 18:34) ended **SIGNOFF FAIL**: 23 items pass, clocks among them (run 29's clock slew miss is gone, and so is its snoop data hold miss); slack fails on hold in mode func on one endpoint, `scan_in[11]` to a gather register's SI (-2.6 / -5.1 / -7.6 ps at SS / TT / FF); drc on one V1.S.2 marker; electrical on data slew at FF on 6 loads of one wire-bound net (330.6 ps against 320); routing stays open on its listed row. `signoff/pending` lists the four, and `runs/signoff.csv` holds run 30's figures. A metal ECO for the router's violation (`make eco-metal` with a guard beside the edge, bac0d27) passed pin access and was killed by the machine's memory beside the sign-off; it has not run to its end. 72b5f87 moves the scan inputs 20 ps earlier in the global route's hold repair, as the repair after the tree does, and has not been laid out. The design is not signed off.
 
@@ -95,7 +97,7 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed on the current RTL (573806c) by run 30: setup in both modes at SS, TT and FF, clock pin slew and every other clocks item, the crossings, lvs, gatesim, equiv, power and ir, sdc, exceptions and constrained (sign-off), and the clock report at every corner, scan shift, four-state, divider sync, the SLVT share and the starting utilization (54.18%) (the project's checks). Run 29's two misses, hold on the snoop data inputs and clock slew on one gate copy's net, are gone in run 30. Closed by the bench and the model: the pitch-256 tiles and the hash's tile check. Open, each listed in `signoff/pending`: hold at FF on one scan input (`scan_in[11]`, -7.6 ps), one V1.S.2 drc marker, data slew at FF on one wire-bound net (330.6 ps on 6 pins), and one router violation at the keep-out's edge; each needs a metal ECO or a new layout (72b5f87's scan-input hold change is untried), so the design is not signed off. Throughput: at the latency limits (886 to 890 per kcycle at depth 8, 888 to 889 at 16) and at 25% dirty lines with snoop answers in random order (881 to 893 at depth 8; met at 16) the figure is missed, the first because the 256 slots are each held about 42 core cycles beyond the latency at the pins (the plan, Throughput; runs/30), with no cut within the slot rule large enough (runs/31); and at 25% dirty lines at the built depth of 4 (854 to 865; met at depth 8, where the requirement states it). `make eco-metal` (`flow/eco_metal.tcl`) and `make eco` (`flow/eco.tcl`) stay in the tree outside `make signoff` and CI; the first last ran on run 30's route in its clone of 573806c with bac0d27's script (runs/30, killed by memory in the router's first pass), and the second at de7302f (runs/21).
+Closed on the current RTL (573806c) by run 33 (run 30's route after the metal ECO of `flow/eco_run30.sh`): setup and hold in both modes at SS, TT and FF (run 30's scan-input hold miss is gone), drc (the V1.S.2 marker is gone), electrical (the slew miss at FF is gone), lvs, parasitics, gatesim, equiv, rtl, crossings, power and ir, sdc, exceptions and constrained (sign-off), and the clock report at every corner, scan shift, four-state, divider sync, the SLVT share (7.7%) and the starting utilization (54.18%) (the project's checks). Open, listed in `signoff/pending`: clock pin slew at TT, 60.737 ps against 60 on 8 pins of one clock gate copy's net (`_150355__region2_clock`), whose route changed when every net was routed again; it needs a driver or wire change on that net and another sign-off, so the design is not signed off. Throughput: at the latency limits (886 to 890 per kcycle at depth 8, 888 to 889 at 16) and at 25% dirty lines with snoop answers in random order (881 to 893 at depth 8; met at 16) the figure is missed, the first because the 256 slots are each held about 42 core cycles beyond the latency at the pins (the plan, Throughput; runs/30), with no cut within the slot rule large enough (runs/31); and at 25% dirty lines at the built depth of 4 (854 to 865; met at depth 8, where the requirement states it). Taking a slot's storage when the read is sent, not at the line request, reaches 901 to 902 at depth 8 in RTL simulation (branch `slot-at-read`, runs/32), but misses at depth 16 on two seeds and changes the interface specification's slot accounting; it is not on main and has not been synthesized or laid out. `flow/eco_run30.sh` and `flow/eco_run30_wire.tcl` run on run 30's database only, outside `make signoff` and CI (last run at 81802a7); `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
 
 The rest of this section is of the RTL of b9e9c0a.
 
@@ -115,6 +117,8 @@ Closed by run 26 (c104a8f, empty folder) as far as its route and the project's c
 
 - Data slew misses at FF on wire-bound nets whose drivers are SL already (run 25: two nets of 57 and 61 loads, which the global route read 52 and 118 ps lower than the route; run 26: net9038, 30 loads, read 14% low at FF). Repair before routing judged slew at SS until b24040d, which adds a session at FF with a 20% margin; on run 27's route the ECO's reading at FF finds no miss, but the margin rests on one net's error (14%), and a net that the global route reads more than 20% low would pass it (run 25's two nets were read 52 and 118 ps low). The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`) that gives such nets a second driver is not in `make signoff`: its one trial was killed by the machine's memory in the router's first pass, beside a sign-off, and its router goes over the whole die.
 - Core clock insertion at SS is 377.5 ps at most, 335.6 ps on average (run 25; 370.1 in run 23, 382.6 in run 22); the latest sinks are the macros, each behind a buffer of its own at its pin. The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
+- The signed-off layout (run 33) is not what `make views` builds from an empty folder: it is run 30's route of 573806c (`make views NUM_CORES=8` at 573806c) followed by `flow/eco_run30.sh`, whose net names, guard boxes and hand-drawn wire belong to that route. A new layout from an empty folder would need its own ECO for whatever it leaves.
+- The metal ECO's router reroutes the whole die. Kept wires made it stop on DRT-1231 at pins that no edit had touched (three tries), and with every net unwired it left one two-pin net without a wire and reported nothing, which only sign-off's lvs found. The router's own check does not see V1.S.2 (a via's corner beside a cell's own V1), and sign-off's drc runs on 108 of the die's 540 windows, so such a via outside them would go unseen.
 - The router's session still crashes in its destructor at exit (run 23, after writing `route.odb`); the route recipe accepts the exit status only once the database is marked written.
 - The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode was the worst core_clk setup in run 22 (-56.2 ps).
 - `make signoff` builds the final database from the Vt-swap ECO (`make eco-vt`), which swaps no clock cell or hold buffer and adds no buffer, so it can't take a slew miss whose driver is already SL (run 25); it slows registers and data cells only for hold, one flavour a round. The resizing ECO (`make eco`) is not in `make signoff`: its detailed route reroutes nearly every net, and its hold step repairs with the fast corner alone.
