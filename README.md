@@ -18,7 +18,7 @@ The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit ke
 
 **Run 28** (runs/28) is `make views` from an empty folder on a clean clone of bbcf638 (the flow of b24040d, which run 27 used), then the sign-off command and the project's checks side by side; it is the first layout of the current RTL. Setup on the global route was -126.5 ps before its repair (run 27: -28.6) and +10.1 ps after it. The detailed route ended after pass 10 with 2 Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (runs 24 and 25 had one there, runs 26 and 27 none); the router's session then hung in its exit and was killed by hand, and `flow/detail_route.tcl` now ends the session itself once its database is marked written (beace53). On the route's extraction the Vt-swap ECO meets setup at SS (+11.6 ps, 950 cells to SL and 23 slew drivers), hold at FF (+3.2 ps) and TT (+9.6 ps) and every slew limit. The project's checks pass on run 28's routed netlist and views, the clock report included (core_clk insertion 340.9 ps at SS). Its sign-off (`signoff run --record`, 1 h 38 min) ended **SIGNOFF FAIL** on one item: routing, which finds exactly the router's 2 violations; the other 26 items pass, drc, lvs, gatesim, equiv, electrical, power, ir, clocks, sdc, exceptions, constrained and slack among them (setup +9.3 ps and hold +3.2 ps, both modes, SS, TT and FF). `signoff/pending` holds a row for the two violations, and `runs/signoff.csv` holds run 28's figures. Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
 
-The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are of the RTL of 573806c where a row names 573806c or 8006663, and of 83a0966 where a row names 83a0966 or 97d4c32 (the two give the same figures on the tests measured at both), except where a row names the former masks; its layout figures are those of the runs that each row names, run 30's from its clean clone of 573806c, run 29's from its clean clone of 83a0966 and run 28's from its clean clone of bbcf638 (records committed up to the commit that added each sign-off).
+The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are of the RTL of 573806c where a row names 573806c or 8006663, and of 83a0966 where a row names 83a0966 or 97d4c32 (the two give the same figures on the tests measured at both), except where a row names the former masks; its layout figures are those of the runs that each row names, run 33's from run 30's clone of 573806c after `flow/eco_run30.sh` (81802a7), run 30's from its clean clone of 573806c, run 29's from its clean clone of 83a0966 and run 28's from its clean clone of bbcf638 (records committed up to the commit that added each sign-off).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,6 +30,12 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | 16-row tiles of pitch 256 lines, 10% dirty | 900 per kcycle | 947 in run 30's sign-off bench (RTL of 573806c, seed 2); 945 to 946 at depth 4, 944 to 949 at depth 8 (seeds 1 to 4; before 83a0966: 753 to 767 and 765 to 767, with the former masks' address bits 8 to 11 clear) | signoff bench, run 30 (clean clone of 573806c); `python3 scripts/workload_depth.py --tests pitch256,workload` at 83a0966 (depth 4) and 97d4c32 (depth 8) |
 | Channel hash, tiles of power-of-two pitch | no channel above 8 of 16 rows | met at every pitch 2^k, k = 0 to 45; the 1,024-row check passes (276 of 1,024 at most, pitch 31; limit 276); the former masks had 16 rows on one channel at 2^8 and 2^9 | `python3 -m pytest -q model` at 83a0966 (88 passed) |
 | Sustained throughput (workload, 10% dirty), queue depth 4 | 900 per kcycle | 914 (seed 1, signoff bench, run 30, RTL of 573806c; 914 at 83a0966 too), 907 to 914 over seeds 1 to 4, in a window of 100,000 core cycles (former masks: 906 to 915 over seeds 1 to 8) | signoff bench and `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4` at 83a0966; 06520be for the former masks |
+| Sign-off, run 33 | SIGNOFF PASS | **SIGNOFF FAIL**: 26 items pass (slack, drc, lvs, routing, electrical, parasitics, gatesim, equiv, rtl, crossings, power 155.5 mW, ir, sdc, exceptions, constrained, goals among them); clocks fails on clock pin slew at TT, **60.737 ps** against 60 on 8 of 28,982 pins (`_150355__region2_clock`), listed in `signoff/pending` | `signoff run -j 11 --record`, run 33 (run 30's clone of 573806c, `flow/eco_run30.sh` at 81802a7) |
+| Setup and hold, run 33 | not negative | sign-off: setup +10.2 ps, hold +3.2 ps, both modes, SS, TT and FF; the ECO's extraction: setup +10.2 ps at SS, hold +3.2 ps at FF and +2.2 ps at TT | `runs/signoff.csv` and `build/flow/logs/eco_vt_*.log`, run 33 |
+| Detailed routing, run 33 | no violation | 0 after pass 5 (62,483 after pass 0), every net routed again from the guides, 1 h 19 min at 12 threads, 42.3 GB, 1,101,505 um of wire; signoff routing passes (5 of 5); one net left unwired by the router and drawn by hand before the sign-off | `build/flow/logs/eco_metal.log` and signoff routing, run 33 |
+| Clock report, run 33 | 350 ps core_clk, 420 ps divided; 80 ps skew and crossing skew | core_clk max 338.3 ps at SS, skew -71.8; slice_clk 336.4, skew 65.8; cfg_clk 322.3; crossing skew within 50.2 ps at SS: every item passes | `make clock-report` on the views' SPEF, run 33 |
+| Scan shift, four-state, divider sync, figures, run 33 | pass, with each bad input failing | all pass on the routed netlist (16 chains; SLVT 7.7%, 8,279 of 108,176 cells; starting utilization 54.18%) | `make -k` of the project's checks, run 33 |
+| Sign-off bench, run 33 | 900 per kcycle (workload, pitch 256) | workload 914, pitch 256 947, pitch 65 949, all-dirty 250 per kcycle (16 of 16 tests pass) | signoff bench, run 33 (RTL of 573806c) |
 | Sign-off, run 30 | SIGNOFF PASS | **SIGNOFF FAIL**: 23 items pass (clocks, crossings, lvs, gatesim, equiv, power, ir, sdc, exceptions, constrained, goals among them); slack fails on hold at FF in mode func, -7.6 ps on `scan_in[11]` to a gather register's SI (1 endpoint; -2.6 at SS, -5.1 at TT); drc on one V1.S.2 marker at (173.83, 161.09) um; electrical on data slew at FF, 330.6 ps on 6 pins of one net; routing open on its listed row (1 violation); setup +1.8 ps; power 155.5 mW; 1,101,300 um of wire | `signoff run signoff/tsp.toml -j 11 --record`, run 30 (clean clone of 573806c, empty folder) |
 | Setup and hold on the ECO's extraction, run 30 | not negative | setup +1.8 ps at SS (before the ECO -57.2 ps, TNS -2,568 ps; 1,289 cells to SL, 9 slew drivers), hold -5.9 ps at FF and -9.4 ps at TT on `first_data[60]`/SI, no cell of the path left to slow; 6 data slew misses at FF | `build/flow/reports/eco_vt.txt`, run 30 (clean clone of 573806c, empty folder) |
 | Detailed routing, run 30 | no violation | **1** Metal Spacing violation on M2 against the keep-out's west edge (scan_enable_trunk_5) after pass 8 (62,074 after pass 0), 1 h 36 min at 12 threads, 1,101,336 um of wire, 1,478,191 vias; listed in `signoff/pending` | `build/flow/reports/detail_route_drc.rpt`, run 30 (clean clone of 573806c, empty folder) |
@@ -117,7 +123,7 @@ Closed by run 26 (c104a8f, empty folder) as far as its route and the project's c
 
 - Data slew misses at FF on wire-bound nets whose drivers are SL already (run 25: two nets of 57 and 61 loads, which the global route read 52 and 118 ps lower than the route; run 26: net9038, 30 loads, read 14% low at FF). Repair before routing judged slew at SS until b24040d, which adds a session at FF with a 20% margin; on run 27's route the ECO's reading at FF finds no miss, but the margin rests on one net's error (14%), and a net that the global route reads more than 20% low would pass it (run 25's two nets were read 52 and 118 ps low). The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`) that gives such nets a second driver is not in `make signoff`: its one trial was killed by the machine's memory in the router's first pass, beside a sign-off, and its router goes over the whole die.
 - Core clock insertion at SS is 377.5 ps at most, 335.6 ps on average (run 25; 370.1 in run 23, 382.6 in run 22); the latest sinks are the macros, each behind a buffer of its own at its pin. The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
-- The signed-off layout (run 33) is not what `make views` builds from an empty folder: it is run 30's route of 573806c (`make views NUM_CORES=8` at 573806c) followed by `flow/eco_run30.sh`, whose net names, guard boxes and hand-drawn wire belong to that route. A new layout from an empty folder would need its own ECO for whatever it leaves.
+- Run 33's layout, the one that sign-off judged last, is not what `make views` builds from an empty folder: it is run 30's route of 573806c (`make views NUM_CORES=8` at 573806c) followed by `flow/eco_run30.sh`, whose net names, guard boxes and hand-drawn wire belong to that route. A new layout from an empty folder would need its own ECO for whatever it leaves.
 - The metal ECO's router reroutes the whole die. Kept wires made it stop on DRT-1231 at pins that no edit had touched (three tries), and with every net unwired it left one two-pin net without a wire and reported nothing, which only sign-off's lvs found. The router's own check does not see V1.S.2 (a via's corner beside a cell's own V1), and sign-off's drc runs on 108 of the die's 540 windows, so such a via outside them would go unseen.
 - The router's session still crashes in its destructor at exit (run 23, after writing `route.odb`); the route recipe accepts the exit status only once the database is marked written.
 - The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode was the worst core_clk setup in run 22 (-56.2 ps).
