@@ -18,6 +18,9 @@
 #   open net: the router left eco_hold_net_123823 (hold cell to SI) without a wire and reported no violation, which
 #           sign-off's lvs and parasitics found; flow/eco_run30_wire.tcl draws it by hand on free tracks, and the
 #           extraction, the Vt swaps and the views are made again after it
+#   clock slew: after the route from the guides, _150355__region2_clock ran as one 40 um chain and read 60.737 ps
+#           at TT on 8 pins against 60 (run 33's sign-off); flow/eco_run33_clock.tcl adds an M5 strap from its trunk
+#           to its north cluster and cuts the chain in two, which reads 42.6 ps at most on this extraction
 set -e
 HOLD='-o build/flow/route.odb -o build/flow/route.spef'
 EXTRA="clknet_leaf_189_core_clk_g scan_enable_leaf_906 scan_enable_leaf_750 scan_enable_leaf_747 scan_enable_leaf_846
@@ -59,6 +62,12 @@ ECO_INPUT=build/flow/eco_metal.odb ECO_OUTPUT=build/flow/eco_metal_wired.odb \
   openroad -no_init -no_splash -exit -log build/flow/logs/eco_run30_wire.log flow/eco_run30_wire.tcl
 if test -f build/flow/eco_metal_wired.odb; then
   mv build/flow/eco_metal_wired.odb build/flow/eco_metal.odb
+  rm -f build/flow/eco_metal.spef build/flow/eco_vt*.odb
+fi
+ECO_INPUT=build/flow/eco_metal.odb ECO_OUTPUT=build/flow/eco_metal_clock.odb \
+  openroad -no_init -no_splash -exit -log build/flow/logs/eco_run33_clock.log flow/eco_run33_clock.tcl
+if test -f build/flow/eco_metal_clock.odb; then
+  mv build/flow/eco_metal_clock.odb build/flow/eco_metal.odb
   rm -f build/flow/eco_metal.spef build/flow/eco_vt*.odb
 fi
 make $HOLD -o build/flow/eco_metal.odb views ECO_VT_SOURCE=eco_metal NUM_CORES=${NUM_CORES:-8}
