@@ -1207,11 +1207,11 @@ module tsp_tb;
         probe_max = (rows[i].answer_cycle - rows[i].probe_cycle > probe_max) ? rows[i].answer_cycle - rows[i].probe_cycle : probe_max;
         slice_max = (rows[i].data_cycle - rows[i].read_cycle > slice_max) ? rows[i].data_cycle - rows[i].read_cycle : slice_max;
         total_max = (rows[i].data_cycle - rows[i].probe_cycle > total_max) ? rows[i].data_cycle - rows[i].probe_cycle : total_max;
-        if (rows[i].answer_offer_cycle - rows[i].probe_cycle > answer_offer_max) begin
-          answer_offer_max = rows[i].answer_offer_cycle - rows[i].probe_cycle;
+        if (first_take(rows[i].answer_offer_cycle) - rows[i].probe_cycle > answer_offer_max) begin
+          answer_offer_max = first_take(rows[i].answer_offer_cycle) - rows[i].probe_cycle;
         end
-        if (rows[i].data_offer_cycle - rows[i].read_cycle > data_offer_max) begin
-          data_offer_max = rows[i].data_offer_cycle - rows[i].read_cycle;
+        if (first_take(rows[i].data_offer_cycle) - rows[i].read_cycle > data_offer_max) begin
+          data_offer_max = first_take(rows[i].data_offer_cycle) - rows[i].read_cycle;
         end
       end
     end
@@ -1219,12 +1219,18 @@ module tsp_tb;
       $display("latency at the pins over %0d rows: probe to answer mean %.1f ns max %.1f ns, read to last beat mean %.1f ns max %.1f ns, probe to last beat mean %.1f ns max %.1f ns",
                count, real'(probe_sum) * period_ns / real'(count), real'(probe_max) * period_ns, real'(slice_sum) * period_ns / real'(count),
                real'(slice_max) * period_ns, real'(total_sum) * period_ns / real'(count), real'(total_max) * period_ns);
-      $display("partner side: probe to answer offered max %.1f ns, read to first beat offered max %.1f ns",
+      $display("partner side, to the first edge that can take it: probe to answer max %.1f ns, read to beat 0 max %.1f ns",
                real'(answer_offer_max) * period_ns, real'(data_offer_max) * period_ns);
     end
   endfunction
 
-  // means over the lines probed in a window, each partner interval ending at the first offer of the answer or beat
+  // A partner model drives a new answer or beat at a slice edge, so the block samples it first at the next slice edge.
+  // Partner intervals end there, at the transfer that the block would make if it took everything when first offered.
+  function automatic longint first_take(longint offer_cycle);
+    return offer_cycle + 2;
+  endfunction
+
+  // means over the lines probed in a window, to the first edge that can take each answer and beat 1
   function automatic void offered_latencies(longint from_cycle, longint to_cycle, output longint count, output real probe_ns,
                                             output real total_ns);
     longint probe_sum;
@@ -1237,8 +1243,8 @@ module tsp_tb;
       if (rows[i].probed && rows[i].beats == 2 && rows[i].probe_cycle >= from_cycle && rows[i].probe_cycle < to_cycle) begin
         answer_offer = rows[i].dirty_answer ? rows[i].last_beat_offer_cycle : rows[i].answer_offer_cycle;
         count++;
-        probe_sum += answer_offer - rows[i].probe_cycle;
-        slice_sum += rows[i].data_last_offer_cycle - rows[i].read_cycle;
+        probe_sum += first_take(answer_offer) - rows[i].probe_cycle;
+        slice_sum += first_take(rows[i].data_last_offer_cycle) - rows[i].read_cycle;
       end
     end
     probe_ns = (count > 0) ? real'(probe_sum) * period_ns / real'(count) : 0.0;
@@ -1251,7 +1257,7 @@ module tsp_tb;
     real probe_ns;
     real total_ns;
     offered_latencies(u_engine.window_start, u_engine.window_end, count, probe_ns, total_ns);
-    $display("latency as first offered over %0d lines: probe round trip mean %.1f ns (limit %.0f ns), probe plus slice mean %.1f ns (limit %.0f ns)",
+    $display("latency to the first edge that can take the answer and beat 1, over %0d lines: probe round trip mean %.1f ns (limit %.0f ns), probe plus slice mean %.1f ns (limit %.0f ns)",
              count, probe_ns, PROBE_ROUND_TRIP_LIMIT_NS, total_ns, PROBE_SLICE_LIMIT_NS);
     if (count == 0) begin
       fail("no line was probed and answered in the window");
@@ -1346,14 +1352,14 @@ module tsp_tb;
     throughput_goal("rows_per_kcycle_pitch256", 10, 256, 1);
   endtask
 
-  // The snoop partner answers 105 ns after each probe, at the next slice edge, and every slice returns its reads in
-  // order 55 slice cycles (97.8 ns) after them, so the means sit just inside both latency limits.
+  // The delays below are one slice cycle short of the block's view, since it takes an answer or beat at the slice edge
+  // after the one that drives it. A clean ack can then be taken 120 core cycles (106.7 ns) after its probe, and a
+  // slice's beat 1 112 core cycles (99.6 ns) after its read, so with the queues on the response lanes both means sit
+  // just under the latency limits.
   task automatic test_latency_limits();
-    real answer_ns;
-    answer_ns = 105.0;
-    partners_in_order(55, 55);
-    u_snoop.delay_min = int'($ceil(answer_ns / (2.0 * period_ns)));
-    u_snoop.delay_max = u_snoop.delay_min;
+    partners_in_order(54, 54);
+    u_snoop.delay_min = 59;
+    u_snoop.delay_max = 59;
     throughput_goal("rows_per_kcycle_latency_limits", 10, 0, 0, 1);
   endtask
 
