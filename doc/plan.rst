@@ -241,7 +241,7 @@ Sustained throughput is 0.9 rows per core cycle, one at peak, stated at ``SLICE_
 
 By Little's law, 0.9 rows per core cycle over a probe round trip of 110 ns (123.8 core cycles) holds 111 tracker entries, and about 120 with the internal cycles of the probe loop, of the 128 that exist.
 
-A slot is held from the line request until its row is read from the reorder buffer. With fixed partner latencies just inside the stated limits (means of 106.9 ns and 217.5 ns, the bench's ``latency_limits`` test at depth 8), a slot is held 286 core cycles on average, 42 more than the latency at the pins:
+A slot is held from the line request until its row is read from the reorder buffer. The bench's ``latency_limits`` test sets fixed partner delays just under the stated limits. At depth 8 its means, counted as the interface specification (Engine link) counts them, are 106.9 ns for the probe round trip and 217.6 to 218.4 ns for probe plus slice (245.4 core cycles on average). A slot is then held 283.4 core cycles on average, 38 more than the partners' latency:
 
 .. list-table::
    :header-rows: 1
@@ -249,15 +249,13 @@ A slot is held from the line request until its row is read from the reorder buff
    * - Interval
      - Core cycles
    * - line request to the probe's transfer
-     - 5.5
-   * - answer and last beat, first offer to transfer
-     - 4
-   * - answer to the read's transfer
-     - 8.7
-   * - last beat to the read from the reorder buffer
-     - 23
+     - 3.5
+   * - answer's transfer to the read's transfer
+     - 8.8
+   * - last beat's transfer to the read from the reorder buffer
+     - 25.7
 
-The last interval is about 4 cycles for a lone line (gather, bank write register, write, read). The rest is the wait for older rows, whose latencies vary with the queues on the slices' response lanes, and for the rows ahead to be read at one per core cycle. At 0.9 rows per core cycle and 247.5 core cycles at the pins, 0.9 x (247.5 + 42) = 261 slots would be needed, of the 256 that exist, so at the stated latencies the slots cover about 0.89 rows per core cycle. In that test 254 of the 256 slots are in use on average.
+The block takes nearly every answer and last beat at the first slice edge that can take it, so the ports add no time to the hold. The last interval is about 4 cycles for a lone line (gather, bank write register, write, read). The rest is the wait for older rows, whose latencies vary with the queues on the slices' response lanes, and for the rows ahead to be read at one per core cycle. At 0.9 rows per core cycle and the 220 ns limit (247.5 core cycles), 0.9 x (247.5 + 38) = 257 slots would be needed, of the 256 that exist, so at the stated latencies the slots cover about 0.897 rows per core cycle. In that test 254 of the 256 slots are in use on average, and it reads 894 to 901 rows per kcycle. The figures are means over seeds 1 to 6 from run 34, in which a work copy of the bench at abb6ef0 also recorded every line request and every read from the reorder buffer (RTL of 573806c).
 
 The response channels have no margin over 1.0, so 0.9 needs the four channels to stay 90% busy. The channel hash spreads rows of random pitch evenly, and keeps every channel within 27% of any 1,024 consecutive rows of pitch 1, 2^k or 2^k plus or minus 1 lines. The mask columns of any four neighbouring address bits have rank 2, so no channel takes more than 8 of the 16 rows of a tile of any power-of-two pitch, and each takes 4 when the tile's four changing address bits carry nothing out. The 1,024-row check reads only the lowest 20 mask columns, and with the rank rule it leaves little room: the worst window of the present masks takes 276 rows (pitch 31) against 276.5 at 27%. The 256 slots absorb the difference between channel latencies.
 
