@@ -22,8 +22,8 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput at the latency limits (10% dirty, partner means 106.9 and 217.5 ns), queue depth 8 | 900 per kcycle | **missed**: 886 to 890 (seeds 1 to 4); the 256 slots bind, each held about 42 core cycles beyond the latency at the pins (the plan, Throughput; runs/30); every seed needs 10 to 12 core cycles out of each slot's loop, and about 9 can go within the block's slice-rate ports (runs/31); listed in `signoff/pending` | `make throughput-depth8` in CI on a clean clone of 8006663 (RTL of 573806c) |
-| Sustained throughput at the latency limits, queue depth 16 | 900 per kcycle | **missed**: 888 to 889 (seeds 1 to 4) | `python3 scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 --tests latency_limits,dirty25_any_order` at 8006663 |
+| Sustained throughput at the latency limits (10% dirty, partner means 106.9 and 217.6 to 218.4 ns as the interface specification counts them), queue depth 8 | 900 per kcycle | **missed**: 894 to 901 over seeds 1 to 6 (mean 896.0), 894 to 897 over the seeds 1 to 4 of `make throughput-depth8`; the 256 slots bind, each held 38 core cycles beyond the partners' latency (the plan, Throughput); every seed reaches 900 with 6 core cycles out of each slot's loop (runs/34), and about 9 can go within the block's slice-rate ports (runs/31); listed in `signoff/pending` | `python3 scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 5 6 --tests latency_limits` at abb6ef0 and `make throughput-depth8` at 972c2bf (RTL of 573806c) |
+| Sustained throughput at the latency limits, queue depth 16 | 900 per kcycle | **missed**: 891 to 895 (seeds 1 to 6, mean 893.3; partner means 106.9 and 218.1 to 218.6 ns); 8 core cycles out of each slot's loop give 902 to 909 (runs/34) | `python3 scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 5 6 --tests latency_limits,dirty25_any_order` at abb6ef0 (RTL of 573806c) |
 | Sustained throughput at 25% dirty lines, snoop answers in random order, queue depth 8 | 900 per kcycle | **missed**: 881 to 893 (seeds 1 to 4; three snoop line buffers, c72e323: 860 to 872); 906 to 914 at depth 16; listed in `signoff/pending` | `make throughput-depth8` in CI on a clean clone of 8006663 (RTL of 573806c); the same script at depth 16 |
 | Sustained throughput at 25% dirty lines, queue depth 8 | 900 per kcycle | random dirty lines 940 to 947, every fourth line dirty 949 to 952 (seeds 1 to 4; before bbcf638: 869 to 884 and 888 to 894) | `make throughput-depth8` in CI on a clean clone of 8006663 (RTL of 573806c) |
 | Sustained throughput at 25% dirty lines, queue depth 4 (built) | 900 per kcycle | **missed**: 854 to 864 and 861 to 865 (before bbcf638: 807 to 809 and 814 to 818); the four-entry slice queues hold the single write-back sequencer, since a dirty line takes three entries of its channel; listed in `signoff/pending` | `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even` at 8006663 (RTL of 573806c; the same figures at 97d4c32) |
@@ -103,7 +103,7 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed on the current RTL (573806c) by run 33 (run 30's route after the metal ECO of `flow/eco_run30.sh`): setup and hold in both modes at SS, TT and FF (run 30's scan-input hold miss is gone), drc (the V1.S.2 marker is gone), electrical (the slew miss at FF is gone), lvs, parasitics, gatesim, equiv, rtl, crossings, power and ir, sdc, exceptions and constrained (sign-off), and the clock report at every corner, scan shift, four-state, divider sync, the SLVT share (7.7%) and the starting utilization (54.18%) (the project's checks). Open, listed in `signoff/pending`: clock pin slew at TT, 60.737 ps against 60 on 8 pins of one clock gate copy's net (`_150355__region2_clock`), whose route changed when every net was routed again; it needs a driver or wire change on that net and another sign-off, so the design is not signed off. Throughput: at the latency limits (886 to 890 per kcycle at depth 8, 888 to 889 at 16) and at 25% dirty lines with snoop answers in random order (881 to 893 at depth 8; met at 16) the figure is missed, the first because the 256 slots are each held about 42 core cycles beyond the latency at the pins (the plan, Throughput; runs/30), with no cut within the slot rule large enough (runs/31); and at 25% dirty lines at the built depth of 4 (854 to 865; met at depth 8, where the requirement states it). Taking a slot's storage when the read is sent, not at the line request, reaches 901 to 902 at depth 8 in RTL simulation (branch `slot-at-read`, runs/32), but misses at depth 16 on two seeds and changes the interface specification's slot accounting; it is not on main and has not been synthesized or laid out. `flow/eco_run30.sh` and `flow/eco_run30_wire.tcl` run on run 30's database only, outside `make signoff` and CI (last run at 81802a7); `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
+Closed on the current RTL (573806c) by run 33 (run 30's route after the metal ECO of `flow/eco_run30.sh`): setup and hold in both modes at SS, TT and FF (run 30's scan-input hold miss is gone), drc (the V1.S.2 marker is gone), electrical (the slew miss at FF is gone), lvs, parasitics, gatesim, equiv, rtl, crossings, power and ir, sdc, exceptions and constrained (sign-off), and the clock report at every corner, scan shift, four-state, divider sync, the SLVT share (7.7%) and the starting utilization (54.18%) (the project's checks). Open, listed in `signoff/pending`: clock pin slew at TT, 60.737 ps against 60 on 8 pins of one clock gate copy's net (`_150355__region2_clock`), whose route changed when every net was routed again; it needs a driver or wire change on that net and another sign-off, so the design is not signed off. Throughput: at the latency limits (894 to 901 per kcycle at depth 8, 891 to 895 at 16, runs/34) and at 25% dirty lines with snoop answers in random order (881 to 893 at depth 8; met at 16) the figure is missed, the first because the 256 slots are each held 38 core cycles beyond the partners' latency (the plan, Throughput). Every seed reaches 900 with 6 core cycles out of each slot's loop at depth 8 and 8 at depth 16 (runs/34), against about 9 that the block's slice-rate ports allow to go, several of them only through combinational paths across the die (runs/31). It is also missed at 25% dirty lines at the built depth of 4 (854 to 865; met at depth 8, where the requirement states it). Taking a slot's storage when the read is sent, not at the line request, reached 901 to 902 at depth 8 in RTL simulation with partner delays one slice cycle longer on each side than the present test's (branch `slot-at-read`, runs/32), but misses at depth 16 on two seeds and changes the interface specification's slot accounting; it is not on main and has not been synthesized or laid out. `flow/eco_run30.sh` and `flow/eco_run30_wire.tcl` run on run 30's database only, outside `make signoff` and CI (last run at 81802a7); `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
 
 The rest of this section is of the RTL of b9e9c0a.
 
@@ -116,7 +116,7 @@ Closed by run 26 (c104a8f, empty folder) as far as its route and the project's c
 - The probe pipeline's protocol model (`proto/tsp_probe_pipeline.m`) follows the probe unit of bbcf638 with two snoop line buffers (four pass too, but take 4 min 26 s alone), six entries and an answer queue of 3, against four buffers, 128 entries and 16 in the RTL; it leaves out more than one slice channel, the probe queue, addresses and data, stale clean acks, out-of-sequence beats and the lost write-back count, and does not check the ready rule at 16 entries or a stale answer whose entry is taken again before it is processed (`proto/README.rst`).
 - The bench's 25% dirty-line tests fail at depth 4 and are not in the sign-off bench's list; `make throughput-depth8` runs them at depth 8 in CI. The `dirty25_even` test missed by only 6 to 12 per kcycle at depth 8 before bbcf638 and already passed at depth 16, so it is a weak test of the line buffers.
 - The Vt-swap ECO reads hold on the route's own extraction. On run 29's two snoop data inputs it read +1.2 ps where sign-off reads -6.5 ps, so its 3 ps margin does not cover the difference between the two extractions at FF (run 28's worst hold read +3.2 ps in both).
-- `latency_limits` takes each partner interval from a transfer to the first offer of the answer or beat. Counted to the earliest transfer instead, one slice cycle later, the means would be about 108.7 and 221 ns, and probe plus slice would leave its condition; the interface specification does not say which it means. The block's own `slcN_rsp_ready` stalls (17 to 41 slice edges per channel in a window) push later first offers back, which makes the test slightly stricter. The test uses random pitches only.
+- In `latency_limits` the block's own `slcN_rsp_ready` stalls (20 to 60 of a window's 30,000 slice edges per channel at depths 8 and 16) push later first offers back, which makes the test slightly stricter. The test uses random pitches only.
 - The bench's snoop partner keeps the rule that answers for one line stay in order by construction: no bench check fails when the partner breaks it (the collision test passed with the rule deleted, in a work copy), and in `dirty25_any_order` two answers for one line rarely meet. That test's cause (late answers holding the slots of the rows behind them) is read from the spread of answer times, not measured slot by slot.
 - The head's row index is counted, not stored (573806c): it holds only while every descriptor's rows take consecutive slots from index 0 and every slot passes the head in order, aborted rows included. The bench checks `eng_row_index` on every row, across slice resets and flushes.
 - The 1,024-row check has no margin with the present masks: the worst window, at pitch 31, takes 276 rows against 276.5 at 27%.
