@@ -255,7 +255,7 @@ A slot is held from the line request until its row is read from the reorder buff
    * - last beat's transfer to the read from the reorder buffer
      - 25.7
 
-The block takes nearly every answer and last beat at the first slice edge that can take it, so the ports add no time to the hold. The last interval is about 4 cycles for a lone line (gather, bank write register, write, read). The rest is the wait for older rows, whose latencies vary with the queues on the slices' response lanes, and for the rows ahead to be read at one per core cycle. At 0.9 rows per core cycle and the 220 ns limit (247.5 core cycles), 0.9 x (247.5 + 38) = 257 slots would be needed, of the 256 that exist, so at the stated latencies the slots cover about 0.897 rows per core cycle. In that test 254 of the 256 slots are in use on average, and it reads 894 to 901 rows per kcycle. The figures are means over seeds 1 to 6 from run 34, in which a work copy of the bench at abb6ef0 also recorded every line request and every read from the reorder buffer (RTL of 573806c).
+The block takes nearly every answer and last beat at the first slice edge that can take it, so the ports add no time to the hold. The last interval is about 4 cycles for a lone line (gather, bank write register, write, read). The rest is the wait for older rows, whose latencies vary with the queues on the slices' response lanes, and for the rows ahead to be read at one per core cycle. At 0.9 rows per core cycle and the 220 ns limit (247.5 core cycles), 0.9 x (247.5 + 38) = 257 slots would be needed, of the 256 that exist, so at the stated latencies the slots cover about 0.897 rows per core cycle. In that test 254 of the 256 slots are in use on average, and it reads 894 to 901 rows per kcycle. The figures are means over seeds 1 to 6 from run 34, in which a work copy of the bench at 7ea0963 also recorded every line request and every read from the reorder buffer (RTL of 573806c).
 
 The response channels have no margin over 1.0, so 0.9 needs the four channels to stay 90% busy. The channel hash spreads rows of random pitch evenly, and keeps every channel within 27% of any 1,024 consecutive rows of pitch 1, 2^k or 2^k plus or minus 1 lines. The mask columns of any four neighbouring address bits have rank 2, so no channel takes more than 8 of the 16 rows of a tile of any power-of-two pitch, and each takes 4 when the tile's four changing address bits carry nothing out. The 1,024-row check reads only the lowest 20 mask columns, and with the rank rule it leaves little room: the worst window of the present masks takes 276 rows (pitch 31) against 276.5 at 27%. The 256 slots absorb the difference between channel latencies.
 

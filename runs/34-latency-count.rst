@@ -18,14 +18,14 @@ and 220.9 to 221.3 ns at depth 8 (seeds 1 to 4), outside the 220 ns condition. T
 count (106.9 and 217.3 to 217.9 ns), so it passed, and its 886 to 890 rows per kcycle at depth 8 did not measure the
 figure at the stated conditions.
 
-In abb6ef0 the test ends each interval at the first slice edge that can take the answer or beat 1, and judges the limits
+In 7ea0963 the test ends each interval at the first slice edge that can take the answer or beat 1, and judges the limits
 on that count. The snoop partner answers one slice cycle sooner (59) and the slices return their beats one slice cycle
 sooner (54), still in read order: a clean ack can first be taken 120 core cycles (106.7 ns) after its probe, a dirty
 ack's beat 1 at 122, and a slice's beat 0 110 core cycles (97.8 ns) and beat 1 112 core cycles (99.6 ns) after the read,
 or later while the response lane is busy with earlier reads. The partner-side maxima that every throughput run prints
 use the same count. The RTL is unchanged.
 
-The limit check still fails when the partners leave the conditions. A copy of abb6ef0 with the old partners (60 and 55)
+The limit check still fails when the partners leave the conditions. A copy of 7ea0963 with the old partners (60 and 55)
 in ``test_latency_limits`` failed the limit check on every seed of ``python3 scripts/workload_depth.py --depth 8 --seeds
 1 2 3 4 --tests latency_limits``, and the script exited with status 1. Seed 1:
 
@@ -55,9 +55,9 @@ lines, window from 2,000 core cycles after the traffic starts):
 
    * - Seed
      - Depth 8, before (short count)
-     - Depth 8, abb6ef0
+     - Depth 8, 7ea0963
      - Depth 16, before (short count)
-     - Depth 16, abb6ef0
+     - Depth 16, 7ea0963
    * - 1
      - 886 (106.9, 217.8 ns)
      - 894 (106.9, 218.4 ns)
@@ -102,7 +102,7 @@ runs. ``dirty25_any_order``, run beside it at depth 16, reads 906 to 914 as befo
 Where a slot's time goes
 ------------------------
 
-A work copy of the bench at abb6ef0, outside the tree, recorded each line request (``emit`` in the descriptor unit) and
+A work copy of the bench at 7ea0963, outside the tree, recorded each line request (``emit`` in the descriptor unit) and
 each read from the reorder buffer (``advance``) at the core edge that ends the cycle, as in run 31, and the mean of
 ``issue_ptr - read_ptr`` over the window. Depth 8, seeds 1 to 6, with the same figures as the test above:
 
@@ -138,7 +138,7 @@ Cycles needed
 -------------
 
 As in run 31, a shorter snoop partner stands in for a cut anywhere in the slot's loop. The same work copy took
-``+snoop_delay`` in slice cycles, every other setting as in abb6ef0:
+``+snoop_delay`` in slice cycles, every other setting as in 7ea0963:
 
 .. list-table::
    :header-rows: 1
@@ -176,11 +176,11 @@ The test's figures are RTL simulations through ``signoff run --only bench`` (Ver
    python3 scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 5 6 --tests latency_limits
    python3 scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 5 6 --tests latency_limits,dirty25_any_order
 
-at abb6ef0 for the new figures, and with ``--tests latency_limits`` alone at c6df2c9 for the columns before. The slot
+at 7ea0963 for the new figures, and with ``--tests latency_limits`` alone at c6df2c9 for the columns before. The slot
 and cut figures come from the work copy, built with the bench's own Verilator options and run with ``+test=latency_limits``, seeds 1 to 6
 and ``+snoop_delay=59`` to ``55``, at most five at a time.
 
-At 972c2bf, with the pending rows' new floors, ``make throughput-depth8`` passes (``latency_limits`` 894 to 897 on
+At 6ac7270, with the pending rows' new floors, ``make throughput-depth8`` passes (``latency_limits`` 894 to 897 on
 seeds 1 to 4, listed down to 894; the other three tests read as before), and ``make function`` passes design, bench
 (16 of 16), coverage and mutants.
 

@@ -392,7 +392,7 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 108,176 logic cells (ECO)
      - 16,803 (scan flops, at floorplan)
    * - `34 <34-latency-count.rst>`_
-     - abb6ef0 (test of the bench; RTL of 573806c), with a work copy of the bench
+     - 7ea0963 (test of the bench; RTL of 573806c), with a work copy of the bench
      - 8 and 16
      - RTL simulation; ``latency_limits`` counts each partner interval to the first slice edge that can take the answer or beat 1, with partners one slice cycle sooner (means 106.9 and 217.6 to 218.6 ns); 894 to 901 at depth 8, 891 to 895 at depth 16 (seeds 1 to 6); the old partners fail the limit check (221.3 ns); 6 core cycles out of each slot's loop reach 900 at depth 8, 8 at depth 16
      - n/a

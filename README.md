@@ -22,8 +22,8 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput at the latency limits (10% dirty, partner means 106.9 and 217.6 to 218.4 ns as the interface specification counts them), queue depth 8 | 900 per kcycle | **missed**: 894 to 901 over seeds 1 to 6 (mean 896.0), 894 to 897 over the seeds 1 to 4 of `make throughput-depth8`; the 256 slots bind, each held 38 core cycles beyond the partners' latency (the plan, Throughput); every seed reaches 900 with 6 core cycles out of each slot's loop (runs/34), and about 9 can go within the block's slice-rate ports (runs/31); listed in `signoff/pending` | `python3 scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 5 6 --tests latency_limits` at abb6ef0 and `make throughput-depth8` at 972c2bf (RTL of 573806c) |
-| Sustained throughput at the latency limits, queue depth 16 | 900 per kcycle | **missed**: 891 to 895 (seeds 1 to 6, mean 893.3; partner means 106.9 and 218.1 to 218.6 ns); 8 core cycles out of each slot's loop give 902 to 909 (runs/34) | `python3 scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 5 6 --tests latency_limits,dirty25_any_order` at abb6ef0 (RTL of 573806c) |
+| Sustained throughput at the latency limits (10% dirty, partner means 106.9 and 217.6 to 218.4 ns as the interface specification counts them), queue depth 8 | 900 per kcycle | **missed**: 894 to 901 over seeds 1 to 6 (mean 896.0), 894 to 897 over the seeds 1 to 4 of `make throughput-depth8`; the 256 slots bind, each held 38 core cycles beyond the partners' latency (the plan, Throughput); every seed reaches 900 with 6 core cycles out of each slot's loop (runs/34), and about 9 can go within the block's slice-rate ports (runs/31); listed in `signoff/pending` | `python3 scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 5 6 --tests latency_limits` at 7ea0963 and `make throughput-depth8` at 6ac7270 (RTL of 573806c) |
+| Sustained throughput at the latency limits, queue depth 16 | 900 per kcycle | **missed**: 891 to 895 (seeds 1 to 6, mean 893.3; partner means 106.9 and 218.1 to 218.6 ns); 8 core cycles out of each slot's loop give 902 to 909 (runs/34) | `python3 scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 5 6 --tests latency_limits,dirty25_any_order` at 7ea0963 (RTL of 573806c) |
 | Sustained throughput at 25% dirty lines, snoop answers in random order, queue depth 8 | 900 per kcycle | **missed**: 881 to 893 (seeds 1 to 4; three snoop line buffers, c72e323: 860 to 872); 906 to 914 at depth 16; listed in `signoff/pending` | `make throughput-depth8` in CI on a clean clone of 8006663 (RTL of 573806c); the same script at depth 16 |
 | Sustained throughput at 25% dirty lines, queue depth 8 | 900 per kcycle | random dirty lines 940 to 947, every fourth line dirty 949 to 952 (seeds 1 to 4; before bbcf638: 869 to 884 and 888 to 894) | `make throughput-depth8` in CI on a clean clone of 8006663 (RTL of 573806c) |
 | Sustained throughput at 25% dirty lines, queue depth 4 (built) | 900 per kcycle | **missed**: 854 to 864 and 861 to 865 (before bbcf638: 807 to 809 and 814 to 818); the four-entry slice queues hold the single write-back sequencer, since a dirty line takes three entries of its channel; listed in `signoff/pending` | `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even` at 8006663 (RTL of 573806c; the same figures at 97d4c32) |
