@@ -5,7 +5,8 @@
 #   strap: VIA56 on the net's own M6 at y = 158.288 um, M5 up the free track x = 174.108 um, VIA45 onto the net's
 #          own M4 at y = 164.796 um, so the north cluster hangs 6.5 um from the trunk
 #   cut:   the M6 piece at y = 160.784 um from x = 168.492 to 169.692 um and its two VIA56 go, so the chain splits
-#          into a west branch fed from the trunk and a north branch fed through the strap
+#          into a west branch fed from the trunk and a north branch fed through the strap; the M5 stub below the
+#          east VIA56 and its patch go too, since without the via they break M5's width, area and end-of-line rules
 # A strap without the cut makes a loop, which the delay calculator reads as a worse net (64 ps at the south pins).
 # The track x = 174.108 um was read free on M5 from y = 157.9 to 165.2 um in run 33's route, with its neighbours
 # at 174.060 and 174.156 free as well; the script stops if the anchors it draws onto are missing.
@@ -113,6 +114,8 @@ foreach gone {
   {segment M6 168492 160784 169692 160784}
   {via M5 168492 160784 VIA56}
   {via M5 169692 160784 VIA56}
+  {segment M5 169692 160784 169692 160812}
+  {rect M5 169692 160784 -12 -33 12 -27}
 } {
   set index [lsearch -exact $items $gone]
   if {$index < 0} { error "piece to cut not found: $gone" }
