@@ -402,3 +402,25 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - n/a
      - n/a
+   * - `36 <36-slot-at-read-placement.rst>`_
+     - 466e2d0 on branch slot-at-read (slot taken when the read is sent), empty folder
+     - 4
+     - detailed placement; 2 endpoints fail, both core_clk into slice_clk from a queue's read index to its request port's write data, logic that main has too; the new window paths meet with 3.3 ps and more
+     - -0.5
+     - -0.6
+     - n/a
+     - n/a
+     - n/a
+     - 103,100
+     - 17,170 (scan flops, at floorplan); 17,861 placed
+   * - `37 <37-slot-loop-cuts.rst>`_
+     - 5629976, e9b6f8b, 79dc622 and 17afe03 on branch slot-loop-cuts (cuts in the slot's loop within the slot rule)
+     - 8 and 16
+     - RTL simulation, and CI's flow to global placement with the first steps of the placement stage; ``latency_limits`` 898 to 905 at depth 8 (two seeds under 900) and 900 to 905 at depth 16 (seeds 1 to 6), probe plus slice up to 219.9 ns; starting utilization 55.18%; 1,394 of 1,510 core_clk to slice_clk endpoints under 0 before setup repair (4 on main); the request ports hold 1,376 of the 1,510
+     - -529.6 before setup repair (main -526.1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 100,004 synthesized
+     - 17,241 (scan flops, at floorplan)
