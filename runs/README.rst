@@ -402,6 +402,17 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - n/a
      - n/a
+   * - `35 <35-clock-strap-on-run-33.rst>`_
+     - 573806c, run 33's database with flow/eco_run33_clock.tcl run by flow/eco_run30.sh (5ec5016)
+     - 4
+     - metal hand edit and sign-off; M5 strap and cut on _150355__region2_clock (worst clock pin at TT 60.737 to 42.6 ps); a first sign-off failed routing on the cut's stub, mended; second sign-off: SIGNOFF PASS, 27 items
+     - +10.1 in sign-off (+10.2 on the ECO's extraction at SS)
+     - 0
+     - +3.2 ps in sign-off; +3.2 at FF, +2.2 at TT on the ECO's extraction
+     - 0
+     - 0 (sign-off routing, 5 of 5)
+     - 108,176 logic cells (ECO)
+     - 16,803 (scan flops, at floorplan); 18,822 routed
    * - `36 <36-slot-at-read-placement.rst>`_
      - 466e2d0 on branch slot-at-read (slot taken when the read is sent), empty folder
      - 4

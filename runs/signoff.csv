@@ -14,7 +14,7 @@ tsp,hold_slack_ns,0.00324
 tsp,max_delays_ns,0.8889
 tsp,period_ns,0.8889
 tsp,power_mw,155.527
-tsp,setup_slack_ns,0.010207
+tsp,setup_slack_ns,0.010096
 tsp,synth_cells,94700
 tsp,timed_endpoints,126156
 tsp,wire_length_um,1.10151e+06

@@ -2,23 +2,25 @@
 
 Columbine-TSP is the tile streaming port that sits beside the shared cache in each core cluster of a server processor. It takes tile descriptors from the cluster's matrix engine, splits them into 64-byte line requests, probes the private caches for each line over the snoop channel, reads the line from its home cache slice over one of four slice channels, reorders the returning lines in 18 SRAMs and delivers one 512-bit row per core cycle to the engine, in order, after SEC-DED check and correction. It is one flat block, `tsp_top`, in ASAP7 at 1.125 GHz, with on-block divide-by-2 (slice_clk) and divide-by-4 (cfg_clk) clock domains and 19 SRAM macros.
 
-![Routed design](doc/routed_run33.png)
+![Routed design](doc/routed_run35.png)
 
-The picture is run 33's routed design (run 30's database of 573806c after the metal ECO of `flow/eco_run30.sh`, `make layout-picture` on its final database; M1 hidden), the layout of the current RTL: the reorder buffer's 18 macros in two facing columns of nine west of the middle, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run30.png` is run 30's route before the ECO, `doc/routed_run29.png` run 29's (83a0966), `doc/routed_run28.png` run 28's (bbcf638), `doc/routed_run27.png` to `doc/routed_run20.png` are the earlier routes (RTL of b9e9c0a), `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
+The picture is run 35's routed design (run 30's database of 573806c after `flow/eco_run30.sh` at 5ec5016, `make layout-picture` on its final database; M1 hidden), the signed-off layout of the RTL of 573806c: the reorder buffer's 18 macros in two facing columns of nine west of the middle, the tracker in the north band, the keep-out in the north-east corner, the engine pins west, snoop pins north and slice pins east. `doc/routed_run33.png` is run 33's, before the clock strap, `doc/routed_run30.png` run 30's route before the ECO, `doc/routed_run29.png` run 29's (83a0966), `doc/routed_run28.png` run 28's (bbcf638), `doc/routed_run27.png` to `doc/routed_run20.png` are the earlier routes (RTL of b9e9c0a), `doc/route_pass0.png` run 18 after the router's first pass, `doc/routed.png` the first floorplan after one pass (run 11), and `doc/placed.png` the new floorplan placed (run 15).
 
 ## Status
 
 The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 854 to 865, a miss that the interface specification states. In 83a0966 the channel hash has new masks, whose columns at any four neighbouring address bits have rank 2 and which keep the model's 1,024-row check (276 of 1,024 rows at most, pitch 31): 16-row tiles of pitch 256 lines now give 945 to 946 rows per kcycle at depth 4 (753 to 767 before), and no channel takes more than 8 of a tile's 16 rows at any power-of-two pitch. The rows beside the keep-out now end 2.16 um short of its west edge (57db6bb), where runs 24, 25 and 28 left their router violations. Run 29 is the layout of 83a0966 with that floorplan. In 573806c the slot table counts the head's row index instead of storing one for each slot (1,024 flops fewer), which brings the starting utilization to 54.18% (CI's floorplan flow), and the bench has two more throughput tests, `latency_limits` (traffic at the latency limits of the engine link) and `dirty25_any_order` (snoop answers in random order), both under 900 at depth 8 and listed in `signoff/pending`. Run 30 is the layout of 573806c, with the flow's hold repair at FF on the divided-clock paths of the global route and clock gate copies split off the macros (aee8b2b).
 
-**Run 33** (runs/33) is the metal ECO on run 30's routed database, in run 30's clone of 573806c, with `flow/eco_run30.sh` at 81802a7: an HB4xp67 hold cell ahead of `scan_in[11]`'s gather register (the one endpoint under 1 ps at FF), a second driver for each of the two nets over 300 ps of slew at FF (`net9722`, `net9975`), and guards while the router runs, on M2 at the keep-out's west edge and on V1 where run 30's V1.S.2 via stood. Routes that kept the other wires stopped three times on DRT-1231 at pins that no edit had touched, so every net was unwired and routed again from the global route's guides: no violation after pass 5 (1 h 19 min at 12 threads, 42.3 GB, 1,101,505 um of wire). The router left the hold cell's two-pin output net without a wire and reported nothing; a first sign-off found it open (lvs, parasitics), and `flow/eco_run30_wire.tcl` draws it by hand on free tracks. On the new extraction the Vt-swap ECO meets setup at SS (+10.2 ps), hold at FF (+3.2 ps) and TT (+2.2 ps) and every slew limit. The project's checks pass (core_clk insertion 338.3 ps at SS, skew -71.8; crossing skew within 50.2 ps; 16 scan chains; SLVT 7.7%). Its sign-off (`signoff run -j 11 --record`, 00:48 to 02:07) ended **SIGNOFF FAIL** on one item: clocks, on clock pin slew at TT, 60.737 ps against 60 on 8 of 28,982 pins, the loads of one clock gate copy's net whose route changed in the ECO. The other 26 items pass, slack (setup +10.2 ps, hold +3.2 ps), drc, lvs, routing, electrical, gatesim, equiv, power (155.5 mW), ir and goals among them. `signoff/pending` lists the miss, and `runs/signoff.csv` holds run 33's figures. The design is not signed off.
+**Run 35** (runs/35) mends run 33's one sign-off failure on run 33's own database, in run 30's clone of 573806c. The route from the guides had drawn `_150355__region2_clock`, the net of one clock gate copy, as one chain of about 40 um round its 36 queue entry registers, whose far pins read 60.737 ps at TT. `flow/eco_run33_clock.tcl`, which `flow/eco_run30.sh` runs after the hand-drawn hold net, adds an M5 strap of 6.5 um from the net's trunk to its north cluster and cuts the chain at one M6 piece, so that the net stays a tree: its worst pin reads 42.6 ps at TT on the flow's extraction. A strap without the cut made a loop, which the delay calculator read as 63.9 ps. A first sign-off (03:23 to 04:48) passed clocks and every other item but routing, which found five M5 markers where the cut had left a via's stub and patch alone; they go in 5ec5016. The Vt-swap ECO then gives run 33's figures (setup +10.2 ps at SS, hold +3.2 ps at FF and +2.2 ps at TT, 1,346 swaps), and the project's checks pass (core_clk insertion 338.3 ps at SS, skew -71.8; crossing skew within 50.2 ps; 16 scan chains; SLVT 7.6%; starting utilization 54.18%). Its sign-off (`signoff run -j 11 --record`, 05:09 to 06:32) ended **SIGNOFF PASS**: every judged item passes, slack (setup +10.1 ps, hold +3.2 ps), clocks (16 of 16), routing, drc, lvs, electrical, gatesim, equiv, power (155.5 mW) and ir among them. `runs/signoff.csv` holds its figures.
 
-**Run 30** (runs/30) is `make views` from an empty folder on a clean clone of 573806c (3 h 00 min), then the project's checks and the sign-off command. Setup on the placement's parasitics was -0.7 ps (run 29: -34.3), on the global route -94.4 ps before its repair and +10.1 ps after it. The detailed route ended after pass 8 with one Metal Spacing violation on M2 at the keep-out's west edge (`scan_enable_trunk_5`, a VIA23 turn on the last M3 track before it), 1 h 36 min at 12 threads. On the route's extraction the Vt-swap ECO meets setup at SS (+1.8 ps, 1,289 cells to SL and 9 slew drivers) and reads hold at FF at -5.9 ps on a scan input, where no cell of the path is left to slow. The project's checks pass on the routed netlist and views (core_clk insertion 340.3 ps at SS, starting utilization 54.18%). Its sign-off (`signoff run -j 11 --record`, 17:29 to 18:34) ended **SIGNOFF FAIL**: 23 items pass, clocks among them (run 29's clock slew miss is gone, and so is its snoop data hold miss); slack fails on hold in mode func on one endpoint, `scan_in[11]` to a gather register's SI (-2.6 / -5.1 / -7.6 ps at SS / TT / FF); drc on one V1.S.2 marker; electrical on data slew at FF on 6 loads of one wire-bound net (330.6 ps against 320); routing stays open on its listed row. `signoff/pending` lists the four, and `runs/signoff.csv` holds run 30's figures. A metal ECO for the router's violation (`make eco-metal` with a guard beside the edge, bac0d27) passed pin access and was killed by the machine's memory beside the sign-off; it has not run to its end. 72b5f87 moves the scan inputs 20 ps earlier in the global route's hold repair, as the repair after the tree does, and has not been laid out. The design is not signed off.
+**Run 33** (runs/33) is the metal ECO on run 30's routed database, in run 30's clone of 573806c, with `flow/eco_run30.sh` at 81802a7: an HB4xp67 hold cell ahead of `scan_in[11]`'s gather register (the one endpoint under 1 ps at FF), a second driver for each of the two nets over 300 ps of slew at FF (`net9722`, `net9975`), and guards while the router runs, on M2 at the keep-out's west edge and on V1 where run 30's V1.S.2 via stood. Routes that kept the other wires stopped three times on DRT-1231 at pins that no edit had touched, so every net was unwired and routed again from the global route's guides: no violation after pass 5 (1 h 19 min at 12 threads, 42.3 GB, 1,101,505 um of wire). The router left the hold cell's two-pin output net without a wire and reported nothing; a first sign-off found it open (lvs, parasitics), and `flow/eco_run30_wire.tcl` draws it by hand on free tracks. On the new extraction the Vt-swap ECO meets setup at SS (+10.2 ps), hold at FF (+3.2 ps) and TT (+2.2 ps) and every slew limit. The project's checks pass (core_clk insertion 338.3 ps at SS, skew -71.8; crossing skew within 50.2 ps; 16 scan chains; SLVT 7.7%). Its sign-off (`signoff run -j 11 --record`, 00:48 to 02:07) ended **SIGNOFF FAIL** on one item: clocks, on clock pin slew at TT, 60.737 ps against 60 on 8 of 28,982 pins, the loads of one clock gate copy's net whose route changed in the ECO. The other 26 items pass, slack (setup +10.2 ps, hold +3.2 ps), drc, lvs, routing, electrical, gatesim, equiv, power (155.5 mW), ir and goals among them. Run 35 mends it.
 
-**Run 29** (runs/29), the layout of 83a0966, is `make views` from an empty folder on a clean clone of 83a0966 (3 h 27 min), then the project's checks and the sign-off command. Setup on the global route was -124.6 ps before its repair and +10.0 ps after it. The detailed route ended with no violation after pass 7 (1 h 58 min at 12 threads, 41.6 GB peak), with nothing at the keep-out's edge. On the route's extraction the Vt-swap ECO meets setup at SS (+11.9 ps, 915 cells to SL and 22 slew drivers) and every slew limit, and reads hold at FF at +1.2 ps, under its own 3 ps margin, on `data[112]`, where no cell of the path is left to slow. The project's checks pass on the routed netlist and views (core_clk insertion 342.7 ps at SS), with the starting utilization as the listed miss. Its sign-off (`signoff run -j 11 --record`, 10:51 to 12:23) ended **SIGNOFF FAIL** on two items: slack, on hold in mode func at FF, -6.5 ps on `snp_data[112]` to `data[112]` and -0.2 ps on bit 109 (2 of 63,269 endpoints), where each input buffer drives a long wire to a snoop data register on a late region of the slice tree; and clocks, on clock pin slew at TT, 77.75 ps against 60 on 7 of 30,006 pins, on one functional clock gate copy's net in the register channel. Setup is met everywhere (+11.9 ps). The other 25 items pass, routing (no violation), drc, lvs, gatesim, equiv, electrical, power (158.3 mW), ir, sdc, exceptions, constrained and goals among them. `signoff/pending` holds rows for both misses, and `runs/signoff.csv` holds run 29's figures. The design is not signed off.
+**Run 30** (runs/30) is `make views` from an empty folder on a clean clone of 573806c (3 h 00 min), then the project's checks and the sign-off command. Setup on the placement's parasitics was -0.7 ps (run 29: -34.3), on the global route -94.4 ps before its repair and +10.1 ps after it. The detailed route ended after pass 8 with one Metal Spacing violation on M2 at the keep-out's west edge (`scan_enable_trunk_5`, a VIA23 turn on the last M3 track before it), 1 h 36 min at 12 threads. On the route's extraction the Vt-swap ECO meets setup at SS (+1.8 ps, 1,289 cells to SL and 9 slew drivers) and reads hold at FF at -5.9 ps on a scan input, where no cell of the path is left to slow. The project's checks pass on the routed netlist and views (core_clk insertion 340.3 ps at SS, starting utilization 54.18%). Its sign-off (`signoff run -j 11 --record`, 17:29 to 18:34) ended **SIGNOFF FAIL**: 23 items pass, clocks among them (run 29's clock slew miss is gone, and so is its snoop data hold miss); slack fails on hold in mode func on one endpoint, `scan_in[11]` to a gather register's SI (-2.6 / -5.1 / -7.6 ps at SS / TT / FF); drc on one V1.S.2 marker; electrical on data slew at FF on 6 loads of one wire-bound net (330.6 ps against 320); routing stays open on its listed row. `signoff/pending` lists the four, and `runs/signoff.csv` holds run 30's figures. A metal ECO for the router's violation (`make eco-metal` with a guard beside the edge, bac0d27) passed pin access and was killed by the machine's memory beside the sign-off; it has not run to its end. 72b5f87 moves the scan inputs 20 ps earlier in the global route's hold repair, as the repair after the tree does, and has not been laid out. That layout is not signed off.
+
+**Run 29** (runs/29), the layout of 83a0966, is `make views` from an empty folder on a clean clone of 83a0966 (3 h 27 min), then the project's checks and the sign-off command. Setup on the global route was -124.6 ps before its repair and +10.0 ps after it. The detailed route ended with no violation after pass 7 (1 h 58 min at 12 threads, 41.6 GB peak), with nothing at the keep-out's edge. On the route's extraction the Vt-swap ECO meets setup at SS (+11.9 ps, 915 cells to SL and 22 slew drivers) and every slew limit, and reads hold at FF at +1.2 ps, under its own 3 ps margin, on `data[112]`, where no cell of the path is left to slow. The project's checks pass on the routed netlist and views (core_clk insertion 342.7 ps at SS), with the starting utilization as the listed miss. Its sign-off (`signoff run -j 11 --record`, 10:51 to 12:23) ended **SIGNOFF FAIL** on two items: slack, on hold in mode func at FF, -6.5 ps on `snp_data[112]` to `data[112]` and -0.2 ps on bit 109 (2 of 63,269 endpoints), where each input buffer drives a long wire to a snoop data register on a late region of the slice tree; and clocks, on clock pin slew at TT, 77.75 ps against 60 on 7 of 30,006 pins, on one functional clock gate copy's net in the register channel. Setup is met everywhere (+11.9 ps). The other 25 items pass, routing (no violation), drc, lvs, gatesim, equiv, electrical, power (158.3 mW), ir, sdc, exceptions, constrained and goals among them. `signoff/pending` holds rows for both misses, and `runs/signoff.csv` holds run 29's figures. That layout is not signed off.
 
 **Run 28** (runs/28) is `make views` from an empty folder on a clean clone of bbcf638 (the flow of b24040d, which run 27 used), then the sign-off command and the project's checks side by side; it is the first layout of the current RTL. Setup on the global route was -126.5 ps before its repair (run 27: -28.6) and +10.1 ps after it. The detailed route ended after pass 10 with 2 Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (runs 24 and 25 had one there, runs 26 and 27 none); the router's session then hung in its exit and was killed by hand, and `flow/detail_route.tcl` now ends the session itself once its database is marked written (beace53). On the route's extraction the Vt-swap ECO meets setup at SS (+11.6 ps, 950 cells to SL and 23 slew drivers), hold at FF (+3.2 ps) and TT (+9.6 ps) and every slew limit. The project's checks pass on run 28's routed netlist and views, the clock report included (core_clk insertion 340.9 ps at SS). Its sign-off (`signoff run --record`, 1 h 38 min) ended **SIGNOFF FAIL** on one item: routing, which finds exactly the router's 2 violations; the other 26 items pass, drc, lvs, gatesim, equiv, electrical, power, ir, clocks, sdc, exceptions, constrained and slack among them (setup +9.3 ps and hold +3.2 ps, both modes, SS, TT and FF). `signoff/pending` holds a row for the two violations, and `runs/signoff.csv` holds run 28's figures. Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
 
-The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are of the RTL of 573806c where a row names 573806c or 8006663, and of 83a0966 where a row names 83a0966 or 97d4c32 (the two give the same figures on the tests measured at both), except where a row names the former masks; its layout figures are those of the runs that each row names, run 33's from run 30's clone of 573806c after `flow/eco_run30.sh` (81802a7), run 30's from its clean clone of 573806c, run 29's from its clean clone of 83a0966 and run 28's from its clean clone of bbcf638 (records committed up to the commit that added each sign-off).
+The layout of the RTL of 573806c is signed off by run 35 (SIGNOFF PASS, with the project's checks passing). The block still misses its throughput figure at the latency limits, at depths 8 and 16, and at 25% dirty lines with snoop answers in random order at depth 8, and the built depth's figure at 25% dirty lines; `signoff/pending` lists each with its figure and cause, so not every target is met. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are of the RTL of 573806c where a row names 573806c or 8006663, and of 83a0966 where a row names 83a0966 or 97d4c32 (the two give the same figures on the tests measured at both), except where a row names the former masks; its layout figures are those of the runs that each row names, run 35's and run 33's from run 30's clone of 573806c after `flow/eco_run30.sh` (81802a7, and 5ec5016 for run 35), run 30's from its clean clone of 573806c, run 29's from its clean clone of 83a0966 and run 28's from its clean clone of bbcf638 (records committed up to the commit that added each sign-off).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,12 +32,14 @@ The design is not signed off. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is
 | 16-row tiles of pitch 256 lines, 10% dirty | 900 per kcycle | 947 in run 30's sign-off bench (RTL of 573806c, seed 2); 945 to 946 at depth 4, 944 to 949 at depth 8 (seeds 1 to 4; before 83a0966: 753 to 767 and 765 to 767, with the former masks' address bits 8 to 11 clear) | signoff bench, run 30 (clean clone of 573806c); `python3 scripts/workload_depth.py --tests pitch256,workload` at 83a0966 (depth 4) and 97d4c32 (depth 8) |
 | Channel hash, tiles of power-of-two pitch | no channel above 8 of 16 rows | met at every pitch 2^k, k = 0 to 45; the 1,024-row check passes (276 of 1,024 at most, pitch 31; limit 276); the former masks had 16 rows on one channel at 2^8 and 2^9 | `python3 -m pytest -q model` at 83a0966 (88 passed) |
 | Sustained throughput (workload, 10% dirty), queue depth 4 | 900 per kcycle | 914 (seed 1, signoff bench, run 30, RTL of 573806c; 914 at 83a0966 too), 907 to 914 over seeds 1 to 4, in a window of 100,000 core cycles (former masks: 906 to 915 over seeds 1 to 8) | signoff bench and `python3 scripts/workload_depth.py --depth 4 --seeds 1 2 3 4` at 83a0966; 06520be for the former masks |
-| Sign-off, run 33 | SIGNOFF PASS | **SIGNOFF FAIL**: 26 items pass (slack, drc, lvs, routing, electrical, parasitics, gatesim, equiv, rtl, crossings, power 155.5 mW, ir, sdc, exceptions, constrained, goals among them); clocks fails on clock pin slew at TT, **60.737 ps** against 60 on 8 of 28,982 pins (`_150355__region2_clock`), listed in `signoff/pending` | `signoff run -j 11 --record`, run 33 (run 30's clone of 573806c, `flow/eco_run30.sh` at 81802a7) |
-| Setup and hold, run 33 | not negative | sign-off: setup +10.2 ps, hold +3.2 ps, both modes, SS, TT and FF; the ECO's extraction: setup +10.2 ps at SS, hold +3.2 ps at FF and +2.2 ps at TT | `runs/signoff.csv` and `build/flow/logs/eco_vt_*.log`, run 33 |
+| Sign-off, run 35 | SIGNOFF PASS | **SIGNOFF PASS**: 27 items pass, slack, clocks (16 of 16), routing (5 of 5), drc, lvs, electrical, parasitics, gatesim, equiv, rtl, crossings, power 155.5 mW, ir, sdc, exceptions, constrained and goals among them; lock reads N/A in the clone | `signoff run -j 11 --record`, run 35 (run 30's clone of 573806c, `flow/eco_run30.sh` at 5ec5016) |
+| Clock pin slew at TT, run 35 | 60 ps | 59.452 ps at most, 0 of 28,982 pins over; `_150355__region2_clock` 42.6 ps at most after its strap and cut (run 33: 60.737 ps on 8 pins) | signoff clocks, run 35; the views' typical SPEF for the one net |
+| Setup and hold, run 35 | not negative | sign-off: setup +10.1 ps, hold +3.2 ps, both modes, SS, TT and FF; the ECO's extraction: setup +10.2 ps at SS, hold +3.2 ps at FF and +2.2 ps at TT (1,346 swaps) | `runs/signoff.csv` and `build/flow/logs/eco_vt_*.log`, run 35 |
+| Clock report, run 35 | 350 ps core_clk, 420 ps divided; 80 ps skew and crossing skew | core_clk max 338.3 / 272.7 / 241.2 ps at SS / TT / FF, skew -71.8 / -55.9 / -47.9; slice_clk 336.4, skew 65.8; cfg_clk 322.3; crossing skew within 50.2 ps at SS: every item passes | `make clock-report` on the views' SPEF, run 35 |
+| Scan shift, four-state, divider sync, figures, run 35 | pass, with each bad input failing | all pass on the routed netlist (16 chains; SLVT 7.6%, 8,274 of 108,176 cells; starting utilization 54.18%) | `make -k` of the project's checks, run 35 |
+| Sign-off bench, run 35 | 900 per kcycle (workload, pitch 256) | workload 914, pitch 256 947, pitch 65 949, all-dirty 250 per kcycle (16 of 16 tests pass) | signoff bench, run 35 (RTL of 573806c) |
+| Sign-off, run 33 | SIGNOFF PASS | **SIGNOFF FAIL**: 26 items pass (slack, drc, lvs, routing, electrical, parasitics, gatesim, equiv, rtl, crossings, power 155.5 mW, ir, sdc, exceptions, constrained, goals among them); clocks fails on clock pin slew at TT, **60.737 ps** against 60 on 8 of 28,982 pins (`_150355__region2_clock`), mended in run 35 | `signoff run -j 11 --record`, run 33 (run 30's clone of 573806c, `flow/eco_run30.sh` at 81802a7) |
 | Detailed routing, run 33 | no violation | 0 after pass 5 (62,483 after pass 0), every net routed again from the guides, 1 h 19 min at 12 threads, 42.3 GB, 1,101,505 um of wire; signoff routing passes (5 of 5); one net left unwired by the router and drawn by hand before the sign-off | `build/flow/logs/eco_metal.log` and signoff routing, run 33 |
-| Clock report, run 33 | 350 ps core_clk, 420 ps divided; 80 ps skew and crossing skew | core_clk max 338.3 ps at SS, skew -71.8; slice_clk 336.4, skew 65.8; cfg_clk 322.3; crossing skew within 50.2 ps at SS: every item passes | `make clock-report` on the views' SPEF, run 33 |
-| Scan shift, four-state, divider sync, figures, run 33 | pass, with each bad input failing | all pass on the routed netlist (16 chains; SLVT 7.7%, 8,279 of 108,176 cells; starting utilization 54.18%) | `make -k` of the project's checks, run 33 |
-| Sign-off bench, run 33 | 900 per kcycle (workload, pitch 256) | workload 914, pitch 256 947, pitch 65 949, all-dirty 250 per kcycle (16 of 16 tests pass) | signoff bench, run 33 (RTL of 573806c) |
 | Sign-off, run 30 | SIGNOFF PASS | **SIGNOFF FAIL**: 23 items pass (clocks, crossings, lvs, gatesim, equiv, power, ir, sdc, exceptions, constrained, goals among them); slack fails on hold at FF in mode func, -7.6 ps on `scan_in[11]` to a gather register's SI (1 endpoint; -2.6 at SS, -5.1 at TT); drc on one V1.S.2 marker at (173.83, 161.09) um; electrical on data slew at FF, 330.6 ps on 6 pins of one net; routing open on its listed row (1 violation); setup +1.8 ps; power 155.5 mW; 1,101,300 um of wire | `signoff run signoff/tsp.toml -j 11 --record`, run 30 (clean clone of 573806c, empty folder) |
 | Setup and hold on the ECO's extraction, run 30 | not negative | setup +1.8 ps at SS (before the ECO -57.2 ps, TNS -2,568 ps; 1,289 cells to SL, 9 slew drivers), hold -5.9 ps at FF and -9.4 ps at TT on `first_data[60]`/SI, no cell of the path left to slow; 6 data slew misses at FF | `build/flow/reports/eco_vt.txt`, run 30 (clean clone of 573806c, empty folder) |
 | Detailed routing, run 30 | no violation | **1** Metal Spacing violation on M2 against the keep-out's west edge (scan_enable_trunk_5) after pass 8 (62,074 after pass 0), 1 h 36 min at 12 threads, 1,101,336 um of wire, 1,478,191 vias; listed in `signoff/pending` | `build/flow/reports/detail_route_drc.rpt`, run 30 (clean clone of 573806c, empty folder) |
@@ -103,7 +107,7 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed on the current RTL (573806c) by run 33 (run 30's route after the metal ECO of `flow/eco_run30.sh`): setup and hold in both modes at SS, TT and FF (run 30's scan-input hold miss is gone), drc (the V1.S.2 marker is gone), electrical (the slew miss at FF is gone), lvs, parasitics, gatesim, equiv, rtl, crossings, power and ir, sdc, exceptions and constrained (sign-off), and the clock report at every corner, scan shift, four-state, divider sync, the SLVT share (7.7%) and the starting utilization (54.18%) (the project's checks). Open, listed in `signoff/pending`: clock pin slew at TT, 60.737 ps against 60 on 8 pins of one clock gate copy's net (`_150355__region2_clock`), whose route changed when every net was routed again; it needs a driver or wire change on that net and another sign-off, so the design is not signed off. Throughput: at the latency limits (894 to 901 per kcycle at depth 8, 891 to 895 at 16, runs/34) and at 25% dirty lines with snoop answers in random order (881 to 893 at depth 8; met at 16) the figure is missed, the first because the 256 slots are each held 38 core cycles beyond the partners' latency (the plan, Throughput). Every seed reaches 900 with 6 core cycles out of each slot's loop at depth 8 and 8 at depth 16 (runs/34), against about 9 that the block's slice-rate ports allow to go, several of them only through combinational paths across the die (runs/31). It is also missed at 25% dirty lines at the built depth of 4 (854 to 865; met at depth 8, where the requirement states it). Taking a slot's storage when the read is sent, not at the line request, reached 901 to 902 at depth 8 in RTL simulation with partner delays one slice cycle longer on each side than the present test's (branch `slot-at-read`, runs/32), but misses at depth 16 on two seeds and changes the interface specification's slot accounting; it is not on main and has not been synthesized or laid out. `flow/eco_run30.sh` and `flow/eco_run30_wire.tcl` run on run 30's database only, outside `make signoff` and CI (last run at 81802a7); `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
+Closed on the current RTL (573806c) by run 35 (run 30's route after `flow/eco_run30.sh` at 5ec5016, that is run 33's metal ECO and the clock strap): the sign-off command gives SIGNOFF PASS, with setup and hold in both modes at SS, TT and FF, clock pin slew at TT (59.452 ps at most), drc, electrical, lvs, routing, parasitics, gatesim, equiv, rtl, crossings, power and ir, sdc, exceptions and constrained among its items, and the project's checks pass: the clock report at every corner, scan shift, four-state, divider sync, the SLVT share (7.6%) and the starting utilization (54.18%). Open, listed in `signoff/pending`, throughput: at the latency limits (894 to 901 per kcycle at depth 8, 891 to 895 at 16, runs/34) and at 25% dirty lines with snoop answers in random order (881 to 893 at depth 8; met at 16) the figure is missed, the first because the 256 slots are each held 38 core cycles beyond the partners' latency (the plan, Throughput). Every seed reaches 900 with 6 core cycles out of each slot's loop at depth 8 and 8 at depth 16 (runs/34). Two ways were tried and neither is on main. Taking a slot's storage when the read is sent (runs/36) reads 903 to 907 on the seeds inside the 220 ns condition and places like main's, but a review of the change found that a stalled engine then holds dirty write-backs and snoop acks in the block, and that it gains nothing for answers in random order. Four cuts within the slot rule (runs/37) reach 898 to 905 at depth 8, two seeds under 900, and 900 to 905 at depth 16, and put 1,394 core_clk to slice_clk endpoints under zero before repair. The figure is also missed at 25% dirty lines at the built depth of 4 (854 to 865; met at depth 8, where the requirement states it). `flow/eco_run30.sh`, `flow/eco_run30_wire.tcl` and `flow/eco_run33_clock.tcl` run on run 30's database only, outside `make signoff` and CI (last run at 5ec5016); `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
 
 The rest of this section is of the RTL of b9e9c0a.
 
@@ -123,7 +127,7 @@ Closed by run 26 (c104a8f, empty folder) as far as its route and the project's c
 
 - Data slew misses at FF on wire-bound nets whose drivers are SL already (run 25: two nets of 57 and 61 loads, which the global route read 52 and 118 ps lower than the route; run 26: net9038, 30 loads, read 14% low at FF). Repair before routing judged slew at SS until b24040d, which adds a session at FF with a 20% margin; on run 27's route the ECO's reading at FF finds no miss, but the margin rests on one net's error (14%), and a net that the global route reads more than 20% low would pass it (run 25's two nets were read 52 and 118 ps low). The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`) that gives such nets a second driver is not in `make signoff`: its one trial was killed by the machine's memory in the router's first pass, beside a sign-off, and its router goes over the whole die.
 - Core clock insertion at SS is 377.5 ps at most, 335.6 ps on average (run 25; 370.1 in run 23, 382.6 in run 22); the latest sinks are the macros, each behind a buffer of its own at its pin. The largest stages are the trunk's wire from the south-edge root to the die's middle and trunk buffers whose nets grow on the global route; larger buffers made it worse (run 19).
-- Run 33's layout, the one that sign-off judged last, is not what `make views` builds from an empty folder: it is run 30's route of 573806c (`make views NUM_CORES=8` at 573806c) followed by `flow/eco_run30.sh`, whose net names, guard boxes and hand-drawn wire belong to that route. A new layout from an empty folder would need its own ECO for whatever it leaves.
+- Run 35's layout, the signed-off one, is not what `make views` builds from an empty folder: it is run 30's route of 573806c (`make views NUM_CORES=8` at 573806c) followed by `flow/eco_run30.sh` at 5ec5016, whose net names, guard boxes and two hand-drawn edits (the hold cell's net and the clock strap with its cut) belong to that route; `make signoff` from an empty folder builds another layout, which would need its own ECO for whatever it leaves. The clock edit was judged on the flow's extraction and on the router's check over a window before the sign-off, and a first window that left out the cut missed five markers that sign-off's routing item found.
 - The metal ECO's router reroutes the whole die. Kept wires made it stop on DRT-1231 at pins that no edit had touched (three tries), and with every net unwired it left one two-pin net without a wire and reported nothing, which only sign-off's lvs found. The router's own check does not see V1.S.2 (a via's corner beside a cell's own V1), and sign-off's drc runs on 108 of the die's 540 windows, so such a via outside them would go unseen.
 - The router's session still crashes in its destructor at exit (run 23, after writing `route.odb`); the route recipe accepts the exit status only once the database is marked written.
 - The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns; its read-pointer decode was the worst core_clk setup in run 22 (-56.2 ps).
