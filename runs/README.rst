@@ -435,3 +435,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - 100,004 synthesized
      - 17,241 (scan flops, at floorplan)
+   * - `38 <38-held-reads.rst>`_
+     - 91caf95 on branch slot-at-read (held reads in a buffer of eight)
+     - 4, 8 and 16
+     - RTL simulation and CI's flow through global placement; ``engine_stall`` fails on the RTL before the fix and passes after it and on main's RTL; sign-off bench 16 of 16; ``latency_limits`` unchanged (901 to 907, five of twelve runs over 220 ns); starting utilization 55.90%, outside 54% +- 1.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 99,510 synthesized
+     - 17,556 (scan flops, at floorplan)
