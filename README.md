@@ -107,7 +107,7 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 ### Closed and open
 
-Closed on the current RTL (573806c) by run 35 (run 30's route after `flow/eco_run30.sh` at 5ec5016, that is run 33's metal ECO and the clock strap): the sign-off command gives SIGNOFF PASS, with setup and hold in both modes at SS, TT and FF, clock pin slew at TT (59.452 ps at most), drc, electrical, lvs, routing, parasitics, gatesim, equiv, rtl, crossings, power and ir, sdc, exceptions and constrained among its items, and the project's checks pass: the clock report at every corner, scan shift, four-state, divider sync, the SLVT share (7.6%) and the starting utilization (54.18%). Open, listed in `signoff/pending`, throughput: at the latency limits (894 to 901 per kcycle at depth 8, 891 to 895 at 16, runs/34) and at 25% dirty lines with snoop answers in random order (881 to 893 at depth 8; met at 16) the figure is missed, the first because the 256 slots are each held 38 core cycles beyond the partners' latency (the plan, Throughput). Every seed reaches 900 with 6 core cycles out of each slot's loop at depth 8 and 8 at depth 16 (runs/34). Two ways were tried and neither is on main. Taking a slot's storage when the read is sent (runs/36) reads 903 to 907 on the seeds inside the 220 ns condition and places like main's, but a review of the change found that a stalled engine then holds dirty write-backs and snoop acks in the block, and that it gains nothing for answers in random order. A buffer of eight held reads mends the stall (runs/38, the bench's new `engine_stall` test fails before it and passes after it and on main's RTL), leaves the figures as they were and takes the starting utilization to 55.90%, outside the floorplan check. Four cuts within the slot rule (runs/37) reach 898 to 905 at depth 8, two seeds under 900, and 900 to 905 at depth 16, and put 1,394 core_clk to slice_clk endpoints under zero before repair. The figure is also missed at 25% dirty lines at the built depth of 4 (854 to 865; met at depth 8, where the requirement states it). `flow/eco_run30.sh`, `flow/eco_run30_wire.tcl` and `flow/eco_run33_clock.tcl` run on run 30's database only, outside `make signoff` and CI (last run at 5ec5016); `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
+Closed on the current RTL (573806c) by run 35 (run 30's route after `flow/eco_run30.sh` at 5ec5016, that is run 33's metal ECO and the clock strap): the sign-off command gives SIGNOFF PASS, with setup and hold in both modes at SS, TT and FF, clock pin slew at TT (59.452 ps at most), drc, electrical, lvs, routing, parasitics, gatesim, equiv, rtl, crossings, power and ir, sdc, exceptions and constrained among its items, and the project's checks pass: the clock report at every corner, scan shift, four-state, divider sync, the SLVT share (7.6%) and the starting utilization (54.18%). Open, listed in `signoff/pending`, throughput: at the latency limits (894 to 901 per kcycle at depth 8, 891 to 895 at 16, runs/34) and at 25% dirty lines with snoop answers in random order (881 to 893 at depth 8; met at 16) the figure is missed, the first because the 256 slots are each held 38 core cycles beyond the partners' latency (the plan, Throughput). Every seed reaches 900 with 6 core cycles out of each slot's loop at depth 8 and 8 at depth 16 (runs/34). Three variants were tried, and none is on main. Taking a slot's storage when the read is sent (runs/36) reads 903 to 907 on the seeds inside the 220 ns condition and places like main's, but a review of the change found that a stalled engine then holds dirty write-backs and snoop acks in the block, and that it gains nothing for answers in random order. A buffer of eight held reads mends the stall (runs/38, the bench's new `engine_stall` test fails before it and passes after it and on main's RTL), leaves the figures as they were and takes the starting utilization to 55.90%, outside the floorplan check. Four cuts within the slot rule (runs/37) reach 898 to 905 at depth 8, two seeds under 900, and 900 to 905 at depth 16, and put 1,394 core_clk to slice_clk endpoints under zero before repair. The figure is also missed at 25% dirty lines at the built depth of 4 (854 to 865; met at depth 8, where the requirement states it). `flow/eco_run30.sh`, `flow/eco_run30_wire.tcl` and `flow/eco_run33_clock.tcl` run on run 30's database only, outside `make signoff` and CI (last run at 5ec5016); `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
 
 The rest of this section is of the RTL of b9e9c0a.
 
