@@ -3,7 +3,9 @@ Integration notes
 
 Columbine-TSP is placed once in each core cluster, beside the shared cache, with its engine link facing the matrix engine on the west, its four slice channels facing the cache slices on the east and its snoop channel facing the private caches on the north. The ports, protocols and registers are specified in the interface specification.
 
-The routed figures below come from run 23: ``make signoff`` from a clean checkout of commit 7ccea61 (RTL of b9e9c0a) in an empty folder, whose sign-off ended SIGNOFF OPEN (runs/23). The views in ``build/views/`` are that run's, released as 1.0, and they were read back once as the cluster top reads them (``make views-readback``, runs/23). The design is not signed off, and each miss below is given with its figure.
+The routed figures below come from run 35, the layout of the RTL of 573806c. It was built by ``make views NUM_CORES=8`` in an empty build folder of a clean clone of 573806c, followed by ``flow/eco_run30.sh`` at commit 5ec5016. That script applies the metal ECO of run 33, makes two edits by hand (the wire of run 33's hold cell output and the clock strap and cut of run 35), and then repeats the extraction, the Vt-swap ECO and the views. Its sign-off (``signoff run signoff/tsp.toml -j 11 --record``) ended SIGNOFF PASS with 27 items, and the project's own checks pass on it. The views in ``build/views/`` are that run's and were read back as the cluster top reads them (``make views-readback``). The layout is not what ``make signoff`` builds from an empty folder, because its route was changed afterwards by the metal ECO and the two hand edits. Every routed figure of release 1.0 (run 23, RTL of b9e9c0a) was measured again on run 35, so none of run 23's is kept.
+
+Run 35 meets every target that sign-off and the project's checks judge on the layout. The block still misses its throughput figure of 900 rows per kcycle at the latency limits of its partners, with 10% dirty lines and partner means of 106.9 ns for the probe round trip and about 218 ns for probe plus slice. The bench gives 894 to 901 rows per kcycle at ``SLICE_QUEUE_DEPTH`` 8 (seeds 1 to 6, mean 896.0) and 891 to 895 at depth 16 (mean 893.3), on the RTL of 573806c. The 256 reorder slots are full on nearly every cycle there, and each is held about 38 core cycles beyond the partners' latency. Both rows stand in ``signoff/pending``, with three further throughput rows: 25% dirty lines with snoop answers in random order at depth 8 (881 to 893), and 25% dirty lines at the built depth of 4 (854 to 864, and 861 to 865 with every fourth line dirty). At depth 8 the same 25% dirty traffic in order gives 940 to 952.
 
 Outline and pins
 ----------------
@@ -41,7 +43,7 @@ Power
 
 The grid has M1 rails and M2 followpins, straps on M5 and M6, sparse M7 straps that join M6 to M8, and an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch. The supply pins are the nine M9 VDD straps at x = 8.88 + 21.6 k um and the nine M9 VSS straps at x = 5.68 + 21.6 k um (k = 0 to 8, left edges), each running from y = 2.15 um to 262.45 um. The cluster grid connects to the block on these straps only. M1 to M5 stop at the keep-out, and M6 and above cross it.
 
-The static IR-drop limit of 3% per rail is the block's share of the chip's budget, measured from the block's own M9 pins. Drops add across the levels of the hierarchy, so the cluster and chip grids must keep their drop to those pins within the rest of the budget. The block's figure rests on 3 mW for each reorder SRAM and 2 mW for the tracker SRAM, from their typical-only views, and is therefore an estimate: run 23 gives a static drop of 2.06% on VDD (14.5 mV, at a reorder macro) and 1.98% on VSS (13.9 mV), with ideal supplies at the nine M9 pin straps of each rail. Power from the workload's switching activity: 155.7 mW (run 22).
+The static IR-drop limit of 3% per rail is the block's share of the chip's budget, measured from the block's own M9 pins. Drops add across the levels of the hierarchy, so the cluster and chip grids must keep their drop to those pins within the rest of the budget. The block's figure rests on 3 mW for each reorder SRAM and 2 mW for the tracker SRAM, from their typical-only views, and is therefore an estimate. Run 35 gives a static drop of 2.06% on VDD (14.4 mV, at a reorder macro) and 1.94% on VSS (13.6 mV, at the tracker macro), with ideal supplies at the nine M9 pin straps of each rail. Power from the workload's switching activity (bench test ``workload``, seed 1, TT) is 155.5 mW in run 35. It is an estimate as well, since the macros' share rests on their typical-only views.
 
 Clocks
 ------
@@ -50,7 +52,7 @@ The block has one functional clock pin, ``core_clk`` (1.125 GHz, 888.9 ps), from
 
 The cache slices, the snoop partner and the APB master run from the same PLL, and the cache's tree must deliver their channel clocks at the block's slice_clk arrival. The specification's targets are 350 ps to core_clk registers and 420 ps to divided registers, and 80 ps of skew within each domain and between core_clk and slice_clk on every crossing. A cache edge that differs from the block's mean slice_clk arrival shortens one side of each slice and snoop budget by the difference.
 
-.. list-table:: Insertion delay from the ``core_clk`` pin, run 23, extracted parasitics, no derate (ps)
+.. list-table:: Insertion delay from the ``core_clk`` pin, run 35, extracted parasitics, no derate (ps)
    :header-rows: 1
 
    * - Clock
@@ -59,43 +61,46 @@ The cache slices, the snoop partner and the APB master run from the same PLL, an
      - TT mean / max
      - FF mean / max
    * - core_clk
-     - 25,751
-     - 326.9 / 370.1
-     - 259.4 / 293.8
-     - 223.8 / 255.7
+     - 25,902
+     - 312.0 / 338.3
+     - 247.9 / 272.7
+     - 214.5 / 241.2
    * - slice_clk
      - 3,029
-     - 323.0 / 347.3
-     - 254.2 / 272.5
-     - 217.8 / 241.1
+     - 309.5 / 336.4
+     - 241.8 / 261.7
+     - 206.3 / 223.3
    * - cfg_clk
      - 71
-     - 354.4 / 356.5
-     - 267.2 / 269.1
-     - 219.6 / 221.4
+     - 318.9 / 322.3
+     - 242.5 / 245.9
+     - 201.0 / 204.5
 
-core_clk insertion misses 350 ps at SS only; the divided clocks meet 420 ps at every corner. Skew within core_clk is 74.5, 59.0 and 49.7 ps at SS, TT and FF, within slice_clk 68.5, 52.5 and 44.6 ps, against 80 ps. On the crossings between core_clk and slice_clk the skew is capture minus launch latency on the worst setup and hold path to each crossing endpoint (``make clock-report``, which ``make signoff`` runs on the final database with the views' SPEF; ``make crossing-skew`` writes the same lists on their own).
+Every domain meets its insertion target at every corner, core_clk with 11.7 ps to spare at SS. Skew within core_clk is 71.8, 55.9 and 47.9 ps at SS, TT and FF, within slice_clk 65.8, 51.3 and 44.1 ps and within cfg_clk 5.5 ps at most, against 80 ps. On the crossings between core_clk and slice_clk the skew is capture minus launch latency on the worst setup and hold path to each crossing endpoint (``make clock-report``, which ``make signoff`` runs on the final database with the views' SPEF; ``make crossing-skew`` writes the same lists on their own).
 
-.. list-table:: Crossing skew, run 23 (limit 80 ps)
+.. list-table:: Crossing skew, run 35 (limit 80 ps)
    :header-rows: 1
 
    * - Direction
      - Endpoints
-     - SS worst (over 80 ps, setup / hold)
-     - TT worst (over 80 ps)
-     - FF worst (over 80 ps)
+     - SS worst
+     - TT worst
+     - FF worst
+     - Endpoints over 80 ps
    * - core_clk to slice_clk
      - 1,502
-     - -84.1 ps on setup (4 / 4)
-     - -63.5 ps (0 / 0)
-     - -51.6 ps (0 / 0)
+     - -50.2 ps
+     - -40.6 ps
+     - -35.3 ps
+     - 0
    * - slice_clk to core_clk
-     - 9,520
-     - 98.7 ps on hold (2 / 236)
-     - 79.6 ps (0 / 0)
-     - 69.6 ps (0 / 0)
+     - 10,696
+     - 40.8 ps
+     - 39.9 ps
+     - 41.1 ps
+     - 0
 
-The misses at SS start or end at the slice request channels: the worst are ``g_channel[1].loaded`` to ``g_channel[3].u_queue.entry[0][307]`` (98.7 ps, hold), ``g_channel[2].loaded`` to ``g_channel[2].u_queue.read_index[1]`` (82.7 ps, setup), and the queue counters ``g_channel[3].u_queue.count[2]`` and ``g_channel[2].u_queue.count[0]`` to the request ports (-84.1 and -82.6 ps). Each request port's ``loaded`` flag reaches the queues and the probe unit's push gating of every channel, and the flags of channels 1 to 3 sit on the earliest slice_clk leaves. The per-corner lists are ``build/figures/final/CORNER_crossings.txt``.
+Both worst crossings at SS are on hold at the slice request channels: ``g_channel[3].u_queue.count[0]`` to the request port register ``g_channel[3].u_port.valid`` (-50.2 ps), and ``g_channel[0].loaded`` to ``g_channel[2].u_queue.entry[3][306]`` (40.8 ps). The per-corner lists are ``build/figures/final/CORNER_crossings.txt``.
 
 Divider phase
 ~~~~~~~~~~~~~
@@ -143,7 +148,7 @@ The snoop partner must also follow the ordering rule of the interface specificat
 Port timing
 -----------
 
-The block's constraints give each interface a budget outside the block, counted from the mean arrival of the interface's clock at the block's own registers (a register clock pin nearest that mean is the reference pin). In run 23 that arrival at SS is about 326.9 ps for core_clk, 323.0 ps for slice_clk and 354.4 ps for cfg_clk (the registers' mean arrival from the clock report) after the edge at the ``core_clk`` pin. In mode shift every budget counts in the same way from the mean arrival of scan_clk, which in run 23 is about 0.33 ns after the edge at the ``scan_clk`` pin at SS, so a tester timed at the pins must add that arrival to the input window. Minimum input and output delays are 0 unless given.
+The block's constraints give each interface a budget outside the block, counted from the mean arrival of the interface's clock at the block's own registers (a register clock pin nearest that mean is the reference pin). In run 35 that arrival at SS is about 312.0 ps for core_clk, 309.5 ps for slice_clk and 318.9 ps for cfg_clk (the registers' mean arrival from the clock report) after the edge at the ``core_clk`` pin. In mode shift every budget counts in the same way from the mean arrival of scan_clk, which in run 35 is about 0.33 ns (sign-off gives 328.1 ps) after the edge at the ``scan_clk`` pin at SS, so a tester timed at the pins must add that arrival to the input window. Minimum input and output delays are 0 unless given.
 
 .. list-table::
    :header-rows: 1
@@ -204,12 +209,43 @@ The Liberty models time every port on ``core_clk``, the only clock pin. The bloc
      - the core edges at which cfg_clk rises (the third register of a chain of three on ``div_cfg_phase`` high)
      - 4, 3
 
-The models carry only the late clock-to-output delay, and OpenSTA uses it for hold as well. Read back under a stub cluster top (``make views-readback``, run 23), the abstract and each model have the same 3,738 pins, and input setup and hold and output setup agree with flat timing within 0.8 ps at SS; hold behind an output is optimistic with the models by 42 to 209 ps at SS (``eng_row_valid`` 41.8, ``slc0_req_valid`` 63.5, ``snp_ack_ready`` 96.9, ``apb_pready`` 209.2) and by 21 to 121 ps at FF (20.9, 41.9, 54.2 and 121.4 ps), where output setup agrees within 0.7 ps. Hold on paths from block outputs must therefore be timed flat, with the netlist, the SPEF and the constraints. The models carry no OCV derate, and the SRAM delays in them come from typical-only views. In run 23's models the reset pins have setup arcs only, and ``scan_clk``, ``scan_en``, ``test_mode``, the 16 ``scan_out`` pins (held low in mode func) and the 22 unused ``apb_pwdata`` bits have none.
+The models carry only the late clock-to-output delay, and OpenSTA uses it for hold as well. Read back under a stub cluster top (``make views-readback``, run 35), the abstract and each model have the same 3,738 pins. On one port of each interface, input setup and hold agree exactly with flat timing at SS and FF, and output setup agrees within 1.6 ps. Hold behind an output is optimistic with the models. The stub counts each budget from the ideal ``core_clk`` edge, so only the difference between model and flat slack matters below.
+
+.. list-table:: Output hold slack, model against flat timing, run 35 (ps)
+   :header-rows: 1
+
+   * - Port
+     - SS model
+     - SS flat
+     - FF model
+     - FF flat
+   * - ``eng_row_valid``
+     - 607.6
+     - 490.2
+     - 364.0
+     - 302.6
+   * - ``slc0_req_valid``
+     - 620.4
+     - 479.2
+     - 357.5
+     - 282.1
+   * - ``snp_ack_ready``
+     - 614.4
+     - 497.5
+     - 369.5
+     - 303.7
+   * - ``apb_pready``
+     - 621.5
+     - 472.3
+     - 352.8
+     - 276.3
+
+The models overstate output hold slack by 117 to 149 ps at SS and by 61 to 77 ps at FF, so hold on paths from block outputs must be timed flat, with the netlist, the SPEF and the constraints. The models carry no OCV derate, and the SRAM delays in them come from typical-only views. In run 35's models the reset pins have setup arcs only, and ``scan_clk``, ``scan_en``, ``test_mode``, the 16 ``scan_out`` pins (held low in mode func) and the 22 unused ``apb_pwdata`` bits have none.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain. ``scan_out`` is held low in mode func by a gate on ``test_mode``, and a BUFx4 drives each ``scan_out`` pin. The chains' lengths are run 23's.
+Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain. ``scan_out`` is held low in mode func by a gate on ``test_mode``, and a BUFx4 drives each ``scan_out`` pin. The chains' lengths are those of run 35's routed netlist, which the scan shift simulation flushed through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +261,7 @@ Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, each within one clock
      - 1,507
    * - 3 to 15
      - core
-     - 1,978 (chains 5, 8, 10, 13 and 15: 1,979)
+     - 1,990
 
 Modes
 -----
@@ -249,7 +285,7 @@ Modes
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views/`` from the final database.
+``make views`` writes the views into ``build/views/`` from the final database. In run 35 ``flow/eco_run30.sh`` wrote them again from the database of its edits.
 
 .. list-table::
    :header-rows: 1
@@ -293,26 +329,29 @@ What was run
      - Run
      - Result
    * - Insertion delay and skew per domain, SS, TT and FF, extracted parasitics (``make clock-report``)
-     - run 23
-     - core_clk insertion misses at SS, the rest met; figures above. ``make clock-report-faults`` fails as it must.
+     - run 35
+     - met in every domain at every corner (figures above). ``make clock-report-faults`` fails as it must.
    * - Crossing skew, both directions, SS, TT and FF (``make clock-report``; ``make crossing-skew`` lists the same on its own)
-     - run 23
-     - misses at SS, met at TT and FF; figures above
+     - run 35
+     - met at every corner, 50.2 ps at most (figures above)
    * - Divider phase after ``div_sync`` in reset, through a slice reset and a cfg reset with ignored pulses, and after a new ``div_sync`` with both divided domains in reset (``make divider-sync``)
-     - run 23
+     - run 35
      - passes on the RTL and on the routed netlist. ``make divider-sync-faults`` fails on each of its bad inputs.
+   * - Scan shift through every chain on the routed netlist
+     - run 35
+     - passes on the 16 chains, and the netlist with swapped inputs fails
    * - Abstract and timing models read by a stub cluster top and compared with flat timing on one port of each interface at SS and FF (``make views-readback``)
-     - run 23
+     - run 35
      - pins agree (3,738), timing as stated under Timing models
    * - Written constraints against their sources, flat at SS and FF
-     - run 23
-     - the same worst and total slack in both modes at SS; at FF in mode func the same worst hold (+1.0 ps) and worst setup 169.5 against 173.6 ps; mode shift the same
+     - run 35
+     - the same worst and total slack in both modes at SS, and in mode shift at FF. In mode func at FF the written file gives worst setup 177.6 against 175.8 ps and worst hold 2.7 against 1.9 ps, because its reference pins are those chosen at SS. It therefore reads hold at FF 0.8 ps more optimistically than the source.
    * - Setup and hold in modes func and shift at SS, TT and FF (``signoff run``)
-     - run 23
-     - setup -31.4 ps at SS in mode func (41 endpoints), met elsewhere; hold met in both modes at every corner (worst +1.0 ps at FF)
+     - run 35
+     - met in both modes at every corner: worst setup +10.1 ps at SS, worst hold +3.2 ps at FF
    * - Static IR drop and power (``signoff run``)
-     - run 23
-     - 2.06% on VDD, 1.98% on VSS; 155.8 mW
+     - run 35
+     - 2.06% on VDD and 1.94% on VSS, 155.5 mW
    * - Timing models at TT against flat timing
      - not run
      - no figure
