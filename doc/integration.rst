@@ -3,9 +3,9 @@ Integration notes
 
 Columbine-TSP is placed once in each core cluster, beside the shared cache, with its engine link facing the matrix engine on the west, its four slice channels facing the cache slices on the east and its snoop channel facing the private caches on the north. The ports, protocols and registers are specified in the interface specification.
 
-The routed figures below come from run 35, the layout of the RTL of 573806c. It was built by ``make views NUM_CORES=8`` in an empty build folder of a clean clone of 573806c, followed by ``flow/eco_run30.sh`` at commit 5ec5016. That script applies the metal ECO of run 33, makes two edits by hand (the wire of run 33's hold cell output and the clock strap and cut of run 35), and then repeats the extraction, the Vt-swap ECO and the views. Its sign-off (``signoff run signoff/tsp.toml -j 11 --record``) ended SIGNOFF PASS with 27 items, and the project's own checks pass on it. The views in ``build/views/`` are that run's and were read back as the cluster top reads them (``make views-readback``). The layout is not what ``make signoff`` builds from an empty folder, because its route was changed afterwards by the metal ECO and the two hand edits. Every routed figure of release 1.0 (run 23, RTL of b9e9c0a) was measured again on run 35, so none of run 23's is kept.
+The routed figures below come from run 35, the layout of the RTL of 573806c. It was built by ``make views NUM_CORES=8`` in an empty build folder of a clean clone of 573806c, followed by ``flow/eco_run30.sh`` at commit 5ec5016. That script applies the metal ECO of run 33, makes two edits by hand (the wire of the output net of run 33's hold cell and the clock strap and cut of run 35), and then repeats the extraction, the Vt-swap ECO and the views. Its sign-off (``signoff run signoff/tsp.toml -j 11 --record``) ended SIGNOFF PASS with 27 items, and the project's own checks pass on it. The views in ``build/views/`` are that run's and were read back as the cluster top reads them (``make views-readback``). The layout is not what ``make signoff`` builds from an empty folder, because its route was changed afterwards by the metal ECO and the two hand edits. Every routed figure of release 1.0 (run 23, RTL of b9e9c0a) was measured again on run 35, so none of run 23's is kept.
 
-Run 35 meets every target that sign-off and the project's checks judge on the layout. The block still misses its throughput figure of 900 rows per kcycle at the latency limits of its partners, with 10% dirty lines and partner means of 106.9 ns for the probe round trip and about 218 ns for probe plus slice. The bench gives 894 to 901 rows per kcycle at ``SLICE_QUEUE_DEPTH`` 8 (seeds 1 to 6, mean 896.0) and 891 to 895 at depth 16 (mean 893.3), on the RTL of 573806c. The 256 reorder slots are full on nearly every cycle there, and each is held about 38 core cycles beyond the partners' latency. Both rows stand in ``signoff/pending``, with three further throughput rows: 25% dirty lines with snoop answers in random order at depth 8 (881 to 893), and 25% dirty lines at the built depth of 4 (854 to 864, and 861 to 865 with every fourth line dirty). At depth 8 the same 25% dirty traffic in order gives 940 to 952.
+Run 35 meets every target that sign-off and the project's checks judge on the layout. The block still misses its throughput figure of 900 rows per kcycle at the latency limits of its partners, with 10% dirty lines and partner means of 106.9 ns for the probe round trip and about 218 ns for probe plus slice. The figure is stated at ``SLICE_QUEUE_DEPTH`` 8, while the block is built at depth 4. The bench gives 894 to 901 rows per kcycle at depth 8 (seeds 1 to 6, mean 896.0) and 891 to 895 at depth 16 (mean 893.3), on the RTL of 573806c. The 256 reorder slots are full on nearly every cycle there, and each is held about 38 core cycles beyond the partners' latency. Both rows stand in ``signoff/pending``, with three further throughput rows: 25% dirty lines with snoop answers in random order at depth 8 (881 to 893), and 25% dirty lines at the built depth of 4 (854 to 864, and 861 to 865 with every fourth line dirty). At depth 8 the same 25% dirty traffic in order gives 940 to 952.
 
 Outline and pins
 ----------------
