@@ -6,7 +6,7 @@ Release 2.0 of Columbine-TSP (``tsp_top``) is the layout of run 35, the RTL of 5
 1. ``make views NUM_CORES=8`` in an empty build folder (run 30, 3 h 00 min), from synthesis to the routed database and its views.
 2. ``flow/eco_run30.sh`` at 5ec5016 on that database. It runs the metal ECO of run 33 (a hold cell ahead of ``scan_in[11]``'s gather register, second drivers for ``net9722`` and ``net9975``, guards at the keep-out's west edge and at one V1 via, and every net routed again from the global route's guides), then two edits by hand: the wire of the hold cell's output net, which the router had left out, and the M5 strap and cut on ``_150355__region2_clock`` of run 35. It then extracts the design again and repeats the Vt-swap ECO, the final database and the views.
 
-The branch ``release-2.0`` adds these notes and the updated integration notes to main at 1a4b25a, whose RTL, constraints and flow are those of 5ec5016. The release is not what ``make signoff`` builds from an empty folder. That target builds the route as run 30 did, whose sign-off failed on four items, and does not run ``flow/eco_run30.sh``.
+The tag ``v2.0`` marks the commit that adds these notes and the updated integration notes, whose RTL, constraints and flow are those of 5ec5016. The release is not what ``make signoff`` builds from an empty folder. That target builds the route as run 30 did, whose sign-off failed on four items, and does not run ``flow/eco_run30.sh``.
 
 Verdicts
 --------

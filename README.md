@@ -20,7 +20,7 @@ The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit ke
 
 **Run 28** (runs/28) is `make views` from an empty folder on a clean clone of bbcf638 (the flow of b24040d, which run 27 used), then the sign-off command and the project's checks side by side; it is the first layout of the current RTL. Setup on the global route was -126.5 ps before its repair (run 27: -28.6) and +10.1 ps after it. The detailed route ended after pass 10 with 2 Metal Spacing violations against the keep-out's obstruction at x = 95.04 um (runs 24 and 25 had one there, runs 26 and 27 none); the router's session then hung in its exit and was killed by hand, and `flow/detail_route.tcl` now ends the session itself once its database is marked written (beace53). On the route's extraction the Vt-swap ECO meets setup at SS (+11.6 ps, 950 cells to SL and 23 slew drivers), hold at FF (+3.2 ps) and TT (+9.6 ps) and every slew limit. The project's checks pass on run 28's routed netlist and views, the clock report included (core_clk insertion 340.9 ps at SS). Its sign-off (`signoff run --record`, 1 h 38 min) ended **SIGNOFF FAIL** on one item: routing, which finds exactly the router's 2 violations; the other 26 items pass, drc, lvs, gatesim, equiv, electrical, power, ir, clocks, sdc, exceptions, constrained and slack among them (setup +9.3 ps and hold +3.2 ps, both modes, SS, TT and FF). `signoff/pending` holds a row for the two violations, and `runs/signoff.csv` holds run 28's figures. Every layout figure in the table below that names runs 23 to 27 is of the RTL of b9e9c0a, before this change.
 
-The layout of the RTL of 573806c is signed off by run 35 (SIGNOFF PASS, with the project's checks passing). The block still misses its throughput figure at the latency limits, at depths 8 and 16, and at 25% dirty lines with snoop answers in random order at depth 8, and the built depth's figure at 25% dirty lines; `signoff/pending` lists each with its figure and cause, so not every target is met. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it, with its misses listed. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are of the RTL of 573806c where a row names 573806c or 8006663, and of 83a0966 where a row names 83a0966 or 97d4c32 (the two give the same figures on the tests measured at both), except where a row names the former masks; its layout figures are those of the runs that each row names, run 35's and run 33's from run 30's clone of 573806c after `flow/eco_run30.sh` (81802a7, and 5ec5016 for run 35), run 30's from its clean clone of 573806c, run 29's from its clean clone of 83a0966 and run 28's from its clean clone of bbcf638 (records committed up to the commit that added each sign-off).
+The layout of the RTL of 573806c is signed off by run 35 (SIGNOFF PASS, with the project's checks passing). The block still misses its throughput figure at the latency limits, at depths 8 and 16, and at 25% dirty lines with snoop answers in random order at depth 8, and the built depth's figure at 25% dirty lines; `signoff/pending` lists each with its figure and cause, so not every target is met. Release 2.0 (tag `v2.0`, `doc/release-2.0.rst`) is run 35's layout with its views and the integration notes (`doc/integration.rst`) on it, with the throughput misses listed. Release 1.0 (tag `v1.0`, `doc/release-1.0.rst`) is the block as run 23 built it. Figures name the run and commit that gave them, on parasitics extracted from the routed design unless the row says otherwise. This README's throughput figures are of the RTL of 573806c where a row names 573806c or 8006663, and of 83a0966 where a row names 83a0966 or 97d4c32 (the two give the same figures on the tests measured at both), except where a row names the former masks; its layout figures are those of the runs that each row names, run 35's and run 33's from run 30's clone of 573806c after `flow/eco_run30.sh` (81802a7, and 5ec5016 for run 35), run 30's from its clean clone of 573806c, run 29's from its clean clone of 83a0966 and run 28's from its clean clone of bbcf638 (records committed up to the commit that added each sign-off).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
