@@ -19,7 +19,7 @@ Verdicts
    * - ``signoff run signoff/tsp.toml -j 11 --record`` on run 35's database and views
      - SIGNOFF PASS: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    * - ``signoff run signoff/tsp.toml --release -j 11 --out build/signoff/tsp-release`` on the same folder
-     - RELEASE_VERDICT
+     - SIGNOFF PASS: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    * - The project's own checks on run 35's routed netlist and database
      - scan shift (16 chains), four-state and divider sync (RTL and routed netlist), the clock report at SS, TT and FF, and the figures (SLVT and starting utilization) pass, and each fails on its bad input
 
