@@ -100,6 +100,9 @@ Two sign-offs were run, each ``signoff run signoff/tsp.toml --record`` in the cl
    PASS  routing      5 of 5 items passed, 4425 s
    SIGNOFF PASS tsp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+A third run on the same folder with the release bars, ``signoff run signoff/tsp.toml --release -j 11`` (06:43 to
+07:57), ended SIGNOFF PASS with 28 items, the recorded figures compared with ``runs/signoff.csv`` among them.
+
 The second sign-off reads clock pin slew at TT at 59.452 ps at most (``u_probe.line_data[3][258]``, another net), 0 of
 28,982 pins over. Setup is +10.1 ps and hold +3.2 ps in both modes at SS, TT and FF, power 155.5 mW, and the bench's
 figures are run 33's (workload 914, pitch 256 947, pitch 65 949, all-dirty 250). ``runs/signoff.csv`` holds its

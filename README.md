@@ -10,7 +10,7 @@ The picture is run 35's routed design (run 30's database of 573806c after `flow/
 
 The RTL changed twice after run 27, for throughput. In bbcf638 the probe unit keeps dirty lines in four snoop line buffers, takes the lowest free one for each beat 0, and opens the snoop data lane with answer queue room for its own answer alone. At the queue depth where the requirement states the figure (8) the bench's 25% dirty-line tests now reach 939 to 955 rows per kcycle; at the built depth (4) they reach 854 to 865, a miss that the interface specification states. In 83a0966 the channel hash has new masks, whose columns at any four neighbouring address bits have rank 2 and which keep the model's 1,024-row check (276 of 1,024 rows at most, pitch 31): 16-row tiles of pitch 256 lines now give 945 to 946 rows per kcycle at depth 4 (753 to 767 before), and no channel takes more than 8 of a tile's 16 rows at any power-of-two pitch. The rows beside the keep-out now end 2.16 um short of its west edge (57db6bb), where runs 24, 25 and 28 left their router violations. Run 29 is the layout of 83a0966 with that floorplan. In 573806c the slot table counts the head's row index instead of storing one for each slot (1,024 flops fewer), which brings the starting utilization to 54.18% (CI's floorplan flow), and the bench has two more throughput tests, `latency_limits` (traffic at the latency limits of the engine link) and `dirty25_any_order` (snoop answers in random order), both under 900 at depth 8 and listed in `signoff/pending`. Run 30 is the layout of 573806c, with the flow's hold repair at FF on the divided-clock paths of the global route and clock gate copies split off the macros (aee8b2b).
 
-**Run 35** (runs/35) mends run 33's one sign-off failure on run 33's own database, in run 30's clone of 573806c. The route from the guides had drawn `_150355__region2_clock`, the net of one clock gate copy, as one chain of about 40 um round its 36 queue entry registers, whose far pins read 60.737 ps at TT. `flow/eco_run33_clock.tcl`, which `flow/eco_run30.sh` runs after the hand-drawn hold net, adds an M5 strap of 6.5 um from the net's trunk to its north cluster and cuts the chain at one M6 piece, so that the net stays a tree: its worst pin reads 42.6 ps at TT on the flow's extraction. A strap without the cut made a loop, which the delay calculator read as 63.9 ps. A first sign-off (03:23 to 04:48) passed clocks and every other item but routing, which found five M5 markers where the cut had left a via's stub and patch alone; they go in 5ec5016. The Vt-swap ECO then gives run 33's figures (setup +10.2 ps at SS, hold +3.2 ps at FF and +2.2 ps at TT, 1,346 swaps), and the project's checks pass (core_clk insertion 338.3 ps at SS, skew -71.8; crossing skew within 50.2 ps; 16 scan chains; SLVT 7.6%; starting utilization 54.18%). Its sign-off (`signoff run -j 11 --record`, 05:09 to 06:32) ended **SIGNOFF PASS**: every judged item passes, slack (setup +10.1 ps, hold +3.2 ps), clocks (16 of 16), routing, drc, lvs, electrical, gatesim, equiv, power (155.5 mW) and ir among them. `runs/signoff.csv` holds its figures.
+**Run 35** (runs/35) mends run 33's one sign-off failure on run 33's own database, in run 30's clone of 573806c. The route from the guides had drawn `_150355__region2_clock`, the net of one clock gate copy, as one chain of about 40 um round its 36 queue entry registers, whose far pins read 60.737 ps at TT. `flow/eco_run33_clock.tcl`, which `flow/eco_run30.sh` runs after the hand-drawn hold net, adds an M5 strap of 6.5 um from the net's trunk to its north cluster and cuts the chain at one M6 piece, so that the net stays a tree: its worst pin reads 42.6 ps at TT on the flow's extraction. A strap without the cut made a loop, which the delay calculator read as 63.9 ps. A first sign-off (03:23 to 04:48) passed clocks and every other item but routing, which found five M5 markers where the cut had left a via's stub and patch alone; they go in 5ec5016. The Vt-swap ECO then gives run 33's figures (setup +10.2 ps at SS, hold +3.2 ps at FF and +2.2 ps at TT, 1,346 swaps), and the project's checks pass (core_clk insertion 338.3 ps at SS, skew -71.8; crossing skew within 50.2 ps; 16 scan chains; SLVT 7.6%; starting utilization 54.18%). Its sign-off (`signoff run -j 11 --record`, 05:09 to 06:32) ended **SIGNOFF PASS**: every judged item passes, slack (setup +10.1 ps, hold +3.2 ps), clocks (16 of 16), routing, drc, lvs, electrical, gatesim, equiv, power (155.5 mW) and ir among them. `runs/signoff.csv` holds its figures. A second run with the release bars (`signoff run --release -j 11`, 06:43 to 07:57) also ended SIGNOFF PASS, with 28 items (the recorded figures compared too). Release 2.0 is this layout.
 
 **Run 33** (runs/33) is the metal ECO on run 30's routed database, in run 30's clone of 573806c, with `flow/eco_run30.sh` at 81802a7: an HB4xp67 hold cell ahead of `scan_in[11]`'s gather register (the one endpoint under 1 ps at FF), a second driver for each of the two nets over 300 ps of slew at FF (`net9722`, `net9975`), and guards while the router runs, on M2 at the keep-out's west edge and on V1 where run 30's V1.S.2 via stood. Routes that kept the other wires stopped three times on DRT-1231 at pins that no edit had touched, so every net was unwired and routed again from the global route's guides: no violation after pass 5 (1 h 19 min at 12 threads, 42.3 GB, 1,101,505 um of wire). The router left the hold cell's two-pin output net without a wire and reported nothing; a first sign-off found it open (lvs, parasitics), and `flow/eco_run30_wire.tcl` draws it by hand on free tracks. On the new extraction the Vt-swap ECO meets setup at SS (+10.2 ps), hold at FF (+3.2 ps) and TT (+2.2 ps) and every slew limit. The project's checks pass (core_clk insertion 338.3 ps at SS, skew -71.8; crossing skew within 50.2 ps; 16 scan chains; SLVT 7.7%). Its sign-off (`signoff run -j 11 --record`, 00:48 to 02:07) ended **SIGNOFF FAIL** on one item: clocks, on clock pin slew at TT, 60.737 ps against 60 on 8 of 28,982 pins, the loads of one clock gate copy's net whose route changed in the ECO. The other 26 items pass, slack (setup +10.2 ps, hold +3.2 ps), drc, lvs, routing, electrical, gatesim, equiv, power (155.5 mW), ir and goals among them. Run 35 mends it.
 
