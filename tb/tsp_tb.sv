@@ -1309,10 +1309,11 @@ module tsp_tb;
   endtask
 
   // the sustained throughput goal, judged after every other check of the run
-  task automatic throughput_goal(string figure, int dirty_percent, int pitch, bit scattered, bit latency_limits = 0);
-    max_cycles = 72000;
+  task automatic throughput_goal(string figure, int dirty_percent, int pitch, bit scattered, bit latency_limits = 0,
+                                 int window = 60000);
+    max_cycles = window + 12000;
     power_up(0);
-    throughput_window(figure, 2000, 60000, dirty_percent, pitch, scattered);
+    throughput_window(figure, 2000, window, dirty_percent, pitch, scattered);
     wait_quiet();
     check_counters();
     check_err_status();
@@ -1361,6 +1362,14 @@ module tsp_tb;
     u_snoop.delay_min = 59;
     u_snoop.delay_max = 59;
     throughput_goal("rows_per_kcycle_latency_limits", 10, 0, 0, 1);
+  endtask
+
+  // the same traffic over a window four times as long, so that the figure varies less from seed to seed
+  task automatic test_latency_limits_long();
+    partners_in_order(54, 54);
+    u_snoop.delay_min = 59;
+    u_snoop.delay_max = 59;
+    throughput_goal("rows_per_kcycle_latency_limits_long", 10, 0, 0, 1, 240000);
   endtask
 
   function automatic int burst_channel(int i);
@@ -2698,6 +2707,7 @@ module tsp_tb;
           "dirty25_any_order": test_dirty25_any_order();
           "pitch256": test_pitch256();
           "latency_limits": test_latency_limits();
+          "latency_limits_long": test_latency_limits_long();
           "latency": test_latency();
           "bank_age": test_bank_age();
           "backpressure": test_backpressure();
