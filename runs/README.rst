@@ -446,3 +446,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - 99,510 synthesized
      - 17,556 (scan flops, at floorplan)
+   * - `39 <39-slot-loop-cuts-placed.rst>`_
+     - b17d307 (cuts 1 to 4) and 79dc622 (cuts 1 to 3) on branch slot-loop-cuts, empty folders
+     - 4 (layout), 8 and 16 (throughput)
+     - detailed placement; cuts 1 to 3 close like main (+0.2 ps), cut 4 leaves 3,202 endpoints under 0 (-70.8 ps); ``latency_limits`` at 79dc622 898 to 907 at depth 8 and 899 to 905 at depth 16 over 12 seeds, 901 to 903 and 900 to 904 over a window of 240,000 cycles (main 893 to 896); the head's line from the capture flops gains nothing
+     - +0.2 (79dc622); -70.8 (b17d307)
+     - 0 (79dc622); -126,081 (b17d307)
+     - n/a
+     - n/a
+     - n/a
+     - 103,997 placed (79dc622)
+     - 17,272 (scan flops, at floorplan); 17,892 placed
