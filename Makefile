@@ -26,7 +26,7 @@ model:
 
 # the sustained throughput tests, at the queue depth where the requirement states it
 throughput-depth8:
-	python3 scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 --tests dirty25,dirty25_even,dirty25_any_order,latency_limits,latency_limits_long
+	python3 scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 5 6 --tests dirty25,dirty25_even,dirty25_any_order,latency_limits,latency_limits_long
 
 ci:
 	python3 scripts/ci.py

@@ -168,7 +168,7 @@ All engine ports are timed on core_clk, with 350 ps of input and output delay ou
 
 Rows are delivered in the order in which descriptors were accepted, and within a descriptor in row order. The block accepts a new descriptor only after it has given slots to every row of the previous one. A descriptor with ``eng_desc_rows`` equal to 0 or above 16 is accepted and dropped: it gives no row and no probe, sets ``ERR_STATUS.DESC`` and is not counted. A write of ``CTRL.ENABLE`` reaches ``eng_desc_ready`` one core cycle before it takes effect, so a descriptor can transfer at the core edge at which ENABLE = 1 takes effect, and none at the edge at which ENABLE = 0 does.
 
-With ``SLICE_QUEUE_DEPTH`` of 8 or more, the block sustains 0.9 rows per core cycle, and one row per core cycle at peak, for tiles at random base addresses with random or power-of-two row pitches, when at most 25% of the lines are dirty, the probe round trip is under 110 ns, and probe plus slice latency is under 220 ns. Both latencies are means over the lines, taken at the pins as they would be if the block took every transfer when first offered. The probe round trip runs from a probe's transfer to that of its answer (beat 1 for a dirty ack), and probe plus slice latency adds to it the time from the read's transfer to that of its beat 1. Each accepted row takes one reorder slot from the time its line request is made until the row is read from the reorder buffer, and one tracker entry from its line request until its answer is processed, or for a dirty ack until its beat 1 is. A line request is made when fewer than ``SLOT_LIMIT`` slots and fewer than ``PROBE_LIMIT`` tracker entries are in use.
+With ``SLICE_QUEUE_DEPTH`` of 8 or more, the block sustains 0.9 rows per core cycle, and one row per core cycle at peak, for tiles at random base addresses with random or power-of-two row pitches, when at most 25% of the lines are dirty, the probe round trip is under 110 ns, and probe plus slice latency is under 220 ns. Both latencies are means over the lines, taken at the pins as they would be if the block took every transfer when first offered. The probe round trip runs from a probe's transfer to that of its answer (beat 1 for a dirty ack), and probe plus slice latency adds to it the time from the read's transfer to that of its beat 1. Each accepted row takes one reorder slot from the time its line request is made until the row is read from the reorder buffer (or, for the oldest row whose line is still in a bank write register, taken from that register), and one tracker entry from its line request until its answer is processed, or for a dirty ack until its beat 1 is. A line request is made when fewer than ``SLOT_LIMIT`` slots and fewer than ``PROBE_LIMIT`` tracker entries are in use, where a slot whose row is read in the same core cycle counts as free. A slot is free from the core edge at which its row is read, and a line request can take it at that edge. With ``eng_row_ready`` high, a row read at core edge R is on ``eng_row_*`` from edge R + 2, so once ``SLOT_LIMIT`` slots are in use and ``snp_probe_ready`` is high too, the next request's probe is taken at edge R + 2 or R + 3.
 
 Snoop channel
 -------------
@@ -243,7 +243,7 @@ The block processes answers in the order in which it accepted them. Within one s
 
 A dirty ack takes its place in the answer order when its beat 0 is accepted. Once the partner has produced a dirty answer for a line (the lookup that gives up the modified line), it must not offer any answer for that line that it produced later, on either ack lane or as beat 0 of another dirty ack, until beat 1 of the dirty answer has been accepted. Answers for the line that it produced earlier are not held. Without this rule a clean ack for a line could be queued ahead of the write-back of the same line, and the row would return stale data. The block cannot detect the case itself, because the outstanding addresses are held in a memory. Holding earlier answers as well would let two dirty answers for one line wait on each other.
 
-An entry is in use from the line request that takes it, which is three or four core cycles before its probe is sent, until its answer is processed. An answer is checked when it is processed, a few core cycles after it was accepted. An ack or beat 0 whose entry is not in use is dropped. It sets ``ERR_STATUS.STALE_ACK``, counts once in ``PROTOCOL`` and takes the first-error capture, and the beat 1 of a dropped beat 0 is dropped without a further count. A beat 1 that does not follow a kept beat 0 of the same entry, and a beat 0 that arrives while a beat 1 is still owed, are dropped and counted the same way, and the open line is kept. When two answers are dropped at one edge, the first-error capture takes the entry of the earlier one.
+An entry is in use from the line request that takes it, which is at least two core cycles before its probe is sent (two or three when the partner takes each probe when first offered), until its answer is processed. An answer is checked when it is processed, a few core cycles after it was accepted. An ack or beat 0 whose entry is not in use is dropped. It sets ``ERR_STATUS.STALE_ACK``, counts once in ``PROTOCOL`` and takes the first-error capture, and the beat 1 of a dropped beat 0 is dropped without a further count. A beat 1 that does not follow a kept beat 0 of the same entry, and a beat 0 that arrives while a beat 1 is still owed, are dropped and counted the same way, and the open line is kept. When two answers are dropped at one edge, the first-error capture takes the entry of the earlier one.
 
 Probes are sent in the order in which the line requests were made. Two rows on one line address, in one descriptor or in two, get two tracker entries and two probes, and their answers may come in either order. Each row then returns the line's value as read by its own read on the slice channel. The two reads are made in the order of the answers.
 
@@ -329,7 +329,7 @@ Latency
 
 When a line is the oldest one that has not been delivered, its row is on ``eng_row_*`` within 11 core cycles of the start of the slice cycle in which the slice offers the line's last beat, provided that the block takes the beat at the end of that slice cycle.
 
-Other lines never delay the oldest one. It is written into the reorder buffer ahead of every other line that waits for its bank, so its latency is the same whether or not other lines of its bank complete with it or wait.
+Other lines never delay the oldest one. It is taken into its bank's write register ahead of every other line that waits for that bank, and delivered from there, so its latency is the same whether or not other lines of its bank complete with it or wait.
 
 Slice beat format and ECC
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -466,7 +466,7 @@ The counters are 32 bits wide, count in core_clk, wrap at 2^32 and are reset by 
 
 An error sets its ``ERR_STATUS`` bit at the core edge at which it is detected. Row errors (corrected, uncorrectable, abort) are detected at the edge at which the row is transferred to the engine. When the same edge also carries a write of one to that bit, the bit stays set. ``FIRST_ERR`` captures the first error (ECC errors of delivered rows, stale acks and stale beats only) while its valid bit is 0. A write of one to bit 31 clears the whole register, and an error detected at the same edge is captured. While the cfg domain is in reset, ``ERR_STATUS`` and ``FIRST_ERR`` stay at their reset values and errors detected then are not recorded, though the counters count them. ``CORRECTED`` and ``UNCORRECTABLE`` errors record the slot, tile and row index of the row. If two errors are detected at the same edge, the one with the lower status bit number is captured.
 
-Limits take effect from the core edge at which their write takes effect. Lowering a limit below the number already in use stops new line requests until the number in use falls below it, and never affects requests already made.
+Limits take effect from the core edge at which their write takes effect. Lowering a limit below the number already in use stops new line requests until the number in use, with a slot read in the same cycle counted as free, falls below it, and never affects requests already made.
 
 Scan
 ----

@@ -161,7 +161,7 @@ Units and pipeline
    * - slice request queues
      - ``tsp_slice_queue``, ``tsp_req_port``
      - core, port flops on slice
-     - One queue of ``SLICE_QUEUE_DEPTH`` request beats per channel, sent at one beat per slice cycle.
+     - One queue of ``SLICE_QUEUE_DEPTH`` request beats per channel, sent at one beat per slice cycle. An empty queue passes the beat being pushed straight to its port flops.
    * - gather and reorder buffer
      - ``tsp_rsp_port``, ``tsp_gather``, ``tsp_rob_write``, ``tsp_rob_bank``, ``tsp_slot_table``
      - capture flops on slice, gather and SRAMs on core
@@ -194,23 +194,19 @@ A line's last beat at the east pins must reach the west output within 11 core cy
    * - +3
      - the gather completes the line
    * - +4
-     - the bank write register takes the line (the read is not blocked, because while the oldest line is missing no read is made)
+     - the bank write register takes the line, and the delivery's read of the head slot, made in the cycle that ends here when a read credit is free, takes the row from that register (the write register is free, because while the oldest line is missing no read is made)
    * - +5
-     - SRAM write, which sets the slot's valid bit
+     - ECC stage 1 (syndrome), straight off the bank write register
    * - +6
-     - SRAM read of the oldest slot
-   * - +7
-     - ECC stage 1 (syndrome), directly off the macro outputs
-   * - +8
      - ECC stage 2 (decode and correction)
-   * - +9
+   * - +7
      - output register, head of the output queue
 
-Nine cycles leave two in hand, one of which can hold a write-data stage across the die.
+Seven cycles leave four in hand. The oldest line is never written to its macro, because its slot can belong to the row 256 behind by the time the write would happen. A line that completes while older rows are still missing is written and read as usual, and its row takes the read and ECC stage 1 off the macro outputs.
 
 The macros have no read register, and a write changes a single-port macro's outputs. A row read from a bank exists only on the macro outputs until ECC stage 1 captures it, so the read and ECC stages never stall. ECC stage 2 loads the output register, which drives every ``eng_row_*`` output directly, or, while that register holds a row that is not being taken, a three-row queue behind it from which the register refills. ``eng_row_ready`` only moves rows out of this storage. A read is made only against one of four credits, one for each row of storage. The credit is taken in the cycle in which the read is issued. Its row reaches the output register three cycles later (read, ECC stage 1, ECC stage 2), and when the row is taken in that cycle the credit is counted back in the same cycle and is in the registered credit flag at the next edge. A credit therefore goes round its loop in four cycles, so four credits allow a read in every cycle, and with the reorder buffer full and ``eng_row_ready`` held high a row leaves in every core cycle.
 
-ECC stage 1 has about 700 ps of the 862 ps available at the slow corner (the period less the setup uncertainty): 240 ps of macro clock-to-output with the 10% derate, about 150 ps of route, 45 ps of bank mux, 230 ps of syndrome and 30 ps of setup.
+ECC stage 1 has about 700 ps of the 862 ps available at the slow corner (the period less the setup uncertainty): 240 ps of macro clock-to-output with the 10% derate, about 150 ps of route, 45 ps of bank mux, 230 ps of syndrome and 30 ps of setup. The bank mux also selects either bank's write register for a row taken from there, which adds one input level to it.
 
 Throughput
 ----------
@@ -241,7 +237,7 @@ Sustained throughput is 0.9 rows per core cycle, one at peak, stated at ``SLICE_
 
 By Little's law, 0.9 rows per core cycle over a probe round trip of 110 ns (123.8 core cycles) holds 111 tracker entries, and about 120 with the internal cycles of the probe loop, of the 128 that exist.
 
-A slot is held from the line request until its row is read from the reorder buffer. The bench's ``latency_limits`` test sets fixed partner delays just under the stated limits. At depth 8 its means, counted as the interface specification (Engine link) counts them, are 106.9 ns for the probe round trip and 217.6 to 218.4 ns for probe plus slice (245.4 core cycles on average). A slot is then held 283.4 core cycles on average, 38 more than the partners' latency:
+A slot is held from the line request until its row is read from the reorder buffer, and a line request can take the slot that a read frees in the cycle of that read. The bench's ``latency_limits`` test sets fixed partner delays just under the stated limits. At depth 8 its means, counted as the interface specification (Engine link) counts them, are 106.9 ns for the probe round trip and 218.8 to 219.6 ns for probe plus slice (246.6 core cycles on average). A slot is then held 283.5 core cycles on average, 36.9 more than the partners' latency:
 
 .. list-table::
    :header-rows: 1
@@ -249,13 +245,15 @@ A slot is held from the line request until its row is read from the reorder buff
    * - Interval
      - Core cycles
    * - line request to the probe's transfer
-     - 3.5
+     - 2.5
    * - answer's transfer to the read's transfer
-     - 8.8
+     - 7.9
    * - last beat's transfer to the read from the reorder buffer
-     - 25.7
+     - 26.4
 
-The block takes nearly every answer and last beat at the first slice edge that can take it, so the ports add no time to the hold. The last interval is about 4 cycles for a lone line (gather, bank write register, write, read). The rest is the wait for older rows, whose latencies vary with the queues on the slices' response lanes, and for the rows ahead to be read at one per core cycle. At 0.9 rows per core cycle and the 220 ns limit (247.5 core cycles), 0.9 x (247.5 + 38) = 257 slots would be needed, of the 256 that exist, so at the stated latencies the slots cover about 0.897 rows per core cycle. In that test 254 of the 256 slots are in use on average, and it reads 894 to 901 rows per kcycle. The figures are means over seeds 1 to 6 from run 34, in which a work copy of the bench at 7ea0963 also recorded every line request and every read from the reorder buffer (RTL of 573806c).
+The block takes nearly every answer and last beat at the first slice edge that can take it, so the ports add no time to the hold. The last interval is 2 cycles for a lone line (gather, then the bank write register, from which the delivery takes the head's row). The rest is the wait for older rows, whose latencies vary with the queues on the slices' response lanes, and for the rows ahead to be read at one per core cycle. At 0.9 rows per core cycle and the 220 ns limit (247.5 core cycles), 0.9 x (247.5 + 36.9) = 256 slots are needed, all that exist, so at the stated latencies the slots cover about 0.900 rows per core cycle, with every slot in use. The block's own intervals were 3.5, 8.8 and about 4 cycles before the line request was allowed into the cycle of the read, the head's row was taken from the write register and an empty request queue passed its push to the port, with 2.2 cycles between a read and the next line request on its slot, and the hold was then 283.4 cycles. At the higher rate the response lanes queue longer and rows wait longer for older rows, which takes back nearly all of the shorter intervals, and the gain comes from slots that no longer stand idle. The figures are means over seeds 1 to 6 from run 37, in which a work copy of the bench recorded every line request and every read from the reorder buffer (RTL of 79dc622).
+
+Over the test's window of 60,000 core cycles the figure varies by about 8 rows per kcycle from seed to seed, as much as the gain, so single seeds fall on either side of 900 (898 to 907 at depth 8 over seeds 1 to 12). ``latency_limits_long`` measures the same traffic over 240,000 cycles, where the seeds lie within 2 to 4 rows of each other: 901 to 903 at depth 8 and 900 to 904 at depth 16 (run 39).
 
 The response channels have no margin over 1.0, so 0.9 needs the four channels to stay 90% busy. The channel hash spreads rows of random pitch evenly, and keeps every channel within 27% of any 1,024 consecutive rows of pitch 1, 2^k or 2^k plus or minus 1 lines. The mask columns of any four neighbouring address bits have rank 2, so no channel takes more than 8 of the 16 rows of a tile of any power-of-two pitch, and each takes 4 when the tile's four changing address bits carry nothing out. The 1,024-row check reads only the lowest 20 mask columns, and with the rank rule it leaves little room: the worst window of the present masks takes 276 rows (pitch 31) against 276.5 at 27%. The 256 slots absorb the difference between channel latencies.
 

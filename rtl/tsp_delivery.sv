@@ -10,10 +10,13 @@ module tsp_delivery
   input  logic [TILE_W-1:0]            head_tile,
   input  logic [INDEX_W-1:0]           head_index,
   input  logic                         head_last,
+  input  logic                         head_present,
   output logic                         advance,
+  output logic                         head_bypass,
   output logic [BANKS-1:0]             read_en,
   output logic [BANK_ROW_W-1:0]        read_row,
   input  logic [BANKS-1:0][LINE_W-1:0] read_data,
+  input  logic [BANKS-1:0][LINE_W-1:0] write_data,
   output logic                         eng_row_valid,
   input  logic                         eng_row_ready,
   output logic [ROW_W-1:0]             eng_row_data,
@@ -40,11 +43,13 @@ module tsp_delivery
   logic               credit;
   logic [COUNT_W-1:0] outstanding;
   logic [COUNT_W-1:0] outstanding_next;
+  logic               read_advance;
   logic               fetch;
   logic               pop;
 
   logic               read_valid;
   logic               read_abort;
+  logic               read_bypass;
   logic               read_bank;
   logic [SLOT_W-1:0]  read_slot;
   logic [TILE_W-1:0]  read_tile;
@@ -98,8 +103,11 @@ module tsp_delivery
   logic               out_abort;
 
   // read decision from flops only, with no read for an aborted slot
-  assign advance = head_ready & credit & (head_abort | ~slice_rst);
-  assign fetch = advance & ~head_abort;
+  // a head whose line is in a gather buffer is taken from the bank write register instead of the macro
+  assign read_advance = head_ready & credit & (head_abort | ~slice_rst);
+  assign head_bypass = head_present & ~head_ready & credit & ~slice_rst;
+  assign advance = read_advance | head_bypass;
+  assign fetch = read_advance & ~head_abort;
   assign read_en[0] = fetch & ~head_slot[0];
   assign read_en[1] = fetch & head_slot[0];
   assign read_row = head_slot[SLOT_W-1:1];
@@ -128,6 +136,7 @@ module tsp_delivery
 
   always_ff @(posedge core_clk) begin
     read_abort <= head_abort;
+    read_bypass <= head_bypass;
     read_bank <= head_slot[0];
     read_slot <= head_slot;
     read_tile <= head_tile;
@@ -135,9 +144,12 @@ module tsp_delivery
     read_last <= head_last;
   end
 
-  // ecc stage 1, bank select and syndromes straight off the macro outputs
+  // ecc stage 1, bank select and syndromes straight off the macro outputs or the bank write register
   always_comb begin
-    line = ({LINE_W{read_valid & ~read_abort & ~read_bank}} & read_data[0]) | ({LINE_W{read_valid & ~read_abort & read_bank}} & read_data[1]);
+    line = ({LINE_W{read_valid & ~read_abort & ~read_bypass & ~read_bank}} & read_data[0])
+         | ({LINE_W{read_valid & ~read_abort & ~read_bypass & read_bank}} & read_data[1])
+         | ({LINE_W{read_valid & read_bypass & ~read_bank}} & write_data[0])
+         | ({LINE_W{read_valid & read_bypass & read_bank}} & write_data[1]);
   end
 
   for (genvar k = 0; k < CODEWORDS; k++) begin : g_syndrome

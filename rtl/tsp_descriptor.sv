@@ -16,6 +16,7 @@ module tsp_descriptor
   input  logic [7:0]         probe_limit,
   input  logic [8:0]         slot_limit,
   input  logic [SLOT_W:0]    read_ptr,
+  input  logic               advance,
   input  logic               entry_release,
   input  logic [1:0]         queue_release,
   output logic               alloc_valid,
@@ -58,13 +59,12 @@ module tsp_descriptor
   logic                     finish;
 
   logic                     room_slot;
+  logic                     room_after_read;
   logic                     room_entry;
   logic                     room_queue;
   logic [SLOT_W:0]          issue_ptr;
-  logic [SLOT_W:0]          issue_ptr_plus;
-  logic [SLOT_W:0]          slots_now;
-  logic [SLOT_W:0]          slots_plus;
-  logic                     room_slot_next;
+  logic [SLOT_W:0]          slots_used;
+  logic [SLOT_W:0]          slots_next;
   logic [7:0]               entries_used;
   logic [7:0]               entries_up;
   logic [7:0]               entries_down;
@@ -74,13 +74,10 @@ module tsp_descriptor
   logic [QUEUE_COUNT_W-1:0] queue_base;
   logic [QUEUE_COUNT_W-1:0] queue_next;
 
-  logic                     request_valid;
-  logic                     request_abort;
-
   // line request
   assign last_row = row_index == last_index;
   assign abort_mode = aborting | slice_rst;
-  assign emit = active & room_slot & (abort_mode | (room_entry & room_queue));
+  assign emit = active & (room_slot | (room_after_read & advance)) & (abort_mode | (room_entry & room_queue));
   assign take_entry = emit & ~abort_mode;
   assign finish = emit & last_row;
 
@@ -133,23 +130,30 @@ module tsp_descriptor
     end
   end
 
-  // slot room
-  // read_ptr is taken one cycle late, which only ever understates the free slots
-  assign slots_now = issue_ptr - read_ptr;
-  assign slots_plus = issue_ptr_plus - read_ptr;
-  assign room_slot_next = emit ? (slots_plus < slot_limit) : (slots_now < slot_limit);
+  // slot room, with a second flag for a cycle in which the delivery frees a slot
+  // a line request can then take that slot in the cycle of its read
+  assign slots_used = issue_ptr - read_ptr;
+
+  always_comb begin
+    slots_next = slots_used;
+    if (emit & ~advance) begin
+      slots_next = slots_used + (SLOT_W + 1)'(1);
+    end else if (~emit & advance) begin
+      slots_next = slots_used - (SLOT_W + 1)'(1);
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       issue_ptr <= '0;
-      issue_ptr_plus <= (SLOT_W + 1)'(1);
       room_slot <= 1'b0;
+      room_after_read <= 1'b0;
     end else begin
       if (emit) begin
-        issue_ptr <= issue_ptr_plus;
-        issue_ptr_plus <= issue_ptr_plus + (SLOT_W + 1)'(1);
+        issue_ptr <= issue_ptr + (SLOT_W + 1)'(1);
       end
-      room_slot <= room_slot_next;
+      room_slot <= slots_next < slot_limit;
+      room_after_read <= slots_next <= slot_limit;
     end
   end
 
@@ -189,34 +193,16 @@ module tsp_descriptor
 
   assign entries_in_use = entries_used;
 
-  // request stage
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      request_valid <= 1'b0;
-      alloc_ptr <= '0;
-    end else begin
-      request_valid <= emit;
-      if (request_valid) begin
-        alloc_ptr <= alloc_ptr + (SLOT_W + 1)'(1);
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (emit) begin
-      request_abort <= abort_mode;
-      line_addr <= {addr_high, addr_low};
-      line_channel[0] <= ^({addr_high, addr_low} & HASH_MASK_0);
-      line_channel[1] <= ^({addr_high, addr_low} & HASH_MASK_1);
-      line_pull <= pull;
-      alloc_tile <= tile;
-      alloc_last <= last_row;
-    end
-  end
-
-  // a request in flight when the flush starts is turned into an aborted row
-  assign alloc_valid = request_valid;
-  assign alloc_abort = request_abort | slice_rst;
-  assign alloc_slot = alloc_ptr[SLOT_W-1:0];
+  // line request, taken by the slot table, the tracker and the probe queue in the cycle in which it is made
+  assign alloc_valid = emit;
+  assign alloc_abort = abort_mode;
+  assign alloc_ptr = issue_ptr;
+  assign alloc_slot = issue_ptr[SLOT_W-1:0];
+  assign line_addr = {addr_high, addr_low};
+  assign line_channel[0] = ^(line_addr & HASH_MASK_0);
+  assign line_channel[1] = ^(line_addr & HASH_MASK_1);
+  assign line_pull = pull;
+  assign alloc_tile = tile;
+  assign alloc_last = last_row;
 
 endmodule

@@ -173,12 +173,7 @@ module tsp_probe
   // ids come from a counter until each has been used once and then from a fifo of released ids, so the fifo needs no
   // reset, and its head is a register read where a find-first over a bitmap would sit in series with its own update
   assign free_head = fresh_count[ID_W] ? free_fifo[free_read[ID_W-1:0]] : fresh_count[ID_W-1:0];
-
-  always_ff @(posedge core_clk) begin
-    if (take_entry) begin
-      alloc_id <= free_head;
-    end
-  end
+  assign alloc_id = free_head;
 
   always_ff @(posedge core_clk) begin
     if (slice_rst) begin

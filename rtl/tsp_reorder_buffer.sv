@@ -18,6 +18,7 @@ module tsp_reorder_buffer
   input  logic               alloc_abort,
   input  logic [SLOT_W:0]    alloc_ptr,
   output logic [SLOT_W:0]    read_ptr,
+  output logic               advance,
   input  logic               slc0_rsp_valid,
   output logic               slc0_rsp_ready,
   input  logic [SLOT_W-1:0]  slc0_rsp_tag,
@@ -86,12 +87,13 @@ module tsp_reorder_buffer
   logic [BANKS-1:0]                                  read_en;
   logic [BANK_ROW_W-1:0]                             read_row;
   logic [BANKS-1:0][LINE_W-1:0]                      read_data;
-  logic                                              advance;
   logic                                              head_ready;
   logic                                              head_abort;
   logic [TILE_W-1:0]                                 head_tile;
   logic [INDEX_W-1:0]                                head_index;
   logic                                              head_last;
+  logic                                              head_present;
+  logic                                              head_bypass;
 
   // slice channels
   assign rsp_valid = {slc3_rsp_valid, slc2_rsp_valid, slc1_rsp_valid, slc0_rsp_valid};
@@ -161,20 +163,23 @@ module tsp_reorder_buffer
 
   // bank writes
   tsp_rob_write u_write (
-    .core_clk   (core_clk),
-    .core_rst   (core_rst_write),
-    .slice_rst  (slice_rst_reorder),
-    .line_valid (line_valid),
-    .line_slot  (line_slot),
-    .line_target (line_target),
-    .first_slot (check_slot),
-    .line_data  (line_data),
-    .line_take  (line_take),
-    .read_slot  (read_ptr[SLOT_W-1:0]),
-    .read_busy  (read_en),
-    .write_en   (write_en),
-    .write_row  (write_row),
-    .write_data (write_data)
+    .core_clk     (core_clk),
+    .core_rst     (core_rst_write),
+    .slice_rst    (slice_rst_reorder),
+    .line_valid   (line_valid),
+    .line_slot    (line_slot),
+    .line_target  (line_target),
+    .first_slot   (check_slot),
+    .line_data    (line_data),
+    .line_take    (line_take),
+    .read_slot    (read_ptr[SLOT_W-1:0]),
+    .read_busy    (read_en),
+    .advance      (advance),
+    .head_bypass  (head_bypass),
+    .head_present (head_present),
+    .write_en     (write_en),
+    .write_row    (write_row),
+    .write_data   (write_data)
   );
 
   tsp_rob_bank u_bank0 (
@@ -234,10 +239,13 @@ module tsp_reorder_buffer
     .head_tile            (head_tile),
     .head_index           (head_index),
     .head_last            (head_last),
+    .head_present         (head_present),
     .advance              (advance),
+    .head_bypass          (head_bypass),
     .read_en              (read_en),
     .read_row             (read_row),
     .read_data            (read_data),
+    .write_data           (write_data),
     .eng_row_valid        (eng_row_valid),
     .eng_row_ready        (eng_row_ready),
     .eng_row_data         (eng_row_data),

@@ -12,6 +12,9 @@ module tsp_rob_write
   output logic [GATHER_LINES-1:0]             line_take,
   input  logic [SLOT_W-1:0]                   read_slot,
   input  logic [BANKS-1:0]                    read_busy,
+  input  logic                                advance,
+  input  logic                                head_bypass,
+  output logic                                head_present,
   output logic [BANKS-1:0]                    write_en,
   output logic [BANKS-1:0][BANK_ROW_W-1:0]    write_row,
   output logic [BANKS-1:0][LINE_W-1:0]        write_data
@@ -35,6 +38,9 @@ module tsp_rob_write
   logic [BANKS-1:0][GATHER_LINES-1:0][BANK_ROW_W-1:0] masked_row;
   logic [BANKS-1:0][LINE_W-1:0]                       next_data;
   logic [BANKS-1:0][BANK_ROW_W-1:0]                   next_row;
+  logic [GATHER_LINES-1:0]                            head_next;
+  logic [GATHER_LINES-1:0]                            head_line;
+  logic [BANKS-1:0]                                   bypass_bank;
 
   // age order of the lines that the buffers hold after the coming edge, where a buffer that a line may complete
   // into takes the age of its channel's beat 0
@@ -62,6 +68,17 @@ module tsp_rob_write
   always_ff @(posedge core_clk) begin
     older_q <= older_next;
   end
+
+  // the buffer that will hold the head's line after the coming edge
+  for (genvar i = 0; i < GATHER_LINES; i++) begin : g_head
+    assign head_next[i] = age[i] == SLOT_W'(advance);
+  end
+
+  always_ff @(posedge core_clk) begin
+    head_line <= head_next;
+  end
+
+  assign head_present = |(line_valid & head_line);
 
   assign eligible = line_valid;
 
@@ -91,11 +108,16 @@ module tsp_rob_write
   assign line_take = (choose[0] & {GATHER_LINES{accept[0]}}) | (choose[1] & {GATHER_LINES{accept[1]}});
 
   // bank write registers
+  // the head's line is oldest, so it is loaded in the cycle of its bypass, and the delivery takes it from the register
+  // at the next edge. It is never written, because its slot may already belong to the row 256 behind.
+  assign bypass_bank[0] = head_bypass & ~read_slot[0];
+  assign bypass_bank[1] = head_bypass & read_slot[0];
+
   always_ff @(posedge core_clk) begin
     if (core_rst | slice_rst) begin
       write_full <= '0;
     end else begin
-      write_full <= load | (write_full & ~fire);
+      write_full <= (load & ~bypass_bank) | (write_full & ~fire);
     end
   end
 

@@ -71,8 +71,11 @@ module tsp_slice_queue
     end
   end
 
-  assign head_valid = count != '0;
-  assign {head_write, head_beat, head_addr, head_tag, head_wdata} = entry[read_index];
+  // an empty queue passes the beat being pushed to the port flops, and the entry written at the same edge is then
+  // popped as usual
+  assign head_valid = (count != '0) | push_valid;
+  assign {head_write, head_beat, head_addr, head_tag, head_wdata} = (count != '0) ? entry[read_index]
+                                                                   : {push_write, push_beat, push_addr, push_tag, push_wdata};
   // the head went to the port flops at the slice edge before its pop, so its entry can be written in the pop cycle
   assign full = (count == COUNT_W'(DEPTH)) & ~pop;
   assign nearly_full = (count == COUNT_W'(DEPTH)) | ((count == COUNT_W'(DEPTH - 1)) & ~pop);

@@ -63,13 +63,19 @@ module tsp_slot_table
   end
 
   // slot state, cleared when the slot is freed so that no late line can mark it again
+  // a line request can take a slot in the cycle of its read, and then starts the slot afresh
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (core_rst | free_hit[s]) begin
+      if (core_rst) begin
         in_use[s] <= 1'b0;
         waiting[s] <= 1'b0;
         written[s] <= 1'b0;
         aborted[s] <= 1'b0;
+      end else if (free_hit[s]) begin
+        in_use[s] <= alloc_hit[s];
+        waiting[s] <= ~slice_rst & alloc_hit[s] & ~alloc_abort;
+        written[s] <= 1'b0;
+        aborted[s] <= alloc_hit[s] & alloc_aborted;
       end else begin
         in_use[s] <= in_use[s] | alloc_hit[s];
         waiting[s] <= ~slice_rst & ~done_hit[s] & (waiting[s] | (alloc_hit[s] & ~alloc_abort));

@@ -135,6 +135,7 @@ module tsp_top
   logic                             alloc_abort;
   logic [SLOT_W:0]                  alloc_ptr;
   logic [SLOT_W:0]                  read_ptr;
+  logic                             advance;
   logic [ADDR_W-1:0]                line_addr;
   logic [1:0]                       line_channel;
   logic                             line_pull;
@@ -261,6 +262,7 @@ module tsp_top
     .probe_limit     (probe_limit),
     .slot_limit      (slot_limit),
     .read_ptr        (read_ptr),
+    .advance         (advance),
     .entry_release   (entry_release),
     .queue_release   (queue_release),
     .alloc_valid     (alloc_valid),
@@ -440,6 +442,7 @@ module tsp_top
     .alloc_abort          (alloc_abort),
     .alloc_ptr            (alloc_ptr),
     .read_ptr             (read_ptr),
+    .advance              (advance),
     .slc0_rsp_valid       (slc0_rsp_valid),
     .slc0_rsp_ready       (slc0_rsp_ready),
     .slc0_rsp_tag         (slc0_rsp_tag),
