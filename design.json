@@ -82,7 +82,7 @@
       "+test=divider +seed=9",
       "+test=apb +seed=10",
       "+test=collision,stale_dirty +seed=11",
-      "+test=peak +seed=12",
+      "+test=peak,slot_reuse +seed=12",
       "+test=bundle +seed=13"
     ]
   },

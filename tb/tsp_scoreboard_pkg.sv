@@ -34,6 +34,7 @@ package tsp_scoreboard_pkg;
     longint arm_cycle;
     int latency;
     bit visible;
+    longint visible_cycle;
     bit delivered;
   } row_t;
 
@@ -476,6 +477,7 @@ package tsp_scoreboard_pkg;
       return;
     end
     rows[next_delivery].visible = 1;
+    rows[next_delivery].visible_cycle = at_cycle;
     if (rows[next_delivery].latency_armed) begin
       // the beat was at the pins from the slice edge before the one that took it
       latency = int'(at_cycle - (rows[next_delivery].arm_cycle - 2));

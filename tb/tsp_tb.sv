@@ -2256,6 +2256,69 @@ module tsp_tb;
     print_activity();
   endtask
 
+  // With SLOT_LIMIT slots in use, the read of the oldest row frees its slot at the core edge at which the next line
+  // request can take it, and the request's probe is taken two or three core cycles later. The read is two core cycles
+  // ahead of the output register, so with snp_probe_ready high the probe is taken at the edge from which the freed row
+  // is on eng_row_*, or at the one after.
+  task automatic slot_reuse_pass(int limit, int tiles, output int checked, output int on_slice_edge);
+    int first;
+    longint freed;
+    longint taken;
+    apb_write(REG_SLOT_LIMIT, 32'(limit));
+    first = rows.size();
+    for (int i = 0; i < tiles; i++) begin
+      random_tile(0);
+    end
+    wait_quiet();
+    checked = 0;
+    on_slice_edge = 0;
+    for (int row = first + limit; row < rows.size(); row++) begin
+      freed = rows[row - limit].visible_cycle;
+
+      // descriptor taken too late for its request to wait on the slot
+      if (rows[row].accept_cycle > freed - 8) begin
+        continue;
+      end
+
+      taken = rows[row].probe_cycle;
+      if (!rows[row].probed || taken < freed || taken > freed + 1) begin
+        fail($sformatf("slot_reuse: SLOT_LIMIT %0d, %s on eng_row_* from edge %0d, so the probe of %s must be taken at edge %0d or %0d, seen at %0d",
+                       limit, row_name(row - limit), freed, row_name(row), freed, freed + 1, taken));
+        return;
+      end
+      checked++;
+      if (is_slice_edge(freed)) begin
+        on_slice_edge++;
+      end
+    end
+  endtask
+
+  task automatic test_slot_reuse();
+    int checked;
+    int on_slice_edge;
+    int total;
+    int total_on_slice_edge;
+    power_up(0);
+    partners_fast();
+    total = 0;
+    total_on_slice_edge = 0;
+    for (int limit = 1; limit <= 3; limit++) begin
+      slot_reuse_pass(limit, 2, checked, on_slice_edge);
+      total += checked;
+      total_on_slice_edge += on_slice_edge;
+    end
+    apb_write(REG_SLOT_LIMIT, 32'd256);
+    if (total < 60) begin
+      fail($sformatf("slot_reuse: only %0d line requests waited on a slot", total));
+    end
+    // only a freed row on a slice edge tells a request at the read's edge from one a cycle later
+    note($sformatf("slot_reuse: %0d probes taken within a core cycle of the freed row, %0d of those rows on a slice edge", total,
+                   total_on_slice_edge));
+    check_counters();
+    check_err_status();
+    check_status_idle();
+  endtask
+
   // A snoop partner that offers an owed beat 1 together with the acks on its lanes, and nothing new until all of them
   // are taken. Acks of the dirty line's channel queue up behind its write-back while beat 1 is held back.
   task automatic test_bundle();
@@ -2720,6 +2783,7 @@ module tsp_tb;
           "apb": test_apb();
           "collision": test_collision();
           "peak": test_peak();
+          "slot_reuse": test_slot_reuse();
           "bundle": test_bundle();
           "stale_dirty": test_stale_dirty();
           default: fail($sformatf("unknown test %s", name));
