@@ -27,7 +27,8 @@ bundling: $(BUILD)/tsp_probe_pipeline_bundling
 counterexamples: $(BUILD)/tsp_messages_old_rule $(BUILD)/tsp_messages_withhold_all \
 		$(BUILD)/tsp_messages_held_answers $(BUILD)/tsp_probe_pipeline_no_hold \
 		$(BUILD)/tsp_probe_pipeline_no_owner_check $(BUILD)/tsp_probe_pipeline_double_reserve \
-		$(BUILD)/tsp_probe_pipeline_no_ack_reserve $(BUILD)/tsp_probe_pipeline_bundling_old_rule
+		$(BUILD)/tsp_probe_pipeline_no_ack_reserve $(BUILD)/tsp_probe_pipeline_bundling_old_rule \
+		$(BUILD)/tsp_probe_pipeline_pass_not_empty
 	$(call expect_fail,tsp_messages_old_rule,row older than its probe)
 	$(call expect_fail,tsp_messages_withhold_all,every row delivered)
 	$(call expect_fail,tsp_messages_held_answers,second answer for one probe)
@@ -36,6 +37,7 @@ counterexamples: $(BUILD)/tsp_messages_old_rule $(BUILD)/tsp_messages_withhold_a
 	$(call expect_fail,tsp_probe_pipeline_double_reserve,drained port keeps refusing a transfer)
 	$(call expect_fail,tsp_probe_pipeline_no_ack_reserve,answer queue overflow)
 	$(call expect_fail,tsp_probe_pipeline_bundling_old_rule,every answer processed)
+	$(call expect_fail,tsp_probe_pipeline_pass_not_empty,write beat 1 ahead of its write beat 0)
 
 define expect_pass
 	ulimit -v $(MEMORY_KB); $(BUILD)/$(1) > $(BUILD)/$(1).log; status=$$?; \
@@ -101,6 +103,10 @@ $(BUILD)/tsp_probe_pipeline_bundling_old_rule.m: tsp_probe_pipeline.m | $(BUILD)
 	    -e 's/^  DATA_ROOM : 1;/  DATA_ROOM : 3;/' $< > $@
 	grep -q "BUNDLING_PARTNER : true" $@
 	grep -q "DATA_ROOM : 3" $@
+
+$(BUILD)/tsp_probe_pipeline_pass_not_empty.m: tsp_probe_pipeline.m | $(BUILD)
+	sed -e 's/^  PASS_EMPTY_ONLY : true;/  PASS_EMPTY_ONLY : false;/' $< > $@
+	grep -q "PASS_EMPTY_ONLY : false" $@
 
 # one thread gives the shortest trace for a counterexample
 VARIANT_THREADS := 1

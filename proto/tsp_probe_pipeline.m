@@ -32,6 +32,9 @@ const
   -- partner that offers nothing new until beat 1 and the acks offered with it are taken
   BUNDLING_PARTNER : false;
 
+  -- the request queue passes a request pushed before a slice edge to the port flop only while empty
+  PASS_EMPTY_ONLY : true;
+
 type
   entry_t : scalarset(ENTRY_COUNT);
   line_t : 0 .. LINE_COUNT - 1;
@@ -143,6 +146,8 @@ var
   -- slice request queue and its port flop
   queue_count : 0 .. QUEUE_DEPTH;
   loaded : boolean;
+  -- place of the sequencer's write beat 0 in the queue from the head, 0 once popped
+  beat0_place : 0 .. QUEUE_DEPTH;
 
   -- acceptance order, checked against the queue pushes
   order : array [0 .. ORDER_DEPTH - 1] of entry_t;
@@ -255,6 +260,7 @@ begin
   undefine release_held.entry;
   queue_count := 0;
   loaded := false;
+  beat0_place := 0;
   undefine order;
   order_count := 0;
   refused_edges := 0;
@@ -319,6 +325,8 @@ var
   release_id : entry_t;
   line_free : array [line_t] of boolean;
   pushes : 0 .. 2;
+  beat0_waiting : boolean;
+  pass : boolean;
   room : -4 .. ANSWER_DEPTH;
   beat_one_owed : boolean;
   beat_zero_now : boolean;
@@ -434,6 +442,17 @@ begin
   end;
   assert queue_now - (pop ? 1 : 0) + pushes <= QUEUE_DEPTH "request queue overflow";
   queue_count := queue_now - (pop ? 1 : 0) + pushes;
+
+  -- the pop takes the request that the port flop loaded at the edge before
+  if pop & beat0_place > 0 then
+    beat0_place := beat0_place - 1;
+  end;
+  beat0_waiting := beat0_place > 0;
+  if push_push & push_now.answer.dirty then
+    beat0_place := queue_now - (pop ? 1 : 0) + 1;
+  elsif sequence_push then
+    beat0_place := 0;
+  end;
 
   -- entry release, one per cycle
   if stage_release then
@@ -654,7 +673,12 @@ begin
       end;
     end;
 
-    loaded := load & queue_now > 0;
+    -- port flop, from the queue head or from the request being pushed
+    pass := pushes > 0 & (queue_now = 0 | !PASS_EMPTY_ONLY);
+    loaded := load & (queue_now > 0 | pushes > 0);
+    if loaded & pass & sequence_push then
+      assert !beat0_waiting "write beat 1 ahead of its write beat 0";
+    end;
   end;
 
   if !isundefined(stale_entry) then
@@ -678,7 +702,7 @@ end;
 -- clock, with the descriptor unit and the slice request port as inputs
 ruleset load : boolean do
   rule "core cycle"
-    !load | (phase = 1 & queue_count > 0)
+    !load | phase = 1
   ==>
   var
     unused : entry_t;
@@ -691,7 +715,7 @@ ruleset load : boolean do
     -- the stale answer's entry stays free until the answer has left the port, because the port
     -- checks an answer only when it processes it
     rule "core cycle with allocation"
-      !busy[fresh] & !stale_named(fresh) & (!load | (phase = 1 & queue_count > 0))
+      !busy[fresh] & !stale_named(fresh) & (!load | phase = 1)
     ==>
     begin
       core_cycle(true, fresh, load);
