@@ -147,9 +147,45 @@ now has this as its own test, ``latency_limits_long`` (e9d4252), which ``make th
 The test of the workload already measures over 100,000 cycles. The interface specification states the figure as a
 sustained rate and gives no window.
 
+Review
+------
+
+The three cuts of 79dc622 were reviewed by cases against the interface specification and the plan, cycle by cycle,
+with each case then run on a copy of the bench at 79dc622 under a checker of the slot and bank invariants (no
+allocation of a slot in use except the one freed at that edge, no macro write of a free, written or aborted slot, no
+macro read of an unwritten slot, one line into the head's bank register for each bypass). The cases: slot reuse at the
+same edge with 256 slots in use, with aborted heads and during slice flushes (up to 449 reuses a run); a bypass followed
+by a flush, swept over 96 reset positions; an engine stall of 300 to 580 cycles with the bypass armed; the head's line
+completing with up to three other lines, some in its bank; a bypass while the write register holds an older line; a
+response beat in the cycle its slot is read or flushed; ``SLOT_LIMIT`` at 1, 2, 3, 5, 255 and 256 and lowered under
+load; the request queue's pass when empty, with one entry, through a write-back sequence and under back-pressure; 120
+slice resets in full-rate traffic; and depth 8. No functional fault was found. Three findings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Severity
+     - Outcome
+   * - The read decision and ``eng_desc_ready`` follow the gather flags of the lower east in the same cycle
+     - serious unless timing closes
+     - placement closes it (+0.2 ps above); the route is run 40
+   * - The specification's slot rule did not say that a slot read in a cycle can be taken in that cycle, nor that
+       the oldest row can come from the write register
+     - minor
+     - stated in the interface specification (Engine link) in e0f5da0
+   * - "two or three core cycles before its probe" holds only when the partner takes each probe when first offered
+     - minor
+     - restated as at least two, two or three when the probe is taken at once (e0f5da0)
+
+The surviving mutant of run 37 (``room_after_read`` stuck at 0) now fails the bench's ``slot_reuse`` test (8fa5d39),
+which holds the probe of a request that waited for a slot to the edge at which the freeing row reaches ``eng_row_*``
+or the one after; the mutants item catches 20 of 20 control mutants and 29 of 30 in all. The probe pipeline model
+follows the queue's pass (a07ea5b) and passes, and a variant without the pass's guard fails in 12 steps.
+
 Not checked
 -----------
 
-The cuts' review is not finished, the probe pipeline model was not changed, and run 37's new surviving mutant
-(``room_after_read``) has no test yet. No clock tree, route or sign-off was run on 79dc622 here. The long window was run
+The order of reads at the request port flop is not in the protocol model (keeping each queued request grew the
+pipeline run past 43 million states). A cfg reset during traffic was not run against the cuts. The long window was run
 on seeds 1 to 8 at 79dc622 and 1 to 4 at 573806c only.
