@@ -457,3 +457,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - 103,997 placed (79dc622)
      - 17,272 (scan flops, at floorplan); 17,892 placed
+   * - `40 <40-layout-of-e0f5da0.rst>`_
+     - 79dc622, the RTL and flow of e0f5da0, empty folder
+     - 4
+     - detailed route, pass 3 (not ended); global route repaired to +10.1 ps from -42.2; views, checks and sign-off not run
+     - +10.1 at global route after repair (+0.2 at placement)
+     - 0 at global route after repair
+     - -0.0 at FF on the global route's estimate
+     - 0
+     - 11,909 after pass 2
+     - 103,997 placed
+     - 17,272 (scan flops, at floorplan); 17,892 placed

@@ -8,15 +8,18 @@ Run 35's routed design (M1 hidden): the reorder buffer's 18 macros in two facing
 
 ## Status
 
-The layout of the current RTL (573806c) is run 35. It is run 30's route (`make views NUM_CORES=8` in an empty build folder of a clean clone of 573806c) followed by `flow/eco_run30.sh` at 5ec5016, which applies run 33's metal ECO, two edits drawn by hand (the output net of one hold cell and a strap and cut on one clock gate's net) and the Vt-swap ECO, and writes the views again. `signoff run signoff/tsp.toml -j 11 --record` on it ends **SIGNOFF PASS** (27 items), and so does the run with the release bars (28 items); the project's own checks pass on it. Release 2.0 (tag `v2.0`, `doc/release-2.0.rst`) is this layout, with the integration notes in `doc/integration.rst`. Release 1.0 (`doc/release-1.0.rst`) was run 23's layout of the RTL of b9e9c0a, which was not signed off.
+The current RTL (e0f5da0) shortens each reorder slot's loop in three places, so that the block sustains its throughput figure at the partners' latency limits: a line request can take the slot that a read frees in that read's cycle, the oldest row is taken from its bank write register instead of the macro, and an empty slice request queue passes a push to its port flops. Its layout is run 40 (`make views NUM_CORES=8` in an empty build folder of a clean clone of the same RTL and flow). Placement closes setup at SS (+0.2 ps on placement parasitics, starting utilization 55.25%), and the global route's repair ends at +10.1 ps, as run 30's did for 573806c. The detailed route was in its pass 3 (11,909 violations after pass 2) when these figures were written; the views, the project's checks and the sign-off of this layout have not run (runs/40). It is not signed off yet.
 
-Not every target is met. The throughput figure of 900 rows per kcycle is missed at the partners' latency limits (depths 8 and 16), at 25% dirty lines with snoop answers in random order (depth 8), and at 25% dirty lines at the built depth of 4. Each miss stands in `signoff/pending` with its figure and cause, so the design as a whole is not signed off. At the latency limits the 256 reorder slots bind: each is held 38 core cycles beyond the partners' 245, and about 20 of those are the wait for older rows while the slices' response lanes are 90% busy. Three mends were tried and missed, and none is on main: slot storage taken at the read (runs/36, with a stall fault found in its review), four cuts in the slot's loop within the slot rule (runs/37, 898 to 905 at depth 8) and a buffer of held reads (runs/38, over the floorplan's utilization). Closing it needs a change to the requirement (more slots, a slot freed before its row is read, or the figure stated at a lower latency).
+The signed-off layout is run 35, of the previous RTL (573806c): run 30's route followed by `flow/eco_run30.sh` at 5ec5016 (run 33's metal ECO, two edits drawn by hand and the Vt-swap ECO). `signoff run signoff/tsp.toml -j 11 --record` on it ends **SIGNOFF PASS** (27 items), and so does the run with the release bars (28 items); the project's own checks pass on it. Release 2.0 (tag `v2.0`, `doc/release-2.0.rst`) is that layout, with the integration notes in `doc/integration.rst`. Release 1.0 (`doc/release-1.0.rst`) was run 23's layout of the RTL of b9e9c0a, which was not signed off.
 
-The layout figures below are run 35's (records in `runs/35-clock-strap-on-run-33.rst` and `runs/signoff.csv`). The throughput figures are of the RTL of 573806c unless a row names another commit; the test of `latency_limits` is that of 7ea0963. Earlier layouts and their figures are in `runs/`.
+On the current RTL the sustained figure at the latency limits, measured over 240,000 core cycles (`latency_limits_long`), is 901 to 903 rows per kcycle at depth 8 and 901 to 904 at depth 16, against 893 to 896 on 573806c (runs/39). Over the 60,000 cycles of `latency_limits` the figure varies by about 8 rows per kcycle from seed to seed, and one seed of six reads 898 at depth 8 and 899 at depth 16. That miss, 25% dirty lines with snoop answers in random order at depth 8 (890 to 906) and 25% dirty lines at the built depth of 4 (879 to 888) stand in `signoff/pending` with their figures and causes, so not every target is met.
+
+The layout figures below are run 35's, of the RTL of 573806c (records in `runs/35-clock-strap-on-run-33.rst` and `runs/signoff.csv`), except for the rows that name run 40. The throughput figures are of the current RTL unless a row names another commit. Earlier layouts and their figures are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 items: slack, clocks (16 of 16), electrical, routing (5 of 5), drc, lvs, parasitics, gatesim, equiv, rtl, crossings, power, ir, sdc, exceptions, constrained and goals among them; 28 with `--release` | `signoff run -j 11 --record`, run 35 |
+| Layout of the current RTL | signed off | **not signed off**: placement +0.2 ps at SS, global route +10.1 ps after its repair; the detailed route had not ended | run 40 |
+| Sign-off, run 35 (RTL of 573806c) | SIGNOFF PASS | **SIGNOFF PASS**, 27 items: slack, clocks (16 of 16), electrical, routing (5 of 5), drc, lvs, parasitics, gatesim, equiv, rtl, crossings, power, ir, sdc, exceptions, constrained and goals among them; 28 with `--release` | `signoff run -j 11 --record`, run 35 |
 | Setup and hold | not negative | setup +10.1 ps, hold +3.2 ps, modes func and shift at SS, TT and FF | signoff slack, run 35 |
 | Clock insertion | 350 ps core_clk, 420 ps divided | core_clk 338.3 / 272.7 / 241.2 ps at SS / TT / FF; slice_clk 336.4, cfg_clk 322.3 at SS | `make clock-report`, run 35 |
 | Skew within a domain and on crossings | 80 ps | core_clk -71.8 / -55.9 / -47.9 ps at SS / TT / FF, slice_clk 65.8 at SS; crossings within 50.2 | `make clock-report`, run 35 |
@@ -27,33 +30,37 @@ The layout figures below are run 35's (records in `runs/35-clock-strap-on-run-33
 | Equivalence and gate simulation | proven, every run passes | 28,982 registers and 2,061 outputs proved; 24 of 24 bench runs on the synthesized and routed netlists | signoff equiv and gatesim, run 35 |
 | Scan, four-state, divider sync | pass, with each bad input failing | 16 chains shift on the routed netlist; all pass | `make -k` of the project's checks, run 35 |
 | SLVT share of cells | at most 28% | 7.6% (8,274 of 108,176) | `make figures`, run 35 |
-| Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 54.18% | CI's `make check-floorplan` at 573806c; `make figures`, run 35 |
+| Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 55.25% on the current RTL; 54.18% on 573806c (run 35) | CI's `make check-floorplan` at 8fa5d39 and run 40's floorplan; `make figures`, run 35 |
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline in `flow/config.mk` |
 | Cells | about 100,000 placed (corrected plan) | 94,700 synthesized; 108,176 after the ECO; 18,822 um2 of cells | run 35 |
-| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | signoff mutants, run 35 |
-| Coverage | 90% of lines and branches | 705 of 705 lines, 299 of 300 branches (not `tsp_descriptor.sv:115`) | signoff coverage, run 35 |
-| Throughput, workload (10% dirty), depth 4 (built) | 900 per kcycle | 914 (sign-off bench, seed 1); 907 to 914 over seeds 1 to 4 | signoff bench, run 35; `scripts/workload_depth.py --depth 4 --seeds 1 2 3 4` at 83a0966 |
-| Throughput, 16-row tiles of pitch 256 lines and 65-line pitch | 900 per kcycle, own figure | 947 and 949 | signoff bench, run 35 |
-| All-dirty tiles | own figure (at most 250) | 250 per kcycle | signoff bench, run 35 |
-| Throughput, workload, depth 8 | 900 per kcycle | 909 to 914 (seeds 1 to 4) | `scripts/workload_depth.py --depth 8` at 97d4c32 (RTL of 83a0966) |
-| Throughput at 25% dirty lines, depth 8 | 900 per kcycle | 940 to 947 random, 949 to 952 every fourth line | `make throughput-depth8` |
-| Throughput at the latency limits (10% dirty, partner means 106.9 and 217.6 to 218.6 ns), depth 8 | 900 per kcycle | **missed**: 894 to 901 over seeds 1 to 6 (mean 896.0); listed | `scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 5 6 --tests latency_limits` (runs/34) |
-| Throughput at the latency limits, depth 16 | 900 per kcycle | **missed**: 891 to 895 over seeds 1 to 6 (mean 893.3); listed | the same at `--depth 16` (runs/34) |
-| Throughput at 25% dirty lines, snoop answers in random order, depth 8 | 900 per kcycle | **missed**: 881 to 893 (seeds 1 to 4); 906 to 914 at depth 16; listed | `make throughput-depth8` |
-| Throughput at 25% dirty lines, depth 4 (built) | 900 per kcycle | **missed**: 854 to 864, and 861 to 865 with every fourth line dirty; listed | `scripts/workload_depth.py --depth 4 --tests dirty25,dirty25_even` |
+| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | signoff mutants in CI's `make ci` at 8fa5d39 |
+| Coverage | 90% of lines and branches | 701 of 701 lines, 296 of 296 branches | signoff coverage in CI's `make ci` at 8fa5d39 |
+| Throughput, workload (10% dirty), depth 4 (built) | 900 per kcycle | 915 to 920 over seeds 1 to 4 (573806c: 907 to 914) | `scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests workload,pitch256` |
+| Throughput, 16-row tiles of pitch 256 lines and 65-line pitch | 900 per kcycle, own figure | 951 to 954 (seeds 1 to 4), and 954 for pitch 65 | the same; sign-off bench in CI's `make ci` |
+| All-dirty tiles | own figure (at most 250) | 249 per kcycle | sign-off bench in CI's `make ci` |
+| Throughput, workload, depth 8 | 900 per kcycle | 913 to 919 (seeds 1 to 4) | `scripts/workload_depth.py --depth 8 --seeds 1 2 3 4` |
+| Throughput at 25% dirty lines, depth 8 | 900 per kcycle | 944 to 948 random, 952 to 956 every fourth line (seeds 1 to 6) | `make throughput-depth8` |
+| Sustained throughput at the latency limits (10% dirty, partner means 106.9 and 219.1 to 219.4 ns), over 240,000 core cycles, depth 8 | 900 per kcycle | 901 to 903 over seeds 1 to 6 (573806c: 893 to 896) | `make throughput-depth8` (`latency_limits_long`) |
+| The same over 240,000 core cycles, depth 16 | 900 per kcycle | 901 to 904 over seeds 1 to 6 (573806c: 892 to 895) | `scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 5 6 --tests latency_limits_long` |
+| Throughput at the latency limits over 60,000 core cycles, depth 8 | 900 per kcycle | **missed** on one seed: 898 to 907 over seeds 1 to 6 (mean 902.5), 901 to 905 over seeds 7 to 12; listed | `make throughput-depth8` (`latency_limits`); runs/39 |
+| Throughput at the latency limits over 60,000 core cycles, depth 16 | 900 per kcycle | **missed** on one seed: 899 to 905 over seeds 1 to 6 (mean 902.2); listed | `scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 5 6 --tests latency_limits` |
+| Throughput at 25% dirty lines, snoop answers in random order, depth 8 | 900 per kcycle | **missed**: 890 to 906 (seeds 1 to 6, mean 897.5; 573806c: 881 to 893); 905 to 921 at depth 16; listed | `make throughput-depth8`; the same script at depth 16 |
+| Throughput at 25% dirty lines, depth 4 (built) | 900 per kcycle | **missed**: 879 to 886, and 883 to 888 with every fourth line dirty (573806c: 854 to 865); listed | `scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even` |
 | Channel hash, tiles of power-of-two pitch | no channel above 8 of 16 rows | met at every pitch 2^k, k = 0 to 45; the 1,024-row check passes (276 of 1,024 at most, pitch 31; limit 276) | `python3 -m pytest -q model` |
-| Oldest line's last beat to row output | at most 11 core cycles | 8, asserted in every bench run | signoff bench (figure measured at b9e9c0a) |
+| Oldest line's last beat to row output | at most 11 core cycles | 6 (573806c: 8), asserted in every bench run | sign-off bench in CI's `make ci` (`latency`) |
 | Peak delivery | one row per core cycle | 64 consecutive rows from a full reorder buffer, asserted (`peak`) | signoff bench, run 35 |
 
 ### RTL freeze
 
-The RTL was frozen at 25e14d3 and changed after it, each time with the reason from a report in the commit: 8d66dda (engine outputs from flops, slice reset copies by region, snoop beat 1 reserved), b9e9c0a (core reset copies by region), bbcf638 (four snoop line buffers and the data lane's room rule, for throughput at 25% dirty lines), 83a0966 (the channel hash's masks) and 573806c (the head's row index counted instead of stored in each slot, for the starting utilization). The outline of 25e14d3 is unchanged (core 185.76 x 260.28 um, die 190.08 x 264.60 um, keep-out 92.88 x 51.84 um, fixed in `flow/config.mk`). The first synthesis (run 01) corrected the requirement's estimate of about 50,000 cells to about 95,000 synthesized and 100,000 placed, with no unit shrunk and no logic added.
+The RTL was frozen at 25e14d3 and changed after it, each time with the reason from a report in the commit: 8d66dda (engine outputs from flops, slice reset copies by region, snoop beat 1 reserved), b9e9c0a (core reset copies by region), bbcf638 (four snoop line buffers and the data lane's room rule, for throughput at 25% dirty lines), 83a0966 (the channel hash's masks), 573806c (the head's row index counted instead of stored in each slot, for the starting utilization) and e0f5da0 (the slot's loop shortened in three places, for the sustained figure at the latency limits). The outline of 25e14d3 is unchanged (core 185.76 x 260.28 um, die 190.08 x 264.60 um, keep-out 92.88 x 51.84 um, fixed in `flow/config.mk`). The first synthesis (run 01) corrected the requirement's estimate of about 50,000 cells to about 95,000 synthesized and 100,000 placed, with no unit shrunk and no logic added.
 
 ### Closed and open
 
 Closed on the RTL of 573806c by run 35: every item of the sign-off command, and the project's checks (clock report at every corner, scan shift, four-state, divider sync, SLVT share, starting utilization).
 
-Open, each listed in `signoff/pending`: the four throughput misses in the table. The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
+Closed on the current RTL: the sustained figure at the latency limits over 240,000 core cycles at depths 8 and 16, and CI's items (bench, mutants, coverage, the flow through placement, the early sign-off, the floorplan check at 55.25%).
+
+Open: the sign-off of run 40, and the four throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, snoop answers in random order at depth 8, and 25% dirty lines at depth 4). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
 
 ### Known weaknesses
 
@@ -66,8 +73,9 @@ Open, each listed in `signoff/pending`: the four throughput misses in the table.
 - The router's session still crashes in its destructor at exit (run 23); the route recipe accepts the exit status only once the database is marked written.
 - The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns.
 - The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive.
-- The probe pipeline's protocol model (`proto/tsp_probe_pipeline.m`) follows the probe unit of bbcf638 with two snoop line buffers (four pass too, but take 4 min 26 s alone), six entries and an answer queue of 3, against four buffers, 128 entries and 16 in the RTL. It leaves out more than one slice channel, the probe queue, addresses and data, stale clean acks, out-of-sequence beats and the lost write-back count, and does not check the ready rule at 16 entries or a stale answer whose entry is taken again before it is processed (`proto/README.rst`). The gather's third line buffer is not in the protocol models; the message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
+- The probe pipeline's protocol model (`proto/tsp_probe_pipeline.m`) follows the probe unit and the slice request queue of the current RTL with two snoop line buffers (four pass too, but take 4 min 24 s alone), six entries and an answer queue of 3, against four buffers, 128 entries and 16 in the RTL. It leaves out more than one slice channel, the probe queue, addresses and data, stale clean acks, out-of-sequence beats, the lost write-back count and the order of reads at the request port flop, and does not check the ready rule at 16 entries or a stale answer whose entry is taken again before it is processed (`proto/README.rst`). The gather's third line buffer is not in the protocol models; the message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
 - The bench's 25% dirty-line tests fail at depth 4 and are not in the sign-off bench's list; `make throughput-depth8` runs them at depth 8 in CI. The `dirty25_even` test missed by only 6 to 12 per kcycle at depth 8 before bbcf638 and already passed at depth 16, so it is a weak test of the line buffers.
+- The sustained figure at the latency limits has 1 to 4 rows per kcycle of margin over 240,000 cycles, and the partners' probe plus slice mean rises with the block's rate to 219.4 ns, 0.6 ns from the condition. The starting utilization of the current RTL, 55.25%, leaves 0.25 points of the floorplan check's 1.5.
 - In `latency_limits` the block's own `slcN_rsp_ready` stalls (20 to 60 of a window's 30,000 slice edges per channel) push later first offers back, which makes the test slightly stricter. The test uses random pitches only. Its partners' means rise with the block's rate, because the lanes queue longer: with slot storage taken at the read, five of twelve runs read 220.1 ns and left the condition at 901 to 903 rows per kcycle (runs/36).
 - The bench's snoop partner keeps the rule that answers for one line stay in order by construction: no bench check fails when the partner breaks it (the collision test passed with the rule deleted, in a work copy), and in `dirty25_any_order` two answers for one line rarely meet. That test's cause (late answers holding the slots of the rows behind them) is read from the spread of answer times, not measured slot by slot.
 - The head's row index is counted, not stored: it holds only while every descriptor's rows take consecutive slots from index 0 and every slot passes the head in order, aborted rows included. The bench checks `eng_row_index` on every row, across slice resets and flushes.
@@ -83,7 +91,7 @@ The project needs the tools of the machine image: `signoff` (the project's sign-
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `make throughput-depth8`, `signoff run --early` and the floorplan and scan check. CI runs it through `.ci/run`. |
-| `make throughput-depth8` | The bench's throughput tests at `SLICE_QUEUE_DEPTH` = 8 (25% dirty lines in three forms, and the latency limits), four seeds each, judged against 900 per kcycle; a miss with a row `throughput-depth8-TEST` in `signoff/pending` stands down to the row's lowest figure and fails below it. `scripts/workload_depth.py --depth D --tests NAMES` runs any bench tests at another depth. |
+| `make throughput-depth8` | The bench's throughput tests at `SLICE_QUEUE_DEPTH` = 8 (25% dirty lines in three forms, and the latency limits over 60,000 and 240,000 core cycles), six seeds each, judged against 900 per kcycle; a miss with a row `throughput-depth8-TEST` in `signoff/pending` stands down to the row's lowest figure and fails below it. `scripts/workload_depth.py --depth D --tests NAMES` runs any bench tests at another depth. |
 | `make bench` | The testbench on the RTL under `signoff`. |
 | `make model` | The two Murphi protocol models in `proto/`. |
 | `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global routing with its repair on the global route's parasitics and detailed routing, in `build/flow/`, each stage saving its database. |
