@@ -460,11 +460,11 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - `40 <40-layout-of-e0f5da0.rst>`_
      - 79dc622, the RTL and flow of e0f5da0, empty folder
      - 4
-     - detailed route, pass 3 (not ended); global route repaired to +10.1 ps from -42.2; views, checks and sign-off not run
-     - +10.1 at global route after repair (+0.2 at placement)
-     - 0 at global route after repair
-     - -0.0 at FF on the global route's estimate
+     - views and the project's checks; detailed route clean after pass 7; Vt-swap ECO leaves 3 setup endpoints at SS (gather flag to clock gate enables); clock report's bad input not caught on crossing skew; sign-off not run
+     - -26.2 at SS after the Vt-swap ECO (-60.4 before; +10.1 at global route)
+     - -46.4
+     - +3.1 at FF, +12.2 at TT
      - 0
-     - 11,909 after pass 2
-     - 103,997 placed
-     - 17,272 (scan flops, at floorplan); 17,892 placed
+     - 0 (router, after pass 7)
+     - 110,701 logic cells (ECO)
+     - 17,272 (scan flops, at floorplan); 19,137 routed

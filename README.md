@@ -4,11 +4,11 @@ Columbine-TSP is the tile streaming port that sits beside the shared cache in ea
 
 ![Routed design](doc/routed_run35.png)
 
-Run 35's routed design (M1 hidden): the reorder buffer's 18 macros in two facing columns west of the middle, the tracker in the north band, the keep-out in the north-east corner, engine pins west, snoop pins north and slice pins east.
+Run 35's routed design (M1 hidden; run 40's is `doc/routed_run40.png`): the reorder buffer's 18 macros in two facing columns west of the middle, the tracker in the north band, the keep-out in the north-east corner, engine pins west, snoop pins north and slice pins east.
 
 ## Status
 
-The current RTL (e0f5da0) shortens each reorder slot's loop in three places, so that the block sustains its throughput figure at the partners' latency limits: a line request can take the slot that a read frees in that read's cycle, the oldest row is taken from its bank write register instead of the macro, and an empty slice request queue passes a push to its port flops. Its layout is run 40 (`make views NUM_CORES=8` in an empty build folder of a clean clone of the same RTL and flow). Placement closes setup at SS (+0.2 ps on placement parasitics, starting utilization 55.25%), and the global route's repair ends at +10.1 ps, as run 30's did for 573806c. The detailed route was in its pass 3 (11,909 violations after pass 2) when these figures were written; the views, the project's checks and the sign-off of this layout have not run (runs/40). It is not signed off yet.
+The current RTL (e0f5da0) shortens each reorder slot's loop in three places, so that the block sustains its throughput figure at the partners' latency limits: a line request can take the slot that a read frees in that read's cycle, the oldest row is taken from its bank write register instead of the macro, and an empty slice request queue passes a push to its port flops. Its layout is run 40 (`make views NUM_CORES=8` in an empty build folder of a clean clone of the same RTL and flow). Placement closes setup at SS (+0.2 ps, starting utilization 55.25%), the global route's repair ends at +10.1 ps, and the detailed route ends with no violation. On the route's extraction the Vt-swap ECO leaves setup at SS at -26.2 ps on 3 endpoints (a gather's line flag through the read decision to clock gate enables), and hold meets at every corner. The project's checks pass on it except the clock report's check on its bad input, whose delay chain landed on a leaf with no crossing (runs/40). The sign-off command has not run on it. It is not signed off yet.
 
 The signed-off layout is run 35, of the previous RTL (573806c): run 30's route followed by `flow/eco_run30.sh` at 5ec5016 (run 33's metal ECO, two edits drawn by hand and the Vt-swap ECO). `signoff run signoff/tsp.toml -j 11 --record` on it ends **SIGNOFF PASS** (27 items), and so does the run with the release bars (28 items); the project's own checks pass on it. Release 2.0 (tag `v2.0`, `doc/release-2.0.rst`) is that layout, with the integration notes in `doc/integration.rst`. Release 1.0 (`doc/release-1.0.rst`) was run 23's layout of the RTL of b9e9c0a, which was not signed off.
 
@@ -18,7 +18,7 @@ The layout figures below are run 35's, of the RTL of 573806c (records in `runs/3
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Layout of the current RTL | signed off | **not signed off**: placement +0.2 ps at SS, global route +10.1 ps after its repair; the detailed route had not ended | run 40 |
+| Layout of the current RTL | signed off | **not signed off**: no router violation; setup at SS **-26.2 ps** on 3 endpoints after the Vt-swap ECO, hold met at FF (+3.1 ps) and TT; clock report passes (core_clk 341.8 ps at SS, crossings within 50.9 ps); 16 scan chains; SLVT 8.7%; sign-off not run | run 40 |
 | Sign-off, run 35 (RTL of 573806c) | SIGNOFF PASS | **SIGNOFF PASS**, 27 items: slack, clocks (16 of 16), electrical, routing (5 of 5), drc, lvs, parasitics, gatesim, equiv, rtl, crossings, power, ir, sdc, exceptions, constrained and goals among them; 28 with `--release` | `signoff run -j 11 --record`, run 35 |
 | Setup and hold | not negative | setup +10.1 ps, hold +3.2 ps, modes func and shift at SS, TT and FF | signoff slack, run 35 |
 | Clock insertion | 350 ps core_clk, 420 ps divided | core_clk 338.3 / 272.7 / 241.2 ps at SS / TT / FF; slice_clk 336.4, cfg_clk 322.3 at SS | `make clock-report`, run 35 |
@@ -60,7 +60,7 @@ Closed on the RTL of 573806c by run 35: every item of the sign-off command, and 
 
 Closed on the current RTL: the sustained figure at the latency limits over 240,000 core cycles at depths 8 and 16, and CI's items (bench, mutants, coverage, the flow through placement, the early sign-off, the floorplan check at 55.25%).
 
-Open: the sign-off of run 40, and the four throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, snoop answers in random order at depth 8, and 25% dirty lines at depth 4). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
+Open: the three setup endpoints of run 40 at SS and its sign-off, the clock report's bad input on run 40's tree, and the four throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, snoop answers in random order at depth 8, and 25% dirty lines at depth 4). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
 
 ### Known weaknesses
 
