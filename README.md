@@ -12,43 +12,43 @@ The current RTL (e0f5da0) shortens each reorder slot's loop in three places, so 
 
 The signed-off layout is run 35, of the previous RTL (573806c): run 30's route followed by `flow/eco_run30.sh` at 5ec5016 (run 33's metal ECO, two edits drawn by hand and the Vt-swap ECO). `signoff run signoff/tsp.toml -j 11 --record` on it ends **SIGNOFF PASS** (27 items), and so does the run with the release bars (28 items); the project's own checks pass on it. Release 2.0 (tag `v2.0`, `doc/release-2.0.rst`) is that layout, with the integration notes in `doc/integration.rst`. Release 1.0 (`doc/release-1.0.rst`) was run 23's layout of the RTL of b9e9c0a, which was not signed off.
 
-On the current RTL the sustained figure at the latency limits, measured over 240,000 core cycles (`latency_limits_long`), is 901 to 903 rows per kcycle at depth 8 and 901 to 904 at depth 16, against 893 to 896 on 573806c (runs/39). Over the 60,000 cycles of `latency_limits` the figure varies by about 8 rows per kcycle from seed to seed, and one seed of six reads 898 at depth 8 and 899 at depth 16. That miss, 25% dirty lines with snoop answers in random order at depth 8 (890 to 906) and 25% dirty lines at the built depth of 4 (879 to 888) stand in `signoff/pending` with their figures and causes, so not every target is met.
+On the current RTL the sustained figure at the latency limits, measured over 240,000 core cycles (`latency_limits_long`), is 901 to 903 rows per kcycle at depth 8 and 901 to 904 at depth 16, against 893 to 896 on 573806c (runs/39). Over the 60,000 cycles of `latency_limits` the figure varies by about 8 rows per kcycle from seed to seed, and one seed of six reads 898 at depth 8 and 899 at depth 16. That miss, run 40's setup at SS and its clock report's bad input (below), 25% dirty lines with snoop answers in random order at depth 8 (890 to 906) and 25% dirty lines at the built depth of 4 (879 to 888) stand in `signoff/pending` with their figures and causes, so not every target is met.
 
 The layout figures below are run 35's, of the RTL of 573806c (records in `runs/35-clock-strap-on-run-33.rst` and `runs/signoff.csv`), except for the rows that name run 40. The throughput figures are of the current RTL unless a row names another commit. Earlier layouts and their figures are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Layout of the current RTL | signed off | **not signed off**: no router violation; setup at SS **-26.2 ps** on 3 endpoints after the Vt-swap ECO, hold met at FF (+3.1 ps) and TT; clock report passes (core_clk 341.8 ps at SS, crossings within 50.9 ps); 16 scan chains; SLVT 8.7%; sign-off not run | run 40 |
-| Sign-off, run 35 (RTL of 573806c) | SIGNOFF PASS | **SIGNOFF PASS**, 27 items: slack, clocks (16 of 16), electrical, routing (5 of 5), drc, lvs, parasitics, gatesim, equiv, rtl, crossings, power, ir, sdc, exceptions, constrained and goals among them; 28 with `--release` | `signoff run -j 11 --record`, run 35 |
-| Setup and hold | not negative | setup +10.1 ps, hold +3.2 ps, modes func and shift at SS, TT and FF | signoff slack, run 35 |
-| Clock insertion | 350 ps core_clk, 420 ps divided | core_clk 338.3 / 272.7 / 241.2 ps at SS / TT / FF; slice_clk 336.4, cfg_clk 322.3 at SS | `make clock-report`, run 35 |
-| Skew within a domain and on crossings | 80 ps | core_clk -71.8 / -55.9 / -47.9 ps at SS / TT / FF, slice_clk 65.8 at SS; crossings within 50.2 | `make clock-report`, run 35 |
-| Clock pin slew at TT | 60 ps | 59.452 ps at most, 0 of 28,982 pins over | signoff clocks, run 35 |
-| Data slew and capacitance | 320 ps, library limits | 313.2 ps at most (SS), 14.65 fF against 23.04 at most; none over at any corner | signoff electrical, run 35 |
-| Routing, DRC, LVS | clean | no router violation; 0 judged DRC markers (88,341 markers of stock-block rules not judged); 0 shorts, 0 of 111,053 nets open; 1,101,511 um of wire | signoff routing, drc and lvs, run 35 |
-| Power and static IR drop | 3% per rail | 155.5 mW (workload, TT); 2.06% (14.4 mV) worst rail | signoff power and ir, run 35 |
-| Equivalence and gate simulation | proven, every run passes | 28,982 registers and 2,061 outputs proved; 24 of 24 bench runs on the synthesized and routed netlists | signoff equiv and gatesim, run 35 |
-| Scan, four-state, divider sync | pass, with each bad input failing | 16 chains shift on the routed netlist; all pass | `make -k` of the project's checks, run 35 |
-| SLVT share of cells | at most 28% | 7.6% (8,274 of 108,176) | `make figures`, run 35 |
-| Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 55.25% on the current RTL; 54.18% on 573806c (run 35) | CI's `make check-floorplan` at 8fa5d39 and run 40's floorplan; `make figures`, run 35 |
-| Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline in `flow/config.mk` |
-| Cells | about 100,000 placed (corrected plan) | 94,700 synthesized; 108,176 after the ECO; 18,822 um2 of cells | run 35 |
-| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | signoff mutants in CI's `make ci` at 8fa5d39 |
-| Coverage | 90% of lines and branches | 701 of 701 lines, 296 of 296 branches | signoff coverage in CI's `make ci` at 8fa5d39 |
-| Throughput, workload (10% dirty), depth 4 (built) | 900 per kcycle | 915 to 920 over seeds 1 to 4 (573806c: 907 to 914) | `scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests workload,pitch256` |
-| Throughput, 16-row tiles of pitch 256 lines and 65-line pitch | 900 per kcycle, own figure | 951 to 954 (seeds 1 to 4), and 954 for pitch 65 | the same; sign-off bench in CI's `make ci` |
-| All-dirty tiles | own figure (at most 250) | 249 per kcycle | sign-off bench in CI's `make ci` |
-| Throughput, workload, depth 8 | 900 per kcycle | 913 to 919 (seeds 1 to 4) | `scripts/workload_depth.py --depth 8 --seeds 1 2 3 4` |
-| Throughput at 25% dirty lines, depth 8 | 900 per kcycle | 944 to 948 random, 952 to 956 every fourth line (seeds 1 to 6) | `make throughput-depth8` |
-| Sustained throughput at the latency limits (10% dirty, partner means 106.9 and 219.1 to 219.4 ns), over 240,000 core cycles, depth 8 | 900 per kcycle | 901 to 903 over seeds 1 to 6 (573806c: 893 to 896) | `make throughput-depth8` (`latency_limits_long`) |
-| The same over 240,000 core cycles, depth 16 | 900 per kcycle | 901 to 904 over seeds 1 to 6 (573806c: 892 to 895) | `scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 5 6 --tests latency_limits_long` |
-| Throughput at the latency limits over 60,000 core cycles, depth 8 | 900 per kcycle | **missed** on one seed: 898 to 907 over seeds 1 to 6 (mean 902.5), 901 to 905 over seeds 7 to 12; listed | `make throughput-depth8` (`latency_limits`); runs/39 |
-| Throughput at the latency limits over 60,000 core cycles, depth 16 | 900 per kcycle | **missed** on one seed: 899 to 905 over seeds 1 to 6 (mean 902.2); listed | `scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 5 6 --tests latency_limits` |
-| Throughput at 25% dirty lines, snoop answers in random order, depth 8 | 900 per kcycle | **missed**: 890 to 906 (seeds 1 to 6, mean 897.5; 573806c: 881 to 893); 905 to 921 at depth 16; listed | `make throughput-depth8`; the same script at depth 16 |
-| Throughput at 25% dirty lines, depth 4 (built) | 900 per kcycle | **missed**: 879 to 886, and 883 to 888 with every fourth line dirty (573806c: 854 to 865); listed | `scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even` |
-| Channel hash, tiles of power-of-two pitch | no channel above 8 of 16 rows | met at every pitch 2^k, k = 0 to 45; the 1,024-row check passes (276 of 1,024 at most, pitch 31; limit 276) | `python3 -m pytest -q model` |
-| Oldest line's last beat to row output | at most 11 core cycles | 6 (573806c: 8), asserted in every bench run | sign-off bench in CI's `make ci` (`latency`) |
-| Peak delivery | one row per core cycle | 64 consecutive rows from a full reorder buffer, asserted (`peak`) | signoff bench, run 35 |
+| Layout of the current RTL | signed off | **not signed off**: no router violation; setup at SS **-26.2 ps** on 3 endpoints after the Vt-swap ECO, hold met at FF (+3.1 ps) and TT; clock report passes (core_clk 341.8 ps at SS, crossings within 50.9 ps); 16 scan chains; SLVT 8.7%; sign-off not run | run 40 (RTL of e0f5da0) |
+| Sign-off, run 35 (RTL of 573806c) | SIGNOFF PASS | **SIGNOFF PASS**, 27 items: slack, clocks (16 of 16), electrical, routing (5 of 5), drc, lvs, parasitics, gatesim, equiv, rtl, crossings, power, ir, sdc, exceptions, constrained and goals among them; 28 with `--release` | `signoff run -j 11 --record`, run 35 (RTL of 573806c) |
+| Setup and hold | not negative | setup +10.1 ps, hold +3.2 ps, modes func and shift at SS, TT and FF | signoff slack, run 35 (RTL of 573806c) |
+| Clock insertion | 350 ps core_clk, 420 ps divided | core_clk 338.3 / 272.7 / 241.2 ps at SS / TT / FF; slice_clk 336.4, cfg_clk 322.3 at SS | `make clock-report`, run 35 (RTL of 573806c) |
+| Skew within a domain and on crossings | 80 ps | core_clk -71.8 / -55.9 / -47.9 ps at SS / TT / FF, slice_clk 65.8 at SS; crossings within 50.2 | `make clock-report`, run 35 (RTL of 573806c) |
+| Clock pin slew at TT | 60 ps | 59.452 ps at most, 0 of 28,982 pins over | signoff clocks, run 35 (RTL of 573806c) |
+| Data slew and capacitance | 320 ps, library limits | 313.2 ps at most (SS), 14.65 fF against 23.04 at most; none over at any corner | signoff electrical, run 35 (RTL of 573806c) |
+| Routing, DRC, LVS | clean | no router violation; 0 judged DRC markers (88,341 markers of stock-block rules not judged); 0 shorts, 0 of 111,053 nets open; 1,101,511 um of wire | signoff routing, drc and lvs, run 35 (RTL of 573806c) |
+| Power and static IR drop | 3% per rail | 155.5 mW (workload, TT); 2.06% (14.4 mV) worst rail | signoff power and ir, run 35 (RTL of 573806c) |
+| Equivalence and gate simulation | proven, every run passes | 28,982 registers and 2,061 outputs proved; 24 of 24 bench runs on the synthesized and routed netlists | signoff equiv and gatesim, run 35 (RTL of 573806c) |
+| Scan, four-state, divider sync | pass, with each bad input failing | 16 chains shift on the routed netlist; all pass | `make -k` of the project's checks, run 35 (RTL of 573806c) |
+| SLVT share of cells | at most 28% | 7.6% (8,274 of 108,176) | `make figures`, run 35 (RTL of 573806c) |
+| Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 55.25% on the current RTL; 54.18% on 573806c (run 35) | CI's `make check-floorplan` at 8fa5d39 and run 40's floorplan; `make figures`, run 35 (RTL of 573806c) |
+| Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline in `flow/config.mk`, unchanged since 38f3d3b |
+| Cells | about 100,000 placed (corrected plan) | 94,700 synthesized; 108,176 after the ECO; 18,822 um2 of cells | run 35 (RTL of 573806c) |
+| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | signoff mutants in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
+| Coverage | 90% of lines and branches | 701 of 701 lines, 296 of 296 branches | signoff coverage in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
+| Throughput, workload (10% dirty), depth 4 (built) | 900 per kcycle | 915 to 920 over seeds 1 to 4 (573806c: 907 to 914) | `scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests workload,pitch256` at 8fa5d39 (RTL of e0f5da0) |
+| Throughput, 16-row tiles of pitch 256 lines and 65-line pitch | 900 per kcycle, own figure | 951 to 954 (seeds 1 to 4), and 954 for pitch 65 | the same at 8fa5d39, and the sign-off bench in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
+| All-dirty tiles | own figure (at most 250) | 249 per kcycle | sign-off bench in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
+| Throughput, workload, depth 8 | 900 per kcycle | 913 to 919 (seeds 1 to 4) | `scripts/workload_depth.py --depth 8 --seeds 1 2 3 4` at 8fa5d39 (RTL of e0f5da0) |
+| Throughput at 25% dirty lines, depth 8 | 900 per kcycle | 944 to 948 random, 952 to 956 every fourth line (seeds 1 to 6) | `make throughput-depth8` at 8fa5d39 (RTL of e0f5da0) |
+| Sustained throughput at the latency limits (10% dirty, partner means 106.9 and 219.1 to 219.4 ns), over 240,000 core cycles, depth 8 | 900 per kcycle | 901 to 903 over seeds 1 to 6 (573806c: 893 to 896) | `make throughput-depth8` (`latency_limits_long`) at 8fa5d39 (RTL of e0f5da0) |
+| The same over 240,000 core cycles, depth 16 | 900 per kcycle | 901 to 904 over seeds 1 to 6 (573806c: 892 to 895) | `scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 5 6 --tests latency_limits_long` at 8fa5d39 (RTL of e0f5da0) |
+| Throughput at the latency limits over 60,000 core cycles, depth 8 | 900 per kcycle | **missed** on one seed: 898 to 907 over seeds 1 to 6 (mean 902.5), 901 to 905 over seeds 7 to 12; listed | `make throughput-depth8` (`latency_limits`) at 8fa5d39 (RTL of e0f5da0); seeds 7 to 12 in runs/39 |
+| Throughput at the latency limits over 60,000 core cycles, depth 16 | 900 per kcycle | **missed** on one seed: 899 to 905 over seeds 1 to 6 (mean 902.2); listed | `scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 5 6 --tests latency_limits` at 8fa5d39 (RTL of e0f5da0) |
+| Throughput at 25% dirty lines, snoop answers in random order, depth 8 | 900 per kcycle | **missed**: 890 to 906 (seeds 1 to 6, mean 897.5; 573806c: 881 to 893); 905 to 921 at depth 16; listed | `make throughput-depth8` and the same script at depth 16, at 8fa5d39 (RTL of e0f5da0) |
+| Throughput at 25% dirty lines, depth 4 (built) | 900 per kcycle | **missed**: 879 to 886, and 883 to 888 with every fourth line dirty (573806c: 854 to 865); listed | `scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even` at 8fa5d39 (RTL of e0f5da0) |
+| Channel hash, tiles of power-of-two pitch | no channel above 8 of 16 rows | met at every pitch 2^k, k = 0 to 45; the 1,024-row check passes (276 of 1,024 at most, pitch 31; limit 276) | `python3 -m pytest -q model` in CI's `make ci` at 7ec6092 |
+| Oldest line's last beat to row output | at most 11 core cycles | 6 (573806c: 8), asserted in every bench run | sign-off bench in CI's `make ci` (`latency`) at 7ec6092 (RTL of e0f5da0) |
+| Peak delivery | one row per core cycle | 64 consecutive rows from a full reorder buffer, asserted (`peak`) | sign-off bench in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
 
 ### RTL freeze
 
