@@ -79,7 +79,11 @@ export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_SL
 # the longest slice_clk trunk wire from a region's gate buffer without a repeater, in um (flow/cts.tcl)
 export TRUNK_REPEATER_SPAN = 100
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_SL
-export CLOCK_GATE_SINKS = 48
+# A functional gate's copy drives its registers itself (flow/cts.tcl). With copies of up to 48 registers, run 40's
+# route read 80.65 ps of clock pin slew at TT on 38 pins of one ICGx8DC copy of 43 port registers (sign-off's limit
+# is 60), where the driver alone gives about 36 ps into that load: the rest is its leaf wire, which the router
+# takes on the signal layers. Copies of at most 32 registers split that copy and 288 others in two.
+export CLOCK_GATE_SINKS = 32
 export CLOCK_GATE_SPAN = 40
 export CLOCK_SLICE_REGION_SINKS = 160
 export CLOCK_SLICE_REGION_SPAN = 120
@@ -91,6 +95,9 @@ export CROSSING_SKEW_TARGET = 45
 
 # repair after the tree and after global routing
 export SETUP_MARGIN = 10
+# late derate on the fan-in of the functional clock gates' enables in the repairs before detailed routing
+# (flow/gate_enable_margin.tcl): the constraints' 1.05 and 7% more for the estimate's shortfall on those paths
+export ENABLE_SETUP_DERATE = 1.12
 # hold margin of the ECO, which repairs on extracted parasitics, and of the core_clk paths at FF after the tree
 export HOLD_MARGIN = 5
 # hold margin of the repair after the tree at SS and of its divided-clock paths at FF, on the placement

@@ -12,6 +12,8 @@ read_db $::env(REPAIR_INPUT)
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc flow/tsp_flow.sdc
+source flow/gate_enable_margin.tcl
+gate_enable_margin
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(MIN_CLOCK_LAYER)
 set check $::env(REPAIR_CHECK)

@@ -96,18 +96,18 @@ $(FLOW_DIR)/cts_balanced.odb: $(FLOW_DIR)/cts.odb flow/crossing_balance.tcl flow
 	$(call RUN_COPY,crossing_balance,crossing_balance)
 	LIBRARY_CORNERS=slow $(OPENROAD) -log $(FLOW_DIR)/logs/crossing_balance.log $(FLOW_DIR)/logs/crossing_balance.run.tcl
 
-$(FLOW_DIR)/cts_setup.odb: $(FLOW_DIR)/cts_balanced.odb flow/cts_repair.tcl flow/port_buffers.tcl flow/corners.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/cts_setup.odb: $(FLOW_DIR)/cts_balanced.odb flow/cts_repair.tcl flow/gate_enable_margin.tcl flow/port_buffers.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,cts_repair,cts_setup)
 	LIBRARY_CORNERS=slow REPAIR_CHECK=setup REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/cts_setup.log $(FLOW_DIR)/logs/cts_setup.run.tcl
 
 # hold at FF on the core_clk paths with setup at SS in view, then at FF alone on the rest (flow/cts_repair.tcl)
-$(FLOW_DIR)/cts_hold_core.odb: $(FLOW_DIR)/cts_setup.odb flow/cts_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/cts_hold_core.odb: $(FLOW_DIR)/cts_setup.odb flow/cts_repair.tcl flow/gate_enable_margin.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,cts_repair,cts_hold_core)
 	LIBRARY_CORNERS="slow fast" REPAIR_CHECK=hold_core REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/cts_hold_core.log $(FLOW_DIR)/logs/cts_hold_core.run.tcl
 
-$(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_hold_core.odb flow/cts_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_hold_core.odb flow/cts_repair.tcl flow/gate_enable_margin.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,cts_repair,cts_hold)
 	LIBRARY_CORNERS=fast REPAIR_CHECK=hold REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/cts_hold.log $(FLOW_DIR)/logs/cts_hold.run.tcl
@@ -128,22 +128,22 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_repair.odb flow/global_route.tcl f
 
 # repair on the global route's parasitics: setup at SS, hold at FF with SS in view, slew at FF, setup at SS by sizing, each
 # with an incremental global route (flow/global_route_repair.tcl)
-$(FLOW_DIR)/global_route_setup.odb: $(FLOW_DIR)/global_route.odb flow/global_route_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/global_route_setup.odb: $(FLOW_DIR)/global_route.odb flow/global_route_repair.tcl flow/gate_enable_margin.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,global_route_repair,global_route_setup)
 	LIBRARY_CORNERS=slow GR_REPAIR_CHECK=setup REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/global_route_setup.log $(FLOW_DIR)/logs/global_route_setup.run.tcl
 
-$(FLOW_DIR)/global_route_hold.odb: $(FLOW_DIR)/global_route_setup.odb flow/global_route_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/global_route_hold.odb: $(FLOW_DIR)/global_route_setup.odb flow/global_route_repair.tcl flow/gate_enable_margin.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,global_route_repair,global_route_hold)
 	LIBRARY_CORNERS="slow fast" GR_REPAIR_CHECK=hold_core REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/global_route_hold.log $(FLOW_DIR)/logs/global_route_hold.run.tcl
 
-$(FLOW_DIR)/global_route_slew.odb: $(FLOW_DIR)/global_route_hold.odb flow/global_route_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/global_route_slew.odb: $(FLOW_DIR)/global_route_hold.odb flow/global_route_repair.tcl flow/gate_enable_margin.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,global_route_repair,global_route_slew)
 	LIBRARY_CORNERS=fast GR_REPAIR_CHECK=slew_fast REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/global_route_slew.log $(FLOW_DIR)/logs/global_route_slew.run.tcl
 
-$(FLOW_DIR)/global_route_repair.odb: $(FLOW_DIR)/global_route_slew.odb flow/global_route_repair.tcl flow/corners.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/global_route_repair.odb: $(FLOW_DIR)/global_route_slew.odb flow/global_route_repair.tcl flow/gate_enable_margin.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(call RUN_COPY,global_route_repair,global_route_setup_final)
 	LIBRARY_CORNERS=slow GR_REPAIR_CHECK=setup_final REPAIR_INPUT=$< REPAIR_OUTPUT=$@ \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/global_route_setup_final.log $(FLOW_DIR)/logs/global_route_setup_final.run.tcl

@@ -23,6 +23,8 @@ read_db $::env(REPAIR_INPUT)
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc flow/tsp_flow.sdc
+source flow/gate_enable_margin.tcl
+gate_enable_margin
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach layers {M2-M3 M4-M5 M6-M7} {
   set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT_[string map {- _} $layers])
