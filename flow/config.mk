@@ -79,10 +79,9 @@ export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_SL
 # the longest slice_clk trunk wire from a region's gate buffer without a repeater, in um (flow/cts.tcl)
 export TRUNK_REPEATER_SPAN = 100
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_SL
-# A functional gate's copy drives its registers itself (flow/cts.tcl). With copies of up to 48 registers, run 40's
-# route read 80.65 ps of clock pin slew at TT on 38 pins of one ICGx8DC copy of 43 port registers (sign-off's limit
-# is 60), where the driver alone gives about 36 ps into that load: the rest is its leaf wire, which the router
-# takes on the signal layers. Copies of at most 32 registers split that copy and 288 others in two.
+# A functional gate's copy drives its registers itself (flow/cts.tcl), and most of the clock pin slew at its
+# registers comes from its leaf wire, which the router takes on the signal layers: an ICGx8DC copy of 43 registers
+# read 80.65 ps at TT against sign-off's 60 (runs/40), where the driver alone gives about 36 ps into that load.
 export CLOCK_GATE_SINKS = 32
 export CLOCK_GATE_SPAN = 40
 export CLOCK_SLICE_REGION_SINKS = 160

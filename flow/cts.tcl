@@ -98,9 +98,9 @@ foreach pair $gate_loads {
   # to 16 registers, 239 of 456 ICGx3 and 71 of 276 ICGx5 (over 32) one step up. ICGx2 to ICGx5 load their
   # clock input alike (2.35 fF) and ICGx8DC with 6.4 fF. An ICGx5 with 25 to 32 registers took 40 ps at SS and
   # gave the latest core_clk registers of run 26's first tree (367.0 ps on this stage's estimate, against a gated
-  # mean of 337.7), where an ICGx8DC with 36 took 30 ps, so ICGx8DC started above 24. Run 40's route still read
-  # 80.65 ps at TT on an ICGx8DC of 43 registers, most of it in the leaf wire, so each size now takes fewer
-  # registers (ICGx3 up to 12, ICGx5 up to 16, ICGx8DC above), with copies of at most CLOCK_GATE_SINKS.
+  # mean of 337.7), where an ICGx8DC with 36 took 30 ps. With copies of at most CLOCK_GATE_SINKS registers, ICGx3
+  # takes up to 12, ICGx5 up to 16 and ICGx8DC the rest, since an ICGx8DC of 43 registers read 80.65 ps at TT
+  # on run 40's route, most of it in the leaf wire.
   set size [expr {$sinks <= 8 ? "ICGx2" : ($sinks <= 12 ? "ICGx3" : ($sinks <= 16 ? "ICGx5" : "ICGx8DC"))}]
   $inst swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
 }
