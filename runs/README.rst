@@ -468,3 +468,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 (router, after pass 7)
      - 110,701 logic cells (ECO)
      - 17,272 (scan flops, at floorplan); 19,137 routed
+   * - `41 <41-gate-copies-and-enable-margin.rst>`_
+     - e471ddb (RTL of e0f5da0; clock gate copies of at most 32 registers, a setup margin on the gates' enables before routing), empty folder
+     - 4
+     - views, the project's checks and sign-off; detailed route clean after pass 7; clock pin slew at TT 48.9 ps at most on the route's extraction (run 40: 80.65 at sign-off); sign-off's slack passes; electrical fails on data slew at FF on one net (324.8 ps, listed); clock report's bad input not caught on crossing skew
+     - +10.3 at SS after the Vt-swap ECO (-53.6 before; +10.2 at global route)
+     - 0
+     - -2.3 at FF on the ECO's extraction (one input path); sign-off's hold passes
+     - 0
+     - 0 (router, after pass 7)
+     - 111,203 logic cells (ECO)
+     - 17,271 (scan flops, at floorplan); 19,563 routed

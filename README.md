@@ -2,23 +2,23 @@
 
 Columbine-TSP is the tile streaming port that sits beside the shared cache in each core cluster of a server processor. It takes tile descriptors from the cluster's matrix engine, splits them into 64-byte line requests, probes the private caches for each line over the snoop channel, reads the line from its home cache slice over one of four slice channels, reorders the returning lines in 18 SRAMs and delivers one 512-bit row per core cycle to the engine, in order, after SEC-DED check and correction. It is one flat block, `tsp_top`, in ASAP7 at 1.125 GHz, with on-block divide-by-2 (slice_clk) and divide-by-4 (cfg_clk) clock domains and 19 SRAM macros.
 
-![Routed design](doc/routed_run35.png)
+![Routed design](doc/routed_run41.png)
 
-Run 35's routed design (M1 hidden; run 40's is `doc/routed_run40.png`): the reorder buffer's 18 macros in two facing columns west of the middle, the tracker in the north band, the keep-out in the north-east corner, engine pins west, snoop pins north and slice pins east.
+Run 41's routed design (M1 hidden; run 35's is `doc/routed_run35.png`): the reorder buffer's 18 macros in two facing columns west of the middle, the tracker in the north band, the keep-out in the north-east corner, engine pins west, snoop pins north and slice pins east.
 
 ## Status
 
-The current RTL (e0f5da0) shortens each reorder slot's loop in three places, so that the block sustains its throughput figure at the partners' latency limits: a line request can take the slot that a read frees in that read's cycle, the oldest row is taken from its bank write register instead of the macro, and an empty slice request queue passes a push to its port flops. Its layout is run 40 (`make views NUM_CORES=8` in an empty build folder of a clean clone of the same RTL and flow). Placement closes setup at SS (+0.2 ps, starting utilization 55.25%), the global route's repair ends at +10.1 ps, and the detailed route ends with no violation. On the route's extraction the Vt-swap ECO leaves setup at SS at -26.2 ps on 3 endpoints (a gather's line flag through the read decision to clock gate enables), and hold meets at every corner. The project's checks pass on it except the clock report's check on its bad input, whose delay chain landed on a leaf with no crossing (runs/40). The sign-off command has not run on it. It is not signed off yet.
+The current RTL (e0f5da0) shortens each reorder slot's loop in three places, so that the block sustains its throughput figure at the partners' latency limits: a line request can take the slot that a read frees in that read's cycle, the oldest row is taken from its bank write register instead of the macro, and an empty slice request queue passes a push to its port flops. Its layout is run 41 (`make views NUM_CORES=8` from an empty build folder on a new machine, with the flow of e471ddb: clock gate copies of at most 32 registers with stronger sizes, and a setup margin on the gates' enables in the repairs before routing; runs/41). The detailed route ends with no violation; on the route's extraction the Vt-swap ECO ends with setup at SS at +10.3 ps, and clock pin slew at TT is 48.9 ps at most. Its sign-off run (`signoff run signoff/tsp.toml -j 11 --record`) had not ended at this commit: 20 checks had passed (drc, lvs, parasitics, gatesim, equiv, power, ir, crossings and bench among them); electrical had failed on data slew at FF, 324.8 ps on 4 pins of one net against 320, which the Vt-swap ECO can't take and which is now listed in `signoff/pending`; slack had passed every item but the pending row of run 40's setup miss, which is removed; clocks, routing, the timing exceptions and the record had not ended. The project's checks pass on it except the clock report's check on its bad input, whose delay chain landed on a leaf of one register with no crossing (listed). It is not signed off.
 
 The signed-off layout is run 35, of the previous RTL (573806c): run 30's route followed by `flow/eco_run30.sh` at 5ec5016 (run 33's metal ECO, two edits drawn by hand and the Vt-swap ECO). `signoff run signoff/tsp.toml -j 11 --record` on it ends **SIGNOFF PASS** (27 items), and so does the run with the release bars (28 items); the project's own checks pass on it. Release 2.0 (tag `v2.0`, `doc/release-2.0.rst`) is that layout, with the integration notes in `doc/integration.rst`. Release 1.0 (`doc/release-1.0.rst`) was run 23's layout of the RTL of b9e9c0a, which was not signed off.
 
-On the current RTL the sustained figure at the latency limits, measured over 240,000 core cycles (`latency_limits_long`), is 901 to 903 rows per kcycle at depth 8 and 901 to 904 at depth 16, against 893 to 896 on 573806c (runs/39). Over the 60,000 cycles of `latency_limits` the figure varies by about 8 rows per kcycle from seed to seed, and one seed of six reads 898 at depth 8 and 899 at depth 16. That miss, run 40's setup at SS and its clock report's bad input (below), 25% dirty lines with snoop answers in random order at depth 8 (890 to 906) and 25% dirty lines at the built depth of 4 (879 to 888) stand in `signoff/pending` with their figures and causes, so not every target is met.
+On the current RTL the sustained figure at the latency limits, measured over 240,000 core cycles (`latency_limits_long`), is 901 to 903 rows per kcycle at depth 8 and 901 to 904 at depth 16, against 893 to 896 on 573806c (runs/39). Over the 60,000 cycles of `latency_limits` the figure varies by about 8 rows per kcycle from seed to seed, and one seed of six reads 898 at depth 8 and 899 at depth 16. That miss, run 41's data slew at FF and its clock report's bad input (above), 25% dirty lines with snoop answers in random order at depth 8 (890 to 906) and 25% dirty lines at the built depth of 4 (879 to 888) stand in `signoff/pending` with their figures and causes, so not every target is met.
 
-The layout figures below are run 35's, of the RTL of 573806c (records in `runs/35-clock-strap-on-run-33.rst` and `runs/signoff.csv`), except for the rows that name run 40. The throughput figures are of the current RTL unless a row names another commit. Earlier layouts and their figures are in `runs/`.
+The layout figures below are run 35's, of the RTL of 573806c (records in `runs/35-clock-strap-on-run-33.rst`), except for the rows that name run 41. The throughput figures are of the current RTL unless a row names another commit. Earlier layouts and their figures are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Layout of the current RTL | signed off | **not signed off**: no router violation; setup at SS **-26.2 ps** on 3 endpoints after the Vt-swap ECO, hold met at FF (+3.1 ps) and TT; clock report passes (core_clk 341.8 ps at SS, crossings within 50.9 ps); 16 scan chains; SLVT 8.7%; sign-off not run | run 40 (RTL of e0f5da0) |
+| Layout of the current RTL | signed off | **not signed off**: no router violation; setup at SS +10.3 ps after the Vt-swap ECO on the route's extraction, hold met at SS and TT, -2.3 ps at FF on one input path there (not failed by sign-off's slack); data slew at FF **324.8 ps** on 4 pins against 320 (listed); clock report passes (core_clk 327.6 ps at most at SS, skew 41.4 ps, crossings within 59.5 ps); 16 scan chains; SLVT 9.1%; sign-off not ended at this commit | run 41 (RTL of e0f5da0, flow of e471ddb) |
 | Sign-off, run 35 (RTL of 573806c) | SIGNOFF PASS | **SIGNOFF PASS**, 27 items: slack, clocks (16 of 16), electrical, routing (5 of 5), drc, lvs, parasitics, gatesim, equiv, rtl, crossings, power, ir, sdc, exceptions, constrained and goals among them; 28 with `--release` | `signoff run -j 11 --record`, run 35 (RTL of 573806c) |
 | Setup and hold | not negative | setup +10.1 ps, hold +3.2 ps, modes func and shift at SS, TT and FF | signoff slack, run 35 (RTL of 573806c) |
 | Clock insertion | 350 ps core_clk, 420 ps divided | core_clk 338.3 / 272.7 / 241.2 ps at SS / TT / FF; slice_clk 336.4, cfg_clk 322.3 at SS | `make clock-report`, run 35 (RTL of 573806c) |
@@ -30,7 +30,7 @@ The layout figures below are run 35's, of the RTL of 573806c (records in `runs/3
 | Equivalence and gate simulation | proven, every run passes | 28,982 registers and 2,061 outputs proved; 24 of 24 bench runs on the synthesized and routed netlists | signoff equiv and gatesim, run 35 (RTL of 573806c) |
 | Scan, four-state, divider sync | pass, with each bad input failing | 16 chains shift on the routed netlist; all pass | `make -k` of the project's checks, run 35 (RTL of 573806c) |
 | SLVT share of cells | at most 28% | 7.6% (8,274 of 108,176) | `make figures`, run 35 (RTL of 573806c) |
-| Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 55.25% on the current RTL; 54.18% on 573806c (run 35) | CI's `make check-floorplan` at 8fa5d39 and run 40's floorplan; `make figures`, run 35 (RTL of 573806c) |
+| Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 55.25% on the current RTL; 54.18% on 573806c (run 35) | CI's `make check-floorplan` at 8fa5d39 and `make figures` on run 41; `make figures`, run 35 (RTL of 573806c) |
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline in `flow/config.mk`, unchanged since 38f3d3b |
 | Cells | about 100,000 placed (corrected plan) | 94,700 synthesized; 108,176 after the ECO; 18,822 um2 of cells | run 35 (RTL of 573806c) |
 | Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | signoff mutants in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
@@ -60,7 +60,7 @@ Closed on the RTL of 573806c by run 35: every item of the sign-off command, and 
 
 Closed on the current RTL: the sustained figure at the latency limits over 240,000 core cycles at depths 8 and 16, and CI's items (bench, mutants, coverage, the flow through placement, the early sign-off, the floorplan check at 55.25%).
 
-Open: the three setup endpoints of run 40 at SS and its sign-off, the clock report's bad input on run 40's tree, and the four throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, snoop answers in random order at depth 8, and 25% dirty lines at depth 4). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
+Open: run 41's sign-off, its data slew at FF on one net and its clock report's bad input, and the four throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, snoop answers in random order at depth 8, and 25% dirty lines at depth 4). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
 
 ### Known weaknesses
 
