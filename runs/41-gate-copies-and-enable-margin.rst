@@ -97,10 +97,10 @@ Project's checks
 Sign-off
 --------
 
-``signoff run signoff/tsp.toml -j 11 --record --out build/signoff/tsp`` in the clone (from 17:50), not ended at this record's commit:
-20 checks had passed (size, design, structure, bench, coverage, placement, equiv, lvs, crossings, grid, mutants,
-rtl, gatesim, power, macros, drc, parasitics, corners, ir among them); electrical failed on data slew at FF and
-slack on the stale pending row alone:
+``signoff run signoff/tsp.toml -j 11 --record --out build/signoff/tsp`` in the clone at e471ddb
+(17:50 to 19:30; the clone has no lock to compare, so lock is N/A there; ``signoff run --only lock,design`` in
+the project passes it) ends **SIGNOFF FAIL**: 25 checks pass, electrical and slack fail, and the run wrote its 19
+figures to ``runs/signoff.csv``.
 
 .. code-block:: text
 
@@ -109,9 +109,22 @@ slack on the stale pending row alone:
            fail slew/shift/FF: 4 pins over; worst place11518/A 0.3248 ns (at most 0.32), place11523/A 0.3247 ns (at most 0.32)
    FAIL  slack        42 of 43 items passed, 1408 s
            fail pending/*: nothing fails under the pending row tsp:slack: remove the row
+   PASS  clocks       16 of 16 items passed, 5882 s
+           slew/func/TT: 48.893 ps (at most 60), u_rob.u_slots.tile[1719]$_DFFE_PP_/CLK; 0 of 28911 pins over
+   PASS  exceptions, constrained, sdc, routing (5 of 5), drc, lvs, parasitics, equiv, gatesim, power, ir, grid,
+         crossings, corners, macros, placement, structure, bench, coverage, mutants, rtl, design, size, goals
 
-The four pins are loads of net11524 (24 loads, 34.7 fF of wire), whose driver place11525 (BUFx10) is SL already;
-the Vt-swap ECO read the same 324.8 ps. The rows ``tsp:electrical:slew/func/FF`` and ``tsp:electrical:slew/shift/FF``
-list it in ``signoff/pending``, and the row ``tsp:slack`` is removed.
+Slack at sign-off: setup +10.3 ps at SS (``g_channel[1].u_queue.count[0]`` to ``slc1_req_wdata[134]``), +147.8 ps at TT
+and +204.8 ps at FF; hold +0.8 ps at FF (``u_rob.beat_tag[6]`` to the scan input of ``slc3_req_wdata[256]``), +11.4
+ps at TT and +11.8 ps at SS; the enable path of run 40 no longer binds. Data slew 317.3 ps at SS and 316.3 ps at TT on
+place11518/A, within 320; capacitance 16.25 fF at most. Clock pin slew at TT 48.893 ps at most (run 40: 80.65 ps on
+38 pins). Port skew within its limits at every corner. 161.0 mW on the workload at TT, IR drop 2.07% (VDD) and
+1.97% (VSS). 0 judged DRC markers, 0 of 114,080 nets open, 1,171,838 um of wire.
+
+The four data slew pins at FF are loads of net11524 (24 loads, 34.7 fF of wire), whose driver place11525 (BUFx10)
+is SL already; the Vt-swap ECO read the same 324.8 ps. The rows ``tsp:electrical:slew/func/FF`` and
+``tsp:electrical:slew/shift/FF`` list it in ``signoff/pending``, and the row ``tsp:slack`` is removed. The metal ECO
+(``make eco-metal``), which gives such a net a second driver, has not run on this route; its detailed route goes
+over the whole die, and a sign-off after it takes another 100 minutes.
 
 Picture: ``doc/routed_run41.png`` (``make layout-picture``).

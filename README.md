@@ -8,31 +8,31 @@ Run 41's routed design (M1 hidden; run 35's is `doc/routed_run35.png`): the reor
 
 ## Status
 
-The current RTL (e0f5da0) shortens each reorder slot's loop in three places, so that the block sustains its throughput figure at the partners' latency limits: a line request can take the slot that a read frees in that read's cycle, the oldest row is taken from its bank write register instead of the macro, and an empty slice request queue passes a push to its port flops. Its layout is run 41 (`make views NUM_CORES=8` from an empty build folder on a new machine, with the flow of e471ddb: clock gate copies of at most 32 registers with stronger sizes, and a setup margin on the gates' enables in the repairs before routing; runs/41). The detailed route ends with no violation; on the route's extraction the Vt-swap ECO ends with setup at SS at +10.3 ps, and clock pin slew at TT is 48.9 ps at most. Its sign-off run (`signoff run signoff/tsp.toml -j 11 --record`) had not ended at this commit: 20 checks had passed (drc, lvs, parasitics, gatesim, equiv, power, ir, crossings and bench among them); electrical had failed on data slew at FF, 324.8 ps on 4 pins of one net against 320, which the Vt-swap ECO can't take and which is now listed in `signoff/pending`; slack had passed every item but the pending row of run 40's setup miss, which is removed; clocks, routing, the timing exceptions and the record had not ended. The project's checks pass on it except the clock report's check on its bad input, whose delay chain landed on a leaf of one register with no crossing (listed). It is not signed off.
+The current RTL (e0f5da0) shortens each reorder slot's loop in three places, so that the block sustains its throughput figure at the partners' latency limits: a line request can take the slot that a read frees in that read's cycle, the oldest row is taken from its bank write register instead of the macro, and an empty slice request queue passes a push to its port flops. Its layout is run 41 (`make views NUM_CORES=8` from an empty build folder on a new machine, with the flow of e471ddb: clock gate copies of at most 32 registers with stronger sizes, and a setup margin on the gates' enables in the repairs before routing; runs/41). The detailed route ends with no violation; on the route's extraction the Vt-swap ECO ends with setup at SS at +10.3 ps, and clock pin slew at TT is 48.9 ps at most. `signoff run signoff/tsp.toml -j 11 --record` on it (17:50 to 19:30) ends SIGNOFF FAIL on two checks. Electrical fails on data slew at FF, 324.8 ps on 4 pins of one net against 320, which the Vt-swap ECO can't take (its driver is SL already); it is now listed in `signoff/pending`. Slack fails only on the pending row of run 40's setup miss, which is removed: every slack item passes (setup +10.3 ps at SS, hold +0.8 ps at FF). The other 25 checks pass, clocks among them (clock pin slew at TT 48.9 ps at most, 0 of 28,911 pins over), and the run wrote its figures to `runs/signoff.csv`. A run of slack and electrical alone (`signoff run --only slack,electrical`) against the list as it now stands had not ended at this commit. The project's checks pass on it except the clock report's check on its bad input, whose delay chain landed on a leaf of one register with no crossing (listed). It is not signed off.
 
 The signed-off layout is run 35, of the previous RTL (573806c): run 30's route followed by `flow/eco_run30.sh` at 5ec5016 (run 33's metal ECO, two edits drawn by hand and the Vt-swap ECO). `signoff run signoff/tsp.toml -j 11 --record` on it ends **SIGNOFF PASS** (27 items), and so does the run with the release bars (28 items); the project's own checks pass on it. Release 2.0 (tag `v2.0`, `doc/release-2.0.rst`) is that layout, with the integration notes in `doc/integration.rst`. Release 1.0 (`doc/release-1.0.rst`) was run 23's layout of the RTL of b9e9c0a, which was not signed off.
 
 On the current RTL the sustained figure at the latency limits, measured over 240,000 core cycles (`latency_limits_long`), is 901 to 903 rows per kcycle at depth 8 and 901 to 904 at depth 16, against 893 to 896 on 573806c (runs/39). Over the 60,000 cycles of `latency_limits` the figure varies by about 8 rows per kcycle from seed to seed, and one seed of six reads 898 at depth 8 and 899 at depth 16. That miss, run 41's data slew at FF and its clock report's bad input (above), 25% dirty lines with snoop answers in random order at depth 8 (890 to 906) and 25% dirty lines at the built depth of 4 (879 to 888) stand in `signoff/pending` with their figures and causes, so not every target is met.
 
-The layout figures below are run 35's, of the RTL of 573806c (records in `runs/35-clock-strap-on-run-33.rst`), except for the rows that name run 41. The throughput figures are of the current RTL unless a row names another commit. Earlier layouts and their figures are in `runs/`.
+The layout figures below are run 41's, of the current RTL (records in `runs/41-gate-copies-and-enable-margin.rst` and `runs/signoff.csv`), except for the rows that name run 35, the signed-off layout of 573806c. The throughput figures are of the current RTL unless a row names another commit. Earlier layouts and their figures are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Layout of the current RTL | signed off | **not signed off**: no router violation; setup at SS +10.3 ps after the Vt-swap ECO on the route's extraction, hold met at SS and TT, -2.3 ps at FF on one input path there (not failed by sign-off's slack); data slew at FF **324.8 ps** on 4 pins against 320 (listed); clock report passes (core_clk 327.6 ps at most at SS, skew 41.4 ps, crossings within 59.5 ps); 16 scan chains; SLVT 9.1%; sign-off not ended at this commit | run 41 (RTL of e0f5da0, flow of e471ddb) |
+| Layout of the current RTL | signed off | **not signed off**: SIGNOFF FAIL on electrical (data slew at FF, now listed) and on slack's stale pending row (now removed); 25 checks pass | `signoff run -j 11 --record`, run 41 (RTL of e0f5da0, flow of e471ddb) |
 | Sign-off, run 35 (RTL of 573806c) | SIGNOFF PASS | **SIGNOFF PASS**, 27 items: slack, clocks (16 of 16), electrical, routing (5 of 5), drc, lvs, parasitics, gatesim, equiv, rtl, crossings, power, ir, sdc, exceptions, constrained and goals among them; 28 with `--release` | `signoff run -j 11 --record`, run 35 (RTL of 573806c) |
-| Setup and hold | not negative | setup +10.1 ps, hold +3.2 ps, modes func and shift at SS, TT and FF | signoff slack, run 35 (RTL of 573806c) |
-| Clock insertion | 350 ps core_clk, 420 ps divided | core_clk 338.3 / 272.7 / 241.2 ps at SS / TT / FF; slice_clk 336.4, cfg_clk 322.3 at SS | `make clock-report`, run 35 (RTL of 573806c) |
-| Skew within a domain and on crossings | 80 ps | core_clk -71.8 / -55.9 / -47.9 ps at SS / TT / FF, slice_clk 65.8 at SS; crossings within 50.2 | `make clock-report`, run 35 (RTL of 573806c) |
-| Clock pin slew at TT | 60 ps | 59.452 ps at most, 0 of 28,982 pins over | signoff clocks, run 35 (RTL of 573806c) |
-| Data slew and capacitance | 320 ps, library limits | 313.2 ps at most (SS), 14.65 fF against 23.04 at most; none over at any corner | signoff electrical, run 35 (RTL of 573806c) |
-| Routing, DRC, LVS | clean | no router violation; 0 judged DRC markers (88,341 markers of stock-block rules not judged); 0 shorts, 0 of 111,053 nets open; 1,101,511 um of wire | signoff routing, drc and lvs, run 35 (RTL of 573806c) |
-| Power and static IR drop | 3% per rail | 155.5 mW (workload, TT); 2.06% (14.4 mV) worst rail | signoff power and ir, run 35 (RTL of 573806c) |
-| Equivalence and gate simulation | proven, every run passes | 28,982 registers and 2,061 outputs proved; 24 of 24 bench runs on the synthesized and routed netlists | signoff equiv and gatesim, run 35 (RTL of 573806c) |
-| Scan, four-state, divider sync | pass, with each bad input failing | 16 chains shift on the routed netlist; all pass | `make -k` of the project's checks, run 35 (RTL of 573806c) |
-| SLVT share of cells | at most 28% | 7.6% (8,274 of 108,176) | `make figures`, run 35 (RTL of 573806c) |
-| Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 55.25% on the current RTL; 54.18% on 573806c (run 35) | CI's `make check-floorplan` at 8fa5d39 and `make figures` on run 41; `make figures`, run 35 (RTL of 573806c) |
+| Setup and hold | not negative | setup +10.3 ps at SS, hold +0.8 ps at FF (a scan shift path into a slice port register), modes func and shift at SS, TT and FF | signoff slack, run 41 (RTL of e0f5da0) |
+| Clock insertion | 350 ps core_clk, 420 ps divided | core_clk 327.6 / 257.2 / 223.0 ps at SS / TT / FF; slice_clk 346.5, cfg_clk 348.1 at SS | `make clock-report`, run 41 (RTL of e0f5da0) |
+| Skew within a domain and on crossings | 80 ps | core_clk 41.4 / 35.4 / 32.1 ps at SS / TT / FF, slice_clk -39.1 at SS; crossings within 59.5 | `make clock-report`, run 41 (RTL of e0f5da0) |
+| Clock pin slew at TT | 60 ps | 48.893 ps at most, 0 of 28,911 pins over | signoff clocks, run 41 (RTL of e0f5da0) |
+| Data slew and capacitance | 320 ps, library limits | **missed at FF**: 324.8 ps on 4 pins of net11524 (listed); 317.3 ps at SS and 316.3 at TT; 16.25 fF against 23.04 at most | signoff electrical, run 41 (RTL of e0f5da0) |
+| Routing, DRC, LVS | clean | no router violation; 0 judged DRC markers (88,614 markers of stock-block rules not judged); 0 shorts, 0 of 114,080 nets open; 1,171,838 um of wire | signoff routing, drc and lvs, run 41 (RTL of e0f5da0) |
+| Power and static IR drop | 3% per rail | 161.0 mW (workload, TT); 2.07% (14.5 mV) worst rail | signoff power and ir, run 41 (RTL of e0f5da0) |
+| Equivalence and gate simulation | proven, every run passes | 28,911 registers and 2,061 outputs proved; 24 of 24 bench runs on the synthesized and routed netlists | signoff equiv and gatesim, run 41 (RTL of e0f5da0) |
+| Scan, four-state, divider sync | pass, with each bad input failing | 16 chains shift on the routed netlist; all pass | `make -k` of the project's checks, run 41 (RTL of e0f5da0) |
+| SLVT share of cells | at most 28% | 9.1% (10,139 of 111,203) | `make figures`, run 41 (RTL of e0f5da0) |
+| Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 55.25% on the current RTL; 54.18% on 573806c (run 35) | CI's `make check-floorplan` at 8fa5d39 and `make figures`, run 41 (RTL of e0f5da0) |
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline in `flow/config.mk`, unchanged since 38f3d3b |
-| Cells | about 100,000 placed (corrected plan) | 94,700 synthesized; 108,176 after the ECO; 18,822 um2 of cells | run 35 (RTL of 573806c) |
+| Cells | about 100,000 placed (corrected plan) | 99,446 synthesized; 111,203 after the ECO; 19,563 um2 of cells | run 41 (RTL of e0f5da0) |
 | Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | signoff mutants in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
 | Coverage | 90% of lines and branches | 701 of 701 lines, 296 of 296 branches | signoff coverage in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
 | Throughput, workload (10% dirty), depth 4 (built) | 900 per kcycle | 915 to 920 over seeds 1 to 4 (573806c: 907 to 914) | `scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests workload,pitch256` at 8fa5d39 (RTL of e0f5da0) |
@@ -58,13 +58,15 @@ The RTL was frozen at 25e14d3 and changed after it, each time with the reason fr
 
 Closed on the RTL of 573806c by run 35: every item of the sign-off command, and the project's checks (clock report at every corner, scan shift, four-state, divider sync, SLVT share, starting utilization).
 
-Closed on the current RTL: the sustained figure at the latency limits over 240,000 core cycles at depths 8 and 16, and CI's items (bench, mutants, coverage, the flow through placement, the early sign-off, the floorplan check at 55.25%).
+Closed on the current RTL by run 41: every sign-off check but electrical (slack, clocks, routing, drc, lvs, parasitics, equiv, gatesim, power, ir, crossings, sdc, constrained, exceptions, bench, coverage, mutants and goals among them), the project's checks but the clock report's bad input, the sustained figure at the latency limits over 240,000 core cycles at depths 8 and 16, and CI's items (bench, mutants, coverage, the flow through placement, the early sign-off, the floorplan check at 55.25%).
 
-Open: run 41's sign-off, its data slew at FF on one net and its clock report's bad input, and the four throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, snoop answers in random order at depth 8, and 25% dirty lines at depth 4). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
+Open: run 41's data slew at FF on net11524 (324.8 ps against 320; the metal ECO that gives it a second driver has not run), the clock report's bad input, which `tests/cases/clock_faults.tcl` puts on a leaf of the first slice gate's tree with no crossing endpoint, and the four throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, snoop answers in random order at depth 8, and 25% dirty lines at depth 4). So `make signoff` does not end in SIGNOFF PASS. The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
 
 ### Known weaknesses
 
-- Run 35's layout is not what `make views` builds from an empty folder. Its net names, guard boxes and the two hand-drawn edits belong to run 30's route, so `make signoff` from an empty folder builds another layout, which would need its own ECO for whatever it leaves. The clock edit was judged on the flow's extraction and on the router's check over a window before the sign-off; a first window that left out the cut missed five markers that sign-off's routing item found.
+- Run 35's layout is not what `make views` builds from an empty folder. Its net names, guard boxes and the two hand-drawn edits belong to run 30's route, so `make signoff` from an empty folder builds run 41's layout (the flow repeats at a fixed thread count), whose data slew at FF the Vt-swap ECO can't take. The clock edit was judged on the flow's extraction and on the router's check over a window before the sign-off; a first window that left out the cut missed five markers that sign-off's routing item found.
+- Run 41's margins at sign-off are thin: hold +0.8 ps at FF on a scan shift path, setup +10.3 ps at SS, and data slew 317.3 ps at SS on the net that misses at FF. Its Vt-swap ECO read hold -2.3 ps at FF on the input `div_sync` into `error_status[5]` where sign-off passed it, so the two extractions differ by a few ps at FF in both directions.
+- The enables' derate in the repairs before routing (1.12) rests on one path's shortfall between the global route's estimate and the route (run 40), and clock gate copies of at most 32 registers left 11 ps of clock pin slew margin at TT on run 41; neither has been read on a second layout.
 - The metal ECO's router reroutes the whole die. Kept wires made it stop on DRT-1231 at pins that no edit had touched (three tries), and with every net unwired it left one two-pin net without a wire and reported nothing, which only sign-off's lvs found. The router's own check does not see V1.S.2 (a via's corner beside a cell's own V1), and sign-off's drc runs on 108 of the die's 540 windows, so such a via outside them would go unseen.
 - The Vt-swap ECO reads hold on the route's own extraction. On run 29's two snoop data inputs it read +1.2 ps where sign-off read -6.5 ps, so its 3 ps margin does not cover the difference between the two extractions at FF.
 - `make signoff` builds the final database from the Vt-swap ECO (`make eco-vt`), which swaps no clock cell or hold buffer and adds no buffer, so it can't take a slew miss whose driver is already SL (run 25); it slows registers and data cells only for hold, one flavour a round. The resizing ECO (`make eco`) is not in `make signoff`: its detailed route reroutes nearly every net, and its hold step repairs with the fast corner alone.
