@@ -80,8 +80,8 @@ export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_SL
 export TRUNK_REPEATER_SPAN = 100
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_SL
 # A functional gate's copy drives its registers itself (flow/cts.tcl), and most of the clock pin slew at its
-# registers comes from its leaf wire, which the router takes on the signal layers: an ICGx8DC copy of 43 registers
-# read 80.65 ps at TT against sign-off's 60 (runs/40), where the driver alone gives about 36 ps into that load.
+# registers comes from its leaf wire, which the router takes on the signal layers; copies of at most 32 registers
+# keep it under sign-off's 60 ps at TT (48.9 ps at most on run 41's route).
 export CLOCK_GATE_SINKS = 32
 export CLOCK_GATE_SPAN = 40
 export CLOCK_SLICE_REGION_SINKS = 160

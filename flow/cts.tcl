@@ -99,8 +99,8 @@ foreach pair $gate_loads {
   # clock input alike (2.35 fF) and ICGx8DC with 6.4 fF. An ICGx5 with 25 to 32 registers took 40 ps at SS and
   # gave the latest core_clk registers of run 26's first tree (367.0 ps on this stage's estimate, against a gated
   # mean of 337.7), where an ICGx8DC with 36 took 30 ps. With copies of at most CLOCK_GATE_SINKS registers, ICGx3
-  # takes up to 12, ICGx5 up to 16 and ICGx8DC the rest, since an ICGx8DC of 43 registers read 80.65 ps at TT
-  # on run 40's route, most of it in the leaf wire.
+  # takes up to 12, ICGx5 up to 16 and ICGx8DC the rest, so that each copy's load and leaf wire stay within the
+  # clock pin slew limit at TT.
   set size [expr {$sinks <= 8 ? "ICGx2" : ($sinks <= 12 ? "ICGx3" : ($sinks <= 16 ? "ICGx5" : "ICGx8DC"))}]
   $inst swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
 }

@@ -1,9 +1,9 @@
 # A setup margin on the enables of the functional clock gates, for the repairs between the tree and detailed
 # routing alone; the constraints, the Vt-swap ECO and sign-off do not have it. An enable net reaches every copy of
 # its gate across the die through a chain of repeaters, and the route's extraction reads the longest of those
-# paths about 10% slower than the global route's estimate (runs/40: -60.4 ps routed where the estimate had
-# +10.1). The cells and nets in the fan-in of every functional gate's enable therefore carry a late derate of
-# ENABLE_SETUP_DERATE (the constraints' 1.05 and the estimate's shortfall) in these repairs.
+# paths about 10% slower than the global route's estimate (runs/40). The cells and nets in the fan-in of every
+# functional gate's enable therefore carry a late derate of ENABLE_SETUP_DERATE (the constraints' 1.05 and the
+# estimate's shortfall) in these repairs.
 proc gate_enable_margin {} {
   set derate $::env(ENABLE_SETUP_DERATE)
   set enables {}

@@ -127,4 +127,12 @@ is SL already; the Vt-swap ECO read the same 324.8 ps. The rows ``tsp:electrical
 (``make eco-metal``), which gives such a net a second driver, has not run on this route; its detailed route goes
 over the whole die, and a sign-off after it takes another 100 minutes.
 
+With the list as it stands after this run, ``signoff run signoff/tsp.toml --only slack,electrical -j 8`` in the clone
+at 43c88a5 (19:36 to 19:51) passes slack (42 of 42 items) and leaves electrical open on its two listed rows:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 920 s
+   SIGNOFF PARTIAL tsp (not signed off): 1 passed; open: electrical; not run: ...
+
 Picture: ``doc/routed_run41.png`` (``make layout-picture``).

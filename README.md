@@ -8,7 +8,7 @@ Run 41's routed design (M1 hidden; run 35's is `doc/routed_run35.png`): the reor
 
 ## Status
 
-The current RTL (e0f5da0) shortens each reorder slot's loop in three places, so that the block sustains its throughput figure at the partners' latency limits: a line request can take the slot that a read frees in that read's cycle, the oldest row is taken from its bank write register instead of the macro, and an empty slice request queue passes a push to its port flops. Its layout is run 41 (`make views NUM_CORES=8` from an empty build folder on a new machine, with the flow of e471ddb: clock gate copies of at most 32 registers with stronger sizes, and a setup margin on the gates' enables in the repairs before routing; runs/41). The detailed route ends with no violation; on the route's extraction the Vt-swap ECO ends with setup at SS at +10.3 ps, and clock pin slew at TT is 48.9 ps at most. `signoff run signoff/tsp.toml -j 11 --record` on it (17:50 to 19:30) ends SIGNOFF FAIL on two checks. Electrical fails on data slew at FF, 324.8 ps on 4 pins of one net against 320, which the Vt-swap ECO can't take (its driver is SL already); it is now listed in `signoff/pending`. Slack fails only on the pending row of run 40's setup miss, which is removed: every slack item passes (setup +10.3 ps at SS, hold +0.8 ps at FF). The other 25 checks pass, clocks among them (clock pin slew at TT 48.9 ps at most, 0 of 28,911 pins over), and the run wrote its figures to `runs/signoff.csv`. A run of slack and electrical alone (`signoff run --only slack,electrical`) against the list as it now stands had not ended at this commit. The project's checks pass on it except the clock report's check on its bad input, whose delay chain landed on a leaf of one register with no crossing (listed). It is not signed off.
+The current RTL (e0f5da0) shortens each reorder slot's loop in three places, so that the block sustains its throughput figure at the partners' latency limits: a line request can take the slot that a read frees in that read's cycle, the oldest row is taken from its bank write register instead of the macro, and an empty slice request queue passes a push to its port flops. Its layout is run 41 (`make views NUM_CORES=8` from an empty build folder on a new machine, with the flow of e471ddb: clock gate copies of at most 32 registers with stronger sizes, and a setup margin on the gates' enables in the repairs before routing; runs/41). The detailed route ends with no violation; on the route's extraction the Vt-swap ECO ends with setup at SS at +10.3 ps, and clock pin slew at TT is 48.9 ps at most. `signoff run signoff/tsp.toml -j 11 --record` on it (17:50 to 19:30) ends SIGNOFF FAIL on two checks. Electrical fails on data slew at FF, 324.8 ps on 4 pins of one net against 320, which the Vt-swap ECO can't take (its driver is SL already); it is now listed in `signoff/pending`. Slack fails only on a pending row that no longer matched a miss, which is removed: every slack item passes (setup +10.3 ps at SS, hold +0.8 ps at FF). The other 25 checks pass, clocks among them (clock pin slew at TT 48.9 ps at most, 0 of 28,911 pins over), and the run wrote its figures to `runs/signoff.csv`. Against the list as it now stands, `signoff run --only slack,electrical` on the same layout passes slack (42 of 42 items) and leaves electrical open on its two listed rows; the full run has not been repeated with it. The project's checks pass on it except the clock report's check on its bad input, whose delay chain landed on a leaf of one register with no crossing (listed). It is not signed off.
 
 The signed-off layout is run 35, of the previous RTL (573806c): run 30's route followed by `flow/eco_run30.sh` at 5ec5016 (run 33's metal ECO, two edits drawn by hand and the Vt-swap ECO). `signoff run signoff/tsp.toml -j 11 --record` on it ends **SIGNOFF PASS** (27 items), and so does the run with the release bars (28 items); the project's own checks pass on it. Release 2.0 (tag `v2.0`, `doc/release-2.0.rst`) is that layout, with the integration notes in `doc/integration.rst`. Release 1.0 (`doc/release-1.0.rst`) was run 23's layout of the RTL of b9e9c0a, which was not signed off.
 
@@ -18,7 +18,7 @@ The layout figures below are run 41's, of the current RTL (records in `runs/41-g
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Layout of the current RTL | signed off | **not signed off**: SIGNOFF FAIL on electrical (data slew at FF, now listed) and on slack's stale pending row (now removed); 25 checks pass | `signoff run -j 11 --record`, run 41 (RTL of e0f5da0, flow of e471ddb) |
+| Layout of the current RTL | signed off | **not signed off**: SIGNOFF FAIL on electrical (data slew at FF, now listed) and on a slack pending row that matched no miss (now removed); 25 checks pass | `signoff run -j 11 --record`, run 41 (RTL of e0f5da0, flow of e471ddb) |
 | Sign-off, run 35 (RTL of 573806c) | SIGNOFF PASS | **SIGNOFF PASS**, 27 items: slack, clocks (16 of 16), electrical, routing (5 of 5), drc, lvs, parasitics, gatesim, equiv, rtl, crossings, power, ir, sdc, exceptions, constrained and goals among them; 28 with `--release` | `signoff run -j 11 --record`, run 35 (RTL of 573806c) |
 | Setup and hold | not negative | setup +10.3 ps at SS, hold +0.8 ps at FF (a scan shift path into a slice port register), modes func and shift at SS, TT and FF | signoff slack, run 41 (RTL of e0f5da0) |
 | Clock insertion | 350 ps core_clk, 420 ps divided | core_clk 327.6 / 257.2 / 223.0 ps at SS / TT / FF; slice_clk 346.5, cfg_clk 348.1 at SS | `make clock-report`, run 41 (RTL of e0f5da0) |
