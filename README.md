@@ -64,7 +64,7 @@ Open: run 41's data slew at FF on net11524 (324.8 ps against 320; the metal ECO 
 
 ### Known weaknesses
 
-- Run 35's layout is not what `make views` builds from an empty folder. Its net names, guard boxes and the two hand-drawn edits belong to run 30's route, so `make signoff` from an empty folder builds run 41's layout (the flow repeats at a fixed thread count), whose data slew at FF the Vt-swap ECO can't take. The clock edit was judged on the flow's extraction and on the router's check over a window before the sign-off; a first window that left out the cut missed five markers that sign-off's routing item found.
+- Run 35's layout is not what `make views` builds from an empty folder. Its net names, guard boxes and the two hand-drawn edits belong to run 30's route, so `make signoff` from an empty folder builds the flow's own layout, which at this commit is run 41's (the flow gave the same databases at 4 and 8 threads up to the global route, and the router is pinned at 12 threads; `make signoff` has not been repeated from an empty folder at this commit), whose data slew at FF the Vt-swap ECO can't take. The clock edit was judged on the flow's extraction and on the router's check over a window before the sign-off; a first window that left out the cut missed five markers that sign-off's routing item found.
 - Run 41's margins at sign-off are thin: hold +0.8 ps at FF on a scan shift path, setup +10.3 ps at SS, and data slew 317.3 ps at SS on the net that misses at FF. Its Vt-swap ECO read hold -2.3 ps at FF on the input `div_sync` into `error_status[5]` where sign-off passed it, so the two extractions differ by a few ps at FF in both directions.
 - The enables' derate in the repairs before routing (1.12) rests on one path's shortfall between the global route's estimate and the route (run 40), and clock gate copies of at most 32 registers left 11 ps of clock pin slew margin at TT on run 41; neither has been read on a second layout.
 - The metal ECO's router reroutes the whole die. Kept wires made it stop on DRT-1231 at pins that no edit had touched (three tries), and with every net unwired it left one two-pin net without a wire and reported nothing, which only sign-off's lvs found. The router's own check does not see V1.S.2 (a via's corner beside a cell's own V1), and sign-off's drc runs on 108 of the die's 540 windows, so such a via outside them would go unseen.
