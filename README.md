@@ -20,19 +20,19 @@ The layout figures below are run 41's, of the current RTL (records in `runs/41-g
 |---|---|---|---|
 | Layout of the current RTL | signed off | **not signed off**: SIGNOFF FAIL on electrical (data slew at FF, now listed) and on a slack pending row that matched no miss (now removed); 25 checks pass | `signoff run -j 11 --record`, run 41 (RTL of e0f5da0, flow of e471ddb) |
 | Sign-off, run 35 (RTL of 573806c) | SIGNOFF PASS | **SIGNOFF PASS**, 27 items: slack, clocks (16 of 16), electrical, routing (5 of 5), drc, lvs, parasitics, gatesim, equiv, rtl, crossings, power, ir, sdc, exceptions, constrained and goals among them; 28 with `--release` | `signoff run -j 11 --record`, run 35 (RTL of 573806c) |
-| Setup and hold | not negative | setup +10.3 ps at SS, hold +0.8 ps at FF (a scan shift path into a slice port register), modes func and shift at SS, TT and FF | signoff slack, run 41 (RTL of e0f5da0) |
-| Clock insertion | 350 ps core_clk, 420 ps divided | core_clk 327.6 / 257.2 / 223.0 ps at SS / TT / FF; slice_clk 346.5, cfg_clk 348.1 at SS | `make clock-report`, run 41 (RTL of e0f5da0) |
-| Skew within a domain and on crossings | 80 ps | core_clk 41.4 / 35.4 / 32.1 ps at SS / TT / FF, slice_clk -39.1 at SS; crossings within 59.5 | `make clock-report`, run 41 (RTL of e0f5da0) |
-| Clock pin slew at TT | 60 ps | 48.893 ps at most, 0 of 28,911 pins over | signoff clocks, run 41 (RTL of e0f5da0) |
-| Data slew and capacitance | 320 ps, library limits | **missed at FF**: 324.8 ps on 4 pins of net11524 (listed); 317.3 ps at SS and 316.3 at TT; 16.25 fF against 23.04 at most | signoff electrical, run 41 (RTL of e0f5da0) |
-| Routing, DRC, LVS | clean | no router violation; 0 judged DRC markers (88,614 markers of stock-block rules not judged); 0 shorts, 0 of 114,080 nets open; 1,171,838 um of wire | signoff routing, drc and lvs, run 41 (RTL of e0f5da0) |
-| Power and static IR drop | 3% per rail | 161.0 mW (workload, TT); 2.07% (14.5 mV) worst rail | signoff power and ir, run 41 (RTL of e0f5da0) |
-| Equivalence and gate simulation | proven, every run passes | 28,911 registers and 2,061 outputs proved; 24 of 24 bench runs on the synthesized and routed netlists | signoff equiv and gatesim, run 41 (RTL of e0f5da0) |
-| Scan, four-state, divider sync | pass, with each bad input failing | 16 chains shift on the routed netlist; all pass | `make -k` of the project's checks, run 41 (RTL of e0f5da0) |
-| SLVT share of cells | at most 28% | 9.1% (10,139 of 111,203) | `make figures`, run 41 (RTL of e0f5da0) |
-| Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 55.25% on the current RTL; 54.18% on 573806c (run 35) | CI's `make check-floorplan` at 8fa5d39 and `make figures`, run 41 (RTL of e0f5da0) |
+| Setup and hold | not negative | setup +10.3 ps at SS, hold +0.8 ps at FF (a scan shift path into a slice port register), modes func and shift at SS, TT and FF | signoff slack, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Clock insertion | 350 ps core_clk, 420 ps divided | core_clk 327.6 / 257.2 / 223.0 ps at SS / TT / FF; slice_clk 346.5, cfg_clk 348.1 at SS | `make clock-report`, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Skew within a domain and on crossings | 80 ps | core_clk 41.4 / 35.4 / 32.1 ps at SS / TT / FF, slice_clk -39.1 at SS; crossings within 59.5 | `make clock-report`, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Clock pin slew at TT | 60 ps | 48.893 ps at most, 0 of 28,911 pins over | signoff clocks, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Data slew and capacitance | 320 ps, library limits | **missed at FF**: 324.8 ps on 4 pins of net11524 (listed); 317.3 ps at SS and 316.3 at TT; 16.25 fF against 23.04 at most | signoff electrical, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Routing, DRC, LVS | clean | no router violation; 0 judged DRC markers (88,614 markers of stock-block rules not judged); 0 shorts, 0 of 114,080 nets open; 1,171,838 um of wire | signoff routing, drc and lvs, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Power and static IR drop | 3% per rail | 161.0 mW (workload, TT); 2.07% (14.5 mV) worst rail | signoff power and ir, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Equivalence and gate simulation | proven, every run passes | 28,911 registers and 2,061 outputs proved; 24 of 24 bench runs on the synthesized and routed netlists | signoff equiv and gatesim, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Scan, four-state, divider sync | pass, with each bad input failing | 16 chains shift on the routed netlist; all pass | `make -k` of the project's checks, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| SLVT share of cells | at most 28% | 9.1% (10,139 of 111,203) | `make figures`, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 55.25% on the current RTL; 54.18% on 573806c (run 35) | CI's `make check-floorplan` at 8fa5d39 and `make figures`, run 41 (flow of e471ddb, RTL of e0f5da0) |
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline in `flow/config.mk`, unchanged since 38f3d3b |
-| Cells | about 100,000 placed (corrected plan) | 99,446 synthesized; 111,203 after the ECO; 19,563 um2 of cells | run 41 (RTL of e0f5da0) |
+| Cells | about 100,000 placed (corrected plan) | 99,446 synthesized; 111,203 after the ECO; 19,563 um2 of cells | run 41 (flow of e471ddb, RTL of e0f5da0) |
 | Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | signoff mutants in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
 | Coverage | 90% of lines and branches | 701 of 701 lines, 296 of 296 branches | signoff coverage in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
 | Throughput, workload (10% dirty), depth 4 (built) | 900 per kcycle | 915 to 920 over seeds 1 to 4 (573806c: 907 to 914) | `scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests workload,pitch256` at 8fa5d39 (RTL of e0f5da0) |
