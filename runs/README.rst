@@ -474,7 +474,7 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - views, the project's checks and sign-off; detailed route clean after pass 7; clock pin slew at TT 48.9 ps at most on the route's extraction (run 40: 80.65 at sign-off); sign-off's slack passes; electrical fails on data slew at FF on one net (324.8 ps, listed); clock report's bad input not caught on crossing skew
      - +10.3 at SS after the Vt-swap ECO (-53.6 before; +10.2 at global route)
      - 0
-     - -2.3 at FF on the ECO's extraction (one input path); sign-off's hold passes
+     - +0.8 at FF at sign-off (a scan shift path); -2.3 at FF on the ECO's extraction (one input path, passed by sign-off)
      - 0
      - 0 (router, after pass 7)
      - 111,203 logic cells (ECO)
