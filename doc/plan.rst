@@ -103,7 +103,7 @@ The tree is therefore built to a budget at SS:
      - 367 ps
      - mean 321.3 ps, maximum 344.5 ps
 
-The ``core_clk`` and ``scan_clk`` pins sit on the south edge just east of bank 1, under the registers' centre, with the root mux beside them. Every functional clock gate is cloned until each copy clocks at most 48 registers within 40 um (half perimeter), each copy sits at its registers' centre, and it drives its registers itself, sized for them (ICGx2 up to 8, ICGx3 up to 16, ICGx5 up to 24, ICGx8DC up to 48; since run 26 ICGx8DC starts above 24 rather than 32, since an ICGx5 with 25 to 32 registers took 40 ps at SS and clocked the latest gated registers). The sizes are one step above those of runs 14 to 21 (ICGx2 up to 16, ICGx3 up to 32, ICGx5 above), which left 1,905 clock pins over 60 ps at TT on run 21's route; the ECO's clock step on that route had to size 67 of the 306 ICGx2 with 9 to 16 registers, 239 of the 456 ICGx3 and 71 of the 276 ICGx5 one step up. ICGx2 to ICGx5 load their clock input alike (2.35 fF), ICGx8DC with 6.4 fF. All clock buffers and gates are SLVT, a few thousand cells, which leaves the SLVT share far below its limit of 28%. The trunk's wire from the south edge is the largest single stage, and the trunk levels grow on global-route parasitics (run 15), which is where the remaining insertion delay lies.
+The ``core_clk`` and ``scan_clk`` pins sit on the south edge just east of bank 1, under the registers' centre, with the root mux beside them. Every functional clock gate is cloned until each copy clocks at most 32 registers within 40 um (half perimeter), each copy sits at its registers' centre, and it drives its registers itself, sized for them (ICGx2 up to 8, ICGx3 up to 12, ICGx5 up to 16, ICGx8DC above), so that each copy's load and leaf wire keep its registers' clock pins within 60 ps at TT. ICGx2 to ICGx5 load their clock input alike (2.35 fF), ICGx8DC with 6.4 fF. All clock buffers and gates are SLVT, a few thousand cells, which leaves the SLVT share far below its limit of 28%. The trunk's wire from the south edge is the largest single stage, and the trunk levels grow on global-route parasitics (run 15), which is where the remaining insertion delay lies.
 
 The divider gates stay beside the root mux, where the trunk starts. The slice gate is split into copies by region of the die, each clocking at most 160 sinks within 120 um, all beside the root mux, each with a BUFx16f and a tree of its own. Each copy's BUFx16f drove one wire of up to 282 um to the head of its region's tree, and the far end of the longest read 340.4 ps of slew at SS in run 23 against 320, so a trunk net whose farthest load lies more than 100 um from its driver gets a chain of BUFx16f repeaters spaced on the line to its loads' centre, off the macros (``TRUNK_REPEATER_SPAN``); the padding below then brings each region's latency back to its target. One slice tree over the east edge and the north band had 180.8 ps of skew at SS (run 14); copies hung on the core tree's taps instead were tried, and put the slice registers 54 ps later than the gated core registers (run 14), so that every group would be padded to about 420 ps.
 
@@ -111,7 +111,7 @@ The tree builder makes the trunk and the trees of the divider gates. Its own lat
 
 SRAM clock pins are taken off the macro tree before the tree is built and are hung on the register tree afterwards: of the eight buffers nearest the pin that clock core_clk registers directly, on the one whose registers' mean arrival is nearest the balance target. Each SRAM clock pin gets a buffer of its own (BUFx12f, SLVT) at the pin, on the net above that leaf; a pin that still ends later than the target moves its buffer one level up the tree where the arrivals there predict a pin nearer the target. The buffer, its wire and the 25 fF pin come about 45 ps after the parent net's edge, so through run 25 the SRAM pins were the latest core_clk sinks (377.5 ps at SS on run 25's route); a buffer beside the leaf buffer, driving the wire to the pin, was tried on run 26's placement and read the same (361 to 388 ps against 361 to 385 at the pin). Only buffers reached from the root mux through buffers alone are candidates, and the tree stage traces every macro clock pin back to the root mux and stops on any clock gate in the way (``make clock-trace-faults`` shows it stopping on a macro moved below a gate). A macro below a functional gate would get no edge when only its read is enabled, and ECC stage 1 would take another slot's codeword as valid.
 
-Timing is repaired after the tree with the constraints read again, so that port budgets count from the registers' mean clock arrival, in three sessions. With both corners loaded a divided clock's latency at the fast corner takes the slow corner's delay up to its gate, so a session that loads both may judge no hold path of a divided clock. (1) With the slow corner alone: a buffer between each ``scan_out`` gate and its pin, slew and capacitance repair with ``test_mode`` freed from its case value (the resizer repairs no net under case analysis, and the scan-enable net to the gate copies, made by the tree stage, reached 563.9 ps at SS on run 21's route with no repair after it), setup repair, and hold repair at SS. (2) With both corners: hold repair on every path that neither starts nor ends on slice_clk or cfg_clk, whose hold is set false in that session alone, so that the repair sees setup at SS while it adds delay. Through run 21 hold was repaired with the fast corner alone, which sees no setup at SS: each of run 21's ten worst setup paths at SS (-120.9 ps) held one HB4xp67 (143 ps at SS) that it had placed. (3) With the fast corner alone: hold repair on the paths that start or end on slice_clk or cfg_clk (core_clk to core_clk hold is set false in that session alone). That session sees no SS either, and on run 22's tree its cells took the slice request write data registers to -115.7 ps of setup at SS at global route; since commit a0b5bd5 the second session lists every net whose driver has less than 150 ps of setup slack at SS, and the third keeps its cells off them (dont_touch in that session alone), which gave -68.6 ps on the same tree. The list is not updated as cells go in, so two cells can still land on one path (runs/22); run 22's sign-off predates the list. The setup margin is 10 ps. The hold margin after the tree is 25 ps, since with 5 ps run 21's route missed hold by up to 20.2 ps at FF and 21.4 ps at SS, on slice-domain gather and snoop data registers and scan inputs; in run 12, 15 ps had found 28,500 endpoints within the margin on the old floorplan and stopped at the limit of 20% new cells, so the buffer count of run 22 is the figure to read. Hold repair may use the platform's hold buffer HB4xp67 (RVT), which its dont-use list bars with every cell of fractional drive: at FF it gives about 34 ps, against 13 ps for a BUFx2, so an SRAM input that needs about 50 ps of hold takes one or two cells rather than four or five. With it, the repair on run 12's database met hold with 6,810 buffers where it had given up at -61.0 ps after 12,651, and on the new floorplan it needs about 2,100 (runs 14 and 15).
+Timing is repaired after the tree with the constraints read again, so that port budgets count from the registers' mean clock arrival, in three sessions. In these repairs and in those on the global route, the cells and nets in the fan-in of every functional clock gate's enable carry a late derate of 1.12 instead of 1.05, because the route's extraction reads those repeated nets about 10% slower than the placement and global-route estimates; the ECO and sign-off keep 1.05. With both corners loaded a divided clock's latency at the fast corner takes the slow corner's delay up to its gate, so a session that loads both may judge no hold path of a divided clock. (1) With the slow corner alone: a buffer between each ``scan_out`` gate and its pin, slew and capacitance repair with ``test_mode`` freed from its case value (the resizer repairs no net under case analysis, and the scan-enable net to the gate copies, made by the tree stage, reached 563.9 ps at SS on run 21's route with no repair after it), setup repair, and hold repair at SS. (2) With both corners: hold repair on every path that neither starts nor ends on slice_clk or cfg_clk, whose hold is set false in that session alone, so that the repair sees setup at SS while it adds delay. Through run 21 hold was repaired with the fast corner alone, which sees no setup at SS: each of run 21's ten worst setup paths at SS (-120.9 ps) held one HB4xp67 (143 ps at SS) that it had placed. (3) With the fast corner alone: hold repair on the paths that start or end on slice_clk or cfg_clk (core_clk to core_clk hold is set false in that session alone). That session sees no SS either, and on run 22's tree its cells took the slice request write data registers to -115.7 ps of setup at SS at global route; since commit a0b5bd5 the second session lists every net whose driver has less than 150 ps of setup slack at SS, and the third keeps its cells off them (dont_touch in that session alone), which gave -68.6 ps on the same tree. The list is not updated as cells go in, so two cells can still land on one path (runs/22); run 22's sign-off predates the list. The setup margin is 10 ps. The hold margin after the tree is 25 ps, since with 5 ps run 21's route missed hold by up to 20.2 ps at FF and 21.4 ps at SS, on slice-domain gather and snoop data registers and scan inputs; in run 12, 15 ps had found 28,500 endpoints within the margin on the old floorplan and stopped at the limit of 20% new cells, so the buffer count of run 22 is the figure to read. Hold repair may use the platform's hold buffer HB4xp67 (RVT), which its dont-use list bars with every cell of fractional drive: at FF it gives about 34 ps, against 13 ps for a BUFx2, so an SRAM input that needs about 50 ps of hold takes one or two cells rather than four or five. With it, the repair on run 12's database met hold with 6,810 buffers where it had given up at -61.0 ps after 12,651, and on the new floorplan it needs about 2,100 (runs 14 and 15).
 
 Resets
 ------
