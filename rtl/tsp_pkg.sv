@@ -55,7 +55,7 @@ package tsp_pkg;
 
   // request side; both queue depths are powers of two
   localparam int PROBE_QUEUE_DEPTH = 8;
-  localparam int ACK_QUEUE_DEPTH = 16;
+  localparam int ACK_QUEUE_DEPTH = 8;
   localparam int SNOOP_LINES = 4;
   localparam int REQUEST_W = 2 + ADDR_W + SLOT_W + BEAT_W;
 
