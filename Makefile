@@ -4,7 +4,7 @@ SIGNOFF_CORES ?= 6
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci bench function test-model model signoff throughput-depth8
+.PHONY: all ci bench function test-model model signoff throughput-depth8 throughput-depth16
 
 all: place
 
@@ -24,9 +24,21 @@ function:
 model:
 	$(MAKE) -C proto
 
-# the sustained throughput tests, at the queue depth where the requirement states it
+# the sustained throughput tests, at the queue depth where the requirement states it, and at depth 16 for the test
+# at the latency limits: the 60,000-cycle tests at 25% dirty lines in random answer order and at the latency limits
+# on 24 seeds, the others on 12; every run is judged, and both scripts run before the verdict
 throughput-depth8:
-	python3 scripts/workload_depth.py --depth 8 --seeds 1 2 3 4 5 6 --tests dirty25,dirty25_even,dirty25_any_order,latency_limits,latency_limits_long
+	status=0; \
+	python3 scripts/workload_depth.py --depth 8 --seeds $(SEEDS_24) --tests dirty25_any_order,latency_limits || status=1; \
+	python3 scripts/workload_depth.py --depth 8 --seeds $(SEEDS_12) --tests dirty25,dirty25_even,latency_limits_long \
+	  || status=1; \
+	exit $$status
+
+throughput-depth16:
+	python3 scripts/workload_depth.py --depth 16 --seeds $(SEEDS_24) --tests latency_limits
+
+SEEDS_12 = 1 2 3 4 5 6 7 8 9 10 11 12
+SEEDS_24 = $(SEEDS_12) 13 14 15 16 17 18 19 20 21 22 23 24
 
 ci:
 	python3 scripts/ci.py

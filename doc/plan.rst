@@ -253,7 +253,9 @@ A slot is held from the line request until its row is read from the reorder buff
 
 The block takes nearly every answer and last beat at the first slice edge that can take it, so the ports add no time to the hold. The last interval is 2 cycles for a lone line (gather, then the bank write register, from which the delivery takes the head's row). The rest is the wait for older rows, whose latencies vary with the queues on the slices' response lanes, and for the rows ahead to be read at one per core cycle. At 0.9 rows per core cycle and the 220 ns limit (247.5 core cycles), 0.9 x (247.5 + 36.9) = 256 slots are needed, all that exist, so at the stated latencies the slots cover about 0.900 rows per core cycle, with every slot in use. The block's own intervals were 3.5, 8.8 and about 4 cycles before the line request was allowed into the cycle of the read, the head's row was taken from the write register and an empty request queue passed its push to the port, with 2.2 cycles between a read and the next line request on its slot, and the hold was then 283.4 cycles. At the higher rate the response lanes queue longer and rows wait longer for older rows, which takes back nearly all of the shorter intervals, and the gain comes from slots that no longer stand idle. The figures are means over seeds 1 to 6 from run 37, in which a work copy of the bench recorded every line request and every read from the reorder buffer (RTL of 79dc622).
 
-Over the test's window of 60,000 core cycles the figure varies by about 8 rows per kcycle from seed to seed, as much as the gain, so single seeds fall on either side of 900 (898 to 907 at depth 8 over seeds 1 to 12). ``latency_limits_long`` measures the same traffic over 240,000 cycles, where the seeds lie within 2 to 4 rows of each other: 901 to 903 at depth 8 and 900 to 904 at depth 16 (run 39).
+Over the test's window of 60,000 core cycles the figure varies by about 8 rows per kcycle from seed to seed, so single seeds fall on either side of 900: 897 to 905 at depth 8 and 897 to 907 at depth 16 over seeds 1 to 24, with 4 and 6 seeds under 900. ``latency_limits_long`` measures the same traffic over 240,000 cycles, where the seeds lie within 3 rows of each other: 900 to 903 at depth 8 over seeds 1 to 12 (RTL of 0d75068). The slots are the bound, and at the stated latencies they leave no margin.
+
+The answer queue holds 8 answers. Each answer reads the tracker, so answers are processed at one per core cycle at most, and at 25% dirty lines and 0.91 rows per core cycle that is about 93% of the rate once the cycles are counted in which a dirty answer waits for the write-back sequencer or a full request queue. A dirty answer holds its snoop line buffer from its beat 0 until its beat 1 and read are queued, so every answer queued ahead of it holds the buffer longer, and with all four buffers held the data lane closes. At 25% dirty lines the data lane is the busiest (a dirty line takes two of its slice edges, about 90% of them at 0.9 rows per core cycle), while the two ack lanes carry about 67% of what they can. The queue's depth sets which lanes the block holds when answers come faster than it processes them. With 16 answers the data lane was held on about 3% of its slice edges in ``dirty25_any_order``, where the snoop partner offers its ready answers in random order, so the latest answers waited on the busiest lane and held the slots of every row behind them; with 8 the ack lanes are held on about 18% of slice edges and the data lane on about 0.4% (work copies of the bench that counted the holds, runs/42). ``dirty25_any_order`` then reads 902 to 922 rows per kcycle at depth 8 over seeds 1 to 24, where 16 answers gave 887 to 906 over seeds 1 to 12 and 32 answers 880 to 902. More line buffers serve as well (eight buffers with 32 answers: 901 to 921), but each takes 576 flops, and the starting utilization (55.25%) leaves room for about 300.
 
 The response channels have no margin over 1.0, so 0.9 needs the four channels to stay 90% busy. The channel hash spreads rows of random pitch evenly, and keeps every channel within 27% of any 1,024 consecutive rows of pitch 1, 2^k or 2^k plus or minus 1 lines. The mask columns of any four neighbouring address bits have rank 2, so no channel takes more than 8 of the 16 rows of a tile of any power-of-two pitch, and each takes 4 when the tile's four changing address bits carry nothing out. The 1,024-row check reads only the lowest 20 mask columns, and with the rank rule it leaves little room: the worst window of the present masks takes 276 rows (pitch 31) against 276.5 at 27%. The 256 slots absorb the difference between channel latencies.
 
@@ -399,7 +401,7 @@ The last timing and electrical misses are taken on the routed database by a meta
 
 The ECO that resizes and buffers (``make eco``, ``flow/eco.tcl``; ``make signoff FINAL_SOURCE=eco``) stays in the flow for misses that a swap can't take. Its detailed route starts from the routed wires but reroutes nearly every net in its first pass (on a small trial, 415 of 425 nets changed length), so it costs about as much as a first route, and on run 21 it ran out of memory at 4 and at 8 threads; its hold step repairs with the fast corner alone. Since run 22 the repairs that run 21's ECO made are made before routing instead (the clock gate sizes, the repair of the scan-enable and test_mode nets, the scan_out buffers, and hold with setup at SS in view). Each repair runs in a session of its own with one corner's views, since with several corners loaded a divided clock at the fast corner takes the slow corner's delay up to its gate (run 20: hold read -115.1 ps on 6,048 endpoints with two corners loaded, against -22.6 ps with the fast corner alone).
 
-The global route is repaired on its own parasitics before detailed routing (``flow/global_route_repair.tcl``), because the placement estimate, which the repairs after the tree read, does not see how far the router takes the long buffered nets. Four sessions each end with an incremental global route of the nets that changed. The first, at SS, repairs slew and capacitance, then setup by sizing, buffering and Vt (without unbuffering, which would take out hold cells), then slew again. The second repairs hold at FF at 10 ps on core_clk paths with SS loaded as well, so that no hold cell lands on a path whose setup can't spare it; the divided-clock paths keep the fast-corner repair after the tree. The third, at FF alone, repairs slew and capacitance with a 20% margin (256 ps): the loads' input capacitance is about 18% higher at FF than at SS (AO22x1 A2 in RVT, 0.451 against 0.381 fF), so a net whose slew is set by its wire reads higher at FF than at the corner that the first session repairs. Run 26's one data slew miss was such a net (net9038, 30 loads from a BUFx10, 329.7 ps at FF on the route's extraction against 320); run 27's global route read its worst load at 283.3 ps at FF, 14% under that extraction, and the session buffered that one net. The fourth repairs setup at SS once more by sizing and Vt only. The 10 ps allow for the global route's estimate reading hold at FF about 5 ps better than the routed design. While each repair's new and resized cells are legalized, every unchanged cell of the clock network is held in place: in run 23 the legalization turned 38,092 cells that the flow's mirroring had flipped back to their row's orientation, their nets were routed again, and since the global router gives the clock layers only to clock nets that reach no register clock pin, the clock gate copies' leaf nets went from M4 and M5 to M2 and M3 (79% of their wire against 9% in run 22) and clock pin slew at TT rose to 91.2 ps. On run 22's global route the sessions took setup at SS from -115.7 to +10.2 ps and slew misses from 47 to 4, with hold at FF at +1.0 ps.
+The global route is repaired on its own parasitics before detailed routing (``flow/global_route_repair.tcl``), because the placement estimate, which the repairs after the tree read, does not see how far the router takes the long buffered nets. Four sessions each end with an incremental global route of the nets that changed. The first, at SS, repairs slew and capacitance, then setup by sizing, buffering and Vt (without unbuffering, which would take out hold cells), then slew again. The second repairs hold at FF at 10 ps on core_clk paths with SS loaded as well, so that no hold cell lands on a path whose setup can't spare it; the divided-clock paths keep the fast-corner repair after the tree. The third, at FF alone, repairs slew and capacitance with a 30% margin (224 ps): the loads' input capacitance is about 18% higher at FF than at SS (AO22x1 A2 in RVT, 0.451 against 0.381 fF), so a net whose slew is set by its wire reads higher at FF than at the corner that the first session repairs, and the global route reads such nets low. Run 41's one data slew miss was such a net (net11524, 24 loads from a BUFx10, 324.8 ps at FF on the route's extraction against 320), which its global route read at 237.4 ps at FF, 27% under the extraction; on that global route 26 pins read over 224 ps at FF. The fourth repairs setup at SS once more by sizing and Vt only. The 10 ps allow for the global route's estimate reading hold at FF about 5 ps better than the routed design. While each repair's new and resized cells are legalized, every unchanged cell of the clock network is held in place: in run 23 the legalization turned 38,092 cells that the flow's mirroring had flipped back to their row's orientation, their nets were routed again, and since the global router gives the clock layers only to clock nets that reach no register clock pin, the clock gate copies' leaf nets went from M4 and M5 to M2 and M3 (79% of their wire against 9% in run 22) and clock pin slew at TT rose to 91.2 ps. On run 22's global route the sessions took setup at SS from -115.7 to +10.2 ps and slew misses from 47 to 4, with hold at FF at +1.0 ps.
 
 The ECO that resizes and buffers (``make eco``) takes these steps:
 

@@ -110,9 +110,10 @@ export HOLD_DELAY_CELLS ?= HB4xp67_ASAP7_75t_R
 # its hold margin at FF, which allows for the global route's estimate reading hold at FF about 5 ps better than the
 # routed design (run 22: -12.5 at global route, -17.9 extracted)
 export GR_SLEW_MARGIN = 10
-# the slew margin (%) of the fast corner's repair_design on the global route: its target of 256 ps allows for the
-# global route reading the worst wire-bound net 14% under the route's extraction at FF (run 27, net9038)
-export GR_FAST_SLEW_MARGIN = 20
+# the slew margin (%) of the fast corner's repair_design on the global route: its target of 224 ps allows for the
+# global route reading a wire-bound net 27% under the route's extraction at FF (run 41's net11524: 237.4 ps on the
+# global route, 324.8 ps routed, against 320); on run 41's global route 26 pins read over 224 ps at FF, none over 256
+export GR_FAST_SLEW_MARGIN = 30
 export GR_HOLD_MARGIN = 10
 # hold margin at FF of the divided-clock paths on the global route, with the fast corner alone: run 29's snoop
 # data input read +0.6 ps on the global route and -6.5 ps at sign-off

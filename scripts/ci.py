@@ -53,8 +53,9 @@ def main():
     results += finished.values()
 
     # a bench run under the goal fails its own verdict, and a listed miss stands; workload_depth.py judges every run
-    process, began = start("throughput", ["make", "throughput-depth8"])
-    results.append(finish("throughput", process, began, judge_verdicts=False))
+    for name, target in (("throughput", "throughput-depth8"), ("throughput16", "throughput-depth16")):
+        process, began = start(name, ["make", target])
+        results.append(finish(name, process, began, judge_verdicts=False))
 
     for name, command in AFTER:
         if not finished["flow"]:

@@ -1,33 +1,46 @@
 # a chain of delay cells between one slice_clk leaf net and its registers, which the clock report must
 # show as slice_clk skew and as skew on the crossings through those registers
+# the leaf is found by a timing query, so that it clocks a crossing endpoint on any layout: the clock net of the
+# slice_clk register that ends the worst core_clk to slice_clk setup path
+set library_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt $::env(VT_FLAVOURS) {
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $library_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${release}.lib.gz
+  }
+  read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+foreach lib $::env(ADDITIONAL_LIBS) {
+  read_liberty $lib
+}
 read_db $::env(FAULT_INPUT)
+read_sdc constraints/tsp_func.sdc
 set block [ord::get_db_block]
 
-# slice_clk leaf nets
-set leaves {}
-set pending [list [[$block findITerm u_clock_reset.u_slice_gate.u_icg/GCLK] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal]} { lappend pending [$output getNet] }
-      }
-    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
-      incr registers
-    }
-  }
-  if {$registers} { lappend leaves [list $registers $net] }
-}
-if {![llength $leaves]} {
-  puts "no slice_clk leaf net found"
+set paths [find_timing_paths -from [get_clocks core_clk] -to [get_clocks slice_clk] -path_delay max]
+if {![llength $paths]} {
+  puts "no core_clk to slice_clk path found"
   exit 1
 }
-set leaf [lindex [lsort -integer -decreasing -index 0 $leaves] 0 1]
+set pin [[lindex $paths 0] pin]
+set endpoint [get_full_name $pin]
+set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+if {$register eq "NULL" || ![regexp {^(SDF|DFF)} [[$register getMaster] getName]]} {
+  puts "the crossing endpoint $endpoint is not on a register"
+  exit 1
+}
+set clock_pin [$register findITerm CLK]
+if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+  puts "the crossing endpoint's register [$register getName] has no clock net"
+  exit 1
+}
+set leaf [$clock_pin getNet]
+set registers 0
+foreach iterm [$leaf getITerms] {
+  if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    incr registers
+  }
+}
+puts "crossing endpoint $endpoint on slice_clk leaf [$leaf getName] of $registers registers"
 
 # delay chain at the leaf's driver
 foreach iterm [$leaf getITerms] {

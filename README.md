@@ -75,7 +75,7 @@ Open: run 41's data slew at FF on net11524 (324.8 ps against 320; the metal ECO 
 - The router's session still crashes in its destructor at exit (run 23); the route recipe accepts the exit status only once the database is marked written.
 - The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns.
 - The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive.
-- The probe pipeline's protocol model (`proto/tsp_probe_pipeline.m`) follows the probe unit and the slice request queue of the current RTL with two snoop line buffers (four pass too, but take 4 min 24 s alone), six entries and an answer queue of 3, against four buffers, 128 entries and 16 in the RTL. It leaves out more than one slice channel, the probe queue, addresses and data, stale clean acks, out-of-sequence beats, the lost write-back count and the order of reads at the request port flop, and does not check the ready rule at 16 entries or a stale answer whose entry is taken again before it is processed (`proto/README.rst`). The gather's third line buffer is not in the protocol models; the message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
+- The probe pipeline's protocol model (`proto/tsp_probe_pipeline.m`) follows the probe unit and the slice request queue of the current RTL with two snoop line buffers (four pass too, but take 4 min 24 s alone), six entries and an answer queue of 3, against four buffers, 128 entries and 8 in the RTL. It leaves out more than one slice channel, the probe queue, addresses and data, stale clean acks, out-of-sequence beats, the lost write-back count and the order of reads at the request port flop, and does not check the ready rule at 8 entries or a stale answer whose entry is taken again before it is processed (`proto/README.rst`). The gather's third line buffer is not in the protocol models; the message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
 - The bench's 25% dirty-line tests fail at depth 4 and are not in the sign-off bench's list; `make throughput-depth8` runs them at depth 8 in CI. The `dirty25_even` test missed by only 6 to 12 per kcycle at depth 8 before bbcf638 and already passed at depth 16, so it is a weak test of the line buffers.
 - The sustained figure at the latency limits has 1 to 4 rows per kcycle of margin over 240,000 cycles, and the partners' probe plus slice mean rises with the block's rate to 219.4 ns, 0.6 ns from the condition. The starting utilization of the current RTL, 55.25%, leaves 0.25 points of the floorplan check's 1.5.
 - In `latency_limits` the block's own `slcN_rsp_ready` stalls (20 to 60 of a window's 30,000 slice edges per channel) push later first offers back, which makes the test slightly stricter. The test uses random pitches only. Its partners' means rise with the block's rate, because the lanes queue longer: with slot storage taken at the read, five of twelve runs read 220.1 ns and left the condition at 901 to 903 rows per kcycle (runs/36).
