@@ -8,59 +8,62 @@ Run 41's routed design (M1 hidden; run 35's is `doc/routed_run35.png`): the reor
 
 ## Status
 
-The current RTL (e0f5da0) shortens each reorder slot's loop in three places, so that the block sustains its throughput figure at the partners' latency limits: a line request can take the slot that a read frees in that read's cycle, the oldest row is taken from its bank write register instead of the macro, and an empty slice request queue passes a push to its port flops. Its layout is run 41 (`make views NUM_CORES=8` from an empty build folder on a new machine, with the flow of e471ddb: clock gate copies of at most 32 registers with stronger sizes, and a setup margin on the gates' enables in the repairs before routing; runs/41). The detailed route ends with no violation; on the route's extraction the Vt-swap ECO ends with setup at SS at +10.3 ps, and clock pin slew at TT is 48.9 ps at most. `signoff run signoff/tsp.toml -j 11 --record` on it (17:50 to 19:30) ends SIGNOFF FAIL on two checks. Electrical fails on data slew at FF, 324.8 ps on 4 pins of one net against 320, which the Vt-swap ECO can't take (its driver is SL already); it is now listed in `signoff/pending`. Slack fails only on a pending row that no longer matched a miss, which is removed: every slack item passes (setup +10.3 ps at SS, hold +0.8 ps at FF). The other 25 checks pass, clocks among them (clock pin slew at TT 48.9 ps at most, 0 of 28,911 pins over), and the run wrote its figures to `runs/signoff.csv`. Against the list as it now stands, `signoff run --only slack,electrical` on the same layout passes slack (42 of 42 items) and leaves electrical open on its two listed rows; the full run has not been repeated with it. The project's checks pass on it except the clock report's check on its bad input, whose delay chain landed on a leaf of one register with no crossing (listed). It is not signed off.
+The current RTL (0d75068) holds 8 answers in the probe unit's answer queue instead of 16, so that the block sustains its throughput figure at 25% dirty lines when the snoop partner offers its answers in random order (runs/42). Its layout is run 42, `make signoff NUM_CORES=8 SIGNOFF_CORES=11 SIGNOFF_ARGS=--record` in an empty build folder of a clean clone at 797b87b, with the flow's fast-corner slew margin before routing raised to 30% for the wire-bound net that missed on run 41; it is in progress, and until its record lands nothing of it is claimed here. The layout figures below are run 41's, of the previous RTL (e0f5da0), which differs from the current RTL only in the answer queue's depth: `signoff run signoff/tsp.toml -j 11 --record` on it ended SIGNOFF FAIL on electrical (data slew at FF, 324.8 ps on 4 pins of one wire-bound net against 320, which the Vt-swap ECO can't take since its driver is SL already) and on a stale slack row; every slack item passed (setup +10.3 ps at SS, hold +0.8 ps at FF) and the other 25 checks passed, clocks among them (runs/41).
 
 The signed-off layout is run 35, of the previous RTL (573806c): run 30's route followed by `flow/eco_run30.sh` at 5ec5016 (run 33's metal ECO, two edits drawn by hand and the Vt-swap ECO). `signoff run signoff/tsp.toml -j 11 --record` on it ends **SIGNOFF PASS** (27 items), and so does the run with the release bars (28 items); the project's own checks pass on it. Release 2.0 (tag `v2.0`, `doc/release-2.0.rst`) is that layout, with the integration notes in `doc/integration.rst`. Release 1.0 (`doc/release-1.0.rst`) was run 23's layout of the RTL of b9e9c0a, which was not signed off.
 
-On the current RTL the sustained figure at the latency limits, measured over 240,000 core cycles (`latency_limits_long`), is 901 to 903 rows per kcycle at depth 8 and 901 to 904 at depth 16, against 893 to 896 on 573806c (runs/39). Over the 60,000 cycles of `latency_limits` the figure varies by about 8 rows per kcycle from seed to seed, and one seed of six reads 898 at depth 8 and 899 at depth 16. That miss, run 41's data slew at FF and its clock report's bad input (above), 25% dirty lines with snoop answers in random order at depth 8 (890 to 906) and 25% dirty lines at the built depth of 4 (879 to 888) stand in `signoff/pending` with their figures and causes, so not every target is met.
+On the current RTL, `dirty25_any_order` reads 902 to 922 rows per kcycle at depth 8 over seeds 1 to 24 (887 to 906 over seeds 1 to 12 on e0f5da0). The sustained figure at the latency limits is still missed over 60,000 cycles on some seeds: 897 to 905 at depth 8 and 897 to 907 at depth 16 over seeds 1 to 24, with 4 and 6 seeds under 900; over 240,000 cycles (`latency_limits_long`) it reads 900 to 903 at depth 8 (seeds 1 to 12) and 901 to 904 at depth 16 (seeds 1 to 6). Within the interface specification's slot rule no change of the block was found that moves it (runs/42). Those two misses and 25% dirty lines at the built depth of 4 (882 to 891) stand in `signoff/pending` with their figures and causes, so not every target is met.
 
-The layout figures below are run 41's, of the current RTL (records in `runs/41-gate-copies-and-enable-margin.rst` and `runs/signoff.csv`), except for the rows that name run 35, the signed-off layout of 573806c. The throughput figures are of the current RTL unless a row names another commit. Earlier layouts and their figures are in `runs/`.
+The layout figures below are run 41's, of the previous RTL e0f5da0 (records in `runs/41-gate-copies-and-enable-margin.rst` and `runs/signoff.csv`), except for the rows that name run 35, the signed-off layout of 573806c. The throughput figures are of the current RTL (0d75068) unless a row names another commit. Earlier layouts and their figures are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Layout of the current RTL | signed off | **not signed off**: SIGNOFF FAIL on electrical (data slew at FF, now listed) and on a slack pending row that matched no miss (now removed); 25 checks pass | `signoff run -j 11 --record`, run 41 (RTL of e0f5da0, flow of e471ddb) |
+| Layout of the current RTL (0d75068) | signed off | **not signed off**: run 42 in progress | `make signoff` at 797b87b, run 42 |
+| Layout of the previous RTL (e0f5da0) | signed off | **not signed off**: SIGNOFF FAIL on electrical (data slew at FF) and on a slack pending row that matched no miss; 25 checks pass | `signoff run -j 11 --record`, run 41 (RTL of e0f5da0, flow of e471ddb) |
 | Sign-off, run 35 (RTL of 573806c) | SIGNOFF PASS | **SIGNOFF PASS**, 27 items: slack, clocks (16 of 16), electrical, routing (5 of 5), drc, lvs, parasitics, gatesim, equiv, rtl, crossings, power, ir, sdc, exceptions, constrained and goals among them; 28 with `--release` | `signoff run -j 11 --record`, run 35 (RTL of 573806c) |
 | Setup and hold | not negative | setup +10.3 ps at SS, hold +0.8 ps at FF (a scan shift path into a slice port register), modes func and shift at SS, TT and FF | signoff slack, run 41 (flow of e471ddb, RTL of e0f5da0) |
 | Clock insertion | 350 ps core_clk, 420 ps divided | core_clk 327.6 / 257.2 / 223.0 ps at SS / TT / FF; slice_clk 346.5, cfg_clk 348.1 at SS | `make clock-report`, run 41 (flow of e471ddb, RTL of e0f5da0) |
 | Skew within a domain and on crossings | 80 ps | core_clk 41.4 / 35.4 / 32.1 ps at SS / TT / FF, slice_clk -39.1 at SS; crossings within 59.5 | `make clock-report`, run 41 (flow of e471ddb, RTL of e0f5da0) |
 | Clock pin slew at TT | 60 ps | 48.893 ps at most, 0 of 28,911 pins over | signoff clocks, run 41 (flow of e471ddb, RTL of e0f5da0) |
-| Data slew and capacitance | 320 ps, library limits | **missed at FF**: 324.8 ps on 4 pins of net11524 (listed); 317.3 ps at SS and 316.3 at TT; 16.25 fF against 23.04 at most | signoff electrical, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Data slew and capacitance | 320 ps, library limits | **missed at FF**: 324.8 ps on 4 pins of net11524; 317.3 ps at SS and 316.3 at TT; 16.25 fF against 23.04 at most | signoff electrical, run 41 (flow of e471ddb, RTL of e0f5da0) |
 | Routing, DRC, LVS | clean | no router violation; 0 judged DRC markers (88,614 markers of stock-block rules not judged); 0 shorts, 0 of 114,080 nets open; 1,171,838 um of wire | signoff routing, drc and lvs, run 41 (flow of e471ddb, RTL of e0f5da0) |
 | Power and static IR drop | 3% per rail | 161.0 mW (workload, TT); 2.07% (14.5 mV) worst rail | signoff power and ir, run 41 (flow of e471ddb, RTL of e0f5da0) |
 | Equivalence and gate simulation | proven, every run passes | 28,911 registers and 2,061 outputs proved; 24 of 24 bench runs on the synthesized and routed netlists | signoff equiv and gatesim, run 41 (flow of e471ddb, RTL of e0f5da0) |
 | Scan, four-state, divider sync | pass, with each bad input failing | 16 chains shift on the routed netlist; all pass | `make -k` of the project's checks, run 41 (flow of e471ddb, RTL of e0f5da0) |
 | SLVT share of cells | at most 28% | 9.1% (10,139 of 111,203) | `make figures`, run 41 (flow of e471ddb, RTL of e0f5da0) |
-| Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 55.25% on the current RTL; 54.18% on 573806c (run 35) | CI's `make check-floorplan` at 8fa5d39 and `make figures`, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 55.25% on e0f5da0 (run 41); 54.18% on 573806c (run 35) | CI's `make check-floorplan` at 8fa5d39 and `make figures`, run 41 (flow of e471ddb, RTL of e0f5da0) |
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline in `flow/config.mk`, unchanged since 38f3d3b |
 | Cells | about 100,000 placed (corrected plan) | 99,446 synthesized; 111,203 after the ECO; 19,563 um2 of cells | run 41 (flow of e471ddb, RTL of e0f5da0) |
-| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | signoff mutants in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
-| Coverage | 90% of lines and branches | 701 of 701 lines, 296 of 296 branches | signoff coverage in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
-| Throughput, workload (10% dirty), depth 4 (built) | 900 per kcycle | 915 to 920 over seeds 1 to 4 (573806c: 907 to 914) | `scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests workload,pitch256` at 8fa5d39 (RTL of e0f5da0) |
-| Throughput, 16-row tiles of pitch 256 lines and 65-line pitch | 900 per kcycle, own figure | 951 to 954 (seeds 1 to 4), and 954 for pitch 65 | the same at 8fa5d39, and the sign-off bench in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
-| All-dirty tiles | own figure (at most 250) | 249 per kcycle | sign-off bench in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
-| Throughput, workload, depth 8 | 900 per kcycle | 913 to 919 (seeds 1 to 4) | `scripts/workload_depth.py --depth 8 --seeds 1 2 3 4` at 8fa5d39 (RTL of e0f5da0) |
-| Throughput at 25% dirty lines, depth 8 | 900 per kcycle | 944 to 948 random, 952 to 956 every fourth line (seeds 1 to 6) | `make throughput-depth8` at 8fa5d39 (RTL of e0f5da0) |
-| Sustained throughput at the latency limits (10% dirty, partner means 106.9 and 219.1 to 219.4 ns), over 240,000 core cycles, depth 8 | 900 per kcycle | 901 to 903 over seeds 1 to 6 (573806c: 893 to 896) | `make throughput-depth8` (`latency_limits_long`) at 8fa5d39 (RTL of e0f5da0) |
-| The same over 240,000 core cycles, depth 16 | 900 per kcycle | 901 to 904 over seeds 1 to 6 (573806c: 892 to 895) | `scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 5 6 --tests latency_limits_long` at 8fa5d39 (RTL of e0f5da0) |
-| Throughput at the latency limits over 60,000 core cycles, depth 8 | 900 per kcycle | **missed** on one seed: 898 to 907 over seeds 1 to 6 (mean 902.5), 901 to 905 over seeds 7 to 12; listed | `make throughput-depth8` (`latency_limits`) at 8fa5d39 (RTL of e0f5da0); seeds 7 to 12 in runs/39 |
-| Throughput at the latency limits over 60,000 core cycles, depth 16 | 900 per kcycle | **missed** on one seed: 899 to 905 over seeds 1 to 6 (mean 902.2); listed | `scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 5 6 --tests latency_limits` at 8fa5d39 (RTL of e0f5da0) |
-| Throughput at 25% dirty lines, snoop answers in random order, depth 8 | 900 per kcycle | **missed**: 890 to 906 (seeds 1 to 6, mean 897.5; 573806c: 881 to 893); 905 to 921 at depth 16; listed | `make throughput-depth8` and the same script at depth 16, at 8fa5d39 (RTL of e0f5da0) |
-| Throughput at 25% dirty lines, depth 4 (built) | 900 per kcycle | **missed**: 879 to 886, and 883 to 888 with every fourth line dirty (573806c: 854 to 865); listed | `scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even` at 8fa5d39 (RTL of e0f5da0) |
+| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | `make function` on the tree of 797b87b (RTL of 0d75068) |
+| Coverage | 90% of lines and branches | 701 of 701 lines, 296 of 296 branches | `make function` on the tree of 797b87b (RTL of 0d75068) |
+| Throughput, workload (10% dirty), depth 4 (built) | 900 per kcycle | 915 to 918 over seeds 1 to 4 (573806c: 907 to 914) | `scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests workload,pitch256` at 797b87b (RTL of 0d75068) |
+| Throughput, 16-row tiles of pitch 256 lines and 65-line pitch | 900 per kcycle, own figure | 951 to 955 (seeds 1 to 4), and 951 for pitch 65 | the same at 797b87b, and `make function` on the tree of 797b87b (RTL of 0d75068) |
+| All-dirty tiles | own figure (at most 250) | 249 per kcycle | `make function` on the tree of 797b87b (RTL of 0d75068) |
+| Throughput, workload, depth 8 | 900 per kcycle | 916 to 918 (seeds 1 to 4) | `scripts/workload_depth.py --depth 8 --seeds 1 2 3 4` at 797b87b (RTL of 0d75068) |
+| Throughput at 25% dirty lines, depth 8 | 900 per kcycle | 952 to 957 random, 955 to 962 every fourth line (seeds 1 to 12) | `make throughput-depth8` at 797b87b (RTL of 0d75068) |
+| Sustained throughput at the latency limits (10% dirty, partner means 106.9 to 107.0 and 218.9 to 219.9 ns), over 240,000 core cycles, depth 8 | 900 per kcycle | 900 to 903 over seeds 1 to 12 (573806c: 893 to 896) | `make throughput-depth8` (`latency_limits_long`) at 797b87b (RTL of 0d75068) |
+| The same over 240,000 core cycles, depth 16 | 900 per kcycle | 901 to 904 over seeds 1 to 6 (573806c: 892 to 895) | `scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 5 6 --tests latency_limits_long` at 797b87b (RTL of 0d75068) |
+| Throughput at the latency limits over 60,000 core cycles, depth 8 | 900 per kcycle | **missed** on 4 seeds of 24: 897 to 905 (mean 901.8); listed | `make throughput-depth8` (`latency_limits`) at 797b87b (RTL of 0d75068) |
+| Throughput at the latency limits over 60,000 core cycles, depth 16 | 900 per kcycle | **missed** on 6 seeds of 24: 897 to 907 (mean 902.4); listed | `make throughput-depth16` at 797b87b (RTL of 0d75068) |
+| Throughput at 25% dirty lines, snoop answers in random order, depth 8 | 900 per kcycle | 902 to 922 over seeds 1 to 24 (mean 910.9; e0f5da0: 887 to 906 over seeds 1 to 12) | `make throughput-depth8` at 797b87b (RTL of 0d75068) |
+| Throughput at 25% dirty lines, depth 4 (built) | 900 per kcycle | **missed**: 882 to 890, and 887 to 891 with every fourth line dirty (573806c: 854 to 865); listed | `scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even` at 797b87b (RTL of 0d75068) |
 | Channel hash, tiles of power-of-two pitch | no channel above 8 of 16 rows | met at every pitch 2^k, k = 0 to 45; the 1,024-row check passes (276 of 1,024 at most, pitch 31; limit 276) | `python3 -m pytest -q model` in CI's `make ci` at 7ec6092 |
 | Oldest line's last beat to row output | at most 11 core cycles | 6 (573806c: 8), asserted in every bench run | sign-off bench in CI's `make ci` (`latency`) at 7ec6092 (RTL of e0f5da0) |
 | Peak delivery | one row per core cycle | 64 consecutive rows from a full reorder buffer, asserted (`peak`) | sign-off bench in CI's `make ci` at 7ec6092 (RTL of e0f5da0) |
 
 ### RTL freeze
 
-The RTL was frozen at 25e14d3 and changed after it, each time with the reason from a report in the commit: 8d66dda (engine outputs from flops, slice reset copies by region, snoop beat 1 reserved), b9e9c0a (core reset copies by region), bbcf638 (four snoop line buffers and the data lane's room rule, for throughput at 25% dirty lines), 83a0966 (the channel hash's masks), 573806c (the head's row index counted instead of stored in each slot, for the starting utilization) and e0f5da0 (the slot's loop shortened in three places, for the sustained figure at the latency limits). The outline of 25e14d3 is unchanged (core 185.76 x 260.28 um, die 190.08 x 264.60 um, keep-out 92.88 x 51.84 um, fixed in `flow/config.mk`). The first synthesis (run 01) corrected the requirement's estimate of about 50,000 cells to about 95,000 synthesized and 100,000 placed, with no unit shrunk and no logic added.
+The RTL was frozen at 25e14d3 and changed after it, each time with the reason from a report in the commit: 8d66dda (engine outputs from flops, slice reset copies by region, snoop beat 1 reserved), b9e9c0a (core reset copies by region), bbcf638 (four snoop line buffers and the data lane's room rule, for throughput at 25% dirty lines), 83a0966 (the channel hash's masks), 573806c (the head's row index counted instead of stored in each slot, for the starting utilization), e0f5da0 (the slot's loop shortened in three places, for the sustained figure at the latency limits) and 0d75068 (an answer queue of 8 instead of 16, for 25% dirty lines with snoop answers in random order). The outline of 25e14d3 is unchanged (core 185.76 x 260.28 um, die 190.08 x 264.60 um, keep-out 92.88 x 51.84 um, fixed in `flow/config.mk`). The first synthesis (run 01) corrected the requirement's estimate of about 50,000 cells to about 95,000 synthesized and 100,000 placed, with no unit shrunk and no logic added.
 
 ### Closed and open
 
 Closed on the RTL of 573806c by run 35: every item of the sign-off command, and the project's checks (clock report at every corner, scan shift, four-state, divider sync, SLVT share, starting utilization).
 
-Closed on the current RTL by run 41: every sign-off check but electrical (slack, clocks, routing, drc, lvs, parasitics, equiv, gatesim, power, ir, crossings, sdc, constrained, exceptions, bench, coverage, mutants and goals among them), the project's checks but the clock report's bad input, the sustained figure at the latency limits over 240,000 core cycles at depths 8 and 16, and CI's items (bench, mutants, coverage, the flow through placement, the early sign-off, the floorplan check at 55.25%).
+Closed on the RTL of e0f5da0 by run 41: every sign-off check but electrical (slack, clocks, routing, drc, lvs, parasitics, equiv, gatesim, power, ir, crossings, sdc, constrained, exceptions, bench, coverage, mutants and goals among them) and the project's checks but the clock report's bad input.
 
-Open: run 41's data slew at FF on net11524 (324.8 ps against 320; the metal ECO that gives it a second driver has not run), the clock report's bad input, which `tests/cases/clock_faults.tcl` puts on a leaf of the first slice gate's tree with no crossing endpoint, and the four throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, snoop answers in random order at depth 8, and 25% dirty lines at depth 4). So `make signoff` does not end in SIGNOFF PASS. The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
+Closed on the current RTL (0d75068): 25% dirty lines with snoop answers in random order at depth 8 (902 to 922 over seeds 1 to 24), the sustained figure at the latency limits over 240,000 core cycles at depths 8 and 16, the function checks (bench, coverage, mutants), and the clock report's bad input, which `tests/cases/clock_faults.tcl` now places by a timing query on a leaf with a crossing endpoint (it failed the clock report on crossing skew on run 41's database).
+
+Open: the layout of the current RTL (run 42, in progress), and the throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, and 25% dirty lines at depth 4). So no `make signoff` of the current RTL has ended in SIGNOFF PASS. The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`), named for run 41's data slew miss, has not run on run 41's route, and run 42's flow repairs data slew at FF with a 30% margin before routing instead; the metal ECO stays outside `make signoff` and CI and last ran within `flow/eco_run30.sh` at 5ec5016 (runs/33 and 35). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
 
 ### Known weaknesses
 
@@ -70,14 +73,15 @@ Open: run 41's data slew at FF on net11524 (324.8 ps against 320; the metal ECO 
 - The metal ECO's router reroutes the whole die. Kept wires made it stop on DRT-1231 at pins that no edit had touched (three tries), and with every net unwired it left one two-pin net without a wire and reported nothing, which only sign-off's lvs found. The router's own check does not see V1.S.2 (a via's corner beside a cell's own V1), and sign-off's drc runs on 108 of the die's 540 windows, so such a via outside them would go unseen.
 - The Vt-swap ECO reads hold on the route's own extraction. On run 29's two snoop data inputs it read +1.2 ps where sign-off read -6.5 ps, so its 3 ps margin does not cover the difference between the two extractions at FF.
 - `make signoff` builds the final database from the Vt-swap ECO (`make eco-vt`), which swaps no clock cell or hold buffer and adds no buffer, so it can't take a slew miss whose driver is already SL (run 25); it slows registers and data cells only for hold, one flavour a round. The resizing ECO (`make eco`) is not in `make signoff`: its detailed route reroutes nearly every net, and its hold step repairs with the fast corner alone.
-- Data slew at FF on wire-bound nets whose drivers are SL already was missed in runs 25 and 26, where the global route read such nets up to 118 ps low. The repair before routing has a session at FF with a 20% margin (b24040d), which rests on one net's error (14%). The metal ECO that gives such nets a second driver (`make eco-metal`) is not in `make signoff`.
+- Data slew at FF on wire-bound nets whose drivers are SL already was missed in runs 25, 26 and 41, where the global route read such nets up to 118 ps low. The repair before routing has a session at FF with a 30% margin (224 ps), which rests on run 41's one net (27% low on its global route). The metal ECO that gives such nets a second driver (`make eco-metal`) is not in `make signoff`.
 - The Liberty models carry only the late clock-to-output delay, which OpenSTA uses for hold too: read back under a stub top they overstate output hold slack by 117 to 149 ps at SS and 61 to 77 ps at FF (run 35), so the integration notes send output hold to flat timing.
 - The router's session still crashes in its destructor at exit (run 23); the route recipe accepts the exit status only once the database is marked written.
 - The slot table's logic is pulled between the gather in the east, which sets a slot's state, and the delivery and descriptor in the west strip, which read and clear it, so some of its nets cross both columns.
 - The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive.
 - The probe pipeline's protocol model (`proto/tsp_probe_pipeline.m`) follows the probe unit and the slice request queue of the current RTL with two snoop line buffers (four pass too, but take 4 min 24 s alone), six entries and an answer queue of 3, against four buffers, 128 entries and 8 in the RTL. It leaves out more than one slice channel, the probe queue, addresses and data, stale clean acks, out-of-sequence beats, the lost write-back count and the order of reads at the request port flop, and does not check the ready rule at 8 entries or a stale answer whose entry is taken again before it is processed (`proto/README.rst`). The gather's third line buffer is not in the protocol models; the message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
 - The bench's 25% dirty-line tests fail at depth 4 and are not in the sign-off bench's list; `make throughput-depth8` runs them at depth 8 in CI. The `dirty25_even` test missed by only 6 to 12 per kcycle at depth 8 before bbcf638 and already passed at depth 16, so it is a weak test of the line buffers.
-- The sustained figure at the latency limits has 1 to 4 rows per kcycle of margin over 240,000 cycles, and the partners' probe plus slice mean rises with the block's rate to 219.4 ns, 0.6 ns from the condition. The starting utilization of the current RTL, 55.25%, leaves 0.25 points of the floorplan check's 1.5.
+- The sustained figure at the latency limits has 0 to 4 rows per kcycle of margin over 240,000 cycles, and the partners' probe plus slice mean rises with the block's rate to 219.9 ns, 0.1 ns from the condition. The starting utilization of e0f5da0, 55.25%, leaves 0.25 points of the floorplan check's 1.5, so the snoop line buffers, which would serve random answer order as well as the shorter answer queue, can't grow.
+- `dirty25_any_order` meets 900 with 2 rows per kcycle of margin on its worst seed (902, seeds 1 to 24) and is judged over 60,000 cycles only.
 - In `latency_limits` the block's own `slcN_rsp_ready` stalls (20 to 60 of a window's 30,000 slice edges per channel) push later first offers back, which makes the test slightly stricter. The test uses random pitches only. Its partners' means rise with the block's rate, because the lanes queue longer: with slot storage taken at the read, five of twelve runs read 220.1 ns and left the condition at 901 to 903 rows per kcycle (runs/36).
 - The bench's snoop partner keeps the rule that answers for one line stay in order by construction: no bench check fails when the partner breaks it (the collision test passed with the rule deleted, in a work copy), and in `dirty25_any_order` two answers for one line rarely meet. That test's cause (late answers holding the slots of the rows behind them) is read from the spread of answer times, not measured slot by slot.
 - The head's row index is counted, not stored: it holds only while every descriptor's rows take consecutive slots from index 0 and every slot passes the head in order, aborted rows included. The bench checks `eng_row_index` on every row, across slice resets and flushes.
@@ -92,8 +96,8 @@ The project needs the tools of the machine image: `signoff` (the project's sign-
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `make throughput-depth8`, `signoff run --early` and the floorplan and scan check. CI runs it through `.ci/run`. |
-| `make throughput-depth8` | The bench's throughput tests at `SLICE_QUEUE_DEPTH` = 8 (25% dirty lines in three forms, and the latency limits over 60,000 and 240,000 core cycles), six seeds each, judged against 900 per kcycle; a miss with a row `throughput-depth8-TEST` in `signoff/pending` stands down to the row's lowest figure and fails below it. `scripts/workload_depth.py --depth D --tests NAMES` runs any bench tests at another depth. |
+| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `make throughput-depth8` and `make throughput-depth16`, `signoff run --early` and the floorplan and scan check. CI runs it through `.ci/run`. |
+| `make throughput-depth8`, `make throughput-depth16` | The bench's throughput tests at `SLICE_QUEUE_DEPTH` = 8 (25% dirty lines in three forms, and the latency limits over 60,000 and 240,000 core cycles; `dirty25_any_order` and `latency_limits` on seeds 1 to 24, the others on 1 to 12) and `latency_limits` at depth 16 on seeds 1 to 24, judged against 900 per kcycle; a miss with a row `throughput-depth8-TEST` in `signoff/pending` stands down to the row's lowest figure and fails below it. `scripts/workload_depth.py --depth D --tests NAMES` runs any bench tests at another depth. |
 | `make bench` | The testbench on the RTL under `signoff`. |
 | `make model` | The two Murphi protocol models in `proto/`. |
 | `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global routing with its repair on the global route's parasitics and detailed routing, in `build/flow/`, each stage saving its database. |
