@@ -31,7 +31,7 @@ The layout figures below are run 41's, of the previous RTL e0f5da0 (records in `
 | Equivalence and gate simulation | proven, every run passes | 28,911 registers and 2,061 outputs proved; 24 of 24 bench runs on the synthesized and routed netlists | signoff equiv and gatesim, run 41 (flow of e471ddb, RTL of e0f5da0) |
 | Scan, four-state, divider sync | pass, with each bad input failing | 16 chains shift on the routed netlist; all pass | `make -k` of the project's checks, run 41 (flow of e471ddb, RTL of e0f5da0) |
 | SLVT share of cells | at most 28% | 9.1% (10,139 of 111,203) | `make figures`, run 41 (flow of e471ddb, RTL of e0f5da0) |
-| Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 55.25% on e0f5da0 (run 41); 54.18% on 573806c (run 35) | CI's `make check-floorplan` at 8fa5d39 and `make figures`, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 55.05% on the current RTL; 55.25% on e0f5da0 (run 41); 54.18% on 573806c (run 35) | CI's `make check-floorplan` in a clean clone at 1939846 (RTL of 0d75068), and `make figures`, run 41 |
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline in `flow/config.mk`, unchanged since 38f3d3b |
 | Cells | about 100,000 placed (corrected plan) | 99,446 synthesized; 111,203 after the ECO; 19,563 um2 of cells | run 41 (flow of e471ddb, RTL of e0f5da0) |
 | Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | `make function` on the tree of 797b87b (RTL of 0d75068) |
@@ -80,7 +80,7 @@ Open: the layout of the current RTL (run 42, in progress), and the throughput mi
 - The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive.
 - The probe pipeline's protocol model (`proto/tsp_probe_pipeline.m`) follows the probe unit and the slice request queue of the current RTL with two snoop line buffers (four pass too, but take 4 min 24 s alone), six entries and an answer queue of 3, against four buffers, 128 entries and 8 in the RTL. It leaves out more than one slice channel, the probe queue, addresses and data, stale clean acks, out-of-sequence beats, the lost write-back count and the order of reads at the request port flop, and does not check the ready rule at 8 entries or a stale answer whose entry is taken again before it is processed (`proto/README.rst`). The gather's third line buffer is not in the protocol models; the message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
 - The bench's 25% dirty-line tests fail at depth 4 and are not in the sign-off bench's list; `make throughput-depth8` runs them at depth 8 in CI. The `dirty25_even` test missed by only 6 to 12 per kcycle at depth 8 before bbcf638 and already passed at depth 16, so it is a weak test of the line buffers.
-- The sustained figure at the latency limits has 0 to 4 rows per kcycle of margin over 240,000 cycles, and the partners' probe plus slice mean rises with the block's rate to 219.9 ns, 0.1 ns from the condition. The starting utilization of e0f5da0, 55.25%, leaves 0.25 points of the floorplan check's 1.5, so the snoop line buffers, which would serve random answer order as well as the shorter answer queue, can't grow.
+- The sustained figure at the latency limits has 0 to 4 rows per kcycle of margin over 240,000 cycles, and the partners' probe plus slice mean rises with the block's rate to 219.9 ns, 0.1 ns from the condition. The starting utilization, 55.05% (55.25% on e0f5da0), leaves 0.45 points of the floorplan check's 1.5, so the snoop line buffers, which would serve random answer order as well as the shorter answer queue, can't grow.
 - `dirty25_any_order` meets 900 with 2 rows per kcycle of margin on its worst seed (902, seeds 1 to 24) and is judged over 60,000 cycles only.
 - In `latency_limits` the block's own `slcN_rsp_ready` stalls (20 to 60 of a window's 30,000 slice edges per channel) push later first offers back, which makes the test slightly stricter. The test uses random pitches only. Its partners' means rise with the block's rate, because the lanes queue longer: with slot storage taken at the read, five of twelve runs read 220.1 ns and left the condition at 901 to 903 rows per kcycle (runs/36).
 - The bench's snoop partner keeps the rule that answers for one line stay in order by construction: no bench check fails when the partner breaks it (the collision test passed with the rule deleted, in a work copy), and in `dirty25_any_order` two answers for one line rarely meet. That test's cause (late answers holding the slots of the rows behind them) is read from the spread of answer times, not measured slot by slot.
