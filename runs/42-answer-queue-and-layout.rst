@@ -126,3 +126,26 @@ Layout
 
 ``make signoff NUM_CORES=8 SIGNOFF_CORES=11 SIGNOFF_ARGS=--record`` in an empty build folder of a clean clone at
 797b87b (RTL of 0d75068), started at 21:38.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Figure
+   * - synthesis
+     - 21:41
+     - 98,686 cells (run 41: 99,446); starting utilization 55.05%
+   * - detailed placement
+     - 22:10
+     - 104,276 cells; setup at SS on placement parasitics -39.0 ps (122 core_clk endpoints, the delivery's bank
+       select fan-out into ECC stage 1) and -21.7 ps on core_clk to slice_clk (run 41: +0.2 ps)
+   * - clock tree and its repairs
+     - 23:02
+     - setup at SS -45.0 ps with the enables' derate of 1.12 after the tree's setup repair (worst at a clock gate's
+       enable); 581 hold buffers at SS, 737 on core_clk paths at FF, 2,225 at FF on the divided-clock paths
+   * - global route and its repair
+     - 23:26
+     - setup at SS -155.0 ps before repair, -10.1 ps after the last session with the derate (one endpoint,
+       ``eng_desc_ready``); 7 pins repaired at FF at the 224 ps target; hold +26.0 ps at SS. Without the derate
+       (``flow/judge_global_route.tcl`` on ``global_route_repair.odb``): setup **+10.02 ps** at SS, hold +26.03 ps
