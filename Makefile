@@ -4,7 +4,7 @@ SIGNOFF_CORES ?= 6
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci bench function test-model model signoff throughput-depth8 throughput-depth16
+.PHONY: all ci bench function test-model model signoff throughput-depth8 throughput-depth16 check-v1-guards check-v1-guards-faults
 
 all: place
 
@@ -42,6 +42,14 @@ SEEDS_24 = $(SEEDS_12) 13 14 15 16 17 18 19 20 21 22 23 24
 
 ci:
 	python3 scripts/ci.py
+
+# the router's V1 guards in flow/detail_route.tcl against the boxes worked out from the ICGx8DC cell's LEF; the
+# -faults target must fail on a copy with one box left out
+check-v1-guards:
+	python3 scripts/v1_guards.py --check flow/detail_route.tcl
+
+check-v1-guards-faults:
+	! python3 scripts/v1_guards.py --check tests/cases/v1_guards_missing_box.tcl
 
 # the whole flow to GDS and the views, then the sign-off command and the project's own checks; every check runs
 # before the verdict; the clock report reads the views' extracted SPEF of each corner

@@ -12,8 +12,9 @@ if {![grt::have_routes]} {
 # and 30 nm. On this cell an access via on the CLK pin's upper M1 segments can stand 18.4 to 23 nm corner to corner
 # from the pin's own V1, which sign-off's deck marks as V1.S.2. Each box covers,
 # in the cell's own coordinates, every via cut of the router's VIA12 on the CLK pin's M1 that lies corner to corner
-# between 18 and 30 nm from one of the cell's V1 shapes, found from the cell's LEF; the router then keeps its vias
-# clear of them and reaches the pin elsewhere on its M1 or on its M2. The guards go before the database is written.
+# between 18 and 30 nm from one of the cell's V1 shapes, as scripts/v1_guards.py works them out from the cell's LEF
+# (make check-v1-guards compares them); the router then keeps its vias clear of them and reaches the pin elsewhere on
+# its M1 or on its M2. The guards go before the database is written.
 set guard_boxes {
   {0.893 0.178 0.927 0.196} {1.665 0.178 1.699 0.196}
   {0.282 0.171 0.312 0.189} {2.286 0.171 2.316 0.189} {0.296 0.135 0.315 0.153}

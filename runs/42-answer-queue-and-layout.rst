@@ -149,3 +149,53 @@ Layout
      - setup at SS -155.0 ps before repair, -10.1 ps after the last session with the derate (one endpoint,
        ``eng_desc_ready``); 7 pins repaired at FF at the 224 ps target; hold +26.0 ps at SS. Without the derate
        (``flow/judge_global_route.tcl`` on ``global_route_repair.odb``): setup **+10.02 ps** at SS, hold +26.03 ps
+   * - detailed route
+     - 01:38
+     - 12 threads, peak 42.0 GB; violations after passes 0 to 8: 65,978, 13,949, 12,671, 469, 12, 8, 8, 1, 1; the
+       final report is empty
+   * - Vt-swap ECO
+     - 01:52
+     - 1,253 setup swaps and 12 slew drivers to SL; setup +10.6 ps at SS, hold +4.5 ps at FF, +12.6 at TT and +22.4
+       at SS on the route's extraction; no data slew over 300 ps at any corner; cells by flavour R 64,960, L 37,343,
+       SL 9,601
+   * - views
+     - 02:07
+     -
+
+Sign-off
+--------
+
+``signoff run signoff/tsp.toml -j 11 --record`` started at 02:06 and did not end: the machine was shut down about 50
+minutes in, and the build folder was lost with it, so no record of it is in ``runs/signoff.csv``. The items whose
+results had been printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Items
+   * - PASS
+     - size, design, structure, coverage, bench (16 of 16), placement, crossings, equiv, grid, mutants, lvs, rtl,
+       gatesim (24 of 24), macros, power, electrical (13 of 13), parasitics, slack (42 of 42), corners
+   * - N/A
+     - frozen, lock (the clone holds no lock folder), rebuilt, antenna
+   * - FAIL
+     - drc, 3 of 4: one judged V1.S.2 marker at (98.27, 46.60) um
+   * - not printed
+     - routing, clocks, ir, sdc, constrained, exceptions, goals, faults, levels, record; the project's own checks
+       did not run
+
+The V1.S.2 marker stands on the router's access via on the CLK pin of the ICGx8DC clock gate copy
+``_158571__region5`` (net ``clknet_leaf_397_core_clk_g``), corner to corner with one of the cell's own V1 shapes, the
+same class as run 30's marker on another ICGx8DC. The router checks V1 against V1 at the technology's 18 nm in every
+direction, and the deck's corner-to-corner rules are 23 to 30 nm, so its own report is empty. The flow of fc51ecc puts
+V1 guards on each ICGx8DC while the router runs (``flow/detail_route.tcl``), over every place of a VIA12 cut on the
+CLK pin's M1 that would stand 18 to 30 nm corner to corner from one of the cell's V1 shapes. Run 43 lays out the
+same RTL with it.
+
+Result
+------
+
+The answer queue of 8 meets ``dirty25_any_order`` at depth 8 on seeds 1 to 24; ``latency_limits`` over 60,000
+cycles stays listed at depths 8 and 16. Run 42's layout met setup, hold and slew at every corner in the items that
+sign-off printed and left one V1.S.2 marker; it was not signed off.

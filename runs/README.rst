@@ -479,3 +479,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 (router, after pass 7)
      - 111,203 logic cells (ECO)
      - 17,271 (scan flops, at floorplan); 19,563 routed
+   * - `42 <42-answer-queue-and-layout.rst>`_
+     - 797b87b (RTL of 0d75068, an answer queue of 8; fast-corner slew margin of 30% before routing), empty folder
+     - 4
+     - views and a sign-off that the machine's shutdown cut off; detailed route clean after pass 8; every sign-off item that printed passed (slack 42 of 42, electrical 13 of 13, lvs, gatesim among them) but drc, one V1.S.2 marker on an ICGx8DC's CLK access via
+     - +10.6 at SS on the ECO's extraction; slack passed at sign-off (+10.0 at global route without the derate)
+     - 0
+     - +4.5 at FF, +12.6 at TT on the ECO's extraction; slack passed at sign-off
+     - 0
+     - 0 (router, after pass 8); 1 V1.S.2 marker at sign-off
+     - 104,276 placed
+     - not read (the build folder was lost with the machine)

@@ -48,6 +48,11 @@ def main():
     print(f"{'PASS' if model.returncode == 0 else 'FAIL'} model tests (exit {model.returncode})", flush=True)
     results.append(model.returncode == 0)
 
+    for name, target in (("v1-guards", "check-v1-guards"), ("v1-guards-faults", "check-v1-guards-faults")):
+        guards = subprocess.run(["make", "--no-print-directory", target])
+        print(f"{'PASS' if guards.returncode == 0 else 'FAIL'} {name} (exit {guards.returncode})", flush=True)
+        results.append(guards.returncode == 0)
+
     running = [(name, *start(name, command)) for name, command in PARALLEL]
     finished = {name: finish(name, process, began) for name, process, began in running}
     results += finished.values()
