@@ -8,7 +8,7 @@ Run 41's routed design (M1 hidden; run 35's is `doc/routed_run35.png`): the reor
 
 ## Status
 
-The current RTL (0d75068) holds 8 answers in the probe unit's answer queue instead of 16, so that the block sustains its throughput figure at 25% dirty lines when the snoop partner offers its answers in random order (runs/42). Its layout is run 42, `make signoff NUM_CORES=8 SIGNOFF_CORES=11 SIGNOFF_ARGS=--record` in an empty build folder of a clean clone at 797b87b, with the flow's fast-corner slew margin before routing raised to 30% for the wire-bound net that missed on run 41; it is in progress, and until its record lands nothing of it is claimed here. The layout figures below are run 41's, of the previous RTL (e0f5da0), which differs from the current RTL only in the answer queue's depth: `signoff run signoff/tsp.toml -j 11 --record` on it ended SIGNOFF FAIL on electrical (data slew at FF, 324.8 ps on 4 pins of one wire-bound net against 320, which the Vt-swap ECO can't take since its driver is SL already) and on a stale slack row; every slack item passed (setup +10.3 ps at SS, hold +0.8 ps at FF) and the other 25 checks passed, clocks among them (runs/41).
+The current RTL (0d75068) holds 8 answers in the probe unit's answer queue instead of 16, so that the block sustains its throughput figure at 25% dirty lines when the snoop partner offers its answers in random order (runs/42). Its first layout, run 42 (`make signoff NUM_CORES=8 SIGNOFF_CORES=11 SIGNOFF_ARGS=--record` in an empty build folder of a clean clone at 797b87b), routed clean on the router's check and passed every sign-off item that printed before the machine was shut down (slack 42 of 42, electrical 13 of 13, lvs, gatesim 24 of 24, equiv, power among them), but drc failed on one V1.S.2 marker: the router's access via on an ICGx8DC clock gate's CLK pin, corner to corner with the cell's own V1, a rule that the router does not check. The flow of fc51ecc puts V1 guards on that pin while the router runs. Run 43, the same command at fc51ecc, is in progress, and until its record lands nothing of it is claimed here. The layout figures below are run 41's, of the previous RTL (e0f5da0), which differs from the current RTL only in the answer queue's depth: `signoff run signoff/tsp.toml -j 11 --record` on it ended SIGNOFF FAIL on electrical (data slew at FF, 324.8 ps on 4 pins of one wire-bound net against 320, which the Vt-swap ECO can't take since its driver is SL already) and on a stale slack row; every slack item passed (setup +10.3 ps at SS, hold +0.8 ps at FF) and the other 25 checks passed, clocks among them (runs/41).
 
 The signed-off layout is run 35, of the previous RTL (573806c): run 30's route followed by `flow/eco_run30.sh` at 5ec5016 (run 33's metal ECO, two edits drawn by hand and the Vt-swap ECO). `signoff run signoff/tsp.toml -j 11 --record` on it ends **SIGNOFF PASS** (27 items), and so does the run with the release bars (28 items); the project's own checks pass on it. Release 2.0 (tag `v2.0`, `doc/release-2.0.rst`) is that layout, with the integration notes in `doc/integration.rst`. Release 1.0 (`doc/release-1.0.rst`) was run 23's layout of the RTL of b9e9c0a, which was not signed off.
 
@@ -18,7 +18,7 @@ The layout figures below are run 41's, of the previous RTL e0f5da0 (records in `
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Layout of the current RTL (0d75068) | signed off | **not signed off**: run 42 in progress | `make signoff` at 797b87b, run 42 |
+| Layout of the current RTL (0d75068) | signed off | **not signed off**: run 42's sign-off was cut off by the machine's shutdown with drc failed on one V1.S.2 marker; run 43 in progress | `make signoff` at 797b87b, run 42; at fc51ecc, run 43 |
 | Layout of the previous RTL (e0f5da0) | signed off | **not signed off**: SIGNOFF FAIL on electrical (data slew at FF) and on a slack pending row that matched no miss; 25 checks pass | `signoff run -j 11 --record`, run 41 (RTL of e0f5da0, flow of e471ddb) |
 | Sign-off, run 35 (RTL of 573806c) | SIGNOFF PASS | **SIGNOFF PASS**, 27 items: slack, clocks (16 of 16), electrical, routing (5 of 5), drc, lvs, parasitics, gatesim, equiv, rtl, crossings, power, ir, sdc, exceptions, constrained and goals among them; 28 with `--release` | `signoff run -j 11 --record`, run 35 (RTL of 573806c) |
 | Setup and hold | not negative | setup +10.3 ps at SS, hold +0.8 ps at FF (a scan shift path into a slice port register), modes func and shift at SS, TT and FF | signoff slack, run 41 (flow of e471ddb, RTL of e0f5da0) |
@@ -63,14 +63,14 @@ Closed on the RTL of e0f5da0 by run 41: every sign-off check but electrical (sla
 
 Closed on the current RTL (0d75068): 25% dirty lines with snoop answers in random order at depth 8 (902 to 922 over seeds 1 to 24), the sustained figure at the latency limits over 240,000 core cycles at depths 8 and 16, the function checks (bench, coverage, mutants), and the clock report's bad input, which `tests/cases/clock_faults.tcl` now places by a timing query on a leaf with a crossing endpoint (it failed the clock report on crossing skew on run 41's database).
 
-Open: the layout of the current RTL (run 42, in progress), and the throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, and 25% dirty lines at depth 4). So no `make signoff` of the current RTL has ended in SIGNOFF PASS. The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`), named for run 41's data slew miss, has not run on run 41's route, and run 42's flow repairs data slew at FF with a 30% margin before routing instead; the metal ECO stays outside `make signoff` and CI and last ran within `flow/eco_run30.sh` at 5ec5016 (runs/33 and 35). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
+Open: the layout of the current RTL (run 42 left one V1.S.2 marker and its sign-off was cut off; run 43 in progress), and the throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, and 25% dirty lines at depth 4). So no `make signoff` of the current RTL has ended in SIGNOFF PASS. The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`), named for run 41's data slew miss, has not run on run 41's route, and run 42's flow repairs data slew at FF with a 30% margin before routing instead; the metal ECO stays outside `make signoff` and CI and last ran within `flow/eco_run30.sh` at 5ec5016 (runs/33 and 35). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
 
 ### Known weaknesses
 
-- Run 35's layout is not what `make views` builds from an empty folder. Its net names, guard boxes and the two hand-drawn edits belong to run 30's route, so `make signoff` from an empty folder builds the flow's own layout, which at this commit is run 41's (the flow gave the same databases at 4 and 8 threads up to the global route, and the router is pinned at 12 threads; `make signoff` has not been repeated from an empty folder at this commit), whose data slew at FF the Vt-swap ECO can't take. The clock edit was judged on the flow's extraction and on the router's check over a window before the sign-off; a first window that left out the cut missed five markers that sign-off's routing item found.
+- Run 35's layout is not what `make views` builds from an empty folder. Its net names, guard boxes and the two hand-drawn edits belong to run 30's route, so `make signoff` from an empty folder builds the flow's own layout, which at this commit is run 43's (the flow gave the same databases at 4 and 8 threads up to the global route, and the router is pinned at 12 threads). The clock edit was judged on the flow's extraction and on the router's check over a window before the sign-off; a first window that left out the cut missed five markers that sign-off's routing item found.
 - Run 41's margins at sign-off are thin: hold +0.8 ps at FF on a scan shift path, setup +10.3 ps at SS, and data slew 317.3 ps at SS on the net that misses at FF. Its Vt-swap ECO read hold -2.3 ps at FF on the input `div_sync` into `error_status[5]` where sign-off passed it, so the two extractions differ by a few ps at FF in both directions.
 - The enables' derate in the repairs before routing (1.12) rests on one path's shortfall between the global route's estimate and the route (run 40), and clock gate copies of at most 32 registers left 11 ps of clock pin slew margin at TT on run 41; neither has been read on a second layout.
-- The metal ECO's router reroutes the whole die. Kept wires made it stop on DRT-1231 at pins that no edit had touched (three tries), and with every net unwired it left one two-pin net without a wire and reported nothing, which only sign-off's lvs found. The router's own check does not see V1.S.2 (a via's corner beside a cell's own V1), and sign-off's drc runs on 108 of the die's 540 windows, so such a via outside them would go unseen.
+- The metal ECO's router reroutes the whole die. Kept wires made it stop on DRT-1231 at pins that no edit had touched (three tries), and with every net unwired it left one two-pin net without a wire and reported nothing, which only sign-off's lvs found. The router's own check does not see V1.S.2 (a via's corner beside a cell's own V1), and sign-off's drc runs on 108 of the die's 540 windows, so such a via outside them would go unseen. The route's V1 guards (`flow/detail_route.tcl`, `make check-v1-guards`) cover the CLK pin of ICGx8DC alone, the one cell on which such a marker has been found (runs 30 and 42); other cells with V1 shapes of their own have no guard.
 - The Vt-swap ECO reads hold on the route's own extraction. On run 29's two snoop data inputs it read +1.2 ps where sign-off read -6.5 ps, so its 3 ps margin does not cover the difference between the two extractions at FF.
 - `make signoff` builds the final database from the Vt-swap ECO (`make eco-vt`), which swaps no clock cell or hold buffer and adds no buffer, so it can't take a slew miss whose driver is already SL (run 25); it slows registers and data cells only for hold, one flavour a round. The resizing ECO (`make eco`) is not in `make signoff`: its detailed route reroutes nearly every net, and its hold step repairs with the fast corner alone.
 - Data slew at FF on wire-bound nets whose drivers are SL already was missed in runs 25, 26 and 41, where the global route read such nets up to 118 ps low. The repair before routing has a session at FF with a 30% margin (224 ps), which rests on run 41's one net (27% low on its global route). The metal ECO that gives such nets a second driver (`make eco-metal`) is not in `make signoff`.
@@ -96,8 +96,9 @@ The project needs the tools of the machine image: `signoff` (the project's sign-
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `make throughput-depth8` and `make throughput-depth16`, `signoff run --early` and the floorplan and scan check. CI runs it through `.ci/run`. |
+| `make ci` | The test command: model tests, `make check-v1-guards` and its `-faults` target, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `make throughput-depth8` and `make throughput-depth16`, `signoff run --early` and the floorplan and scan check. CI runs it through `.ci/run`. |
 | `make throughput-depth8`, `make throughput-depth16` | The bench's throughput tests at `SLICE_QUEUE_DEPTH` = 8 (25% dirty lines in three forms, and the latency limits over 60,000 and 240,000 core cycles; `dirty25_any_order` and `latency_limits` on seeds 1 to 24, the others on 1 to 12) and `latency_limits` at depth 16 on seeds 1 to 24, judged against 900 per kcycle; a miss with a row `throughput-depth8-TEST` in `signoff/pending` stands down to the row's lowest figure and fails below it. `scripts/workload_depth.py --depth D --tests NAMES` runs any bench tests at another depth. |
+| `make check-v1-guards` | Compares the router's V1 guards on each ICGx8DC (`flow/detail_route.tcl`) with the boxes that `scripts/v1_guards.py` works out from the cell's LEF: every VIA12 cut on the CLK pin's M1 that stands 18 to 30 nm corner to corner from one of the cell's V1 shapes, which the router's 18 nm check passes and the deck's V1.S.2 to V1.S.4 do not. `make check-v1-guards-faults` must fail on `tests/cases/v1_guards_missing_box.tcl`. |
 | `make bench` | The testbench on the RTL under `signoff`. |
 | `make model` | The two Murphi protocol models in `proto/`. |
 | `make place`, `make cts`, `make route` | Synthesis to detailed placement, the clock tree with its repairs, and global routing with its repair on the global route's parasitics and detailed routing, in `build/flow/`, each stage saving its database. |
