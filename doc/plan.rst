@@ -403,6 +403,8 @@ The ECO that resizes and buffers (``make eco``, ``flow/eco.tcl``; ``make signoff
 
 The global route is repaired on its own parasitics before detailed routing (``flow/global_route_repair.tcl``), because the placement estimate, which the repairs after the tree read, does not see how far the router takes the long buffered nets. Four sessions each end with an incremental global route of the nets that changed. The first, at SS, repairs slew and capacitance, then setup by sizing, buffering and Vt (without unbuffering, which would take out hold cells), then slew again. The second repairs hold at FF at 10 ps on core_clk paths with SS loaded as well, so that no hold cell lands on a path whose setup can't spare it; the divided-clock paths keep the fast-corner repair after the tree. The third, at FF alone, repairs slew and capacitance with a 30% margin (224 ps): the loads' input capacitance is about 18% higher at FF than at SS (AO22x1 A2 in RVT, 0.451 against 0.381 fF), so a net whose slew is set by its wire reads higher at FF than at the corner that the first session repairs, and the global route reads such nets low. Run 41's one data slew miss was such a net (net11524, 24 loads from a BUFx10, 324.8 ps at FF on the route's extraction against 320), which its global route read at 237.4 ps at FF, 27% under the extraction; on that global route 26 pins read over 224 ps at FF. The fourth repairs setup at SS once more by sizing and Vt only. The 10 ps allow for the global route's estimate reading hold at FF about 5 ps better than the routed design. While each repair's new and resized cells are legalized, every unchanged cell of the clock network is held in place: in run 23 the legalization turned 38,092 cells that the flow's mirroring had flipped back to their row's orientation, their nets were routed again, and since the global router gives the clock layers only to clock nets that reach no register clock pin, the clock gate copies' leaf nets went from M4 and M5 to M2 and M3 (79% of their wire against 9% in run 22) and clock pin slew at TT rose to 91.2 ps. On run 22's global route the sessions took setup at SS from -115.7 to +10.2 ps and slew misses from 47 to 4, with hold at FF at +1.0 ps.
 
+The detailed router checks V1 against V1 at the technology's 18 nm in every direction, while the deck's corner-to-corner rules for V1 are 23 to 30 nm, so an access via that it puts on a cell's M1 pin beside the cell's own V1 can pass its check and fail sign-off's drc (V1.S.2). On the CLK pin of ICGx8DC, the clock gate size of the largest copies, that happened on two routes (runs 30 and 42). While the router runs, each ICGx8DC carries V1 guards over every place of a VIA12 cut on its CLK pin's M1 that would stand 18 to 30 nm corner to corner from one of the cell's V1 shapes (five boxes, worked out from the cell's LEF by ``scripts/v1_guards.py`` and compared with the flow by ``make check-v1-guards``); the router reaches the pin elsewhere on its M1 or on its M2, and the guards are removed before the database is written.
+
 The ECO that resizes and buffers (``make eco``) takes these steps:
 
 1. Setup, at SS: slew, capacitance and fanout repair with ``test_mode`` freed from its case value, since the resizer repairs no net under case analysis and sign-off judges the test_mode net's slew; setup repair; then hold repair at SS on the extracted parasitics, where the scan inputs miss. The resizer judges slew on its own parasitics, not on extracted ones, so slew and setup are repaired on the estimate from placement: the estimate from the global route's guides agreed with extraction on run 20's worst slew pin and worst setup path, but stopped on run 21's routed database (RSZ-0074).
