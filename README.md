@@ -70,7 +70,7 @@ Open: the layout of the current RTL (run 42 left one V1.S.2 marker and its sign-
 - Run 35's layout is not what `make views` builds from an empty folder. Its net names, guard boxes and the two hand-drawn edits belong to run 30's route, so `make signoff` from an empty folder builds the flow's own layout, which at this commit is run 43's (the flow gave the same databases at 4 and 8 threads up to the global route, and the router is pinned at 12 threads). The clock edit was judged on the flow's extraction and on the router's check over a window before the sign-off; a first window that left out the cut missed five markers that sign-off's routing item found.
 - Run 41's margins at sign-off are thin: hold +0.8 ps at FF on a scan shift path, setup +10.3 ps at SS, and data slew 317.3 ps at SS on the net that misses at FF. Its Vt-swap ECO read hold -2.3 ps at FF on the input `div_sync` into `error_status[5]` where sign-off passed it, so the two extractions differ by a few ps at FF in both directions.
 - The enables' derate in the repairs before routing (1.12) rests on one path's shortfall between the global route's estimate and the route (run 40), and clock gate copies of at most 32 registers left 11 ps of clock pin slew margin at TT on run 41; neither has been read on a second layout.
-- The metal ECO's router reroutes the whole die. Kept wires made it stop on DRT-1231 at pins that no edit had touched (three tries), and with every net unwired it left one two-pin net without a wire and reported nothing, which only sign-off's lvs found. The router's own check does not see V1.S.2 (a via's corner beside a cell's own V1), and sign-off's drc runs on 108 of the die's 540 windows, so such a via outside them would go unseen. The route's V1 guards (`flow/detail_route.tcl`, `make check-v1-guards`) cover the CLK pin of ICGx8DC alone, the one cell on which such a marker has been found (runs 30 and 42); other cells with V1 shapes of their own have no guard.
+- The metal ECO's router reroutes the whole die. Kept wires made it stop on DRT-1231 at pins that no edit had touched (three tries), and with every net unwired it left one two-pin net without a wire and reported nothing, which only sign-off's lvs found. The router's own check does not see V1.S.2 (a via's corner beside a cell's own V1), and sign-off's drc runs on 108 of the die's 540 windows, so such a via outside them would go unseen. The route's V1 guards (`flow/detail_route.tcl`, `make check-v1-guards`) cover the CLK pin of ICGx8DC alone, the one pin on which sign-off's drc has found such a marker (runs 30 and 42). `python3 scripts/v1_guards.py --survey` finds places of the same kind (a VIA12 cut on a pin's M1 at 18 to 23 nm corner to corner from the cell's own V1) on ICGx8DC's ENA, on the CLK pins of the smaller clock gates (ICGx2, ICGx3, ICGx5) and of the scan flop SDFHx1, and on other cells' pins; those have no guard.
 - The Vt-swap ECO reads hold on the route's own extraction. On run 29's two snoop data inputs it read +1.2 ps where sign-off read -6.5 ps, so its 3 ps margin does not cover the difference between the two extractions at FF.
 - `make signoff` builds the final database from the Vt-swap ECO (`make eco-vt`), which swaps no clock cell or hold buffer and adds no buffer, so it can't take a slew miss whose driver is already SL (run 25); it slows registers and data cells only for hold, one flavour a round. The resizing ECO (`make eco`) is not in `make signoff`: its detailed route reroutes nearly every net, and its hold step repairs with the fast corner alone.
 - Data slew at FF on wire-bound nets whose drivers are SL already was missed in runs 25, 26 and 41, where the global route read such nets up to 118 ps low. The repair before routing has a session at FF with a 30% margin (224 ps), which rests on run 41's one net (27% low on its global route). The metal ECO that gives such nets a second driver (`make eco-metal`) is not in `make signoff`.
