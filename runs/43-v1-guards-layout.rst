@@ -1,0 +1,30 @@
+43: layout of 0d75068 with the router's V1 guards
+=================================================
+
+Run 42's sign-off, cut off by the machine's shutdown, had failed drc on one V1.S.2 marker: the router's access via on
+an ICGx8DC clock gate copy's CLK pin, corner to corner with one of the cell's own V1 shapes. The router checks V1
+against V1 at the technology's 18 nm in every direction and the deck's corner-to-corner rules are 23 to 30 nm, so the
+router's report was empty. fc51ecc puts V1 guards on each ICGx8DC while the router runs (``flow/detail_route.tcl``):
+five boxes in the cell's own coordinates over every place of a VIA12 cut on the CLK pin's M1 that would stand 18 to
+30 nm corner to corner from one of the cell's V1 shapes, removed before the database is written.
+``scripts/v1_guards.py`` works the boxes out from the cell's LEF, and ``make check-v1-guards`` compares them with the
+flow (its ``-faults`` target fails on ``tests/cases/v1_guards_missing_box.tcl``, a copy with one box left out).
+
+Before the run, the guard code was run on a small database of four ICGx8DC cells, one in each orientation (R0, MX, MY,
+R180): each guard landed at 18.4 nm (30.0 nm for the fifth box) from the nearest V1 of the CLK pin as OpenROAD's own
+pin geometry gives it, and on the CLK pin's M1, in all four.
+
+Layout
+------
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=11 SIGNOFF_ARGS=--record`` in an empty build folder of a clean clone at
+fc51ecc (RTL of 0d75068), started at 02:53. Up to the global route the flow is run 42's, and its databases match:
+98,686 synthesized cells; 104,276 placed, setup at SS on placement parasitics -39.0 ps on core_clk and -21.7 ps on
+core_clk to slice_clk, as in run 42.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Figure
