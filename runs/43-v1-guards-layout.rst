@@ -28,3 +28,20 @@ core_clk to slice_clk, as in run 42.
    * - Stage
      - Ended
      - Figure
+   * - synthesis
+     - 02:56
+     - 98,686 cells, as run 42
+   * - detailed placement
+     - 03:26
+     - 104,276 cells; setup at SS on placement parasitics -39.0 ps on core_clk, -21.7 ps on core_clk to slice_clk,
+       as run 42
+   * - clock tree and its repairs
+     - 04:27
+     - 581 hold buffers at SS, 737 on core_clk paths at FF, 2,225 at FF on the divided-clock paths, as run 42
+   * - global route and its repair
+     - 05:01
+     - setup at SS -10.1 ps after the last session with the enables' derate, hold +26.0 ps at SS, as run 42 (whose
+       global route read +10.02 ps of setup at SS without the derate)
+   * - detailed route
+     - 
+     - 5,445 V1 guards (1,089 ICGx8DC cells, five each); pin access completed without DRT-1231
