@@ -43,5 +43,8 @@ core_clk to slice_clk, as in run 42.
      - setup at SS -10.1 ps after the last session with the enables' derate, hold +26.0 ps at SS, as run 42 (whose
        global route read +10.02 ps of setup at SS without the derate)
    * - detailed route
-     - 
-     - 5,445 V1 guards (1,089 ICGx8DC cells, five each); pin access completed without DRT-1231
+     - 07:41
+     - 5,445 V1 guards (1,089 ICGx8DC cells, five each); pin access completed without DRT-1231 (653 unique instance
+       patterns, no standard-cell pin without an access point); 12 threads, peak 42.2 GB; violations after passes 0 to
+       8: 65,984, 13,940, 12,725, 466, 19, 11, 11, 1, 1 (run 42: 65,978, 13,949, 12,671, 469, 12, 8, 8, 1, 1); the
+       final report is empty
