@@ -48,3 +48,13 @@ core_clk to slice_clk, as in run 42.
        patterns, no standard-cell pin without an access point); 12 threads, peak 42.2 GB; violations after passes 0 to
        8: 65,984, 13,940, 12,725, 466, 19, 11, 11, 1, 1 (run 42: 65,978, 13,949, 12,671, 469, 12, 8, 8, 1, 1); the
        final report is empty
+   * - Vt-swap ECO
+     - 07:55
+     - setup at SS -31.4 ps on the route's extraction before (27 data slew misses at SS over 300 ps); 1,246 setup
+       swaps and 12 slew drivers to SL, 5 cells slower for hold at FF; setup +10.6 ps at SS, hold +4.5 ps at FF,
+       +12.6 at TT and +22.8 at SS; no data slew over 300 ps; logic cells by flavour R 64,963, L 37,347, SL 9,594
+   * - final database and views
+     - 08:10
+     - GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC for func and shift
+
+The layout picture is ``doc/routed_run43.png`` (``make layout-picture`` in the clone).
