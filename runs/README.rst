@@ -490,3 +490,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 (router, after pass 8); 1 V1.S.2 marker at sign-off
      - 104,276 placed
      - not read (the build folder was lost with the machine)
+   * - `43 <43-v1-guards-layout.rst>`_
+     - fc51ecc (RTL of 0d75068; V1 guards on each ICGx8DC's CLK pin while the router runs), empty folder
+     - 4
+     - views and sign-off; detailed route clean after pass 8 with 5,445 guards; stages up to the global route match run 42's
+     - +10.6 at SS on the ECO's extraction (+10.0 at global route without the derate, as run 42)
+     - 0
+     - +4.5 at FF, +12.6 at TT on the ECO's extraction
+     - 0
+     - 0 (router, after pass 8)
+     - 104,276 placed; 111,904 logic cells after the ECO
+     - not read
