@@ -58,3 +58,16 @@ core_clk to slice_clk, as in run 42.
      - GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC for func and shift
 
 The layout picture is ``doc/routed_run43.png`` (``make layout-picture`` in the clone).
+
+Sign-off
+--------
+
+``signoff run signoff/tsp.toml -j 11 --record --out build/signoff/tsp`` (the recipe of ``make signoff``), 08:10 to
+09:48: **SIGNOFF PASS tsp: 27 passed**; not applicable: lock (the clone holds no lock folder), frozen, antenna,
+rebuilt, levels, faults, record. drc passes 3 of 3 (run 42's V1.S.2 marker is gone), slack 42 of 42 (setup +10.6 ps,
+hold +4.5 ps, as recorded in ``runs/signoff.csv``), electrical 13 of 13, clocks 16 of 16, routing 5 of 5, lvs, gatesim
+24 of 24, equiv, power (160.7 mW) and ir among them. The project's checks that the recipe runs after it all passed,
+and each bad input failed its check: scan shift (16 chains on ``build/flow/final.v``), four-state, divider sync, clock
+report at SS, TT and FF (crossing skew within 39.2 ps; its bad input failed on crossing skew, 1007.2 ps), SLVT 8.6%,
+starting utilization 55.05%. The throughput misses of ``signoff/pending`` are judged by ``make throughput-depth8`` and
+``make throughput-depth16``, not by this run, and stay listed.

@@ -2,13 +2,13 @@
 
 Columbine-TSP is the tile streaming port that sits beside the shared cache in each core cluster of a server processor. It takes tile descriptors from the cluster's matrix engine, splits them into 64-byte line requests, probes the private caches for each line over the snoop channel, reads the line from its home cache slice over one of four slice channels, reorders the returning lines in 18 SRAMs and delivers one 512-bit row per core cycle to the engine, in order, after SEC-DED check and correction. It is one flat block, `tsp_top`, in ASAP7 at 1.125 GHz, with on-block divide-by-2 (slice_clk) and divide-by-4 (cfg_clk) clock domains and 19 SRAM macros.
 
-![Routed design](doc/routed_run41.png)
+![Routed design](doc/routed_run43.png)
 
-Run 41's routed design (M1 hidden; run 35's is `doc/routed_run35.png`): the reorder buffer's 18 macros in two facing columns west of the middle, the tracker in the north band, the keep-out in the north-east corner, engine pins west, snoop pins north and slice pins east.
+Run 43's routed design (M1 hidden; run 35's is `doc/routed_run35.png`): the reorder buffer's 18 macros in two facing columns west of the middle, the tracker in the north band, the keep-out in the north-east corner, engine pins west, snoop pins north and slice pins east.
 
 ## Status
 
-The current RTL (0d75068) holds 8 answers in the probe unit's answer queue instead of 16, so that the block sustains its throughput figure at 25% dirty lines when the snoop partner offers its answers in random order (runs/42). Its first layout, run 42 (`make signoff NUM_CORES=8 SIGNOFF_CORES=11 SIGNOFF_ARGS=--record` in an empty build folder of a clean clone at 797b87b), routed clean on the router's check and passed every sign-off item that printed before the machine was shut down (slack 42 of 42, electrical 13 of 13, lvs, gatesim 24 of 24, equiv, power among them), but drc failed on one V1.S.2 marker: the router's access via on an ICGx8DC clock gate's CLK pin, corner to corner with the cell's own V1, a rule that the router does not check. The flow of fc51ecc puts V1 guards on that pin while the router runs. Run 43, the same command at fc51ecc, routed clean on the router's check after pass 8 with the guards (5,445 on 1,089 ICGx8DC cells), and its Vt-swap ECO read setup +10.6 ps at SS and hold +4.5 ps at FF on the route's extraction (runs/43); its sign-off is in progress, and until its record lands no sign-off result of it is claimed here. The layout figures below are run 41's, of the previous RTL (e0f5da0), which differs from the current RTL only in the answer queue's depth: `signoff run signoff/tsp.toml -j 11 --record` on it ended SIGNOFF FAIL on electrical (data slew at FF, 324.8 ps on 4 pins of one wire-bound net against 320, which the Vt-swap ECO can't take since its driver is SL already) and on a stale slack row; every slack item passed (setup +10.3 ps at SS, hold +0.8 ps at FF) and the other 25 checks passed, clocks among them (runs/41).
+The current RTL (0d75068) holds 8 answers in the probe unit's answer queue instead of 16, so that the block sustains its throughput figure at 25% dirty lines when the snoop partner offers its answers in random order (runs/42). Its first layout, run 42 (`make signoff NUM_CORES=8 SIGNOFF_CORES=11 SIGNOFF_ARGS=--record` in an empty build folder of a clean clone at 797b87b), routed clean on the router's check and passed every sign-off item that printed before the machine was shut down (slack 42 of 42, electrical 13 of 13, lvs, gatesim 24 of 24, equiv, power among them), but drc failed on one V1.S.2 marker: the router's access via on an ICGx8DC clock gate's CLK pin, corner to corner with the cell's own V1, a rule that the router does not check. The flow of fc51ecc puts V1 guards on that pin while the router runs. Run 43, the same command at fc51ecc, routed clean on the router's check after pass 8 with the guards (5,445 on 1,089 ICGx8DC cells), and its Vt-swap ECO read setup +10.6 ps at SS and hold +4.5 ps at FF on the route's extraction (runs/43); `signoff run signoff/tsp.toml -j 11 --record` on it (the recipe of `make signoff`) ended **SIGNOFF PASS** (27 items: drc, slack, electrical, clocks, routing, lvs, gatesim among them) and every project check that the recipe runs passed, with each bad input failing (runs/43, `runs/signoff.csv`). The throughput misses below stay listed in `signoff/pending`, so not every target is met. The layout figures in the table that name run 41 are of the previous RTL and have not been replaced by run 43's yet, except where a row names run 43. The layout figures below are run 41's, of the previous RTL (e0f5da0), which differs from the current RTL only in the answer queue's depth: `signoff run signoff/tsp.toml -j 11 --record` on it ended SIGNOFF FAIL on electrical (data slew at FF, 324.8 ps on 4 pins of one wire-bound net against 320, which the Vt-swap ECO can't take since its driver is SL already) and on a stale slack row; every slack item passed (setup +10.3 ps at SS, hold +0.8 ps at FF) and the other 25 checks passed, clocks among them (runs/41).
 
 The signed-off layout is run 35, of the previous RTL (573806c): run 30's route followed by `flow/eco_run30.sh` at 5ec5016 (run 33's metal ECO, two edits drawn by hand and the Vt-swap ECO). `signoff run signoff/tsp.toml -j 11 --record` on it ends **SIGNOFF PASS** (27 items), and so does the run with the release bars (28 items); the project's own checks pass on it. Release 2.0 (tag `v2.0`, `doc/release-2.0.rst`) is that layout, with the integration notes in `doc/integration.rst`. Release 1.0 (`doc/release-1.0.rst`) was run 23's layout of the RTL of b9e9c0a, which was not signed off.
 
@@ -18,7 +18,7 @@ The layout figures below are run 41's, of the previous RTL e0f5da0 (records in `
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Layout of the current RTL (0d75068) | signed off | **not signed off**: run 42's sign-off was cut off by the machine's shutdown with drc failed on one V1.S.2 marker; run 43 routed clean, its sign-off in progress | `make signoff` at 797b87b, run 42; at fc51ecc, run 43 |
+| Layout of the current RTL (0d75068) | signed off | **SIGNOFF PASS**, 27 items; setup +10.6 ps at SS, hold +4.5 ps at FF; project checks pass (run 42 at 797b87b had left one V1.S.2 marker) | `make signoff` in an empty folder of a clean clone at fc51ecc, run 43 |
 | Layout of the previous RTL (e0f5da0) | signed off | **not signed off**: SIGNOFF FAIL on electrical (data slew at FF) and on a slack pending row that matched no miss; 25 checks pass | `signoff run -j 11 --record`, run 41 (RTL of e0f5da0, flow of e471ddb) |
 | Sign-off, run 35 (RTL of 573806c) | SIGNOFF PASS | **SIGNOFF PASS**, 27 items: slack, clocks (16 of 16), electrical, routing (5 of 5), drc, lvs, parasitics, gatesim, equiv, rtl, crossings, power, ir, sdc, exceptions, constrained and goals among them; 28 with `--release` | `signoff run -j 11 --record`, run 35 (RTL of 573806c) |
 | Setup and hold | not negative | setup +10.3 ps at SS, hold +0.8 ps at FF (a scan shift path into a slice port register), modes func and shift at SS, TT and FF | signoff slack, run 41 (flow of e471ddb, RTL of e0f5da0) |
@@ -63,7 +63,9 @@ Closed on the RTL of e0f5da0 by run 41: every sign-off check but electrical (sla
 
 Closed on the current RTL (0d75068): 25% dirty lines with snoop answers in random order at depth 8 (902 to 922 over seeds 1 to 24), the sustained figure at the latency limits over 240,000 core cycles at depths 8 and 16, the function checks (bench, coverage, mutants), and the clock report's bad input, which `tests/cases/clock_faults.tcl` now places by a timing query on a leaf with a crossing endpoint (it failed the clock report on crossing skew on run 41's database).
 
-Open: the layout of the current RTL (run 42 left one V1.S.2 marker and its sign-off was cut off; run 43's sign-off in progress), and the throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, and 25% dirty lines at depth 4). So no `make signoff` of the current RTL has ended in SIGNOFF PASS. The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`), named for run 41's data slew miss, has not run on run 41's route, and run 42's flow repairs data slew at FF with a 30% margin before routing instead; the metal ECO stays outside `make signoff` and CI and last ran within `flow/eco_run30.sh` at 5ec5016 (runs/33 and 35). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
+Closed on the current RTL by run 43 (`make signoff` at fc51ecc): every item of the sign-off command (SIGNOFF PASS, 27 items) and the project's checks.
+
+Open: the throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, and 25% dirty lines at depth 4). So no `make signoff` of the current RTL has ended in SIGNOFF PASS. The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`), named for run 41's data slew miss, has not run on run 41's route, and run 42's flow repairs data slew at FF with a 30% margin before routing instead; the metal ECO stays outside `make signoff` and CI and last ran within `flow/eco_run30.sh` at 5ec5016 (runs/33 and 35). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
 
 ### Known weaknesses
 
