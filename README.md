@@ -65,7 +65,7 @@ Closed on the current RTL (0d75068): 25% dirty lines with snoop answers in rando
 
 Closed on the current RTL by run 43 (`make signoff` at fc51ecc): every item of the sign-off command (SIGNOFF PASS, 27 items) and the project's checks.
 
-Open: the throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, and 25% dirty lines at depth 4). So no `make signoff` of the current RTL has ended in SIGNOFF PASS. The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`), named for run 41's data slew miss, has not run on run 41's route, and run 42's flow repairs data slew at FF with a 30% margin before routing instead; the metal ECO stays outside `make signoff` and CI and last ran within `flow/eco_run30.sh` at 5ec5016 (runs/33 and 35). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
+Open: the throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, and 25% dirty lines at depth 4), which sign-off does not judge; the block meets its sign-off checks but not every throughput target. The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`), named for run 41's data slew miss, has not run on run 41's route, and run 42's flow repairs data slew at FF with a 30% margin before routing instead; the metal ECO stays outside `make signoff` and CI and last ran within `flow/eco_run30.sh` at 5ec5016 (runs/33 and 35). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
 
 ### Known weaknesses
 
