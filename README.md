@@ -14,26 +14,26 @@ The signed-off layout is run 35, of the previous RTL (573806c): run 30's route f
 
 On the current RTL, `dirty25_any_order` reads 902 to 922 rows per kcycle at depth 8 over seeds 1 to 24 (887 to 906 over seeds 1 to 12 on e0f5da0). The sustained figure at the latency limits is still missed over 60,000 cycles on some seeds: 897 to 905 at depth 8 and 897 to 907 at depth 16 over seeds 1 to 24, with 4 and 6 seeds under 900; over 240,000 cycles (`latency_limits_long`) it reads 900 to 903 at depth 8 (seeds 1 to 12) and 901 to 904 at depth 16 (seeds 1 to 6). Within the interface specification's slot rule no change of the block was found that moves it (runs/42). Those two misses and 25% dirty lines at the built depth of 4 (882 to 891) stand in `signoff/pending` with their figures and causes, so not every target is met.
 
-The layout figures below are run 41's, of the previous RTL e0f5da0 (records in `runs/41-gate-copies-and-enable-margin.rst` and `runs/signoff.csv`), except for the rows that name run 35, the signed-off layout of 573806c. The throughput figures are of the current RTL (0d75068) unless a row names another commit. Earlier layouts and their figures are in `runs/`.
+The layout figures below are run 43's (fc51ecc, RTL of 0d75068; `runs/43-v1-guards-layout.rst`, `runs/signoff.csv`) where a row names run 43, and otherwise run 41's, of the previous RTL e0f5da0 (records in `runs/41-gate-copies-and-enable-margin.rst` and `runs/signoff.csv`), except for the rows that name run 35, the signed-off layout of 573806c. The throughput figures are of the current RTL (0d75068) unless a row names another commit. Earlier layouts and their figures are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Layout of the current RTL (0d75068) | signed off | **SIGNOFF PASS**, 27 items; setup +10.6 ps at SS, hold +4.5 ps at FF; project checks pass (run 42 at 797b87b had left one V1.S.2 marker) | `make signoff` in an empty folder of a clean clone at fc51ecc, run 43 |
 | Layout of the previous RTL (e0f5da0) | signed off | **not signed off**: SIGNOFF FAIL on electrical (data slew at FF) and on a slack pending row that matched no miss; 25 checks pass | `signoff run -j 11 --record`, run 41 (RTL of e0f5da0, flow of e471ddb) |
 | Sign-off, run 35 (RTL of 573806c) | SIGNOFF PASS | **SIGNOFF PASS**, 27 items: slack, clocks (16 of 16), electrical, routing (5 of 5), drc, lvs, parasitics, gatesim, equiv, rtl, crossings, power, ir, sdc, exceptions, constrained and goals among them; 28 with `--release` | `signoff run -j 11 --record`, run 35 (RTL of 573806c) |
-| Setup and hold | not negative | setup +10.3 ps at SS, hold +0.8 ps at FF (a scan shift path into a slice port register), modes func and shift at SS, TT and FF | signoff slack, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Setup and hold | not negative | setup +10.6 ps at SS, hold +4.5 ps at FF (recorded figures), modes func and shift at SS, TT and FF | signoff slack, run 43 (`make signoff` at fc51ecc, RTL of 0d75068) |
 | Clock insertion | 350 ps core_clk, 420 ps divided | core_clk 327.6 / 257.2 / 223.0 ps at SS / TT / FF; slice_clk 346.5, cfg_clk 348.1 at SS | `make clock-report`, run 41 (flow of e471ddb, RTL of e0f5da0) |
 | Skew within a domain and on crossings | 80 ps | core_clk 41.4 / 35.4 / 32.1 ps at SS / TT / FF, slice_clk -39.1 at SS; crossings within 59.5 | `make clock-report`, run 41 (flow of e471ddb, RTL of e0f5da0) |
 | Clock pin slew at TT | 60 ps | 48.893 ps at most, 0 of 28,911 pins over | signoff clocks, run 41 (flow of e471ddb, RTL of e0f5da0) |
-| Data slew and capacitance | 320 ps, library limits | **missed at FF**: 324.8 ps on 4 pins of net11524; 317.3 ps at SS and 316.3 at TT; 16.25 fF against 23.04 at most | signoff electrical, run 41 (flow of e471ddb, RTL of e0f5da0) |
-| Routing, DRC, LVS | clean | no router violation; 0 judged DRC markers (88,614 markers of stock-block rules not judged); 0 shorts, 0 of 114,080 nets open; 1,171,838 um of wire | signoff routing, drc and lvs, run 41 (flow of e471ddb, RTL of e0f5da0) |
-| Power and static IR drop | 3% per rail | 161.0 mW (workload, TT); 2.07% (14.5 mV) worst rail | signoff power and ir, run 41 (flow of e471ddb, RTL of e0f5da0) |
-| Equivalence and gate simulation | proven, every run passes | 28,911 registers and 2,061 outputs proved; 24 of 24 bench runs on the synthesized and routed netlists | signoff equiv and gatesim, run 41 (flow of e471ddb, RTL of e0f5da0) |
-| Scan, four-state, divider sync | pass, with each bad input failing | 16 chains shift on the routed netlist; all pass | `make -k` of the project's checks, run 41 (flow of e471ddb, RTL of e0f5da0) |
-| SLVT share of cells | at most 28% | 9.1% (10,139 of 111,203) | `make figures`, run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Data slew and capacitance | 320 ps, library limits | met: electrical 13 of 13 (no data slew over 300 ps at any corner on the ECO's extraction) | signoff electrical, run 43 (`make signoff` at fc51ecc, RTL of 0d75068) |
+| Routing, DRC, LVS | clean | router clean after pass 8; drc 3 of 3, routing 5 of 5, lvs 7 of 7; 1,174,970 um of wire | signoff routing, drc and lvs, run 43 (`make signoff` at fc51ecc, RTL of 0d75068) |
+| Power and static IR drop | 3% per rail | 160.7 mW (workload, TT); ir 2 of 2 passed | signoff power and ir, run 43 (`make signoff` at fc51ecc, RTL of 0d75068) |
+| Equivalence and gate simulation | proven, every run passes | equiv 6 of 6; 24 of 24 bench runs on the synthesized and routed netlists | signoff equiv and gatesim, run 43 (`make signoff` at fc51ecc, RTL of 0d75068) |
+| Scan, four-state, divider sync | pass, with each bad input failing | 16 chains shift on the routed netlist; all pass, each bad input fails | project checks of `make signoff`, run 43 (`make signoff` at fc51ecc, RTL of 0d75068) |
+| SLVT share of cells | at most 28% | 8.6% (9,594 of 112,005) | `make figures`, run 43 (`make signoff` at fc51ecc, RTL of 0d75068) |
 | Starting utilization, plan's definition | 54% (the check allows 1.5 points) | 55.05% on the current RTL; 55.25% on e0f5da0 (run 41); 54.18% on 573806c (run 35) | CI's `make check-floorplan` in a clean clone at 1939846 (RTL of 0d75068), and `make figures`, run 41 |
 | Die area | at most 50,300 um2 | 50,295 um2 (190.08 x 264.60 um) | outline in `flow/config.mk`, unchanged since 38f3d3b |
-| Cells | about 100,000 placed (corrected plan) | 99,446 synthesized; 111,203 after the ECO; 19,563 um2 of cells | run 41 (flow of e471ddb, RTL of e0f5da0) |
+| Cells | about 100,000 placed (corrected plan) | 98,686 synthesized; 104,276 placed; 19,613 um2 of cells | run 43 (`make signoff` at fc51ecc, RTL of 0d75068) |
 | Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | `make function` on the tree of 797b87b (RTL of 0d75068) |
 | Coverage | 90% of lines and branches | 701 of 701 lines, 296 of 296 branches | `make function` on the tree of 797b87b (RTL of 0d75068) |
 | Throughput, workload (10% dirty), depth 4 (built) | 900 per kcycle | 915 to 918 over seeds 1 to 4 (573806c: 907 to 914) | `scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests workload,pitch256` at 797b87b (RTL of 0d75068) |
