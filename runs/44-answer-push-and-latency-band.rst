@@ -1,0 +1,209 @@
+44: the answer pushed from the tracker's output, and how the latency test's figure moves with its partners
+===========================================================================================================
+
+``latency_limits`` (10% dirty lines; the snoop partner makes each answer ready 59 slice cycles after its probe, each
+slice makes a read's beats ready 54 slice cycles after the read, or later while its response lane is busy) missed 900
+rows per kcycle over its 60,000-cycle window on the RTL of 0d75068: 897 to 905 at depth 8 (seeds 21 to 24 under 900)
+and 897 to 907 at depth 16 (seeds 7, 8, 10, 12, 15 and 17 under 900). This run measures how the figure and the
+partners' latency means move together on that traffic, tries a change of the answer path that sends a clean answer's
+read one slice edge sooner, and places it. The change is not on main: its placement misses setup by about 60 ps on
+about 1,000 endpoints more than main's, and it still misses one seed at depth 16. It is kept as
+``runs/44-answer-push.patch`` (against 31a5b85).
+
+How the figure and the means move together
+------------------------------------------
+
+The slices' fixed delay was set to 52, 53, 54 (the test's), 55 and 56 slice cycles in copies of the bench, nothing
+else changed, on the RTL of 0d75068, seeds 1 to 24 (56: depth 8, seeds 1 to 6). The runs were made with a work harness
+that builds the bench with the sign-off bench item's Verilator options; ``runs/44-sweep.py``, which writes the same
+copies and runs the sign-off command's bench item on them, gave the same figure and means on every seed of delay 53 at
+depth 8, seeds 1 to 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice delay (slice cycles)
+     - Depth
+     - Rows per kcycle
+     - Probe plus slice mean (ns)
+     - Seeds under 900
+     - Seeds at or over 220 ns
+   * - 52
+     - 8
+     - 903 to 911, mean 907.0
+     - 216.2 to 216.8
+     - none
+     - none
+   * - 52
+     - 16
+     - 902 to 911, mean 906.8
+     - 216.3 to 216.9
+     - none
+     - none
+   * - 53
+     - 8
+     - 902 to 908, mean 905.0
+     - 217.5 to 218.3
+     - none
+     - none
+   * - 53
+     - 16
+     - 902 to 909, mean 905.7
+     - 217.6 to 218.4
+     - none
+     - none
+   * - **54 (the test)**
+     - 8
+     - 897 to 905, mean 901.8
+     - 218.9 to 219.9
+     - 21, 22, 23, 24
+     - none
+   * - **54 (the test)**
+     - 16
+     - 897 to 907, mean 902.4
+     - 218.9 to 219.9
+     - 7, 8, 10, 12, 15, 17
+     - none
+   * - 55
+     - 8
+     - 894 to 905, mean 898.8
+     - 220.3 to 221.2
+     - 16 of 24
+     - all 24
+   * - 55
+     - 16
+     - 894 to 902, mean 898.2
+     - 220.4 to 221.1
+     - 17 of 24
+     - all 24
+   * - 56
+     - 8
+     - 895 to 901 (seeds 1 to 6)
+     - 221.9 to 222.1
+     - 5 of 6
+     - all 6
+
+The probe round trip mean is 106.9 to 107.0 ns in every run. One slice cycle (1.78 ns) of partner delay moves the
+figure by about 3 rows per kcycle and the probe plus slice mean by 1.3 to 1.5 ns, not 1.78: the rest is the slices'
+own queues on their response lanes, which grow with the rate. Within one delay the seeds that read least are the ones
+with the highest means (at 54 and depth 8, seed 21 reads 897 at 219.9 ns and seed 2 reads 904 at 218.9 ns), since a
+seed whose addresses load one channel more queues longer there. The test's traffic therefore sits in a narrow band:
+at 54 the means are within 0.1 to 1.1 ns of the 220 ns limit, and a block that moves more rows through the same
+partners lengthens their queues and moves the means towards the limit as it goes.
+
+The answer pushed from the tracker's output
+-------------------------------------------
+
+A clean answer taken at slice edge E reads the tracker at the core edge after E. Up to 0d75068 the tracker word went
+into a push stage register at the next edge, which is slice edge E + 2 core cycles, the push filled the slice request
+queue at E + 3, and the port flops took the read at slice edge E + 4, so the slice could take it at E + 6. In the
+change (``runs/44-answer-push.patch``) the push is made from the macro's output in the cycle after the read, so an
+empty queue passes the read to the port flops at E + 2 and the slice can take it at E + 4. Each channel's room for the
+answer (its queue not full, the write-back sequencer not owing it a beat, no parked answer for it) is worked out from
+registers, and the tracker word's channel only picks one of the four. An answer whose entry has a held release
+pending (a dirty answer whose beat 1 and read are queued) is stale, since that entry is already free by the interface
+specification's rule.
+
+The patch's second part makes each slice request queue write its free entries whenever a push may come (a register
+says so) and move its pointers only on a push, so that no entry's enable waits for the tracker word; entries past the
+queue's count are never read, and with the queue full only the entry popped in that cycle is written.
+
+The throughput tests on the change (``make throughput-depth8`` and ``make throughput-depth16`` in clones with the
+answer path's part, before and after the channel pick was written from registers, which gave the same figures, and
+``scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even`` on the first; the whole patch gave
+the same ``latency_limits`` figures at depth 8 on seeds 1 to 6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Depth
+     - Seeds
+     - 0d75068
+     - With the change
+   * - ``latency_limits``
+     - 8
+     - 1 to 24
+     - 897 to 905, mean 901.8, four under 900
+     - 900 to 908, mean 904.1; means 219.2 to 219.8 ns
+   * - ``latency_limits``
+     - 16
+     - 1 to 24
+     - 897 to 907, mean 902.4, six under 900
+     - 898 to 909, mean 903.9; seed 12 reads 898 at 219.8 ns, seed 7 901 just under 220 ns
+   * - ``latency_limits_long`` (240,000 cycles)
+     - 8
+     - 1 to 12
+     - 900 to 903
+     - 901 to 907, mean 903.5
+   * - ``dirty25_any_order``
+     - 8
+     - 1 to 24
+     - 902 to 922, mean 910.9
+     - 900 to 922, mean 910.8
+   * - ``dirty25``, ``dirty25_even``
+     - 8
+     - 1 to 12
+     - 952 to 957, 955 to 962
+     - 951 to 957, 955 to 961
+   * - ``dirty25``, ``dirty25_even``
+     - 4 (built)
+     - 1 to 4
+     - 882 to 890, 887 to 891
+     - 883 to 889, 888 to 891
+
+The sign-off command's bench (16 of 16), coverage (3 of 3) and mutants (2 of 2, one survivor in the clock and reset
+unit, as on main) pass on each form of the change.
+
+A work copy of the bench (``runs/44-bench-counts.patch``) that adds up the slots in use in the window (Little's law: hold = mean slots in use / rows
+per cycle) and the interval from each answer's transfer to its read's, seeds 1 to 6 at depth 8: on 0d75068 the slots
+are held 283.2 core cycles on average (255.9 in use, 0.904 rows per cycle) and a clean answer's read follows it by
+7.8 core cycles (a dirty one's by 9.2); with the patch, 282.9 cycles and 6.8 (8.0). A core cycle less from answer to
+read takes 0.3 cycles off the hold, because most of the rows that hold the slots wait behind a busy response lane at
+their slice, which their read reaches no sooner, and the probe plus slice mean rises by 0.2 ns with the rate.
+
+The change in the layout
+------------------------
+
+``make place NUM_CORES=8`` in an empty build folder of a clone with the change (setup at SS on placement parasitics,
+ideal clocks, after the placement's setup repair; main's RTL of 0d75068 reads -39.0 ps on 122 core_clk endpoints and
+-21.7 ps on core_clk to slice_clk, run 42):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - core_clk
+     - core_clk to slice_clk
+     - slice_clk to core_clk
+   * - answer path only, channel picked in the push logic
+     - -81.5 ps, 1,788 endpoints
+     - -94.0 ps, 1,403 endpoints
+     - -50.3 ps, 27 endpoints
+   * - answer path only, each channel's room from registers
+     - -48.5 ps, 994 endpoints
+     - -61.0 ps, 1,099 endpoints
+     - +5.5 ps
+   * - the whole patch (free entries written ahead)
+     - -56.1 ps, 1,007 endpoints
+     - -59.6 ps, 1,367 endpoints
+     - -40.5 ps, 79 endpoints (slice reset copy to the slot table)
+
+Every failing path but the last row's starts at the tracker macro's output (239.8 ps at SS with the derate, then about
+93 ps of wire to the first buffer from the north band): into the slice request ports' write data flops, whose load
+enable is the push (the interface specification holds a request port's outputs while its valid is low), into the
+queue entries, into the event counters through the held release of a dirty answer's entry, and into the descriptor
+unit's count of entries in use. Closing it would need the entry release and the event counts a cycle later, the
+request ports' enables taken apart from the push decision, and probably the tracker beside the request queues; none of
+that was tried.
+
+Reading
+-------
+
+The answer path's change gives depth 8 every seed of 24 and leaves depth 16 one seed under, at a cost in timing that
+the placement does not repair. The sweep shows why the test answers so little to the block: its partners' queues are
+part of the latency it holds just under 220 ns, so the rows that the block gains come back as latency, and the seeds
+with the longest queues are both the slowest and the nearest the limit. At depth 16 after the change, seed 12 reads
+898 at 219.8 ns and seed 7 reads 901 just under 220 ns, and at the slope that the change shows (1.5 rows per kcycle for
+0.2 ns on the mean of 24 seeds), two more rows on seed 12 would take it to about 220.1 ns, outside the conditions. Over 240,000 cycles the seeds lie within 3
+rows of each other and every one passes on main.
