@@ -255,6 +255,15 @@ The block takes nearly every answer and last beat at the first slice edge that c
 
 Over the test's window of 60,000 core cycles the figure varies by about 8 rows per kcycle from seed to seed, so single seeds fall on either side of 900: 897 to 905 at depth 8 and 897 to 907 at depth 16 over seeds 1 to 24, with 4 and 6 seeds under 900. ``latency_limits_long`` measures the same traffic over 240,000 cycles, where the seeds lie within 3 rows of each other: 900 to 903 at depth 8 over seeds 1 to 12 (RTL of 0d75068). The slots are the bound, and at the stated latencies they leave no margin.
 
+The test's partners are part of that margin. Each slice queues the reads that find its response lane busy, and that
+wait is part of the probe plus slice latency that the test holds just under 220 ns, so the rows that the block moves
+faster come back as latency: one slice cycle less of the slices' fixed delay (1.78 ns) gives about 3 rows per kcycle
+more and lowers the mean by only 1.3 to 1.5 ns, and within one delay the seeds that read least are those whose means
+lie nearest the limit (runs/44). Sending each clean answer's read one slice edge sooner (the tracker word pushed from
+the macro's output) takes a core cycle off the answer's interval but 0.3 off the slot's hold, since the rows that
+hold the slots wait behind a busy response lane, which their read reaches no sooner; it is not built, since its paths
+from the macro miss setup at placement by about 60 ps (runs/44).
+
 The answer queue holds 8 answers. Each answer reads the tracker, so answers are processed at one per core cycle at most, and at 25% dirty lines and 0.91 rows per core cycle that is about 93% of the rate once the cycles are counted in which a dirty answer waits for the write-back sequencer or a full request queue. A dirty answer holds its snoop line buffer from its beat 0 until its beat 1 and read are queued, so every answer queued ahead of it holds the buffer longer, and with all four buffers held the data lane closes. At 25% dirty lines the data lane is the busiest (a dirty line takes two of its slice edges, about 90% of them at 0.9 rows per core cycle), while the two ack lanes carry about 67% of what they can. The queue's depth sets which lanes the block holds when answers come faster than it processes them. With 16 answers the data lane was held on about 3% of its slice edges in ``dirty25_any_order``, where the snoop partner offers its ready answers in random order, so the latest answers waited on the busiest lane and held the slots of every row behind them; with 8 the ack lanes are held on about 18% of slice edges and the data lane on about 0.4% (work copies of the bench that counted the holds, runs/42). ``dirty25_any_order`` then reads 902 to 922 rows per kcycle at depth 8 over seeds 1 to 24, where 16 answers gave 887 to 906 over seeds 1 to 12 and 32 answers 880 to 902. More line buffers serve as well (eight buffers with 32 answers: 901 to 921), but each takes 576 flops, and the starting utilization (55.05% at 0d75068, against 54% with 1.5 points allowed) leaves room for about 500.
 
 The response channels have no margin over 1.0, so 0.9 needs the four channels to stay 90% busy. The channel hash spreads rows of random pitch evenly, and keeps every channel within 27% of any 1,024 consecutive rows of pitch 1, 2^k or 2^k plus or minus 1 lines. The mask columns of any four neighbouring address bits have rank 2, so no channel takes more than 8 of the 16 rows of a tile of any power-of-two pitch, and each takes 4 when the tile's four changing address bits carry nothing out. The 1,024-row check reads only the lowest 20 mask columns, and with the rank rule it leaves little room: the worst window of the present masks takes 276 rows (pitch 31) against 276.5 at 27%. The 256 slots absorb the difference between channel latencies.
