@@ -24,18 +24,18 @@ function:
 model:
 	$(MAKE) -C proto
 
-# the sustained throughput tests, at the queue depth where the requirement states it, and at depth 16 for the test
-# at the latency limits: the 60,000-cycle tests at 25% dirty lines in random answer order and at the latency limits
-# on 24 seeds, the others on 12; every run is judged, and both scripts run before the verdict
+# the sustained throughput tests, at the queue depth where the requirement states it, and at depth 16 for the tests
+# at the latency limits: those at 25% dirty lines in random answer order and at the latency limits (over 60,000 and
+# 240,000 cycles) on 24 seeds, the others on 12; every run is judged, and both scripts run before the verdict
 throughput-depth8:
 	status=0; \
-	python3 scripts/workload_depth.py --depth 8 --seeds $(SEEDS_24) --tests dirty25_any_order,latency_limits || status=1; \
-	python3 scripts/workload_depth.py --depth 8 --seeds $(SEEDS_12) --tests dirty25,dirty25_even,latency_limits_long \
+	python3 scripts/workload_depth.py --depth 8 --seeds $(SEEDS_24) --tests dirty25_any_order,latency_limits,latency_limits_long \
 	  || status=1; \
+	python3 scripts/workload_depth.py --depth 8 --seeds $(SEEDS_12) --tests dirty25,dirty25_even || status=1; \
 	exit $$status
 
 throughput-depth16:
-	python3 scripts/workload_depth.py --depth 16 --seeds $(SEEDS_24) --tests latency_limits
+	python3 scripts/workload_depth.py --depth 16 --seeds $(SEEDS_24) --tests latency_limits,latency_limits_long
 
 SEEDS_12 = 1 2 3 4 5 6 7 8 9 10 11 12
 SEEDS_24 = $(SEEDS_12) 13 14 15 16 17 18 19 20 21 22 23 24

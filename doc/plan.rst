@@ -253,7 +253,7 @@ A slot is held from the line request until its row is read from the reorder buff
 
 The block takes nearly every answer and last beat at the first slice edge that can take it, so the ports add no time to the hold. The last interval is 2 cycles for a lone line (gather, then the bank write register, from which the delivery takes the head's row). The rest is the wait for older rows, whose latencies vary with the queues on the slices' response lanes, and for the rows ahead to be read at one per core cycle. At 0.9 rows per core cycle and the 220 ns limit (247.5 core cycles), 0.9 x (247.5 + 36.9) = 256 slots are needed, all that exist, so at the stated latencies the slots cover about 0.900 rows per core cycle, with every slot in use. The block's own intervals were 3.5, 8.8 and about 4 cycles before the line request was allowed into the cycle of the read, the head's row was taken from the write register and an empty request queue passed its push to the port, with 2.2 cycles between a read and the next line request on its slot, and the hold was then 283.4 cycles. At the higher rate the response lanes queue longer and rows wait longer for older rows, which takes back nearly all of the shorter intervals, and the gain comes from slots that no longer stand idle. The figures are means over seeds 1 to 6 from run 37, in which a work copy of the bench recorded every line request and every read from the reorder buffer (RTL of 79dc622).
 
-Over the test's window of 60,000 core cycles the figure varies by about 8 rows per kcycle from seed to seed, so single seeds fall on either side of 900: 897 to 905 at depth 8 and 897 to 907 at depth 16 over seeds 1 to 24, with 4 and 6 seeds under 900. ``latency_limits_long`` measures the same traffic over 240,000 cycles, where the seeds lie within 3 rows of each other: 900 to 903 at depth 8 over seeds 1 to 12 (RTL of 0d75068). The slots are the bound, and at the stated latencies they leave no margin.
+Over the test's window of 60,000 core cycles the figure varies by about 8 rows per kcycle from seed to seed, so single seeds fall on either side of 900: 897 to 905 at depth 8 and 897 to 907 at depth 16 over seeds 1 to 24, with 4 and 6 seeds under 900. ``latency_limits_long`` measures the same traffic over 240,000 cycles, where the seeds lie within 5 rows of each other: 898 to 903 at depth 8 and 900 to 904 at depth 16 over seeds 1 to 24 (RTL of 0d75068; seeds 18 and 21 under 900 at depth 8). The slots are the bound, and at the stated latencies they leave no margin.
 
 The test's partners are part of that margin. Each slice queues the reads that find its response lane busy, and that
 wait is part of the probe plus slice latency that the test holds just under 220 ns, so the rows that the block moves

@@ -108,10 +108,11 @@ The patch's second part makes each slice request queue write its free entries wh
 says so) and move its pointers only on a push, so that no entry's enable waits for the tracker word; entries past the
 queue's count are never read, and with the queue full only the entry popped in that cycle is written.
 
-The throughput tests on the change (``make throughput-depth8`` and ``make throughput-depth16`` in clones with the
+The throughput tests on the change (``make throughput-depth8`` and ``make throughput-depth16`` as they stood at 31a5b85, in clones with the
 answer path's part, before and after the channel pick was written from registers, which gave the same figures, and
 ``scripts/workload_depth.py --depth 4 --seeds 1 2 3 4 --tests dirty25,dirty25_even`` on the first; the whole patch gave
-the same ``latency_limits`` figures at depth 8 on seeds 1 to 6):
+the same ``latency_limits`` figures at depth 8 on seeds 1 to 6; the 24-seed ``latency_limits_long`` figures come
+from the work harness, on main's RTL and on the whole patch):
 
 .. list-table::
    :header-rows: 1
@@ -133,9 +134,14 @@ the same ``latency_limits`` figures at depth 8 on seeds 1 to 6):
      - 898 to 909, mean 903.9; seed 12 reads 898 at 219.8 ns, seed 7 901 just under 220 ns
    * - ``latency_limits_long`` (240,000 cycles)
      - 8
-     - 1 to 12
-     - 900 to 903
-     - 901 to 907, mean 903.5
+     - 1 to 24
+     - 898 to 903, mean 901.7; seeds 18 and 21 read 898 and 899 at 219.7 and 219.6 ns
+     - 901 to 907, mean 903.6
+   * - ``latency_limits_long`` (240,000 cycles)
+     - 16
+     - 1 to 24
+     - 900 to 904, mean 902.1
+     - 902 to 906, mean 903.8
    * - ``dirty25_any_order``
      - 8
      - 1 to 24
@@ -205,5 +211,10 @@ the placement does not repair. The sweep shows why the test answers so little to
 part of the latency it holds just under 220 ns, so the rows that the block gains come back as latency, and the seeds
 with the longest queues are both the slowest and the nearest the limit. At depth 16 after the change, seed 12 reads
 898 at 219.8 ns and seed 7 reads 901 just under 220 ns, and at the slope that the change shows (1.5 rows per kcycle for
-0.2 ns on the mean of 24 seeds), two more rows on seed 12 would take it to about 220.1 ns, outside the conditions. Over 240,000 cycles the seeds lie within 3
-rows of each other and every one passes on main.
+0.2 ns on the mean of 24 seeds), two more rows on seed 12 would take it to about 220.1 ns, outside the conditions. Over 240,000 cycles (``latency_limits_long``)
+the seeds lie closer, but not all above 900 on main (898 to 903 at depth 8); with the change every seed reads 901 or
+more at both depths.
+
+Seeds 13 to 24 of ``latency_limits_long`` at depth 8 had not been run before: seeds 18 and 21 miss. ``make
+throughput-depth8`` and ``make throughput-depth16`` now run ``latency_limits_long`` on seeds 1 to 24, and the miss is
+listed in ``signoff/pending``.

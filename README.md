@@ -12,7 +12,7 @@ The current RTL (0d75068) holds 8 answers in the probe unit's answer queue inste
 
 The signed-off layout is run 35, of the previous RTL (573806c): run 30's route followed by `flow/eco_run30.sh` at 5ec5016 (run 33's metal ECO, two edits drawn by hand and the Vt-swap ECO). `signoff run signoff/tsp.toml -j 11 --record` on it ends **SIGNOFF PASS** (27 items), and so does the run with the release bars (28 items); the project's own checks pass on it. Release 2.0 (tag `v2.0`, `doc/release-2.0.rst`) is that layout, with the integration notes in `doc/integration.rst`. Release 1.0 (`doc/release-1.0.rst`) was run 23's layout of the RTL of b9e9c0a, which was not signed off.
 
-On the current RTL, `dirty25_any_order` reads 902 to 922 rows per kcycle at depth 8 over seeds 1 to 24 (887 to 906 over seeds 1 to 12 on e0f5da0). The sustained figure at the latency limits is still missed over 60,000 cycles on some seeds: 897 to 905 at depth 8 and 897 to 907 at depth 16 over seeds 1 to 24, with 4 and 6 seeds under 900; over 240,000 cycles (`latency_limits_long`) it reads 900 to 903 at depth 8 (seeds 1 to 12) and 901 to 904 at depth 16 (seeds 1 to 6). The test's partners hold their probe plus slice mean just under 220 ns, and their slices' queues are part of it, so the figure and the mean move together: one slice cycle less of slice delay gives 902 to 908 at depth 8 at 217.5 to 218.3 ns, and the seeds under 900 are those whose means lie nearest 220 ns (runs/44). Sending each clean answer's read one slice edge sooner (`runs/44-answer-push.patch`, not on main) reads 900 to 908 at depth 8 and 898 to 909 at depth 16, but its paths from the tracker macro miss setup at placement by about 60 ps on about 2,400 endpoints; no other change of the block was found that moves the figure (runs/42). Those two misses and 25% dirty lines at the built depth of 4 (882 to 891) stand in `signoff/pending` with their figures and causes, so not every target is met.
+On the current RTL, `dirty25_any_order` reads 902 to 922 rows per kcycle at depth 8 over seeds 1 to 24 (887 to 906 over seeds 1 to 12 on e0f5da0). The sustained figure at the latency limits is still missed over 60,000 cycles on some seeds: 897 to 905 at depth 8 and 897 to 907 at depth 16 over seeds 1 to 24, with 4 and 6 seeds under 900; over 240,000 cycles (`latency_limits_long`, seeds 1 to 24) it reads 898 to 903 at depth 8, with seeds 18 and 21 under 900, and 900 to 904 at depth 16. The test's partners hold their probe plus slice mean just under 220 ns, and their slices' queues are part of it, so the figure and the mean move together: one slice cycle less of slice delay gives 902 to 908 at depth 8 at 217.5 to 218.3 ns, and the seeds under 900 are those whose means lie nearest 220 ns (runs/44). Sending each clean answer's read one slice edge sooner (`runs/44-answer-push.patch`, not on main) reads 900 to 908 at depth 8 and 898 to 909 at depth 16, but its paths from the tracker macro miss setup at placement by about 60 ps on about 2,400 endpoints; no other change of the block was found that moves the figure (runs/42). Those misses and 25% dirty lines at the built depth of 4 (882 to 891) stand in `signoff/pending` with their figures and causes, so not every target is met.
 
 The layout figures below are run 43's (fc51ecc, RTL of 0d75068; `runs/43-v1-guards-layout.rst`, `runs/signoff.csv`) where a row names run 43, and otherwise run 41's, of the previous RTL e0f5da0 (records in `runs/41-gate-copies-and-enable-margin.rst` and `runs/signoff.csv`), except for the rows that name run 35, the signed-off layout of 573806c. The throughput figures are of the current RTL (0d75068) unless a row names another commit. Earlier layouts and their figures are in `runs/`.
 
@@ -41,8 +41,8 @@ The layout figures below are run 43's (fc51ecc, RTL of 0d75068; `runs/43-v1-guar
 | All-dirty tiles | own figure (at most 250) | 249 per kcycle | `make function` on the tree of 797b87b (RTL of 0d75068) |
 | Throughput, workload, depth 8 | 900 per kcycle | 916 to 918 (seeds 1 to 4) | `scripts/workload_depth.py --depth 8 --seeds 1 2 3 4` at 797b87b (RTL of 0d75068) |
 | Throughput at 25% dirty lines, depth 8 | 900 per kcycle | 952 to 957 random, 955 to 962 every fourth line (seeds 1 to 12) | `make throughput-depth8` at 797b87b (RTL of 0d75068) |
-| Sustained throughput at the latency limits (10% dirty, partner means 106.9 to 107.0 and 218.9 to 219.9 ns), over 240,000 core cycles, depth 8 | 900 per kcycle | 900 to 903 over seeds 1 to 12 (573806c: 893 to 896) | `make throughput-depth8` (`latency_limits_long`) at 797b87b (RTL of 0d75068) |
-| The same over 240,000 core cycles, depth 16 | 900 per kcycle | 901 to 904 over seeds 1 to 6 (573806c: 892 to 895) | `scripts/workload_depth.py --depth 16 --seeds 1 2 3 4 5 6 --tests latency_limits_long` at 797b87b (RTL of 0d75068) |
+| Sustained throughput at the latency limits (10% dirty, partner means 106.9 to 107.0 and 218.9 to 219.9 ns), over 240,000 core cycles, depth 8 | 900 per kcycle | **missed** on 2 seeds of 24: 898 to 903 (seeds 18 and 21 read 898 and 899); listed | `make throughput-depth8` (`latency_limits_long`, 24 seeds), runs/44 (RTL of 0d75068) |
+| The same over 240,000 core cycles, depth 16 | 900 per kcycle | 900 to 904 over seeds 1 to 24 | `make throughput-depth16` (`latency_limits_long`), runs/44 (RTL of 0d75068) |
 | Throughput at the latency limits over 60,000 core cycles, depth 8 | 900 per kcycle | **missed** on 4 seeds of 24: 897 to 905 (mean 901.8), the four with means of 219.6 to 219.9 ns; listed | `make throughput-depth8` (`latency_limits`) at 797b87b (RTL of 0d75068) |
 | Throughput at the latency limits over 60,000 core cycles, depth 16 | 900 per kcycle | **missed** on 6 seeds of 24: 897 to 907 (mean 902.4); listed | `make throughput-depth16` at 797b87b (RTL of 0d75068) |
 | Throughput at 25% dirty lines, snoop answers in random order, depth 8 | 900 per kcycle | 902 to 922 over seeds 1 to 24 (mean 910.9; e0f5da0: 887 to 906 over seeds 1 to 12) | `make throughput-depth8` at 797b87b (RTL of 0d75068) |
@@ -61,11 +61,11 @@ Closed on the RTL of 573806c by run 35: every item of the sign-off command, and 
 
 Closed on the RTL of e0f5da0 by run 41: every sign-off check but electrical (slack, clocks, routing, drc, lvs, parasitics, equiv, gatesim, power, ir, crossings, sdc, constrained, exceptions, bench, coverage, mutants and goals among them) and the project's checks but the clock report's bad input.
 
-Closed on the current RTL (0d75068): 25% dirty lines with snoop answers in random order at depth 8 (902 to 922 over seeds 1 to 24), the sustained figure at the latency limits over 240,000 core cycles at depths 8 and 16, the function checks (bench, coverage, mutants), and the clock report's bad input, which `tests/cases/clock_faults.tcl` now places by a timing query on a leaf with a crossing endpoint (it failed the clock report on crossing skew on run 41's database).
+Closed on the current RTL (0d75068): 25% dirty lines with snoop answers in random order at depth 8 (902 to 922 over seeds 1 to 24), the sustained figure at the latency limits over 240,000 core cycles at depth 16, the function checks (bench, coverage, mutants), and the clock report's bad input, which `tests/cases/clock_faults.tcl` now places by a timing query on a leaf with a crossing endpoint (it failed the clock report on crossing skew on run 41's database).
 
 Closed on the current RTL by run 43 (`make signoff` at fc51ecc): every item of the sign-off command (SIGNOFF PASS, 27 items) and the project's checks.
 
-Open: the throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16, and 25% dirty lines at depth 4), which sign-off does not judge; the block meets its sign-off checks but not every throughput target. The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`), named for run 41's data slew miss, has not run on run 41's route, and run 42's flow repairs data slew at FF with a 30% margin before routing instead; the metal ECO stays outside `make signoff` and CI and last ran within `flow/eco_run30.sh` at 5ec5016 (runs/33 and 35). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
+Open: the throughput misses listed in `signoff/pending` (the latency limits over 60,000 cycles at depths 8 and 16 and over 240,000 cycles at depth 8, and 25% dirty lines at depth 4), which sign-off does not judge; the block meets its sign-off checks but not every throughput target. The metal ECO (`make eco-metal`, `flow/eco_metal.tcl`), named for run 41's data slew miss, has not run on run 41's route, and run 42's flow repairs data slew at FF with a 30% margin before routing instead; the metal ECO stays outside `make signoff` and CI and last ran within `flow/eco_run30.sh` at 5ec5016 (runs/33 and 35). The ECO scripts of run 35 (`flow/eco_run30.sh`, `flow/eco_run30_wire.tcl`, `flow/eco_run33_clock.tcl`) run on run 30's database only, outside `make signoff` and CI, and were last run at 5ec5016; `make eco` (`flow/eco.tcl`) last ran at de7302f (runs/21).
 
 ### Known weaknesses
 
@@ -82,7 +82,7 @@ Open: the throughput misses listed in `signoff/pending` (the latency limits over
 - The HB4xp67 hold buffers are barred by the platform's dont-use list with every cell of fractional drive.
 - The probe pipeline's protocol model (`proto/tsp_probe_pipeline.m`) follows the probe unit and the slice request queue of the current RTL with two snoop line buffers (four pass too, but take 4 min 24 s alone), six entries and an answer queue of 3, against four buffers, 128 entries and 8 in the RTL. It leaves out more than one slice channel, the probe queue, addresses and data, stale clean acks, out-of-sequence beats, the lost write-back count and the order of reads at the request port flop, and does not check the ready rule at 8 entries or a stale answer whose entry is taken again before it is processed (`proto/README.rst`). The gather's third line buffer is not in the protocol models; the message model cannot show the bundling deadlock (its readies are chosen freely), so the pipeline model carries it.
 - The bench's 25% dirty-line tests fail at depth 4 and are not in the sign-off bench's list; `make throughput-depth8` runs them at depth 8 in CI. The `dirty25_even` test missed by only 6 to 12 per kcycle at depth 8 before bbcf638 and already passed at depth 16, so it is a weak test of the line buffers.
-- The sustained figure at the latency limits has 0 to 4 rows per kcycle of margin over 240,000 cycles, and the partners' probe plus slice mean rises with the block's rate to 219.9 ns, 0.1 ns from the condition; at one slice cycle more of slice delay every seed leaves the condition (220.3 to 221.2 ns, runs/44). The starting utilization, 55.05% (55.25% on e0f5da0), leaves 0.45 points of the floorplan check's 1.5, so the snoop line buffers, which would serve random answer order as well as the shorter answer queue, can't grow.
+- The sustained figure at the latency limits has at most 4 rows per kcycle of margin over 240,000 cycles (-2 on seed 18 at depth 8), and the partners' probe plus slice mean rises with the block's rate to 219.9 ns, 0.1 ns from the condition; at one slice cycle more of slice delay every seed leaves the condition (220.3 to 221.2 ns, runs/44). The starting utilization, 55.05% (55.25% on e0f5da0), leaves 0.45 points of the floorplan check's 1.5, so the snoop line buffers, which would serve random answer order as well as the shorter answer queue, can't grow.
 - `dirty25_any_order` meets 900 with 2 rows per kcycle of margin on its worst seed (902, seeds 1 to 24) and is judged over 60,000 cycles only.
 - In `latency_limits` the block's own `slcN_rsp_ready` stalls (20 to 60 of a window's 30,000 slice edges per channel) push later first offers back, which makes the test slightly stricter. The test uses random pitches only. Its partners' means rise with the block's rate, because the lanes queue longer: with slot storage taken at the read, five of twelve runs read 220.1 ns and left the condition at 901 to 903 rows per kcycle (runs/36).
 - The bench's snoop partner keeps the rule that answers for one line stay in order by construction: no bench check fails when the partner breaks it (the collision test passed with the rule deleted, in a work copy), and in `dirty25_any_order` two answers for one line rarely meet. That test's cause (late answers holding the slots of the rows behind them) is read from the spread of answer times, not measured slot by slot.
