@@ -261,8 +261,8 @@ faster come back as latency: one slice cycle less of the slices' fixed delay (1.
 more and lowers the mean by only 1.3 to 1.5 ns, and within one delay the seeds that read least are those whose means
 lie nearest the limit (runs/44). Sending each clean answer's read one slice edge sooner (the tracker word pushed from
 the macro's output) takes a core cycle off the answer's interval but 0.3 off the slot's hold, since the rows that
-hold the slots wait behind a busy response lane, which their read reaches no sooner; it is not built, since its paths
-from the macro miss setup at placement by about 60 ps (runs/44).
+hold the slots wait behind a busy response lane, which their read reaches no sooner; it is not built, since over 60,000 cycles it
+still misses on some seeds, which seeds moving with each change of its cycle timing (runs/44).
 
 The answer queue holds 8 answers. Each answer reads the tracker, so answers are processed at one per core cycle at most, and at 25% dirty lines and 0.91 rows per core cycle that is about 93% of the rate once the cycles are counted in which a dirty answer waits for the write-back sequencer or a full request queue. A dirty answer holds its snoop line buffer from its beat 0 until its beat 1 and read are queued, so every answer queued ahead of it holds the buffer longer, and with all four buffers held the data lane closes. At 25% dirty lines the data lane is the busiest (a dirty line takes two of its slice edges, about 90% of them at 0.9 rows per core cycle), while the two ack lanes carry about 67% of what they can. The queue's depth sets which lanes the block holds when answers come faster than it processes them. With 16 answers the data lane was held on about 3% of its slice edges in ``dirty25_any_order``, where the snoop partner offers its ready answers in random order, so the latest answers waited on the busiest lane and held the slots of every row behind them; with 8 the ack lanes are held on about 18% of slice edges and the data lane on about 0.4% (work copies of the bench that counted the holds, runs/42). ``dirty25_any_order`` then reads 902 to 922 rows per kcycle at depth 8 over seeds 1 to 24, where 16 answers gave 887 to 906 over seeds 1 to 12 and 32 answers 880 to 902. More line buffers serve as well (eight buffers with 32 answers: 901 to 921), but each takes 576 flops, and the starting utilization (55.05% at 0d75068, against 54% with 1.5 points allowed) leaves room for about 500.
 

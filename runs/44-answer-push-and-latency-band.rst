@@ -6,9 +6,9 @@ slice makes a read's beats ready 54 slice cycles after the read, or later while 
 rows per kcycle over its 60,000-cycle window on the RTL of 0d75068: 897 to 905 at depth 8 (seeds 21 to 24 under 900)
 and 897 to 907 at depth 16 (seeds 7, 8, 10, 12, 15 and 17 under 900). This run measures how the figure and the
 partners' latency means move together on that traffic, tries a change of the answer path that sends a clean answer's
-read one slice edge sooner, and places it. The change is not on main: its placement misses setup by about 60 ps on
-about 1,000 endpoints more than main's, and it still misses one seed at depth 16. It is kept as
-``runs/44-answer-push.patch`` (against 31a5b85).
+read one slice edge sooner, and places it. The change is not on main, since no form of it passes the test on every
+seed at both depths and its layout has not run. It is kept as ``runs/44-answer-push.patch`` (against 31a5b85) and
+``runs/44-answer-push-late-release.patch`` (on top of it).
 
 How the figure and the means move together
 ------------------------------------------
@@ -199,15 +199,30 @@ Every failing path but the last row's starts at the tracker macro's output (239.
 93 ps of wire to the first buffer from the north band): into the slice request ports' write data flops, whose load
 enable is the push (the interface specification holds a request port's outputs while its valid is low), into the
 queue entries, into the event counters through the held release of a dirty answer's entry, and into the descriptor
-unit's count of entries in use. Closing it would need the entry release and the event counts a cycle later, the
-request ports' enables taken apart from the push decision, and probably the tracker beside the request queues; none of
-that was tried.
+unit's count of entries in use. The fourth form below takes the entry release a cycle later, which
+removes these paths.
+
+A fourth form (``runs/44-answer-push-late-release.patch``, on top of the whole patch) releases a processed answer's
+tracker entry a cycle later, from a register, so that the free list, the count of entries in use and the event
+counters no longer wait for the tracker word; an ack for an entry whose late release is pending is stale. The bench
+(16 of 16) passes on it. Its throughput (work harness, seeds 1 to 24): ``latency_limits`` 899 to 907 at depth 8
+(seed 13 reads 899 at 220.1 ns, outside the conditions, and seed 15 899 at 219.7 ns) and 900 to 908 at depth 16;
+``latency_limits_long`` 901 to 906 at depth 8 and 902 to 906 at depth 16. A change of one cycle in when an entry
+comes free moved the misses from depth 16 to depth 8: which seeds fall under 900 or over 220 ns shifts with any
+change of the block's cycle timing, while the spread stays.
+
+Placed the same way (``make place NUM_CORES=8``, empty folder), it reads -35.9 ps on 72 core_clk endpoints (the slot
+table's ``next_abort`` from ``read_after``, as on main) and -34.4 ps on 59 core_clk to slice_clk endpoints (into the
+request ports' write data, from a clock gate's register and from ``sequence_busy``); slice_clk to core_clk +59.1 ps;
+103,476 cells. No failing path starts at the tracker macro. Main's RTL reads -39.0 ps (122 endpoints) and -21.7 ps.
+Its clock tree, route and sign-off have not run.
 
 Reading
 -------
 
-The answer path's change gives depth 8 every seed of 24 and leaves depth 16 one seed under, at a cost in timing that
-the placement does not repair. The sweep shows why the test answers so little to the block: its partners' queues are
+The answer path's change with the late release places about as well as main and meets 900 over 240,000 cycles on
+every seed at both depths, but over 60,000 cycles two seeds at depth 8 still miss, one of them outside the
+conditions; without the late release depth 8 passes and depth 16 misses one seed. The sweep shows why the test answers so little to the block: its partners' queues are
 part of the latency it holds just under 220 ns, so the rows that the block gains come back as latency, and the seeds
 with the longest queues are both the slowest and the nearest the limit. At depth 16 after the change, seed 12 reads
 898 at 219.8 ns and seed 7 reads 901 just under 220 ns, and at the slope that the change shows (1.5 rows per kcycle for

@@ -504,7 +504,7 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - `44 <44-answer-push-and-latency-band.rst>`_
      - 31a5b85 with work copies: the bench's slice delay changed (``runs/44-sweep.py``), and ``runs/44-answer-push.patch``
      - 8 and 16 (throughput), 4 (layout)
-     - RTL simulation and detailed placement; ``latency_limits`` moves with its partners' delay (52: 903 to 911 at 216.2 to 216.8 ns; 54: 897 to 905 at 218.9 to 219.9 ns; 55: every seed over 220 ns); the answer pushed from the tracker's output reads 900 to 908 at depth 8 and 898 to 909 at depth 16, and misses setup at placement; ``latency_limits_long`` on main reads 898 to 903 at depth 8 over seeds 1 to 24 (two under 900)
+     - RTL simulation and detailed placement; ``latency_limits`` moves with its partners' delay (52: 903 to 911 at 216.2 to 216.8 ns; 54: 897 to 905 at 218.9 to 219.9 ns; 55: every seed over 220 ns); the answer pushed from the tracker's output reads 900 to 908 at depth 8 and 898 to 909 at depth 16, and misses setup at placement (with the entries released a cycle later: 899 to 907 and 900 to 908, placement -35.9 and -34.4 ps); ``latency_limits_long`` on main reads 898 to 903 at depth 8 over seeds 1 to 24 (two under 900)
      - -56.1 core_clk, -59.6 core_clk to slice_clk (the whole patch; main -39.0 and -21.7)
      - -20,932.7 and -47,777.6
      - n/a

@@ -12,7 +12,7 @@ The current RTL (0d75068) holds 8 answers in the probe unit's answer queue inste
 
 The signed-off layout is run 35, of the previous RTL (573806c): run 30's route followed by `flow/eco_run30.sh` at 5ec5016 (run 33's metal ECO, two edits drawn by hand and the Vt-swap ECO). `signoff run signoff/tsp.toml -j 11 --record` on it ends **SIGNOFF PASS** (27 items), and so does the run with the release bars (28 items); the project's own checks pass on it. Release 2.0 (tag `v2.0`, `doc/release-2.0.rst`) is that layout, with the integration notes in `doc/integration.rst`. Release 1.0 (`doc/release-1.0.rst`) was run 23's layout of the RTL of b9e9c0a, which was not signed off.
 
-On the current RTL, `dirty25_any_order` reads 902 to 922 rows per kcycle at depth 8 over seeds 1 to 24 (887 to 906 over seeds 1 to 12 on e0f5da0). The sustained figure at the latency limits is still missed over 60,000 cycles on some seeds: 897 to 905 at depth 8 and 897 to 907 at depth 16 over seeds 1 to 24, with 4 and 6 seeds under 900; over 240,000 cycles (`latency_limits_long`, seeds 1 to 24) it reads 898 to 903 at depth 8, with seeds 18 and 21 under 900, and 900 to 904 at depth 16. The test's partners hold their probe plus slice mean just under 220 ns, and their slices' queues are part of it, so the figure and the mean move together: one slice cycle less of slice delay gives 902 to 908 at depth 8 at 217.5 to 218.3 ns, and the seeds under 900 are those whose means lie nearest 220 ns (runs/44). Sending each clean answer's read one slice edge sooner (`runs/44-answer-push.patch`, not on main) reads 900 to 908 at depth 8 and 898 to 909 at depth 16, and 901 to 907 and 902 to 906 over 240,000 cycles (seeds 1 to 24), but its paths from the tracker macro miss setup at placement by about 60 ps on about 2,400 endpoints; no other change of the block was found that moves the figure (runs/42). Those misses and 25% dirty lines at the built depth of 4 (882 to 891) stand in `signoff/pending` with their figures and causes, so not every target is met.
+On the current RTL, `dirty25_any_order` reads 902 to 922 rows per kcycle at depth 8 over seeds 1 to 24 (887 to 906 over seeds 1 to 12 on e0f5da0). The sustained figure at the latency limits is still missed over 60,000 cycles on some seeds: 897 to 905 at depth 8 and 897 to 907 at depth 16 over seeds 1 to 24, with 4 and 6 seeds under 900; over 240,000 cycles (`latency_limits_long`, seeds 1 to 24) it reads 898 to 903 at depth 8, with seeds 18 and 21 under 900, and 900 to 904 at depth 16. The test's partners hold their probe plus slice mean just under 220 ns, and their slices' queues are part of it, so the figure and the mean move together: one slice cycle less of slice delay gives 902 to 908 at depth 8 at 217.5 to 218.3 ns, and the seeds under 900 are those whose means lie nearest 220 ns (runs/44). Sending each clean answer's read one slice edge sooner (`runs/44-answer-push.patch`, not on main) reads 900 to 908 at depth 8 and 898 to 909 at depth 16, and 901 to 907 and 902 to 906 over 240,000 cycles (seeds 1 to 24), but its paths from the tracker macro miss setup at placement by about 60 ps; with its tracker entries released a cycle later (`runs/44-answer-push-late-release.patch`) it places at -35.9 ps (72 endpoints) and -34.4 ps on core_clk to slice_clk (59), against main's -39.0 and -21.7, and reads 899 to 907 at depth 8 (seeds 13 and 15 under 900, seed 13 at 220.1 ns) and 900 to 908 at depth 16, so which seeds miss moves with the block's cycle timing; no other change of the block was found that moves the figure (runs/42). Those misses and 25% dirty lines at the built depth of 4 (882 to 891) stand in `signoff/pending` with their figures and causes, so not every target is met.
 
 The layout figures below are run 43's (fc51ecc, RTL of 0d75068; `runs/43-v1-guards-layout.rst`, `runs/signoff.csv`) where a row names run 43, and otherwise run 41's, of the previous RTL e0f5da0 (records in `runs/41-gate-copies-and-enable-margin.rst` and `runs/signoff.csv`), except for the rows that name run 35, the signed-off layout of 573806c. The throughput figures are of the current RTL (0d75068) unless a row names another commit. Earlier layouts and their figures are in `runs/`.
 
