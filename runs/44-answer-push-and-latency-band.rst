@@ -205,7 +205,7 @@ removes these paths.
 A fourth form (``runs/44-answer-push-late-release.patch``, on top of the whole patch) releases a processed answer's
 tracker entry a cycle later, from a register, so that the free list, the count of entries in use and the event
 counters no longer wait for the tracker word; an ack for an entry whose late release is pending is stale. The bench
-(16 of 16) passes on it. Its throughput (work harness, seeds 1 to 24): ``latency_limits`` 899 to 907 at depth 8
+(16 of 16), coverage (3 of 3) and mutants (2 of 2, the same one survivor) pass on it. Its throughput (work harness, seeds 1 to 24): ``latency_limits`` 899 to 907 at depth 8
 (seed 13 reads 899 at 220.1 ns, outside the conditions, and seed 15 899 at 219.7 ns) and 900 to 908 at depth 16;
 ``latency_limits_long`` 901 to 906 at depth 8 and 902 to 906 at depth 16. A change of one cycle in when an entry
 comes free moved the misses from depth 16 to depth 8: which seeds fall under 900 or over 220 ns shifts with any
