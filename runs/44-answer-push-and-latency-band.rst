@@ -195,12 +195,11 @@ ideal clocks, after the placement's setup repair; main's RTL of 0d75068 reads -3
      - -59.6 ps, 1,367 endpoints
      - -40.5 ps, 79 endpoints (slice reset copy to the slot table)
 
-Every failing path but the last row's starts at the tracker macro's output (239.8 ps at SS with the derate, then about
+In these three forms every failing core_clk and core_clk to slice_clk path starts at the tracker macro's output (239.8 ps at SS with the derate, then about
 93 ps of wire to the first buffer from the north band): into the slice request ports' write data flops, whose load
 enable is the push (the interface specification holds a request port's outputs while its valid is low), into the
 queue entries, into the event counters through the held release of a dirty answer's entry, and into the descriptor
-unit's count of entries in use. The fourth form below takes the entry release a cycle later, which
-removes these paths.
+unit's count of entries in use.
 
 A fourth form (``runs/44-answer-push-late-release.patch``, on top of the whole patch) releases a processed answer's
 tracker entry a cycle later, from a register, so that the free list, the count of entries in use and the event
