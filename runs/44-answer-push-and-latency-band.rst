@@ -216,6 +216,24 @@ request ports' write data, from a clock gate's register and from ``sequence_busy
 103,476 cells. No failing path starts at the tracker macro. Main's RTL reads -39.0 ps (122 endpoints) and -21.7 ps.
 Its clock tree, route and sign-off have not run.
 
+The placement's timing report (``build/flow/reports/place_timing.txt`` of that clone), its summary:
+
+.. code-block:: text
+
+   clock pair            endpoints failing   WNS ps      TNS ps
+   core_clk  -> core_clk     75196       72      -35.9      -441.7
+   core_clk  -> slice_clk     4534       59      -34.4      -631.1
+   core_clk  -> cfg_clk        102        0      161.2         0.0
+   slice_clk -> core_clk     10060        0       59.1         0.0
+   slice_clk -> slice_clk     7438        0      491.0         0.0
+   slice_clk -> cfg_clk          1        0     1407.4         0.0
+   cfg_clk   -> core_clk       352        0      137.1         0.0
+   cfg_clk   -> cfg_clk        172        0     1016.1         0.0
+
+The placed design is ``doc/placed_run44.png`` (the placement stage's ``placed.png`` of that clone, scaled to 420
+pixels wide with ``magick -resize 420x -colors 64``): the reorder columns, the tracker in the north band and the
+keep-out in the north-east corner, as on main.
+
 Reading
 -------
 

@@ -16,24 +16,16 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from workload_depth import copy_rtl  # noqa: E402
+
 RUNS_PER_BENCH = 12
 
 
 def prepare(folder, depth, delay):
-    design = json.loads(Path("design.json").read_text())
     (folder / "rtl").mkdir(parents=True)
     (folder / "tb").mkdir()
-    files = []
-    for name in design["files"]:
-        text = Path(name).read_text()
-        if name.endswith("tsp_pkg.sv"):
-            text, count = re.subn(r"(localparam int SLICE_QUEUE_DEPTH = )\d+;", rf"\g<1>{depth};", text)
-            if count != 1:
-                sys.exit("SLICE_QUEUE_DEPTH not found in the package")
-        copy = folder / "rtl" / Path(name).name
-        copy.write_text(text)
-        files.append(str(copy))
-    design["files"] = files
+    design = copy_rtl(folder, depth)
     bench_files = []
     for name in design["bench"]["files"]:
         text = Path(name).read_text()

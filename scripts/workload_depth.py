@@ -14,6 +14,24 @@ GOAL = 900
 RUNS_PER_BENCH = 12
 
 
+def copy_rtl(folder, depth):
+    """A copy of the RTL in FOLDER/rtl with the depth changed in the package, and nothing else; the design description
+    that names the copy."""
+    design = json.loads(Path("design.json").read_text())
+    files = []
+    for name in design["files"]:
+        text = Path(name).read_text()
+        if name.endswith("tsp_pkg.sv"):
+            text, count = re.subn(r"(localparam int SLICE_QUEUE_DEPTH = )\d+;", rf"\g<1>{depth};", text)
+            if count != 1:
+                sys.exit("SLICE_QUEUE_DEPTH not found in the package")
+        copy = folder / "rtl" / Path(name).name
+        copy.write_text(text)
+        files.append(str(copy))
+    design["files"] = files
+    return design
+
+
 def main():
     parser = argparse.ArgumentParser(description="throughput runs of the bench at another slice queue depth")
     parser.add_argument("--depth", type=int, default=8)
@@ -28,19 +46,7 @@ def main():
         shutil.rmtree(folder)
     (folder / "rtl").mkdir(parents=True)
 
-    # a copy of the RTL with the depth changed in the package, and nothing else
-    design = json.loads(Path("design.json").read_text())
-    files = []
-    for name in design["files"]:
-        text = Path(name).read_text()
-        if name.endswith("tsp_pkg.sv"):
-            text, count = re.subn(r"(localparam int SLICE_QUEUE_DEPTH = )\d+;", rf"\g<1>{args.depth};", text)
-            if count != 1:
-                sys.exit("SLICE_QUEUE_DEPTH not found in the package")
-        copy = folder / "rtl" / Path(name).name
-        copy.write_text(text)
-        files.append(str(copy))
-    design["files"] = files
+    design = copy_rtl(folder, args.depth)
 
     # one run for each test and seed, since a run stops at its first failure
     runs = [(test, seed) for test in tests for seed in args.seeds]

@@ -41,8 +41,8 @@ The layout figures below are run 43's (fc51ecc, RTL of 0d75068; `runs/43-v1-guar
 | All-dirty tiles | own figure (at most 250) | 249 per kcycle | `make function` on the tree of 797b87b (RTL of 0d75068) |
 | Throughput, workload, depth 8 | 900 per kcycle | 916 to 918 (seeds 1 to 4) | `scripts/workload_depth.py --depth 8 --seeds 1 2 3 4` at 797b87b (RTL of 0d75068) |
 | Throughput at 25% dirty lines, depth 8 | 900 per kcycle | 952 to 957 random, 955 to 962 every fourth line (seeds 1 to 12) | `make throughput-depth8` at 797b87b (RTL of 0d75068) |
-| Sustained throughput at the latency limits (10% dirty, partner means 106.9 to 107.0 and 218.9 to 219.9 ns), over 240,000 core cycles, depth 8 | 900 per kcycle | **missed** on 2 seeds of 24: 898 to 903 (seeds 18 and 21 read 898 and 899); listed | `make throughput-depth8` (`latency_limits_long`, 24 seeds), runs/44 (RTL of 0d75068) |
-| The same over 240,000 core cycles, depth 16 | 900 per kcycle | 900 to 904 over seeds 1 to 24 | `make throughput-depth16` (`latency_limits_long`), runs/44 (RTL of 0d75068) |
+| Sustained throughput at the latency limits (10% dirty, partner means 106.9 to 107.0 and 218.9 to 219.9 ns), over 240,000 core cycles, depth 8 | 900 per kcycle | **missed** on 2 seeds of 24: 898 to 903 (seeds 18 and 21 read 898 and 899); listed | `make throughput-depth8` (`latency_limits_long`, 24 seeds) at abd3e14, runs/44 (RTL of 0d75068) |
+| The same over 240,000 core cycles, depth 16 | 900 per kcycle | 900 to 904 over seeds 1 to 24 | `make throughput-depth16` (`latency_limits_long`, 24 seeds) at abd3e14, runs/44 (RTL of 0d75068) |
 | Throughput at the latency limits over 60,000 core cycles, depth 8 | 900 per kcycle | **missed** on 4 seeds of 24: 897 to 905 (mean 901.8), the four with means of 219.6 to 219.9 ns; listed | `make throughput-depth8` (`latency_limits`) at 797b87b (RTL of 0d75068) |
 | Throughput at the latency limits over 60,000 core cycles, depth 16 | 900 per kcycle | **missed** on 6 seeds of 24: 897 to 907 (mean 902.4); listed | `make throughput-depth16` at 797b87b (RTL of 0d75068) |
 | Throughput at 25% dirty lines, snoop answers in random order, depth 8 | 900 per kcycle | 902 to 922 over seeds 1 to 24 (mean 910.9; e0f5da0: 887 to 906 over seeds 1 to 12) | `make throughput-depth8` at 797b87b (RTL of 0d75068) |
